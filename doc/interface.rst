@@ -270,8 +270,11 @@ Hot-page queue
 ~~~~~~~~~~~~~~
 
 Nominations enter a queue of 64 pages in the order they are made (nominations of several banks in one cycle
-enter in bank order). A nomination that finds the queue full is dropped, counted in ``QUEUE_DROPS``, and its
-page's count is cleared so that the page can be nominated again.
+enter in bank order). The queue takes one nomination per cycle through an input buffer of eight. A nomination
+that finds the queue or its input buffer full is dropped, counted in ``QUEUE_DROPS``, and its page's count is
+cleared so that the page can be nominated again. Count clears wait in a buffer of eight; a drop that finds that
+buffer full is still counted, but its count is not cleared, and the page is nominated again only after its
+counter entry is replaced. The tracker can take a new head every third cycle.
 
 Allocation
 ~~~~~~~~~~

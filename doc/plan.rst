@@ -1,0 +1,122 @@
+Samarskite-PMU design plan
+==========================
+
+Samarskite-PMU is the page-migration coherence shadow unit of one GPU L2 slice. Each of the GPU's 96 L2 slices
+has one. It counts GPU accesses to host-resident 4 KB pages, nominates hot pages, drains their lines from the
+slice, has the copy engine move them to device memory and commits a remap, so that later lookups and host
+snoops see the page at its device frame. What is seen at the ports and registers is specified in
+``interface.rst``. This document describes how the unit is built: its units, pipeline, memories, clocks,
+floorplan and budgets.
+
+The unit is one flat ASAP7 block named ``pmu``. Both request streams enter at the south edge, reach banks spread
+over the outline and return to the same edge within five cycles, and a commit must reach both lookup pipes and
+every tracker entry in one cycle. A partition boundary would cut those paths twice, so we do not partition.
+
+Revisions
+---------
+
+======== ======================= =============================================================
+Revision Clock                   How it is built
+======== ======================= =============================================================
+base     820 MHz (1219.5 ps)     ``make`` from the frozen RTL and flow scripts
+ECO      850 MHz (1176.5 ps)     timing ECO rounds on the routed base database
+======== ======================= =============================================================
+
+Units
+-----
+
+============================ ======================= ===========================================================
+Unit                         Module                  Function
+============================ ======================= ===========================================================
+Top                          ``pmu``                 ports, reset synchronizers, port gating, wiring
+L2 lookup pipe               ``l2_lookup_pipe``      port register, bank arbitration, match, lookup response, posted counts
+Snoop pipe                   ``snoop_pipe``          the same for host snoops, and line-state updates
+Table bank (x4)              ``table_bank``          remap and line-state SRAMs, arbitration, writes, line-state write buffer
+Counter bank (x4)            ``counter_bank``        counter SRAM, posted read-modify-write with forwarding, nomination
+Hot-page queue               ``hot_page_queue``      64-entry queue in the two-clock register file, drops, count clears
+Migration tracker            ``migration_tracker``   tracker entries, bitmaps and the 1024-bit slot vector
+Drain sequencer              ``drain_sequencer``     one line drain per cycle, acknowledgements
+Copy and commit              ``copy_commit``         copy commands, completions, commit and release
+Register file                ``pmu_registers``       control, threshold, status and statistics registers
+Register ring node           ``ring_node``           ring packets on ``ring_clk`` and the crossing into the core
+Table clear                  ``table_clear``         writes zero to every SRAM word after a core reset
+Wrappers                     ``sram_256x64``, ``regfile_64x64``, ``clock_gate``, ``synchronizer``, ``reset_synchronizer``
+============================ ======================= ===========================================================
+
+The sizing parameter is ``TRACKER_ENTRIES`` on ``pmu`` (planned 16, accepted 8 to 24).
+
+Memories
+--------
+
+================= ==================== ===== =============================================================
+Memory            Macro                Count Word
+================= ==================== ===== =============================================================
+Counter banks     ``fakeram_256x64``   4     two entries of {20-bit tag, 12-bit count}
+Remap banks       ``fakeram_256x64``   4     [63] valid, [43:24] tag, [23:0] device frame
+Line-state banks  ``fakeram_256x64``   4     2 bits for each of the 32 lines of the remapped page
+Hot-page queue    ``fakeregfile_64x64`` 1    one nominated page
+================= ==================== ===== =============================================================
+
+The twelve 256x64 macros are single ported and have no write mask, so every partial update is a
+read-modify-write of the whole word. Each macro clock comes from its own clock gate, enabled by its chip
+enable. The queue macro has separate read and write clocks; both come from ``core_clk`` through their own clock
+gates. The kit ships a model of ``fakeregfile_64x64`` with the wrong ports, so the project has its own. The
+SRAMs have no GDS and are black boxes in DRC and LVS, and their Liberty is typical only, so every figure that
+depends on SRAM timing or power is an estimate.
+
+Pipeline
+--------
+
+The L2 and snoop pipes have the same stages, one per clock edge. A request is registered at the port (edge 0),
+arbitrates for its table bank and presents the address, which the SRAMs capture at edge 1. The match stage
+registers its result at edge 2. In that cycle it carries the SRAM data back to the port side, compares the tag,
+and compares the page with every valid tracker entry, with the commit register and with the bank's line-state
+write buffer. The response register at the port captures at edge 3, so the nominal latency is three cycles and
+two cycles of arbitration wait fit inside the five-cycle bound.
+
+The arbiter keeps that bound. A request that has waited wins, and both request inputs take a one-cycle bubble
+after a conflict. Writes (commit, release, clear and line-state write-back) have the lowest priority, and a
+write that has waited 8 cycles closes both request inputs until it is granted. A read is issued only when a
+credit guarantees room for its result in the response buffer behind the match stage, because the SRAM output
+is valid for one cycle only. Back-pressure on a response therefore waits in the buffer and then at the request
+input.
+
+Commit is the one ordering point. In one cycle it writes the remap and line-state words of its bank, frees the
+tracker entry and loads the commit register. A lookup whose SRAM read came before that write and whose match
+comes after it sees the page through the commit register, and one whose match comes before sees the tracker
+entry. The commit's page and entry come from flops, and the comparators sit beside each pipe's match stage.
+Release goes through the same point.
+
+Snoops to a remapped page change its line state. Each table bank keeps a small buffer of whole line-state
+words, filled from the snoop's own read, merged on later snoops to the same page and written back in a free
+cycle of the bank. Both match stages compare against it, and also against the snoop pipe's registered update
+that has not reached the buffer yet. A burst of snoops over the 32 lines of one page needs one read and one
+write-back.
+
+Counting is posted. The L2 pipe sends the page of each matched host-resident lookup to its counter bank, so a
+counter conflict never delays a response. The counter bank reads at edge k and writes back at edge k+2, and the
+in-flight write is forwarded to a later update of the same word.
+
+Clocks and resets
+-----------------
+
+========== =========== ================= ============= =====================================
+Clock      Port        Functional        Scan shift    Domain
+========== =========== ================= ============= =====================================
+core_clk   core_clk    1219.5 ps         10 ns         everything but the ring node
+ring_clk   ring_clk    10 ns, async      10 ns         ring node
+========== =========== ================= ============= =====================================
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps in every mode, with 5% derates on cells and nets and 10%
+on the SRAMs. ``core_rst_n`` and ``ring_rst_n`` are asynchronous at the pins, each released through a two-flop
+reset synchronizer in its own domain. Every other flop has a synchronous reset or none, because ASAP7 has no scan
+flop with an asynchronous reset. In ``test_mode`` the synchronized resets are held inactive so that chains
+shift. Every ready and valid output is gated with its domain's synchronized reset.
+
+The one crossing between the domains is the register access of the ring node. It is a request and
+acknowledge handshake through two-flop synchronizers, with the address and data held stable while the request
+is outstanding.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the tester's 100 MHz clock,
+``scan_enable`` and ``test_mode`` are 1, and the two domains have separate chains, eight on ``core_clk`` and one on
+``ring_clk``.

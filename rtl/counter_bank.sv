@@ -1,0 +1,324 @@
+// One access-counter bank. Increments from the L2 pipe wait in a posted queue and each one updates the
+// counter word of its page by a read-modify-write on the single-ported SRAM. The last updated word stays in
+// a register and is forwarded, so a run of increments to one word costs one read and one write. The word is
+// written back in the cycle after its last update, and a read of another word may take any other cycle.
+
+module counter_bank #(
+    parameter int BANK = 0
+) (
+    input  logic        clock,
+    input  logic        reset,
+    input  logic        test_enable,
+    input  logic        clear_active,
+    input  logic [7:0]  clear_index,
+    input  logic        increment_valid,
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic [29:0] increment_page,
+    // verilator lint_on UNUSEDSIGNAL
+    output logic        increment_almost_full,
+    input  logic        count_clear_valid,
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic [29:0] count_clear_page,
+    // verilator lint_on UNUSEDSIGNAL
+    output logic        count_clear_ready,
+    input  logic [11:0] threshold,
+    input  logic        migrate_enable,
+    output logic        nominate_valid,
+    output logic [29:0] nominate_page
+);
+
+    // The L2 pipe stops within RESERVE - 2 increments of almost full, and the rest is margin.
+    localparam int DEPTH = 16;
+    localparam int RESERVE = 8;
+    localparam logic [1:0] BANK_BITS = 2'(BANK);
+
+    // Pages are held without bits 1:0, which follow from the bank and the index.
+    logic [27:0] queue_page [DEPTH];
+    logic [DEPTH-1:0] write_select;
+    logic [DEPTH-1:0] read_select;
+    logic [27:0] head_page;
+    logic [4:0]  used;
+    logic [4:0]  used_next;
+    logic        queue_pop;
+
+    logic        clear_pending;
+    logic [27:0] clear_page;
+
+    logic        stage_valid;
+    logic        stage_clear;
+    logic        stage_forward;
+    logic [27:0] stage_page;
+
+    logic        word_valid;
+    logic        word_dirty;
+    logic        word_fresh;
+    logic        word_entry;
+    logic [27:0] word_page;
+    logic [63:0] word_data;
+
+    logic        candidate_valid;
+    logic        candidate_clear;
+    logic [27:0] candidate_page;
+    logic        candidate_forward;
+    logic [7:0]  next_word_index;
+    logic        write_now;
+    logic        issue;
+    logic        read_now;
+
+    logic        sram_enable;
+    logic        sram_write;
+    logic [7:0]  sram_address;
+    logic [63:0] sram_write_data;
+    logic [63:0] sram_read_data;
+
+    logic [63:0] base;
+    logic [19:0] tag;
+    logic [19:0] tag0;
+    logic [19:0] tag1;
+    logic [11:0] count0;
+    logic [11:0] count1;
+    logic        hit0;
+    logic        hit1;
+    logic        take_entry1;
+    logic [63:0] updated;
+    logic        updated_fresh;
+    logic        updated_entry;
+    logic [11:0] fresh_count;
+
+    // Posted increment queue
+    for (genvar e = 0; e < DEPTH; e++) begin : queue_entry
+        logic        entry_clock;
+        logic [27:0] page;
+
+        clock_gate gate (
+            .clock      (clock),
+            .enable     (increment_valid && write_select[e]),
+            .test_enable(test_enable),
+            .gated_clock(entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            page <= increment_page[29:2];
+        end
+
+        assign queue_page[e] = page;
+    end
+
+    // One-hot pointers keep the head selection and the entry enables shallow.
+    always_comb begin
+        head_page = 28'd0;
+        for (int e = 0; e < DEPTH; e++) begin
+            head_page = head_page | (queue_page[e] & {28{read_select[e]}});
+        end
+    end
+
+    assign queue_pop = issue && !candidate_clear;
+    assign used_next = used + 5'(increment_valid) - 5'(queue_pop);
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            write_select          <= DEPTH'(1);
+            read_select           <= DEPTH'(1);
+            used                  <= 5'd0;
+            increment_almost_full <= 1'b0;
+        end else begin
+            if (increment_valid) begin
+                write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+            end
+            if (queue_pop) begin
+                read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+            end
+            used                  <= used_next;
+            increment_almost_full <= used_next >= 5'(DEPTH - RESERVE);
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset) begin
+            assert (!(increment_valid && !queue_pop && used == 5'(DEPTH)));
+        end
+    end
+
+    // Count clear buffer
+    logic clear_clock;
+    logic clear_accept;
+
+    assign count_clear_ready = !clear_pending;
+    assign clear_accept = count_clear_valid && !clear_pending;
+
+    clock_gate clear_gate (
+        .clock      (clock),
+        .enable     (clear_accept),
+        .test_enable(test_enable),
+        .gated_clock(clear_clock)
+    );
+
+    always_ff @(posedge clear_clock) begin
+        clear_page <= count_clear_page[29:2];
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            clear_pending <= 1'b0;
+        end else if (clear_accept) begin
+            clear_pending <= 1'b1;
+        end else if (issue && candidate_clear) begin
+            clear_pending <= 1'b0;
+        end
+    end
+
+    // Issue and port arbitration
+    // A count clear goes first. A candidate whose word will be in the word register at the next edge
+    // takes it from there and needs no port, otherwise it reads the SRAM when no write-back is due.
+    assign candidate_clear = clear_pending;
+    assign candidate_valid = clear_pending || used != 5'd0;
+    assign candidate_page  = clear_pending ? clear_page : head_page;
+
+    assign next_word_index   = stage_valid ? stage_page[7:0] : word_page[7:0];
+    assign candidate_forward = (stage_valid || word_valid) && candidate_page[7:0] == next_word_index;
+
+    assign write_now = word_dirty && !(stage_valid && stage_forward);
+    assign issue     = candidate_valid && !clear_active && (candidate_forward || !write_now);
+    assign read_now  = issue && !candidate_forward;
+
+    assign sram_enable     = clear_active || write_now || read_now;
+    assign sram_write      = clear_active || write_now;
+    assign sram_address    = clear_active ? clear_index : (write_now ? word_page[7:0] : candidate_page[7:0]);
+    assign sram_write_data = clear_active ? 64'd0 : word_data;
+
+    sram_256x64 counters (
+        .clock       (clock),
+        .test_enable (test_enable),
+        .chip_enable (sram_enable),
+        .write_enable(sram_write),
+        .address     (sram_address),
+        .write_data  (sram_write_data),
+        .read_data   (sram_read_data)
+    );
+
+    // Update stage
+    logic stage_clock;
+
+    clock_gate stage_gate (
+        .clock      (clock),
+        .enable     (issue),
+        .test_enable(test_enable),
+        .gated_clock(stage_clock)
+    );
+
+    always_ff @(posedge stage_clock) begin
+        stage_page    <= candidate_page;
+        stage_clear   <= candidate_clear;
+        stage_forward <= candidate_forward;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            stage_valid <= 1'b0;
+        end else begin
+            stage_valid <= issue;
+        end
+    end
+
+    assign base   = stage_forward ? word_data : sram_read_data;
+    assign tag    = stage_page[27:8];
+    assign tag0   = base[31:12];
+    assign count0 = base[11:0];
+    assign tag1   = base[63:44];
+    assign count1 = base[43:32];
+    assign hit0   = tag0 == tag && count0 != 12'd0;
+    assign hit1   = tag1 == tag && count1 != 12'd0;
+
+    // Replacement takes a free entry, entry 0 first, else the lower count with entry 0 on a tie
+    assign take_entry1 = count0 != 12'd0 && (count1 == 12'd0 || count1 < count0);
+
+    always_comb begin
+        updated       = base;
+        updated_fresh = 1'b0;
+        updated_entry = 1'b0;
+        if (stage_clear) begin
+            if (hit0) begin
+                updated[11:0] = 12'd0;
+            end
+            if (hit1) begin
+                updated[43:32] = 12'd0;
+            end
+        end else if (hit0) begin
+            if (count0 != 12'hfff) begin
+                updated[11:0] = count0 + 12'd1;
+                updated_fresh = 1'b1;
+            end
+        end else if (hit1) begin
+            updated_entry = 1'b1;
+            if (count1 != 12'hfff) begin
+                updated[43:32] = count1 + 12'd1;
+                updated_fresh  = 1'b1;
+            end
+        end else if (take_entry1) begin
+            updated[63:32] = {tag, 12'd1};
+            updated_fresh  = 1'b1;
+            updated_entry  = 1'b1;
+        end else begin
+            updated[31:0] = {tag, 12'd1};
+            updated_fresh = 1'b1;
+        end
+    end
+
+    // Word register, the forwarding source and the write-back data
+    logic word_clock;
+
+    clock_gate word_gate (
+        .clock      (clock),
+        .enable     (stage_valid),
+        .test_enable(test_enable),
+        .gated_clock(word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+        word_data  <= updated;
+        word_page  <= stage_page;
+        word_entry <= updated_entry;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset || clear_active) begin
+            word_valid <= 1'b0;
+            word_dirty <= 1'b0;
+            word_fresh <= 1'b0;
+        end else begin
+            word_fresh <= stage_valid && updated_fresh;
+            if (stage_valid) begin
+                word_valid <= 1'b1;
+                word_dirty <= 1'b1;
+            end else if (write_now) begin
+                word_dirty <= 1'b0;
+            end
+        end
+    end
+
+    // Nomination
+    logic nominate_clock;
+
+    assign fresh_count = word_entry ? word_data[43:32] : word_data[11:0];
+
+    clock_gate nominate_gate (
+        .clock      (clock),
+        .enable     (word_fresh),
+        .test_enable(test_enable),
+        .gated_clock(nominate_clock)
+    );
+
+    always_ff @(posedge nominate_clock) begin
+        nominate_page[29:2] <= word_page;
+        nominate_page[1:0]  <= BANK_BITS ^ word_page[1:0] ^ word_page[3:2] ^ word_page[5:4] ^ word_page[7:6];
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            nominate_valid <= 1'b0;
+        end else begin
+            nominate_valid <= word_fresh && migrate_enable && threshold != 12'd0 && fresh_count == threshold;
+        end
+    end
+
+endmodule

@@ -1,0 +1,355 @@
+// Queue of nominated pages in front of the migration tracker. Up to four banks nominate in one cycle, so
+// nominations wait in bank order in a small staging buffer and move to the register file one per cycle.
+// A nomination is dropped when 64 pages are queued, counting those still in staging, or when staging is
+// full. The head is read ahead into a register, and popped and dropped pages go back to their counter
+// bank as count clears through a second small buffer.
+
+module hot_page_queue (
+    input  logic             clock,
+    input  logic             reset,
+    input  logic             test_enable,
+    input  logic [3:0]       nominate_valid,
+    input  logic [3:0][29:0] nominate_page,
+    output logic             head_valid,
+    output logic [29:0]      head_page,
+    input  logic             head_pop,
+    output logic [3:0]       count_clear_valid,
+    output logic [29:0]      count_clear_page,
+    input  logic [3:0]       count_clear_ready,
+    output logic [2:0]       nomination_count,
+    output logic [2:0]       queue_drop_count
+);
+
+    localparam int ENTRIES = 64;
+    localparam int STAGING = 8;
+    localparam int CLEARS = 8;
+
+    // Nominations registered on arrival
+    logic [3:0]       arrival_valid;
+    logic [3:0][29:0] arrival_page;
+
+    // Queue occupancy, counting the staging buffer, the register file and the head
+    logic [6:0] queue_count;
+    logic       pop;
+
+    // Bank-order rank of each nomination
+    // Free space and entry offsets come from flops alone, so that a rank is only compared, never added.
+    logic [3:0][1:0] rank;
+    logic [6:0]      queue_space;
+    logic [3:0]      staging_space;
+    logic [3:0]      clear_space;
+    logic [3:0]      accept;
+    logic [3:0]      drop;
+    logic [2:0]      accept_total;
+    logic [2:0]      drop_total;
+
+    // Staging buffer
+    logic [29:0] staging_page [STAGING];
+    logic [2:0]  staging_write_pointer;
+    logic [2:0]  staging_read_pointer;
+    logic [3:0]  staging_count;
+    logic        staging_move;
+
+    // Register file
+    logic [5:0]  file_write_pointer;
+    logic [5:0]  file_read_pointer;
+    logic [6:0]  file_count;
+    logic        file_read;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [63:0] file_read_data;
+    // verilator lint_on UNUSEDSIGNAL
+    logic        head_loading;
+
+    // Count clear buffer
+    logic [29:0]     clear_page [CLEARS];
+    logic [1:0]      clear_bank [CLEARS];
+    logic [2:0]      clear_write_pointer;
+    logic [2:0]      clear_read_pointer;
+    logic [3:0]      clear_count;
+    logic [4:0]      clear_request;
+    logic [4:0]      clear_write;
+    logic [4:0][2:0] clear_rank;
+    logic [4:0][29:0] clear_source_page;
+    logic [4:0][1:0]  clear_source_bank;
+    logic [2:0]      clear_write_total;
+    logic            clear_send;
+
+    // Nomination intake
+    assign queue_space   = 7'(ENTRIES) - queue_count;
+    assign staging_space = 4'(STAGING) - staging_count;
+    assign clear_space   = 4'(CLEARS) - clear_count;
+
+    for (genvar b = 0; b < 4; b++) begin : arrival
+        logic        arrival_clock;
+        logic [29:0] page;
+
+        clock_gate gate (
+            .clock      (clock),
+            .enable     (nominate_valid[b]),
+            .test_enable(test_enable),
+            .gated_clock(arrival_clock)
+        );
+
+        always_ff @(posedge arrival_clock) begin
+            page <= nominate_page[b];
+        end
+
+        assign arrival_page[b] = page;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            arrival_valid <= 4'd0;
+        end else begin
+            arrival_valid <= nominate_valid;
+        end
+    end
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            rank[b] = 2'd0;
+            for (int lower = 0; lower < b; lower++) begin
+                rank[b] = rank[b] + 2'(arrival_valid[lower]);
+            end
+            accept[b] = arrival_valid[b]
+                     && 7'(rank[b]) < queue_space
+                     && 4'(rank[b]) < staging_space;
+            drop[b] = arrival_valid[b] && !accept[b];
+        end
+    end
+
+    assign accept_total = 3'(accept[0]) + 3'(accept[1]) + 3'(accept[2]) + 3'(accept[3]);
+    assign drop_total   = 3'(drop[0]) + 3'(drop[1]) + 3'(drop[2]) + 3'(drop[3]);
+
+    for (genvar e = 0; e < STAGING; e++) begin : staging_entry
+        logic        entry_clock;
+        logic [3:0]  select;
+        logic [29:0] page;
+        logic [29:0] source;
+        logic [2:0]  offset;
+
+        assign offset = 3'(e) - staging_write_pointer;
+
+        always_comb begin
+            source = arrival_page[0];
+            for (int b = 0; b < 4; b++) begin
+                select[b] = accept[b] && 3'(rank[b]) == offset;
+                if (select[b]) begin
+                    source = arrival_page[b];
+                end
+            end
+        end
+
+        clock_gate gate (
+            .clock      (clock),
+            .enable     (|select),
+            .test_enable(test_enable),
+            .gated_clock(entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            page <= source;
+        end
+
+        assign staging_page[e] = page;
+    end
+
+    assign staging_move = staging_count != 4'd0;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            staging_write_pointer <= 3'd0;
+            staging_read_pointer  <= 3'd0;
+            staging_count         <= 4'd0;
+        end else begin
+            staging_write_pointer <= staging_write_pointer + accept_total;
+            if (staging_move) begin
+                staging_read_pointer <= staging_read_pointer + 3'd1;
+            end
+            staging_count <= staging_count + 4'(accept_total) - 4'(staging_move);
+        end
+    end
+
+    // Register file and head
+    // The head is read only from entries written at an earlier edge, so a read never meets a write of
+    // its own address.
+    logic head_valid_register;
+
+    assign file_read = !head_valid_register && !head_loading && file_count != 7'd0;
+
+    regfile_64x64 pages (
+        .clock        (clock),
+        .test_enable  (test_enable),
+        .write_enable (staging_move),
+        .write_address(file_write_pointer),
+        .write_data   ({34'd0, staging_page[staging_read_pointer]}),
+        .read_enable  (file_read),
+        .read_address (file_read_pointer),
+        .read_data    (file_read_data)
+    );
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            file_write_pointer <= 6'd0;
+            file_read_pointer  <= 6'd0;
+            file_count         <= 7'd0;
+        end else begin
+            if (staging_move) begin
+                file_write_pointer <= file_write_pointer + 6'd1;
+            end
+            if (file_read) begin
+                file_read_pointer <= file_read_pointer + 6'd1;
+            end
+            file_count <= file_count + 7'(staging_move) - 7'(file_read);
+        end
+    end
+
+    logic head_clock;
+
+    clock_gate head_gate (
+        .clock      (clock),
+        .enable     (head_loading),
+        .test_enable(test_enable),
+        .gated_clock(head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+        head_page <= file_read_data[29:0];
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            head_loading        <= 1'b0;
+            head_valid_register <= 1'b0;
+        end else begin
+            head_loading <= file_read;
+            if (head_loading) begin
+                head_valid_register <= 1'b1;
+            end else if (pop) begin
+                head_valid_register <= 1'b0;
+            end
+        end
+    end
+
+    // The count clear of a popped page is queued in the next cycle, while the head register still holds the
+    // page, so that head_pop stays off the clear buffer enables. The head is offered only while the clear
+    // buffer has room for it behind a full cycle of drops.
+    logic popped;
+
+    assign head_valid = head_valid_register && clear_count <= 4'(CLEARS - 5);
+    assign pop        = head_pop && head_valid;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            popped <= 1'b0;
+        end else begin
+            popped <= pop;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            queue_count <= 7'd0;
+        end else begin
+            queue_count <= queue_count + 7'(accept_total) - 7'(pop);
+        end
+    end
+
+    // Count clears, the popped page first and then drops in bank order
+    // A drop that finds the clear buffer full loses its clear. A pop never does.
+    // Requests are granted in order while there is space, so each rank is a count of the requests before it.
+    always_comb begin
+        clear_source_page[0] = head_page;
+        clear_source_bank[0] = head_page[1:0] ^ head_page[3:2] ^ head_page[5:4] ^ head_page[7:6] ^ head_page[9:8];
+        clear_request[0]     = popped;
+        for (int b = 0; b < 4; b++) begin
+            clear_source_page[b + 1] = arrival_page[b];
+            clear_source_bank[b + 1] = 2'(b);
+            clear_request[b + 1]     = drop[b];
+        end
+        for (int s = 0; s < 5; s++) begin
+            clear_rank[s] = 3'd0;
+            for (int lower = 0; lower < s; lower++) begin
+                clear_rank[s] = clear_rank[s] + 3'(clear_request[lower]);
+            end
+            clear_write[s] = clear_request[s] && 4'(clear_rank[s]) < clear_space;
+        end
+    end
+
+    assign clear_write_total = 3'(clear_write[0]) + 3'(clear_write[1]) + 3'(clear_write[2])
+                             + 3'(clear_write[3]) + 3'(clear_write[4]);
+
+    for (genvar e = 0; e < CLEARS; e++) begin : clear_entry
+        logic        entry_clock;
+        logic [4:0]  select;
+        logic [29:0] page;
+        logic [1:0]  bank;
+        logic [29:0] source_page;
+        logic [1:0]  source_bank;
+        logic [2:0]  offset;
+
+        assign offset = 3'(e) - clear_write_pointer;
+
+        always_comb begin
+            source_page = clear_source_page[0];
+            source_bank = clear_source_bank[0];
+            for (int s = 0; s < 5; s++) begin
+                select[s] = clear_write[s] && clear_rank[s] == offset;
+                if (select[s]) begin
+                    source_page = clear_source_page[s];
+                    source_bank = clear_source_bank[s];
+                end
+            end
+        end
+
+        clock_gate gate (
+            .clock      (clock),
+            .enable     (|select),
+            .test_enable(test_enable),
+            .gated_clock(entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            page <= source_page;
+            bank <= source_bank;
+        end
+
+        assign clear_page[e] = page;
+        assign clear_bank[e] = bank;
+    end
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            count_clear_valid[b] = clear_count != 4'd0 && clear_bank[clear_read_pointer] == 2'(b);
+        end
+    end
+
+    assign count_clear_page = clear_page[clear_read_pointer];
+    assign clear_send       = |(count_clear_valid & count_clear_ready);
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            clear_write_pointer <= 3'd0;
+            clear_read_pointer  <= 3'd0;
+            clear_count         <= 4'd0;
+        end else begin
+            clear_write_pointer <= clear_write_pointer + clear_write_total;
+            if (clear_send) begin
+                clear_read_pointer <= clear_read_pointer + 3'd1;
+            end
+            clear_count <= clear_count + 4'(clear_write_total) - 4'(clear_send);
+        end
+    end
+
+    // Events
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            nomination_count <= 3'd0;
+            queue_drop_count <= 3'd0;
+        end else begin
+            nomination_count <= accept_total;
+            queue_drop_count <= drop_total;
+        end
+    end
+
+endmodule
