@@ -68,30 +68,38 @@ Pipeline
 --------
 
 The L2 and snoop pipes have the same stages, one per clock edge. A request is registered at the port (edge 0),
-arbitrates for its table bank and presents the address, which the SRAMs capture at edge 1. The match stage
-registers its result at edge 2. In that cycle it carries the SRAM data back to the port side, compares the tag,
-and compares the page with every valid tracker entry, with the commit register and with the bank's line-state
-write buffer. The response register at the port captures at edge 3, so the nominal latency is three cycles and
-two cycles of arbitration wait fit inside the five-cycle bound.
+arbitrates for its table bank and presents the address, which the SRAMs capture at edge 1. At the same edge the
+request's page is registered beside the tracker, where it is compared with every valid entry. The match stage
+registers its result at edge 2 straight into the response buffer, whose head register drives the port. In that
+cycle it carries the SRAM data back to the port side, compares the tag, and merges the tracker result and the
+bank's line-state write buffer. A response with no conflict is therefore transferred at edge 3, three cycles after
+its request, and two cycles of arbitration wait fit inside the five-cycle bound.
 
 The arbiter keeps that bound. A request that has waited wins, and both request inputs take a one-cycle bubble
 after a conflict. Writes (commit, release, clear and line-state write-back) have the lowest priority, and a
-write that has waited 8 cycles closes both request inputs until it is granted. A read is issued only when a
-credit guarantees room for its result in the response buffer behind the match stage, because the SRAM output
-is valid for one cycle only. Back-pressure on a response therefore waits in the buffer and then at the request
-input.
+commit or release that has waited 8 cycles closes both request inputs until it is granted. A line-state
+write-back becomes urgent in the same way only when its buffer has two or fewer free entries, so that 32-line
+snoop bursts keep the request rate at one per cycle. A read is issued only when a credit guarantees room for its
+result in the three-entry response buffer behind the match stage, because the SRAM output is valid for one cycle
+only. The input ready also falls when the requests in flight would reach four. Back-pressure on a response
+therefore waits in the buffer and then at the request input.
 
-Commit is the one ordering point. In one cycle it writes the remap and line-state words of its bank, frees the
-tracker entry and loads the commit register. A lookup whose SRAM read came before that write and whose match
-comes after it sees the page through the commit register, and one whose match comes before sees the tracker
-entry. The commit's page and entry come from flops, and the comparators sit beside each pipe's match stage.
-Release goes through the same point.
+Commit is the one ordering point. In one cycle it writes the remap and line-state words of its bank and frees the
+tracker entry. The tracker probe is registered at the same edge as the SRAM read, and the match follows the read
+by exactly one cycle, so a lookup sees either the SRAM contents and tracker state from before the commit edge or
+both from after it. A read of the committing bank at the commit edge cannot happen, because the commit holds the
+port. The plan's commit register is therefore not needed and is not built. A snoop that changes a host-copy bit
+of the committing entry in the commit cycle is merged into the commit's line-state word. Release goes through the
+same point: it reads the remap word to check the tag and then clears both words and the slot bit at its write
+edge, and a snoop update to the same index that lands on that edge is dropped with the page.
 
-Snoops to a remapped page change its line state. Each table bank keeps a small buffer of whole line-state
-words, filled from the snoop's own read, merged on later snoops to the same page and written back in a free
-cycle of the bank. Both match stages compare against it, and also against the snoop pipe's registered update
-that has not reached the buffer yet. A burst of snoops over the 32 lines of one page needs one read and one
-write-back.
+Snoops to a remapped page change its line state. The new state is worked out inside the table bank, next to the
+SRAMs, and written into a buffer of six whole line-state words, merged on later snoops to the same page and
+written back in a free cycle of the bank. Both match stages compare against the buffer. A read issued while a
+snoop to the same index is in its match stage is pointed at that snoop's buffer entry, so the next access sees
+the change even at a spacing of one cycle. A burst of snoops over the 32 lines of one page needs one read and one
+write-back. ``snoop_req_ready`` falls unless every bank has more free buffer entries than its snoops in flight
+plus one.
 
 Counting is posted. The L2 pipe sends the page of each matched host-resident lookup to its counter bank, so a
 counter conflict never delays a response. The counter bank reads at edge k and writes back at edge k+2, and the

@@ -35,8 +35,11 @@ module copy_commit #(
     output logic [23:0] completion_frame,
     input  logic        completion_accept,
 
+    output logic [4:0]  commit_head,
+    input  logic [9:0]  commit_head_slot,
     output logic        commit_request,
     output logic [4:0]  commit_entry,
+    output logic [9:0]  commit_slot,
     input  logic        commit_grant,
 
     input  logic        release_valid,
@@ -58,7 +61,6 @@ module copy_commit #(
     logic copy_load;
     logic commit_waiting;
     logic commit_load;
-    logic [4:0] commit_head;
 
     // copy commands in drain-finish order
     entry_queue #(
@@ -145,6 +147,7 @@ module copy_commit #(
     always_ff @(posedge clock) begin
         if (commit_load) begin
             commit_entry <= commit_head;
+            commit_slot <= commit_head_slot;
         end
     end
 

@@ -45,7 +45,7 @@ module entry_queue #(
     assign head_entry = slot[read_pointer];
 
     // Each tracker entry is queued at most once, so the queue never overflows.
-    always_ff @(posedge clock) begin
+    always @(posedge clock) begin
         if (!reset) begin
             assert (!(push & !pop & (count == 6'(ENTRIES))));
             assert (!(pop & !head_valid));

@@ -93,6 +93,7 @@ module l2_lookup_pipe (
     logic [DEPTH-1:0][ENTRY_BITS-1:0] entry_data;
     logic [$clog2(DEPTH+1)-1:0]    response_count;
     logic                          departing;
+    logic [DEPTH-1:0]              check_hit;
     logic [3:0]                    pending;
 
     // port register
@@ -221,16 +222,13 @@ module l2_lookup_pipe (
     // drain check: a response with install 1 for the line must leave before its drain command
     assign departing = l2_rsp_valid & l2_rsp_ready;
 
-    always_comb begin
-        drain_check_blocked = 1'b0;
-        for (int i = 0; i < DEPTH; i++) begin
-            if (entry_valid[i] & entry_data[i][20] & !((i == 0) & departing)
-                & (entry_data[i][ENTRY_BITS-1 -: 30] == drain_check_page)
-                & (entry_data[i][ENTRY_BITS-31 -: 5] == drain_check_line)) begin
-                drain_check_blocked = 1'b1;
-            end
-        end
+    for (genvar i = 0; i < DEPTH; i++) begin : check
+        assign check_hit[i] = entry_valid[i] & entry_data[i][20] & !((i == 0) & departing)
+                              & (entry_data[i][ENTRY_BITS-1 -: 30] == drain_check_page)
+                              & (entry_data[i][ENTRY_BITS-31 -: 5] == drain_check_line);
     end
+
+    assign drain_check_blocked = |check_hit;
 
     // input flow control
     // The pending limit keeps at most three responses ahead of any accepted request.
@@ -238,5 +236,13 @@ module l2_lookup_pipe (
                      + {3'd0, l2_req_valid & l2_req_ready} - {3'd0, departing};
     assign hold = !tables_ready | conflict | (|write_urgent) | (|increment_almost_full)
                   | (pending >= PENDING_LIMIT);
+
+
+    // A request that has lost once must win its next conflict, or the latency bound breaks.
+    always @(posedge clock) begin
+        if (!reset) begin
+            assert (!(request_valid & request_waited & !grant));
+        end
+    end
 
 endmodule

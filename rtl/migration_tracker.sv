@@ -9,6 +9,7 @@ module migration_tracker #(
 ) (
     input  logic                       clock,
     input  logic                       reset,
+    input  logic                       test_enable,
     input  logic                       migrate_enable,
 
     input  logic                       head_valid,
@@ -61,8 +62,9 @@ module migration_tracker #(
     input  logic [23:0]                completion_frame,
     output logic                       completion_accept,
 
+    input  logic [4:0]                 commit_head,
+    output logic [9:0]                 commit_head_slot,
     input  logic [4:0]                 commit_entry,
-    output logic [9:0]                 commit_slot,
     output logic [63:0]                commit_remap_word,
     output logic [63:0]                commit_line_state_word,
     input  logic                       commit_write,
@@ -83,8 +85,6 @@ module migration_tracker #(
     logic [ENTRIES-1:0][29:0]  entry_page;
     logic [ENTRIES-1:0]        entry_generation;
     logic [ENTRIES-1:0][1:0]   entry_phase;
-    logic [ENTRIES-1:0][31:0]  entry_drain_issued;
-    logic [ENTRIES-1:0][31:0]  entry_drained;
     logic [ENTRIES-1:0][31:0]  entry_host_copy;
     logic [ENTRIES-1:0][23:0]  entry_frame;
 
@@ -93,6 +93,9 @@ module migration_tracker #(
     logic [ENTRIES-1:0] free_select;
     logic               allocate_attempt;
     logic [9:0]         head_slot;
+    logic               head_checked;
+    logic               head_busy;
+    logic               slot_freeing;
     logic [ENTRIES-1:0] allocate_select;
 
     logic [ENTRIES-1:0] l2_hit;
@@ -103,12 +106,19 @@ module migration_tracker #(
     logic [ENTRIES-1:0] completion_select;
     logic [ENTRIES-1:0] commit_select;
     logic [ENTRIES-1:0] free_now;
+    logic [ENTRIES-1:0] l2_line_issued;
+    logic [ENTRIES-1:0] snoop_line_copy;
+    logic [ENTRIES-1:0] ack_line_issued;
+    logic [ENTRIES-1:0] ack_line_drained;
+    logic [ENTRIES-1:0] ack_last;
 
     logic               ack_complete;
     logic               completion_fail;
     logic [29:0]        completion_page;
     logic [9:0]         completion_slot;
     logic [29:0]        commit_page;
+    logic [29:0]        head_commit_page;
+    logic [ENTRIES-1:0] commit_head_select;
     logic [31:0]        entry_commit_host_copy;
     logic [31:0]        commit_host_copy;
 
@@ -121,6 +131,7 @@ module migration_tracker #(
             sent_select[e] = (copy_sent_entry == 5'(e));
             completion_select[e] = (completion_entry == 5'(e));
             commit_select[e] = (commit_entry == 5'(e));
+            commit_head_select[e] = (commit_head == 5'(e));
         end
     end
 
@@ -139,10 +150,27 @@ module migration_tracker #(
 
     assign head_slot = {head_page[1:0] ^ head_page[3:2] ^ head_page[5:4] ^ head_page[7:6] ^ head_page[9:8],
                         head_page[9:2]};
-    assign allocate_attempt = migrate_enable & head_valid & !(&entry_valid);
+
+    // The slot bit of the head is looked up a cycle ahead, so the 1024-way select stays off the allocation path.
+    assign slot_freeing = (completion_fail & (completion_slot == head_slot))
+                          | (release_clear & (release_slot == head_slot));
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            head_checked <= 1'b0;
+        end else begin
+            head_checked <= head_valid & !head_pop;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        head_busy <= slot_busy[head_slot] & !slot_freeing;
+    end
+
+    assign allocate_attempt = migrate_enable & head_valid & head_checked & !(&entry_valid);
     assign head_pop = allocate_attempt;
-    assign slot_refusal = allocate_attempt & slot_busy[head_slot];
-    assign allocate_valid = allocate_attempt & !slot_busy[head_slot];
+    assign slot_refusal = allocate_attempt & head_busy;
+    assign allocate_valid = allocate_attempt & !head_busy;
     assign allocate_select = {ENTRIES{allocate_valid}} & free_select;
 
     // L2 probe
@@ -151,7 +179,7 @@ module migration_tracker #(
         for (int e = 0; e < ENTRIES; e++) begin
             l2_hit[e] = entry_valid[e] & (entry_page[e] == l2_probe_page);
             if (l2_hit[e]) begin
-                if (entry_drain_issued[e][l2_probe_line]
+                if (l2_line_issued[e]
                     | (drain_issue_valid & drain_select[e] & (drain_issue_line == l2_probe_line))) begin
                     l2_probe_drain_issued = 1'b1;
                 end
@@ -171,7 +199,7 @@ module migration_tracker #(
                     & (host_copy_update_line == snoop_probe_line)) begin
                     snoop_probe_host_copy = host_copy_update_value;
                 end else begin
-                    snoop_probe_host_copy = entry_host_copy[e][snoop_probe_line];
+                    snoop_probe_host_copy = snoop_line_copy[e];
                 end
             end
         end
@@ -184,6 +212,7 @@ module migration_tracker #(
         copy_page = '0;
         copy_generation = 1'b0;
         commit_page = '0;
+        head_commit_page = '0;
         entry_commit_host_copy = '0;
         completion_page = '0;
         ack_accept = 1'b0;
@@ -195,13 +224,14 @@ module migration_tracker #(
             copy_page = copy_page | ({30{copy_select[e]}} & entry_page[e]);
             copy_generation = copy_generation | (copy_select[e] & entry_generation[e]);
             commit_page = commit_page | ({30{commit_select[e]}} & entry_page[e]);
+            head_commit_page = head_commit_page | ({30{commit_head_select[e]}} & entry_page[e]);
             entry_commit_host_copy = entry_commit_host_copy | ({32{commit_select[e]}} & entry_host_copy[e]);
             completion_page = completion_page | ({30{completion_select[e]}} & entry_page[e]);
             if (ack_select[e] & entry_valid[e] & (entry_phase[e] == PHASE_DRAIN)
                 & (entry_generation[e] == ack_generation)
-                & entry_drain_issued[e][ack_line] & !entry_drained[e][ack_line]) begin
+                & ack_line_issued[e] & !ack_line_drained[e]) begin
                 ack_accept = ack_valid;
-                ack_complete = ((entry_drained[e] | (32'd1 << ack_line)) == '1);
+                ack_complete = ack_last[e];
             end
             if (completion_select[e] & entry_valid[e] & (entry_phase[e] == PHASE_COPY)
                 & (entry_generation[e] == completion_generation)) begin
@@ -216,8 +246,8 @@ module migration_tracker #(
     assign completion_slot = {completion_page[1:0] ^ completion_page[3:2] ^ completion_page[5:4]
                               ^ completion_page[7:6] ^ completion_page[9:8], completion_page[9:2]};
 
-    assign commit_slot = {commit_page[1:0] ^ commit_page[3:2] ^ commit_page[5:4] ^ commit_page[7:6]
-                          ^ commit_page[9:8], commit_page[9:2]};
+    assign commit_head_slot = {head_commit_page[1:0] ^ head_commit_page[3:2] ^ head_commit_page[5:4]
+                               ^ head_commit_page[7:6] ^ head_commit_page[9:8], head_commit_page[9:2]};
 
     // commit words
     // A snoop that changes a host-copy bit of the committing entry in this cycle is part of the commit.
@@ -261,14 +291,6 @@ module migration_tracker #(
     always_ff @(posedge clock) begin
         for (int e = 0; e < ENTRIES; e++) begin
             if (allocate_select[e]) begin
-                entry_page[e] <= head_page;
-            end
-        end
-    end
-
-    always_ff @(posedge clock) begin
-        for (int e = 0; e < ENTRIES; e++) begin
-            if (allocate_select[e]) begin
                 entry_phase[e] <= PHASE_DRAIN;
             end else if (drain_complete_valid & ack_select[e]) begin
                 entry_phase[e] <= PHASE_QUEUED;
@@ -280,59 +302,112 @@ module migration_tracker #(
         end
     end
 
-    always_ff @(posedge clock) begin
-        for (int e = 0; e < ENTRIES; e++) begin
+    // wide entry fields, each entry on its own gated clock
+    for (genvar e = 0; e < ENTRIES; e++) begin : entry
+        logic        entry_enable;
+        logic        entry_clock;
+        logic [29:0] page;
+        logic [31:0] drain_issued;
+        logic [31:0] drained;
+        logic [31:0] host_copy;
+        logic [23:0] frame;
+
+        assign entry_enable = allocate_select[e]
+                              | (drain_issue_valid & drain_select[e])
+                              | (ack_accept & ack_select[e])
+                              | (host_copy_update_valid & host_copy_update_entry[e])
+                              | (completion_accept & completion_select[e]);
+
+        clock_gate gate (
+            .clock      (clock),
+            .enable     (entry_enable),
+            .test_enable(test_enable),
+            .gated_clock(entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
             if (allocate_select[e]) begin
-                entry_drain_issued[e] <= '0;
+                page <= head_page;
+            end
+        end
+
+        always_ff @(posedge entry_clock) begin
+            if (allocate_select[e]) begin
+                drain_issued <= '0;
             end else if (drain_issue_valid & drain_select[e]) begin
-                entry_drain_issued[e][drain_issue_line] <= 1'b1;
+                drain_issued[drain_issue_line] <= 1'b1;
             end
         end
-    end
 
-    always_ff @(posedge clock) begin
-        for (int e = 0; e < ENTRIES; e++) begin
+        always_ff @(posedge entry_clock) begin
             if (allocate_select[e]) begin
-                entry_drained[e] <= '0;
+                drained <= '0;
             end else if (ack_accept & ack_select[e]) begin
-                entry_drained[e][ack_line] <= 1'b1;
+                drained[ack_line] <= 1'b1;
             end
         end
-    end
 
-    always_ff @(posedge clock) begin
-        for (int e = 0; e < ENTRIES; e++) begin
+        always_ff @(posedge entry_clock) begin
             if (allocate_select[e]) begin
-                entry_host_copy[e] <= '1;
+                host_copy <= '1;
             end else if (host_copy_update_valid & host_copy_update_entry[e]) begin
-                entry_host_copy[e][host_copy_update_line] <= host_copy_update_value;
+                host_copy[host_copy_update_line] <= host_copy_update_value;
             end
         end
-    end
 
-    always_ff @(posedge clock) begin
-        for (int e = 0; e < ENTRIES; e++) begin
+        always_ff @(posedge entry_clock) begin
             if (completion_accept & completion_select[e]) begin
-                entry_frame[e] <= completion_frame;
+                frame <= completion_frame;
             end
         end
+
+        // line bits picked out for the probes and the acknowledgement
+        assign l2_line_issued[e] = drain_issued[l2_probe_line];
+        assign snoop_line_copy[e] = host_copy[snoop_probe_line];
+        assign ack_line_issued[e] = drain_issued[ack_line];
+        assign ack_line_drained[e] = drained[ack_line];
+        assign ack_last[e] = ((drained | (32'd1 << ack_line)) == '1);
+
+        assign entry_page[e] = page;
+        assign entry_host_copy[e] = host_copy;
+        assign entry_frame[e] = frame;
     end
 
-    // slot vector
-    always_ff @(posedge clock) begin
-        if (reset) begin
-            slot_busy <= '0;
-        end else begin
-            if (allocate_valid) begin
-                slot_busy[head_slot] <= 1'b1;
-            end
-            if (completion_fail) begin
-                slot_busy[completion_slot] <= 1'b0;
-            end
-            if (release_clear) begin
-                slot_busy[release_slot] <= 1'b0;
+    // slot vector, in groups of 64 slots on gated clocks
+    for (genvar g = 0; g < 16; g++) begin : slot_group
+        logic        group_enable;
+        logic        group_clock;
+        logic [63:0] busy;
+
+        assign group_enable = reset
+                              | (allocate_valid & (head_slot[9:6] == 4'(g)))
+                              | (completion_fail & (completion_slot[9:6] == 4'(g)))
+                              | (release_clear & (release_slot[9:6] == 4'(g)));
+
+        clock_gate gate (
+            .clock      (clock),
+            .enable     (group_enable),
+            .test_enable(test_enable),
+            .gated_clock(group_clock)
+        );
+
+        always_ff @(posedge group_clock) begin
+            if (reset) begin
+                busy <= '0;
+            end else begin
+                if (allocate_valid & (head_slot[9:6] == 4'(g))) begin
+                    busy[head_slot[5:0]] <= 1'b1;
+                end
+                if (completion_fail & (completion_slot[9:6] == 4'(g))) begin
+                    busy[completion_slot[5:0]] <= 1'b0;
+                end
+                if (release_clear & (release_slot[9:6] == 4'(g))) begin
+                    busy[release_slot[5:0]] <= 1'b0;
+                end
             end
         end
+
+        assign slot_busy[64*g +: 64] = busy;
     end
 
     // occupancy

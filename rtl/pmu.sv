@@ -340,6 +340,8 @@ module pmu #(
     logic [4:0]       commit_entry;
     logic             commit_grant;
     logic [9:0]       commit_slot;
+    logic [4:0]       commit_head;
+    logic [9:0]       commit_head_slot;
     logic [63:0]      commit_remap_word;
     logic [63:0]      commit_line_state_word;
     logic             release_request;
@@ -358,6 +360,7 @@ module pmu #(
     ) tracker (
         .clock                 (core_clk),
         .reset                 (core_reset),
+        .test_enable           (scan_enable),
         .migrate_enable        (migrate_enable),
         .head_valid            (head_valid),
         .head_page             (head_page),
@@ -402,7 +405,8 @@ module pmu #(
         .completion_frame      (completion_frame),
         .completion_accept     (completion_accept),
         .commit_entry          (commit_entry),
-        .commit_slot           (commit_slot),
+        .commit_head           (commit_head),
+        .commit_head_slot      (commit_head_slot),
         .commit_remap_word     (commit_remap_word),
         .commit_line_state_word(commit_line_state_word),
         .commit_write          (commit_grant),
@@ -466,8 +470,11 @@ module pmu #(
         .completion_error     (completion_error),
         .completion_frame     (completion_frame),
         .completion_accept    (completion_accept),
+        .commit_head          (commit_head),
+        .commit_head_slot     (commit_head_slot),
         .commit_request       (commit_request),
         .commit_entry         (commit_entry),
+        .commit_slot          (commit_slot),
         .commit_grant         (commit_grant),
         .release_valid        (release_valid),
         .release_page         (release_page),

@@ -61,7 +61,7 @@ module response_buffer #(
     end
 
     // A push into a full queue would lose a response that the credit count promised room for.
-    always_ff @(posedge clock) begin
+    always @(posedge clock) begin
         if (!reset) begin
             assert (!(push & !pop & entry_valid[DEPTH-1]));
         end

@@ -245,4 +245,12 @@ module snoop_pipe #(
                      + {3'd0, accepting} - {3'd0, departing};
     assign hold = !tables_ready | conflict | (|write_urgent) | (|short_bank) | (pending >= PENDING_LIMIT);
 
+
+    // A request that has lost once must win its next conflict, or the latency bound breaks.
+    always @(posedge clock) begin
+        if (!reset) begin
+            assert (!(request_valid & request_waited & !grant));
+        end
+    end
+
 endmodule

@@ -1,8 +1,8 @@
-// One table bank: a remap SRAM and a line-state SRAM on one shared port.
-// Reads from the two pipes always win the port; commit, release and line-state write-back take free cycles,
-// and a write that has waited 8 cycles raises write_urgent so that the pipes close their inputs. The bank
-// resolves its own match next to the SRAMs: tag compare, line select and, for snoops to a remapped page, the
-// new line-state word, which goes into a small buffer of whole words that later reads see before the SRAM.
+// One table bank: a remap SRAM and a line-state SRAM on one address bus. Reads from the pipes always win
+// the port, and commits, releases and line-state write-backs use the free cycles. A write that has waited
+// 8 cycles raises write_urgent, which closes the pipe inputs until it is done. The match runs here beside the
+// SRAMs, and a snoop that changes the line state of a remapped page leaves the new word in a small buffer
+// that later reads see ahead of the SRAM.
 
 module table_bank #(
     parameter int BUFFER_ENTRIES = 6
@@ -76,7 +76,7 @@ module table_bank #(
 
     logic        read_any;
     logic [7:0]  read_index;
-    logic        write_slot;
+    logic        port_free;
     logic        release_read;
     logic        writeback_grant;
     logic        writeback_pressing;
@@ -118,11 +118,11 @@ module table_bank #(
     // port arbitration
     assign read_any = l2_read | snoop_read;
     assign read_index = l2_read ? l2_index : snoop_index;
-    assign write_slot = !clear_active & !read_any;
-    assign commit_grant = write_slot & commit_request;
-    assign release_write = write_slot & !commit_request & (release_state == RELEASE_WRITE);
-    assign release_read = write_slot & !commit_request & (release_state == RELEASE_READ);
-    assign writeback_grant = write_slot & !commit_request & (release_state != RELEASE_WRITE)
+    assign port_free = !clear_active & !read_any;
+    assign commit_grant = port_free & commit_request;
+    assign release_write = port_free & !commit_request & (release_state == RELEASE_WRITE);
+    assign release_read = port_free & !commit_request & (release_state == RELEASE_READ);
+    assign writeback_grant = port_free & !commit_request & (release_state != RELEASE_WRITE)
                              & (release_state != RELEASE_READ) & (|buffer_valid);
 
     // write-back picks the lowest valid entry
@@ -282,13 +282,25 @@ module table_bank #(
         end
     end
 
-    always_ff @(posedge clock) begin
-        for (int j = 0; j < BUFFER_ENTRIES; j++) begin
-            if (snoop_update & match_target[j]) begin
-                buffer_index[j] <= match_index;
-                buffer_word[j] <= updated_word;
-            end
+    for (genvar j = 0; j < BUFFER_ENTRIES; j++) begin : entry
+        logic        entry_clock;
+        logic [7:0]  index;
+        logic [63:0] word;
+
+        clock_gate gate (
+            .clock      (clock),
+            .enable     (snoop_update & match_target[j]),
+            .test_enable(test_enable),
+            .gated_clock(entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            index <= match_index;
+            word <= updated_word;
         end
+
+        assign buffer_index[j] = index;
+        assign buffer_word[j] = word;
     end
 
     always_comb begin
@@ -351,7 +363,7 @@ module table_bank #(
     end
 
     // The pipes never read one bank together, and the snoop update always finds an entry.
-    always_ff @(posedge clock) begin
+    always @(posedge clock) begin
         if (!reset) begin
             assert (!(l2_read & snoop_read));
             assert (!(snoop_read & !(|target_select)));

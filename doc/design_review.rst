@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by reading, before any design work: ordinary operation,
+limits, errors and mode changes, and the area, timing, power and ECO budgets. A second reading of the plan added
+cases R14 to R19. Each row gives a failing case that was shown on the plan, its severity, the fix taken into the
+specification or the design, and the test or run that covers it. Bench runs are named by their ``+test``
+argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pages X and Y share remap slot s. Both are nominated while s is free, X commits first and Y's commit later
+       overwrites X's remap. A page counted again after its counter entry is evicted is queued and copied twice.
+     - serious
+     - 1024-bit slot vector in flops, set at allocation and cleared by an error completion or a release. The
+       tracker refuses a queue head whose slot bit is set and counts it.
+     - bench ``queue`` (two pages on one slot, one page queued twice); message model
+   * - R2
+     - A snoop sets host-copy bit 5 of page P in the cycle of P's commit, and the commit writes the old bitmap.
+       The committed line state loses the host's copy.
+     - serious
+     - The commit merges a host-copy change made in its own cycle.
+     - bench ``commit`` (snoop swept over the commit cycle); pipeline model
+   * - R3
+     - A snoop changes line L of a remapped page and posts its write at lowest priority. A later lookup or snoop
+       reads the SRAM before the write lands and answers with the old state.
+     - serious
+     - Line-state write buffer of whole words in each table bank, merged on later snoops and compared in both
+       match stages. ``snoop_req_ready`` falls before it can overflow.
+     - bench ``conflicts`` (snoop then lookup or snoop at spacings 1 to 10), ``workload`` (32-line snoop bursts);
+       pipeline model
+   * - R4
+     - L2 requests alternate between two words of one counter bank. Each needs a read and a write on the one
+       port, the posted queue fills and the unit accepts 0.5 requests per cycle.
+     - serious
+     - The kit has no 256x64 two-port macro. The specification counts one update of a new word every two cycles
+       per counter bank as the bank's rate, spreads banks by an XOR fold and coalesces same-word updates.
+     - bench ``workload`` (spread traffic, ``l2_request_rate``) and ``conflicts`` (same-bank rate)
+   * - R5
+     - With ``l2_rsp_ready`` low, a request that read its bank has nowhere to go and the SRAM output is lost. A
+       second commit can push the first out of the one-deep commit register.
+     - serious
+     - A read is issued only with a credit for room in the response buffer, so the match stage always follows
+       its read by one cycle. Commits are written one at a time.
+     - bench ``backpressure``; pipeline model with response stalls
+   * - R6
+     - A duplicate acknowledgement of line 7 arrives after its entry was reused for page Q and sets Q's bit 7.
+       A duplicate completion shifts later matches. Returns held over a core reset reach the new tracker.
+     - serious
+     - Drain and copy commands carry entry and generation. A return is accepted only when entry, generation,
+       phase and outstanding line match, and others are dropped and counted. The neighbours share
+       ``core_rst_n``.
+     - bench ``returns``; message model
+   * - R7
+     - With ungated clocks each 256x64 macro draws about 2.2 mW from its clock pin at 820 MHz, twice the plan's
+       figure over the north band.
+     - serious
+     - Each SRAM clock has its own clock gate, enabled by the chip enable. The grid is sized for Liberty power
+       plus the specification's macro figures.
+     - whole sign-off run (power, ir); not run yet
+   * - R8
+     - The base may use up to 35% SLVT and leave the ECO no swaps, while one swap gains about 4 ps at SS.
+     - serious
+     - The base aims at 25% SLVT or less and records its slack histogram at freeze.
+     - SLVT share in the placement summary; freeze record (not reached yet)
+   * - R9
+     - A hot page dropped at a full queue, or ended by an error, is past the threshold and is never nominated
+       again.
+     - minor
+     - Every page popped from the queue and every dropped nomination has its count cleared.
+     - bench ``queue``
+   * - R10
+     - A ready flop with a synchronous reset is still high in the first cycle of reset, so a port accepts a
+       transfer in reset.
+     - minor
+     - Every ready and valid output is gated with its domain's synchronized reset.
+     - bench ``reset_traffic``, ``reset_minimum``, ``reset_sweep`` (no handshake during reset, in every run)
+   * - R11
+     - Both pipes hit one bank on alternate cycles and a waiting commit never gets a cycle.
+     - minor
+     - A write that has waited 8 cycles closes both request inputs until it is granted.
+     - bench ``conflicts``; pipeline model
+   * - R12
+     - The far table bank's output pins are about 250 um from a pipe, not 200.
+     - minor
+     - The match stage is budgeted for 250 um.
+     - placement run: worst match-stage paths in runs/
+   * - R13
+     - About five hold buffers per SRAM input, some 5,000 cells, were counted neither in the size nor in the
+       channels.
+     - minor
+     - Counted in the planned size, with room beside each pin edge.
+     - cell count after hold repair (first full pass, not reached yet)
+   * - R14
+     - Page P is host resident and the host takes a shared copy of line 5. P is then migrated; the plan records
+       host copies only for a migrating page, so the committed line state says device and a GPU write misses
+       the invalidate.
+     - serious
+     - Allocation sets every host-copy bit; only a release snoop clears one.
+     - bench ``commit`` (host copy before allocation); message model
+   * - R15
+     - The drain of line 7 is issued, and a lookup matched before its acknowledgement is told to install, so the
+       L2 installs the line after its drain.
+     - serious
+     - A drain-issued bit per line, seen by the match stage: lookups after issue get install 0.
+     - bench ``commit`` and ``workload`` (install and drain order checked on every response); message model
+   * - R16
+     - A snoop's update is on its way from the snoop pipe to the write buffer when the next access to the line
+       matches, and neither the SRAM nor the buffer has it.
+     - serious
+     - The update is worked out in the table bank and written into the buffer at the snoop's match edge, and a
+       read issued while a snoop to the same index is in its match stage is pointed at that snoop's entry.
+     - bench ``conflicts`` (spacing 1); pipeline model
+   * - R17
+     - Remap slots are never released, so after 1024 migrations no page can migrate again.
+     - serious
+     - Register ``RELEASE`` returns a remapped page to host residence at the commit ordering point and clears its
+       slot bit.
+     - bench ``ring`` and ``commit`` (release and release miss)
+   * - R18
+     - The base can be frozen with more near-critical paths than the 5% ECO budget can repair at 850 MHz.
+     - serious
+     - Freeze waits for a trial ECO on the routed base that closes 1176.5 ps within the 5% limit.
+     - trial ECO at freeze (not reached yet)
+   * - R19
+     - Page B reaches the threshold while its slot is busy, is not nominated and its count stays above the
+       threshold forever.
+     - serious
+     - Nomination does not look at the slot. The tracker refuses the busy slot, and the refused page's count is
+       cleared so that it climbs again.
+     - bench ``queue`` (two pages on one slot)
