@@ -1,7 +1,7 @@
 // Samarskite-PMU top: ports, reset synchronizers, port gating and the wiring between the units
 
 module pmu #(
-    parameter int TRACKER_ENTRIES = 16
+    parameter int TRACKER_ENTRIES = 15
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
