@@ -354,6 +354,25 @@ ring access during core reset               answered with error, no register cha
 ring reset during a register access         the access is either done wholly or not at all; the core keeps running
 =========================================== =============================================================
 
+Neighbour rules
+---------------
+
+The unit's guarantees hold only if its neighbours keep these rules. They come from the protocol model
+(``model/messages.m``), where breaking each one leads to a stale or doubly owned line.
+
+* With install 0 for a migrating page the L2 neither caches the line nor writes it to host memory. It may read
+  the line from host memory without keeping it, and holds or replays a write until a later lookup of the line
+  answers remapped or host resident.
+* The L2 applies lookup responses and drain commands in the order they transfer. It applies a host recall or
+  downgrade of a line after every lookup response of that line that it is still waiting for.
+* The L2 and the copy engine deliver every acknowledgement and completion, a repeated one included, before the
+  entry that sent the command is allocated a second time after that allocation. One generation bit tells only
+  one allocation from the next.
+* The copy engine's reads of host memory are coherent with the host's caches and ordered after every snoop of the
+  page that the unit has already answered.
+* Before writing ``RELEASE``, software stops GPU access to the page, waits until no lookup of it is outstanding
+  and writes back its lines from the L2.
+
 Throughput and latency
 ----------------------
 
@@ -373,7 +392,11 @@ the measured rate over a window is at least 1.0 per cycle on each interface.
 
 The latency of a response is the number of cycles from the edge that transfers its request to the edge that
 transfers the response, less the cycles in which the response port held a valid response with ready low. It is
-at most 5 for lookups and snoops, whatever the migration state. With no conflict it is 3. The drain time of a
+at most 5 for lookups and snoops, whatever the migration state. With no conflict it is 3. To keep that bound,
+after a cycle in which an L2 request and a snoop competed for one table bank, ``l2_req_ready`` and
+``snoop_req_ready`` are both low for one cycle, and an interface's request ready is low while four of its accepted
+requests are unanswered. A commit or release is granted its table bank within 12 cycles of
+becoming pending. The drain time of a
 page is the number of cycles from its first drain command to its last, inclusive, counted while
 ``drain_cmd_ready`` and ``l2_rsp_ready`` stay high. It is 32.
 
