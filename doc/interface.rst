@@ -125,7 +125,7 @@ Bits    Field      Meaning
 63:60   reserved
 ======= ========== ==========================================
 
-A snoop with op 3 is answered as a read of a host-resident page and changes nothing.
+A snoop with op 3 is answered with page state 0, line state 0 and retry 0, whatever the page, and changes nothing.
 
 Snoop response (``snoop_rsp_data``). Responses leave in the order of their snoops.
 
@@ -254,15 +254,15 @@ Migration
 Counting
 ~~~~~~~~
 
-Each counter bank word holds two entries of {20-bit tag, 12-bit count} for the four pages that share bank and
-index (entry 0 in bits 31:0, tag in 31:12 and count in 11:0; entry 1 likewise in bits 63:32). A count of zero
-marks a free entry. Each counted lookup updates the word of its page once:
+Each counter bank word holds two entries of {20-bit tag, 12-bit count} (entry 0 in bits 31:0, tag in 31:12
+and count in 11:0; entry 1 likewise in bits 63:32). A count of zero marks a free entry. A word is a two-way set: every page with the word's bank and index competes for its two
+entries, told apart by tag. Each counted lookup updates the word of its page once:
 
 1. If an entry's tag matches and its count is not zero, its count rises by one and saturates at 4095.
 2. Otherwise the page takes a free entry (entry 0 first), or else the entry with the lower count (entry 0 on a
    tie), with a count of one.
 
-When an update makes the count equal to ``THRESHOLD`` the page is nominated, if ``CONTROL.migrate`` is 1. A
+When an update changes the count and makes it equal to ``THRESHOLD`` the page is nominated, if ``CONTROL.migrate`` is 1. A
 threshold of zero nominates nothing. A page is therefore nominated once per climb to the threshold. Counting is
 posted and never delays a lookup response.
 
@@ -386,8 +386,8 @@ bank conflicts are:
   needs a read and a write on the one port. Counted lookups of one word coalesce and need no second read.
 
 Traffic spreads over the banks when, in every cycle, the accepted L2 request and the accepted snoop address
-different table banks, and each counter bank receives a counted lookup of a new word at most every second
-cycle. On such traffic, with every output ready, the unit accepts an L2 request and a snoop every cycle, and
+different table banks, each counter bank receives a counted lookup of a new word at most every second
+cycle, and each table bank is left free by both pipes at least one cycle in three, for commits and write-backs. On such traffic, with every output ready, the unit accepts an L2 request and a snoop every cycle, and
 the measured rate over a window is at least 1.0 per cycle on each interface.
 
 The latency of a response is the number of cycles from the edge that transfers its request to the edge that
@@ -421,12 +421,14 @@ A node consumes a request whose hop count is zero and sends its response in its 
 with a non-zero hop count after decrementing the count, and forwards every response unchanged. Packets leave in
 the order they arrived. Error is set for an access while the core is in reset or clearing its tables, for an
 address with no register, and for a write to a read-only register; such an access changes nothing and reads
-zero.
+zero. The core's state reaches the ring through a synchronizer, so an access may still be refused up to 40
+core cycles after the core ready outputs rise.
 
 Registers
 ---------
 
-All registers are 32 bits. Statistics counters wrap and are cleared by a core reset.
+All registers are 32 bits. Bits that no field names read zero and ignore writes. Statistics counters wrap and
+are cleared by a core reset. A response header echoes the register address of its request in bits 6:0.
 
 ======= ================ ==== ============ =====================================================
 Address Name             Type Reset        Fields

@@ -41,6 +41,7 @@ package pmu_bench_pkg;
     bit hold_in_reset;
 
     // Latency and rate
+    longint conflict_edge = -1;
     longint l2_stalls;
     longint snoop_stalls;
     int worst_lookup;
@@ -252,6 +253,7 @@ package pmu_bench_pkg;
       item.data = {16'b0, 5'b0, generation, 5'(entry), 5'(line)};
       item.page = page;
       item.legal = legal;
+      item.serial = entry < model.entries ? model.tracker[entry].serial : 0;
       return item;
     endfunction
 
@@ -263,7 +265,13 @@ package pmu_bench_pkg;
       item.data = {1'b0, failed, generation, 5'(entry), frame};
       item.page = page;
       item.legal = legal;
+      item.serial = entry < model.entries ? model.tracker[entry].serial : 0;
       return item;
+    endfunction
+
+    // A repeated return reaches the unit before its entry is allocated a second time after the command
+    function bit too_late(return_item item, int entry);
+      return !item.legal && entry < model.entries && model.tracker[entry].serial - item.serial >= 2;
     endfunction
 
     function int between(int low, int high);

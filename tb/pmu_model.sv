@@ -130,6 +130,7 @@ package pmu_model_pkg;
     bit [31:0] data;
     bit [29:0] page;
     bit legal;
+    int serial;
   endclass
 
   // One packet on the register ring
@@ -235,9 +236,11 @@ package pmu_model_pkg;
     int phase;
     bit [31:0] sent;
     bit [31:0] acked;
+    int serial;
     epoch migration;
 
     function new();
+      serial = 0;
       busy = 0;
       generation_known = 0;
       generation = 0;
@@ -844,6 +847,7 @@ package pmu_model_pkg;
       pr.last().entry = entry;
       pr.last().generation = generation;
       te.busy = 1;
+      te.serial++;
       te.generation_known = 1;
       te.generation = generation;
       te.page = page;

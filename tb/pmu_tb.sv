@@ -202,6 +202,26 @@ module pmu_tb;
     bench.copy_previous_data = copy_cmd_data;
 
     if (bench.armed && core_rst_n) begin
+      // Request readies: four unanswered requests close an input, and a bank conflict closes both for a cycle
+      if (bench.l2_outstanding.size() >= 4)
+        bench.check(!l2_req_ready, $sformatf("l2_req_ready high with %0d lookups unanswered",
+                                             bench.l2_outstanding.size()));
+      if (bench.snoop_outstanding.size() >= 4)
+        bench.check(!snoop_req_ready, $sformatf("snoop_req_ready high with %0d snoops unanswered",
+                                                bench.snoop_outstanding.size()));
+      if (bench.conflict_edge >= 0 && !l2_req_ready && !snoop_req_ready)
+        bench.conflict_edge = -1;
+      if (bench.conflict_edge >= 0 && bench.cycle > bench.conflict_edge + 6) begin
+        bench.fail($sformatf("lookup and snoop accepted together for one table bank at cycle %0d, and the request readies were not both low in a cycle after",
+                             bench.conflict_edge));
+        bench.conflict_edge = -1;
+      end
+      // only with the responses never stalled, since a stalled response holds its request back from the bank
+      if (l2_request_transfer && snoop_request_transfer && bench.conflict_edge < 0 &&
+          bank_of(l2_req_data[41:12]) == bank_of(snoop_req_data[41:12]) &&
+          bench.ready_mode[PORT_L2_RESPONSE] == READY_ALWAYS && bench.ready_mode[PORT_SNOOP_RESPONSE] == READY_ALWAYS)
+        bench.conflict_edge = bench.cycle;
+
       // Response stalls, counted for the latency
       if (l2_rsp_valid && !l2_rsp_ready)
         bench.l2_stalls++;
@@ -408,7 +428,8 @@ module pmu_tb;
       if (!bench.ack_presenting) begin
         return_item item;
         item = bench.pick_due(bench.ack_pending, 1);
-        while (item != null && !item.legal && bench.model.ack_ambiguous(item.data[4:0], item.data[9:5], item.data[10]))
+        while (item != null && !item.legal && (bench.model.ack_ambiguous(item.data[4:0], item.data[9:5], item.data[10]) ||
+                                               bench.too_late(item, item.data[9:5])))
           item = bench.pick_due(bench.ack_pending, 1);
         if (item != null) begin
           bench.ack_presenting = 1;
@@ -420,7 +441,8 @@ module pmu_tb;
       if (!bench.completion_presenting) begin
         return_item item;
         item = bench.pick_due(bench.completion_pending, 0);
-        while (item != null && !item.legal && bench.model.completion_ambiguous(item.data[28:24], item.data[29]))
+        while (item != null && !item.legal && (bench.model.completion_ambiguous(item.data[28:24], item.data[29]) ||
+                                               bench.too_late(item, item.data[28:24])))
           item = bench.pick_due(bench.completion_pending, 0);
         if (item != null) begin
           bench.completion_presenting = 1;
@@ -463,6 +485,7 @@ module pmu_tb;
       bench.copy_previous_valid = 0;
       bench.core_waiting_ready = 0;
       bench.core_ready_seen = 0;
+      bench.conflict_edge = -1;
       bench.threshold_uncertain = 0;
       bench.control_uncertain = 0;
       if (!bench.hold_in_reset) begin
@@ -1234,6 +1257,8 @@ module pmu_tb;
     // saturation: 4098 counts stay at 4095 and never wrap to a fresh climb
     write_ok(REG_CONTROL, 1);
     saturated = bench.fresh_page(0, 0, 127);
+    // a companion page in the same word takes entry 0, so the count that saturates is entry 1
+    void'(bench.lookup(page_from(tag_of(saturated) ^ 20'h0F0F0, index_of(saturated), bank_of(saturated)), 0));
     for (int k = 0; k < 4098; k++) begin
       void'(bench.lookup(saturated, k % 32));
       if (bench.l2_send.size() > 8)
@@ -1503,10 +1528,11 @@ module pmu_tb;
     wait_idle();
 
     // release of a remapped page, then releases that miss
+    // software stops GPU access to the page first, while the host may still snoop it
     write_ok(REG_THRESHOLD, 0);
+    wait_idle();
     write_ok(REG_RELEASE, remapped);
     for (int k = 0; k < 20; k++) begin
-      void'(bench.lookup(remapped, bench.below(32)));
       void'(bench.snoop(remapped, bench.below(32), OP_READ));
       tick();
     end
@@ -1760,8 +1786,10 @@ module pmu_tb;
             reg_read(REG_STATUS, value, error, lost);
         end
         begin
-          tick(1000);
-          bench.check(bench.model.busy_entries() > 0 || bench.ack_pending.size() > 0, "no migration in flight at the core reset");
+          tick(600);
+          for (int k = 0; k < 800 && !(bench.model.busy_entries() > 0 && bench.ack_pending.size() > 0); k++)
+            tick();
+          bench.check(bench.model.busy_entries() > 0, "no migration in flight at the core reset");
           align_off_edge();
           bench.hold_in_reset = 1;
           bench.l2_send.delete();
