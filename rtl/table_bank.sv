@@ -254,9 +254,15 @@ module table_bank #(
         endcase
     end
 
+    // Decode the line instead of writing through a variable part-select. Yosys writes that part-select out
+    // as a select at a negative offset, which Verilator simulates as offset zero.
     always_comb begin
         updated_word = source_word;
-        updated_word[2*match_line +: 2] = new_state;
+        for (int k = 0; k < 32; k++) begin
+            if (match_line == 5'(k)) begin
+                updated_word[2*k +: 2] = new_state;
+            end
+        end
     end
 
     // A release written at this edge wins over a snoop update of the same page, which was matched before it.
