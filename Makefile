@@ -38,22 +38,22 @@ $(LOGS):
 $(BUILD)/1_synth.v: flow/synthesis.tcl $(SETUP) $(DESIGN_JSON) $(RTL) | $(LOGS)
 	$(YOSYS) -c flow/synthesis.tcl 2>&1 | tee $(LOGS)/1_synth.log > /dev/null
 
-$(BUILD)/2_1_floorplan.odb: flow/floorplan.tcl flow/scan.tcl $(SETUP) $(BUILD)/1_synth.v
+$(BUILD)/2_1_floorplan.odb: flow/floorplan.tcl flow/scan.tcl $(SETUP) $(BUILD)/1_synth.v | $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
 
-$(BUILD)/2_2_macros.odb: flow/macro_placement.tcl $(SETUP) $(BUILD)/2_1_floorplan.odb
+$(BUILD)/2_2_macros.odb: flow/macro_placement.tcl $(SETUP) $(BUILD)/2_1_floorplan.odb | $(LOGS)
 	$(OPENROAD) flow/macro_placement.tcl 2>&1 | tee $(LOGS)/2_2_macros.log
 
-$(BUILD)/2_3_pins.odb: flow/pin_placement.tcl $(SETUP) $(BUILD)/2_2_macros.odb
+$(BUILD)/2_3_pins.odb: flow/pin_placement.tcl $(SETUP) $(BUILD)/2_2_macros.odb | $(LOGS)
 	$(OPENROAD) flow/pin_placement.tcl 2>&1 | tee $(LOGS)/2_3_pins.log > /dev/null
 
-$(BUILD)/2_floorplan.odb: flow/power_grid.tcl $(SETUP) $(BUILD)/2_3_pins.odb
+$(BUILD)/2_floorplan.odb: flow/power_grid.tcl $(SETUP) $(BUILD)/2_3_pins.odb | $(LOGS)
 	$(OPENROAD) flow/power_grid.tcl 2>&1 | tee $(LOGS)/2_4_power_grid.log
 
-$(BUILD)/3_1_global.odb: flow/global_placement.tcl flow/scan.tcl $(SETUP) $(SDC) $(BUILD)/2_floorplan.odb
+$(BUILD)/3_1_global.odb: flow/global_placement.tcl flow/scan.tcl $(SETUP) $(SDC) $(BUILD)/2_floorplan.odb | $(LOGS)
 	$(OPENROAD) flow/global_placement.tcl 2>&1 | tee $(LOGS)/3_1_global.log > /dev/null
 
-$(BUILD)/3_place.odb: flow/detailed_placement.tcl $(SETUP) $(SDC) $(BUILD)/3_1_global.odb
+$(BUILD)/3_place.odb: flow/detailed_placement.tcl $(SETUP) $(SDC) $(BUILD)/3_1_global.odb | $(LOGS)
 	$(OPENROAD) flow/detailed_placement.tcl 2>&1 | tee $(LOGS)/3_2_detailed.log
 
 $(BUILD)/3_place.png: flow/picture.py $(BUILD)/3_place.odb
@@ -65,7 +65,7 @@ clean-flow:
 # ---------------------------------------------------------------------------
 # Checks on the placed design
 
-check-floorplan: $(BUILD)/3_place.odb
+check-floorplan: $(BUILD)/3_place.odb | $(LOGS)
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 early: $(BUILD)/3_place.odb
@@ -85,3 +85,25 @@ model:
 
 # ---------------------------------------------------------------------------
 # Sign-off
+
+# Function checks of the sign-off command: lock, design, bench and mutants
+.PHONY: bench function
+bench:
+	signoff run signoff/pmu.toml --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run signoff/pmu.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# ---------------------------------------------------------------------------
+# Continuous integration: function checks, the flow through placement, the
+# early sign-off on the placed database and the floorplan check
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in function place early check-floorplan; do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

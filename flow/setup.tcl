@@ -1,0 +1,265 @@
+# Kit, design files and build folders, shared by Yosys and OpenROAD
+
+set design_top pmu
+set build_dir build/pmu
+set report_dir $build_dir/reports
+set threads 8
+file mkdir $build_dir $report_dir
+
+set design_json design.json
+if {[info exists ::env(DESIGN_JSON)] && $::env(DESIGN_JSON) ne ""} {
+    set design_json $::env(DESIGN_JSON)
+}
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set library_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# The primary flavour gives flops, ties and clock buffers.
+set flavours {L R SL}
+set primary_flavour L
+
+set cell_lefs {}
+foreach flavour $flavours {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+
+set macro_masters {fakeram_256x64 fakeregfile_64x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+    lappend macro_lefs $platform_dir/lef/$master.lef
+    lappend macro_libs $library_dir/$master.lib
+}
+
+# Liberty by corner (SS slow, TT typical, FF fast)
+proc cell_libs {corner} {
+    global library_dir flavours
+    set files {}
+    foreach flavour $flavours {
+        set vt [string map {SL SLVT L LVT R RVT} $flavour]
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend files {*}[glob $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+        }
+        lappend files $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    # SIMPLE RVT FF comes in two releases, and the older one matches the rest.
+    return [lsearch -all -inline -not $files *_250407.lib.gz]
+}
+
+proc cell_name {base {flavour ""}} {
+    if {$flavour eq ""} { set flavour $::primary_flavour }
+    return ${base}_ASAP7_75t_$flavour
+}
+
+# Cells kept out of mapping and repair. DFFHQx4 has no scan twin, and the
+# fractional drives crowd pin access.
+set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Design file list
+proc design_sources {json_file} {
+    set handle [open $json_file]
+    set text [read $handle]
+    close $handle
+    if {![regexp {"top"\s*:\s*"([^"]+)"} $text -> top]} {
+        error "$json_file: no top"
+    }
+    if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> list_text]} {
+        error "$json_file: no files"
+    }
+    set files {}
+    foreach {-> name} [regexp -all -inline {"([^"]+)"} $list_text] {
+        lappend files $name
+    }
+    return [list $top $files]
+}
+
+# OpenROAD sessions
+set flow_sdc constraints/func.sdc
+set slow_corner SS
+
+proc read_libraries {} {
+    global macro_libs slow_corner platform_dir
+    source $platform_dir/liberty_suppressions.tcl
+    foreach file [concat [cell_libs $slow_corner] $macro_libs] {
+        read_liberty $file
+    }
+}
+
+proc read_physical {} {
+    global tech_lef cell_lefs macro_lefs
+    read_lef $tech_lef
+    foreach file [concat $cell_lefs $macro_lefs] {
+        read_lef $file
+    }
+}
+
+proc open_stage {name} {
+    global build_dir
+    read_libraries
+    read_db $build_dir/$name.odb
+}
+
+proc stop_flow {message} {
+    puts stderr "FLOW STOP: $message"
+    exit 1
+}
+
+# The flow stops on a constraint whose object is missing. OpenSTA only warns.
+proc read_constraints {file} {
+    set ::constraint_misses {}
+    rename ::sta::sta_warn ::sta::sta_warn_flow
+    proc ::sta::sta_warn {id message} {
+        if {[string match "*not found*" $message]} {
+            lappend ::constraint_misses "STA-$id $message"
+        }
+        ::sta::sta_warn_flow $id $message
+    }
+    set status [catch {read_sdc $file} error_text]
+    rename ::sta::sta_warn {}
+    rename ::sta::sta_warn_flow ::sta::sta_warn
+    if {$status} {
+        stop_flow "$file: $error_text"
+    }
+    if {[llength $::constraint_misses]} {
+        stop_flow "$file names objects that do not exist: [join $::constraint_misses {; }]"
+    }
+}
+
+proc require_constrained {} {
+    if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+        stop_flow "check_setup found unconstrained or unclocked timing objects"
+    }
+}
+
+# Every macro placed and fixed, inside the core, on the manufacturing grid,
+# with no overlap
+proc require_legal_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            stop_flow "macro $name is not fixed ([$inst getPlacementStatus])"
+        }
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+            stop_flow "macro $name lies outside the core"
+        }
+        lassign [$inst getOrigin] origin_x origin_y
+        if {$origin_x % $grid || $origin_y % $grid} {
+            stop_flow "macro $name is off the manufacturing grid"
+        }
+        foreach other $boxes {
+            lassign $other other_name a0 b0 a1 b1
+            if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+                stop_flow "macros $name and $other_name overlap"
+            }
+        }
+        lappend boxes [list $name $x0 $y0 $x1 $y1]
+    }
+    if {![llength $boxes]} {
+        stop_flow "the design has no macros"
+    }
+}
+
+# Every supply pin on its net, and each net a connected grid
+proc require_connected_supply {} {
+    set block [ord::get_db_block]
+    set loose {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $loose]} {
+        stop_flow "[llength $loose] supply pins are not connected, first [lrange $loose 0 4]"
+    }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net -error_file $::report_dir/grid_$net.rpt} result] || $result == 0} {
+            stop_flow "check_power_grid failed on $net: $result"
+        }
+    }
+}
+
+# Stage reports: timing, worst paths, area, cell mix
+proc report_placed_design {stage} {
+    global report_dir
+    set file $report_dir/${stage}_timing.rpt
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1 > $file
+    report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+    set cells 0
+    set cell_area 0.0
+    set macro_area 0.0
+    set physical 0
+    array set flavour {L 0 R 0 SL 0}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+            incr physical
+            continue
+        }
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+            incr flavour($vt)
+        }
+    }
+
+    set worst [sta::worst_slack_cmd max]
+    set total [sta::total_negative_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set metrics [dict create \
+        stage $stage \
+        cells $cells \
+        cell_area_um2 [format %.1f $cell_area] \
+        macro_area_um2 [format %.1f $macro_area] \
+        core_area_um2 [format %.1f $core_area] \
+        utilization_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_area}]] \
+        physical_cells $physical \
+        lvt_pct [format %.1f [expr {100.0 * $flavour(L) / $cells}]] \
+        rvt_pct [format %.1f [expr {100.0 * $flavour(R) / $cells}]] \
+        slvt_pct [format %.1f [expr {100.0 * $flavour(SL) / $cells}]] \
+        setup_wns_ps [format %.1f [sta::time_sta_ui [expr {min(0.0, $worst)}]]] \
+        setup_tns_ps [format %.1f [sta::time_sta_ui $total]] \
+        setup_worst_slack_ps [format %.1f [sta::time_sta_ui $worst]] \
+        hold_worst_slack_ps [format %.1f [sta::time_sta_ui $hold]]]
+
+    set handle [open $report_dir/${stage}_summary.rpt w]
+    dict for {key value} $metrics {
+        puts $handle [format "%-22s %s" $key $value]
+    }
+    puts $handle ""
+    puts $handle [format "%-9s  %-60s %s" slack_ps startpoint endpoint]
+    foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -unique_paths_to_endpoint] {
+        puts $handle [format "%9.1f  %-60s %s" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    close $handle
+    puts [exec cat $report_dir/${stage}_summary.rpt]
+}

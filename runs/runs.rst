@@ -1,0 +1,59 @@
+Runs
+====
+
+Every run of the flow that decided something. Slack figures are the flow's own, at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, 35 ps setup and 8 ps hold uncertainty and ideal clocks, on
+estimated parasitics. Overflow and DRC come from routing, which no run has reached yet.
+
+========= ============================== ========== ========= ========= ========= ======== ===== ==========================
+Run       Stage reached                  WNS (ps)   TNS (ps)  Hold (ps) Overflow  DRC      Cells Cell area (um2)
+========= ============================== ========== ========= ========= ========= ======== ===== ==========================
+place-1   detailed placement             -130.6     -9450.0   11.8      n/a       n/a      50183 7613.5
+place-2   detailed placement             -3.3       -3.9      40.1      n/a       n/a      51271 8079.9
+place-3   detailed placement             +5.8       0.0       40.2      n/a       n/a      50639 8000.7
+========= ============================== ========== ========= ========= ========= ======== ===== ==========================
+
+place-1
+-------
+
+The first placement of the whole RTL, at 16 tracker entries, missed by 130.6 ps:
+
+.. code-block:: text
+
+   -130.6  g_bank[0].u_counter_bank.count_page[9]$_DFF_P_/QN   l2_rsp_data[15]$_DFF_P_/D
+   -123.2  snoop_rsp_ready                                     snoop_req_ready
+
+Two causes were read from the paths. The lookup response was selected through logic shared with the posted
+count path, and ``snoop_req_ready`` depended combinationally on ``snoop_rsp_ready``, which the specification
+forbids. The pipes were rebuilt so that the match result goes straight into a three-entry response buffer whose
+head register drives the port, and every ready comes from a flop.
+
+place-2
+-------
+
+With the rebuilt pipes, still at 16 tracker entries, the miss fell to 3.3 ps, well inside the milestone of 61 ps
+(5% of the period). The worst path ran from a line-state write-buffer valid flop through the buffer match into
+``l2_rsp_data[20]``. Placement gave 51,271 cells. Trial syntheses at 8 and 24 entries (43,673 and 61,774 cells
+against 52,576 at 16) put an entry at about 1,130 cells, so 15 entries come nearest the planned 50,000.
+
+place-3
+-------
+
+At 15 tracker entries, with the line-state write decoded by line (the part-select form was both mis-simulated
+from Yosys's output and nine gates deep), detailed placement first missed by 62.8 ps (TNS -1,968.5 ps over 223
+endpoints). The worst path ran from the ``l2_rsp_ready`` input through about 17 mostly RVT gates to
+``l2_pipe.read_drain_issued``, because ABC maps without the port budgets. One ``repair_timing -setup`` pass after
+detailed placement mended it with 18 changes (14 Vt swaps, 3 upsizes, 1 buffer), and the placement now meets the
+period with 5.8 ps to spare and 50,639 cells. The
+worst paths are a snoop request input into its registered ready and the match-stage buffer hit into the L2
+response buffer:
+
+.. code-block:: text
+
+   5.8  snoop_req_valid                               snoop_req_ready_internal$_SDFF_PN0_/D
+   6.0  bank[1].tables.match_hit[0]$_DFFE_PP_/QN      l2_pipe.entry_data[100]$_DFFE_PP_/D
+  13.0  snoop_rsp_valid_internal$_SDFF_PN0_/QN        tracker.slot_group[14].gate.gate/ENA
+
+SLVT is 3.8% of cells, LVT 29.3% and RVT 67.0%. Start utilization is 54.11% on a core of 247.86 x 123.93 um.
+Clock tree, hold repair (about five buffers for each of the 1,030 SRAM inputs) and routing are not done yet, so
+neither hold nor the final cell count is measured.

@@ -1,0 +1,68 @@
+# Samarskite-PMU
+
+Samarskite-PMU is the page-migration coherence shadow unit of one GPU L2 slice. It counts GPU accesses to
+host-resident 4 KB pages, nominates hot pages, drains their lines from the slice, has the copy engine move them
+to device memory and commits a remap, so that later lookups and host snoops see the page at its device frame.
+It is one flat ASAP7 block, `pmu`, with twelve 256x64 SRAMs and one 64x64 register file, built for 820 MHz and
+then to be taken to 850 MHz by timing ECO.
+
+![Placement of pmu](runs/place.png)
+
+The picture is the placed design of run `place-3` (see runs/). Macros stand in columns along the north edge with
+their pins facing three logic channels, and every wide interface has its pins on the south edge.
+
+**Status: not signed off.** The RTL, testbench, protocol models and the flow through detailed placement are in.
+Clock tree, routing, GDS, the whole sign-off run and the 850 MHz ECO are not done yet. Open items stand in
+signoff/pending.
+
+## Targets and results
+
+| Target | Specification | Measured | Commit and run |
+|---|---|---|---|
+| Core clock, base | 820 MHz (1219.5 ps) | placed WNS +5.8 ps, TNS 0, slow corner, ideal clocks, OCV and uncertainty in | runs `place-3` |
+| Core clock, ECO | 850 MHz (1176.5 ps) | not started | |
+| L2 request rate | at least 1.0 per cycle | 1.0 | bench `workload` |
+| Snoop request rate | at least 1.0 per cycle | 1.0 | bench `workload` |
+| Drain time | at most 32 cycles | 32 | every bench run that prints it |
+| Lookup latency | at most 5 cycles | 4 worst, 3 without conflict | every bench run |
+| Snoop latency | at most 5 cycles | 5 worst, 3 without conflict | every bench run |
+| Placed cells | about 50,000 | 50,639 before clock tree and hold repair | runs `place-3` |
+| SLVT share | at most 35% | 3.8% | runs `place-3` |
+| Outline | 2:1 at 54% start | core 247.86 x 123.93 um, 54.11% | runs `place-3` |
+| Routing layers | M1 to M7 | set in the flow, not routed yet | |
+| Static IR drop | at most 3% per rail | not run | |
+| Hold at FF | met | not run (no clock tree yet) | |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | see runs/ |
+| Coverage | 90% lines and branches | 99.6% lines, 97.9% branches | bench, measured by the sign-off command |
+
+Figures at placement come from the flow's own timer with ideal clocks and estimated parasitics. The SRAM
+Liberty is typical only, so every figure that depends on SRAM timing or power is an estimate.
+
+## Building
+
+Tools the project needs, all used where they are installed: the `signoff` command (the project's sign-off;
+only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, Verilator, KLayout, and rumur for the
+protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/platforms/asap7`).
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants), the flow through placement, the early sign-off on the placed database and the floorplan check |
+| `make flow` | synthesis, floorplan, macros, pins, power grid, global and detailed placement, picture |
+| `make bench` | the sign-off command's design and bench checks |
+| `make model` | both protocol models (about five minutes, outside CI) |
+
+`build/` holds every generated file; it may be a link to a folder elsewhere.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file, and the own model of the register-file macro |
+| tb/ | self-checking testbench and reference model |
+| model/ | Murphi protocol models |
+| constraints/ | SDC by mode (`func`, `shift`) |
+| flow/ | Tcl flow, one file per stage |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configuration, locked limits and pending list |
+| doc/ | specification (`interface.rst`), plan, design review |
+| runs/ | run table, run records and pictures |
