@@ -67,7 +67,9 @@
       "+test=ring",
       "+test=reset_traffic",
       "+test=reset_minimum",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=tracker",
+      "+test=banks"
     ]
   },
   "spec": "doc/interface.rst",

@@ -128,3 +128,77 @@ is outstanding.
 Modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the tester's 100 MHz clock,
 ``scan_enable`` and ``test_mode`` are 1, and the two domains have separate chains, eight on ``core_clk`` and one on
 ``ring_clk``.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long edges north and south, sized by the flow from the synthesized area so
+that standard cells, with every flop counted at its scan flop's size, plus the macros fill 54% of the core. At
+15 tracker entries that gives:
+
+======================================= ====================
+Item                                    Value
+======================================= ====================
+standard cells after scan               7,960.2 um2 (10,440 scan flops)
+macros                                  8,661.0 um2
+core needed at 54%                      30,779.9 um2
+core                                    247.86 x 123.93 um
+die                                     252.18 x 126.09 um
+start utilization                       54.11%
+======================================= ====================
+
+The twelve 256x64 macros (16.72 x 42 um, every pin on the west edge on M4) stand in six columns of two, flush with
+the north core edge. Columns are mirrored in pairs so that the pin edges of two columns face one channel, and the
+three channels (west, centre, east) are about 49 um wide. The centre channel holds table banks 0 and 1, the west
+channel counter banks 0 and 1 with table bank 2, and the east channel table bank 3 with counter banks 2 and 3,
+each bank's logic in its channel beside its pins. The queue macro sits below the centre channel with its pins
+facing west. The south band under the macros is about 40 um high and holds the pipes, the tracker and the drain
+and copy logic. A 4 um strip beside each pin edge is held at 40% density during global placement, to leave room
+for about five hold buffers on each of the 1,030 SRAM inputs (375 um2, 2.7% of the free core). The south edge
+carries 416 interface pins on M5 in the order of ``interface.rst``; ring pins are on the west edge, clock, reset and
+scan pins on the east edge.
+
+Power grid
+----------
+
+M1 and M2 carry the rails, M5 and M6 straps cross the core, and M7 straps are the block's supply pins. Nothing is
+routed above M7. Each SRAM gets its own grid of M5 straps every 2.4 um that joins its M4 supply bars. The static
+drop must stay within 3% of 0.7 V, 21 mV a rail, and the slice's own grid takes its share of the same 3%. We
+estimated the drop with the flow's grid analysis on the placed design, with 94.4 mW of Liberty power at default
+activity plus 2.0 mW for each 256x64 macro and 1.0 mW for the queue (119 mW), fed at points every 21.6 um along
+each M7 pin, where the slice's upper grid lands:
+
+================================ ========== ==========
+M5 / M6 / M7 pitch (um)          VDD drop   VSS drop
+================================ ========== ==========
+10.8 / 10.8 / 21.6               3.34%      3.98%
+5.4 / 10.8 / 21.6                3.47%      3.17%
+5.4 / 10.8 / 10.8                3.04%      2.74%
+5.4 / 5.4 / 10.8 (chosen)        1.77%      1.68%
+================================ ========== ==========
+
+The worst point is always the end of an M1 rail beside a macro keep-out, fed from one side, so the M5 and M6
+pitches matter most. The chosen grid uses about 6% of the M5 tracks, 12% of M6 and 11% of M7. The clock tree will
+add power, so we expect about 2.1%. These figures are estimates: the SRAM Liberty is typical only, and the
+sign-off command's drop analysis has not run yet.
+
+Timing budgets
+--------------
+
+=========================== ==========================================================================
+Item                        Budget
+=========================== ==========================================================================
+period                      1219.5 ps at 820 MHz, 1176.5 ps at 850 MHz
+uncertainty                 35 ps setup, 8 ps hold
+SRAM clock to output        218 ps typical, 240 ps with the 10% derate
+port paths                  the share of the period left after the interface's external budget
+match stage                 SRAM output, about 250 um of wire, tag compare and merge in one cycle
+placement milestone         slow-corner WNS within 5% of the period (61 ps)
+SLVT                        at most 35% of cells at both revisions; the base aims at 25% or less
+=========================== ==========================================================================
+
+The ECO must gain 43 ps with at most 5% of the instances (about 2,500) changed, and an LVT to SLVT swap gains
+about 4 ps at SS. A path with no slack at 820 MHz therefore needs about ten swaps, and the budget mends only a
+few hundred separate paths. The base is frozen only when a trial ECO on the routed base closes 1176.5 ps within
+the 5% limit; otherwise the base is rebuilt with more setup margin. The freeze record keeps the slack histogram
+of the routed base.

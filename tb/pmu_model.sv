@@ -130,6 +130,8 @@ package pmu_model_pkg;
     bit [31:0] data;
     bit [29:0] page;
     bit legal;
+    // sent whatever the model's doubts, where the test knows the entry's phase
+    bit forced;
     int serial;
   endclass
 

@@ -441,8 +441,8 @@ module pmu_tb;
       if (!bench.completion_presenting) begin
         return_item item;
         item = bench.pick_due(bench.completion_pending, 0);
-        while (item != null && !item.legal && (bench.model.completion_ambiguous(item.data[28:24], item.data[29]) ||
-                                               bench.too_late(item, item.data[28:24])))
+        while (item != null && !item.legal && !item.forced &&
+               (bench.model.completion_ambiguous(item.data[28:24], item.data[29]) || bench.too_late(item, item.data[28:24])))
           item = bench.pick_due(bench.completion_pending, 0);
         if (item != null) begin
           bench.completion_presenting = 1;
@@ -1987,6 +1987,297 @@ module pmu_tb;
     wait_idle();
   endtask
 
+  // Lookups just ahead of the drain with their responses stalled at random. Install 1 answers then enter every
+  // place of the response buffer, also in a cycle in which the head leaves, and wait there while their line's
+  // drain command is due.
+  task automatic drain_behind_responses(bit [29:0] page, int ready_percent);
+    bench.set_ready(PORT_L2_RESPONSE, READY_RANDOM, ready_percent);
+    make_hot(page, 2);
+    for (int k = 0; k < 1500 && !bench.model.fully_drained(page); k++) begin
+      if (bench.l2_send.size() == 0 && bench.l2_outstanding.size() < 2) begin
+        int line;
+        line = bench.below(LINES);
+        if (bench.model.drain_entry >= 0 && bench.model.drain_next_line < LINES &&
+            bench.model.tracker[bench.model.drain_entry].page == page)
+          line = bench.model.drain_next_line + bench.between(2, 6);
+        void'(bench.lookup(page, line < LINES ? line : LINES - 1));
+      end
+      tick();
+    end
+    bench.check(bench.model.fully_drained(page) || bench.model.state_now(page) == REMAPPED,
+                $sformatf("page %h not drained under stalled lookup responses", page));
+    bench.set_ready(PORT_L2_RESPONSE, READY_ALWAYS, 100);
+    wait_idle();
+  endtask
+
+  // Host-copy changes followed at once by own snoops, which answer with the host-copy bit
+  task automatic host_copy_snoops(bit [29:0] page, int base);
+    int lines[11];
+    int ops[11];
+    lines = '{base, base, base + 1, base + 7, base, base, 0, 31, 0, base + 16, base + 17};
+    ops = '{OP_RELEASE, OP_OWN, OP_RELEASE, OP_OWN, OP_READ, OP_OWN, OP_RELEASE, OP_RELEASE, OP_OWN, OP_RELEASE, OP_OWN};
+    foreach (lines[k])
+      void'(bench.snoop(page, lines[k] % LINES, ops[k]));
+  endtask
+
+  task automatic early_completions();
+    for (int entry = 0; entry < bench.model.entries; entry++)
+      for (int generation = 0; generation < 2; generation++) begin
+        return_item item;
+        item = bench.make_completion(0, 24'(bench.random32()), entry, generation, 0, 0, 0);
+        item.forced = 1;
+        bench.completion_pending.push_back(item);
+      end
+    while (bench.completion_pending.size() > 0 || bench.completion_presenting)
+      tick();
+    tick(5);
+  endtask
+
+  // Tracker: a full tracker with host-copy snoops, a refusal decided in the cycle of an error completion
+  // and completions for entries without a copy command
+  task automatic run_tracker();
+    bit [29:0] holders[$];
+    bit [29:0] failing;
+    bit [29:0] rival;
+    bit [29:0] page;
+    start_up();
+    bench.all_ready(READY_ALWAYS, 100);
+    bench.ack_delay_min = 1;
+    bench.ack_delay_max = 10;
+    bench.completion_delay_min = 3;
+    bench.completion_delay_max = 20;
+    write_ok(REG_THRESHOLD, 2);
+
+    // install 1 answers held in the response buffer ahead of their line's drain
+    for (int round = 0; round < 12; round++) begin
+      page = bench.fresh_page(round % 4, 0, 127);
+      // bit 12 of the page set, which only the drain check reads
+      page = page_from(tag_of(page) | 20'h00004, index_of(page), bank_of(page));
+      drain_behind_responses(page, 30 + 10 * (round % 6));
+    end
+
+    // every entry busy with its completion held, one of them to end in error
+    bench.completion_hold = 1;
+    for (int k = 0; k < bench.model.entries; k++)
+      holders.push_back(bench.fresh_page(bench.below(4), 0, 127));
+    failing = holders[bench.model.entries / 2];
+    bench.completion_fail[failing] = 1;
+    foreach (holders[k])
+      make_hot(holders[k], 2);
+    foreach (holders[k])
+      wait_until_copy(holders[k]);
+    bench.check(bench.model.busy_entries() == bench.model.entries, "tracker not full with every completion held");
+
+    // back-to-back snoops to every migrating page
+    foreach (holders[k])
+      host_copy_snoops(holders[k], (3 * k) % LINES);
+    while (!bench.requests_idle())
+      tick();
+
+    // a page on the failing page's slot waits at the queue head until the error completion frees both
+    rival = page_from(tag_of(failing) ^ 20'h3C3C3, index_of(failing), bank_of(failing));
+    make_hot(rival, 2);
+    tick(40);
+    bench.completion_release[failing] = 1;
+    wait_until_copy(rival);
+    bench.completion_hold = 0;
+    bench.completion_release.delete();
+    wait_idle();
+    bench.check(bench.model.state_now(failing) == HOST, "page whose copy failed is not host resident");
+    bench.check(bench.model.state_now(rival) == REMAPPED,
+                "page on the slot freed by an error completion was not migrated");
+    foreach (holders[k])
+      if (holders[k] != failing)
+        lookup_all_lines(holders[k], -1);
+
+    // completions for every entry while all are draining, then while all wait with their copy commands held
+    // back; either generation must be dropped
+    write_ok(REG_THRESHOLD, 2);
+    holders.delete();
+    bench.set_ready(PORT_DRAIN, READY_RANDOM, 0);
+    for (int k = 0; k < bench.model.entries; k++) begin
+      holders.push_back(bench.fresh_page(bench.below(4), 0, 127));
+      make_hot(holders[k], 2);
+    end
+    tick(100);
+    early_completions();
+    bench.set_ready(PORT_COPY, READY_RANDOM, 0);
+    bench.set_ready(PORT_DRAIN, READY_ALWAYS, 100);
+    foreach (holders[k])
+      wait_until_drained(holders[k]);
+    tick(20);
+    early_completions();
+    bench.set_ready(PORT_COPY, READY_ALWAYS, 100);
+    wait_idle();
+    foreach (holders[k])
+      bench.check(bench.model.state_now(holders[k]) == REMAPPED,
+                  $sformatf("page %h did not commit after completions sent ahead of its copy", holders[k]));
+    bench.check(bench.model.completion_drops == 4 * bench.model.entries,
+                $sformatf("model counts %0d dropped completions, expected %0d", bench.model.completion_drops,
+                          4 * bench.model.entries));
+    check_statistics(1, 0, 0, 0);
+  endtask
+
+  // Counter replacement: a free entry first, else the lower count, entry 0 on a tie
+  task automatic replacement_case(int bank, int pattern);
+    bit [29:0] pages[3];
+    int steps[$];
+    int winner;
+    pages[0] = bench.fresh_page(bank, 0, 127);
+    pages[1] = page_from(tag_of(pages[0]) ^ 20'h11111, index_of(pages[0]), 2'(bank));
+    pages[2] = page_from(tag_of(pages[0]) ^ 20'h22222, index_of(pages[0]), 2'(bank));
+    case (pattern)
+      // the lower count, in entry 1, is replaced
+      0: begin
+        steps = '{0, 0, 0, 1, 1, 2, 0, 0};
+        winner = 0;
+      end
+      // a tie replaces entry 0
+      1: begin
+        steps = '{0, 0, 1, 1, 2, 1, 1, 1};
+        winner = 1;
+      end
+      // the lower count, in entry 0, is replaced
+      default: begin
+        steps = '{0, 1, 1, 1, 2, 1, 1};
+        winner = 1;
+      end
+    endcase
+    foreach (steps[k])
+      void'(bench.lookup(pages[steps[k]], bench.below(LINES)));
+    wait_idle();
+    for (int k = 0; k < 3; k++)
+      if (k == winner)
+        bench.check(bench.model.state_now(pages[k]) == REMAPPED,
+                    $sformatf("bank %0d case %0d: page %h did not reach the threshold", bank, pattern, pages[k]));
+      else
+        bench.check(bench.model.pages[pages[k]].epochs.size() == 1,
+                    $sformatf("bank %0d case %0d: page %h was migrated", bank, pattern, pages[k]));
+  endtask
+
+  // Line-state changes on seven remapped pages of one bank in back-to-back cycles
+  task automatic buffer_fill(int bank);
+    bit [29:0] pages[$];
+    write_ok(REG_THRESHOLD, 1);
+    for (int k = 0; k < 7; k++) begin
+      pages.push_back(bench.fresh_page(bank, 0, 127));
+      make_hot(pages[k], 1);
+    end
+    foreach (pages[k])
+      wait_until_state(pages[k], REMAPPED);
+    write_ok(REG_THRESHOLD, 0);
+    for (int round = 0; round < 8; round++) begin
+      // own then release on the same lines, so that every snoop changes its line
+      foreach (pages[k]) begin
+        void'(bench.snoop(pages[k], (round / 2 * 5 + k) % LINES, round % 2 == 0 ? OP_OWN : OP_RELEASE));
+        // later rounds keep the bank busy with lookups as well
+        if (round >= 4)
+          void'(bench.lookup(pages[(k + round) % pages.size()], bench.below(LINES)));
+      end
+      while (!bench.requests_idle())
+        tick();
+      foreach (pages[k])
+        void'(bench.lookup(pages[k], (round / 2 * 5 + k) % LINES));
+      while (!bench.requests_idle())
+        tick();
+    end
+    foreach (pages[k])
+      lookup_all_lines(pages[k], -1);
+  endtask
+
+  // A commit, then a release, in a bank read in every cycle by one pipe or the other, or by both at once
+  task automatic writes_under_traffic(int bank, bit both);
+    bit [29:0] held;
+    request_item items[$];
+    longint committed;
+    longint visible;
+    int other;
+    write_ok(REG_THRESHOLD, 1);
+    bench.completion_hold = 1;
+    held = bench.fresh_page(bank, 0, 127);
+    make_hot(held, 1);
+    wait_until_copy(held);
+    write_ok(REG_THRESHOLD, 0);
+    for (int k = 0; k < 300; k++) begin
+      if (k == 60)
+        bench.completion_release[held] = 1;
+      other = (bank + 1 + bench.below(3)) % 4;
+      if (k % 2 == 0) begin
+        items.push_back(bench.lookup(held, bench.below(LINES)));
+        void'(bench.snoop(both ? page_from(20'(bench.random32()), 8'(bench.between(128, 255)), 2'(bank)) :
+                          bench.cold_page(other), bench.below(LINES), OP_READ));
+      end else begin
+        void'(bench.lookup(both ? held : bench.cold_page(other), bench.below(LINES)));
+        void'(bench.snoop(page_from(20'(bench.random32()), 8'(bench.between(128, 255)), 2'(bank)), bench.below(LINES),
+                          OP_READ));
+      end
+      tick();
+    end
+    wait_idle();
+    bench.completion_hold = 0;
+    bench.completion_release.delete();
+    committed = bench.model.pages[held].committed_at;
+    visible = 0;
+    foreach (items[k]) begin
+      if (items[k].response[17:16] != REMAPPED && items[k].accepted_at - committed > visible)
+        visible = items[k].accepted_at - committed;
+      if (items[k].accepted_at >= committed + 32)
+        bench.check(items[k].response[17:16] == REMAPPED,
+                    $sformatf("lookup accepted %0d cycles after the completion in bank %0d does not see the commit",
+                              items[k].accepted_at - committed, bank));
+    end
+    if (both)
+      $display("bank %0d read by both pipes in every cycle: commit seen %0d cycles after the completion", bank, visible + 1);
+    else
+      $display("bank %0d read by one pipe in every cycle: commit seen %0d cycles after the completion", bank, visible + 1);
+
+    // release under the same load, with no lookup of the page
+    fork
+      for (int k = 0; k < 900; k++) begin
+        other = (bank + 1 + bench.below(3)) % 4;
+        void'(bench.lookup(k % 2 == 0 || both ? bench.cold_page(bank) : bench.cold_page(other), bench.below(LINES)));
+        void'(bench.snoop(k % 2 == 1 || both ? page_from(20'(bench.random32()), 8'(bench.between(128, 255)), 2'(bank)) :
+                          bench.cold_page(other), bench.below(LINES), OP_READ));
+        tick();
+      end
+      begin
+        bit [31:0] value;
+        bit error;
+        bit lost;
+        tick(40);
+        write_ok(REG_RELEASE, held);
+        ring_tick(10);
+        reg_read(REG_STATUS, value, error, lost);
+        bench.check(!error && !lost && !value[9], $sformatf("release in bank %0d still pending under traffic (STATUS %h)",
+                                                              bank, value));
+      end
+    join
+    wait_idle();
+    wait_release_done();
+    lookup_all_lines(held, -1);
+  endtask
+
+  // Table banks: counter replacement, the line-state buffer full, and table writes under load
+  task automatic run_banks();
+    start_up();
+    bench.all_ready(READY_ALWAYS, 100);
+    bench.ack_delay_min = 1;
+    bench.ack_delay_max = 10;
+    bench.completion_delay_min = 3;
+    bench.completion_delay_max = 20;
+    write_ok(REG_THRESHOLD, 5);
+    for (int bank = 0; bank < 4; bank++)
+      for (int pattern = 0; pattern < 3; pattern++)
+        replacement_case(bank, pattern);
+    for (int bank = 0; bank < 4; bank++)
+      buffer_fill(bank);
+    for (int bank = 0; bank < 4; bank++) begin
+      writes_under_traffic(bank, 0);
+      writes_under_traffic(bank, 1);
+    end
+    check_statistics(1, 0, 0, 0);
+  endtask
+
   // Watchdog, at about three times the longest run
   initial begin
     real limit;
@@ -2150,6 +2441,8 @@ module pmu_tb;
       "reset_traffic": run_reset_traffic();
       "reset_minimum": run_reset_minimum();
       "reset_sweep": run_reset_sweep();
+      "tracker": run_tracker();
+      "banks": run_banks();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
 

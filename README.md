@@ -19,16 +19,16 @@ signoff/pending.
 
 | Target | Specification | Measured | Commit and run |
 |---|---|---|---|
-| Core clock, base | 820 MHz (1219.5 ps) | placed WNS +5.8 ps, TNS 0, slow corner, ideal clocks, OCV and uncertainty in | runs `place-3` |
+| Core clock, base | 820 MHz (1219.5 ps) | placed WNS +5.8 ps, TNS 0, slow corner, ideal clocks, OCV and uncertainty in | c9756fc, run `place-3` |
 | Core clock, ECO | 850 MHz (1176.5 ps) | not started | |
 | L2 request rate | at least 1.0 per cycle | 1.0 | bench `workload` |
 | Snoop request rate | at least 1.0 per cycle | 1.0 | bench `workload` |
 | Drain time | at most 32 cycles | 32 | every bench run that prints it |
 | Lookup latency | at most 5 cycles | 4 worst, 3 without conflict | every bench run |
 | Snoop latency | at most 5 cycles | 5 worst, 3 without conflict | every bench run |
-| Placed cells | about 50,000 | 50,639 before clock tree and hold repair | runs `place-3` |
-| SLVT share | at most 35% | 3.8% | runs `place-3` |
-| Outline | 2:1 at 54% start | core 247.86 x 123.93 um, 54.11% | runs `place-3` |
+| Placed cells | about 50,000 | 50,639 before clock tree and hold repair | c9756fc, run `place-3` |
+| SLVT share | at most 35% | 3.8% | c9756fc, run `place-3` |
+| Outline | 2:1 at 54% start | core 247.86 x 123.93 um, 54.11% | c9756fc, run `place-3` |
 | Routing layers | M1 to M7 | set in the flow, not routed yet | |
 | Static IR drop | at most 3% per rail | not run | |
 | Hold at FF | met | not run (no clock tree yet) | |
