@@ -86,13 +86,13 @@ model:
 # ---------------------------------------------------------------------------
 # Sign-off
 
-# Function checks of the sign-off command: lock, design, bench and mutants
+# Function checks of the sign-off command: lock, design, bench, coverage and mutants
 .PHONY: bench function
 bench:
 	signoff run signoff/pmu.toml --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run signoff/pmu.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/pmu.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # ---------------------------------------------------------------------------
 # Continuous integration: function checks, the flow through placement, the

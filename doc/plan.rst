@@ -43,7 +43,11 @@ Table clear                  ``table_clear``         writes zero to every SRAM w
 Wrappers                     ``sram_256x64``, ``regfile_64x64``, ``clock_gate``, ``synchronizer``, ``reset_synchronizer``
 ============================ ======================= ===========================================================
 
-The sizing parameter is ``TRACKER_ENTRIES`` on ``pmu`` (planned 16, accepted 8 to 24).
+The sizing parameter is ``TRACKER_ENTRIES`` on ``pmu`` (planned 16, accepted 8 to 24). Each entry costs about
+1,130 cells: trial syntheses gave 43,673 cells at 8 entries, 52,576 at 16 and 61,774 at 24. At 16 entries the
+placed design held 51,271 cells, so we set 15, which placed at 50,639 cells, the nearest to the planned 50,000.
+Hold buffers and the clock tree are not in that count yet; the planned size counts about five hold buffers on
+each SRAM input, and the depth is set again from the cell count of the first routed pass.
 
 Memories
 --------

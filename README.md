@@ -21,19 +21,19 @@ signoff/pending.
 |---|---|---|---|
 | Core clock, base | 820 MHz (1219.5 ps) | placed WNS +5.8 ps, TNS 0, slow corner, ideal clocks, OCV and uncertainty in | c9756fc, run `place-3` |
 | Core clock, ECO | 850 MHz (1176.5 ps) | not started | |
-| L2 request rate | at least 1.0 per cycle | 1.0 | bench `workload` |
-| Snoop request rate | at least 1.0 per cycle | 1.0 | bench `workload` |
-| Drain time | at most 32 cycles | 32 | every bench run that prints it |
-| Lookup latency | at most 5 cycles | 4 worst, 3 without conflict | every bench run |
-| Snoop latency | at most 5 cycles | 5 worst, 3 without conflict | every bench run |
+| L2 request rate | at least 1.0 per cycle | 1.0 | 01d6cdb, bench `workload` |
+| Snoop request rate | at least 1.0 per cycle | 1.0 | 01d6cdb, bench `workload` |
+| Drain time | at most 32 cycles | 32 | 01d6cdb, every bench run that prints it |
+| Lookup latency | at most 5 cycles | 4 worst, 3 without conflict | 01d6cdb, every bench run |
+| Snoop latency | at most 5 cycles | 5 worst, 3 without conflict | 01d6cdb, every bench run |
 | Placed cells | about 50,000 | 50,639 before clock tree and hold repair | c9756fc, run `place-3` |
 | SLVT share | at most 35% | 3.8% | c9756fc, run `place-3` |
 | Outline | 2:1 at 54% start | core 247.86 x 123.93 um, 54.11% | c9756fc, run `place-3` |
 | Routing layers | M1 to M7 | set in the flow, not routed yet | |
 | Static IR drop | at most 3% per rail | not run | |
 | Hold at FF | met | not run (no clock tree yet) | |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | see runs/ |
-| Coverage | 90% lines and branches | 99.6% lines, 97.9% branches | bench, measured by the sign-off command |
+| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20); both survivors are unobservable at the ports | 01d6cdb, `make function` |
+| Coverage | 90% lines and branches | 99.6% lines, 98.6% branches | 01d6cdb, `signoff run --only coverage` |
 
 Figures at placement come from the flow's own timer with ideal clocks and estimated parasitics. The SRAM
 Liberty is typical only, so every figure that depends on SRAM timing or power is an estimate.
@@ -46,7 +46,7 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants), the flow through placement, the early sign-off on the placed database and the floorplan check |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement, the early sign-off on the placed database and the floorplan check |
 | `make flow` | synthesis, floorplan, macros, pins, power grid, global and detailed placement, picture |
 | `make bench` | the sign-off command's design and bench checks |
 | `make model` | both protocol models (about five minutes, outside CI) |
@@ -66,3 +66,22 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 | signoff/ | sign-off configuration, locked limits and pending list |
 | doc/ | specification (`interface.rst`), plan, design review |
 | runs/ | run table, run records and pictures |
+
+## Open items
+
+- Clock trees, hold repair at FF (SRAM inputs and shift paths), routing, GDS, hand-off views and the whole
+  sign-off run in both modes are not done. signoff/pending lists every check that cannot pass until then.
+- The 850 MHz ECO revision has not started.
+- The scan shift simulation through every chain and the four-state Icarus run are not written yet.
+- ``l2_rsp_ready`` drives about 17 gates of pipe logic before a register. Placement needs one setup repair pass
+  for it (run `place-3`), and the plan asks for every input to be registered at the port.
+- The clock gate wrapper uses the RVT integrated clock gate, while flops and clock buffers are LVT.
+  ``ring_node`` and ``pmu_registers`` use plain enable flops without clock gates.
+- The register file has no debug access to the tables, which the plan mentions.
+- A queue drop that finds the eight-entry count-clear buffer full loses its count clear (stated in the
+  specification).
+- With one seed, the bench takes a different number of cycles on the RTL and on the RTL as Yosys reads it
+  (for example 5,481 and 5,817 cycles in run `returns`). Both pass; the cause is not known.
+- Mutant survivor 109 (a counter word with one tag in both entries) is argued unreachable by hand, not proved.
+- Drop and power figures in doc/plan.rst come from the flow's own estimate; the sign-off command's power and
+  drop checks have not run.
