@@ -73,10 +73,10 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
   sign-off run in both modes are not done. signoff/pending lists every check that cannot pass until then.
 - The 850 MHz ECO revision has not started.
 - The scan shift simulation through every chain and the four-state Icarus run are not written yet.
-- ``l2_rsp_ready`` drives about 17 gates of pipe logic before a register. Placement needs one setup repair pass
+- `l2_rsp_ready` drives about 17 gates of pipe logic before a register. Placement needs one setup repair pass
   for it (run `place-3`), and the plan asks for every input to be registered at the port.
 - The clock gate wrapper uses the RVT integrated clock gate, while flops and clock buffers are LVT.
-  ``ring_node`` and ``pmu_registers`` use plain enable flops without clock gates.
+  `ring_node` and `pmu_registers` use plain enable flops without clock gates.
 - The register file has no debug access to the tables, which the plan mentions.
 - A queue drop that finds the eight-entry count-clear buffer full loses its count clear (stated in the
   specification).
