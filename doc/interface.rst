@@ -215,15 +215,15 @@ Lookup
 Every accepted L2 request is answered with one lookup response. The outcome depends on the page state at the
 moment of its match, which lies between acceptance and response.
 
-============ ============================ ========== ======= ==========
-Page state   Condition                    line_state install frame
-============ ============================ ========== ======= ==========
-host         none                         0          1       0
-migrating    drain for the line not issued 0         1       0
-migrating    drain for the line issued     0         0       0
-remapped     line device or shared        recorded   1       remap frame
-remapped     line owned                   2          0       remap frame
-============ ============================ ========== ======= ==========
+============ ============================== ========== ======= ===========
+Page state   Condition                      line_state install frame
+============ ============================== ========== ======= ===========
+host         none                           0          1       0
+migrating    drain for the line not issued  0          1       0
+migrating    drain for the line issued      0          0       0
+remapped     line device or shared          recorded   1       remap frame
+remapped     line owned                     2          0       remap frame
+============ ============================== ========== ======= ===========
 
 A lookup changes no table. A lookup of a host-resident page is counted toward nomination (see below) when
 ``CONTROL.count`` is 1. Lookups of migrating and remapped pages are not counted.

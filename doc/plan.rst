@@ -40,7 +40,7 @@ Copy and commit              ``copy_commit``         copy commands, completions,
 Register file                ``pmu_registers``       control, threshold, status and statistics registers
 Register ring node           ``ring_node``           ring packets on ``ring_clk`` and the crossing into the core
 Table clear                  ``table_clear``         writes zero to every SRAM word after a core reset
-Wrappers                     ``sram_256x64``, ``regfile_64x64``, ``clock_gate``, ``synchronizer``, ``reset_synchronizer``
+Wrappers                     (five modules)          ``sram_256x64``, ``regfile_64x64``, ``clock_gate``, ``synchronizer``, ``reset_synchronizer``
 ============================ ======================= ===========================================================
 
 The sizing parameter is ``TRACKER_ENTRIES`` on ``pmu`` (planned 16, accepted 8 to 24). Each entry costs about
@@ -52,14 +52,14 @@ each SRAM input, and the depth is set again from the cell count of the first rou
 Memories
 --------
 
-================= ==================== ===== =============================================================
-Memory            Macro                Count Word
-================= ==================== ===== =============================================================
-Counter banks     ``fakeram_256x64``   4     two entries of {20-bit tag, 12-bit count}
-Remap banks       ``fakeram_256x64``   4     [63] valid, [43:24] tag, [23:0] device frame
-Line-state banks  ``fakeram_256x64``   4     2 bits for each of the 32 lines of the remapped page
-Hot-page queue    ``fakeregfile_64x64`` 1    one nominated page
-================= ==================== ===== =============================================================
+================= ===================== ===== =============================================================
+Memory            Macro                 Count Word
+================= ===================== ===== =============================================================
+Counter banks     ``fakeram_256x64``    4     two entries of {20-bit tag, 12-bit count}
+Remap banks       ``fakeram_256x64``    4     [63] valid, [43:24] tag, [23:0] device frame
+Line-state banks  ``fakeram_256x64``    4     2 bits for each of the 32 lines of the remapped page
+Hot-page queue    ``fakeregfile_64x64`` 1     one nominated page
+================= ===================== ===== =============================================================
 
 The twelve 256x64 macros are single ported and have no write mask, so every partial update is a
 read-modify-write of the whole word. Each macro clock comes from its own clock gate, enabled by its chip
