@@ -83,6 +83,11 @@ model:
 # ---------------------------------------------------------------------------
 # Testbench
 
+# Four-state run of the RTL: no unknown control output after reset
+.PHONY: reset-x
+reset-x:
+	scripts/check_reset_x.sh
+
 # ---------------------------------------------------------------------------
 # Sign-off
 
