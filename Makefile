@@ -100,13 +100,14 @@ function:
 	signoff run signoff/pmu.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # ---------------------------------------------------------------------------
-# Continuous integration: function checks, the flow through placement, the
-# early sign-off on the placed database and the floorplan check
+# Continuous integration: function checks, the four-state reset run, the flow
+# through placement, the early sign-off on the placed database and the floorplan
+# check
 
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
-	for step in function place early check-floorplan; do \
+	for step in function reset-x place early check-floorplan; do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
 	done; \

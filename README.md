@@ -46,9 +46,10 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement, the early sign-off on the placed database and the floorplan check |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the four-state reset run, the flow through placement, the early sign-off on the placed database and the floorplan check |
 | `make flow` | synthesis, floorplan, macros, pins, power grid, global and detailed placement, picture |
 | `make bench` | the sign-off command's design and bench checks |
+| `make reset-x` | four-state Icarus run: no unknown control output after reset |
 | `make model` | both protocol models (about five minutes, outside CI) |
 
 `build/` holds every generated file; it may be a link to a folder elsewhere.
@@ -72,7 +73,7 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 - Clock trees, hold repair at FF (SRAM inputs and shift paths), routing, GDS, hand-off views and the whole
   sign-off run in both modes are not done. signoff/pending lists every check that cannot pass until then.
 - The 850 MHz ECO revision has not started.
-- The scan shift simulation through every chain and the four-state Icarus run are not written yet.
+- The scan shift simulation through every chain is not written yet.
 - `l2_rsp_ready` drives about 17 gates of pipe logic before a register. Placement needs one setup repair pass
   for it (run `place-3`), and the plan asks for every input to be registered at the port.
 - The clock gate wrapper uses the RVT integrated clock gate, while flops and clock buffers are LVT.
