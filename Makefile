@@ -19,10 +19,10 @@ RTL := $(shell grep -o '"rtl/[^"]*\.sv"' $(DESIGN_JSON) 2>/dev/null | tr -d '"')
 SETUP := flow/setup.tcl
 SDC := constraints/func.sdc
 
-.PHONY: flow synth floorplan global place picture check-floorplan early clean-flow
+.PHONY: flow synth floorplan global place cts picture check-floorplan early clean-flow
 
 # ---------------------------------------------------------------------------
-# Flow: synthesis through detailed placement
+# Flow: synthesis through the clock tree
 
 flow: place picture
 
@@ -30,6 +30,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 global: $(BUILD)/3_1_global.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
 picture: $(BUILD)/3_place.png
 
 $(LOGS):
@@ -55,6 +56,9 @@ $(BUILD)/3_1_global.odb: flow/global_placement.tcl flow/scan.tcl $(SETUP) $(SDC)
 
 $(BUILD)/3_place.odb: flow/detailed_placement.tcl $(SETUP) $(SDC) $(BUILD)/3_1_global.odb | $(LOGS)
 	$(OPENROAD) flow/detailed_placement.tcl 2>&1 | tee $(LOGS)/3_2_detailed.log
+
+$(BUILD)/4_cts.odb: flow/clock_tree.tcl $(SETUP) $(SDC) $(BUILD)/3_place.odb | $(LOGS)
+	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/4_cts.log > /dev/null
 
 $(BUILD)/3_place.png: flow/picture.py $(BUILD)/3_place.odb
 	$(KLAYOUT) -rd def_file=$(BUILD)/3_place.def -rd png_file=$@ -r flow/picture.py

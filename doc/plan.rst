@@ -206,3 +206,18 @@ about 4 ps at SS. A path with no slack at 820 MHz therefore needs about ten swap
 few hundred separate paths. The base is frozen only when a trial ECO on the routed base closes 1176.5 ps within
 the 5% limit; otherwise the base is rebuilt with more setup margin. The freeze record keeps the slack histogram
 of the routed base.
+
+Clock tree
+----------
+
+The clock tree is built after placement for ``core_clk`` and ``ring_clk`` from LVT BUFx12 buffers only. We estimate
+its wires on M5 rather than with the platform's average clock wire, because M5 has 19 ohm/um against the
+platform's 51. Every flop and every one of the 170 clock gates is a leaf of the tree, and the tree builder adds
+delay buffers in front of gates whose own branches are short, so that gated and free flops are clocked together.
+Each SRAM clock pin, and each of the queue macro's two pins (``wclk`` and ``rclk``), is driven only by its own
+clock gate. We disconnect those pins before the tree is built, so that the tree builder does not give them a
+separate macro tree, and reconnect them afterwards. The SRAM gates are LVT ICGx4, because the synthesized ICGx1
+took 90 ps to drive a macro pin and clocked the SRAMs well after their flops. The two queue pins reach the macro
+at the same time. After the tree the port budgets are read again against the measured clock arrival, and setup
+and hold are repaired with the slow and fast corners both loaded and a 5 ps hold margin. Run ``cts-2`` in runs/
+gives the figures; three SRAMs are still clocked 60 to 70 ps early at the fast corner.

@@ -3,7 +3,8 @@ Runs
 
 Every run of the flow that decided something. Slack figures are the flow's own, at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, 35 ps setup and 8 ps hold uncertainty and ideal clocks, on
-estimated parasitics. Overflow and DRC come from routing, which no run has reached yet.
+estimated parasitics; from the clock tree on, clocks are propagated and hold is read at the fast corner (FF).
+Overflow and DRC come from routing, which no run has reached yet. n/r marks a figure that was not recorded.
 
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 Run       Stage reached                  WNS (ps)   TNS (ps)  Hold (ps) Overflow  DRC      Cells Cell area (um2)
@@ -11,6 +12,8 @@ Run       Stage reached                  WNS (ps)   TNS (ps)  Hold (ps) Overflow
 place-1   detailed placement             -130.6     -9450.0   11.8      n/a       n/a      50183 7613.5
 place-2   detailed placement             -3.3       -3.9      40.1      n/a       n/a      51271 8079.9
 place-3   detailed placement             +5.8       0.0       40.2      n/a       n/a      50639 8000.7
+cts-1     clock tree, setup and hold     -18.1      n/r       n/r       n/a       n/a      n/r   n/r
+cts-2     clock tree, setup and hold     +4.7       0.0       -0.6      n/a       n/a      58587 8822.8
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -57,3 +60,42 @@ response buffer:
 SLVT is 3.8% of cells, LVT 29.3% and RVT 67.0%. Start utilization is 54.11% on a core of 247.86 x 123.93 um.
 Clock tree, hold repair (about five buffers for each of the 1,030 SRAM inputs) and routing are not done yet, so
 neither hold nor the final cell count is measured.
+
+cts-1 and cts-2
+---------------
+
+The clock tree stage reads ``3_place.odb`` with the slow and fast Liberty loaded, estimates clock wires on M5,
+builds a BUFx12 LVT tree with the SRAM clock pins disconnected (so the tree builder does not give them a
+separate macro tree), reconnects them, reads the SDC again against the built tree and repairs setup, then hold
+with a 5 ps margin.
+
+In cts-1 the SRAM clock gates were still the synthesized ICGx1 (RVT), which took 92 ps to drive a macro pin. The
+SRAMs were clocked about 100 ps after their flops, hold repair needed 7,569 buffers and, allowed to cost setup,
+left setup at -18.1 ps. In cts-2 the fourteen SRAM and queue clock gates are swapped to LVT ICGx4 and hold repair
+may no longer cost setup slack.
+
+================================ ============ ============
+Figure                           cts-1        cts-2
+================================ ============ ============
+setup worst slack, slow          -18.1 ps     +4.7 ps
+hold worst slack, fast           not met      -0.6 ps
+hold buffers added               7,569        5,690
+cells                            n/r          58,587
+================================ ============ ============
+
+Clock latency in cts-2 (mean of early and late arrival, ps):
+
+=================== ============================== ===========================
+Corner              port registers, mean (spread)  SRAM pins, mean (min, max)
+=================== ============================== ===========================
+core_clk, slow      416.0 (64.4)                   368.0 (294.1, 413.5)
+core_clk, fast      254.5 (49.3)                   224.7 (177.8, 247.7)
+ring_clk, slow      99.7 (4.6)                     none
+=================== ============================== ===========================
+
+Three SRAMs (counter bank 2 and the remap SRAMs of table banks 1 and 3) are clocked 60 to 70 ps ahead of the flops
+at the fast corner; the other ten are within about 30 ps. The worst port register lies 35.9 ps from the mean at
+the slow corner, over the 30 ps that the sign-off command allows at ports on ASAP7. Hold misses by 0.6 ps on input
+ports (``snoop_req_data`` into the snoop skid buffer) after the final legalization. Most hold buffers sit on scan
+inputs, which functional mode still times, so the count is above the plan's estimate of five per SRAM input and
+the cell count rises to 58,587. None of this has been judged by the sign-off command yet.
