@@ -11,8 +11,8 @@ then to be taken to 850 MHz by timing ECO.
 The picture is the placed design of run `place-3` (see runs/). Macros stand in columns along the north edge with
 their pins facing three logic channels, and every wide interface has its pins on the south edge.
 
-**Status: not signed off.** The RTL, testbench, protocol models and the flow through detailed placement are in.
-Clock tree, routing, GDS, the whole sign-off run and the 850 MHz ECO are not done yet. Open items stand in
+**Status: not signed off.** The RTL, testbench, protocol models and the flow through the clock tree are in.
+Routing, GDS, the whole sign-off run and the 850 MHz ECO are not done yet. Open items stand in
 signoff/pending.
 
 ## Targets and results
@@ -26,12 +26,12 @@ signoff/pending.
 | Drain time | at most 32 cycles | 32 | 01d6cdb, every bench run that prints it |
 | Lookup latency | at most 5 cycles | 4 worst, 3 without conflict | 01d6cdb, every bench run |
 | Snoop latency | at most 5 cycles | 5 worst, 3 without conflict | 01d6cdb, every bench run |
-| Placed cells | about 50,000 | 50,639 before clock tree and hold repair | c9756fc, run `place-3` |
+| Placed cells | about 50,000 | 50,639 at placement; 58,587 after the clock tree and 5,690 hold buffers | c9756fc, run `place-3`; b095b9b, run `cts-2` |
 | SLVT share | at most 35% | 3.8% | c9756fc, run `place-3` |
 | Outline | 2:1 at 54% start | core 247.86 x 123.93 um, 54.11% | c9756fc, run `place-3` |
 | Routing layers | M1 to M7 | set in the flow, not routed yet | |
 | Static IR drop | at most 3% per rail | not run | |
-| Hold at FF | met | not run (no clock tree yet) | |
+| Hold at FF | met | -0.6 ps after the clock tree, flow's own timer | b095b9b, run `cts-2` |
 | Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20); both survivors are unobservable at the ports | 01d6cdb, `make function` |
 | Coverage | 90% lines and branches | 99.6% lines, 98.6% branches | 01d6cdb, `signoff run --only coverage` |
 
@@ -48,6 +48,7 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 |---|---|
 | `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the four-state reset run, the flow through placement, the early sign-off on the placed database and the floorplan check |
 | `make flow` | synthesis, floorplan, macros, pins, power grid, global and detailed placement, picture |
+| `make cts` | clock tree, setup and hold repair |
 | `make bench` | the sign-off command's design and bench checks |
 | `make reset-x` | four-state Icarus run: no unknown control output after reset |
 | `make model` | both protocol models (about five minutes, outside CI) |
@@ -70,8 +71,12 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 
 ## Open items
 
-- Clock trees, hold repair at FF (SRAM inputs and shift paths), routing, GDS, hand-off views and the whole
-  sign-off run in both modes are not done. signoff/pending lists every check that cannot pass until then.
+- Routing, GDS, hand-off views and the whole sign-off run in both modes are not done. signoff/pending lists every
+  check that cannot pass until then.
+- After the clock tree (run `cts-2`), hold misses by 0.6 ps at FF, three SRAMs are clocked 60 to 70 ps ahead of
+  the flops, the worst port register is 35.9 ps from the mean (the sign-off command allows 30), and most of the
+  5,690 hold buffers sit on scan inputs. With them the design has 58,587 cells against the planned 50,000, so
+  the tracker depth and the scan hold repair are to be revisited.
 - The 850 MHz ECO revision has not started.
 - The scan shift simulation through every chain is not written yet.
 - `l2_rsp_ready` drives about 17 gates of pipe logic before a register. Placement needs one setup repair pass
