@@ -1,0 +1,415 @@
+#!/usr/bin/env python3
+"""Check the block's Liberty views against the top module's ports and against each other."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+CORNER_ORDER = ["FF", "TT", "SS"]
+
+# Port groups of pmu
+CLOCK_PORTS = {"core_clk", "ring_clk"}
+RING_PORTS = re.compile(r"^(ring_.*|scan_in\[8\]|scan_out\[8\])$")
+# Held by case analysis in the functional SDC, so the views carry no arcs
+CONSTANT_PORTS = {"scan_enable", "test_mode"}
+# Asynchronous resets, released from hold checks in the functional SDC
+RESET_PORTS = {"core_rst_n", "ring_rst_n"}
+
+SETUP_TYPES = {"setup_rising", "recovery_rising"}
+HOLD_TYPES = {"hold_rising", "removal_rising"}
+
+
+class ViewError(Exception):
+    pass
+
+
+# Liberty reading
+
+def liberty_tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = text.replace("\\\n", " ")
+    pattern = re.compile(r'"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
+    return pattern.findall(text)
+
+
+def unquote(token):
+    if len(token) >= 2 and token[0] == '"' and token[-1] == '"':
+        return token[1:-1]
+    return token
+
+
+def parse_group(tokens, position, kind, args):
+    group = {"kind": kind, "args": args, "attrs": {}, "groups": []}
+    while position < len(tokens):
+        token = tokens[position]
+        if token == "}":
+            return group, position + 1
+        if token == ";":
+            position += 1
+            continue
+        name = token
+        following = tokens[position + 1] if position + 1 < len(tokens) else ""
+        if following == ":":
+            group["attrs"][name] = unquote(tokens[position + 2])
+            position += 3
+        elif following == "(":
+            position += 2
+            values = []
+            while tokens[position] != ")":
+                if tokens[position] != ",":
+                    values.append(unquote(tokens[position]))
+                position += 1
+            position += 1
+            if position < len(tokens) and tokens[position] == "{":
+                child, position = parse_group(tokens, position + 1, name, values)
+                group["groups"].append(child)
+            else:
+                group["attrs"].setdefault(name, values)
+        else:
+            raise ViewError(f"unexpected '{name}' before '{following}'")
+    raise ViewError(f"group {kind} is not closed")
+
+
+def read_liberty(path):
+    tokens = liberty_tokens(Path(path).read_text())
+    if len(tokens) < 5 or tokens[0] != "library" or tokens[1] != "(":
+        raise ViewError("not a Liberty library")
+    name = unquote(tokens[2])
+    library, _ = parse_group(tokens, 5, "library", [name])
+    return library
+
+
+def children(group, kind):
+    return [child for child in group["groups"] if child["kind"] == kind]
+
+
+def table_values(group):
+    values = group["attrs"].get("values")
+    if values is None:
+        return []
+    numbers = []
+    for row in values:
+        numbers.extend(float(item) for item in row.split(","))
+    return numbers
+
+
+def bus_bits(library, bus):
+    type_name = bus["attrs"].get("bus_type")
+    for bus_type in children(library, "type"):
+        if bus_type["args"] and bus_type["args"][0] == type_name:
+            first = int(bus_type["attrs"]["bit_from"])
+            last = int(bus_type["attrs"]["bit_to"])
+            step = 1 if last >= first else -1
+            return [f"{bus['args'][0]}[{bit}]" for bit in range(first, last + step, step)]
+    raise ViewError(f"bus {bus['args'][0]} has no type {type_name}")
+
+
+def liberty_pins(library, cell):
+    """Each pin bit with its direction, clock flag and timing groups."""
+    pins = {}
+
+    def add(pin, inherited):
+        name = pin["args"][0]
+        attrs = dict(inherited["attrs"]) if inherited else {}
+        attrs.update(pin["attrs"])
+        timing = children(pin, "timing") or (children(inherited, "timing") if inherited else [])
+        pins[name] = {
+            "direction": attrs.get("direction", ""),
+            "clock": attrs.get("clock", "false") == "true",
+            "timing": timing,
+        }
+
+    for pin in children(cell, "pin"):
+        add(pin, None)
+    for bus in children(cell, "bus"):
+        nested = children(bus, "pin")
+        if nested:
+            for pin in nested:
+                add(pin, bus)
+        else:
+            for bit in bus_bits(library, bus):
+                add({"args": [bit], "attrs": {}, "groups": []}, bus)
+    return pins
+
+
+# RTL reading
+
+def balanced(text, start):
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "(":
+            depth += 1
+        elif text[index] == ")":
+            depth -= 1
+            if depth == 0:
+                return index
+    raise ViewError("unbalanced parentheses")
+
+
+def rtl_ports(path, top):
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    match = re.search(rf"\bmodule\s+{re.escape(top)}\b", text)
+    if not match:
+        raise ViewError(f"{path}: no module {top}")
+    position = match.end()
+    header = re.compile(r"\s*#\s*\(")
+    found = header.match(text, position)
+    if found:
+        position = balanced(text, found.end() - 1) + 1
+    opening = text.index("(", position)
+    port_list = text[opening + 1:balanced(text, opening)]
+
+    declaration = re.compile(
+        r"^(?:(input|output|inout)\s+)?(?:(?:logic|wire|reg|var|signed|unsigned)\s+)*"
+        r"(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(\w+)$")
+    ports = {}
+    direction = None
+    for item in port_list.split(","):
+        item = " ".join(item.split())
+        if not item:
+            continue
+        found = declaration.match(item)
+        if not found:
+            raise ViewError(f"{path}: cannot read the port '{item}'")
+        direction = found.group(1) or direction
+        if direction is None:
+            raise ViewError(f"{path}: port '{item}' has no direction")
+        name = found.group(4)
+        if found.group(2) is None:
+            ports[name] = direction
+        else:
+            high, low = int(found.group(2)), int(found.group(3))
+            for bit in range(min(high, low), max(high, low) + 1):
+                ports[f"{name}[{bit}]"] = direction
+    return ports
+
+
+# Netlist reading
+
+def net_name(text):
+    return text.strip().lstrip("\\").strip()
+
+
+def read_netlist(path, top):
+    """Instance connections by net, and the nets that assignments drive."""
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    match = re.search(rf"\bmodule\s+{re.escape(top)}\b(.*?)\bendmodule\b", text, flags=re.S)
+    if not match:
+        raise ViewError(f"{path}: no module {top}")
+    instance = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
+    connection = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+    loads = {}
+    aliases = {}
+    for statement in match.group(1).split(";"):
+        statement = statement.strip()
+        if statement.startswith("assign "):
+            left, right = statement[len("assign "):].split("=", 1)
+            aliases[net_name(left)] = net_name(right)
+            continue
+        found = instance.match(statement)
+        if not found or found.group(1) in ("input", "output", "inout", "wire"):
+            continue
+        cell, name = found.group(1), net_name(found.group(2))
+        pins = {pin: net_name(net) for pin, net in connection.findall(found.group(3)) if net.strip()}
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((cell, name, pin, pins))
+    return loads, aliases
+
+
+def constant_output(port, loads, aliases):
+    """True where the port is driven by a tie cell through buffers alone."""
+    net = port
+    for _ in range(32):
+        net = aliases.get(net, net)
+        step = None
+        for cell, _, pin, pins in loads.get(net, []):
+            if re.match(r"TIE(HI|LO)", cell) and pin in ("H", "L"):
+                return True
+            if re.match(r"(BUF|HB|INV)", cell) and pin == "Y" and "A" in pins:
+                step = pins["A"]
+        if step is None:
+            return False
+        net = step
+    return False
+
+
+def unread_input(port, loads, aliases):
+    names = {port} | {left for left, right in aliases.items() if right == port}
+    return not any(loads.get(name) for name in names)
+
+
+# Checks
+
+def expected_clock(port):
+    return "ring_clk" if RING_PORTS.match(port) else "core_clk"
+
+
+def check_cell(label, pins, ports, netlist, problems, notes):
+    loads, aliases = netlist
+    for port, direction in sorted(ports.items()):
+        if port not in pins:
+            problems.append(f"{label}: port {port} is missing")
+        elif pins[port]["direction"] != direction:
+            problems.append(f"{label}: {port} is {pins[port]['direction']}, the RTL says {direction}")
+    for pin in sorted(set(pins) - set(ports)):
+        problems.append(f"{label}: pin {pin} is not a port of the RTL")
+
+    unread = []
+    constant = []
+    for port, direction in sorted(ports.items()):
+        pin = pins.get(port)
+        if pin is None or pin["direction"] != direction:
+            continue
+        clock = expected_clock(port)
+        arcs = {(group["attrs"].get("related_pin"), group["attrs"].get("timing_type"))
+                for group in pin["timing"]}
+        if port in CLOCK_PORTS:
+            if not pin["clock"]:
+                problems.append(f"{label}: {port} is not marked as a clock")
+            continue
+        if direction == "input":
+            if port in CONSTANT_PORTS:
+                continue
+            if not arcs and unread_input(port, loads, aliases):
+                unread.append(port)
+                continue
+            if not any(arc in arcs for arc in ((clock, kind) for kind in SETUP_TYPES)):
+                problems.append(f"{label}: input {port} has no setup arc from {clock}")
+            if port not in RESET_PORTS and not any(arc in arcs for arc in ((clock, kind) for kind in HOLD_TYPES)):
+                problems.append(f"{label}: input {port} has no hold arc from {clock}")
+        elif direction == "output":
+            if not arcs and constant_output(port, loads, aliases):
+                constant.append(port)
+            elif (clock, "rising_edge") not in arcs:
+                problems.append(f"{label}: output {port} has no clock-to-output arc from {clock}")
+    if unread:
+        notes.append(f"{label}: {len(unread)} inputs drive nothing in the netlist: {compress(unread)}")
+    if constant:
+        notes.append(f"{label}: {len(constant)} outputs are tied in the netlist: {compress(constant)}")
+
+
+def clock_to_output(pins, ports):
+    """Worst clock-to-output of each output at the smallest tabulated load."""
+    delays = {}
+    for port, direction in ports.items():
+        if direction != "output" or port not in pins:
+            continue
+        worst = None
+        for group in pins[port]["timing"]:
+            if group["attrs"].get("timing_type") != "rising_edge":
+                continue
+            for table in group["groups"]:
+                if table["kind"] in ("cell_rise", "cell_fall"):
+                    values = table_values(table)
+                    if values:
+                        worst = values[0] if worst is None else max(worst, values[0])
+        if worst is not None:
+            delays[port] = worst
+    return delays
+
+
+def compress(names):
+    """l2_req_data[58] ... l2_req_data[63] as l2_req_data[58:63]."""
+    groups = {}
+    singles = []
+    for name in names:
+        found = re.match(r"^(\w+)\[(\d+)\]$", name)
+        if found:
+            groups.setdefault(found.group(1), []).append(int(found.group(2)))
+        else:
+            singles.append(name)
+    parts = list(singles)
+    for base, bits in sorted(groups.items()):
+        bits.sort()
+        start = previous = bits[0]
+        for bit in bits[1:] + [None]:
+            if bit is not None and bit == previous + 1:
+                previous = bit
+                continue
+            parts.append(f"{base}[{start}]" if start == previous else f"{base}[{start}:{previous}]")
+            if bit is not None:
+                start = previous = bit
+    return " ".join(parts)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rtl", default="rtl/pmu.sv")
+    parser.add_argument("--top", default="pmu")
+    parser.add_argument("--netlist", required=True, help="the block's netlist, which shows tied outputs and unread inputs")
+    parser.add_argument("liberty", nargs="+", help="the views of SS, TT and FF, each library named TOP_CORNER")
+    options = parser.parse_args()
+
+    problems = []
+    notes = []
+    try:
+        ports = rtl_ports(options.rtl, options.top)
+    except (OSError, ViewError) as error:
+        print(f"ERROR {options.rtl}: {error}")
+        return 2
+    try:
+        netlist = read_netlist(options.netlist, options.top)
+    except (OSError, ViewError, ValueError) as error:
+        print(f"ERROR {options.netlist}: {error}")
+        return 2
+    print(f"{options.rtl}: module {options.top} has {len(ports)} port bits")
+
+    delays = {}
+    for path in options.liberty:
+        try:
+            library = read_liberty(path)
+        except (OSError, ViewError, ValueError, IndexError) as error:
+            problems.append(f"{path}: unreadable, {error}")
+            continue
+        name = library["args"][0]
+        corner = name[len(options.top) + 1:] if name.startswith(options.top + "_") else ""
+        if corner not in CORNER_ORDER:
+            problems.append(f"{path}: library {name} is not named {options.top}_SS, _TT or _FF")
+            continue
+        if corner in delays:
+            problems.append(f"{path}: a second view of corner {corner}")
+            continue
+        cells = [cell for cell in children(library, "cell") if cell["args"][0] == options.top]
+        if len(cells) != 1:
+            problems.append(f"{path}: {len(cells)} cells named {options.top}")
+            continue
+        pins = liberty_pins(library, cells[0])
+        label = f"{corner} ({Path(path).name})"
+        check_cell(label, pins, ports, netlist, problems, notes)
+        delays[corner] = clock_to_output(pins, ports)
+        if delays[corner]:
+            values = sorted(delays[corner].values())
+            print(f"{label}: {len(pins)} pins, clock to output {values[0]:.1f} to {values[-1]:.1f} ps "
+                  f"over {len(values)} outputs")
+
+    # Corner order
+    for corner in CORNER_ORDER:
+        if corner not in delays:
+            problems.append(f"no usable view of corner {corner}")
+    present = [corner for corner in CORNER_ORDER if corner in delays]
+    for faster, slower in zip(present, present[1:]):
+        crossed = sorted(port for port in delays[faster]
+                         if port in delays[slower] and delays[faster][port] >= delays[slower][port])
+        if crossed:
+            problems.append(f"{faster} is not faster than {slower} at {len(crossed)} outputs, "
+                            f"first {crossed[0]}: {delays[faster][crossed[0]]:.1f} against "
+                            f"{delays[slower][crossed[0]]:.1f} ps")
+
+    for note in notes:
+        print(f"note: {note}")
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if problems:
+        print(f"{len(problems)} problems")
+        return 1
+    print("views agree with the RTL")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,182 @@
+#!/usr/bin/env bash
+# The project's own database checks on good and broken copies of the design
+set -u -o pipefail
+
+final_db=${FINAL_DB:-build/pmu/6_final.odb}
+placed_db=${PLACED_DB:-build/pmu/3_place.odb}
+floorplan_db=${FLOORPLAN_DB:-build/pmu/2_floorplan.odb}
+work=build/own-checks
+openroad="openroad -no_splash -threads ${THREADS:-2} -exit"
+
+mkdir -p "$work"
+rm -f "$work"/*.odb "$work"/*.log
+
+# Broken copies
+# Each copy differs from its source in one respect only, so that a check that
+# fails on it fails for that reason.
+cat > "$work/break.tcl" <<'EOF'
+proc open_copy {file} {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $file
+    return $db
+}
+
+proc save_copy {db file} {
+    odb::write_db $db $file
+    odb::dbDatabase_destroy $db
+}
+
+proc move_pin {block name x0 y0 x1 y1} {
+    set port [$block findBTerm $name]
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set layer [$box getTechLayer]
+    foreach pin [$port getBPins] { odb::dbBPin_destroy $pin }
+    set pin [odb::dbBPin_create $port]
+    $pin setPlacementStatus PLACED
+    odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+}
+
+proc pin_box {block name} {
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# SLVT: swap LVT and RVT cells to their SLVT twins until 40% of the cells are SLVT
+set db [open_copy $env(FINAL_DB)]
+set block [[$db getChip] getBlock]
+set cells {}
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    lappend cells $inst
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set wanted [expr {int(0.40 * [llength $cells]) + 1}]
+foreach inst $cells {
+    if {$slvt >= $wanted} break
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin_name]} continue
+    set twin [$db findMaster $twin_name]
+    if {$twin ne "NULL" && [$inst swapMaster $twin]} { incr slvt }
+}
+puts "slvt_share: $slvt of [llength $cells] cells are SLVT"
+save_copy $db $env(WORK)/slvt_share.odb
+
+# Clock: the ring_clk port drives nothing, so no register has its arrival
+set db [open_copy $env(FINAL_DB)]
+set block [[$db getChip] getBlock]
+[$block findBTerm ring_clk] disconnect
+puts "clock_open: ring_clk port disconnected"
+save_copy $db $env(WORK)/clock_open.odb
+
+# Pin side: the first south pin goes to the north edge
+set db [open_copy $env(PLACED_DB)]
+set block [[$db getChip] getBlock]
+set die [$block getDieArea]
+lassign [pin_box $block {l2_req_data[0]}] x0 y0 x1 y1
+move_pin $block {l2_req_data[0]} $x0 [expr {[$die yMax] - ($y1 - $y0)}] $x1 [$die yMax]
+puts "pin_north: l2_req_data\[0\] moved from y $y0 to the north edge"
+save_copy $db $env(WORK)/pin_north.odb
+
+# Pin order: the first two south pins trade places
+set db [open_copy $env(PLACED_DB)]
+set block [[$db getChip] getBlock]
+set first [pin_box $block {l2_req_data[0]}]
+set second [pin_box $block {l2_rsp_data[0]}]
+move_pin $block {l2_req_data[0]} {*}$second
+move_pin $block {l2_rsp_data[0]} {*}$first
+puts "pin_order: l2_req_data\[0\] and l2_rsp_data\[0\] swapped"
+save_copy $db $env(WORK)/pin_order.odb
+
+# Core size: die and core 20 um narrower at both stages
+foreach {source copy} [list $env(FLOORPLAN_DB) core_floorplan.odb $env(PLACED_DB) core_placed.odb] {
+    set db [open_copy $source]
+    set block [[$db getChip] getBlock]
+    set narrower [expr {20 * [$block getDbUnitsPerMicron]}]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] - $narrower}] [$die yMax]]
+    $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] - $narrower}] [$core yMax]]
+    save_copy $db $env(WORK)/$copy
+}
+puts "core_size: die and core 20 um narrower"
+EOF
+
+if [[ ! -f $final_db || ! -f $placed_db || ! -f $floorplan_db ]]; then
+    echo "missing database: need $final_db, $placed_db and $floorplan_db"
+    exit 1
+fi
+if ! FINAL_DB=$final_db PLACED_DB=$placed_db FLOORPLAN_DB=$floorplan_db WORK=$work \
+    $openroad "$work/break.tcl" > "$work/break.log" 2>&1; then
+    echo "could not write the broken copies, see $work/break.log"
+    exit 1
+fi
+grep -E '^(slvt_share|clock_open|pin_north|pin_order|core_size):' "$work/break.log"
+
+failures=0
+
+# expect good|bad CASE [ITEM...] -- COMMAND...
+# A bad case must exit nonzero with a FAIL line for every item named.
+expect() {
+    local kind=$1 name=$2 log=$work/$2.log
+    shift 2
+    local items=()
+    while [[ $1 != -- ]]; do
+        items+=("$1")
+        shift
+    done
+    shift
+    local start=$SECONDS status
+    "$@" > "$log" 2>&1
+    status=$?
+    local seconds=$((SECONDS - start))
+    if [[ $kind == good ]]; then
+        if [[ $status -eq 0 ]] && ! grep -q '^FAIL' "$log"; then
+            echo "PASSES AS EXPECTED $name (${seconds} s)"
+        else
+            echo "FAILED ON GOOD INPUT $name (exit $status, ${seconds} s, see $log)"
+            failures=$((failures + 1))
+        fi
+        return
+    fi
+    local unseen=()
+    for item in "${items[@]}"; do
+        grep -qE "^FAIL +$item " "$log" || unseen+=("$item")
+    done
+    if [[ $status -ne 0 && ${#unseen[@]} -eq 0 ]]; then
+        echo "FAILS AS EXPECTED $name (${items[*]}, ${seconds} s)"
+    else
+        echo "DID NOT FAIL $name (exit $status, no FAIL on ${unseen[*]:-}, ${seconds} s, see $log)"
+        failures=$((failures + 1))
+    fi
+}
+
+# Final database
+expect good final_good -- \
+    env FINAL_DB="$final_db" $openroad scripts/check_final.tcl
+expect bad final_slvt_share slvt_share -- \
+    env FINAL_DB="$work/slvt_share.odb" $openroad scripts/check_final.tcl
+expect bad final_clock_open clock_figures -- \
+    env FINAL_DB="$work/clock_open.odb" $openroad scripts/check_final.tcl
+expect bad final_missing_database inputs -- \
+    env FINAL_DB="$work/absent.odb" $openroad scripts/check_final.tcl
+expect bad final_missing_spef inputs -- \
+    env FINAL_DB="$final_db" SPEF_SLOW="$work/absent_slow.spef" SPEF_FAST="$work/absent_fast.spef" \
+    $openroad scripts/check_final.tcl
+
+# Floorplan and placement
+expect good floorplan_good -- \
+    env PLACED_DB="$placed_db" FLOORPLAN_DB="$floorplan_db" $openroad scripts/check_floorplan.tcl
+expect bad floorplan_pin_north pins_south pins_elsewhere -- \
+    env PLACED_DB="$work/pin_north.odb" FLOORPLAN_DB="$floorplan_db" $openroad scripts/check_floorplan.tcl
+expect bad floorplan_pin_order pins_south -- \
+    env PLACED_DB="$work/pin_order.odb" FLOORPLAN_DB="$floorplan_db" $openroad scripts/check_floorplan.tcl
+expect bad floorplan_core_size start_utilization outline -- \
+    env PLACED_DB="$work/core_placed.odb" FLOORPLAN_DB="$work/core_floorplan.odb" $openroad scripts/check_floorplan.tcl
+
+if [[ $failures -ne 0 ]]; then
+    echo "$failures cases wrong"
+    exit 1
+fi
+echo "every case as expected"
