@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 BUILD := build/pmu
 LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
 DESIGN_JSON ?= design.json
 export DESIGN_JSON
 
@@ -19,7 +20,7 @@ RTL := $(shell grep -o '"rtl/[^"]*\.sv"' $(DESIGN_JSON) 2>/dev/null | tr -d '"')
 SETUP := flow/setup.tcl
 SDC := constraints/func.sdc
 
-.PHONY: flow synth floorplan global place cts picture check-floorplan early clean-flow
+.PHONY: flow synth floorplan global place cts route finish gds picture check-floorplan early clean-flow
 
 # ---------------------------------------------------------------------------
 # Flow: synthesis through the clock tree
@@ -31,34 +32,87 @@ floorplan: $(BUILD)/2_floorplan.odb
 global: $(BUILD)/3_1_global.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_3_fill.odb
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 picture: $(BUILD)/3_place.png
 
 $(LOGS):
 	mkdir -p $@
 
-$(BUILD)/1_synth.v: flow/synthesis.tcl $(SETUP) $(DESIGN_JSON) $(RTL) | $(LOGS)
+# Content stamps
+# A stage runs again when the content of its sources changes, not their
+# dates, so a fresh checkout over a kept build folder starts where it was.
+SOURCES_synth := flow/synthesis.tcl $(SETUP) $(DESIGN_JSON) $(RTL)
+SOURCES_floorplan := flow/floorplan.tcl flow/scan.tcl $(SETUP)
+SOURCES_macros := flow/macro_placement.tcl $(SETUP)
+SOURCES_pins := flow/pin_placement.tcl $(SETUP)
+SOURCES_grid := flow/power_grid.tcl $(SETUP)
+SOURCES_global := flow/global_placement.tcl flow/scan.tcl $(SETUP) $(SDC)
+SOURCES_place := flow/detailed_placement.tcl $(SETUP) $(SDC)
+SOURCES_cts := flow/clock_tree.tcl $(SETUP) $(SDC)
+SOURCES_grt := flow/global_route.tcl $(SETUP) $(SDC)
+SOURCES_route := flow/detailed_route.tcl $(SETUP)
+SOURCES_finish := flow/finish.tcl $(SETUP) $(SDC)
+
+$(STAMPS):
+	mkdir -p $@
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.md5: FORCE | $(STAMPS)
+	@md5sum $(SOURCES_$*) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.md5 | $(LOGS)
 	$(YOSYS) -c flow/synthesis.tcl 2>&1 | tee $(LOGS)/1_synth.log > /dev/null
 
-$(BUILD)/2_1_floorplan.odb: flow/floorplan.tcl flow/scan.tcl $(SETUP) $(BUILD)/1_synth.v | $(LOGS)
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.md5 $(BUILD)/1_synth.v | $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
 
-$(BUILD)/2_2_macros.odb: flow/macro_placement.tcl $(SETUP) $(BUILD)/2_1_floorplan.odb | $(LOGS)
+$(BUILD)/2_2_macros.odb: $(STAMPS)/macros.md5 $(BUILD)/2_1_floorplan.odb | $(LOGS)
 	$(OPENROAD) flow/macro_placement.tcl 2>&1 | tee $(LOGS)/2_2_macros.log
 
-$(BUILD)/2_3_pins.odb: flow/pin_placement.tcl $(SETUP) $(BUILD)/2_2_macros.odb | $(LOGS)
+$(BUILD)/2_3_pins.odb: $(STAMPS)/pins.md5 $(BUILD)/2_2_macros.odb | $(LOGS)
 	$(OPENROAD) flow/pin_placement.tcl 2>&1 | tee $(LOGS)/2_3_pins.log > /dev/null
 
-$(BUILD)/2_floorplan.odb: flow/power_grid.tcl $(SETUP) $(BUILD)/2_3_pins.odb | $(LOGS)
+$(BUILD)/2_floorplan.odb: $(STAMPS)/grid.md5 $(BUILD)/2_3_pins.odb | $(LOGS)
 	$(OPENROAD) flow/power_grid.tcl 2>&1 | tee $(LOGS)/2_4_power_grid.log
 
-$(BUILD)/3_1_global.odb: flow/global_placement.tcl flow/scan.tcl $(SETUP) $(SDC) $(BUILD)/2_floorplan.odb | $(LOGS)
+$(BUILD)/3_1_global.odb: $(STAMPS)/global.md5 $(BUILD)/2_floorplan.odb | $(LOGS)
 	$(OPENROAD) flow/global_placement.tcl 2>&1 | tee $(LOGS)/3_1_global.log > /dev/null
 
-$(BUILD)/3_place.odb: flow/detailed_placement.tcl $(SETUP) $(SDC) $(BUILD)/3_1_global.odb | $(LOGS)
+$(BUILD)/3_place.odb: $(STAMPS)/place.md5 $(BUILD)/3_1_global.odb | $(LOGS)
 	$(OPENROAD) flow/detailed_placement.tcl 2>&1 | tee $(LOGS)/3_2_detailed.log
 
-$(BUILD)/4_cts.odb: flow/clock_tree.tcl $(SETUP) $(SDC) $(BUILD)/3_place.odb | $(LOGS)
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.md5 $(BUILD)/3_place.odb | $(LOGS)
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/4_cts.log > /dev/null
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt.md5 $(BUILD)/4_cts.odb | $(LOGS)
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log > /dev/null
+
+$(BUILD)/5_3_fill.odb: $(STAMPS)/route.md5 $(BUILD)/5_1_grt.odb | $(LOGS)
+	$(OPENROAD) flow/detailed_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log > /dev/null
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish.md5 $(BUILD)/5_3_fill.odb | $(LOGS)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log > /dev/null
+
+# GDS
+# The fake SRAM and register-file abstracts have no layout, so their cells
+# stay empty in the stream.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+$(BUILD)/klayout.lyt: flow/setup.tcl
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt --output $@ \
+	    --lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	        $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef \
+	    --reference-dir $(abspath $(BUILD))
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt | $(LOGS)
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -rd design_name=pmu -rd in_def=$(BUILD)/6_final.def \
+	    -rd in_files="$(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+	! grep -q '^\[ERROR\]' $(LOGS)/6_gds.log
 
 $(BUILD)/3_place.png: flow/picture.py $(BUILD)/3_place.odb
 	$(KLAYOUT) -rd def_file=$(BUILD)/3_place.def -rd png_file=$@ -r flow/picture.py
@@ -74,6 +128,75 @@ check-floorplan: $(BUILD)/3_place.odb | $(LOGS)
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/pmu.toml --early $(BUILD)/3_place.odb
+
+# ---------------------------------------------------------------------------
+# Hand-off views: Liberty at SS, TT and FF, each from a session of its own,
+# and the abstract, netlists and SDC from the SS session. ASAP7 has one
+# extraction rule set, so the one SPEF serves every corner.
+
+VIEWS := $(BUILD)/views
+
+.PHONY: views
+views: $(VIEWS)/pmu_SS.lib $(VIEWS)/pmu_TT.lib $(VIEWS)/pmu_FF.lib $(BUILD)/6_final.gds
+	cp $(BUILD)/6_final.gds $(VIEWS)/pmu.gds
+	cp $(BUILD)/6_final.spef $(VIEWS)/pmu.spef
+	python3 scripts/check_views.py --netlist $(VIEWS)/pmu.v $(filter %.lib,$^) 2>&1 | tee $(LOGS)/views_check.log
+
+$(VIEWS)/pmu_%.lib: flow/views.tcl $(SETUP) $(SDC) $(BUILD)/6_final.odb | $(LOGS)
+	VIEW_CORNER=$* VIEW_DB=$(BUILD)/6_final.odb VIEW_SPEF=$(BUILD)/6_final.spef VIEW_DIR=$(VIEWS) \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log > /dev/null
+
+# ---------------------------------------------------------------------------
+# Own checks on the final database
+
+FINAL_DB ?= $(BUILD)/6_final.odb
+SPEF_SLOW ?= $(BUILD)/6_final.spef
+SPEF_FAST ?= $(BUILD)/6_final.spef
+
+.PHONY: check-final test-checks
+check-final: $(FINAL_DB) | $(LOGS)
+	FINAL_DB=$(FINAL_DB) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
+	    $(OPENROAD) scripts/check_final.tcl 2>&1 | tee $(LOGS)/check_final.log
+
+# Own checks failing on broken copies and passing on the built databases
+test-checks: $(FINAL_DB) $(BUILD)/3_place.odb $(BUILD)/2_floorplan.odb
+	FINAL_DB=$(FINAL_DB) PLACED_DB=$(BUILD)/3_place.odb FLOORPLAN_DB=$(BUILD)/2_floorplan.odb \
+	    scripts/test_own_checks.sh 2>&1 | tee $(LOGS)/test_checks.log
+
+# Scan shift through every chain of the final netlist, then on a copy with
+# one chain broken
+.PHONY: scan-shift
+scan-shift: $(BUILD)/6_final.odb | $(LOGS)
+	scripts/check_scan_shift.sh 2>&1 | tee $(LOGS)/scan_shift.log
+	scripts/check_scan_shift.sh --self-test 2>&1 | tee $(LOGS)/scan_shift_self_test.log
+
+# ---------------------------------------------------------------------------
+# Whole sign-off of the routed design, then the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-run own-checks
+signoff:
+	@passed=0; failed=0; \
+	for step in gds signoff-run own-checks; do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: $(BUILD)/6_final.gds
+	signoff run signoff/pmu.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log
+
+own-checks:
+	@passed=0; failed=0; \
+	for step in check-floorplan check-final scan-shift reset-x views; do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
 # Models

@@ -27,7 +27,11 @@ set_case_analysis 0 [get_ports scan_enable]
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without drivers, because write_timing_model
+# counts the clock port's driver into every arc.
+if {![info exists ::views_no_drivers] || !$::views_no_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -78,10 +78,12 @@ repair_clock_nets
 detailed_placement
 
 # Setup and hold repair
-# Hold is repaired at both corners with a small margin, SRAM inputs included.
-# Hold buffers may not cost setup slack.
+# Routed wires came out about a fifth slower than the placement estimate
+# (run route-1), so setup is repaired with 30 ps to spare. Hold is repaired
+# at both corners with a small margin, SRAM inputs included, and hold
+# buffers may not cost setup slack.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 5
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]

@@ -107,21 +107,39 @@ proc serpentine {insts band} {
     return $ordered
 }
 
+# A net left with no load loses its tie or buffer driver, and so on back to
+# the tie. Synthesis puts a buffer between each tied output and its port.
+proc remove_dead_driver {net} {
+    if {[llength [$net getBTerms]]} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} return
+        set driver [$iterm getInst]
+    }
+    set inputs {}
+    if {$driver ne ""} {
+        set master [[$driver getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} return
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_dead_driver $input
+    }
+}
+
 proc connect_port_to {port_name net} {
     set block [ord::get_db_block]
     set port [$block findBTerm $port_name]
     set old [$port getNet]
     if {$old ne "NULL" && $old ne $net} {
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]]} {
-                odb::dbInst_destroy $inst
-            }
-        }
         $port disconnect
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
-        }
+        remove_dead_driver $old
     }
     $port connect $net
 }
