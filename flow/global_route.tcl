@@ -29,39 +29,29 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set block [ord::get_db_block]
 pin_access
 global_route -congestion_report_file $report_dir/5_1_congestion.rpt -allow_congestion -verbose
-set overflow_rpt $report_dir/5_1_congestion.rpt
+write_guides $build_dir/route.guide
+write_db $build_dir/5_1_grt.odb
+write_def $build_dir/5_1_grt.def
 
-# Repair on global-route parasitics
-# Slew and load first, then setup, then hold at both corners with the
-# same margin as after the tree.
+# No repair here
+# On this design the global-route estimate reads about 300 ps worse for setup
+# and 100 ps worse for hold than placement estimates after the tree (runs
+# route-1 and route-2), mostly in clock and long wires. Repairing against it
+# would add thousands of needless buffers, so timing is repaired once, on
+# extracted parasitics, by the ECO stage after detailed routing.
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
-set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5
-puts "hold buffers at global route: [expr {[llength [$block getInsts]] - $before_hold}]"
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/5_1_grt_paths.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report_dir/5_1_grt_paths.rpt
 
 # Antennas
-repair_antennas -iterations 5 -ratio_margin 20
+# The ASAP7 technology LEF has no antenna rules, so this finds nothing to
+# repair; it stays as the record.
 check_placement -verbose
 check_antennas -report_file $report_dir/5_1_antennas.rpt
 
 global_connect
 require_legal_macros
 require_connected_supply
-
-estimate_parasitics -global_routing
 report_placed_design 5_1_grt
-write_guides $build_dir/route.guide
-write_db $build_dir/5_1_grt.odb
-write_def $build_dir/5_1_grt.def

@@ -4,7 +4,7 @@ Runs
 Every run of the flow that decided something. Slack figures are the flow's own, at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV, 10% on the SRAMs, 35 ps setup and 8 ps hold uncertainty and ideal clocks, on
 estimated parasitics; from the clock tree on, clocks are propagated and hold is read at the fast corner (FF).
-Overflow and DRC come from routing, which no run has reached yet. n/r marks a figure that was not recorded.
+Overflow and DRC come from routing. n/r marks a figure that was not recorded.
 
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 Run       Stage reached                  WNS (ps)   TNS (ps)  Hold (ps) Overflow  DRC      Cells Cell area (um2)
@@ -14,6 +14,11 @@ place-2   detailed placement             -3.3       -3.9      40.1      n/a     
 place-3   detailed placement             +5.8       0.0       40.2      n/a       n/a      50639 8000.7
 cts-1     clock tree, setup and hold     -18.1      n/r       n/r       n/a       n/a      n/r   n/r
 cts-2     clock tree, setup and hold     +4.7       0.0       -0.6      n/a       n/a      58587 8822.8
+cts-3     clock tree, 30 ps setup margin +13.3      0.0       -0.6      n/a       n/a      n/r   n/r
+route-1   global route, stopped          -302.6     n/r       -165.8    0         n/a      n/r   n/r
+place-4   detailed placement, 0.48       -5.3       -5.3      21.8      n/a       n/a      51294 8081.3
+cts-4     clock tree, 30 ps setup margin +8.3       0.0       +3.0      n/a       n/a      59699 8942.7
+route-2   global route, stopped          -306.3     n/r       -100.9    0         n/a      n/r   n/r
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -99,3 +104,35 @@ the slow corner, over the 30 ps that the sign-off command allows at ports on ASA
 ports (``snoop_req_data`` into the snoop skid buffer) after the final legalization. Most hold buffers sit on scan
 inputs, which functional mode still times, so the count is above the plan's estimate of five per SRAM input and
 the cell count rises to 58,587. None of this has been judged by the sign-off command yet.
+
+route-1 and route-2
+-------------------
+
+Run cts-3 repeats cts-2 on the placement with the scan-out fix, with setup repaired to 30 ps to spare. Global
+routing (route-1) needed 44 of its 50 extra iterations, 17 minutes, to reach zero overflow, and the timing read
+on global-route parasitics fell far below the placement estimate of the same database:
+
+================================ ============== ==============
+Figure                           cts-3          route-1
+================================ ============== ==============
+setup worst slack, slow          +13.3 ps       -302.6 ps
+hold worst slack, fast           -0.6 ps        -165.8 ps
+wire length                      HPWL 397.9 mm  routed 636.7 mm
+================================ ============== ==============
+
+The worst setup path ended at a tracker clock gate's enable, clocked about 300 ps ahead of the flops by the
+tree, and the worst hold path was a scan input whose capture flop sat on a 33 fF clock leaf net with 191 ps of
+slew. After the slew repair, the incremental global route had not ended after 45 minutes and the run was stopped.
+
+The congestion map (``flow/congestion.py`` on the guides) showed the logic packed into the three channels and the
+south band at the placement density of 0.62, with the busiest cells beside the queue macro. Cells take about 40%
+of the area beside the macros, so place-4 places at a density of 0.48 with the routability mode on. That spread
+the logic over most of the free core (worst slack -5.3 ps, ideal clocks) and cts-4 closed setup and hold at
+placement estimates (+8.3 ps and +3.0 ps, 6,116 hold buffers, 59,699 cells). SRAM clocks are now 19 to 25 ps ahead
+of the flops on average, against 32 to 51 in cts-2, but the port registers spread to 45.8 ps from their mean.
+
+Global routing of cts-4 (route-2) still needed extra iterations (20 minutes) and read -306.3 ps and -100.9 ps, so
+the gap is not placement density. Repairing against that estimate would add thousands of buffers that the
+extracted wires may not need, and each incremental route of this design is slow. From route-3 on, the global
+route stage only routes and reports, and timing is to be judged and repaired on parasitics extracted from the
+detailed routes.
