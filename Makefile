@@ -8,6 +8,7 @@ SHELL := /bin/bash
 BUILD := build/pmu
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
+REPORTS := $(BUILD)/reports
 DESIGN_JSON ?= design.json
 export DESIGN_JSON
 
@@ -20,7 +21,7 @@ RTL := $(shell grep -o '"rtl/[^"]*\.sv"' $(DESIGN_JSON) 2>/dev/null | tr -d '"')
 SETUP := flow/setup.tcl
 SDC := constraints/func.sdc
 
-.PHONY: flow synth floorplan global place cts route finish gds picture check-floorplan early clean-flow
+.PHONY: flow synth floorplan global place cts route finish gds picture pictures check-floorplan early clean-flow
 
 # ---------------------------------------------------------------------------
 # Flow: synthesis through the clock tree
@@ -36,6 +37,7 @@ route: $(BUILD)/5_3_fill.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 picture: $(BUILD)/3_place.png
+pictures: $(BUILD)/3_place.png $(BUILD)/5_1_congestion.png $(BUILD)/6_final.png
 
 $(LOGS):
 	mkdir -p $@
@@ -113,6 +115,13 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt | $(LOGS)
 	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 	! grep -q '^\[ERROR\]' $(LOGS)/6_gds.log
+
+$(BUILD)/5_1_congestion.png: flow/congestion.py $(BUILD)/5_1_grt.odb
+	python3 flow/congestion.py --guide $(BUILD)/route.guide --def $(BUILD)/5_1_grt.def \
+	    --adjustment 0.25 --measure edge --png $@ --report $(REPORTS)/5_1_congestion_map.rpt
+
+$(BUILD)/6_final.png: flow/picture.py $(BUILD)/6_final.odb
+	$(KLAYOUT) -rd def_file=$(BUILD)/6_final.def -rd png_file=$@ -rd routing=1 -r flow/picture.py
 
 $(BUILD)/3_place.png: flow/picture.py $(BUILD)/3_place.odb
 	$(KLAYOUT) -rd def_file=$(BUILD)/3_place.def -rd png_file=$@ -r flow/picture.py

@@ -1,7 +1,11 @@
-# Placement picture from the placed DEF: standard cells, macros, M7 straps and pins
-# klayout -zz -rd def_file=DEF -rd png_file=PNG -r flow/picture.py
+# Layout picture from a placed or routed DEF
+# klayout -zz -rd def_file=DEF -rd png_file=PNG [-rd routing=1] -r flow/picture.py
 import os
+import time
 import pya
+
+started = time.time()
+show_routing = globals().get("routing", "0") not in ("", "0")
 
 lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
 lefs = ["asap7_tech_1x_201209.lef",
@@ -11,6 +15,7 @@ lefs = ["asap7_tech_1x_201209.lef",
         "fakeram_256x64.lef",
         "fakeregfile_64x64.lef"]
 macro_masters = ("fakeram_256x64", "fakeregfile_64x64")
+routing_layers = ("M2", "M3", "M4", "M5", "M6", "M7")
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
@@ -19,54 +24,86 @@ config.lef_files = [lef_dir + name for name in lefs]
 config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
 config.cell_outline_layer = "CELL_OUTLINE (199/0)"
+# Keep the supply grid apart from signal wires
+config.special_routing_suffix = ".SUPPLY"
+config.special_routing_datatype = 5
 options.lefdef_config = config
 
 source = pya.Layout()
 source.read(def_file, options)
 source_top = source.top_cell()
+read_seconds = time.time() - started
 
-# A flat picture layout: a box for each instance, and the top's own straps and pins
+# A flat picture layout: a box for each instance, and the top's own wires and pins
 layout = pya.Layout()
 layout.dbu = source.dbu
 top = layout.create_cell(source_top.name)
-cells_layer = layout.layer(pya.LayerInfo(201, 0, "CELLS"))
-macros_layer = layout.layer(pya.LayerInfo(202, 0, "MACROS"))
+die_layer = layout.layer(pya.LayerInfo("DIE"))
+cells_layer = layout.layer(pya.LayerInfo("CELLS"))
+macros_layer = layout.layer(pya.LayerInfo("MACROS"))
 for instance in source_top.each_inst():
     if instance.cell.name.startswith("VIA_"):
         continue
     layer = macros_layer if instance.cell.name in macro_masters else cells_layer
     top.shapes(layer).insert(instance.bbox())
-top.shapes(layout.layer(pya.LayerInfo(200, 0, "DIE"))).insert(source_top.bbox())
+top.shapes(die_layer).insert(source_top.bbox())
+
+copied = ["M7.SUPPLY", "M5.PIN", "M4.PIN"]
+if show_routing:
+    copied += routing_layers
+wires = 0
 for index in source.layer_indexes():
     info = source.get_info(index)
-    if info.name in ("M7", "M5.PIN", "M4.PIN"):
-        top.shapes(layout.layer(info)).insert(source_top.shapes(index))
+    if info.name in copied:
+        target = layout.layer(pya.LayerInfo(info.name))
+        top.shapes(target).insert(source_top.shapes(index))
+        if info.name in routing_layers:
+            wires += source_top.shapes(index).size()
+if show_routing:
+    print(f"picture: {wires} signal wire shapes on {routing_layers[0]} to {routing_layers[-1]}")
+
+# Layers shown, drawn from the bottom up: colour, frame width, dither pattern
+# (0 solid, 1 hollow, 2 dotted)
+if show_routing:
+    shown = [
+        ("CELLS", 0x1c3550, 0, 0),
+        ("MACROS", 0x707070, 2, 0),
+        ("M2", 0x3b6fd6, 0, 0),
+        ("M3", 0x3fae4a, 0, 0),
+        ("M4", 0xd9534a, 0, 0),
+        ("M5", 0xe0c040, 0, 0),
+        ("M6", 0xc060d0, 0, 0),
+        ("M7", 0x40d0d0, 0, 0),
+        ("M5.PIN", 0xffffff, 0, 0),
+        ("M4.PIN", 0xffffff, 0, 0),
+        ("DIE", 0xffffff, 1, 1),
+    ]
+else:
+    shown = [
+        ("CELLS", 0x3f7fbf, 0, 0),
+        ("MACROS", 0x9a9a9a, 2, 0),
+        ("M7.SUPPLY", 0xd9a04a, 0, 2),
+        ("M5.PIN", 0xff4040, 0, 0),
+        ("M4.PIN", 0xff4040, 0, 0),
+        ("DIE", 0xffffff, 1, 1),
+    ]
 
 view = pya.LayoutView()
-view.show_layout(layout, True)
+view.show_layout(layout, False)
+view.clear_layers()
+present = set(layout.get_info(index).name for index in layout.layer_indexes())
 
-# Layers shown: colour, frame width, dither pattern (0 solid, 1 hollow, 2 dotted)
-shown = {
-    "CELLS": (0x3f7fbf, 0, 0),
-    "DIE": (0xffffff, 1, 1),
-    "MACROS": (0x9a9a9a, 2, 0),
-    "M7": (0xd9a04a, 0, 2),
-    "M5.PIN": (0xff4040, 0, 0),
-    "M4.PIN": (0xff4040, 0, 0),
-}
-iterator = view.begin_layers()
-while not iterator.at_end():
-    properties = iterator.current().dup()
-    name = properties.source.split()[0]
-    properties.visible = name in shown
-    if name in shown:
-        colour, width, dither = shown[name]
-        properties.fill_color = colour
-        properties.frame_color = colour
-        properties.width = width
-        properties.dither_pattern = dither
-    view.set_layer_properties(iterator, properties)
-    iterator.next()
+for name, colour, width, dither in shown:
+    if name not in present:
+        continue
+    properties = pya.LayerPropertiesNode()
+    properties.source = name
+    properties.name = name
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.width = width
+    properties.dither_pattern = dither
+    view.insert_layer(view.end_layers(), properties)
 
 view.set_config("background-color", "#000000")
 view.set_config("text-visible", "false")
@@ -75,3 +112,5 @@ view.set_config("grid-visible", "false")
 view.max_hier_levels = 1
 view.zoom_fit()
 view.save_image(png_file, 1200, 620)
+kilobytes = os.path.getsize(png_file) / 1024
+print(f"picture: {png_file}, {kilobytes:.0f} kB, read in {read_seconds:.1f} s, done in {time.time() - started:.1f} s")
