@@ -207,17 +207,76 @@ few hundred separate paths. The base is frozen only when a trial ECO on the rout
 the 5% limit; otherwise the base is rebuilt with more setup margin. The freeze record keeps the slack histogram
 of the routed base.
 
+The block is flat, so the sign-off command's timing of ``pmu`` is the flat timing of the whole unit. There is no
+partition whose views stand in for its logic, and no margin for a hierarchy has to be left in any path. The
+hand-off views (``make views``) are written for the slice, one corner a session, and are not used to sign off
+this block.
+
 Clock tree
 ----------
 
-The clock tree is built after placement for ``core_clk`` and ``ring_clk`` from LVT BUFx12 buffers only. We estimate
-its wires on M5 rather than with the platform's average clock wire, because M5 has 19 ohm/um against the
-platform's 51. Every flop and every one of the 170 clock gates is a leaf of the tree, and the tree builder adds
-delay buffers in front of gates whose own branches are short, so that gated and free flops are clocked together.
-Each SRAM clock pin, and each of the queue macro's two pins (``wclk`` and ``rclk``), is driven only by its own
-clock gate. We disconnect those pins before the tree is built, so that the tree builder does not give them a
-separate macro tree, and reconnect them afterwards. The SRAM gates are LVT ICGx4, because the synthesized ICGx1
-took 90 ps to drive a macro pin and clocked the SRAMs well after their flops. The two queue pins reach the macro
-at the same time. After the tree the port budgets are read again against the measured clock arrival, and setup
-and hold are repaired with the slow and fast corners both loaded and a 5 ps hold margin. Run ``cts-2`` in runs/
-gives the figures; three SRAMs are still clocked 60 to 70 ps early at the fast corner.
+Both clocks get a tree of LVT BUFx12 buffers only, built after placement. Clock wires are estimated on M5
+(19 ohm/um) rather than with the platform's average clock wire of 51 ohm/um, and are routed on M4 to M7. The
+root nets carry no non-default rule, because repair after the tree can stop on one (ODB-0445). ``ring_clk`` has
+86 sinks and one small tree.
+
+Every flop and every clock gate is a leaf of the ``core_clk`` tree. Flat synthesis gives one gate to each enable,
+which makes 170 gates. The tree builder clocks a gate early by the depth of the subtree below it, so gated and free
+flops are clocked together, and adds delay buffers in front of gates whose own branches are short. The enable of a
+gate therefore has to arrive well before the flops' clock edge, and the enables of the tracker and table-bank
+entry gates are among the longest paths after the tree.
+
+The SRAMs and the queue macro are balanced against the flops, not against each other. Each macro clock pin is
+driven only by its own clock gate: one for each 256x64 macro, and one each for the queue's write and read clocks
+(``wclk`` and ``rclk``), both from ``core_clk``. The tree builder would put the macro pins on a separate macro tree
+and clock them well ahead of their flops, so the flow lifts the pins off the gates before the tree is built and
+hangs them back afterwards. Each gate's clock input is then an ordinary leaf, and the macro is clocked one gate
+delay after it. The gates are swapped from the synthesized ICGx1 (RVT, 90 ps into a macro pin at the fast
+corner) to ICGx4 LVT. Clocking a macro a little early helps hold at its 1,030 inputs and costs their setup,
+where the address paths have room. The rule is a macro arrival no more than 75 ps before the mean of the
+flops and no more than 25 ps after it, at every corner.
+
+After the tree the SDC is read again, so that the port budgets count from the measured mean arrival, and setup is
+repaired with 30 ps to spare, then hold at the slow and fast corners with 5 ps to spare and without costing setup.
+The flow's report (``build/pmu/reports/4_cts_clock.rpt``) and ``scripts/check_final.tcl`` on the final database
+give insertion delay and skew for the port registers, the macros and all other registers at each corner. Run
+cts-4 gave, on placement estimates:
+
+================== ======= ============================== ==============================
+Clock, corner      Sinks   port registers: mean (skew)    macros: mean (min, max)
+================== ======= ============================== ==============================
+core_clk, slow     10,371  424.2 ps (70.0 ps)             398.8 ps (354.4, 425.4)
+core_clk, fast     10,371  261.5 ps (66.9 ps)             239.7 ps (216.0, 253.8)
+ring_clk, slow     86      82.3 ps (1.5 ps)               none
+================== ======= ============================== ==============================
+
+The sign-off command wants every register on a port path within 30 ps of the mean arrival at each corner
+(5% of the period or 30 ps on ASAP7). In cts-4 the worst port register lies 45.8 ps from the mean at the fast
+corner, so this rule is not met by the stock tree; the port registers will need a balanced branch of their own.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``81ce8ca``, the last change to ``rtl/``. The logic checks of the sign-off command
+(structure, crossings, equivalence of the final netlist to the synthesized one, and of the netlist to the RTL)
+found no fault in the RTL on the clock-tree database, and the first routed pass called for no RTL change. A
+later change to ``rtl/`` needs a reason from a report, a review row or a failing test, named in its commit.
+
+The outline follows from the synthesized netlist at that commit, with every flop counted at the area of the
+scan flop that replaces it (``build/pmu/reports/2_floorplan_size.rpt``):
+
+======================================= ====================
+Item                                    Value
+======================================= ====================
+standard cells after scan               7,960.2 um2 (10,440 scan flops)
+macros (12 x 256x64, 1 x 64x64)         8,661.0 um2
+core needed at 54%                      (7,960.2 + 8,661.0) / 0.54 = 30,779.9 um2
+core height                             sqrt(30,779.9 / 2) = 124.06 um, rounded to 459 rows of 0.27 um = 123.93 um
+core width                              2 x 123.93 = 247.86 um
+die                                     core plus 2.16 um east and west, 1.08 um north and south: 252.18 x 126.09 um
+start utilization                       16,621.2 / 30,717.3 = 54.11%
+======================================= ====================
+
+Rounding to whole rows leaves the core 0.2% smaller than needed, so the start utilization is 54.11% rather than
+54.00%. ``scripts/check_floorplan.tcl`` checks the utilization within half a point and the 2:1 ratio of both the
+core and the die.

@@ -185,6 +185,83 @@ if {[llength $unmeasured]} { append detail ", [llength $unmeasured] without an a
 if {[llength $empty]} { append detail ", no sinks for [join $empty {, }]" }
 result clock_figures [expr {![llength $unmeasured] && ![llength $empty]}] $detail
 
+# Macro clock arrival
+# Every clock pin of every macro, taken from the Liberty clock attribute.
+# all_registers misses the queue's wclk, because the model launches no output
+# from it, so the figures above count 13 macro pins and this check 14. Each
+# must arrive from 75 ps before to 25 ps after the mean of the core_clk flops
+# at each corner.
+set macro_early 75.0
+set macro_late 25.0
+set macro_pins {}
+foreach master $macro_masters {
+    set clock_ports {}
+    foreach lib_pin [get_lib_pins $master/*] {
+        if {[get_property $lib_pin is_clock]} { lappend clock_ports [get_name $lib_pin] }
+    }
+    set clock_ports [lsort -unique $clock_ports]
+    foreach inst [get_cells -filter "ref_name == $master" *] {
+        foreach pin [get_pins -of_objects $inst] {
+            if {[get_property $pin lib_pin_name] in $clock_ports} { lappend macro_pins $pin }
+        }
+    }
+}
+
+set rise_time [lindex [[get_clocks core_clk] waveform] 0]
+set macro_arrivals {}
+set macro_unmeasured {}
+foreach pin $macro_pins {
+    set arrivals [pin_arrivals $pin core_clk ^ rise]
+    foreach corner $corners {
+        if {![dict exists $arrivals $corner]} {
+            lappend macro_unmeasured "[get_full_name $pin] ($corner)"
+            continue
+        }
+        dict set macro_arrivals [get_full_name $pin] $corner [expr {([dict get $arrivals $corner] - $rise_time) * 1e12}]
+    }
+}
+
+set ok [expr {[llength $macro_pins] > 0 && ![llength $macro_unmeasured]}]
+set flop_mean {}
+set corner_details {}
+foreach corner $corners {
+    set times {}
+    foreach kind {port other} {
+        if {[dict exists $groups [list core_clk $corner $kind]]} {
+            lappend times {*}[dict get $groups [list core_clk $corner $kind]]
+        }
+    }
+    if {![llength $times]} {
+        set ok 0
+        lappend corner_details "$corner no flop arrivals"
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set flop_mean $corner $mean
+
+    set worst_margin Inf
+    dict for {name by_corner} $macro_arrivals {
+        if {![dict exists $by_corner $corner]} continue
+        set arrival [dict get $by_corner $corner]
+        set difference [expr {$arrival - $mean}]
+        set margin [expr {min($difference + $macro_early, $macro_late - $difference)}]
+        if {$margin < $worst_margin} {
+            set worst_margin $margin
+            set worst [list $name $arrival $difference]
+        }
+    }
+    if {$worst_margin == Inf} {
+        set ok 0
+        lappend corner_details "$corner no macro arrivals"
+        continue
+    }
+    if {$worst_margin < 0} { set ok 0 }
+    lappend corner_details [format "%s flops %.1f, worst %s %.1f (%+.1f)" $corner $mean {*}$worst]
+}
+set detail "[llength $macro_pins] macro clock pins, -[format %g $macro_early] to +[format %g $macro_late] ps from the flop mean; [join $corner_details {; }]"
+if {[llength $macro_unmeasured]} { append detail "; [llength $macro_unmeasured] without an arrival, first [lrange $macro_unmeasured 0 2]" }
+result macro_clock $ok $detail
+
 # Insertion delay and skew
 # Figures only. The sign-off command's clock check judges the tree and the
 # port registers' distance from their mean.
@@ -204,6 +281,22 @@ foreach clock {core_clk ring_clk} {
                 $mean $low $high [expr {$high - $low}] [expr {max($high - $mean, $mean - $low)}]]
         }
     }
+}
+puts ""
+
+puts "Macro clock arrival against the mean of the core_clk flops, ps"
+puts [format "%-44s %8s %8s %8s %8s" pin slow difference fast difference]
+dict for {name by_corner} $macro_arrivals {
+    set row [list $name]
+    foreach corner $corners {
+        if {[dict exists $by_corner $corner] && [dict exists $flop_mean $corner]} {
+            set arrival [dict get $by_corner $corner]
+            lappend row [format %.1f $arrival] [format %+.1f [expr {$arrival - [dict get $flop_mean $corner]}]]
+        } else {
+            lappend row - -
+        }
+    }
+    puts [format "%-44s %8s %8s %8s %8s" {*}$row]
 }
 puts ""
 

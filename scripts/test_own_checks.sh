@@ -70,6 +70,36 @@ set block [[$db getChip] getBlock]
 puts "clock_open: ring_clk port disconnected"
 save_copy $db $env(WORK)/clock_open.odb
 
+# Macro clock: six buffers between the first SRAM's clock gate and its clk pin
+set db [open_copy $env(FINAL_DB)]
+set block [[$db getChip] getBlock]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} { lappend srams [$inst getName] }
+}
+set sram [$block findInst [lindex [lsort $srams] 0]]
+set sink [$sram findITerm clk]
+set net [$sink getNet]
+foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+}
+lassign [$gate getLocation] x y
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+$sink disconnect
+for {set index 0} {$index < 6} {incr index} {
+    set buffer [odb::dbInst_create $block $buffer_master macro_late_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block macro_late_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+}
+$sink connect $net
+# odb escapes the brackets in a flat name, and the timer's name has none.
+puts "macro_late: 6 buffers after [string map {\\ {}} [$gate getName]] into [string map {\\ {}} [$sram getName]]/clk"
+save_copy $db $env(WORK)/macro_late.odb
+
 # Pin side: the first south pin goes to the north edge
 set db [open_copy $env(PLACED_DB)]
 set block [[$db getChip] getBlock]
@@ -112,7 +142,7 @@ if ! FINAL_DB=$final_db PLACED_DB=$placed_db FLOORPLAN_DB=$floorplan_db WORK=$wo
     echo "could not write the broken copies, see $work/break.log"
     exit 1
 fi
-grep -E '^(slvt_share|clock_open|pin_north|pin_order|core_size):' "$work/break.log"
+grep -E '^(slvt_share|clock_open|macro_late|pin_north|pin_order|core_size):' "$work/break.log"
 
 failures=0
 
@@ -159,6 +189,19 @@ expect bad final_slvt_share slvt_share -- \
     env FINAL_DB="$work/slvt_share.odb" $openroad scripts/check_final.tcl
 expect bad final_clock_open clock_figures -- \
     env FINAL_DB="$work/clock_open.odb" $openroad scripts/check_final.tcl
+expect bad final_macro_late macro_clock -- \
+    env FINAL_DB="$work/macro_late.odb" $openroad scripts/check_final.tcl
+
+# The late macro must be the worst pin at both corners, so that the case
+# does not pass on some other macro's miss.
+late_pin=$(sed -n 's/^macro_late: .* into //p' "$work/break.log")
+late_named=$(grep -E '^FAIL +macro_clock ' "$work/final_macro_late.log" | grep -oF "worst $late_pin " | wc -l)
+if [[ -n $late_pin && $late_named -eq 2 ]]; then
+    echo "NAMES THE LATE PIN final_macro_late ($late_pin)"
+else
+    echo "DOES NOT NAME THE LATE PIN final_macro_late (${late_pin:-no pin}, named at $late_named of 2 corners)"
+    failures=$((failures + 1))
+fi
 expect bad final_missing_database inputs -- \
     env FINAL_DB="$work/absent.odb" $openroad scripts/check_final.tcl
 expect bad final_missing_spef inputs -- \
