@@ -12,8 +12,6 @@ read_guides $build_dir/route.guide
 set route_args [list \
     -output_drc $report_dir/5_2_route_drc.rpt \
     -output_maze $build_dir/maze.log \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -droute_end_iter 64 \
     -drc_report_iter_step 10 \
     -or_seed 1 \
