@@ -2,16 +2,7 @@
 source flow/setup.tcl
 set_thread_count $threads
 
-# Libraries at both corners
-# The SRAMs have a typical view only, so the same one serves both corners.
-define_corners slow fast
-source $platform_dir/liberty_suppressions.tcl
-foreach file [concat [cell_libs SS] $macro_libs] {
-    read_liberty -corner slow $file
-}
-foreach file [concat [cell_libs FF] $macro_libs] {
-    read_liberty -corner fast $file
-}
+read_corner_libraries
 read_db $build_dir/3_place.odb
 
 source $platform_dir/setRC.tcl

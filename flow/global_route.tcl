@@ -1,16 +1,8 @@
-# Global routing, repair on routed parasitics, antenna repair
+# Global routing and the routed-estimate timing report
 source flow/setup.tcl
 set_thread_count $threads
 
-# Libraries at both corners
-define_corners slow fast
-source $platform_dir/liberty_suppressions.tcl
-foreach file [concat [cell_libs SS] $macro_libs] {
-    read_liberty -corner slow $file
-}
-foreach file [concat [cell_libs FF] $macro_libs] {
-    read_liberty -corner fast $file
-}
+read_corner_libraries
 read_db $build_dir/4_cts.odb
 
 source $platform_dir/setRC.tcl

@@ -90,6 +90,20 @@ proc read_libraries {} {
     }
 }
 
+# Slow and fast corners in one session, from the clock tree on. The SRAMs
+# have a typical view only, so the same one serves both corners.
+proc read_corner_libraries {} {
+    global macro_libs platform_dir
+    define_corners slow fast
+    source $platform_dir/liberty_suppressions.tcl
+    foreach file [concat [cell_libs SS] $macro_libs] {
+        read_liberty -corner slow $file
+    }
+    foreach file [concat [cell_libs FF] $macro_libs] {
+        read_liberty -corner fast $file
+    }
+}
+
 proc read_physical {} {
     global tech_lef cell_lefs macro_lefs
     read_lef $tech_lef

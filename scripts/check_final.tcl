@@ -39,15 +39,7 @@ if {!$ok} {
     exit 1
 }
 
-# Libraries at both corners, as in the clock tree stage
-define_corners slow fast
-source $platform_dir/liberty_suppressions.tcl
-foreach file [concat [cell_libs SS] $macro_libs] {
-    read_liberty -corner slow $file
-}
-foreach file [concat [cell_libs FF] $macro_libs] {
-    read_liberty -corner fast $file
-}
+read_corner_libraries
 read_db $final_db
 
 source $platform_dir/setRC.tcl
