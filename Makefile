@@ -197,6 +197,7 @@ signoff:
 
 signoff-run: $(BUILD)/6_final.gds
 	signoff run signoff/pmu.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log
+	python3 scripts/worst_paths.py --run local --out $(REPORTS)/worst_paths.txt
 
 own-checks:
 	@passed=0; failed=0; \

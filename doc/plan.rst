@@ -250,9 +250,18 @@ core_clk, fast     10,371  261.5 ps (66.9 ps)             239.7 ps (216.0, 253.8
 ring_clk, slow     86      82.3 ps (1.5 ps)               none
 ================== ======= ============================== ==============================
 
-The sign-off command wants every register on a port path within 30 ps of the mean arrival at each corner
-(5% of the period or 30 ps on ASAP7). In cts-4 the worst port register lies 45.8 ps from the mean at the fast
-corner, so this rule is not met by the stock tree; the port registers will need a balanced branch of their own.
+The flow's report counts 13 macro clock pins, because the timer counts a macro pin as a register clock only if
+an output launches from it, and the queue model launches from ``rclk`` alone. ``scripts/check_final.tcl`` finds
+all 14 from Liberty. On the cts-4 database it puts the queue's ``wclk`` 104.2 ps before the flop mean at the slow
+corner, because its gate hangs straight off a leaf buffer while the read gate got three delay buffers. On the
+routed database of run route-3, with its own extraction, the flop mean is 452.2 ps at SS and 286.3 ps at FF, and
+the queue's ``rclk`` arrives 126.2 ps and 98.4 ps after it. The queue therefore misses the rule, and its two
+gates need delay set by the flow rather than by the tree builder.
+
+The sign-off command wants every register on a port path within 5% of the period (61.0 ps) of the mean arrival
+at each corner. On the routed database the worst port register lies 62.0 ps from the mean at the fast corner (11
+of 1,242 over), and 66 clock pins on long leaf nets have a slew over the 60 ps limit at the typical corner (worst
+128.1 ps). Both come from a tree built on placement estimates and not repaired on routed wires.
 
 RTL freeze
 ----------

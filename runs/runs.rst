@@ -19,6 +19,7 @@ route-1   global route, stopped          -302.6     n/r       -165.8    0       
 place-4   detailed placement, 0.48       -5.3       -5.3      21.8      n/a       n/a      51294 8081.3
 cts-4     clock tree, 30 ps setup margin +8.3       0.0       +3.0      n/a       n/a      59699 8942.7
 route-2   global route, stopped          -306.3     n/r       -100.9    0         n/a      n/r   n/r
+route-3   routed, fill, GDS, sign-off    -280.1     -109696.6 -122.6    0         6        59699 8942.7
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -136,3 +137,52 @@ the gap is not placement density. Repairing against that estimate would add thou
 extracted wires may not need, and each incremental route of this design is slow. From route-3 on, the global
 route stage only routes and reports, and timing is to be judged and repaired on parasitics extracted from the
 detailed routes.
+
+route-3: the first routed pass
+------------------------------
+
+Run route-3 takes the cts-4 database (commit ``ed3fde6``) through global routing without repair (19 minutes, zero
+overflow after the extra iterations), detailed routing on M2 to M7 (30 minutes on eight threads, 64 iterations,
+6 markers left), fill, the final database, extraction and GDS, and then the whole sign-off run in both modes. The
+routed layout is ``runs/route.png`` and the global-route congestion map ``runs/congestion.png`` (guide crossings per
+routing cell over the tracks less the 0.25 adjustment; red is full). The run's main figures are in
+``runs/signoff.csv`` and the worst paths in ``runs/route-3-paths.txt``.
+
+===================================== ============================ =============================
+Figure                                Value                        Source
+===================================== ============================ =============================
+setup worst slack, func, SS           -280.1 ps, 1,405 endpoints   sign-off ``slack``
+setup worst slack, func, TT and FF    +68.6 ps and +154.0 ps       sign-off ``slack``
+hold worst slack, func, SS / TT / FF  -122.6 / -120.4 / -118.0 ps  sign-off ``slack``
+setup worst slack, shift, SS          +946.7 ps                    sign-off ``slack``
+hold, shift                           same paths as func           sign-off ``slack``
+routed wire, vias                     564.0 mm, 737,406            sign-off ``routing``
+wire on M2 / M3 / M4 / M5 / M6 / M7   121 / 223 / 106 / 50 / 56 / 8 mm  sign-off ``routing``
+router markers                        6 (M4 spacing)               sign-off ``routing``
+placed cells, cell area               59,699, 8,942.7 um2          sign-off ``placement``
+power at TT, workload run             47.35 mW (37.5 mW macros)    sign-off ``power``
+static drop                           0.54% (3.8 mV)               sign-off ``ir``
+DRC (KLayout deck, 68 windows)        0                            sign-off ``drc``
+===================================== ============================ =============================
+
+The flow's own timer, reading its own extraction of the routed database (``finish.tcl``), gives the same worst
+slacks, -280.1 ps and -122.6 ps. The global-route estimate of route-2 (-306.3 ps) was therefore right, and the
+placement estimate was not. Routed wire is 564 mm against a placement HPWL of about 400 mm, and 40% of it runs on
+M3, so a net from a bank in a side channel to the pipes in the south band carries 30 fF or more. The worst setup
+paths run from table-bank and tracker registers into the tracker's slot-group clock gates, whose clocks arrive
+about 300 ps before the flops' clock. Most hold misses are scan inputs between tracker flops whose leaf clock nets
+got longer when routed. 587 pins break the slew limit at SS (worst 0.70 ns against 0.32), and 66 clock pins
+break the 60 ps clock slew limit at TT (worst 128.1 ps).
+
+The six markers are the same in every column: the two macros of a column abut, and the lower macro's
+``read_data[0]`` pin lies within the M4 spacing of the upper macro's obstruction at y 83.0 um.
+
+A trial repair on the routed database (build only, not written back) read the flow's extraction of route-3,
+repaired slew, then setup, then hold, and moved setup from -280.1 ps to -22.0 ps with 138 resized cells, 56
+buffers and 5 clones, and hold to 0 with 1,064 buffers. The resizer gave the nets it touched no wire parasitics
+(EST-0027, wire load models), so these figures are optimistic and only show that the misses sit on few drivers
+of long nets. The trial did not reroute.
+
+Nothing in this pass repaired timing on routed parasitics. The next pass needs a gap between the stacked
+macros, delay for the queue's write clock gate, a repair stage on the extracted database (setup, hold, slew and
+clock slew, then an incremental route), and a look at why routed nets run so far over their bounding boxes.

@@ -6,37 +6,41 @@ to device memory and commits a remap, so that later lookups and host snoops see 
 It is one flat ASAP7 block, `pmu`, with twelve 256x64 SRAMs and one 64x64 register file, built for 820 MHz and
 then to be taken to 850 MHz by timing ECO.
 
-![Placement of pmu](runs/place.png)
+![Routed pmu](runs/route.png)
 
-The picture is the placed design of run `place-3` (see runs/). Macros stand in columns along the north edge with
-their pins facing three logic channels, and every wide interface has its pins on the south edge.
+The picture is the routed design of run `route-3` (see runs/), signal wires on M2 to M7. Macros stand in columns
+along the north edge with their pins facing three logic channels, and every wide interface has its pins on the
+south edge. `runs/congestion.png` is the global-route congestion map of the same run.
 
-**Status: not signed off.** The RTL, testbench, protocol models and the flow through the clock tree are in.
-Routing, GDS, the whole sign-off run and the 850 MHz ECO are not done yet. Open items stand in
-signoff/pending.
+**Status: not signed off.** The first full pass (run `route-3`) is routed, streamed to GDS and has been through the
+whole sign-off run in both modes: `SIGNOFF OPEN`, with routing, slack, clocks and electrical open in
+signoff/pending. Setup misses by 280.1 ps and hold by 122.6 ps on the routed database, which has had no timing
+repair on routed parasitics yet. The RTL is frozen at `81ce8ca` (doc/plan.rst, RTL freeze). The 850 MHz ECO has
+not started.
 
 ## Targets and results
 
 | Target | Specification | Measured | Commit and run |
 |---|---|---|---|
-| Core clock, base | 820 MHz (1219.5 ps) | placed WNS +5.8 ps, TNS 0, slow corner, ideal clocks, OCV and uncertainty in | c9756fc, run `place-3` |
+| Core clock, base | 820 MHz (1219.5 ps) | routed: setup -280.1 ps at SS (1,405 endpoints), +68.6 ps at TT; not met | ed3fde6, run `route-3`, whole sign-off |
+| Hold | met at every corner | routed: -122.6 ps at SS, -118.0 ps at FF (911 endpoints); not met | ed3fde6, run `route-3`, whole sign-off |
 | Core clock, ECO | 850 MHz (1176.5 ps) | not started | |
-| L2 request rate | at least 1.0 per cycle | 1.0 | 01d6cdb, bench `workload` |
-| Snoop request rate | at least 1.0 per cycle | 1.0 | 01d6cdb, bench `workload` |
-| Drain time | at most 32 cycles | 32 | 01d6cdb, every bench run that prints it |
-| Lookup latency | at most 5 cycles | 4 worst, 3 without conflict | 01d6cdb, every bench run |
-| Snoop latency | at most 5 cycles | 5 worst, 3 without conflict | 01d6cdb, every bench run |
-| Placed cells | about 50,000 | 50,639 at placement; 58,587 after the clock tree and 5,690 hold buffers | c9756fc, run `place-3`; b095b9b, run `cts-2` |
-| SLVT share | at most 35% | 3.8% | c9756fc, run `place-3` |
-| Outline | 2:1 at 54% start | core 247.86 x 123.93 um, 54.11% | c9756fc, run `place-3` |
-| Routing layers | M1 to M7 | set in the flow, not routed yet | |
-| Static IR drop | at most 3% per rail | not run | |
-| Hold at FF | met | -0.6 ps after the clock tree, flow's own timer | b095b9b, run `cts-2` |
-| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20); both survivors are unobservable at the ports | 01d6cdb, `make function` |
-| Coverage | 90% lines and branches | 99.6% lines, 98.6% branches | 01d6cdb, `signoff run --only coverage` |
+| L2 request rate | at least 1.0 per cycle | 1.0 | ed3fde6, sign-off `bench` |
+| Snoop request rate | at least 1.0 per cycle | 1.0 | ed3fde6, sign-off `bench` |
+| Drain time | at most 32 cycles | 32 | ed3fde6, sign-off `bench` |
+| Lookup latency | at most 5 cycles | 4 worst, 3 without conflict | ed3fde6, sign-off `bench` |
+| Snoop latency | at most 5 cycles | 5 worst, 3 without conflict | ed3fde6, sign-off `bench` |
+| Placed cells | about 50,000 | 51,294 at placement; 59,699 routed, with 6,116 hold buffers and 2,261 tree buffers | ed3fde6, runs `place-4`, `cts-4`, `route-3` |
+| SLVT share | at most 35% | 4.35% of 59,699 cells | ed3fde6, run `route-3`, `make check-final` |
+| Outline | 2:1 at 54% start | die 252.18 x 126.09 um, core 247.86 x 123.93 um, 54.11% | ed3fde6, `make check-floorplan` |
+| Routing layers | M1 to M7 | signal M2 to M7, supply pins M7, nothing above; 6 M4 spacing markers | ed3fde6, run `route-3`, sign-off `routing` |
+| Static IR drop | at most 3% per rail | 0.54% (3.8 mV) at 47.35 mW, fed at 138 points per rail on M7 | ed3fde6, run `route-3`, sign-off `ir` |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; survivor 93 proved unobservable, 109 argued by hand | ed3fde6, sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.6% lines, 98.6% branches; in CI | ed3fde6, sign-off `coverage` |
 
-Figures at placement come from the flow's own timer with ideal clocks and estimated parasitics. The SRAM
-Liberty is typical only, so every figure that depends on SRAM timing or power is an estimate.
+Routed figures come from the sign-off command's whole run on `build/pmu/6_final.odb` and `6_final.gds`, recorded in
+runs/signoff.csv. The block is flat, so that timing is the flat timing of the unit. The SRAM Liberty is typical
+only, so every figure that depends on SRAM timing or power is an estimate.
 
 ## Building
 
@@ -49,9 +53,18 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 | `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the four-state reset run, the flow through placement, the early sign-off on the placed database and the floorplan check |
 | `make flow` | synthesis, floorplan, macros, pins, power grid, global and detailed placement, picture |
 | `make cts` | clock tree, setup and hold repair |
+| `make route` | global routing, detailed routing and fill |
+| `make gds` | final database, netlist, extraction and GDS |
+| `make signoff` | everything to GDS, the whole sign-off run, then the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make own-checks` | floorplan, SLVT share and macro clock arrival, scan shift through every chain, four-state reset run, hand-off views |
+| `make test-checks` | each own check on a broken copy of the database, which must fail |
+| `make views` | Liberty at SS, TT and FF (a session each), abstract LEF, netlists, SPEF, SDC and GDS in build/pmu/views |
+| `make pictures` | placed and routed layout and the congestion map |
 | `make bench` | the sign-off command's design and bench checks |
-| `make reset-x` | four-state Icarus run: no unknown control output after reset |
 | `make model` | both protocol models (about five minutes, outside CI) |
+
+A stage runs again when the content of its sources changes, not their dates. The flow to GDS takes about 1 hour
+40 minutes on eight threads, and the whole sign-off run about 16 minutes.
 
 `build/` holds every generated file; it may be a link to a folder elsewhere.
 
@@ -69,16 +82,35 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 | doc/ | specification (`interface.rst`), plan, design review |
 | runs/ | run table, run records and pictures |
 
+## Own checks
+
+The sign-off command does not measure these, so the project has its own scripts, each seen to fail on a broken
+copy (`make test-checks`):
+
+| Check | Script | Result on run `route-3` |
+|---|---|---|
+| start utilization, outline, macro places, pin sides and order, layers, scan chains | scripts/check_floorplan.tcl | 17 passed |
+| SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | SLVT 4.35%; macro clock arrival fails (queue read clock 126.2 ps late at SS) |
+| scan shift through all nine chains of the final netlist | scripts/check_scan_shift.sh | 12 passed |
+| no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed |
+| hand-off views against the RTL ports and corner order | scripts/check_views.py | passed |
+
 ## Open items
 
-- Routing, GDS, hand-off views and the whole sign-off run in both modes are not done. signoff/pending lists every
-  check that cannot pass until then.
-- After the clock tree (run `cts-2`), hold misses by 0.6 ps at FF, three SRAMs are clocked 60 to 70 ps ahead of
-  the flops, the worst port register is 35.9 ps from the mean (the sign-off command allows 30), and most of the
-  5,690 hold buffers sit on scan inputs. With them the design has 58,587 cells against the planned 50,000, so
-  the tracker depth and the scan hold repair are to be revisited.
-- The 850 MHz ECO revision has not started.
-- The scan shift simulation through every chain is not written yet.
+- signoff/pending: setup -280.1 ps and hold -122.6 ps on the routed database, 587 slew misses, clock pin slew
+  128.1 ps (limit 60) and port register skew 62.0 ps (limit 61.0), and 6 M4 spacing markers where the stacked
+  macros of a column abut. No stage repairs timing on routed parasitics yet.
+- Routed wire is 564 mm against a placement HPWL of about 400 mm, and global-route and routed timing read about
+  300 ps worse than the placement estimate. The cause of the detours is not found yet.
+- The queue macro's clocks miss the plan's window (read clock 126.2 ps late on the routed database, write clock
+  104 ps early after the tree); the flow's clock report counts only 13 macro clock pins and leaves out `wclk`.
+- The 850 MHz ECO revision has not started, and the trial ECO that the freeze condition asks for has not run.
+- The hand-off views carry only the late clock-to-output and no derates (write_timing_model); the slice must
+  allow for the early arrival (`pmu_<corner>_outputs.rpt`) and derate the instance.
+- The stage summary (`report_placed_design`) counts decap fill as cells after fill (118,103); the sign-off
+  command's 59,699 placed cells is the figure to use.
+- The crossing entries name two nets by their synthesized names (`copies.tables_ready`, `ring.error_header`),
+  which a new synthesis may change.
 - `l2_rsp_ready` drives about 17 gates of pipe logic before a register. Placement needs one setup repair pass
   for it (run `place-3`), and the plan asks for every input to be registered at the port.
 - The clock gate wrapper uses the RVT integrated clock gate, while flops and clock buffers are LVT.
@@ -89,5 +121,5 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 - With one seed, the bench takes a different number of cycles on the RTL and on the RTL as Yosys reads it
   (for example 5,481 and 5,817 cycles in run `returns`). Both pass; the cause is not known.
 - Mutant survivor 109 (a counter word with one tag in both entries) is argued unreachable by hand, not proved.
-- Drop and power figures in doc/plan.rst come from the flow's own estimate; the sign-off command's power and
-  drop checks have not run.
+- The grid in doc/plan.rst was sized with the flow's own drop estimate at 119 mW. The sign-off command's run
+  reads 47.35 mW on the workload and 0.54% drop, so the grid has room that a later pass may give back to routing.
