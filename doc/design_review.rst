@@ -65,12 +65,12 @@ argument.
      - serious
      - Each SRAM clock has its own clock gate, enabled by the chip enable. The grid is sized for Liberty power
        plus the specification's macro figures.
-     - whole sign-off run (power, ir); not run yet
+     - whole sign-off run of route-3: power 47.35 mW at the workload (37.5 mW in the macros), drop 0.54%
    * - R8
      - The base may use up to 35% SLVT and leave the ECO no swaps, while one swap gains about 4 ps at SS.
      - serious
      - The base aims at 25% SLVT or less and records its slack histogram at freeze.
-     - SLVT share in the placement summary; freeze record (not reached yet)
+     - SLVT share by ``scripts/check_final.tcl`` (4.35% on route-3); freeze record (not reached yet)
    * - R9
      - A hot page dropped at a full queue, or ended by an error, is past the threshold and is never nominated
        again.
@@ -129,7 +129,7 @@ argument.
      - The base can be frozen with more near-critical paths than the 5% ECO budget can repair at 850 MHz.
      - serious
      - Freeze waits for a trial ECO on the routed base that closes 1176.5 ps within the 5% limit.
-     - trial ECO at freeze (not reached yet)
+     - trial ECO at freeze (not reached yet; the routed base of route-3 misses 820 MHz by 280.1 ps)
    * - R19
      - Page B reaches the threshold while its slot is busy, is not nominated and its count stays above the
        threshold forever.

@@ -148,22 +148,22 @@ routed layout is ``runs/route.png`` and the global-route congestion map ``runs/c
 routing cell over the tracks less the 0.25 adjustment; red is full). The run's main figures are in
 ``runs/signoff.csv`` and the worst paths in ``runs/route-3-paths.txt``.
 
-===================================== ============================ =============================
-Figure                                Value                        Source
-===================================== ============================ =============================
-setup worst slack, func, SS           -280.1 ps, 1,405 endpoints   sign-off ``slack``
-setup worst slack, func, TT and FF    +68.6 ps and +154.0 ps       sign-off ``slack``
-hold worst slack, func, SS / TT / FF  -122.6 / -120.4 / -118.0 ps  sign-off ``slack``
-setup worst slack, shift, SS          +946.7 ps                    sign-off ``slack``
-hold, shift                           same paths as func           sign-off ``slack``
-routed wire, vias                     564.0 mm, 737,406            sign-off ``routing``
-wire on M2 / M3 / M4 / M5 / M6 / M7   121 / 223 / 106 / 50 / 56 / 8 mm  sign-off ``routing``
-router markers                        6 (M4 spacing)               sign-off ``routing``
-placed cells, cell area               59,699, 8,942.7 um2          sign-off ``placement``
-power at TT, workload run             47.35 mW (37.5 mW macros)    sign-off ``power``
-static drop                           0.54% (3.8 mV)               sign-off ``ir``
-DRC (KLayout deck, 68 windows)        0                            sign-off ``drc``
-===================================== ============================ =============================
+==================================== ================================ ======================
+Figure                               Value                            Source
+==================================== ================================ ======================
+setup worst slack, func, SS          -280.1 ps, 1,405 endpoints       sign-off ``slack``
+setup worst slack, func, TT and FF   +68.6 ps and +154.0 ps           sign-off ``slack``
+hold worst slack, func, SS / TT / FF -122.6 / -120.4 / -118.0 ps      sign-off ``slack``
+setup worst slack, shift, SS         +946.7 ps                        sign-off ``slack``
+hold, shift                          same paths as func               sign-off ``slack``
+routed wire, vias                    564.0 mm, 737,406                sign-off ``routing``
+wire on M2 / M3 / M4 / M5 / M6 / M7  121 / 223 / 106 / 50 / 56 / 8 mm sign-off ``routing``
+router markers                       6 (M4 spacing)                   sign-off ``routing``
+placed cells, cell area              59,699, 8,942.7 um2              sign-off ``placement``
+power at TT, workload run            47.35 mW (37.5 mW macros)        sign-off ``power``
+static drop                          0.54% (3.8 mV)                   sign-off ``ir``
+DRC (KLayout deck, 68 windows)       0                                sign-off ``drc``
+==================================== ================================ ======================
 
 The flow's own timer, reading its own extraction of the routed database (``finish.tcl``), gives the same worst
 slacks, -280.1 ps and -122.6 ps. The global-route estimate of route-2 (-306.3 ps) was therefore right, and the
