@@ -63,8 +63,8 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 | `make bench` | the sign-off command's design and bench checks |
 | `make model` | both protocol models (about five minutes, outside CI) |
 
-A stage runs again when the content of its sources changes, not their dates. The flow to GDS takes about 1 hour
-40 minutes on eight threads, and the whole sign-off run about 16 minutes.
+A stage runs again when the content of its sources changes, not their dates. The flow to GDS takes about 80 minutes on
+eight threads (route-3: placement 12, clock tree 8, global route 21, detailed route 30), and the whole sign-off run about 16 minutes.
 
 `build/` holds every generated file; it may be a link to a folder elsewhere.
 
