@@ -155,22 +155,35 @@ The twelve 256x64 macros (16.72 x 42 um, every pin on the west edge on M4) stand
 the north core edge. Columns are mirrored in pairs so that the pin edges of two columns face one channel, and the
 three channels (west, centre, east) are about 49 um wide. The centre channel holds table banks 0 and 1, the west
 channel counter banks 0 and 1 with table bank 2, and the east channel table bank 3 with counter banks 2 and 3,
-each bank's logic in its channel beside its pins. The queue macro sits below the centre channel with its pins
-facing west. The south band under the macros is about 40 um high and holds the pipes, the tracker and the drain
-and copy logic. A 4 um strip beside each pin edge is held at 40% density during global placement, to leave room
-for about five hold buffers on each of the 1,030 SRAM inputs (375 um2, 2.7% of the free core). The south edge
-carries 416 interface pins on M5 in the order of ``interface.rst``; ring pins are on the west edge, clock, reset and
-scan pins on the east edge.
+each bank's logic in its channel beside its pins. The two macros of a column stand 2.0 um apart, two keep-out
+halos, so that no row fits between them. Abutted, each lower macro's top pin lay within the M4 spacing of the
+upper macro's obstruction, which left six router markers in run route-3.
+
+The queue macro stands at the north end of the centre channel, midway between the two columns, with its pins
+facing west. In route-3 it stood below the centre channel's east column and reached into the south band, right
+where the L2, snoop, drain and copy paths meet their port pins, and that spot was the most congested of the die:
+global routing needed 44 to 50 extra iterations there. The queue is written from the counter banks at both ends
+of the die and read by the tracker in the south band, so no place is near both; the head of the centre channel is
+about as far from each and keeps the band for the pipes and port registers. With the queue moved, the macro gap
+and the thinner grid below, global routing of the same netlist finished with one extra iteration and no overflow
+in 18 seconds (run route-4).
+
+The south band under the macros is about 38 um high and holds the pipes, the tracker and the drain and copy
+logic. A 4 um strip beside each pin edge is held at 40% density during global placement, to leave room for about
+five hold buffers on each of the 1,030 SRAM inputs (375 um2, 2.7% of the free core). The south edge carries 416
+interface pins on M5 in the order of ``interface.rst``; ring pins are on the west edge, clock, reset and scan pins
+on the east edge.
 
 Power grid
 ----------
 
 M1 and M2 carry the rails, M5 and M6 straps cross the core, and M7 straps are the block's supply pins. Nothing is
 routed above M7. Each SRAM gets its own grid of M5 straps every 2.4 um that joins its M4 supply bars. The static
-drop must stay within 3% of 0.7 V, 21 mV a rail, and the slice's own grid takes its share of the same 3%. We
-estimated the drop with the flow's grid analysis on the placed design, with 94.4 mW of Liberty power at default
-activity plus 2.0 mW for each 256x64 macro and 1.0 mW for the queue (119 mW), fed at points every 21.6 um along
-each M7 pin, where the slice's upper grid lands:
+drop must stay within 3% of 0.7 V, 21 mV a rail, and the slice's own grid takes its share of the same 3%.
+
+The first grid was sized before any power was measured, for 119 mW (94.4 mW of Liberty power at default activity
+plus 2.0 mW for each 256x64 macro and 1.0 mW for the queue), with M5 and M6 straps every 5.4 um. The flow's grid
+analysis on the placed design then read, fed at points every 21.6 um along each M7 pin:
 
 ================================ ========== ==========
 M5 / M6 / M7 pitch (um)          VDD drop   VSS drop
@@ -178,13 +191,16 @@ M5 / M6 / M7 pitch (um)          VDD drop   VSS drop
 10.8 / 10.8 / 21.6               3.34%      3.98%
 5.4 / 10.8 / 21.6                3.47%      3.17%
 5.4 / 10.8 / 10.8                3.04%      2.74%
-5.4 / 5.4 / 10.8 (chosen)        1.77%      1.68%
+5.4 / 5.4 / 10.8 (first grid)    1.77%      1.68%
 ================================ ========== ==========
 
-The worst point is always the end of an M1 rail beside a macro keep-out, fed from one side, so the M5 and M6
-pitches matter most. The chosen grid uses about 6% of the M5 tracks, 12% of M6 and 11% of M7. The clock tree will
-add power, so we expect about 2.1%. These figures are estimates: the SRAM Liberty is typical only, and the
-sign-off command's drop analysis has not run yet.
+The sign-off command measured 47.35 mW at TT on the workload run of route-3 (37.5 mW of it in the macros), and a
+drop of 0.54% on that grid. We size the grid for 71 mW, the measured power with half as much again for the ECO
+revision's added cells and faster clock. The worst point is the end of an M1 rail beside a macro keep-out, fed
+from one side, so the drop grows with power and roughly with the square of the M5 pitch. Scaled from the sign-off
+figure, M5 at 8.1 um and M6 and M7 at 10.8 um give about 1.2% at 47 mW and under 2% at 71 mW. The new grid uses
+about 4% of the M5 tracks, 6% of M6 and 11% of M7, and frees a third of the M5 straps and half of the M6 straps,
+with their via stacks down to M2, for signals. The sign-off drop analysis of each routed run checks the figure.
 
 Timing budgets
 --------------
@@ -225,6 +241,16 @@ which makes 170 gates. The tree builder clocks a gate early by the depth of the 
 flops are clocked together, and adds delay buffers in front of gates whose own branches are short. The enable of a
 gate therefore has to arrive well before the flops' clock edge, and the enables of the tracker and table-bank
 entry gates are among the longest paths after the tree.
+
+The scan chains are stitched after global placement, when each flop's clock pin still hangs directly on its
+clock gate or on the bare clock net. Within each clock we group the flops by that net, order each group by
+nearest neighbour with a short 2-opt pass, and go on to the group whose nearest flop is closest to where the last
+one ended, starting at ``scan_in[0]``. The eight core chains take equal slices of that order (1,294 or 1,295
+flops), so a chain can hold several groups and a large group can run on into the next chain. We keep SI hops
+inside a group because every gate gets a sub-tree of its own, and a hop between two sub-trees sees their skew
+and needs hold buffers. With a serpentine across all gates, 6,747 of the 10,348 core hops crossed between groups
+and the tree stage added 6,116 hold buffers, while grouping leaves 156 such hops and 1,072 hold buffers for
+about the same scan wire (34.2 mm against 34.8 mm).
 
 The SRAMs and the queue macro are balanced against the flops, not against each other. Each macro clock pin is
 driven only by its own clock gate: one for each 256x64 macro, and one each for the queue's write and read clocks

@@ -3,7 +3,7 @@ source flow/setup.tcl
 set_thread_count $threads
 open_stage 3_1_global
 
-source $platform_dir/setRC.tcl
+set_wire_estimates
 read_constraints $flow_sdc
 foreach pattern $dont_use_patterns {
     set_dont_use [get_lib_cells $pattern]

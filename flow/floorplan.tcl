@@ -49,11 +49,14 @@ set hold_area [expr {5 * $macro_inputs * [$hold_master getWidth] * [$hold_master
 
 # Outline
 # A 2:1 core at 54% start utilization, a whole number of rows high. The die
-# margin is twice as wide as it is high, so the die is 2:1 as well.
+# margin is twice as wide as it is high, so the die is 2:1 as well. The
+# outline was fixed at RTL freeze at 459 rows (doc/plan.rst, RTL freeze); the
+# netlist's own area is still reported against it.
 set target_utilization 0.54
 set aspect 2.0
+set frozen_rows 459
 set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {round(sqrt($core_needed / $aspect) / $row_height) * $row_height}]
+set core_height [expr {$frozen_rows * $row_height}]
 set core_width [expr {$aspect * $core_height}]
 set margin_y [expr {4 * $row_height}]
 set margin_x [expr {$aspect * $margin_y}]
@@ -69,7 +72,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 set handle [open $report_dir/2_floorplan_size.rpt w]
 puts $handle [format "standard cells after scan  %10.1f um2  (%d flops as scan flops)" $cell_area $flop_count]
 puts $handle [format "macros                    %10.1f um2" $macro_area]
-puts $handle [format "core needed at %.0f%%       %10.1f um2" [expr {100 * $target_utilization}] $core_needed]
+puts $handle [format "core needed at %.0f%%       %10.1f um2 (%d rows)" [expr {100 * $target_utilization}] $core_needed \
+    [expr {round(sqrt($core_needed / $aspect) / $row_height)}]]
 puts $handle [format "core                      %10.3f x %.3f um" $core_width $core_height]
 puts $handle [format "die                       %10.3f x %.3f um" $die_width $die_height]
 puts $handle [format "start utilization         %10.2f %%" [expr {100 * $utilization}]]

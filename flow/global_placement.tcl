@@ -4,7 +4,7 @@ source flow/scan.tcl
 set_thread_count $threads
 open_stage 2_floorplan
 
-source $platform_dir/setRC.tcl
+set_wire_estimates
 read_constraints $flow_sdc
 require_legal_macros
 require_connected_supply

@@ -5,8 +5,7 @@ set_thread_count $threads
 read_corner_libraries
 read_db $build_dir/4_cts.odb
 
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_estimates
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 foreach pattern $dont_use_patterns {
@@ -21,16 +20,24 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set block [ord::get_db_block]
 pin_access
 global_route -congestion_report_file $report_dir/5_1_congestion.rpt -allow_congestion -verbose
+
+# Repair on global-route parasitics
+# With the calibrated wire estimate the placement and tree stages aim at the
+# right delays; global routing then shows the detours and layers that no
+# estimate sees. Changed nets are routed again incrementally.
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/5_1_grt_paths_before.rpt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_incremental.rpt -allow_congestion
 write_guides $build_dir/route.guide
 write_db $build_dir/5_1_grt.odb
 write_def $build_dir/5_1_grt.def
 
-# No repair here
-# On this design the global-route estimate reads about 300 ps worse for setup
-# and 100 ps worse for hold than placement estimates after the tree (runs
-# route-1 and route-2), mostly in clock and long wires. Repairing against it
-# would add thousands of needless buffers, so timing is repaired once, on
-# extracted parasitics, by the ECO stage after detailed routing.
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report_dir/5_1_grt_paths.rpt

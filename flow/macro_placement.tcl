@@ -1,4 +1,4 @@
-# SRAM columns along the north edge, queue at the centre channel, keep-outs and taps
+# SRAM columns along the north edge, queue at the head of the centre channel, keep-outs and taps
 source flow/setup.tcl
 set_thread_count $threads
 open_stage 2_1_floorplan
@@ -57,7 +57,13 @@ set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set column_count [expr {[llength $columns] / 2}]
 set channel [expr {($core_x1 - $core_x0 - $column_count * $sram_width) / 3.0}]
-set south_band [expr {$core_y1 - $core_y0 - 2 * $sram_height}]
+
+# Gap between the two macros of a column
+# Abutted, each lower macro's top pin sat 0.1 um under the upper macro's
+# obstruction and broke M4 spacing (run route-3). Two halos apart, no row
+# fits between them.
+set stack_gap 2.016
+set south_band [expr {$core_y1 - $core_y0 - 2 * $sram_height - $stack_gap}]
 if {$channel < 20.0 || $south_band < 15.0} {
     stop_flow [format "outline too small for the macro plan: channels %.1f um, south band %.1f um" $channel $south_band]
 }
@@ -91,22 +97,29 @@ foreach {members side} $columns {
         set placed_x [snap_down [expr {$core_x1 - $sram_width}] $core_x0 $site_width]
     }
     set orientation [expr {$side eq "east" ? "MY" : "R0"}]
-    set column_bottom [snap_down [expr {$core_y1 - 2 * $sram_height}] 0.0 $track_pitch]
-    set y $column_bottom
-    foreach role $members {
-        place_one $role $placed_x $y $orientation
-        set y [expr {$y + $sram_height}]
-    }
+    set column_bottom [snap_down [expr {$core_y1 - 2 * $sram_height - $stack_gap}] 0.0 $track_pitch]
+    lassign $members south north
+    place_one $south $placed_x $column_bottom $orientation
+    place_one $north $placed_x [snap_down [expr {$core_y1 - $sram_height}] 0.0 $track_pitch] $orientation
     lappend column_x $placed_x
     set x [expr {$placed_x + $sram_width + ($side eq "east" ? $channel : 0.0)}]
     incr index
 }
 
-# Queue below the centre channel's east column, pins facing the channel
+# Queue at the head of the centre channel
+# Below the columns it stood in the south band, where the L2, drain, copy and
+# snoop paths meet the port pins, and the band was the most congested area
+# (run route-3). The counter banks that fill it sit at both ends of the die,
+# and the tracker that drains it is in the band, so the north end of the
+# centre channel is as near to both and leaves the band to the pipes.
 set queue [[ord::get_db] findMaster fakeregfile_64x64]
+set queue_width [expr {[$queue getWidth] / double($dbu)}]
 set queue_height [expr {[$queue getHeight] / double($dbu)}]
-set queue_y [snap_down [expr {$column_bottom - $queue_height}] 0.0 $track_pitch]
-place_one queue [lindex $column_x 3] $queue_y R0
+set centre_west [expr {[lindex $column_x 2] + $sram_width}]
+set centre_east [lindex $column_x 3]
+set queue_x [snap_down [expr {($centre_west + $centre_east - $queue_width) / 2}] $core_x0 $site_width]
+set queue_y [snap_down [expr {$core_y1 - $queue_height}] 0.0 $track_pitch]
+place_one queue $queue_x $queue_y R0
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }

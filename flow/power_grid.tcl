@@ -10,11 +10,13 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Standard cell grid
-# Strap pitches hold the static drop under 2% with the upper grid landing
-# every 21.6 um along each M7 pin. Wider M7 spacing or 10.8 um M5 straps
-# put the rails beside the macros over 3%.
-set m5_pitch 5.4
-set m6_pitch 5.4
+# Sized for 71 mW, the 47.35 mW measured on run route-3 with half as much
+# again for the ECO revision (doc/plan.rst, Power grid). The drop scales with
+# the square of the M5 pitch at the rail ends, so M5 at 8.1 um and M6 at
+# 10.8 um leave about a third of the M5 straps and half the M6 straps, and
+# their via stacks, to signals.
+set m5_pitch 8.1
+set m6_pitch 10.8
 set m7_pitch 10.8
 define_pdn_grid -name core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins

@@ -49,8 +49,9 @@ proc swap_scan_flops {} {
     return $swapped
 }
 
-# The clock port behind a pin, through buffers, inverters and clock gates
-proc clock_source {iterm} {
+# The clock port behind a pin, through buffers, inverters and clock gates.
+# With stop_at_gate set, the first clock gate on the way is returned instead.
+proc clock_source {iterm {stop_at_gate 0}} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} { return "" }
@@ -63,6 +64,9 @@ proc clock_source {iterm} {
         }
         if {$driver eq ""} { return "" }
         set inst [$driver getInst]
+        if {$stop_at_gate && [string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
         set next [$inst findITerm CLK]
         if {$next eq "NULL"} { set next [$inst findITerm A] }
         if {$next eq "NULL"} { return "" }
@@ -90,19 +94,126 @@ proc samples_other_clock {inst clock} {
     return 0
 }
 
-# Order along horizontal bands, alternating direction, so that neighbours on a
-# chain are neighbours on the die.
-proc serpentine {insts band} {
-    set keyed {}
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
-        set row [expr {$y / $band}]
-        set key [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $key [$inst getName] $inst]
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Closest flop to a point among those left in one set of buckets. The search
+# grows square rings of buckets and stops once no unread ring can hold a
+# closer flop.
+proc nearest_flop {buckets_name set_key px py bucket_size rings} {
+    upvar 1 $buckets_name buckets x x y y
+    set cx [expr {$px / $bucket_size}]
+    set cy [expr {$py / $bucket_size}]
+    set best ""
+    set best_distance 0
+    for {set ring 0} {$ring <= $rings} {incr ring} {
+        if {$best ne "" && $best_distance <= ($ring - 1) * $bucket_size} break
+        for {set gx [expr {$cx - $ring}]} {$gx <= $cx + $ring} {incr gx} {
+            set step [expr {abs($gx - $cx) == $ring ? 1 : 2 * $ring}]
+            for {set gy [expr {$cy - $ring}]} {$gy <= $cy + $ring} {incr gy $step} {
+                if {![info exists buckets($set_key,$gx,$gy)]} continue
+                foreach id $buckets($set_key,$gx,$gy) {
+                    set distance [expr {abs($x($id) - $px) + abs($y($id) - $py)}]
+                    if {$best eq "" || $distance < $best_distance || ($distance == $best_distance && $id < $best)} {
+                        set best $id
+                        set best_distance $distance
+                    }
+                }
+            }
+        }
     }
+    return $best
+}
+
+# Windowed 2-opt on one group's stretch of a chain. A run of flops is
+# reversed wherever that shortens the two hops at its ends, and the flops
+# before and after the stretch stay where they are.
+proc untangle {stretch before after window} {
+    upvar 1 x x y y
+    set count [llength $stretch]
+    set path [concat [list $before] $stretch [list $after]]
+    set improved 1
+    while {$improved} {
+        set improved 0
+        for {set i 1} {$i < $count} {incr i} {
+            set stop [expr {min($count, $i + $window)}]
+            for {set j [expr {$i + 1}]} {$j <= $stop} {incr j} {
+                set a [lindex $path [expr {$i - 1}]]
+                set p [lindex $path $i]
+                set q [lindex $path $j]
+                set b [lindex $path [expr {$j + 1}]]
+                set gain [expr {abs($x($a) - $x($p)) + abs($y($a) - $y($p)) + abs($x($q) - $x($b)) + abs($y($q) - $y($b))
+                    - abs($x($a) - $x($q)) - abs($y($a) - $y($q)) - abs($x($p) - $x($b)) - abs($y($p) - $y($b))}]
+                if {$gain > 0} {
+                    set path [lreplace $path $i $j {*}[lreverse [lrange $path $i $j]]]
+                    set improved 1
+                }
+            }
+        }
+    }
+    return [lrange $path 1 end-1]
+}
+
+# Flops in chain order for one clock domain. Flops on one clock gate (or on
+# the bare clock) form a group, and a group is stitched by nearest neighbour
+# to its end before the next one starts, with the next group taken where the
+# last one ended. An SI hop between flops of different sub-trees sees their
+# skew and needs hold buffers, so such hops are kept to one at each change
+# of group.
+proc group_order {flops groups start end bucket_size rings} {
+    set ids {}
+    foreach inst $flops group $groups {
+        lappend ids [list [$inst getName] $inst $group]
+    }
+    set id 0
+    foreach item [lsort -index 0 $ids] {
+        lassign $item name inst group
+        lassign [centre [$inst getBBox]] x($id) y($id)
+        set flop($id) $inst
+        set group_of($id) $group
+        set bucket "[expr {$x($id) / $bucket_size}],[expr {$y($id) / $bucket_size}]"
+        lappend buckets(all,$bucket) $id
+        lappend buckets($group,$bucket) $id
+        incr left($group)
+        incr id
+    }
+
+    # Nearest neighbour, one group at a time
+    set stretches {}
+    lassign $start px py
+    for {set remaining $id} {$remaining > 0} {} {
+        set group $group_of([nearest_flop buckets all $px $py $bucket_size $rings])
+        set stretch {}
+        while {$left($group) > 0} {
+            set id [nearest_flop buckets $group $px $py $bucket_size $rings]
+            set bucket "[expr {$x($id) / $bucket_size}],[expr {$y($id) / $bucket_size}]"
+            foreach key [list all,$bucket $group,$bucket] {
+                set index [lsearch -exact -integer $buckets($key) $id]
+                set buckets($key) [lreplace $buckets($key) $index $index]
+            }
+            lappend stretch $id
+            set px $x($id)
+            set py $y($id)
+            incr left($group) -1
+            incr remaining -1
+        }
+        lappend stretches $stretch
+    }
+
+    # 2-opt inside each group. The ends of the tour are tied to the scan
+    # ports on the east edge.
+    lassign $start x(start) y(start)
+    lassign $end x(end) y(end)
+    set before start
     set ordered {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-        lappend ordered [lindex $item 3]
+    foreach stretch $stretches next [lrange $stretches 1 end] {
+        set after [expr {[llength $next] ? [lindex $next 0] : "end"}]
+        set stretch [untangle $stretch $before $after 60]
+        foreach id $stretch {
+            lappend ordered $flop($id)
+        }
+        set before [lindex $stretch end]
     }
     return $ordered
 }
@@ -148,27 +259,38 @@ proc stitch_scan_chains {report_file} {
     global scan_chains
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set band [expr {round(10.0 * $dbu)}]
+    set bucket_size [expr {round(4.0 * $dbu)}]
+    set die [$block getDieArea]
+    set rings [expr {max([$die dx], [$die dy]) / $bucket_size + 2}]
 
     set by_clock {}
+    set groups_by_clock {}
     set unclocked {}
     foreach inst [$block getInsts] {
         if {![is_scan_flop $inst]} continue
-        set clock [clock_source [$inst findITerm CLK]]
+        set clock_pin [$inst findITerm CLK]
+        set clock [clock_source $clock_pin]
         if {![dict exists $scan_chains $clock]} {
             lappend unclocked [$inst getName]
             continue
         }
+        set group [clock_source $clock_pin 1]
+        set group_of($inst) $group
         dict lappend by_clock $clock $inst
+        dict lappend groups_by_clock $clock $group
     }
     if {[llength $unclocked]} {
         stop_flow "scan flops on no chain clock: [lrange $unclocked 0 4]"
     }
 
     set handle [open $report_file w]
-    puts $handle [format "%-6s %-10s %6s  %-40s %s" chain clock flops first last]
+    puts $handle [format "%-6s %-10s %6s %7s %8s  %-40s %s" chain clock flops changes wire_um first last]
+    set all_changes 0
+    set all_wire 0.0
     dict for {clock chains} $scan_chains {
-        set flops [serpentine [dict get $by_clock $clock] $band]
+        set start [centre [[$block findBTerm "scan_in\[[lindex $chains 0]\]"] getBBox]]
+        set end [centre [[$block findBTerm "scan_out\[[lindex $chains end]\]"] getBBox]]
+        set flops [group_order [dict get $by_clock $clock] [dict get $groups_by_clock $clock] $start $end $bucket_size $rings]
         set count [llength $chains]
         set total [llength $flops]
         for {set index 0} {$index < $count} {incr index} {
@@ -203,9 +325,24 @@ proc stitch_scan_chains {report_file} {
                 }
             }
             connect_port_to "scan_out\[$chain\]" $previous
-            puts $handle [format "%-6d %-10s %6d  %-40s %s" $chain $clock [llength $members] \
-                [[lindex $members 0] getName] [[lindex $members end] getName]]
+
+            # Group changes and SI wire, flop to flop
+            set changes 0
+            set wire 0
+            foreach from [lrange $members 0 end-1] to [lrange $members 1 end] {
+                if {$group_of($from) ne $group_of($to)} { incr changes }
+                lassign [centre [$from getBBox]] x0 y0
+                lassign [centre [$to getBBox]] x1 y1
+                incr wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            }
+            set wire [expr {double($wire) / $dbu}]
+            incr all_changes $changes
+            set all_wire [expr {$all_wire + $wire}]
+            puts $handle [format "%-6d %-10s %6d %7d %8.1f  %-40s %s" $chain $clock [llength $members] \
+                $changes $wire [[lindex $members 0] getName] [[lindex $members end] getName]]
         }
     }
+    puts $handle ""
+    puts $handle [format "changes of clock group %d, SI wire %.1f um" $all_changes $all_wire]
     close $handle
 }

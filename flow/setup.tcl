@@ -4,6 +4,9 @@ set design_top pmu
 set build_dir build/pmu
 set report_dir $build_dir/reports
 set threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+    set threads $::env(FLOW_THREADS)
+}
 file mkdir $build_dir $report_dir
 
 set design_json design.json
@@ -102,6 +105,19 @@ proc read_corner_libraries {} {
     foreach file [concat [cell_libs FF] $macro_libs] {
         read_liberty -corner fast $file
     }
+}
+
+# Wire estimates
+# Per-layer values are the platform's. The per-micron values for placement
+# estimates come from the extraction of run route-3 (runs/correlation.rst):
+# a routed micron of signal wire carried 45.3 ohm with its vias and 0.173 fF,
+# and routed length ran 1.25 to 1.38 times the bounding box, so each estimated
+# micron counts 1.25 routed ones. Clock wire measured 44.8 ohm and 0.168 fF
+# a routed micron at 1.3 times the bounding box.
+proc set_wire_estimates {} {
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -signal -resistance 0.0453 -capacitance 0.216
+    set_wire_rc -clock -resistance 0.0582 -capacitance 0.218
 }
 
 proc read_physical {} {

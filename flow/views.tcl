@@ -34,8 +34,7 @@ read_db $view_db
 # times a load set later wrongly until they are read again.
 if {$view_spef eq ""} {
     puts "WARNING: no SPEF given, so the $corner view is from placement estimates"
-    source $platform_dir/setRC.tcl
-    set_wire_rc -clock -layer M5
+    set_wire_estimates
 }
 proc load_parasitics {spef} {
     if {$spef eq ""} {

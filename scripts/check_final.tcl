@@ -42,8 +42,7 @@ if {!$ok} {
 read_corner_libraries
 read_db $final_db
 
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_estimates
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 

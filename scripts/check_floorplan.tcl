@@ -106,14 +106,15 @@ foreach x $column_x {
     set column [lsort -real -index 0 [dict get $columns $x]]
     if {[llength $column] != 2} { set layout_ok 0; continue }
     lassign $column south north
-    if {abs([lindex $north 1] - $core_y1) > 0.05 || abs([lindex $south 1] - [lindex $north 0]) > 0.05} {
+    set gap [expr {[lindex $north 0] - [lindex $south 1]}]
+    if {abs([lindex $north 1] - $core_y1) > 0.05 || $gap < 2.0 || $gap > 2.1} {
         set layout_ok 0
     }
     lappend orientations [lindex $south 2]
     if {[lindex $south 2] ne [lindex $north 2]} { set layout_ok 0 }
     lappend members [list [lindex $south 3] [lindex $north 3]]
 }
-result macro_columns $layout_ok "six columns of two, flush with the north core edge"
+result macro_columns $layout_ok "six columns of two, 2 um apart, flush with the north core edge"
 
 # Pins face the channel between the two columns of a pair: the west column is
 # mirrored (pins east), the east one is not (pins west).
@@ -153,10 +154,11 @@ if {$queue ne ""} {
     set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
     set centre_west [expr {[lindex $column_x 2] + $sram_width}]
     set centre_east [expr {[lindex $column_x 3] + $sram_width}]
-    set column_bottom [lindex [lsort -real -index 0 [dict get $columns [lindex $column_x 3]]] 0 0]
-    set ok [expr {$qx0 >= $centre_west && $qx1 <= $centre_east && $qy1 <= $column_bottom + 0.05 \
-        && [$queue getOrient] eq "R0"}]
-    result queue_place $ok [format "queue at (%.2f, %.2f) %s, below the centre channel's east column" $qx0 $qy0 [$queue getOrient]]
+    set centre_east [lindex $column_x 3]
+    set middle [expr {($centre_west + $centre_east) / 2}]
+    set ok [expr {$qx0 >= $centre_west + 10 && $qx1 <= $centre_east - 10 && abs(($qx0 + $qx1) / 2 - $middle) < 0.5 \
+        && abs($qy1 - $core_y1) <= 0.05 && [$queue getOrient] eq "R0"}]
+    result queue_place $ok [format "queue at (%.2f, %.2f) %s, at the north end of the centre channel" $qx0 $qy0 [$queue getOrient]]
 }
 
 # Keep-outs: no standard cell within the 1 um halo of a macro

@@ -106,3 +106,9 @@ max = 5
 [[goal]]
 figure = "bench_max_snoop_latency"
 max = 5
+
+# outline fixed at RTL freeze: 2:1 die of 252.18 x 126.09 um, from 54% start utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 31796
+max = 31798
