@@ -139,21 +139,49 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/pmu.toml --early $(BUILD)/3_place.odb
 
 # ---------------------------------------------------------------------------
-# Hand-off views: Liberty at SS, TT and FF, each from a session of its own,
-# and the abstract, netlists and SDC from the SS session. ASAP7 has one
-# extraction rule set, so the one SPEF serves every corner.
+# Hand-off views: early and late Liberty at SS, TT and FF, each corner from a
+# session of its own, and the abstract, netlists and SDC from the SS session.
+# ASAP7 has one extraction rule set, so the one SPEF serves every corner.
+# VIEW_REVISION picks the revision: base (820 MHz) or eco (850 MHz).
 
-VIEWS := $(BUILD)/views
+VIEW_REVISION ?= base
+ECO_BUILD := build/pmu_eco
+
+VIEW_DB_base := $(BUILD)/6_final.odb
+VIEW_SPEF_base := $(BUILD)/6_final.spef
+VIEW_GDS_base := $(BUILD)/6_final.gds
+VIEW_SDC_base := $(SDC)
+
+VIEW_DB_eco := $(ECO_BUILD)/6_final.odb
+VIEW_SPEF_eco := $(ECO_BUILD)/6_final.spef
+VIEW_GDS_eco := $(ECO_BUILD)/6_final.gds
+VIEW_SDC_eco := constraints/func_eco.sdc
+
+ifeq ($(VIEW_DB_$(VIEW_REVISION)),)
+$(error VIEW_REVISION must be base or eco, not '$(VIEW_REVISION)')
+endif
+VIEW_DB := $(VIEW_DB_$(VIEW_REVISION))
+VIEW_SPEF := $(VIEW_SPEF_$(VIEW_REVISION))
+VIEW_GDS := $(VIEW_GDS_$(VIEW_REVISION))
+VIEW_SDC := $(VIEW_SDC_$(VIEW_REVISION))
+
+$(VIEW_DB_eco) $(VIEW_SPEF_eco) $(VIEW_GDS_eco) $(VIEW_SDC_eco):
+	@echo "$@ is missing: the eco revision's database, SPEF, GDS and SDC come from its own ECO rounds"
+	@exit 1
+
+VIEWS := $(BUILD)/views/$(VIEW_REVISION)
+VIEW_LIBS := $(foreach corner,SS TT FF,$(VIEWS)/pmu_$(corner)_early.lib $(VIEWS)/pmu_$(corner)_late.lib)
 
 .PHONY: views
-views: $(VIEWS)/pmu_SS.lib $(VIEWS)/pmu_TT.lib $(VIEWS)/pmu_FF.lib $(BUILD)/6_final.gds
-	cp $(BUILD)/6_final.gds $(VIEWS)/pmu.gds
-	cp $(BUILD)/6_final.spef $(VIEWS)/pmu.spef
-	python3 scripts/check_views.py --netlist $(VIEWS)/pmu.v $(filter %.lib,$^) 2>&1 | tee $(LOGS)/views_check.log
+views: $(VIEW_LIBS) $(VIEW_GDS)
+	cp $(VIEW_GDS) $(VIEWS)/pmu.gds
+	cp $(VIEW_SPEF) $(VIEWS)/pmu.spef
+	python3 scripts/check_views.py --netlist $(VIEWS)/pmu.v $(VIEW_LIBS) 2>&1 | tee $(LOGS)/views_$(VIEW_REVISION)_check.log
 
-$(VIEWS)/pmu_%.lib: flow/views.tcl $(SETUP) $(SDC) $(BUILD)/6_final.odb | $(LOGS)
-	VIEW_CORNER=$* VIEW_DB=$(BUILD)/6_final.odb VIEW_SPEF=$(BUILD)/6_final.spef VIEW_DIR=$(VIEWS) \
-	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log > /dev/null
+# One session writes both views of a corner.
+$(VIEWS)/pmu_%_late.lib $(VIEWS)/pmu_%_early.lib: flow/views.tcl $(SETUP) $(VIEW_SDC) $(VIEW_DB) | $(LOGS)
+	VIEW_CORNER=$* VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$(VIEW_REVISION)_$*.log > /dev/null
 
 # ---------------------------------------------------------------------------
 # Own checks on the final database
@@ -167,10 +195,12 @@ check-final: $(FINAL_DB) | $(LOGS)
 	FINAL_DB=$(FINAL_DB) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
 	    $(OPENROAD) scripts/check_final.tcl 2>&1 | tee $(LOGS)/check_final.log
 
-# Own checks failing on broken copies and passing on the built databases
-test-checks: $(FINAL_DB) $(BUILD)/3_place.odb $(BUILD)/2_floorplan.odb
-	FINAL_DB=$(FINAL_DB) PLACED_DB=$(BUILD)/3_place.odb FLOORPLAN_DB=$(BUILD)/2_floorplan.odb \
-	    scripts/test_own_checks.sh 2>&1 | tee $(LOGS)/test_checks.log
+# Own checks failing on broken copies and passing on the built databases and
+# views. TEST_CHECKS narrows them to some of final, floorplan and views.
+TEST_CHECKS ?=
+test-checks: $(FINAL_DB) $(BUILD)/3_place.odb $(BUILD)/2_floorplan.odb $(VIEW_LIBS)
+	FINAL_DB=$(FINAL_DB) PLACED_DB=$(BUILD)/3_place.odb FLOORPLAN_DB=$(BUILD)/2_floorplan.odb VIEWS_DIR=$(VIEWS) \
+	    scripts/test_own_checks.sh $(TEST_CHECKS) 2>&1 | tee $(LOGS)/test_checks.log
 
 # Scan shift through every chain of the final netlist, then on a copy with
 # one chain broken

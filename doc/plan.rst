@@ -228,6 +228,35 @@ partition whose views stand in for its logic, and no margin for a hierarchy has 
 hand-off views (``make views``) are written for the slice, one corner a session, and are not used to sign off
 this block.
 
+Each corner has an early and a late Liberty view, because the slice checks hold against the earliest arrival
+at our outputs and setup against the latest. OpenSTA's ``write_timing_model`` writes only the late
+clock-to-output and leaves out ``set_timing_derate``, so we keep its pins and arcs and measure every value again
+from the timer's own paths, with the functional SDC's derates (5% on cells and nets, 10% on the SRAMs). The slice
+reads the pair as the minimum and maximum library of one corner and does not derate the instance again:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -min pmu_SS_early.lib
+   read_liberty -corner slow -max pmu_SS_late.lib
+
+=================== ==================================================================================
+Arc                 Value in both views of a corner
+=================== ==================================================================================
+clock to output     late view from the longest path, early view from the shortest, at each load
+setup at an input   longest data path plus setup time, less the early capture latency
+hold at an input    late capture latency plus hold time, less the shortest data path
+clock tree path     the model's own latency, without derates
+=================== ==================================================================================
+
+Clock uncertainty stays out of the views, since the slice applies its own. The resets' bound in the SDC ignores
+clock latency, so their setup arc is the delay to the synchronizer plus its recovery time. On the route-3
+database, with the derates taken out, the measured values equal ``write_timing_model``'s within 0.01 ps for
+setup and hold, within 1.1 ps for clock to output and within 2.1 ps for its transition.
+
+``VIEW_REVISION`` selects the revision: ``base`` (the default, the 820 MHz database in build/pmu) or ``eco``
+(the 850 MHz database in build/pmu_eco with ``constraints/func_eco.sdc``). Each writes to
+build/pmu/views/REVISION.
+
 Clock tree
 ----------
 

@@ -238,10 +238,13 @@ proc report_placed_design {stage} {
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
-    set cells 0
     set cell_area 0.0
+    set tap_area 0.0
     set macro_area 0.0
-    set physical 0
+    array set count {
+        cells 0 logic_scan 0 hold_buffers 0 tree_cells 0 port_buffers 0 repair_cells 0
+        tap_cells 0 decap_cells 0 fill_cells 0
+    }
     array set flavour {L 0 R 0 SL 0}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -250,16 +253,47 @@ proc report_placed_design {stage} {
             set macro_area [expr {$macro_area + $area}]
             continue
         }
-        if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
-            incr physical
-            continue
+
+        # Physical cells
+        # Counted as the sign-off command counts placed cells: fill, decap
+        # and taps apart. ASAP7 gives decap and fill the one class, so the
+        # master's name tells them apart.
+        switch -glob -- [$master getType] {
+            CORE_WELLTAP - ENDCAP* {
+                incr count(tap_cells)
+                set tap_area [expr {$tap_area + $area}]
+                continue
+            }
+            CORE_SPACER {
+                if {[string match DECAP* [$master getName]]} {
+                    incr count(decap_cells)
+                } else {
+                    incr count(fill_cells)
+                }
+                continue
+            }
         }
-        incr cells
+        incr count(cells)
         set cell_area [expr {$cell_area + $area}]
         if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
             incr flavour($vt)
         }
+
+        # Inserted cells by the names that OpenROAD gives them
+        set name [$inst getName]
+        if {[regexp {^hold\d+$} $name]} {
+            incr count(hold_buffers)
+        } elseif {[regexp {^(clkbuf_|delaybuf_|clkload\d+$)} $name]} {
+            incr count(tree_cells)
+        } elseif {[regexp {^(input|output)\d+$} $name]} {
+            incr count(port_buffers)
+        } elseif {[regexp {^(place|wire|load_slew|rebuffer|split|clone|max_cap|max_length)\d+$} $name]} {
+            incr count(repair_cells)
+        } else {
+            incr count(logic_scan)
+        }
     }
+    set cells $count(cells)
 
     set worst [sta::worst_slack_cmd max]
     set total [sta::total_negative_slack_cmd max]
@@ -267,11 +301,18 @@ proc report_placed_design {stage} {
     set metrics [dict create \
         stage $stage \
         cells $cells \
+        logic_scan_cells $count(logic_scan) \
+        hold_buffers $count(hold_buffers) \
+        tree_cells $count(tree_cells) \
+        port_buffers $count(port_buffers) \
+        repair_cells $count(repair_cells) \
+        tap_cells $count(tap_cells) \
+        decap_cells $count(decap_cells) \
+        fill_cells $count(fill_cells) \
         cell_area_um2 [format %.1f $cell_area] \
         macro_area_um2 [format %.1f $macro_area] \
         core_area_um2 [format %.1f $core_area] \
-        utilization_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_area}]] \
-        physical_cells $physical \
+        utilization_pct [format %.2f [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]] \
         lvt_pct [format %.1f [expr {100.0 * $flavour(L) / $cells}]] \
         rvt_pct [format %.1f [expr {100.0 * $flavour(R) / $cells}]] \
         slvt_pct [format %.1f [expr {100.0 * $flavour(SL) / $cells}]] \

@@ -65,78 +65,163 @@ if {[string match *set_driving_cell* $written]} {
     stop_flow "$view_sdc still sets input drivers with ::views_no_drivers set"
 }
 
-# Output spread
-# The model keeps one clock-to-output arc per output, the late one, so a hold
-# check at the slice sees the late arrival. The spread shows how far each
-# output can switch earlier.
-# Paths between the two asynchronous clocks make OpenSTA look for a common
-# period at every output of the ring domain, to no purpose here.
-suppress_message STA 1010
-set handle [open $view_dir/${design_top}_${corner}_outputs.rpt w]
-puts $handle "Arrival at each output, $corner, ps, with the SDC's derates"
-puts $handle [format "%-24s %9s %9s %9s" output late early spread]
-set outputs [lsort -dictionary [lmap port [all_outputs] {get_full_name $port}]]
-foreach port $outputs {
-    set arrivals {}
-    foreach side {max min} {
-        set path [find_timing_paths -to [get_ports $port] -path_delay $side]
-        if {[llength $path]} {
-            lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
-        }
-    }
-    if {[llength $arrivals] != 2} {
-        puts $handle [format "%-24s %9s" $port "no path"]
-        continue
-    }
-    lassign $arrivals late_ps early_ps
-    puts $handle [format "%-24s %9.1f %9.1f %9.1f" $port $late_ps $early_ps [expr {$late_ps - $early_ps}]]
+# Constraints as timed
+# Written before the uncertainty is taken out below.
+if {$corner eq $slow_corner} {
+    write_sdc -no_timestamp $view_dir/$design_top.sdc
 }
-close $handle
-unsuppress_message STA 1010
 
 # Timing model
-set liberty_file $view_dir/${design_top}_$corner.lib
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $liberty_file
+# write_timing_model applies no set_timing_derate and keeps only the late
+# clock-to-output, so it gives the pins and arcs, and every value below is
+# measured again from the timer's paths with the SDC's derates. The model
+# leaves clock uncertainty out, and so do we, because the slice adds its own.
+set_clock_uncertainty 0 [all_clocks]
+set liberty_file $view_dir/${design_top}_${corner}_late.lib
+write_timing_model -library_name ${design_top}_${corner}_late -cell_name $design_top $liberty_file
+
+set handle [open $liberty_file]
+set liberty [read $handle]
+close $handle
+if {![regexp {lu_table_template\(template_1\)\s*\{[^\}]*index_1\("([^"]+)"\)} $liberty -> load_index]} {
+    stop_flow "$liberty_file: no load template"
+}
+set loads [lmap load [split $load_index ,] {string trim $load}]
+
+# Input constraints
+# Every path from an input starts at its input delay (arrival at the first
+# point), and the capture edge is one period later for setup and the same
+# edge for hold. Setup is the largest data delay plus setup time less the
+# early capture latency, hold the late capture latency plus hold time less
+# the smallest data delay, both read back from the worst slack.
+# The resets' bound in the SDC ignores clock latency, so their setup arc is
+# the delay to the synchronizer plus its recovery time, with no latency taken off.
+# Paths between the two asynchronous clocks make OpenSTA look for a common
+# period at every port of the ring domain, to no purpose here.
+suppress_message STA 1010
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    foreach side {max min} {
+        set type [expr {$side eq "max" ? "setup_rising" : "hold_rising"}]
+        foreach edge {rise fall} {
+            set path [find_timing_paths -${edge}_from $port -path_delay $side]
+            if {![llength $path]} continue
+            set start [get_property [lindex [get_property $path points] 0] arrival]
+            set slack [get_property $path slack]
+            if {$side eq "max"} {
+                set period [get_property [get_property $path endpoint_clock] period]
+                set value [expr {$period - $slack - $start}]
+            } else {
+                set value [expr {$start - $slack}]
+            }
+            foreach view {late early} {
+                set measured($view,$name,$type,${edge}_constraint) [format %.5f $value]
+            }
+        }
+    }
+}
+
+# Clock to output
+# Late and early arrival at each output, launched at time zero, and its
+# transition, at every load of the template.
+set outputs [all_outputs]
+foreach load $loads {
+    set_load $load $outputs
+    foreach port $outputs {
+        set name [get_full_name $port]
+        foreach {view side} {late max early min} {
+            foreach edge {rise fall} {
+                set path [find_timing_paths -${edge}_to $port -path_delay $side]
+                if {![llength $path]} continue
+                set arrival [get_property [lindex [get_property $path points] end] arrival]
+                set slew [get_property $port slew_${side}_$edge]
+                lappend measured($view,$name,rising_edge,cell_$edge) [format %.5f $arrival]
+                lappend measured($view,$name,rising_edge,${edge}_transition) [format %.5f $slew]
+            }
+        }
+    }
+}
+
+# Both views
+# Each values() of a setup, hold or clock-to-output table gets its measured
+# figure. A table with none stops the flow, so no view keeps a model value.
+# The clock tree path arcs keep the model's latency, without derates.
+proc fill_view {liberty view} {
+    global measured
+    set lines {}
+    set pin ""
+    set type ""
+    set table ""
+    set replaced 0
+    foreach line [split $liberty \n] {
+        if {[regexp {^\s*pin\s*\("([^"]+)"\)} $line -> pin]} {
+            set type ""
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+        } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\s*\(} $line -> table]} {
+        } elseif {[regexp {^(\s*)values\(} $line -> indent] && $type in {setup_rising hold_rising rising_edge}} {
+            set key $view,$pin,$type,$table
+            if {![info exists measured($key)]} {
+                stop_flow "$view view: no measured $table for $type at $pin"
+            }
+            set line "${indent}values(\"[join $measured($key) ,]\");"
+            incr replaced
+        }
+        lappend lines $line
+    }
+    puts "$view view: $replaced tables measured"
+    return [join $lines \n]
+}
+set late_liberty [fill_view $liberty late]
+set early_liberty [fill_view $liberty early]
+regsub "library \\(${design_top}_${corner}_late\\)" $early_liberty "library (${design_top}_${corner}_early)" early_liberty
 
 # Supply pins and area
 # write_timing_model gives the supply ports as plain input pins and the area of
 # the cells alone, with no semicolon. The supplies are rewritten as pg_pin
 # groups, so that the signal pins are exactly the RTL's, and the area becomes
 # the block's outline.
-set handle [open $liberty_file]
-set liberty [read $handle]
-close $handle
-
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set outline_area [format %.3f [expr {[$die dx] * double([$die dy]) / ($dbu * $dbu)}]]
-if {![regsub {(\n\s*area :) [0-9.]+ *;?\s*\n} $liberty "\\1 $outline_area;\n" liberty]} {
-    stop_flow "$liberty_file: no cell area to replace"
-}
-
 if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $liberty -> supply_voltage]} {
     stop_flow "$liberty_file: no nominal voltage"
 }
-set voltage_maps ""
-foreach bterm [$block getBTerms] {
-    set type [[$bterm getNet] getSigType]
-    if {$type ni {POWER GROUND}} continue
-    set name [$bterm getName]
-    set voltage [expr {$type eq "POWER" ? $supply_voltage : 0}]
-    set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
-    append voltage_maps "  voltage_map ($name, $voltage);\n"
-    set pattern "pin\\(\"$name\"\\) \\{\[^\{\}\]*\\}"
-    set replacement "pg_pin(\"$name\") \{\n      voltage_name : \"$name\";\n      pg_type : $pg_type;\n    \}"
-    if {![regsub $pattern $liberty $replacement liberty]} {
-        stop_flow "$liberty_file: no pin $name to turn into a supply pin"
-    }
-}
-regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $liberty "\\1$voltage_maps" liberty
 
-set handle [open $liberty_file w]
-puts -nonewline $handle $liberty
-close $handle
+proc finish_view {liberty file} {
+    global block outline_area supply_voltage
+    if {![regsub {(\n\s*area :) [0-9.]+ *;?\s*\n} $liberty "\\1 $outline_area;\n" liberty]} {
+        stop_flow "$file: no cell area to replace"
+    }
+    set voltage_maps ""
+    foreach bterm [$block getBTerms] {
+        set type [[$bterm getNet] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set name [$bterm getName]
+        set voltage [expr {$type eq "POWER" ? $supply_voltage : 0}]
+        set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+        append voltage_maps "  voltage_map ($name, $voltage);\n"
+        set pattern "pin\\(\"$name\"\\) \\{\[^\{\}\]*\\}"
+        set replacement "pg_pin(\"$name\") \{\n      voltage_name : \"$name\";\n      pg_type : $pg_type;\n    \}"
+        if {![regsub $pattern $liberty $replacement liberty]} {
+            stop_flow "$file: no pin $name to turn into a supply pin"
+        }
+    }
+    regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $liberty "\\1$voltage_maps" liberty
+
+    set handle [open $file w]
+    puts -nonewline $handle $liberty
+    close $handle
+}
+finish_view $late_liberty $liberty_file
+finish_view $early_liberty $view_dir/${design_top}_${corner}_early.lib
 
 if {$corner ne $slow_corner} {
     exit
@@ -163,5 +248,3 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_masters $view_dir/$design_top.v
 write_verilog -include_pwr_gnd $view_dir/${design_top}_power.v
 
-# Constraints as timed
-write_sdc -no_timestamp $view_dir/$design_top.sdc

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Check the block's Liberty views against the top module's ports and against each other."""
+"""Check the block's early and late Liberty views against the top module's ports and against each other."""
 
 import argparse
+import itertools
 import re
 import sys
 from pathlib import Path
 
 CORNER_ORDER = ["FF", "TT", "SS"]
+SIDES = ["early", "late"]
 
 # Port groups of pmu
 CLOCK_PORTS = {"core_clk", "ring_clk"}
@@ -193,6 +195,36 @@ def net_name(text):
     return text.strip().lstrip("\\").strip()
 
 
+def netlist_ports(path, top):
+    """Port bits and directions as write_verilog declares them."""
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    match = re.search(rf"\bmodule\s+{re.escape(top)}\b(.*?)\bendmodule\b", text, flags=re.S)
+    if not match:
+        raise ViewError(f"{path}: no module {top}")
+    declaration = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.*)$", re.S)
+    ports = {}
+    for statement in match.group(1).split(";"):
+        found = declaration.match(statement)
+        if not found:
+            continue
+        direction = found.group(1)
+        for name in found.group(4).split(","):
+            name = net_name(name)
+            if not name:
+                continue
+            if found.group(2) is None:
+                ports[name] = direction
+            else:
+                high, low = int(found.group(2)), int(found.group(3))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+    if not ports:
+        raise ViewError(f"{path}: module {top} declares no ports")
+    return ports
+
+
 def read_netlist(path, top):
     """Instance connections by net, and the nets that assignments drive."""
     text = Path(path).read_text()
@@ -253,11 +285,11 @@ def check_cell(label, pins, ports, netlist, problems, notes):
     loads, aliases = netlist
     for port, direction in sorted(ports.items()):
         if port not in pins:
-            problems.append(f"{label}: port {port} is missing")
+            problems.append(("ports", f"{label}: port {port} is missing"))
         elif pins[port]["direction"] != direction:
-            problems.append(f"{label}: {port} is {pins[port]['direction']}, the RTL says {direction}")
+            problems.append(("ports", f"{label}: {port} is {pins[port]['direction']}, the RTL says {direction}"))
     for pin in sorted(set(pins) - set(ports)):
-        problems.append(f"{label}: pin {pin} is not a port of the RTL")
+        problems.append(("ports", f"{label}: pin {pin} is not a port of the RTL"))
 
     unread = []
     constant = []
@@ -270,7 +302,7 @@ def check_cell(label, pins, ports, netlist, problems, notes):
                 for group in pin["timing"]}
         if port in CLOCK_PORTS:
             if not pin["clock"]:
-                problems.append(f"{label}: {port} is not marked as a clock")
+                problems.append(("clocks", f"{label}: {port} is not marked as a clock"))
             continue
         if direction == "input":
             if port in CONSTANT_PORTS:
@@ -279,14 +311,14 @@ def check_cell(label, pins, ports, netlist, problems, notes):
                 unread.append(port)
                 continue
             if not any(arc in arcs for arc in ((clock, kind) for kind in SETUP_TYPES)):
-                problems.append(f"{label}: input {port} has no setup arc from {clock}")
+                problems.append(("setup_arcs", f"{label}: input {port} has no setup arc from {clock}"))
             if port not in RESET_PORTS and not any(arc in arcs for arc in ((clock, kind) for kind in HOLD_TYPES)):
-                problems.append(f"{label}: input {port} has no hold arc from {clock}")
+                problems.append(("hold_arcs", f"{label}: input {port} has no hold arc from {clock}"))
         elif direction == "output":
             if not arcs and constant_output(port, loads, aliases):
                 constant.append(port)
             elif (clock, "rising_edge") not in arcs:
-                problems.append(f"{label}: output {port} has no clock-to-output arc from {clock}")
+                problems.append(("output_arcs", f"{label}: output {port} has no clock-to-output arc from {clock}"))
     if unread:
         notes.append(f"{label}: {len(unread)} inputs drive nothing in the netlist: {compress(unread)}")
     if constant:
@@ -294,12 +326,11 @@ def check_cell(label, pins, ports, netlist, problems, notes):
 
 
 def clock_to_output(pins, ports):
-    """Worst clock-to-output of each output at the smallest tabulated load."""
-    delays = {}
+    """Rise and fall clock-to-output tables of each output, over the load index."""
+    tables = {}
     for port, direction in ports.items():
         if direction != "output" or port not in pins:
             continue
-        worst = None
         for group in pins[port]["timing"]:
             if group["attrs"].get("timing_type") != "rising_edge":
                 continue
@@ -307,10 +338,27 @@ def clock_to_output(pins, ports):
                 if table["kind"] in ("cell_rise", "cell_fall"):
                     values = table_values(table)
                     if values:
-                        worst = values[0] if worst is None else max(worst, values[0])
-        if worst is not None:
-            delays[port] = worst
-    return delays
+                        tables.setdefault(port, {})[table["kind"]] = values
+    return tables
+
+
+def smallest_load(tables):
+    """Worst clock-to-output of each output at the smallest tabulated load."""
+    return {port: max(values[0] for values in kinds.values()) for port, kinds in tables.items()}
+
+
+def arc_counts(pins):
+    counts = {"setup": 0, "hold": 0, "clock_to_output": 0}
+    for pin in pins.values():
+        for group in pin["timing"]:
+            kind = group["attrs"].get("timing_type")
+            if kind in SETUP_TYPES:
+                counts["setup"] += 1
+            elif kind in HOLD_TYPES:
+                counts["hold"] += 1
+            elif kind == "rising_edge":
+                counts["clock_to_output"] += 1
+    return counts
 
 
 def compress(names):
@@ -342,7 +390,8 @@ def main():
     parser.add_argument("--rtl", default="rtl/pmu.sv")
     parser.add_argument("--top", default="pmu")
     parser.add_argument("--netlist", required=True, help="the block's netlist, which shows tied outputs and unread inputs")
-    parser.add_argument("liberty", nargs="+", help="the views of SS, TT and FF, each library named TOP_CORNER")
+    parser.add_argument("liberty", nargs="+",
+                        help="the early and late views of SS, TT and FF, each library named TOP_CORNER_SIDE")
     options = parser.parse_args()
 
     problems = []
@@ -354,60 +403,110 @@ def main():
         return 2
     try:
         netlist = read_netlist(options.netlist, options.top)
+        declared = netlist_ports(options.netlist, options.top)
     except (OSError, ViewError, ValueError) as error:
         print(f"ERROR {options.netlist}: {error}")
         return 2
     print(f"{options.rtl}: module {options.top} has {len(ports)} port bits")
 
-    delays = {}
+    # Netlist ports
+    for port in sorted(set(ports) | set(declared)):
+        if port not in declared:
+            problems.append(("ports", f"netlist: port {port} of the RTL is missing"))
+        elif port not in ports:
+            problems.append(("ports", f"netlist: port {port} is not a port of the RTL"))
+        elif declared[port] != ports[port]:
+            problems.append(("ports", f"netlist: {port} is {declared[port]}, the RTL says {ports[port]}"))
+
+    tables = {}
+    tried = set()
     for path in options.liberty:
         try:
             library = read_liberty(path)
         except (OSError, ViewError, ValueError, IndexError) as error:
-            problems.append(f"{path}: unreadable, {error}")
+            problems.append(("unreadable", f"{path}: {error}"))
+            found = re.search(r"_(FF|TT|SS)_(early|late)\.lib$", path)
+            if found:
+                tried.add((found.group(1), found.group(2)))
             continue
         name = library["args"][0]
-        corner = name[len(options.top) + 1:] if name.startswith(options.top + "_") else ""
-        if corner not in CORNER_ORDER:
-            problems.append(f"{path}: library {name} is not named {options.top}_SS, _TT or _FF")
+        found = re.fullmatch(rf"{re.escape(options.top)}_(FF|TT|SS)_(early|late)", name)
+        if not found:
+            problems.append(("library", f"{path}: library {name} is not named {options.top}_CORNER_early or _late"))
             continue
-        if corner in delays:
-            problems.append(f"{path}: a second view of corner {corner}")
+        view = (found.group(1), found.group(2))
+        if view in tables:
+            problems.append(("library", f"{path}: a second {view[1]} view of corner {view[0]}"))
             continue
         cells = [cell for cell in children(library, "cell") if cell["args"][0] == options.top]
         if len(cells) != 1:
-            problems.append(f"{path}: {len(cells)} cells named {options.top}")
+            problems.append(("library", f"{path}: {len(cells)} cells named {options.top}"))
             continue
         pins = liberty_pins(library, cells[0])
-        label = f"{corner} ({Path(path).name})"
+        label = f"{view[0]} {view[1]} ({Path(path).name})"
         check_cell(label, pins, ports, netlist, problems, notes)
-        delays[corner] = clock_to_output(pins, ports)
-        if delays[corner]:
-            values = sorted(delays[corner].values())
-            print(f"{label}: {len(pins)} pins, clock to output {values[0]:.1f} to {values[-1]:.1f} ps "
-                  f"over {len(values)} outputs")
+        tables[view] = clock_to_output(pins, ports)
+        counts = arc_counts(pins)
+        line = (f"{label}: {len(pins)} pins, {counts['setup']} setup, {counts['hold']} hold and "
+                f"{counts['clock_to_output']} clock-to-output arcs")
+        if tables[view]:
+            values = sorted(smallest_load(tables[view]).values())
+            line += f", clock to output {values[0]:.1f} to {values[-1]:.1f} ps"
+        print(line)
 
-    # Corner order
     for corner in CORNER_ORDER:
-        if corner not in delays:
-            problems.append(f"no usable view of corner {corner}")
-    present = [corner for corner in CORNER_ORDER if corner in delays]
-    for faster, slower in zip(present, present[1:]):
-        crossed = sorted(port for port in delays[faster]
-                         if port in delays[slower] and delays[faster][port] >= delays[slower][port])
-        if crossed:
-            problems.append(f"{faster} is not faster than {slower} at {len(crossed)} outputs, "
-                            f"first {crossed[0]}: {delays[faster][crossed[0]]:.1f} against "
-                            f"{delays[slower][crossed[0]]:.1f} ps")
+        for side in SIDES:
+            if (corner, side) not in tables and (corner, side) not in tried:
+                problems.append(("library", f"no {side} view of corner {corner}"))
+
+    # Corner order, early and late alike
+    for side in SIDES:
+        present = [corner for corner in CORNER_ORDER if (corner, side) in tables]
+        for faster, slower in itertools.combinations(present, 2):
+            fast = smallest_load(tables[(faster, side)])
+            slow = smallest_load(tables[(slower, side)])
+            crossed = sorted(port for port in fast if port in slow and fast[port] >= slow[port])
+            if crossed:
+                problems.append(("corner_order",
+                                 f"{side}: {faster} is not faster than {slower} at {len(crossed)} outputs, "
+                                 f"first {crossed[0]}: {fast[crossed[0]]:.1f} against {slow[crossed[0]]:.1f} ps"))
+
+    # Early against late
+    # Every point of every table, since the early view must never be later
+    # than the late one at any load.
+    for corner in CORNER_ORDER:
+        if (corner, "early") not in tables or (corner, "late") not in tables:
+            continue
+        early = tables[(corner, "early")]
+        late = tables[(corner, "late")]
+        for port in sorted(set(early) ^ set(late)):
+            side = "early" if port in late else "late"
+            problems.append(("early_late", f"{corner}: output {port} has no {side} clock-to-output"))
+        later = []
+        for port in sorted(set(early) & set(late)):
+            for kind in ("cell_rise", "cell_fall"):
+                first, second = early[port].get(kind, []), late[port].get(kind, [])
+                if len(first) != len(second):
+                    problems.append(("early_late", f"{corner}: {port} {kind} has {len(first)} early and "
+                                                   f"{len(second)} late points"))
+                    continue
+                for index, (value, bound) in enumerate(zip(first, second)):
+                    if value > bound + 0.001:
+                        later.append((port, kind, index, value, bound))
+                        break
+        if later:
+            port, kind, index, value, bound = later[0]
+            problems.append(("early_late", f"{corner}: early later than late at {len(later)} tables, first "
+                                           f"{port} {kind} load {index}: {value:.1f} against {bound:.1f} ps"))
 
     for note in notes:
         print(f"note: {note}")
-    for problem in problems:
-        print(f"FAIL {problem}")
+    for category, problem in problems:
+        print(f"FAIL {category} {problem}")
     if problems:
         print(f"{len(problems)} problems")
         return 1
-    print("views agree with the RTL")
+    print("views agree with the RTL and the netlist, early within late, FF faster than TT and SS")
     return 0
 
 

@@ -1,6 +1,14 @@
 #!/usr/bin/env bash
-# The project's own database checks on good and broken copies of the design
+# The project's own checks on good and broken copies of the design and its views
 set -u -o pipefail
+
+groups=("$@")
+if [[ ${#groups[@]} -eq 0 ]]; then
+    groups=(final floorplan views)
+fi
+wanted() {
+    [[ " ${groups[*]} " == *" $1 "* ]]
+}
 
 final_db=${FINAL_DB:-build/pmu/6_final.odb}
 placed_db=${PLACED_DB:-build/pmu/3_place.odb}
@@ -10,10 +18,12 @@ openroad="openroad -no_splash -threads ${THREADS:-2} -exit"
 
 mkdir -p "$work"
 rm -f "$work"/*.odb "$work"/*.log
+failures=0
 
 # Broken copies
 # Each copy differs from its source in one respect only, so that a check that
 # fails on it fails for that reason.
+if wanted final || wanted floorplan; then
 cat > "$work/break.tcl" <<'EOF'
 proc open_copy {file} {
     set db [odb::dbDatabase_create]
@@ -143,8 +153,7 @@ if ! FINAL_DB=$final_db PLACED_DB=$placed_db FLOORPLAN_DB=$floorplan_db WORK=$wo
     exit 1
 fi
 grep -E '^(slvt_share|clock_open|macro_late|pin_north|pin_order|core_size):' "$work/break.log"
-
-failures=0
+fi
 
 # expect good|bad CASE [ITEM...] -- COMMAND...
 # A bad case must exit nonzero with a FAIL line for every item named.
@@ -183,6 +192,7 @@ expect() {
 }
 
 # Final database
+if wanted final; then
 expect good final_good -- \
     env FINAL_DB="$final_db" $openroad scripts/check_final.tcl
 expect bad final_slvt_share slvt_share -- \
@@ -207,8 +217,10 @@ expect bad final_missing_database inputs -- \
 expect bad final_missing_spef inputs -- \
     env FINAL_DB="$final_db" SPEF_SLOW="$work/absent_slow.spef" SPEF_FAST="$work/absent_fast.spef" \
     $openroad scripts/check_final.tcl
+fi
 
 # Floorplan and placement
+if wanted floorplan; then
 expect good floorplan_good -- \
     env PLACED_DB="$placed_db" FLOORPLAN_DB="$floorplan_db" $openroad scripts/check_floorplan.tcl
 expect bad floorplan_pin_north pins_south pins_elsewhere -- \
@@ -217,6 +229,118 @@ expect bad floorplan_pin_order pins_south -- \
     env PLACED_DB="$work/pin_order.odb" FLOORPLAN_DB="$floorplan_db" $openroad scripts/check_floorplan.tcl
 expect bad floorplan_core_size start_utilization outline -- \
     env PLACED_DB="$work/core_placed.odb" FLOORPLAN_DB="$work/core_floorplan.odb" $openroad scripts/check_floorplan.tcl
+fi
+
+# Hand-off views
+# Each broken set is the built set with one view changed, and must fail for
+# that change alone.
+only_reason() {
+    local name=$1 item=$2 others
+    others=$(grep -E '^FAIL ' "$work/$name.log" | grep -vE "^FAIL +$item " | head -3)
+    if [[ -n $others ]]; then
+        echo "FAILS FOR ANOTHER REASON TOO $name: $others"
+        failures=$((failures + 1))
+    fi
+}
+
+view_files() {
+    local folder=$1 corner side
+    for corner in SS TT FF; do
+        for side in early late; do
+            echo "$folder/pmu_${corner}_$side.lib"
+        done
+    done
+}
+
+if wanted views; then
+    views_dir=${VIEWS_DIR:-build/pmu/views/base}
+    views_work=$work/views
+    rm -rf "$views_work"
+    if python3 - "$views_dir" "$views_work" > "$work/break_views.log" 2>&1 <<'EOF'
+import re
+import shutil
+import sys
+from pathlib import Path
+
+source, work = Path(sys.argv[1]), Path(sys.argv[2])
+names = [f"pmu_{corner}_{side}.lib" for corner in ("SS", "TT", "FF") for side in ("early", "late")]
+
+
+def group_end(text, start):
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise SystemExit(f"no end of the group at {start}")
+
+
+def scale_output(text, port, factor):
+    start = text.index(f'pin("{port}")')
+    end = group_end(text, start)
+    body = re.sub(r'(cell_(?:rise|fall)\([^)]*\)\s*\{[^}]*?values\(")([^"]+)',
+                  lambda found: found.group(1) + ",".join(f"{factor * float(value):.5f}"
+                                                          for value in found.group(2).split(",")),
+                  text[start:end])
+    return text[:start] + body + text[end:]
+
+
+def without_port(text, port):
+    start = text.index(f'pin("{port}")')
+    return text[:start] + text[group_end(text, start):]
+
+
+def without_hold(text):
+    while True:
+        found = re.search(r"timing\(\)\s*\{[^{}]*timing_type\s*:\s*hold_rising", text)
+        if not found:
+            return text
+        text = text[:found.start()] + text[group_end(text, found.start()):]
+
+
+cases = {
+    "port_missing": ("pmu_SS_late.lib", lambda text: without_port(text, "l2_req_valid"),
+                     "l2_req_valid taken out of SS late"),
+    "fast_slower": ("pmu_FF_late.lib", lambda text: scale_output(text, "l2_rsp_valid", 3.0),
+                    "FF late clock to output of l2_rsp_valid times 3"),
+    "early_later": ("pmu_SS_early.lib", lambda text: scale_output(text, "l2_rsp_valid", 2.0),
+                    "SS early clock to output of l2_rsp_valid times 2"),
+    "no_hold": ("pmu_TT_early.lib", without_hold, "every hold arc taken out of TT early"),
+    "truncated": ("pmu_FF_early.lib", lambda text: text[:len(text) // 2], "FF early cut at half its length"),
+}
+for case, (name, change, says) in cases.items():
+    folder = work / case
+    folder.mkdir(parents=True)
+    for other in names:
+        shutil.copy(source / other, folder / other)
+    before = (folder / name).read_text()
+    after = change(before)
+    if after == before:
+        raise SystemExit(f"{case}: {name} unchanged")
+    (folder / name).write_text(after)
+    print(f"views_{case}: {says}")
+EOF
+    then
+        cat "$work/break_views.log"
+        netlist=$views_dir/pmu.v
+        expect good views_good -- \
+            python3 scripts/check_views.py --netlist "$netlist" $(view_files "$views_dir")
+        for case in port_missing:ports fast_slower:corner_order early_later:early_late no_hold:hold_arcs \
+                truncated:unreadable; do
+            name=${case%%:*}
+            item=${case##*:}
+            expect bad "views_$name" "$item" -- \
+                python3 scripts/check_views.py --netlist "$netlist" $(view_files "$views_work/$name")
+            only_reason "views_$name" "$item"
+        done
+    else
+        echo "could not write the broken views, see $work/break_views.log"
+        failures=$((failures + 1))
+    fi
+fi
 
 if [[ $failures -ne 0 ]]; then
     echo "$failures cases wrong"

@@ -30,7 +30,7 @@ not started.
 | Drain time | at most 32 cycles | 32 | ed3fde6, sign-off `bench` |
 | Lookup latency | at most 5 cycles | 4 worst, 3 without conflict | ed3fde6, sign-off `bench` |
 | Snoop latency | at most 5 cycles | 5 worst, 3 without conflict | ed3fde6, sign-off `bench` |
-| Placed cells | about 50,000 | 51,294 at placement; 59,699 routed, with 6,116 hold buffers and 2,261 tree buffers | ed3fde6, runs `place-4`, `cts-4`, `route-3` |
+| Placed cells | about 50,000 | 51,294 at placement; 59,699 routed: 46,645 logic and scan, 6,116 hold buffers, 2,260 tree cells, 4,313 repair cells, 365 port buffers | ed3fde6, runs `place-4`, `cts-4`, `route-3` |
 | SLVT share | at most 35% | 4.35% of 59,699 cells | ed3fde6, run `route-3`, `make check-final` |
 | Outline | 2:1 at 54% start | die 252.18 x 126.09 um, core 247.86 x 123.93 um, 54.11% | ed3fde6, `make check-floorplan` |
 | Routing layers | M1 to M7 | signal M2 to M7, supply pins M7, nothing above; 6 M4 spacing markers | ed3fde6, run `route-3`, sign-off `routing` |
@@ -57,8 +57,8 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 | `make gds` | final database, netlist, extraction and GDS |
 | `make signoff` | everything to GDS, the whole sign-off run, then the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make own-checks` | floorplan, SLVT share and macro clock arrival, scan shift through every chain, four-state reset run, hand-off views |
-| `make test-checks` | each own check on a broken copy of the database, which must fail |
-| `make views` | Liberty at SS, TT and FF (a session each), abstract LEF, netlists, SPEF, SDC and GDS in build/pmu/views |
+| `make test-checks` | each own check on a broken copy of the database or the views, which must fail; `TEST_CHECKS=views` runs the views alone |
+| `make views` | early and late Liberty at SS, TT and FF (a session a corner), abstract LEF, netlists, SPEF, SDC and GDS in build/pmu/views/base; `VIEW_REVISION=eco` for the 850 MHz revision |
 | `make pictures` | placed and routed layout and the congestion map |
 | `make bench` | the sign-off command's design and bench checks |
 | `make model` | both protocol models (about five minutes, outside CI) |
@@ -93,7 +93,7 @@ copy (`make test-checks`):
 | SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | SLVT 4.35%; macro clock arrival fails (queue read clock 126.2 ps late at SS) |
 | scan shift through all nine chains of the final netlist | scripts/check_scan_shift.sh | 12 passed |
 | no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed |
-| hand-off views against the RTL ports and corner order | scripts/check_views.py | passed |
+| hand-off views: ports against the RTL and the netlist, setup and hold arcs, early within late, corner order | scripts/check_views.py | passed, six views |
 
 ## Open items
 
@@ -105,10 +105,10 @@ copy (`make test-checks`):
 - The queue macro's clocks miss the plan's window (read clock 126.2 ps late on the routed database, write clock
   104 ps early after the tree); the flow's clock report counts only 13 macro clock pins and leaves out `wclk`.
 - The 850 MHz ECO revision has not started, and the trial ECO that the freeze condition asks for has not run.
-- The hand-off views carry only the late clock-to-output and no derates (write_timing_model); the slice must
-  allow for the early arrival (`pmu_<corner>_outputs.rpt`) and derate the instance.
-- The stage summary (`report_placed_design`) counts decap fill as cells after fill (118,103); the sign-off
-  command's 59,699 placed cells is the figure to use.
+- The clock tree path arcs of the hand-off views are `write_timing_model`'s latency without derates. The
+  other arcs carry the SDC's derates (doc/plan.rst).
+- The eco revision of the views needs build/pmu_eco and `constraints/func_eco.sdc`, which the ECO rounds have
+  not written yet.
 - The crossing entries name two nets by their synthesized names (`copies.tables_ready`, `ring.error_header`),
   which a new synthesis may change.
 - `l2_rsp_ready` drives about 17 gates of pipe logic before a register. Placement needs one setup repair pass
