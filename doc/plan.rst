@@ -62,8 +62,10 @@ Hot-page queue    ``fakeregfile_64x64`` 1     one nominated page
 ================= ===================== ===== =============================================================
 
 The twelve 256x64 macros are single ported and have no write mask, so every partial update is a
-read-modify-write of the whole word. Each macro clock comes from its own clock gate, enabled by its chip
-enable. The queue macro has separate read and write clocks; both come from ``core_clk`` through their own clock
+read-modify-write of the whole word. Each macro clock comes from its own clock gate. The chip enable is decided
+too late in the cycle for the gate's latch, so the gate takes a superset of it from flops (a request waiting at a
+pipe port for this bank, a pending commit, release or write-back, the table clear, work in the counter queue),
+and the macro's chip enable pin keeps the exact access. The queue macro has separate read and write clocks; both come from ``core_clk`` through their own clock
 gates. The kit ships a model of ``fakeregfile_64x64`` with the wrong ports, so the project has its own. The
 SRAMs have no GDS and are black boxes in DRC and LVS, and their Liberty is typical only, so every figure that
 depends on SRAM timing or power is an estimate.
@@ -109,6 +111,13 @@ Counting is posted. The L2 pipe sends the page of each matched host-resident loo
 counter conflict never delays a response. The counter bank reads at edge k and writes back at edge k+2, and the
 in-flight write is forwarded to a later update of the same word.
 
+The drain sequencer issues one line a cycle into a two-entry check stage, and a line leaves the check stage into
+a two-entry command register once no lookup response with install 1 for it waits at the L2 port. Both stages
+take new entries on a registered ready, so ``drain_cmd_ready`` and ``l2_rsp_ready`` reach only the stage
+registers, and the issue, which sets drain-issued bits and feeds the lookup probes, depends on flops alone. The
+copy command has the same two-entry register. The request inputs work out their ready for both values of the
+response port's ready, which then only selects between the two in front of the ready flop.
+
 Clocks and resets
 -----------------
 
@@ -127,7 +136,8 @@ shift. Every ready and valid output is gated with its domain's synchronized rese
 
 The one crossing between the domains is the register access of the ring node. It is a request and
 acknowledge handshake through two-flop synchronizers, with the address and data held stable while the request
-is outstanding.
+is outstanding. The core's in-service level is registered in the ring node (``ring.core_service``) before its
+synchronizer, so that the crossing starts at a flop whose name synthesis keeps.
 
 Modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the tester's 100 MHz clock,
 ``scan_enable`` and ``test_mode`` are 1, and the two domains have separate chains, eight on ``core_clk`` and one on
@@ -265,11 +275,30 @@ Both clocks get a tree of LVT BUFx12 buffers only, built after placement. Clock 
 root nets carry no non-default rule, because repair after the tree can stop on one (ODB-0445). ``ring_clk`` has
 86 sinks and one small tree.
 
-Every flop and every clock gate is a leaf of the ``core_clk`` tree. Flat synthesis gives one gate to each enable,
-which makes 170 gates. The tree builder clocks a gate early by the depth of the subtree below it, so gated and free
-flops are clocked together, and adds delay buffers in front of gates whose own branches are short. The enable of a
-gate therefore has to arrive well before the flops' clock edge, and the enables of the tracker and table-bank
-entry gates are among the longest paths after the tree.
+Every flop and every clock gate is a leaf of the ``core_clk`` tree. The RTL places 187 gates through the
+``clock_gate`` wrapper, in every unit including the register file and the ring node. The tree builder clocks a
+gate early by the depth of the subtree below it, so gated and free flops are clocked together. The enable of a
+gate therefore has to arrive well before the flops' clock edge. Run route-3 missed setup by 280 ps into a
+tracker slot-group enable that came through ten gates from the queue head, so every enable is now worked out from
+registered state: a staged write with its group decoded a cycle ahead, a registered one-hot of the entry that a
+return or the drain sequencer names, or a superset of the loads when the gated registers keep their own load
+condition or are never read while free. Logic depth into the enables of the synthesized netlist, counted in
+cells from the flop, buffers left out:
+
+===================================== ====== ======= ============================================
+Gates                                 Count  Before  After
+===================================== ====== ======= ============================================
+tracker slot groups                   16     14      3 (reset or staged group)
+tracker entries                       15     13      4 (registered selects)
+table-bank buffer entries             24     16      2 to 3 (snoop in match stage, target)
+remap and line-state macros           8      10, 12  5 to 7 (registered bank of each pipe head)
+counter macros                        4      10      3
+counter stage, count-clear page       8      10, 8   3, 4
+counter queue entries, word, nominate 72     2       2
+queue staging and clear entries       16     11, 16  4, 5 (arrival and free entry)
+queue arrivals, head, queue macro     7      2 to 4  2 to 5
+control registers and ring node       17     none    2 to 4
+===================================== ====== ======= ============================================
 
 The scan chains are stitched after global placement, when each flop's clock pin still hangs directly on its
 clock gate or on the bare clock net. Within each clock we group the flops by that net, order each group by
@@ -286,8 +315,8 @@ driven only by its own clock gate: one for each 256x64 macro, and one each for t
 (``wclk`` and ``rclk``), both from ``core_clk``. The tree builder would put the macro pins on a separate macro tree
 and clock them well ahead of their flops, so the flow lifts the pins off the gates before the tree is built and
 hangs them back afterwards. Each gate's clock input is then an ordinary leaf, and the macro is clocked one gate
-delay after it. The gates are swapped from the synthesized ICGx1 (RVT, 90 ps into a macro pin at the fast
-corner) to ICGx4 LVT. Clocking a macro a little early helps hold at its 1,030 inputs and costs their setup,
+delay after it. The wrapper's gate is ICGx4 LVT, the flavour of the tree buffers (RVT ICGx1 took 90 ps into a
+macro pin at the fast corner). Clocking a macro a little early helps hold at its 1,030 inputs and costs their setup,
 where the address paths have room. The rule is a macro arrival no more than 75 ps before the mean of the
 flops and no more than 25 ps after it, at every corner.
 
@@ -323,8 +352,23 @@ RTL freeze
 
 The RTL is frozen at commit ``81ce8ca``, the last change to ``rtl/``. The logic checks of the sign-off command
 (structure, crossings, equivalence of the final netlist to the synthesized one, and of the netlist to the RTL)
-found no fault in the RTL on the clock-tree database, and the first routed pass called for no RTL change. A
-later change to ``rtl/`` needs a reason from a report, a review row or a failing test, named in its commit.
+found no fault in the RTL on the clock-tree database. A later change to ``rtl/`` needs a reason from a report, a
+review row or a failing test, named in its commit.
+
+The first routed pass (route-3) called for one revision of the RTL, made after that commit:
+
+* Clock gate enables from registered state, because the worst setup path ran into a slot-group enable (see
+  Clock tree), and gates on the register file and the ring node registers, for clock gating throughout.
+* ``l2_rsp_ready`` entered about 17 gates of pipe logic (placement run place-3). The drain and copy
+  command registers and the drain check stage now take entries on a registered ready (see Pipeline).
+* The crossing list named two nets that synthesis had named (``copies.tables_ready``, ``ring.error_header``).
+  It now names the flops ``ring.core_service`` and ``ring.header``.
+* The wrapper's gate is ICGx4 LVT instead of ICGx1 RVT.
+
+The function at the ports is unchanged. Synthesis of the revision gives 54,681 cells and 15,979.8 um2 of
+standard cells before scan, against 51,778 cells and 15,684.1 um2 at ``81ce8ca``, with 250 more flops (10,694).
+The outline stays as sized below, so the start utilization will rise by about one point, above the half point
+that ``scripts/check_floorplan.tcl`` allows.
 
 The outline follows from the synthesized netlist at that commit, with every flop counted at the area of the
 scan flop that replaces it (``build/pmu/reports/2_floorplan_size.rpt``):

@@ -30,6 +30,7 @@ module copy_commit #(
 
     output logic        completion_valid,
     output logic [4:0]  completion_entry,
+    output logic [TRACKER_ENTRIES-1:0] completion_entry_select,
     output logic        completion_generation,
     output logic        completion_error,
     output logic [23:0] completion_frame,
@@ -57,8 +58,15 @@ module copy_commit #(
     output logic        release_miss
 );
 
-    logic copy_waiting;
-    logic copy_load;
+    logic        copy_waiting;
+    logic        copy_load;
+    logic        copy_ready;
+    logic [35:0] copy_command;
+    // only the head of the command stage is looked at
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        copy_spare_valid;
+    logic [35:0] copy_spare_command;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic commit_waiting;
     logic commit_load;
 
@@ -66,35 +74,40 @@ module copy_commit #(
     entry_queue #(
         .ENTRIES(TRACKER_ENTRIES)
     ) copy_order (
-        .clock     (clock),
-        .reset     (reset),
-        .push      (drain_complete_valid),
-        .push_entry(drain_complete_entry),
-        .pop       (copy_load),
-        .head_valid(copy_waiting),
-        .head_entry(copy_entry)
+        .clock      (clock),
+        .reset      (reset),
+        .push       (drain_complete_valid),
+        .push_entry (drain_complete_entry),
+        .pop        (copy_load),
+        .head_valid (copy_waiting),
+        .head_entry (copy_entry),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .head_select()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
-    assign copy_load = copy_waiting & (!copy_cmd_valid | copy_cmd_ready);
+    assign copy_load = copy_waiting & copy_ready;
 
-    always_ff @(posedge clock) begin
-        if (reset) begin
-            copy_cmd_valid <= 1'b0;
-        end else if (copy_load) begin
-            copy_cmd_valid <= 1'b1;
-        end else if (copy_cmd_ready) begin
-            copy_cmd_valid <= 1'b0;
-        end
-    end
+    // command register, with a spare entry behind it so that copy_cmd_ready reaches only these registers
+    skid_buffer #(
+        .WIDTH(36)
+    ) command_output (
+        .clock      (clock),
+        .reset      (reset),
+        .in_valid   (copy_waiting),
+        .in_ready   (copy_ready),
+        .in_data    ({copy_generation, copy_entry, copy_page}),
+        .hold       (1'b0),
+        .head_valid (copy_cmd_valid),
+        .head_data  (copy_command),
+        .head_pop   (copy_cmd_ready),
+        .spare_valid(copy_spare_valid),
+        .spare_data (copy_spare_command)
+    );
 
-    always_ff @(posedge clock) begin
-        if (copy_load) begin
-            copy_cmd_data <= {28'd0, copy_generation, copy_entry, copy_page};
-        end
-    end
-
+    assign copy_cmd_data = {28'd0, copy_command};
     assign copy_sent = copy_cmd_valid & copy_cmd_ready;
-    assign copy_sent_entry = copy_cmd_data[34:30];
+    assign copy_sent_entry = copy_command[34:30];
 
     // completions
     always_ff @(posedge clock) begin
@@ -116,6 +129,17 @@ module copy_commit #(
         end
     end
 
+    // entry of the registered completion as a one-hot, for clock gate enables
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            completion_entry_select <= '0;
+        end else begin
+            for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+                completion_entry_select[e] <= copy_cpl_valid & copy_cpl_ready & (copy_cpl_data[28:24] == 5'(e));
+            end
+        end
+    end
+
     assign completion_drop = completion_valid & !completion_accept;
     assign copy_error = completion_accept & completion_error;
 
@@ -123,13 +147,16 @@ module copy_commit #(
     entry_queue #(
         .ENTRIES(TRACKER_ENTRIES)
     ) commit_order (
-        .clock     (clock),
-        .reset     (reset),
-        .push      (completion_accept & !completion_error),
-        .push_entry(completion_entry),
-        .pop       (commit_load),
-        .head_valid(commit_waiting),
-        .head_entry(commit_head)
+        .clock      (clock),
+        .reset      (reset),
+        .push       (completion_accept & !completion_error),
+        .push_entry (completion_entry),
+        .pop        (commit_load),
+        .head_valid (commit_waiting),
+        .head_entry (commit_head),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .head_select()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     assign commit_load = commit_waiting & (!commit_request | commit_grant);

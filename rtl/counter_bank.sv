@@ -16,6 +16,7 @@ module counter_bank #(
     input  logic [29:0] increment_page,
     // verilator lint_on UNUSEDSIGNAL
     output logic        increment_almost_full,
+    input  logic        count_clear_waiting,
     input  logic        count_clear_valid,
     // verilator lint_off UNUSEDSIGNAL
     input  logic [29:0] count_clear_page,
@@ -39,6 +40,7 @@ module counter_bank #(
     logic [27:0] head_page;
     logic [4:0]  used;
     logic [4:0]  used_next;
+    logic        queue_occupied;
     logic        queue_pop;
 
     logic        clear_pending;
@@ -120,6 +122,7 @@ module counter_bank #(
             write_select          <= DEPTH'(1);
             read_select           <= DEPTH'(1);
             used                  <= 5'd0;
+            queue_occupied        <= 1'b0;
             increment_almost_full <= 1'b0;
         end else begin
             if (increment_valid) begin
@@ -129,6 +132,7 @@ module counter_bank #(
                 read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
             end
             used                  <= used_next;
+            queue_occupied        <= used_next != 5'd0;
             increment_almost_full <= used_next >= 5'(DEPTH - RESERVE);
         end
     end
@@ -146,9 +150,10 @@ module counter_bank #(
     assign count_clear_ready = !clear_pending;
     assign clear_accept = count_clear_valid && !clear_pending;
 
+    // The page register is read only while a clear is pending, so it may load whenever the queue offers one.
     clock_gate clear_gate (
         .clock      (clock),
-        .enable     (clear_accept),
+        .enable     (count_clear_waiting && !clear_pending),
         .test_enable(test_enable),
         .gated_clock(clear_clock)
     );
@@ -186,9 +191,11 @@ module counter_bank #(
     assign sram_address    = clear_active ? clear_index : (write_now ? word_page[7:0] : candidate_page[7:0]);
     assign sram_write_data = clear_active ? 64'd0 : word_data;
 
+    // The macro clock runs while the bank has any work, a superset of its accesses that comes from flops.
     sram_256x64 counters (
         .clock       (clock),
         .test_enable (test_enable),
+        .clock_enable(clear_active || word_dirty || clear_pending || queue_occupied),
         .chip_enable (sram_enable),
         .write_enable(sram_write),
         .address     (sram_address),
@@ -199,9 +206,10 @@ module counter_bank #(
     // Update stage
     logic stage_clock;
 
+    // The stage registers are read only with stage_valid, so they may load in any cycle that could issue.
     clock_gate stage_gate (
         .clock      (clock),
-        .enable     (issue),
+        .enable     ((clear_pending || queue_occupied) && !clear_active),
         .test_enable(test_enable),
         .gated_clock(stage_clock)
     );
@@ -228,6 +236,16 @@ module counter_bank #(
     assign count1 = base[43:32];
     assign hit0   = tag0 == tag && count0 != 12'd0;
     assign hit1   = tag1 == tag && count1 != 12'd0;
+
+    // A word never holds one tag in both entries with entry 0 free and entry 1 counting, so the count test in
+    // hit0 only ever separates a free entry 0 from a different page.
+    always @(posedge clock) begin
+        if (!reset) begin
+            assert (!(stage_valid && tag0 == tag1 && count0 == 12'd0 && count1 != 12'd0));
+            assert (!(word_valid && word_data[31:12] == word_data[63:44] && word_data[11:0] == 12'd0
+                      && word_data[43:32] != 12'd0));
+        end
+    end
 
     // Replacement takes a free entry, entry 0 first, else the lower count with entry 0 on a tie
     assign take_entry1 = count0 != 12'd0 && (count1 == 12'd0 || count1 < count0);

@@ -1,7 +1,8 @@
 // Drains allocated pages one at a time in allocation order, one line command per cycle for lines 0 to 31.
-// A command is issued into a check stage, which sets the line's drain-issued bit, and leaves the check stage
-// only when no lookup response with install 1 for its page and line is still waiting at the L2 port.
-// Acknowledgements are registered at the port and judged by the tracker.
+// A command is issued into a two-entry check stage, which sets the line's drain-issued bit, and leaves the
+// check stage only when no lookup response with install 1 for its page and line is still waiting at the L2
+// port. Both stages have a registered ready, so drain_cmd_ready and l2_rsp_ready reach only the stage
+// registers and never the issue. Acknowledgements are registered at the port and judged by the tracker.
 
 module drain_sequencer #(
     parameter int TRACKER_ENTRIES = 16
@@ -14,6 +15,7 @@ module drain_sequencer #(
     input  logic [4:0]  allocate_entry,
 
     output logic [4:0]  drain_entry,
+    output logic [TRACKER_ENTRIES-1:0] drain_entry_select,
     input  logic [29:0] drain_page,
     input  logic        drain_generation,
     output logic        drain_issue_valid,
@@ -38,6 +40,7 @@ module drain_sequencer #(
     output logic [4:0]  ack_entry,
     output logic [4:0]  ack_line,
     output logic        ack_generation,
+    output logic [TRACKER_ENTRIES-1:0] ack_entry_select,
     input  logic        ack_accept,
     output logic        ack_drop,
     output logic        drain_active
@@ -49,31 +52,38 @@ module drain_sequencer #(
     logic [4:0]               line;
     logic                     issue;
 
+    logic                     check_ready;
     logic                     check_valid;
-    logic [29:0]              check_page;
-    logic [4:0]               check_line;
-    logic [4:0]               check_entry;
-    logic                     check_generation;
+    logic [40:0]              check_command;
+    logic                     check_spare_valid;
     logic                     check_move;
 
-    logic [40:0]              command;
+    logic                     output_ready;
+    logic                     output_spare_valid;
+    logic [40:0]              output_command;
+
+    // only the head of each stage is looked at
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [40:0]              check_spare_command;
+    logic [40:0]              output_spare_command;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // allocation order
     entry_queue #(
         .ENTRIES(TRACKER_ENTRIES)
     ) order (
-        .clock     (clock),
-        .reset     (reset),
-        .push      (allocate_valid),
-        .push_entry(allocate_entry),
-        .pop       (order_pop),
-        .head_valid(order_valid),
-        .head_entry(drain_entry)
+        .clock      (clock),
+        .reset      (reset),
+        .push       (allocate_valid),
+        .push_entry (allocate_entry),
+        .pop        (order_pop),
+        .head_valid (order_valid),
+        .head_entry (drain_entry),
+        .head_select(drain_entry_select)
     );
 
     // issue
-    assign check_move = check_valid & !drain_check_blocked & (!drain_cmd_valid | drain_cmd_ready);
-    assign issue = order_valid & (!check_valid | check_move);
+    assign issue = order_valid & check_ready;
     assign order_pop = issue & (line == 5'd31);
 
     assign drain_issue_valid = issue;
@@ -88,46 +98,44 @@ module drain_sequencer #(
     end
 
     // check stage
-    always_ff @(posedge clock) begin
-        if (reset) begin
-            check_valid <= 1'b0;
-        end else if (issue) begin
-            check_valid <= 1'b1;
-        end else if (check_move) begin
-            check_valid <= 1'b0;
-        end
-    end
+    skid_buffer #(
+        .WIDTH(41)
+    ) check_stage (
+        .clock      (clock),
+        .reset      (reset),
+        .in_valid   (order_valid),
+        .in_ready   (check_ready),
+        .in_data    ({drain_generation, drain_entry, line, drain_page}),
+        .hold       (1'b0),
+        .head_valid (check_valid),
+        .head_data  (check_command),
+        .head_pop   (check_move),
+        .spare_valid(check_spare_valid),
+        .spare_data (check_spare_command)
+    );
 
-    always_ff @(posedge clock) begin
-        if (issue) begin
-            check_page <= drain_page;
-            check_line <= line;
-            check_entry <= drain_entry;
-            check_generation <= drain_generation;
-        end
-    end
+    assign drain_check_page = check_command[29:0];
+    assign drain_check_line = check_command[34:30];
+    assign check_move = check_valid & !drain_check_blocked & output_ready;
 
-    assign drain_check_page = check_page;
-    assign drain_check_line = check_line;
+    // command register, with a spare entry behind it
+    skid_buffer #(
+        .WIDTH(41)
+    ) command_output (
+        .clock      (clock),
+        .reset      (reset),
+        .in_valid   (check_move),
+        .in_ready   (output_ready),
+        .in_data    (check_command),
+        .hold       (1'b0),
+        .head_valid (drain_cmd_valid),
+        .head_data  (output_command),
+        .head_pop   (drain_cmd_ready),
+        .spare_valid(output_spare_valid),
+        .spare_data (output_spare_command)
+    );
 
-    // command register
-    assign command = {check_generation, check_entry, check_line, check_page};
-
-    always_ff @(posedge clock) begin
-        if (reset) begin
-            drain_cmd_valid <= 1'b0;
-        end else if (check_move) begin
-            drain_cmd_valid <= 1'b1;
-        end else if (drain_cmd_ready) begin
-            drain_cmd_valid <= 1'b0;
-        end
-    end
-
-    always_ff @(posedge clock) begin
-        if (check_move) begin
-            drain_cmd_data <= {23'd0, command};
-        end
-    end
+    assign drain_cmd_data = {23'd0, output_command};
 
     // acknowledgements
     always_ff @(posedge clock) begin
@@ -148,7 +156,18 @@ module drain_sequencer #(
         end
     end
 
+    // entry of the registered acknowledgement as a one-hot, for clock gate enables
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            ack_entry_select <= '0;
+        end else begin
+            for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+                ack_entry_select[e] <= drain_ack_valid & drain_ack_ready & (drain_ack_data[9:5] == 5'(e));
+            end
+        end
+    end
+
     assign ack_drop = ack_valid & !ack_accept;
-    assign drain_active = order_valid | check_valid | drain_cmd_valid;
+    assign drain_active = order_valid | check_valid | check_spare_valid | drain_cmd_valid | output_spare_valid;
 
 endmodule

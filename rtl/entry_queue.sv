@@ -9,7 +9,8 @@ module entry_queue #(
     input  logic [4:0] push_entry,
     input  logic       pop,
     output logic       head_valid,
-    output logic [4:0] head_entry
+    output logic [4:0] head_entry,
+    output logic [ENTRIES-1:0] head_select
 );
 
     localparam int POINTER_BITS = $clog2(ENTRIES);
@@ -18,12 +19,22 @@ module entry_queue #(
     logic [POINTER_BITS-1:0] read_pointer;
     logic [POINTER_BITS-1:0] write_pointer;
     logic [5:0]              count;
+    logic [POINTER_BITS-1:0] read_pointer_next;
+    logic [5:0]              count_next;
+    logic [4:0]              head_entry_next;
 
     always_ff @(posedge clock) begin
         if (push) begin
             slot[write_pointer] <= push_entry;
         end
     end
+
+    assign read_pointer_next = !pop ? read_pointer
+                               : (read_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
+    assign count_next = count + {5'd0, push} - {5'd0, pop};
+
+    // An entry pushed into an empty queue is the next head.
+    assign head_entry_next = (push & (write_pointer == read_pointer_next)) ? push_entry : slot[read_pointer_next];
 
     always_ff @(posedge clock) begin
         if (reset) begin
@@ -34,10 +45,19 @@ module entry_queue #(
             if (push) begin
                 write_pointer <= (write_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
             end
-            if (pop) begin
-                read_pointer <= (read_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
+            read_pointer <= read_pointer_next;
+            count <= count_next;
+        end
+    end
+
+    // head entry as a registered one-hot, for clock gate enables
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            head_select <= '0;
+        end else begin
+            for (int e = 0; e < ENTRIES; e++) begin
+                head_select[e] <= (count_next != 6'd0) & (head_entry_next == 5'(e));
             end
-            count <= count + {5'd0, push} - {5'd0, pop};
         end
     end
 

@@ -13,6 +13,7 @@ module hot_page_queue (
     output logic             head_valid,
     output logic [29:0]      head_page,
     input  logic             head_pop,
+    output logic             count_clear_waiting,
     output logic [3:0]       count_clear_valid,
     output logic [29:0]      count_clear_page,
     input  logic [3:0]       count_clear_ready,
@@ -27,6 +28,7 @@ module hot_page_queue (
     // Nominations registered on arrival
     logic [3:0]       arrival_valid;
     logic [3:0][29:0] arrival_page;
+    logic             arrival_any;
 
     // Queue occupancy, counting the staging buffer, the register file and the head
     logic [6:0] queue_count;
@@ -105,6 +107,8 @@ module hot_page_queue (
         end
     end
 
+    assign arrival_any = |arrival_valid;
+
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             rank[b] = 2'd0;
@@ -121,8 +125,11 @@ module hot_page_queue (
     assign accept_total = 3'(accept[0]) + 3'(accept[1]) + 3'(accept[2]) + 3'(accept[3]);
     assign drop_total   = 3'(drop[0]) + 3'(drop[1]) + 3'(drop[2]) + 3'(drop[3]);
 
+    // Entry registers open on any arrival while the entry is free, a superset of the writes that comes from
+    // flops. A free entry is never read, so the pages it takes when it is not selected do no harm.
     for (genvar e = 0; e < STAGING; e++) begin : staging_entry
         logic        entry_clock;
+        logic        occupied;
         logic [3:0]  select;
         logic [29:0] page;
         logic [29:0] source;
@@ -140,9 +147,17 @@ module hot_page_queue (
             end
         end
 
+        always_ff @(posedge clock) begin
+            if (reset) begin
+                occupied <= 1'b0;
+            end else begin
+                occupied <= (occupied && !(staging_move && staging_read_pointer == 3'(e))) || (|select);
+            end
+        end
+
         clock_gate gate (
             .clock      (clock),
-            .enable     (|select),
+            .enable     (arrival_any && !occupied),
             .test_enable(test_enable),
             .gated_clock(entry_clock)
         );
@@ -279,8 +294,10 @@ module hot_page_queue (
     assign clear_write_total = 3'(clear_write[0]) + 3'(clear_write[1]) + 3'(clear_write[2])
                              + 3'(clear_write[3]) + 3'(clear_write[4]);
 
+    // Gated like the staging entries, on a pop or any arrival while the entry is free
     for (genvar e = 0; e < CLEARS; e++) begin : clear_entry
         logic        entry_clock;
+        logic        occupied;
         logic [4:0]  select;
         logic [29:0] page;
         logic [1:0]  bank;
@@ -302,9 +319,17 @@ module hot_page_queue (
             end
         end
 
+        always_ff @(posedge clock) begin
+            if (reset) begin
+                occupied <= 1'b0;
+            end else begin
+                occupied <= (occupied && !(clear_send && clear_read_pointer == 3'(e))) || (|select);
+            end
+        end
+
         clock_gate gate (
             .clock      (clock),
-            .enable     (|select),
+            .enable     ((popped || arrival_any) && !occupied),
             .test_enable(test_enable),
             .gated_clock(entry_clock)
         );
@@ -325,6 +350,7 @@ module hot_page_queue (
     end
 
     assign count_clear_page = clear_page[clear_read_pointer];
+    assign count_clear_waiting = clear_count != 4'd0;
     assign clear_send       = |(count_clear_valid & count_clear_ready);
 
     always_ff @(posedge clock) begin

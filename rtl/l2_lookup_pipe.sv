@@ -22,6 +22,7 @@ module l2_lookup_pipe (
 
     output logic             request_valid,
     output logic [1:0]       request_bank,
+    output logic [3:0]       request_bank_select,
     output logic             request_waited,
     input  logic             rival_valid,
     input  logic [1:0]       rival_bank,
@@ -50,13 +51,15 @@ module l2_lookup_pipe (
     output logic             drain_check_blocked
 );
 
-    localparam int REQUEST_BITS = 51;
+    localparam int REQUEST_BITS = 55;
     localparam int RESPONSE_BITS = 45;
     localparam int ENTRY_BITS = RESPONSE_BITS + 35;
     localparam int DEPTH = 3;
     localparam logic [3:0] PENDING_LIMIT = 4'd4;
 
     logic                          hold;
+    logic [9:0]                    arrival_page;
+    logic [3:0]                    arrival_bank_select;
     logic                          head_valid;
     logic [REQUEST_BITS-1:0]       head_data;
     logic                          spare_valid;
@@ -95,6 +98,7 @@ module l2_lookup_pipe (
     logic                          departing;
     logic [DEPTH-1:0]              check_hit;
     logic [3:0]                    pending;
+    logic                          pending_full;
 
     // port register
     skid_buffer #(
@@ -104,7 +108,7 @@ module l2_lookup_pipe (
         .reset      (reset),
         .in_valid   (l2_req_valid),
         .in_ready   (l2_req_ready),
-        .in_data    ({l2_req_data[57:42], l2_req_data[41:7]}),
+        .in_data    ({arrival_bank_select, l2_req_data[57:42], l2_req_data[41:7]}),
         .hold       (hold),
         .head_valid (head_valid),
         .head_data  (head_data),
@@ -116,6 +120,13 @@ module l2_lookup_pipe (
     assign head_page = head_data[34:5];
     assign head_line = head_data[4:0];
     assign head_id = head_data[50:35];
+
+    // The bank is decoded on arrival and kept with the request, so that the table banks can enable their
+    // macro clocks from the port register.
+    assign arrival_page = l2_req_data[21:12];
+    assign arrival_bank_select = 4'b0001 << (arrival_page[1:0] ^ arrival_page[3:2] ^ arrival_page[5:4]
+                                             ^ arrival_page[7:6] ^ arrival_page[9:8]);
+    assign request_bank_select = {4{head_valid}} & head_data[REQUEST_BITS-1 -: 4];
 
     // bank arbitration
     // The SRAM output lasts one cycle, so a read goes out only with room for its response.
@@ -220,22 +231,26 @@ module l2_lookup_pipe (
     end
 
     // drain check: a response with install 1 for the line must leave before its drain command
-    assign departing = l2_rsp_valid & l2_rsp_ready;
-
+    // The head entry stops blocking when it leaves at this edge. l2_rsp_ready selects between the two
+    // results last, so that it stays a few gates from the drain stage registers.
     for (genvar i = 0; i < DEPTH; i++) begin : check
-        assign check_hit[i] = entry_valid[i] & entry_data[i][20] & !((i == 0) & departing)
+        assign check_hit[i] = entry_valid[i] & entry_data[i][20]
                               & (entry_data[i][ENTRY_BITS-1 -: 30] == drain_check_page)
                               & (entry_data[i][ENTRY_BITS-31 -: 5] == drain_check_line);
     end
 
-    assign drain_check_blocked = |check_hit;
+    assign drain_check_blocked = l2_rsp_ready ? (|check_hit[DEPTH-1:1]) : (|check_hit);
+
+    assign departing = l2_rsp_valid & l2_rsp_ready;
 
     // input flow control
     // The pending limit keeps at most three responses ahead of any accepted request.
+    // The limit is worked out for both values of this cycle's departure, so that l2_rsp_ready only selects
+    // between two results in front of the ready register.
     assign pending = {3'd0, head_valid} + {3'd0, spare_valid} + {3'd0, read_valid} + {2'd0, response_count}
-                     + {3'd0, l2_req_valid & l2_req_ready} - {3'd0, departing};
-    assign hold = !tables_ready | conflict | (|write_urgent) | (|increment_almost_full)
-                  | (pending >= PENDING_LIMIT);
+                     + {3'd0, l2_req_valid & l2_req_ready};
+    assign pending_full = departing ? (pending >= PENDING_LIMIT + 4'd1) : (pending >= PENDING_LIMIT);
+    assign hold = !tables_ready | conflict | (|write_urgent) | (|increment_almost_full) | pending_full;
 
 
     // A request that has lost once must win its next conflict, or the latency bound breaks.

@@ -36,6 +36,7 @@ module migration_tracker #(
     input  logic                       host_copy_update_value,
 
     input  logic [4:0]                 drain_entry,
+    input  logic [TRACKER_ENTRIES-1:0] drain_entry_select,
     output logic [29:0]                drain_page,
     output logic                       drain_generation,
     input  logic                       drain_issue_valid,
@@ -45,6 +46,7 @@ module migration_tracker #(
     input  logic [4:0]                 ack_entry,
     input  logic [4:0]                 ack_line,
     input  logic                       ack_generation,
+    input  logic [TRACKER_ENTRIES-1:0] ack_entry_select,
     output logic                       ack_accept,
     output logic                       drain_complete_valid,
     output logic [4:0]                 drain_complete_entry,
@@ -60,6 +62,7 @@ module migration_tracker #(
     input  logic                       completion_generation,
     input  logic                       completion_error,
     input  logic [23:0]                completion_frame,
+    input  logic [TRACKER_ENTRIES-1:0] completion_entry_select,
     output logic                       completion_accept,
 
     input  logic [4:0]                 commit_head,
@@ -96,7 +99,17 @@ module migration_tracker #(
     logic               head_checked;
     logic               head_busy;
     logic               slot_freeing;
+    logic               slot_setting;
+    logic               staged_set_valid;
+    logic [9:0]         staged_set_slot;
+    logic               staged_fail_valid;
+    logic [9:0]         staged_fail_slot;
+    logic               staged_release_valid;
+    logic [9:0]         staged_release_slot;
+    logic [15:0]        staged_group;
     logic [ENTRIES-1:0] allocate_select;
+    logic [ENTRIES-1:0] entry_gate_enable;
+    logic [ENTRIES-1:0] entry_loads;
 
     logic [ENTRIES-1:0] l2_hit;
     logic [ENTRIES-1:0] drain_select;
@@ -152,8 +165,12 @@ module migration_tracker #(
                         head_page[9:2]};
 
     // The slot bit of the head is looked up a cycle ahead, so the 1024-way select stays off the allocation path.
+    // Slot vector writes land one edge after their event, so the lookup also applies the staged writes.
     assign slot_freeing = (completion_fail & (completion_slot == head_slot))
-                          | (release_clear & (release_slot == head_slot));
+                          | (release_clear & (release_slot == head_slot))
+                          | (staged_fail_valid & (staged_fail_slot == head_slot))
+                          | (staged_release_valid & (staged_release_slot == head_slot));
+    assign slot_setting = staged_set_valid & (staged_set_slot == head_slot);
 
     always_ff @(posedge clock) begin
         if (reset) begin
@@ -164,7 +181,7 @@ module migration_tracker #(
     end
 
     always_ff @(posedge clock) begin
-        head_busy <= slot_busy[head_slot] & !slot_freeing;
+        head_busy <= (slot_busy[head_slot] | slot_setting) & !slot_freeing;
     end
 
     assign allocate_attempt = migrate_enable & head_valid & head_checked & !(&entry_valid);
@@ -304,7 +321,6 @@ module migration_tracker #(
 
     // wide entry fields, each entry on its own gated clock
     for (genvar e = 0; e < ENTRIES; e++) begin : entry
-        logic        entry_enable;
         logic        entry_clock;
         logic [29:0] page;
         logic [31:0] drain_issued;
@@ -312,15 +328,17 @@ module migration_tracker #(
         logic [31:0] host_copy;
         logic [23:0] frame;
 
-        assign entry_enable = allocate_select[e]
-                              | (drain_issue_valid & drain_select[e])
-                              | (ack_accept & ack_select[e])
-                              | (host_copy_update_valid & host_copy_update_entry[e])
-                              | (completion_accept & completion_select[e]);
+        // The gate opens on registered selects, a superset of the loads below, so that its enable is
+        // a few gates from flops. Each field keeps its exact load condition.
+        assign entry_gate_enable[e] = (head_checked & !entry_valid[e])
+                                      | drain_entry_select[e]
+                                      | ack_entry_select[e]
+                                      | host_copy_update_entry[e]
+                                      | completion_entry_select[e];
 
         clock_gate gate (
             .clock      (clock),
-            .enable     (entry_enable),
+            .enable     (entry_gate_enable[e]),
             .test_enable(test_enable),
             .gated_clock(entry_clock)
         );
@@ -374,15 +392,38 @@ module migration_tracker #(
     end
 
     // slot vector, in groups of 64 slots on gated clocks
+    // Writes are staged for one cycle with their group already decoded, so each group's clock gate is
+    // enabled straight from a flop.
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            staged_set_valid <= 1'b0;
+            staged_fail_valid <= 1'b0;
+            staged_release_valid <= 1'b0;
+            staged_group <= '0;
+        end else begin
+            staged_set_valid <= allocate_valid;
+            staged_fail_valid <= completion_fail;
+            staged_release_valid <= release_clear;
+            for (int g = 0; g < 16; g++) begin
+                staged_group[g] <= (allocate_valid & (head_slot[9:6] == 4'(g)))
+                                   | (completion_fail & (completion_slot[9:6] == 4'(g)))
+                                   | (release_clear & (release_slot[9:6] == 4'(g)));
+            end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        staged_set_slot <= head_slot;
+        staged_fail_slot <= completion_slot;
+        staged_release_slot <= release_slot;
+    end
+
     for (genvar g = 0; g < 16; g++) begin : slot_group
         logic        group_enable;
         logic        group_clock;
         logic [63:0] busy;
 
-        assign group_enable = reset
-                              | (allocate_valid & (head_slot[9:6] == 4'(g)))
-                              | (completion_fail & (completion_slot[9:6] == 4'(g)))
-                              | (release_clear & (release_slot[9:6] == 4'(g)));
+        assign group_enable = reset | staged_group[g];
 
         clock_gate gate (
             .clock      (clock),
@@ -395,19 +436,32 @@ module migration_tracker #(
             if (reset) begin
                 busy <= '0;
             end else begin
-                if (allocate_valid & (head_slot[9:6] == 4'(g))) begin
-                    busy[head_slot[5:0]] <= 1'b1;
+                if (staged_set_valid & (staged_set_slot[9:6] == 4'(g))) begin
+                    busy[staged_set_slot[5:0]] <= 1'b1;
                 end
-                if (completion_fail & (completion_slot[9:6] == 4'(g))) begin
-                    busy[completion_slot[5:0]] <= 1'b0;
+                if (staged_fail_valid & (staged_fail_slot[9:6] == 4'(g))) begin
+                    busy[staged_fail_slot[5:0]] <= 1'b0;
                 end
-                if (release_clear & (release_slot[9:6] == 4'(g))) begin
-                    busy[release_slot[5:0]] <= 1'b0;
+                if (staged_release_valid & (staged_release_slot[9:6] == 4'(g))) begin
+                    busy[staged_release_slot[5:0]] <= 1'b0;
                 end
             end
         end
 
         assign slot_busy[64*g +: 64] = busy;
+    end
+
+    // Every load of an entry field must fall in a cycle in which its clock gate is open.
+    assign entry_loads = allocate_select
+                         | ({ENTRIES{drain_issue_valid}} & drain_select)
+                         | ({ENTRIES{ack_accept}} & ack_select)
+                         | ({ENTRIES{host_copy_update_valid}} & host_copy_update_entry)
+                         | ({ENTRIES{completion_accept}} & completion_select);
+
+    always @(posedge clock) begin
+        if (!reset) begin
+            assert (!(|(entry_loads & ~entry_gate_enable)));
+        end
     end
 
     // occupancy

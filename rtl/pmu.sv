@@ -127,6 +127,7 @@ module pmu #(
     ring_node ring (
         .ring_clock       (ring_clk),
         .ring_reset_n     (ring_reset_n),
+        .test_enable      (scan_enable),
         .ring_in_valid    (ring_in_valid),
         .ring_in_ready    (ring_in_ready_internal),
         .ring_in_frame    (ring_in_frame),
@@ -152,6 +153,7 @@ module pmu #(
     ) registers (
         .clock            (core_clk),
         .reset            (core_reset),
+        .test_enable      (scan_enable),
         .tables_ready     (tables_ready),
         .access_valid     (access_valid),
         .access_write     (access_write),
@@ -188,9 +190,11 @@ module pmu #(
 
     logic             l2_request_valid;
     logic [1:0]       l2_request_bank;
+    logic [3:0]       l2_request_bank_select;
     logic             l2_request_waited;
     logic             snoop_request_valid;
     logic [1:0]       snoop_request_bank;
+    logic [3:0]       snoop_request_bank_select;
     logic             snoop_request_waited;
 
     logic [3:0]       l2_bank_read;
@@ -244,6 +248,7 @@ module pmu #(
         .l2_rsp_data          (l2_rsp_data),
         .request_valid        (l2_request_valid),
         .request_bank         (l2_request_bank),
+        .request_bank_select  (l2_request_bank_select),
         .request_waited       (l2_request_waited),
         .rival_valid          (snoop_request_valid),
         .rival_bank           (snoop_request_bank),
@@ -283,6 +288,7 @@ module pmu #(
         .snoop_rsp_data        (snoop_rsp_data),
         .request_valid         (snoop_request_valid),
         .request_bank          (snoop_request_bank),
+        .request_bank_select   (snoop_request_bank_select),
         .request_waited        (snoop_request_waited),
         .rival_valid           (l2_request_valid),
         .rival_bank            (l2_request_bank),
@@ -314,6 +320,9 @@ module pmu #(
     logic             allocate_valid;
     logic [4:0]       allocate_entry;
     logic [4:0]       drain_entry;
+    logic [ENTRIES-1:0] drain_entry_select;
+    logic [ENTRIES-1:0] ack_entry_select;
+    logic [ENTRIES-1:0] completion_entry_select;
     logic [29:0]      drain_page;
     logic             drain_generation;
     logic             drain_issue_valid;
@@ -382,6 +391,7 @@ module pmu #(
         .host_copy_update_line (host_copy_update_line),
         .host_copy_update_value(host_copy_update_value),
         .drain_entry           (drain_entry),
+        .drain_entry_select    (drain_entry_select),
         .drain_page            (drain_page),
         .drain_generation      (drain_generation),
         .drain_issue_valid     (drain_issue_valid),
@@ -390,6 +400,7 @@ module pmu #(
         .ack_entry             (ack_entry),
         .ack_line              (ack_line),
         .ack_generation        (ack_generation),
+        .ack_entry_select      (ack_entry_select),
         .ack_accept            (ack_accept),
         .drain_complete_valid  (drain_complete_valid),
         .drain_complete_entry  (drain_complete_entry),
@@ -403,6 +414,7 @@ module pmu #(
         .completion_generation (completion_generation),
         .completion_error      (completion_error),
         .completion_frame      (completion_frame),
+        .completion_entry_select(completion_entry_select),
         .completion_accept     (completion_accept),
         .commit_entry          (commit_entry),
         .commit_head           (commit_head),
@@ -423,6 +435,7 @@ module pmu #(
         .allocate_valid     (allocate_valid),
         .allocate_entry     (allocate_entry),
         .drain_entry        (drain_entry),
+        .drain_entry_select (drain_entry_select),
         .drain_page         (drain_page),
         .drain_generation   (drain_generation),
         .drain_issue_valid  (drain_issue_valid),
@@ -440,6 +453,7 @@ module pmu #(
         .ack_entry          (ack_entry),
         .ack_line           (ack_line),
         .ack_generation     (ack_generation),
+        .ack_entry_select   (ack_entry_select),
         .ack_accept         (ack_accept),
         .ack_drop           (ack_drop),
         .drain_active       (drain_active)
@@ -466,6 +480,7 @@ module pmu #(
         .copy_cpl_data        (copy_cpl_data),
         .completion_valid     (completion_valid),
         .completion_entry     (completion_entry),
+        .completion_entry_select(completion_entry_select),
         .completion_generation(completion_generation),
         .completion_error     (completion_error),
         .completion_frame     (completion_frame),
@@ -510,10 +525,12 @@ module pmu #(
             .test_enable           (scan_enable),
             .clear_active          (clear_active),
             .clear_index           (clear_index),
+            .l2_read_possible      (l2_request_bank_select[b]),
             .l2_read               (l2_bank_read[b]),
             .l2_index              (l2_bank_index),
             .l2_tag                (l2_bank_tag),
             .l2_line               (l2_bank_line),
+            .snoop_read_possible   (snoop_request_bank_select[b]),
             .snoop_read            (snoop_bank_read[b]),
             .snoop_index           (snoop_bank_index),
             .snoop_tag             (snoop_bank_tag),
@@ -546,6 +563,7 @@ module pmu #(
     // counters and hot-page queue
     logic [3:0]       nominate_valid;
     logic [3:0][29:0] nominate_page;
+    logic             count_clear_waiting;
     logic [3:0]       count_clear_valid;
     logic [29:0]      count_clear_page;
     logic [3:0]       count_clear_ready;
@@ -562,6 +580,7 @@ module pmu #(
             .increment_valid      (increment_valid[b]),
             .increment_page       (increment_page),
             .increment_almost_full(increment_almost_full[b]),
+            .count_clear_waiting  (count_clear_waiting),
             .count_clear_valid    (count_clear_valid[b]),
             .count_clear_page     (count_clear_page),
             .count_clear_ready    (count_clear_ready[b]),
@@ -581,6 +600,7 @@ module pmu #(
         .head_valid       (head_valid),
         .head_page        (head_page),
         .head_pop         (head_pop),
+        .count_clear_waiting(count_clear_waiting),
         .count_clear_valid(count_clear_valid),
         .count_clear_page (count_clear_page),
         .count_clear_ready(count_clear_ready),

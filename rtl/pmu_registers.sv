@@ -7,6 +7,7 @@ module pmu_registers #(
 ) (
     input  logic        clock,
     input  logic        reset,
+    input  logic        test_enable,
     input  logic        tables_ready,
     input  logic        access_valid,
     input  logic        access_write,
@@ -85,13 +86,25 @@ module pmu_registers #(
     end
 
     for (genvar s = 0; s < STATISTICS; s++) begin : statistic_counter
-        always_ff @(posedge clock) begin
+        logic        counter_clock;
+        logic [31:0] count;
+
+        clock_gate gate (
+            .clock      (clock),
+            .enable     (reset || statistic_step[s] != 3'd0),
+            .test_enable(test_enable),
+            .gated_clock(counter_clock)
+        );
+
+        always_ff @(posedge counter_clock) begin
             if (reset) begin
-                statistic[s] <= 32'd0;
-            end else if (statistic_step[s] != 3'd0) begin
-                statistic[s] <= statistic[s] + 32'(statistic_step[s]);
+                count <= 32'd0;
+            end else begin
+                count <= count + 32'(statistic_step[s]);
             end
         end
+
+        assign statistic[s] = count;
     end
 
     // Release handshake
@@ -125,7 +138,17 @@ module pmu_registers #(
         end
     end
 
-    always_ff @(posedge clock) begin
+    // Register gates open on a registered superset of their loads, an access or a waiting release.
+    logic release_clock;
+
+    clock_gate release_gate (
+        .clock      (clock),
+        .enable     (reset || access_valid || release_waiting),
+        .test_enable(test_enable),
+        .gated_clock(release_clock)
+    );
+
+    always_ff @(posedge release_clock) begin
         if (reset) begin
             release_page <= 30'd0;
         end else if (release_start) begin
@@ -187,14 +210,23 @@ module pmu_registers #(
         end
     end
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge release_clock) begin
         if (hold_release) begin
             release_held_page <= access_write_data[29:0];
         end
     end
 
     // Control registers
-    always_ff @(posedge clock) begin
+    logic control_clock;
+
+    clock_gate control_gate (
+        .clock      (clock),
+        .enable     (reset || (access_valid && access_write)),
+        .test_enable(test_enable),
+        .gated_clock(control_clock)
+    );
+
+    always_ff @(posedge control_clock) begin
         if (reset) begin
             count_enable   <= 1'b1;
             migrate_enable <= 1'b1;
@@ -213,15 +245,28 @@ module pmu_registers #(
     // Answer
     always_ff @(posedge clock) begin
         if (reset) begin
-            access_done      <= 1'b0;
+            access_done <= 1'b0;
+        end else begin
+            access_done <= (access_valid && !hold_release) || (release_waiting && !release_pending);
+        end
+    end
+
+    logic answer_clock;
+
+    clock_gate answer_gate (
+        .clock      (clock),
+        .enable     (reset || access_valid),
+        .test_enable(test_enable),
+        .gated_clock(answer_clock)
+    );
+
+    always_ff @(posedge answer_clock) begin
+        if (reset) begin
             access_error     <= 1'b0;
             access_read_data <= 32'd0;
         end else begin
-            access_done <= (access_valid && !hold_release) || (release_waiting && !release_pending);
-            if (access_valid) begin
-                access_error     <= refused;
-                access_read_data <= (refused || access_write) ? 32'd0 : read_value;
-            end
+            access_error     <= refused;
+            access_read_data <= (refused || access_write) ? 32'd0 : read_value;
         end
     end
 

@@ -6,6 +6,7 @@
 module ring_node (
     input  logic        ring_clock,
     input  logic        ring_reset_n,
+    input  logic        test_enable,
     input  logic        ring_in_valid,
     output logic        ring_in_ready,
     input  logic        ring_in_frame,
@@ -62,14 +63,25 @@ module ring_node (
         .data_out(acknowledge_seen)
     );
 
+    // The in-service level is registered here before it crosses, so that the crossing starts at a flop of
+    // this node whose name survives synthesis. It has no reset of its own, because a reset would make it a
+    // copy of other ready flops, which synthesis merges under their names.
+    logic core_service;
+
+    always_ff @(posedge core_clock) begin
+        core_service <= core_in_service;
+    end
+
     synchronizer service_synchronizer (
         .clock   (ring_clock),
-        .data_in (core_in_service),
+        .data_in (core_service),
         .data_out(in_service)
     );
 
     // Packet registers
-    ring_state_t state;
+    // Kept in its own encoding, so that the netlist's state flops match the RTL's bit for bit in the
+    // equivalence check. Its decodes also enable the packet and send clock gates.
+    (* fsm_encoding = "none" *) ring_state_t state;
     ring_state_t state_next;
     logic [15:0] header;
     logic [15:0] data_low;
@@ -84,7 +96,7 @@ module ring_node (
     logic [6:0]  hop_count;
     logic [6:0]  packet_address;
     logic        local_request;
-    logic [15:0] error_header;
+    logic [15:0] refusal_header;
 
     logic        core_error;
     logic [31:0] core_read_data;
@@ -93,7 +105,7 @@ module ring_node (
     assign hop_count      = header[13:7];
     assign packet_address = header[6:0];
     assign local_request  = !packet_type[1] && hop_count == 7'd0;
-    assign error_header   = {1'b1, packet_type[0], 1'b1, 6'd0, packet_address};
+    assign refusal_header = {1'b1, packet_type[0], 1'b1, 6'd0, packet_address};
 
     // A read request is one flit and every other packet three.
     assign accept    = ring_in_valid && ring_in_ready;
@@ -162,7 +174,16 @@ module ring_node (
 
     // Packet contents
     // A flit without frame outside a packet is dropped, and a frame inside a packet starts a new one.
-    always_ff @(posedge ring_clock) begin
+    logic packet_clock;
+
+    clock_gate packet_gate (
+        .clock      (ring_clock),
+        .enable     (accept || state == DECIDE || state == REQUEST || state == WAIT),
+        .test_enable(test_enable),
+        .gated_clock(packet_clock)
+    );
+
+    always_ff @(posedge packet_clock) begin
         case (state)
             RECEIVE: begin
                 if (accept && ring_in_frame) begin
@@ -178,7 +199,7 @@ module ring_node (
             DECIDE: begin
                 send_length <= packet_type == READ_REQUEST ? 2'd1 : 2'd3;
                 if (local_request && !in_service) begin
-                    header      <= error_header;
+                    header      <= refusal_header;
                     data_low    <= 16'd0;
                     data_high   <= 16'd0;
                     send_length <= 2'd3;
@@ -189,7 +210,7 @@ module ring_node (
             REQUEST, WAIT: begin
                 send_length <= 2'd3;
                 if (!in_service) begin
-                    header    <= error_header;
+                    header    <= refusal_header;
                     data_low  <= 16'd0;
                     data_high <= 16'd0;
                 end else if (state == WAIT && acknowledge_seen) begin
@@ -226,7 +247,16 @@ module ring_node (
         end
     end
 
-    always_ff @(posedge ring_clock) begin
+    logic send_clock;
+
+    clock_gate send_gate (
+        .clock      (ring_clock),
+        .enable     (state == SEND && (!ring_out_valid || ring_out_ready)),
+        .test_enable(test_enable),
+        .gated_clock(send_clock)
+    );
+
+    always_ff @(posedge send_clock) begin
         if (state == SEND && (!ring_out_valid || ring_out_ready)) begin
             case (send_index)
                 2'd0:    ring_out_data <= header;
@@ -277,19 +307,32 @@ module ring_node (
     end
 
     // Access fields are taken from the packet registers, which hold still while the request is raised.
-    always_ff @(posedge core_clock) begin
-        if (core_state == IDLE && request_seen) begin
-            access_write      <= header[14];
-            access_address    <= header[6:0];
-            access_write_data <= {data_high, data_low};
-        end
+    logic access_clock;
+    logic response_clock;
+
+    clock_gate access_gate (
+        .clock      (core_clock),
+        .enable     (core_state == IDLE && request_seen),
+        .test_enable(test_enable),
+        .gated_clock(access_clock)
+    );
+
+    always_ff @(posedge access_clock) begin
+        access_write      <= header[14];
+        access_address    <= header[6:0];
+        access_write_data <= {data_high, data_low};
     end
 
-    always_ff @(posedge core_clock) begin
-        if (core_state == BUSY && access_done) begin
-            core_error     <= access_error;
-            core_read_data <= access_read_data;
-        end
+    clock_gate response_gate (
+        .clock      (core_clock),
+        .enable     (core_state == BUSY && access_done),
+        .test_enable(test_enable),
+        .gated_clock(response_clock)
+    );
+
+    always_ff @(posedge response_clock) begin
+        core_error     <= access_error;
+        core_read_data <= access_read_data;
     end
 
 endmodule

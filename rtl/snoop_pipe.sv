@@ -23,6 +23,7 @@ module snoop_pipe #(
 
     output logic                          request_valid,
     output logic [1:0]                    request_bank,
+    output logic [3:0]                    request_bank_select,
     output logic                          request_waited,
     input  logic                          rival_valid,
     input  logic [1:0]                    rival_bank,
@@ -50,7 +51,7 @@ module snoop_pipe #(
     output logic                          snoop_retry
 );
 
-    localparam int REQUEST_BITS = 53;
+    localparam int REQUEST_BITS = 57;
     localparam int RESPONSE_BITS = 21;
     localparam int DEPTH = 3;
     localparam logic [3:0] PENDING_LIMIT = 4'd4;
@@ -61,6 +62,8 @@ module snoop_pipe #(
     localparam logic [1:0] OP_NONE    = 2'd3;
 
     logic                          hold;
+    logic [9:0]                    arrival_page;
+    logic [3:0]                    arrival_bank_select;
     logic                          head_valid;
     logic [REQUEST_BITS-1:0]       head_data;
     logic                          spare_valid;
@@ -101,6 +104,7 @@ module snoop_pipe #(
     logic                          accepting;
     logic                          departing;
     logic [3:0]                    pending;
+    logic                          pending_full;
     logic [3:0]                    short_bank;
 
     // port register
@@ -111,7 +115,7 @@ module snoop_pipe #(
         .reset      (reset),
         .in_valid   (snoop_req_valid),
         .in_ready   (snoop_req_ready),
-        .in_data    ({snoop_req_data[59:42], snoop_req_data[41:7]}),
+        .in_data    ({arrival_bank_select, snoop_req_data[59:42], snoop_req_data[41:7]}),
         .hold       (hold),
         .head_valid (head_valid),
         .head_data  (head_data),
@@ -126,6 +130,13 @@ module snoop_pipe #(
     assign head_id = head_data[52:37];
     assign spare_page = spare_data[34:5];
     assign spare_bank = spare_page[1:0] ^ spare_page[3:2] ^ spare_page[5:4] ^ spare_page[7:6] ^ spare_page[9:8];
+
+    // The bank is decoded on arrival and kept with the request, so that the table banks can enable their
+    // macro clocks from the port register.
+    assign arrival_page = snoop_req_data[21:12];
+    assign arrival_bank_select = 4'b0001 << (arrival_page[1:0] ^ arrival_page[3:2] ^ arrival_page[5:4]
+                                             ^ arrival_page[7:6] ^ arrival_page[9:8]);
+    assign request_bank_select = {4{head_valid}} & head_data[REQUEST_BITS-1 -: 4];
 
     // bank arbitration, yielding to the L2 pipe when neither has waited
     assign credit = ({1'b0, response_count} + {2'b00, read_valid}) <= 3'd2;
@@ -201,7 +212,7 @@ module snoop_pipe #(
 
     // host-copy change of a migrating page
     assign host_copy_update_valid = read_valid & migrating & ((read_op == OP_READ) | (read_op == OP_RELEASE));
-    assign host_copy_update_entry = read_hit;
+    assign host_copy_update_entry = read_hit & {TRACKER_ENTRIES{read_valid}};
     assign host_copy_update_line = read_line;
     assign host_copy_update_value = (read_op == OP_READ);
     assign snoop_retry = read_valid & retry;
@@ -241,9 +252,12 @@ module snoop_pipe #(
         end
     end
 
+    // The count limit is worked out for both values of this cycle's departure, so that snoop_rsp_ready only
+    // selects between two results in front of the ready register.
     assign pending = {3'd0, head_valid} + {3'd0, spare_valid} + {3'd0, read_valid} + {2'd0, response_count}
-                     + {3'd0, accepting} - {3'd0, departing};
-    assign hold = !tables_ready | conflict | (|write_urgent) | (|short_bank) | (pending >= PENDING_LIMIT);
+                     + {3'd0, accepting};
+    assign pending_full = departing ? (pending >= PENDING_LIMIT + 4'd1) : (pending >= PENDING_LIMIT);
+    assign hold = !tables_ready | conflict | (|write_urgent) | (|short_bank) | pending_full;
 
 
     // A request that has lost once must win its next conflict, or the latency bound breaks.

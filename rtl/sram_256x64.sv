@@ -1,8 +1,11 @@
 // Single-port 256x64 SRAM with a gated macro clock
+// The clock gate takes a registered superset of the chip enable, because the chip enable itself comes too
+// late in the cycle for the gate's latch.
 
 module sram_256x64 (
     input  logic        clock,
     input  logic        test_enable,
+    input  logic        clock_enable,
     input  logic        chip_enable,
     input  logic        write_enable,
     input  logic [7:0]  address,
@@ -14,7 +17,7 @@ module sram_256x64 (
 
     clock_gate gate (
         .clock      (clock),
-        .enable     (chip_enable),
+        .enable     (clock_enable),
         .test_enable(test_enable),
         .gated_clock(macro_clock)
     );

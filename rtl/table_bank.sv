@@ -14,11 +14,13 @@ module table_bank #(
     input  logic        clear_active,
     input  logic [7:0]  clear_index,
 
+    input  logic        l2_read_possible,
     input  logic        l2_read,
     input  logic [7:0]  l2_index,
     input  logic [19:0] l2_tag,
     input  logic [4:0]  l2_line,
 
+    input  logic        snoop_read_possible,
     input  logic        snoop_read,
     input  logic [7:0]  snoop_index,
     input  logic [19:0] snoop_tag,
@@ -93,6 +95,7 @@ module table_bank #(
     logic [BUFFER_ENTRIES-1:0] target_select;
     logic                      chained_index;
 
+    logic        remap_clock_enable;
     logic        remap_chip_enable;
     logic        remap_write_enable;
     logic [63:0] remap_write_data;
@@ -100,6 +103,7 @@ module table_bank #(
     /* verilator lint_off UNUSEDSIGNAL */
     logic [63:0] remap_read_data;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic        state_clock_enable;
     logic        state_chip_enable;
     logic        state_write_enable;
     logic [63:0] state_write_data;
@@ -113,6 +117,7 @@ module table_bank #(
     logic [1:0]  old_state;
     logic [1:0]  new_state;
     logic [63:0] updated_word;
+    logic        snoop_apply;
     logic        snoop_update;
 
     // port arbitration
@@ -160,6 +165,11 @@ module table_bank #(
         end
     end
 
+    // macro clock enables, from flops only
+    assign remap_clock_enable = clear_active | l2_read_possible | snoop_read_possible | commit_request
+                                | (release_state == RELEASE_READ) | (release_state == RELEASE_WRITE);
+    assign state_clock_enable = remap_clock_enable | (|buffer_valid);
+
     assign remap_chip_enable = clear_active | read_any | commit_grant | release_read | release_write;
     assign remap_write_enable = clear_active | commit_grant | release_write;
     assign remap_write_data = {64{commit_grant}} & commit_remap_word;
@@ -172,6 +182,7 @@ module table_bank #(
     sram_256x64 remap_memory (
         .clock       (clock),
         .test_enable (test_enable),
+        .clock_enable(remap_clock_enable),
         .chip_enable (remap_chip_enable),
         .write_enable(remap_write_enable),
         .address     (address),
@@ -182,6 +193,7 @@ module table_bank #(
     sram_256x64 state_memory (
         .clock       (clock),
         .test_enable (test_enable),
+        .clock_enable(state_clock_enable),
         .chip_enable (state_chip_enable),
         .write_enable(state_write_enable),
         .address     (address),
@@ -254,20 +266,22 @@ module table_bank #(
         endcase
     end
 
+    // A release written at this edge wins over a snoop update of the same page, which was matched before it.
+    assign snoop_apply = remapped & !(release_write & (release_index == match_index));
+    assign snoop_update = match_snoop & snoop_apply & (new_state != old_state);
+
     // Decode the line instead of writing through a variable part-select. Yosys writes that part-select out
     // as a select at a negative offset, which Verilator simulates as offset zero.
+    // A snoop that changes nothing leaves the word as it found it, because its target entry is written
+    // whenever a snoop is in the match stage.
     always_comb begin
         updated_word = source_word;
         for (int k = 0; k < 32; k++) begin
-            if (match_line == 5'(k)) begin
+            if (snoop_apply & (match_line == 5'(k))) begin
                 updated_word[2*k +: 2] = new_state;
             end
         end
     end
-
-    // A release written at this edge wins over a snoop update of the same page, which was matched before it.
-    assign snoop_update = match_snoop & remapped & (new_state != old_state)
-                          & !(release_write & (release_index == match_index));
 
     assign result_remapped = remapped;
     assign result_line_state = !remapped ? 2'd0 : match_snoop ? new_state : old_state;
@@ -293,9 +307,11 @@ module table_bank #(
         logic [7:0]  index;
         logic [63:0] word;
 
+        // The target of every snoop in the match stage is written, so that the enable comes from flops.
+        // A free target takes a word that is never read, and a valid one gets its own word back.
         clock_gate gate (
             .clock      (clock),
-            .enable     (snoop_update & match_target[j]),
+            .enable     (match_snoop & match_target[j]),
             .test_enable(test_enable),
             .gated_clock(entry_clock)
         );

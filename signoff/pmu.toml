@@ -36,12 +36,12 @@ modes = ["func"]
 reason = "asynchronous resets released through two-flop reset synchronizers"
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring.request_synchronizer.data_in", "ring.acknowledge_synchronizer.data_in", "copies.tables_ready"]
-reason = "ring request, core acknowledge and tables-ready are levels from flops, each sampled by a two-flop synchronizer on the receiving clock"
+from = ["ring.request_synchronizer.data_in", "ring.acknowledge_synchronizer.data_in", "ring.core_service"]
+reason = "ring request, core acknowledge and the registered in-service level are levels from flops, each sampled by a two-flop synchronizer on the receiving clock"
 
 [[crossing]]
 scheme = "qualified"
-from = ["ring.error_header", "ring.data_low", "ring.data_high"]
+from = ["ring.header", "ring.data_low", "ring.data_high"]
 to = ["access_write", "access_address", "access_write_data"]
 reason = "the access fields stay in the packet registers while the ring request is raised, and the core takes them only after it sees the synchronized request"
 

@@ -1,6 +1,6 @@
 // Behavioural ASAP7 integrated clock gate for simulation only
 
-module ICGx1_ASAP7_75t_R (
+module ICGx4_ASAP7_75t_L (
     input  wire CLK,
     input  wire ENA,
     input  wire SE,

@@ -10,7 +10,7 @@ CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
 PASSING = re.compile(r"^(BUF|HB|INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
-GATE_MODEL = "ICGx1_ASAP7_75t_R"
+GATE_MODEL = "ICGx4_ASAP7_75t_L"
 
 
 class Instance:
