@@ -248,6 +248,39 @@ model:
 	$(MAKE) -C model
 
 # ---------------------------------------------------------------------------
+# Mutant survivors
+
+# Each survivor's miter must prove, and the same miter with an observable
+# change in the same module must give a counterexample. Outside CI, about a
+# minute.
+FORMAL := build/formal
+FORMAL_RUNS := arbitration:survivor arbitration:observable counter:survivor counter:observable
+
+$(FORMAL)/%_93/l2_lookup_pipe.sv: tests/formal/%_93.sed rtl/l2_lookup_pipe.sv
+	mkdir -p $(@D)
+	sed -f $< rtl/l2_lookup_pipe.sv > $@
+	! cmp -s rtl/l2_lookup_pipe.sv $@
+
+$(FORMAL)/%_106/counter_bank.sv: tests/formal/%_106.sed rtl/counter_bank.sv
+	mkdir -p $(@D)
+	sed -f $< rtl/counter_bank.sv > $@
+	! cmp -s rtl/counter_bank.sv $@
+
+.PHONY: formal
+formal: $(foreach kind,survivor observable,$(FORMAL)/$(kind)_93/l2_lookup_pipe.sv $(FORMAL)/$(kind)_106/counter_bank.sv)
+	@passed=0; failed=0; \
+	for run in $(FORMAL_RUNS); do \
+	    proof=$${run%%:*}; task=$${run#*:}; \
+	    sby -f -d $(FORMAL)/$${proof}_$$task tests/formal/$$proof.sby $$task > $(FORMAL)/$${proof}_$$task.log 2>&1; \
+	    status=$$?; \
+	    echo "$$proof $$task: $$(grep -o 'DONE (.*)' $(FORMAL)/$${proof}_$$task.log | tail -1)," \
+	        "$$(grep -o 'Elapsed clock time.*' $(FORMAL)/$${proof}_$$task.log | tail -1)"; \
+	    if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "formal: $$passed as expected, $$failed not"; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
 # Testbench
 
 # Four-state run of the RTL: no unknown control output after reset

@@ -21,6 +21,7 @@ package pmu_bench_pkg;
     // Model and random numbers
     pmu_model model;
     longint unsigned random_state;
+    longint unsigned ring_random_state;
 
     // Requests
     longint cycle;
@@ -166,21 +167,30 @@ package pmu_bench_pkg;
     int checks_done;
     bit trace;
 
-    function int unsigned random32();
+    // The ring master draws from a stream of its own. A ring edge can fall in the same instant as a core
+    // edge, and the simulator may run the two edge blocks in either order, so one shared stream made the
+    // stimulus depend on the simulator's scheduling.
+    function int unsigned random32(bit ring = 0);
+      if (ring) begin
+        ring_random_state ^= ring_random_state << 13;
+        ring_random_state ^= ring_random_state >> 7;
+        ring_random_state ^= ring_random_state << 17;
+        return ring_random_state[47:16];
+      end
       random_state ^= random_state << 13;
       random_state ^= random_state >> 7;
       random_state ^= random_state << 17;
       return random_state[47:16];
     endfunction
 
-    function int below(int limit);
+    function int below(int limit, bit ring = 0);
       if (limit <= 1)
         return 0;
-      return int'(random32() % limit);
+      return int'(random32(ring) % limit);
     endfunction
 
-    function bit chance(int percent);
-      return below(100) < percent;
+    function bit chance(int percent, bit ring = 0);
+      return below(100, ring) < percent;
     endfunction
 
     function void fail(string text);
@@ -196,11 +206,12 @@ package pmu_bench_pkg;
     function bit next_ready(int port);
       case (ready_mode[port])
         READY_ALWAYS: return 1;
-        READY_RANDOM: return chance(ready_percent[port]);
+        READY_RANDOM: return chance(ready_percent[port], port == PORT_RING_OUT);
         default: begin
           if (ready_count[port] <= 0) begin
             ready_level[port] = !ready_level[port];
-            ready_count[port] = ready_level[port] ? 1 + below(30) : 1 + below(ready_percent[port]);
+            ready_count[port] = ready_level[port] ? 1 + below(30, port == PORT_RING_OUT)
+                                                  : 1 + below(ready_percent[port], port == PORT_RING_OUT);
           end
           ready_count[port]--;
           return ready_level[port];

@@ -614,7 +614,7 @@ module pmu_tb;
           bench.ring_current = bench.ring_send.pop_front();
           bench.ring_flit_index = 0;
         end
-        if (bench.ring_current != null && !bench.chance(bench.ring_gap_percent))
+        if (bench.ring_current != null && !bench.chance(bench.ring_gap_percent, 1))
           bench.ring_presenting = 1;
       end
       ring_in_valid <= bench.ring_presenting;
@@ -622,8 +622,8 @@ module pmu_tb;
         ring_in_frame <= bench.ring_flit_index == 0;
         ring_in_data <= bench.ring_current.flits[bench.ring_flit_index];
       end else begin
-        ring_in_frame <= bench.random32() % 2;
-        ring_in_data <= 16'(bench.random32());
+        ring_in_frame <= bench.random32(1) % 2;
+        ring_in_data <= 16'(bench.random32(1));
       end
     end
     ring_out_ready <= bench.next_ready(PORT_RING_OUT);
@@ -2316,6 +2316,7 @@ module pmu_tb;
       ;
     seed = seed_argument;
     bench.random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    bench.ring_random_state = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     ring_phase = 1.0 + real'(bench.random32() % 800) / 100.0;

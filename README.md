@@ -35,8 +35,8 @@ not started.
 | Outline | 2:1 at 54% start | die 252.18 x 126.09 um, core 247.86 x 123.93 um, 54.11% | ed3fde6, `make check-floorplan` |
 | Routing layers | M1 to M7 | signal M2 to M7, supply pins M7, nothing above; 6 M4 spacing markers | ed3fde6, run `route-3`, sign-off `routing` |
 | Static IR drop | at most 3% per rail | 0.54% (3.8 mV) at 47.35 mW, fed at 138 points per rail on M7 | ed3fde6, run `route-3`, sign-off `ir` |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; survivor 93 proved unobservable, 109 argued by hand | ed3fde6, sign-off `mutants` |
-| Coverage | 90% lines and branches | 99.6% lines, 98.6% branches; in CI | ed3fde6, sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; survivors 93 and 106 proved unobservable | sign-off `mutants`, `make formal` (runs/survivors.rst) |
+| Coverage | 90% lines and branches | 99.5% lines, 98.1% branches; in CI | sign-off `coverage` |
 
 Routed figures come from the sign-off command's whole run on `build/pmu/6_final.odb` and `6_final.gds`, recorded in
 runs/signoff.csv. The block is flat, so that timing is the flat timing of the unit. The SRAM Liberty is typical
@@ -62,6 +62,7 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 | `make pictures` | placed and routed layout and the congestion map |
 | `make bench` | the sign-off command's design and bench checks |
 | `make model` | both protocol models (about five minutes, outside CI) |
+| `make formal` | SBY miters of the two mutant survivors, each also seen to fail on an observable change (about a minute, outside CI) |
 
 A stage runs again when the content of its sources changes, not their dates. The flow to GDS takes about 80 minutes on
 eight threads (route-3: placement 12, clock tree 8, global route 21, detailed route 30), and the whole sign-off run about 16 minutes.
@@ -74,6 +75,7 @@ eight threads (route-3: placement 12, clock tree 8, global route 21, detailed ro
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, and the own model of the register-file macro |
 | tb/ | self-checking testbench and reference model |
+| tests/ | inputs of the own checks: reset and scan-shift benches, cell models, miters of the mutant survivors |
 | model/ | Murphi protocol models |
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/ | Tcl flow, one file per stage |
@@ -118,8 +120,5 @@ copy (`make test-checks`):
 - The register file has no debug access to the tables, which the plan mentions.
 - A queue drop that finds the eight-entry count-clear buffer full loses its count clear (stated in the
   specification).
-- With one seed, the bench takes a different number of cycles on the RTL and on the RTL as Yosys reads it
-  (for example 5,481 and 5,817 cycles in run `returns`). Both pass; the cause is not known.
-- Mutant survivor 109 (a counter word with one tag in both entries) is argued unreachable by hand, not proved.
 - The grid in doc/plan.rst was sized with the flow's own drop estimate at 119 mW. The sign-off command's run
   reads 47.35 mW on the workload and 0.54% drop, so the grid has room that a later pass may give back to routing.
