@@ -212,6 +212,23 @@ figure, M5 at 8.1 um and M6 and M7 at 10.8 um give about 1.2% at 47 mW and under
 about 4% of the M5 tracks, 6% of M6 and 11% of M7, and frees a third of the M5 straps and half of the M6 straps,
 with their via stacks down to M2, for signals. The sign-off drop analysis of each routed run checks the figure.
 
+Layer plan
+----------
+
+Signals route on M2 to M7 and clocks on M4 to M7, with M1 for cell pins only. A routed micron of signal wire
+carries about 0.17 fF on every layer, but 30 ohm on M2 and M3 against 12 to 19 ohm on M4 to M7, and each via
+adds 12 to 18 ohm (``runs/correlation.rst``). Left to itself, the global router keeps long nets on M2 and M3,
+where they cost fewest vias, and leaves M7 almost empty: in route-3, 40% of the wire was on M3 and 8 mm on M7,
+and in route-4 M7 carried 0.5 mm.
+
+Global routing therefore runs with resistance-aware layer assignment, which moves long nets to M6 and M7 where
+the lower resistance pays for the vias. On the route-4 database that raised the M7 share of global-route demand
+from 0.15% to 4.1% and M6 from 12.8% to 17.3%, and the worst hold estimate from -68.9 to -50.3 ps, for a routing
+time of two minutes instead of 18 seconds. The routing layers are otherwise nearly empty above M4 (M5 6%, M6
+17%), so the freed grid tracks and the upper layers leave room for it. Long cross-channel nets get repeaters from
+``repair_design`` on the calibrated estimate, which sees their resistance, and again on global-route parasitics.
+No non-default rule is used on signal nets; the clock trunk's rule is described under Clock tree.
+
 Timing budgets
 --------------
 
@@ -270,15 +287,53 @@ build/pmu/views/REVISION.
 Clock tree
 ----------
 
-Both clocks get a tree of LVT BUFx12 buffers only, built after placement. Clock wires are estimated on M5
-(19 ohm/um) rather than with the platform's average clock wire of 51 ohm/um, and are routed on M4 to M7. The
-root nets carry no non-default rule, because repair after the tree can stop on one (ODB-0445). ``ring_clk`` has
-86 sinks and one small tree.
+``core_clk`` enters on the east edge near the south-east corner and clocks 10,612 flops, the logic clock gates
+and 14 macro clock pins. Flat synthesis gives a gate up to 150 flops, so the flow splits each gate into LVT ICGx4
+clones of at most 12 neighbouring flops, found by halving the flops' bounding box, and places every clone at the
+centre of its flops. A gate then drives its flops with no buffer below it, and its enable is checked about 35 ps
+(one gate delay at SS) ahead of them rather than a whole sub-tree ahead. Twelve sinks keep the gate output under
+60 ps of slew at the typical corner. The tree builder builds only the two roots (``-clk_nets``), from LVT BUFx4f
+to BUFx12f with a BUFx16f root, in clusters of 16 sinks within 20 um and with a buffer every 40 um; the gated nets
+are left to their gates. The SRAM clock pins are lifted off their gates while the builder runs, so that it makes
+no separate macro tree, and each SRAM gate is then an ordinary sink.
 
-Every flop and every clock gate is a leaf of the ``core_clk`` tree. The RTL places 187 gates through the
-``clock_gate`` wrapper, in every unit including the register file and the ring node. The tree builder clocks a
-gate early by the depth of the subtree below it, so gated and free flops are clocked together. The enable of a
-gate therefore has to arrive well before the flops' clock edge. Run route-3 missed setup by 280 ps into a
+With the measured clock wire the builder leaves branches up to 150 ps apart, so the flow balances the leaves
+itself. Every driver of flop or macro clock pins whose sinks arrive early gets BUFx2 stages in front, about one
+for each 20 ps, until it lies within 15 ps of the 90th percentile of the drivers; SRAM gates aim 25 ps earlier,
+the middle of their window. A buffer that drives both flops and other tree buffers first hands its flops to a
+buffer of their own, so that a delay chain in front of it does not also delay its children. The global router
+gives M4 to M7 only to clock nets that drive no register clock pin, so every leaf net is routed on the signal
+layers (the ``*_regs`` nets of run route-3 are such leaves), and leaf clusters are kept small for that reason.
+The nets that drive only tree buffers get double width and spacing after repair, because repair can stop on a
+net with a rule (ODB-0445). ``ring_clk`` has 82 sinks and one small tree.
+
+After the tree the SDC is read again, so that the port budgets count from the measured mean arrival, and setup is
+repaired with 30 ps to spare, then hold at the slow and fast corners with 5 ps to spare and without costing setup.
+The stage's report (``build/pmu/reports/4_cts_clock.rpt``) gives insertion delay and skew at SS and FF for all
+flops, port registers and each gate group, and each of the 14 macro clock pins against its window. On the revised
+RTL, placement estimates with the calibrated wire values, against the previous stage on the same netlist:
+
+======================================================= ================= =================
+Figure (run cts-5, times in ps)                         previous stage    this stage
+======================================================= ================= =================
+setup worst slack (TNS), slow                           -248.3 (-108,179) +3.5 (0)
+hold worst slack, fast                                  -80.8             -0.2
+flop insertion delay, mean, slow / fast                 628.4 / 433.0     489.4 / 327.0
+flop skew, slow / fast                                  181.9 / 125.4     51.1 / 57.6
+port registers from their own mean, slow / fast         66.3 / 43.4       12.7 / 16.5
+macro clock pins outside -75 to +25 ps                  not all counted   0 of 14
+clock buffers (balance stages, gate clones)             2,435             3,041 (2,632, 639)
+hold buffers                                            8,242             1,924
+======================================================= ================= =================
+
+The limits are 61.0 ps for the port registers (5% of the period) and 60 ps for clock pin slew. The worst clock
+pin slew estimate at SS is 123.8 ps, on the clock pin of the remap SRAM of table bank 2, and 359 pins read over
+60 ps at SS on estimates; the sign-off command judges clock slew on the routed design. The balance stages are
+most of the clock buffers, which costs clock power.
+
+The RTL places 187 gates through the ``clock_gate`` wrapper, in every unit including the register file and the
+ring node. A gate's enable is checked against the gate's own clock, which comes ahead of its flops' clock by
+the gate's delay and whatever tree lies below it. Run route-3 missed setup by 280 ps into a
 tracker slot-group enable that came through ten gates from the queue head, so every enable is now worked out from
 registered state: a staged write with its group decoded a cycle ahead, a registered one-hot of the entry that a
 return or the drain sequencer names, or a superset of the loads when the gated registers keep their own load
@@ -312,40 +367,12 @@ about the same scan wire (34.2 mm against 34.8 mm).
 
 The SRAMs and the queue macro are balanced against the flops, not against each other. Each macro clock pin is
 driven only by its own clock gate: one for each 256x64 macro, and one each for the queue's write and read clocks
-(``wclk`` and ``rclk``), both from ``core_clk``. The tree builder would put the macro pins on a separate macro tree
-and clock them well ahead of their flops, so the flow lifts the pins off the gates before the tree is built and
-hangs them back afterwards. Each gate's clock input is then an ordinary leaf, and the macro is clocked one gate
-delay after it. The wrapper's gate is ICGx4 LVT, the flavour of the tree buffers (RVT ICGx1 took 90 ps into a
-macro pin at the fast corner). Clocking a macro a little early helps hold at its 1,030 inputs and costs their setup,
-where the address paths have room. The rule is a macro arrival no more than 75 ps before the mean of the
-flops and no more than 25 ps after it, at every corner.
-
-After the tree the SDC is read again, so that the port budgets count from the measured mean arrival, and setup is
-repaired with 30 ps to spare, then hold at the slow and fast corners with 5 ps to spare and without costing setup.
-The flow's report (``build/pmu/reports/4_cts_clock.rpt``) and ``scripts/check_final.tcl`` on the final database
-give insertion delay and skew for the port registers, the macros and all other registers at each corner. Run
-cts-4 gave, on placement estimates:
-
-================== ======= ============================== ==============================
-Clock, corner      Sinks   port registers: mean (skew)    macros: mean (min, max)
-================== ======= ============================== ==============================
-core_clk, slow     10,371  424.2 ps (70.0 ps)             398.8 ps (354.4, 425.4)
-core_clk, fast     10,371  261.5 ps (66.9 ps)             239.7 ps (216.0, 253.8)
-ring_clk, slow     86      82.3 ps (1.5 ps)               none
-================== ======= ============================== ==============================
-
-The flow's report counts 13 macro clock pins, because the timer counts a macro pin as a register clock only if
-an output launches from it, and the queue model launches from ``rclk`` alone. ``scripts/check_final.tcl`` finds
-all 14 from Liberty. On the cts-4 database it puts the queue's ``wclk`` 104.2 ps before the flop mean at the slow
-corner, because its gate hangs straight off a leaf buffer while the read gate got three delay buffers. On the
-routed database of run route-3, with its own extraction, the flop mean is 452.2 ps at SS and 286.3 ps at FF, and
-the queue's ``rclk`` arrives 126.2 ps and 98.4 ps after it. The queue therefore misses the rule, and its two
-gates need delay set by the flow rather than by the tree builder.
-
-The sign-off command wants every register on a port path within 5% of the period (61.0 ps) of the mean arrival
-at each corner. On the routed database the worst port register lies 62.0 ps from the mean at the fast corner (11
-of 1,242 over), and 66 clock pins on long leaf nets have a slew over the 60 ps limit at the typical corner (worst
-128.1 ps). Both come from a tree built on placement estimates and not repaired on routed wires.
+(``wclk`` and ``rclk``), both from ``core_clk``. The wrapper's gate is ICGx4 LVT, the flavour of the tree buffers
+(RVT ICGx1 took 90 ps into a macro pin at the fast corner). Clocking a macro a little early helps hold at its
+1,030 inputs and costs their setup, where the address paths have room. The rule is a macro arrival no more than
+75 ps before the mean of the flops and no more than 25 ps after it, at every corner. Run route-3 missed it on the
+queue (``rclk`` 126.2 ps late at SS), whose two gates the old stage left to the builder; the stage now counts
+``wclk`` too, since the queue model launches nothing from it and the timer alone would miss it.
 
 RTL freeze
 ----------

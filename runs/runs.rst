@@ -20,6 +20,7 @@ place-4   detailed placement, 0.48       -5.3       -5.3      21.8      n/a     
 cts-4     clock tree, 30 ps setup margin +8.3       0.0       +3.0      n/a       n/a      59699 8942.7
 route-2   global route, stopped          -306.3     n/r       -100.9    0         n/a      n/r   n/r
 route-3   routed, fill, GDS, sign-off    -280.1     -109696.6 -122.6    0         6        59699 8942.7
+route-4   routed, timing sign-off        +13.5      0.0       -17.9     0         0        n/r   n/r
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -186,3 +187,41 @@ of long nets. The trial did not reroute.
 Nothing in this pass repaired timing on routed parasitics. The next pass needs a gap between the stacked
 macros, delay for the queue's write clock gate, a repair stage on the extracted database (setup, hold, slew and
 clock slew, then an incremental route), and a look at why routed nets run so far over their bounding boxes.
+
+route-4: floorplan, grid and wire estimates
+-------------------------------------------
+
+Run route-4 takes the netlist of route-3 (RTL at ``81ce8ca``, the old clock tree stage and the old scan order)
+through the changed floorplan, grid and wire estimates: the queue macro at the head of the centre channel, 2 um
+between the macros of a column, M5 and M6 straps every 8.1 and 10.8 um, the calibrated wire estimate of
+``runs/correlation.rst`` in every stage, and a repair on global-route parasitics with an incremental route. It
+ran on four threads in a scratch checkout at commit ``36b8a42`` with ``flow/clock_tree.tcl`` reading the calibrated
+estimate too, and it was judged by the sign-off command's timing, routing, power and drop checks only
+(``--only timing,routing,power,ir``).
+
+================================ ================ ================
+Figure                           route-3          route-4
+================================ ================ ================
+global routing, extra iterations 50, 19 min       1, 18 s
+overflow after global routing    0 after 50 iter. 0
+setup WNS, GR estimate, SS       -306.3 ps (r-2)  +10.1 ps, +7.2 after repair
+hold WNS, GR estimate, FF        -100.9 ps (r-2)  -68.9 ps, -3.2 after repair
+detailed routing                 30 min, 8 thr.   36 min, 4 thr.
+router markers                   6                0
+routed wire, vias                564.0 mm, 737k   502.1 mm, 730k
+wire on M5 / M6 / M7             50 / 56 / 8 mm   24 / 42 / 0.5 mm
+setup WNS, sign-off, SS          -280.1 ps        +13.5 ps
+hold WNS, sign-off, SS / FF      -122.6 / -118.0  -17.9 / -11.6 ps (11 and 52 endpoints)
+slew misses (electrical)         587              0
+clock pin slew, worst            128.1 ps at TT   46.8 ps
+port register skew               62.0 ps (FF)     66.0 ps (SS), 3 of 1,240 over 61.0
+static drop                      0.54%            1.42% (9.9 mV)
+power at TT                      47.35 mW         47.23 mW
+================================ ================ ================
+
+The floorplan was the main cause. With the queue out of the south band the global router no longer detours
+around one hot spot, routed wire falls by 62 mm, and slew and setup close without any repair on routed
+parasitics. The drop rose with the thinner grid as planned and stays within half of the 3% limit. Long nets
+still keep to M2 and M3 (M7 carries 0.5 mm), which led to the resistance-aware layer assignment of the next run.
+The remaining hold misses are a queue staging register and scan inputs of tracker entries, and the port
+register skew comes from the old tree stage; neither had a repair on extracted parasitics.
