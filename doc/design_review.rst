@@ -137,3 +137,94 @@ argument.
      - Nomination does not look at the slot. The tracker refuses the busy slot, and the refused page's count is
        cleared so that it climbs again.
      - bench ``queue`` (two pages on one slot)
+
+Review of the revised floorplan and clock plan
+----------------------------------------------
+
+After run route-3 the floorplan, the power grid, the layer plan and the clock tree were changed. A reader who
+got only the requirements and those sections of the plan worked cases through them. Rows R20 to R31 are the
+faults that reading showed, with what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - Gate clones are sized for 60 ps of slew at the typical corner, and the tree stage's estimate reads 359 clock
+       pins over 60 ps at SS, worst 123.8 ps on the remap SRAM of table bank 2. The tree is frozen for the ECO.
+     - serious
+     - None in the plan yet. The sign-off command judges clock slew on the routed design, where route-4 read 46.8
+       ps worst; the figure of route-5 decides whether clones and the SRAM gate placement change.
+     - sign-off ``clocks`` on route-5
+   * - R21
+     - The base leaves little setup and hold margin for the ECO (cts-5: +3.5 ps setup, -0.2 ps hold at FF on
+       estimates), and the far-bank SRAM paths cannot be sped up by ECO moves.
+     - serious
+     - The freeze condition stands: a trial ECO on the routed base must close 1176.5 ps within 5% before the base
+       is frozen (R18). The slack histogram of the routed base goes into the freeze record.
+     - trial ECO (not run yet)
+   * - R22
+     - The grid estimate scales the drop with the square of the M5 pitch but ignores the doubled M6 pitch, which the
+       plan's own table shows raises the drop by 1.6 to 1.7 times; scaled so, 71 mW could reach 3.1%.
+     - serious
+     - Measured instead: the sign-off drop analysis of route-4, on the new grid, read 1.42% at 47.23 mW, which
+       scales to 2.1% at 71 mW.
+     - sign-off ``ir`` on route-4 and route-5
+   * - R23
+     - Flop counts differ between the floorplan (10,440 scan flops), the chains (10,356) and the tree (10,612).
+     - minor
+     - The counts came from two netlists. On the revised RTL the floorplan counts 10,690 scan flops and the nine
+       chains hold 10,690; the tree counts 10,612 core and 82 ring flops, four of them synchronizer stages that
+       the chains leave out.
+     - ``make check-floorplan`` (scan_chains), scan shift check
+   * - R24
+     - Chains are grouped by the gate before cloning, so hops between clones of one gate see clone-to-clone skew.
+     - minor
+     - Not changed; the stage's hold repair covers it (1,924 hold buffers on the revised RTL). Stitching by clone
+       is listed as open.
+     - run cts-5
+   * - R25
+     - SRAM timing at SS and FF rests on a typical Liberty view with a 10% derate, which may be optimistic at SS
+       and for hold at FF.
+     - minor
+     - No per-corner SRAM view exists in the kit. The derate stays, and every SRAM figure is marked as an estimate
+       in the plan and the README.
+     - none (estimate)
+   * - R26
+     - Port budgets count from the block's mean clock arrival (489 ps at SS, 327 ps at FF), which the slice must
+       match at each corner.
+     - serious
+     - The latency is an integration requirement. The hand-off views carry it and the integration notes must
+       state it per corner.
+     - ``make views``; integration notes (not written yet)
+   * - R27
+     - ECO moves and resizes of flops can change leaf clock nets and the frozen tree.
+     - serious
+     - The ECO touches combinational cells and data buffers only; flops keep their master and place.
+     - ECO rounds (not started)
+   * - R28
+     - The trunk's wider rule is applied after balancing and hold repair, so its effect on skew is not in the
+       balance.
+     - minor
+     - Detailed routing takes the rule off again, so the trunk is routed at the width it was balanced for.
+     - run route-5
+   * - R29
+     - The layer plan says clocks route on M4 to M7, while clock leaf nets get the signal layers.
+     - minor
+     - The plan now says that only nets driving tree buffers get M4 to M7.
+     - plan text
+   * - R30
+     - The clock buffer table gave 3,041 buffers with a breakdown adding to 3,271.
+     - minor
+     - The 2,632 balance stages are part of the 3,041; the 639 gate clones are counted apart.
+     - plan text
+   * - R31
+     - A slot-group write staged one cycle could delay a tracker update past a lookup of the same cycle.
+     - serious
+     - The head-slot lookup applies the staged writes, so a lookup sees the update in the same cycle as before.
+     - bench ``tracker``, ``queue``, ``commit``

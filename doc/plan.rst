@@ -215,7 +215,8 @@ with their via stacks down to M2, for signals. The sign-off drop analysis of eac
 Layer plan
 ----------
 
-Signals route on M2 to M7 and clocks on M4 to M7, with M1 for cell pins only. A routed micron of signal wire
+Signals route on M2 to M7, with M1 for cell pins only. Clock nets that drive only tree buffers route on M4 to
+M7; the global router gives clock leaf nets, which drive register clock pins, the signal layers. A routed micron of signal wire
 carries about 0.17 fF on every layer, but 30 ohm on M2 and M3 against 12 to 19 ohm on M4 to M7, and each via
 adds 12 to 18 ohm (``runs/correlation.rst``). Left to itself, the global router keeps long nets on M2 and M3,
 where they cost fewest vias, and leaves M7 almost empty: in route-3, 40% of the wire was on M3 and 8 mm on M7,
@@ -305,7 +306,9 @@ buffer of their own, so that a delay chain in front of it does not also delay it
 gives M4 to M7 only to clock nets that drive no register clock pin, so every leaf net is routed on the signal
 layers (the ``*_regs`` nets of run route-3 are such leaves), and leaf clusters are kept small for that reason.
 The nets that drive only tree buffers get double width and spacing after repair, because repair can stop on a
-net with a rule (ODB-0445). ``ring_clk`` has 82 sinks and one small tree.
+net with a rule (ODB-0445). Global routing plans them with the rule, but detailed routing takes it off again:
+M4 and M5 take rectangles only, and the double-width bends left 896 markers after ten passes of run route-5. The
+trunk is therefore routed at default width inside its wider guides. ``ring_clk`` has 82 sinks and one small tree.
 
 After the tree the SDC is read again, so that the port budgets count from the measured mean arrival, and setup is
 repaired with 30 ps to spare, then hold at the slow and fast corners with 5 ps to spare and without costing setup.
@@ -322,7 +325,8 @@ flop insertion delay, mean, slow / fast                 628.4 / 433.0     489.4 
 flop skew, slow / fast                                  181.9 / 125.4     51.1 / 57.6
 port registers from their own mean, slow / fast         66.3 / 43.4       12.7 / 16.5
 macro clock pins outside -75 to +25 ps                  not all counted   0 of 14
-clock buffers (balance stages, gate clones)             2,435             3,041 (2,632, 639)
+clock buffers (of them balance stages)                 2,435             3,041 (2,632)
+gate clones added                                       none              639
 hold buffers                                            8,242             1,924
 ======================================================= ================= =================
 
@@ -358,12 +362,14 @@ control registers and ring node       17     none    2 to 4
 The scan chains are stitched after global placement, when each flop's clock pin still hangs directly on its
 clock gate or on the bare clock net. Within each clock we group the flops by that net, order each group by
 nearest neighbour with a short 2-opt pass, and go on to the group whose nearest flop is closest to where the last
-one ended, starting at ``scan_in[0]``. The eight core chains take equal slices of that order (1,294 or 1,295
-flops), so a chain can hold several groups and a large group can run on into the next chain. We keep SI hops
+one ended, starting at ``scan_in[0]``. The eight core chains take equal slices of that order (1,326 or 1,327
+flops on the revised RTL), so a chain can hold several groups and a large group can run on into the next chain. We keep SI hops
 inside a group because every gate gets a sub-tree of its own, and a hop between two sub-trees sees their skew
 and needs hold buffers. With a serpentine across all gates, 6,747 of the 10,348 core hops crossed between groups
 and the tree stage added 6,116 hold buffers, while grouping leaves 156 such hops and 1,072 hold buffers for
-about the same scan wire (34.2 mm against 34.8 mm).
+about the same scan wire (34.2 mm against 34.8 mm), both on the netlist of route-3. The tree stage later splits
+a gate into clones of up to 12 flops, so hops between clones of one gate still see clone-to-clone skew; on the
+revised RTL the stage added 1,924 hold buffers. Stitching by clone would need the clones made before stitching.
 
 The SRAMs and the queue macro are balanced against the flops, not against each other. Each macro clock pin is
 driven only by its own clock gate: one for each 256x64 macro, and one each for the queue's write and read clocks
