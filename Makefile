@@ -21,7 +21,7 @@ RTL := $(shell grep -o '"rtl/[^"]*\.sv"' $(DESIGN_JSON) 2>/dev/null | tr -d '"')
 SETUP := flow/setup.tcl
 SDC := constraints/func.sdc
 
-.PHONY: flow synth floorplan global place cts route finish gds picture pictures check-floorplan early clean-flow
+.PHONY: flow synth floorplan global place cts route repair finish gds picture pictures check-floorplan early clean-flow
 
 # ---------------------------------------------------------------------------
 # Flow: synthesis through the clock tree
@@ -34,6 +34,7 @@ global: $(BUILD)/3_1_global.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_3_fill.odb
+repair: $(BUILD)/5_4_repair.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 picture: $(BUILD)/3_place.png
@@ -55,6 +56,7 @@ SOURCES_place := flow/detailed_placement.tcl $(SETUP) $(SDC)
 SOURCES_cts := flow/clock_tree.tcl $(SETUP) $(SDC)
 SOURCES_grt := flow/global_route.tcl $(SETUP) $(SDC)
 SOURCES_route := flow/detailed_route.tcl $(SETUP)
+SOURCES_repair := flow/repair.tcl $(SETUP) $(SDC)
 SOURCES_finish := flow/finish.tcl $(SETUP) $(SDC)
 
 $(STAMPS):
@@ -96,7 +98,22 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt.md5 $(BUILD)/4_cts.odb | $(LOGS)
 $(BUILD)/5_3_fill.odb: $(STAMPS)/route.md5 $(BUILD)/5_1_grt.odb | $(LOGS)
 	$(OPENROAD) flow/detailed_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log > /dev/null
 
-$(BUILD)/6_final.odb: $(STAMPS)/finish.md5 $(BUILD)/5_3_fill.odb | $(LOGS)
+# Timing repair on extracted parasitics
+# Round 0 extracts and measures the routed database, and each later round
+# repairs, routes and measures again in a session of its own, since
+# extraction rewrites the wires in memory. A round that improves nothing
+# passes its input on, and so do the rounds after it. Six threads, fixed,
+# so that a round repeats exactly.
+REPAIR_ROUNDS := 3
+REPAIR_OPENROAD := openroad -no_splash -threads 6 -exit
+
+$(BUILD)/5_4_repair.odb: $(STAMPS)/repair.md5 $(BUILD)/5_3_fill.odb | $(LOGS)
+	for round in $$(seq 0 $(REPAIR_ROUNDS)); do \
+	    REPAIR_ROUND=$$round $(REPAIR_OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/5_4_$${round}_repair.log > /dev/null || exit 1; \
+	done
+	cp $(BUILD)/5_4_$(REPAIR_ROUNDS)_repair.odb $@
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish.md5 $(BUILD)/5_4_repair.odb | $(LOGS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log > /dev/null
 
 # GDS

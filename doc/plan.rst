@@ -46,8 +46,23 @@ Wrappers                     (five modules)          ``sram_256x64``, ``regfile_
 The sizing parameter is ``TRACKER_ENTRIES`` on ``pmu`` (planned 16, accepted 8 to 24). Each entry costs about
 1,130 cells: trial syntheses gave 43,673 cells at 8 entries, 52,576 at 16 and 61,774 at 24. At 16 entries the
 placed design held 51,271 cells, so we set 15, which placed at 50,639 cells, the nearest to the planned 50,000.
-Hold buffers and the clock tree are not in that count yet; the planned size counts about five hold buffers on
-each SRAM input, and the depth is set again from the cell count of the first routed pass.
+Hold buffers and the clock tree were not in that count.
+
+The depth stays at 15. The revision of the RTL after the first routed pass (registered clock gate enables, two-entry
+command stages, gates in the register file and the ring node) added about 2,900 cells and 250 flops, and the
+routed design of run route-5 holds 60,130 placed cells in three parts:
+
+================================================== =========
+Part (run route-5, sign-off ``placed_cells``)      Cells
+================================================== =========
+logic and scan, with 5,399 repair and 365 port
+buffers                                            54,322
+hold buffers                                       2,142
+clock tree: 3,027 buffers and 639 gate clones      3,666
+================================================== =========
+
+The planned size is therefore about 54,000 cells of logic and scan at 15 entries, not 50,000, with about 6,000
+more for the clock tree and hold. The depth stays at 15, the value chosen from the trial syntheses.
 
 Memories
 --------

@@ -283,7 +283,8 @@ proc report_placed_design {stage} {
         set name [$inst getName]
         if {[regexp {^hold\d+$} $name]} {
             incr count(hold_buffers)
-        } elseif {[regexp {^(clkbuf_|delaybuf_|clkload\d+$)} $name]} {
+        } elseif {[regexp {^(clkbuf_|delaybuf_|clkload\d+$|clock_balance_)} $name]
+                || ([regexp {_clone\d+$} $name] && [string match ICG* [$master getName]])} {
             incr count(tree_cells)
         } elseif {[regexp {^(input|output)\d+$} $name]} {
             incr count(port_buffers)

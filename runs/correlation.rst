@@ -69,3 +69,32 @@ It counts about twice the extracted total negative slack, because it gives short
 repair against it is somewhat pessimistic on the many small misses. Other pairs were tried on the same database
 to see which term matters: the worst slack follows the clock wire resistance (30 ps for 13 ohm a micron), and the
 total follows the signal resistance.
+
+Correlation on later runs
+-------------------------
+
+The same measurement on the routed databases of route-4 and route-5, both on the revised floorplan and grid
+(placement estimate read on the final database by ``scripts/estimate_correlation.tcl``, global-route estimate
+from the global-route stage's report after its repair, extraction by the flow's OpenRCX run, which the sign-off
+command matches). Times in ps at SS for setup and at FF for hold:
+
+=============================== ============ ============ ============ ============ ============ ============
+Estimate                        route-3 set. route-3 hold route-4 set. route-4 hold route-5 set. route-5 hold
+=============================== ============ ============ ============ ============ ============ ============
+placement, platform values      -34.6        +3.0         +28.0        -1.3         +49.7        -0.8
+placement, calibrated           -262.0       -111.5       -35.7        -3.2         +3.0         -1.7
+global route, after its repair  n/r          n/r          +7.2         -3.2         +13.9        +0.8
+extracted                       -280.1       -118.0       +24.1        -11.6        +51.7        -9.1
+=============================== ============ ============ ============ ============ ============ ============
+
+The per-micron figures hardly move between runs: route-4 measured 0.169 fF and 48.5 ohm a routed micron with its
+vias, 1.21 routed microns per bounding-box micron (1.31 on nets over 50 um), and clock wire 46.8 ohm and 0.162
+fF a micron, against 0.173 fF, 45.3 ohm and 1.27 on route-3. What moved is where the worst paths run. On route-3
+they crossed the congested south band and came through gated sub-trees whose leaf wires detoured; on the revised
+floorplan they do not, and the uniform calibrated resistance now counts the long nets that global routing moved
+to M6 and M7 at M2 and M3 rates. The calibrated estimate therefore lands within 18.1 ps of extraction on route-3
+but 48.7 to 59.8 ps on the pessimistic side on route-4 and route-5, and the global-route estimate 16.9 and 37.8
+ps on the pessimistic side. Repair against it does somewhat more than needed, which costs area and no slack.
+The platform values land within 2.0 and 3.9 ps on the two uncongested runs. The next revision of the estimate
+takes its resistance from route-5's extraction by layer share rather than as one figure; until then the
+pessimism is listed as open in the README.

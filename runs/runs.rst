@@ -21,6 +21,9 @@ cts-4     clock tree, 30 ps setup margin +8.3       0.0       +3.0      n/a     
 route-2   global route, stopped          -306.3     n/r       -100.9    0         n/a      n/r   n/r
 route-3   routed, fill, GDS, sign-off    -280.1     -109696.6 -122.6    0         6        59699 8942.7
 route-4   routed, timing sign-off        +13.5      0.0       -17.9     0         0        n/r   n/r
+place-5   detailed placement, new RTL    +0.3       0.0       +10.6     n/a       n/a      54120 8412.7
+cts-5     clock tree, gate clones        +3.5       0.0       -0.2      n/a       n/a      n/r   n/r
+route-5   routed, whole sign-off         +51.7      0.0       -19.5     0         0        60130 9099.9
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1

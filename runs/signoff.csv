@@ -4,16 +4,16 @@ pmu,bench_l2_request_rate,1
 pmu,bench_lookup_latency,3
 pmu,bench_snoop_latency,3
 pmu,bench_snoop_request_rate,1
-pmu,cell_area_um2,8942.67
+pmu,cell_area_um2,9113.02
 pmu,core_area_um2,30717.3
 pmu,die_area_um2,31797.4
 pmu,excepted_endpoints,308
 pmu,exceptions,20
-pmu,hold_slack_ns,-0.122607
+pmu,hold_slack_ns,0.001677
 pmu,max_delays_ns,11.2195
 pmu,period_ns,1.2195
-pmu,power_mw,47.3504
-pmu,setup_slack_ns,-0.280115
-pmu,synth_cells,51765
-pmu,timed_endpoints,44180
-pmu,wire_length_um,563963
+pmu,power_mw,50.6821
+pmu,setup_slack_ns,0.052042
+pmu,synth_cells,54668
+pmu,timed_endpoints,46492
+pmu,wire_length_um,505203
