@@ -24,6 +24,7 @@ route-4   routed, timing sign-off        +13.5      0.0       -17.9     0       
 place-5   detailed placement, new RTL    +0.3       0.0       +10.6     n/a       n/a      54120 8412.7
 cts-5     clock tree, gate clones        +3.5       0.0       -0.2      n/a       n/a      n/r   n/r
 route-5   routed, whole sign-off         +51.7      0.0       -19.5     0         0        60130 9099.9
+repair-1  repair round, whole sign-off   +52.0      0.0       +1.7      0         0        60257 9113.0
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -228,3 +229,35 @@ parasitics. The drop rose with the thinner grid as planned and stays within half
 still keep to M2 and M3 (M7 carries 0.5 mm), which led to the resistance-aware layer assignment of the next run.
 The remaining hold misses are a queue staging register and scan inputs of tracker entries, and the port
 register skew comes from the old tree stage; neither had a repair on extracted parasitics.
+
+route-5: revised RTL, clock tree and repair stage
+-------------------------------------------------
+
+Run route-5 takes the revised RTL through every change of this pass: scan chains by clock-gate group, the new
+clock tree stage (gate clones, own leaf balancing), resistance-aware global routing with a repair on its
+parasitics, and detailed routing with the trunk rule taken off after the first attempt kept 896 Rect Only markers
+on the trunk. It ran stage by stage in the main build from the committed scripts (threads: placement 6, tree 4,
+global route 6, detailed route 8, repair 6). Detailed routing ended with no marker in 14 minutes.
+
+=============================== ================== ==================
+Figure (whole sign-off)         route-5, routed    after repair round 1
+=============================== ================== ==================
+setup WNS, SS / TT / FF         +51.7 / +220.8 /   +52.0 / +217.5 /
+                                +289.2 ps          +289.5 ps
+hold WNS, SS / FF               -19.5 / -11.5 ps   +1.7 / +1.9 ps
+hold endpoints missing, FF      19                 0
+slew misses, SS                 176                0
+clock pin slew, worst           55.4 ps            41.2 ps
+port register skew              27.8 ps            27.4 ps
+router markers                  0                  0
+placed cells                    60,130             60,257
+static drop                     0.78%              0.78%
+verdict                         open (slack, elec.) SIGNOFF PASS
+=============================== ================== ==================
+
+The hold misses were input ports into the drain acknowledge and ring registers: their input delay counts from a
+reference flop's early arrival while the capturing flop is timed late, which costs about 80 ps of derate, and
+extraction left them 10 to 20 ps short. The slew misses were the test_mode net, which the tree stage had loaded
+with 772 clock gate SE pins and which the resizer skips while case analysis holds it. The repair round frees the
+test ports while it repairs slew, adds 127 cells (15 clock slew buffers, hold and slew buffers) and routes again;
+rounds 2 and 3 found nothing to repair. Worst paths are in ``runs/route-5-paths.txt``.
