@@ -120,18 +120,28 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish.md5 $(BUILD)/5_4_repair.odb | $(LOGS)
 # The fake SRAM and register-file abstracts have no layout, so their cells
 # stay empty in the stream.
 PLATFORM := $(FLOW_HOME)/platforms/asap7
-$(BUILD)/klayout.lyt: flow/setup.tcl
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt --output $@ \
+# Technology for streaming from a DEF in the folder given
+define klayout_tech
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
 	    --lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	        $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef \
-	    --reference-dir $(abspath $(BUILD))
+	    --reference-dir $(abspath $(1))
+endef
+
+# Stream of the final DEF in the folder given, with its log
+define stream_gds
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -rd design_name=pmu -rd in_def=$(1)/6_final.def \
+	    -rd in_files="$(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    -rd seal_file="" -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)/6_gds.log
+	! grep -q '^\[ERROR\]' $(2)/6_gds.log
+endef
+
+$(BUILD)/klayout.lyt: flow/setup.tcl
+	$(call klayout_tech,$(BUILD))
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt | $(LOGS)
-	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -rd design_name=pmu -rd in_def=$(BUILD)/6_final.def \
-	    -rd in_files="$(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
-	! grep -q '^\[ERROR\]' $(LOGS)/6_gds.log
+	$(call stream_gds,$(BUILD),$(LOGS))
 
 $(BUILD)/5_1_congestion.png: flow/congestion.py $(BUILD)/5_1_grt.odb
 	python3 flow/congestion.py --guide $(BUILD)/route.guide --def $(BUILD)/5_1_grt.def \
@@ -156,49 +166,24 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/pmu.toml --early $(BUILD)/3_place.odb
 
 # ---------------------------------------------------------------------------
-# Hand-off views: early and late Liberty at SS, TT and FF, each corner from a
-# session of its own, and the abstract, netlists and SDC from the SS session.
-# ASAP7 has one extraction rule set, so the one SPEF serves every corner.
-# VIEW_REVISION picks the revision: base (820 MHz) or eco (850 MHz).
+# 850 MHz revision
 
-VIEW_REVISION ?= base
-ECO_BUILD := build/pmu_eco
+include eco/eco.mk
 
-VIEW_DB_base := $(BUILD)/6_final.odb
-VIEW_SPEF_base := $(BUILD)/6_final.spef
-VIEW_GDS_base := $(BUILD)/6_final.gds
-VIEW_SDC_base := $(SDC)
+# ---------------------------------------------------------------------------
+# Hand-off views of both revisions
 
-VIEW_DB_eco := $(ECO_BUILD)/6_final.odb
-VIEW_SPEF_eco := $(ECO_BUILD)/6_final.spef
-VIEW_GDS_eco := $(ECO_BUILD)/6_final.gds
-VIEW_SDC_eco := constraints/func_eco.sdc
+include flow/views.mk
 
-ifeq ($(VIEW_DB_$(VIEW_REVISION)),)
-$(error VIEW_REVISION must be base or eco, not '$(VIEW_REVISION)')
-endif
-VIEW_DB := $(VIEW_DB_$(VIEW_REVISION))
-VIEW_SPEF := $(VIEW_SPEF_$(VIEW_REVISION))
-VIEW_GDS := $(VIEW_GDS_$(VIEW_REVISION))
-VIEW_SDC := $(VIEW_SDC_$(VIEW_REVISION))
-
-$(VIEW_DB_eco) $(VIEW_SPEF_eco) $(VIEW_GDS_eco) $(VIEW_SDC_eco):
-	@echo "$@ is missing: the eco revision's database, SPEF, GDS and SDC come from its own ECO rounds"
-	@exit 1
-
-VIEWS := $(BUILD)/views/$(VIEW_REVISION)
-VIEW_LIBS := $(foreach corner,SS TT FF,$(VIEWS)/pmu_$(corner)_early.lib $(VIEWS)/pmu_$(corner)_late.lib)
-
-.PHONY: views
-views: $(VIEW_LIBS) $(VIEW_GDS)
-	cp $(VIEW_GDS) $(VIEWS)/pmu.gds
-	cp $(VIEW_SPEF) $(VIEWS)/pmu.spef
-	python3 scripts/check_views.py --netlist $(VIEWS)/pmu.v $(VIEW_LIBS) 2>&1 | tee $(LOGS)/views_$(VIEW_REVISION)_check.log
-
-# One session writes both views of a corner.
-$(VIEWS)/pmu_%_late.lib $(VIEWS)/pmu_%_early.lib: flow/views.tcl $(SETUP) $(VIEW_SDC) $(VIEW_DB) | $(LOGS)
-	VIEW_CORNER=$* VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) \
-	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$(VIEW_REVISION)_$*.log > /dev/null
+# Integration tables of doc/integration.rst, from both revisions' sign-off
+# reports and the base's final DEF and netlist. INTEGRATION_RUN names the run.
+INTEGRATION_RUN ?= local
+.PHONY: integration-figures
+integration-figures:
+	python3 scripts/integration_figures.py timing build/signoff/pmu/report.json build/signoff/pmu_eco/report.json \
+	    --run $(INTEGRATION_RUN) --eco-run $(INTEGRATION_RUN) --out doc/integration_figures.rst
+	python3 scripts/integration_figures.py layout --def $(BUILD)/6_final.def --netlist $(BUILD)/6_final.v \
+	    --sources signoff/pmu_sources.toml --run $(INTEGRATION_RUN) --out doc/integration_layout.rst
 
 # ---------------------------------------------------------------------------
 # Own checks on the final database
@@ -215,8 +200,10 @@ check-final: $(FINAL_DB) | $(LOGS)
 # Own checks failing on broken copies and passing on the built databases and
 # views. TEST_CHECKS narrows them to some of final, floorplan and views.
 TEST_CHECKS ?=
-test-checks: $(FINAL_DB) $(BUILD)/3_place.odb $(BUILD)/2_floorplan.odb $(VIEW_LIBS)
-	FINAL_DB=$(FINAL_DB) PLACED_DB=$(BUILD)/3_place.odb FLOORPLAN_DB=$(BUILD)/2_floorplan.odb VIEWS_DIR=$(VIEWS) \
+TEST_VIEWS := $(if $(TEST_CHECKS),$(filter views,$(TEST_CHECKS)),views)
+test-checks: $(FINAL_DB) $(BUILD)/3_place.odb $(BUILD)/2_floorplan.odb $(if $(TEST_VIEWS),$(VIEW_FILES_base) $(VIEW_FILES_eco))
+	FINAL_DB=$(FINAL_DB) PLACED_DB=$(BUILD)/3_place.odb FLOORPLAN_DB=$(BUILD)/2_floorplan.odb \
+	    VIEWS_BASE=$(VIEW_DIR_base) VIEWS_ECO=$(VIEW_DIR_eco) \
 	    scripts/test_own_checks.sh $(TEST_CHECKS) 2>&1 | tee $(LOGS)/test_checks.log
 
 # Scan shift through every chain of the final netlist, then on a copy with
@@ -227,15 +214,16 @@ scan-shift: $(BUILD)/6_final.odb | $(LOGS)
 	scripts/check_scan_shift.sh --self-test 2>&1 | tee $(LOGS)/scan_shift_self_test.log
 
 # ---------------------------------------------------------------------------
-# Whole sign-off of the routed design, then the project's own checks
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Whole sign-off of both revisions, then the project's own checks on both
+# databases. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release
+# applies the release bars.
 
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-run own-checks
+.PHONY: signoff signoff-run signoff-run-eco own-checks check-final-eco scan-shift-eco
 signoff:
 	@passed=0; failed=0; \
-	for step in gds signoff-run own-checks; do \
+	for step in gds eco-gds signoff-run signoff-run-eco own-checks; do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
 	done; \
@@ -246,14 +234,25 @@ signoff-run: $(BUILD)/6_final.gds
 	signoff run signoff/pmu.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log
 	python3 scripts/worst_paths.py --run local --out $(REPORTS)/worst_paths.txt
 
+signoff-run-eco: $(ECO_BUILD)/6_final.gds
+	signoff run signoff/pmu_eco.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_LOGS)/signoff.log
+	python3 scripts/worst_paths.py --timing build/signoff/pmu_eco/timing --run local --out $(ECO_BUILD)/reports/worst_paths.txt
+
 own-checks:
 	@passed=0; failed=0; \
-	for step in check-floorplan check-final scan-shift reset-x views; do \
+	for step in check-floorplan check-final check-final-eco scan-shift scan-shift-eco reset-x views; do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+check-final-eco: $(ECO_BUILD)/6_final.odb | $(ECO_LOGS)
+	FINAL_DB=$< FINAL_SDC=constraints/func_eco.sdc SPEF_SLOW=$(ECO_BUILD)/6_final.spef SPEF_FAST=$(ECO_BUILD)/6_final.spef \
+	    $(OPENROAD) scripts/check_final.tcl 2>&1 | tee $(ECO_LOGS)/check_final.log
+
+scan-shift-eco: $(ECO_BUILD)/6_final.odb | $(ECO_LOGS)
+	NETLIST=$(ECO_BUILD)/6_final.v OUT_DIR=build/scan-shift-eco scripts/check_scan_shift.sh 2>&1 | tee $(ECO_LOGS)/scan_shift.log
 
 # ---------------------------------------------------------------------------
 # Models

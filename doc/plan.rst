@@ -296,9 +296,30 @@ clock latency, so their setup arc is the delay to the synchronizer plus its reco
 database, with the derates taken out, the measured values equal ``write_timing_model``'s within 0.01 ps for
 setup and hold, within 1.1 ps for clock to output and within 2.1 ps for its transition.
 
-``VIEW_REVISION`` selects the revision: ``base`` (the default, the 820 MHz database in build/pmu) or ``eco``
-(the 850 MHz database in build/pmu_eco with ``constraints/func_eco.sdc``). Each writes to
-build/pmu/views/REVISION.
+``make views`` writes the views of both revisions. The base is the 820 MHz database in build/pmu, timed with
+``constraints/func.sdc``, and its views go to build/pmu/views/base. The eco revision is the 850 MHz database in
+build/pmu_eco, timed with ``constraints/func_eco.sdc``, and its views go to build/pmu/views/eco. ``make
+views-base`` and ``make views-eco`` write one revision each. A missing database, SPEF or GDS stops the run with
+the file's name. Each revision's folder contains these files:
+
+================================= ============================================================================
+File                              Contents
+================================= ============================================================================
+pmu.gds                           layout stream
+pmu.lef                           abstract, every layer that the block uses obstructed over its area
+pmu_CORNER_early.lib              timing at SS, TT and FF, earliest arrivals
+pmu_CORNER_late.lib               timing at SS, TT and FF, latest arrivals
+pmu.v                             netlist without supply pins, taps, fill and decap
+pmu_power.v                       netlist with supply pins and every physical cell
+pmu_CORNER.spef                   parasitics at SS, TT and FF, all three the same extraction, because ASAP7
+                                  has one extraction rule set
+pmu_func.sdc, pmu_shift.sdc       constraints by mode, as the views session timed them; the functional one
+                                  without input drivers (the eco revision has pmu_func_eco.sdc for it)
+================================= ============================================================================
+
+``scripts/check_views.py`` checks both folders: every file present and non-empty, the ports of both netlists and
+every view against the RTL, early within late, FF faster than TT and SS, both modes' SDC, and the core period of
+the functional SDC (1219.5 ps for the base, 1176.5 ps for the eco revision).
 
 Clock tree
 ----------

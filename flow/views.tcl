@@ -16,6 +16,7 @@ set view_db [setting VIEW_DB $build_dir/6_final.odb]
 set view_sdc [setting VIEW_SDC $flow_sdc]
 set view_spef [setting VIEW_SPEF ""]
 set view_dir [setting VIEW_DIR $build_dir/views]
+set sdc_only [setting VIEW_SDC_ONLY 0]
 file mkdir $view_dir
 
 # Libraries of this corner only
@@ -53,6 +54,14 @@ set ::views_no_drivers 1
 read_constraints $view_sdc
 load_parasitics $view_spef
 
+# Shift constraints
+# The shift mode's SDC sets its input drivers unconditionally and is written
+# as sign-off reads it. It serves no timing model.
+if {$sdc_only} {
+    write_sdc -no_timestamp $view_dir/${design_top}_[file rootname [file tail $view_sdc]].sdc
+    exit
+}
+
 # No drivers
 set scratch [file tempfile scratch_sdc .sdc]
 close $scratch
@@ -66,9 +75,10 @@ if {[string match *set_driving_cell* $written]} {
 }
 
 # Constraints as timed
-# Written before the uncertainty is taken out below.
+# Written before the uncertainty is taken out below, and named after the
+# mode's SDC (pmu_func.sdc, pmu_func_eco.sdc).
 if {$corner eq $slow_corner} {
-    write_sdc -no_timestamp $view_dir/$design_top.sdc
+    write_sdc -no_timestamp $view_dir/${design_top}_[file rootname [file tail $view_sdc]].sdc
 }
 
 # Timing model

@@ -1,10 +1,11 @@
 # SLVT share and clock insertion figures on the final database
-# openroad -exit scripts/check_final.tcl  (FINAL_DB names another database, SPEF_SLOW and SPEF_FAST give parasitics)
+# openroad -exit scripts/check_final.tcl  (FINAL_DB names another database, FINAL_SDC its constraints, SPEF_SLOW and SPEF_FAST give parasitics)
 
 source flow/setup.tcl
 
 set final_db $build_dir/6_final.odb
 if {[info exists ::env(FINAL_DB)]} { set final_db $::env(FINAL_DB) }
+if {[info exists ::env(FINAL_SDC)]} { set flow_sdc $::env(FINAL_SDC) }
 
 set spef_files {}
 foreach {corner variable} {slow SPEF_SLOW fast SPEF_FAST} {

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the block's early and late Liberty views against the top module's ports and against each other."""
+"""Check the hand-off views of each revision: files, ports, Liberty arcs and corners, SDC by mode."""
 
 import argparse
 import itertools
@@ -17,6 +17,13 @@ RING_PORTS = re.compile(r"^(ring_.*|scan_in\[8\]|scan_out\[8\])$")
 CONSTANT_PORTS = {"scan_enable", "test_mode"}
 # Asynchronous resets, released from hold checks in the functional SDC
 RESET_PORTS = {"core_rst_n", "ring_rst_n"}
+
+# Revisions, with the functional SDC and core period of each
+REVISIONS = {
+    "base": {"func_sdc": "func", "core_period": 1219.5},
+    "eco": {"func_sdc": "func_eco", "core_period": 1176.5},
+}
+SUPPLY_PORTS = {"VDD": "inout", "VSS": "inout"}
 
 SETUP_TYPES = {"setup_rising", "recovery_rising"}
 HOLD_TYPES = {"hold_rising", "removal_rising"}
@@ -320,9 +327,9 @@ def check_cell(label, pins, ports, netlist, problems, notes):
             elif (clock, "rising_edge") not in arcs:
                 problems.append(("output_arcs", f"{label}: output {port} has no clock-to-output arc from {clock}"))
     if unread:
-        notes.append(f"{label}: {len(unread)} inputs drive nothing in the netlist: {compress(unread)}")
+        notes.append((label, f"{len(unread)} inputs drive nothing in the netlist: {compress(unread)}"))
     if constant:
-        notes.append(f"{label}: {len(constant)} outputs are tied in the netlist: {compress(constant)}")
+        notes.append((label, f"{len(constant)} outputs are tied in the netlist: {compress(constant)}"))
 
 
 def clock_to_output(pins, ports):
@@ -385,84 +392,153 @@ def compress(names):
     return " ".join(parts)
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--rtl", default="rtl/pmu.sv")
-    parser.add_argument("--top", default="pmu")
-    parser.add_argument("--netlist", required=True, help="the block's netlist, which shows tied outputs and unread inputs")
-    parser.add_argument("liberty", nargs="+",
-                        help="the early and late views of SS, TT and FF, each library named TOP_CORNER_SIDE")
-    options = parser.parse_args()
+def hold_range(pins):
+    values = []
+    for pin in pins.values():
+        for group in pin["timing"]:
+            if group["attrs"].get("timing_type") in HOLD_TYPES:
+                for table in group["groups"]:
+                    if table["kind"] in ("rise_constraint", "fall_constraint"):
+                        values.extend(table_values(table))
+    return (min(values), max(values)) if values else None
 
+
+def view_files(top, revision):
+    names = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}_power.v"]
+    names += [f"{top}_{corner}_{side}.lib" for corner in ("SS", "TT", "FF") for side in SIDES]
+    names += [f"{top}_{corner}.spef" for corner in ("SS", "TT", "FF")]
+    names += [f"{top}_{REVISIONS[revision]['func_sdc']}.sdc", f"{top}_shift.sdc"]
+    return names
+
+
+def head_bytes(path, count=4096):
+    with open(path, "rb") as handle:
+        return handle.read(count)
+
+
+def check_files(folder, top, revision, problems):
+    """Every listed file present and non-empty, and each of its kind."""
+    present = set()
+    for name in view_files(top, revision):
+        path = folder / name
+        if not path.is_file():
+            problems.append(("files", f"{name} is missing"))
+            continue
+        if path.stat().st_size == 0:
+            problems.append(("files", f"{name} is empty"))
+            continue
+        present.add(name)
+        start = head_bytes(path)
+        # GDSII opens with a HEADER record: length 6, type 0x0002.
+        if name.endswith(".gds") and start[:4] != b"\x00\x06\x00\x02":
+            problems.append(("files", f"{name} is not a GDSII stream"))
+        elif name.endswith(".lef") and not re.search(rf"^MACRO {re.escape(top)}\s*$",
+                                                      path.read_text(), flags=re.M):
+            problems.append(("files", f"{name} has no MACRO {top}"))
+        elif name.endswith(".spef") and not re.search(rb'\*DESIGN\s+"?' + re.escape(top.encode()) + rb'"?\s', start):
+            problems.append(("files", f"{name} is not the SPEF of {top}"))
+    return present
+
+
+def check_sdc(path, mode, period, problems):
+    """Core period, scan enable held for the mode, and no input drivers in the functional mode."""
+    text = path.read_text()
+    found = re.search(r"create_clock\s+-name\s+core_clk\s+-period\s+([0-9.]+)", text)
+    if not found:
+        problems.append(("sdc", f"{path.name} defines no core_clk"))
+        return None
+    value = float(found.group(1))
+    if period is not None and abs(value - period) > 0.05:
+        problems.append(("sdc", f"{path.name}: core_clk period {value:g} ps, not {period:g}"))
+    held = re.search(r"set_case_analysis\s+([01])\s+\[get_ports\s+\{?scan_enable\}?\]", text)
+    wanted = "1" if mode == "shift" else "0"
+    if not held or held.group(1) != wanted:
+        problems.append(("sdc", f"{path.name}: scan_enable is not held at {wanted} for {mode} mode"))
+    if mode != "shift" and "set_driving_cell" in text:
+        problems.append(("sdc", f"{path.name} sets input drivers, which write_timing_model counts into every arc"))
+    return value
+
+
+def check_revision(revision, folder, top, ports):
     problems = []
     notes = []
-    try:
-        ports = rtl_ports(options.rtl, options.top)
-    except (OSError, ViewError) as error:
-        print(f"ERROR {options.rtl}: {error}")
-        return 2
-    try:
-        netlist = read_netlist(options.netlist, options.top)
-        declared = netlist_ports(options.netlist, options.top)
-    except (OSError, ViewError, ValueError) as error:
-        print(f"ERROR {options.netlist}: {error}")
-        return 2
-    print(f"{options.rtl}: module {options.top} has {len(ports)} port bits")
+    present = check_files(folder, top, revision, problems)
 
-    # Netlist ports
-    for port in sorted(set(ports) | set(declared)):
-        if port not in declared:
-            problems.append(("ports", f"netlist: port {port} of the RTL is missing"))
-        elif port not in ports:
-            problems.append(("ports", f"netlist: port {port} is not a port of the RTL"))
-        elif declared[port] != ports[port]:
-            problems.append(("ports", f"netlist: {port} is {declared[port]}, the RTL says {ports[port]}"))
+    # SDC by mode
+    func_mode = REVISIONS[revision]["func_sdc"]
+    periods = []
+    for mode, period in ((func_mode, REVISIONS[revision]["core_period"]), ("shift", None)):
+        name = f"{top}_{mode}.sdc"
+        if name in present:
+            value = check_sdc(folder / name, mode, period, problems)
+            if value is not None:
+                periods.append(f"{mode} {value:g} ps")
+    if periods:
+        print(f"{revision}: core_clk period {', '.join(periods)}")
 
-    tables = {}
-    tried = set()
-    for path in options.liberty:
+    # Netlists
+    # The plain netlist has exactly the RTL's ports, and the one with supply
+    # pins adds VDD and VSS.
+    netlist = ({}, {})
+    for name, extra in ((f"{top}.v", {}), (f"{top}_power.v", SUPPLY_PORTS)):
+        if name not in present:
+            continue
         try:
-            library = read_liberty(path)
-        except (OSError, ViewError, ValueError, IndexError) as error:
-            problems.append(("unreadable", f"{path}: {error}"))
-            found = re.search(r"_(FF|TT|SS)_(early|late)\.lib$", path)
-            if found:
-                tried.add((found.group(1), found.group(2)))
+            declared = netlist_ports(folder / name, top)
+            if not extra:
+                netlist = read_netlist(folder / name, top)
+        except (OSError, ViewError, ValueError) as error:
+            problems.append(("ports", f"{name}: {error}"))
             continue
-        name = library["args"][0]
-        found = re.fullmatch(rf"{re.escape(options.top)}_(FF|TT|SS)_(early|late)", name)
-        if not found:
-            problems.append(("library", f"{path}: library {name} is not named {options.top}_CORNER_early or _late"))
-            continue
-        view = (found.group(1), found.group(2))
-        if view in tables:
-            problems.append(("library", f"{path}: a second {view[1]} view of corner {view[0]}"))
-            continue
-        cells = [cell for cell in children(library, "cell") if cell["args"][0] == options.top]
-        if len(cells) != 1:
-            problems.append(("library", f"{path}: {len(cells)} cells named {options.top}"))
-            continue
-        pins = liberty_pins(library, cells[0])
-        label = f"{view[0]} {view[1]} ({Path(path).name})"
-        check_cell(label, pins, ports, netlist, problems, notes)
-        tables[view] = clock_to_output(pins, ports)
-        counts = arc_counts(pins)
-        line = (f"{label}: {len(pins)} pins, {counts['setup']} setup, {counts['hold']} hold and "
-                f"{counts['clock_to_output']} clock-to-output arcs")
-        if tables[view]:
-            values = sorted(smallest_load(tables[view]).values())
-            line += f", clock to output {values[0]:.1f} to {values[-1]:.1f} ps"
-        print(line)
+        expected = dict(ports)
+        expected.update(extra)
+        for port in sorted(set(expected) | set(declared)):
+            if port not in declared:
+                problems.append(("ports", f"{name}: port {port} is missing"))
+            elif port not in expected:
+                problems.append(("ports", f"{name}: port {port} is not a port of the RTL"))
+            elif declared[port] != expected[port]:
+                problems.append(("ports", f"{name}: {port} is {declared[port]}, expected {expected[port]}"))
 
+    # Liberty views
+    tables = {}
     for corner in CORNER_ORDER:
         for side in SIDES:
-            if (corner, side) not in tables and (corner, side) not in tried:
-                problems.append(("library", f"no {side} view of corner {corner}"))
+            name = f"{top}_{corner}_{side}.lib"
+            if name not in present:
+                continue
+            try:
+                library = read_liberty(folder / name)
+            except (OSError, ViewError, ValueError, IndexError) as error:
+                problems.append(("unreadable", f"{name}: {error}"))
+                continue
+            library_name = library["args"][0]
+            if library_name != f"{top}_{corner}_{side}":
+                problems.append(("library", f"{name}: library {library_name} is not named {top}_{corner}_{side}"))
+                continue
+            cells = [cell for cell in children(library, "cell") if cell["args"][0] == top]
+            if len(cells) != 1:
+                problems.append(("library", f"{name}: {len(cells)} cells named {top}"))
+                continue
+            pins = liberty_pins(library, cells[0])
+            label = f"{corner} {side}"
+            check_cell(label, pins, ports, netlist, problems, notes)
+            tables[(corner, side)] = clock_to_output(pins, ports)
+            counts = arc_counts(pins)
+            line = (f"{revision} {label}: {len(pins)} pins, {counts['setup']} setup, {counts['hold']} hold and "
+                    f"{counts['clock_to_output']} clock-to-output arcs")
+            if tables[(corner, side)]:
+                values = sorted(smallest_load(tables[(corner, side)]).values())
+                line += f", clock to output {values[0]:.1f} to {values[-1]:.1f} ps"
+            hold = hold_range(pins)
+            if hold:
+                line += f", hold {hold[0]:.1f} to {hold[1]:.1f} ps"
+            print(line)
 
     # Corner order, early and late alike
     for side in SIDES:
-        present = [corner for corner in CORNER_ORDER if (corner, side) in tables]
-        for faster, slower in itertools.combinations(present, 2):
+        present_corners = [corner for corner in CORNER_ORDER if (corner, side) in tables]
+        for faster, slower in itertools.combinations(present_corners, 2):
             fast = smallest_load(tables[(faster, side)])
             slow = smallest_load(tables[(slower, side)])
             crossed = sorted(port for port in fast if port in slow and fast[port] >= slow[port])
@@ -498,16 +574,52 @@ def main():
             port, kind, index, value, bound = later[0]
             problems.append(("early_late", f"{corner}: early later than late at {len(later)} tables, first "
                                            f"{port} {kind} load {index}: {value:.1f} against {bound:.1f} ps"))
+    return problems, notes
 
-    for note in notes:
-        print(f"note: {note}")
-    for category, problem in problems:
-        print(f"FAIL {category} {problem}")
-    if problems:
-        print(f"{len(problems)} problems")
-        return 1
-    print("views agree with the RTL and the netlist, early within late, FF faster than TT and SS")
-    return 0
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rtl", default="rtl/pmu.sv")
+    parser.add_argument("--top", default="pmu")
+    parser.add_argument("revision", nargs="+", metavar="REVISION=FOLDER",
+                        help=f"a revision ({', '.join(REVISIONS)}) and the folder of its views")
+    options = parser.parse_args()
+
+    revisions = []
+    for item in options.revision:
+        revision, _, folder = item.partition("=")
+        if revision not in REVISIONS or not folder:
+            parser.error(f"'{item}' is not REVISION=FOLDER with a revision of {', '.join(REVISIONS)}")
+        revisions.append((revision, Path(folder)))
+
+    try:
+        ports = rtl_ports(options.rtl, options.top)
+    except (OSError, ViewError) as error:
+        print(f"ERROR {options.rtl}: {error}")
+        return 2
+    print(f"{options.rtl}: module {options.top} has {len(ports)} port bits")
+
+    failures = 0
+    for revision, folder in revisions:
+        if not folder.is_dir():
+            print(f"FAIL files {revision} {folder} is not a folder")
+            failures += 1
+            continue
+        problems, notes = check_revision(revision, folder, options.top, ports)
+        views = {}
+        for label, note in notes:
+            views.setdefault(note, []).append(label)
+        for note, labels in views.items():
+            print(f"note: {revision} {', '.join(labels)}: {note}")
+        for category, problem in problems:
+            print(f"FAIL {category} {revision} {problem}")
+        if problems:
+            print(f"{revision}: {len(problems)} problems")
+        else:
+            print(f"{revision}: {len(view_files(options.top, revision))} files, views agree with the RTL and the "
+                  f"netlists, early within late, FF faster than TT and SS, SDC of both modes")
+        failures += len(problems)
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

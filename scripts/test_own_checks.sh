@@ -232,8 +232,9 @@ expect bad floorplan_core_size start_utilization outline -- \
 fi
 
 # Hand-off views
-# Each broken set is the built set with one view changed, and must fail for
-# that change alone.
+# Each broken set is the built views of both revisions with one file of one
+# revision changed, and must fail for that change and that revision alone.
+# Unchanged files are links to the built ones.
 only_reason() {
     local name=$1 item=$2 others
     others=$(grep -E '^FAIL ' "$work/$name.log" | grep -vE "^FAIL +$item " | head -3)
@@ -243,27 +244,19 @@ only_reason() {
     fi
 }
 
-view_files() {
-    local folder=$1 corner side
-    for corner in SS TT FF; do
-        for side in early late; do
-            echo "$folder/pmu_${corner}_$side.lib"
-        done
-    done
-}
-
 if wanted views; then
-    views_dir=${VIEWS_DIR:-build/pmu/views/base}
+    views_base=${VIEWS_BASE:-build/pmu/views/base}
+    views_eco=${VIEWS_ECO:-build/pmu/views/eco}
     views_work=$work/views
     rm -rf "$views_work"
-    if python3 - "$views_dir" "$views_work" > "$work/break_views.log" 2>&1 <<'EOF'
+    if python3 - "$views_base" "$views_eco" "$views_work" > "$work/break_views.log" 2>&1 <<'EOF'
+import os
 import re
-import shutil
 import sys
 from pathlib import Path
 
-source, work = Path(sys.argv[1]), Path(sys.argv[2])
-names = [f"pmu_{corner}_{side}.lib" for corner in ("SS", "TT", "FF") for side in ("early", "late")]
+sources = {"base": Path(sys.argv[1]), "eco": Path(sys.argv[2])}
+work = Path(sys.argv[3])
 
 
 def group_end(text, start):
@@ -301,39 +294,59 @@ def without_hold(text):
         text = text[:found.start()] + text[group_end(text, found.start()):]
 
 
+def core_period(period):
+    return lambda text: re.sub(r"(create_clock -name core_clk -period )[0-9.]+", rf"\g<1>{period}", text)
+
+
+def without_input(port):
+    return lambda text: re.sub(rf"^\s*input {re.escape(port)};\n", "", text, count=1, flags=re.M)
+
+
+# Each SDC case puts the other revision's core period in the functional SDC.
 cases = {
-    "port_missing": ("pmu_SS_late.lib", lambda text: without_port(text, "l2_req_valid"),
-                     "l2_req_valid taken out of SS late"),
-    "fast_slower": ("pmu_FF_late.lib", lambda text: scale_output(text, "l2_rsp_valid", 3.0),
-                    "FF late clock to output of l2_rsp_valid times 3"),
-    "early_later": ("pmu_SS_early.lib", lambda text: scale_output(text, "l2_rsp_valid", 2.0),
-                    "SS early clock to output of l2_rsp_valid times 2"),
-    "no_hold": ("pmu_TT_early.lib", without_hold, "every hold arc taken out of TT early"),
-    "truncated": ("pmu_FF_early.lib", lambda text: text[:len(text) // 2], "FF early cut at half its length"),
+    "base_port_missing": ("base", "pmu_SS_late.lib", lambda text: without_port(text, "l2_req_valid"),
+                          "l2_req_valid taken out of SS late"),
+    "base_early_later": ("base", "pmu_SS_early.lib", lambda text: scale_output(text, "l2_rsp_valid", 2.0),
+                         "SS early clock to output of l2_rsp_valid times 2"),
+    "base_no_hold": ("base", "pmu_TT_early.lib", without_hold, "every hold arc taken out of TT early"),
+    "base_spef_empty": ("base", "pmu_TT.spef", lambda text: "", "TT SPEF emptied"),
+    "base_period": ("base", "pmu_func.sdc", core_period("1176.5000"), "func SDC at the eco period"),
+    "eco_fast_slower": ("eco", "pmu_FF_late.lib", lambda text: scale_output(text, "l2_rsp_valid", 3.0),
+                        "FF late clock to output of l2_rsp_valid times 3"),
+    "eco_truncated": ("eco", "pmu_FF_early.lib", lambda text: text[:len(text) // 2],
+                      "FF early cut at half its length"),
+    "eco_netlist_port": ("eco", "pmu.v", without_input("l2_req_valid"),
+                         "input l2_req_valid taken out of the netlist"),
+    "eco_shift_missing": ("eco", "pmu_shift.sdc", None, "shift SDC removed"),
+    "eco_period": ("eco", "pmu_func_eco.sdc", core_period("1219.5000"), "func_eco SDC at the base period"),
 }
-for case, (name, change, says) in cases.items():
-    folder = work / case
-    folder.mkdir(parents=True)
-    for other in names:
-        shutil.copy(source / other, folder / other)
-    before = (folder / name).read_text()
-    after = change(before)
-    if after == before:
-        raise SystemExit(f"{case}: {name} unchanged")
-    (folder / name).write_text(after)
-    print(f"views_{case}: {says}")
+for case, (revision, name, change, says) in cases.items():
+    for other, source in sources.items():
+        folder = work / case / other
+        folder.mkdir(parents=True)
+        for file in sorted(source.iterdir()):
+            os.symlink(file.resolve(), folder / file.name)
+    target = work / case / revision / name
+    before = target.read_text() if target.suffix in (".lib", ".sdc", ".v") else ""
+    target.unlink()
+    if change is not None:
+        after = change(before)
+        if after == before and target.suffix != ".spef":
+            raise SystemExit(f"{case}: {name} unchanged")
+        target.write_text(after)
+    print(f"views_{case}: {revision} {says}")
 EOF
     then
         cat "$work/break_views.log"
-        netlist=$views_dir/pmu.v
         expect good views_good -- \
-            python3 scripts/check_views.py --netlist "$netlist" $(view_files "$views_dir")
-        for case in port_missing:ports fast_slower:corner_order early_later:early_late no_hold:hold_arcs \
-                truncated:unreadable; do
+            python3 scripts/check_views.py base="$views_base" eco="$views_eco"
+        for case in base_port_missing:ports base_early_later:early_late base_no_hold:hold_arcs \
+                base_spef_empty:files base_period:sdc eco_fast_slower:corner_order eco_truncated:unreadable \
+                eco_netlist_port:ports eco_shift_missing:files eco_period:sdc; do
             name=${case%%:*}
-            item=${case##*:}
+            item="${case##*:} ${name%%_*}"
             expect bad "views_$name" "$item" -- \
-                python3 scripts/check_views.py --netlist "$netlist" $(view_files "$views_work/$name")
+                python3 scripts/check_views.py base="$views_work/$name/base" eco="$views_work/$name/eco"
             only_reason "views_$name" "$item"
         done
     else

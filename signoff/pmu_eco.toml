@@ -23,7 +23,22 @@ sdc = ["constraints/func_eco.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Workload at the 850 MHz period
+[power]
+workload = "test=workload +period_ns=1.1765"
+
 # 850 MHz
 [[goal]]
 figure = "period_ns"
 max = 1.1765
+
+# Frozen against the routed 820 MHz database
+[frozen]
+start = "build/pmu/6_final.odb"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# At most 5% of the base's placed cells added, resized or moved
+[[goal]]
+figure = "changed_share"
+value = "(cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 0.05

@@ -1,0 +1,292 @@
+# Timing ECO round of the 850 MHz revision on the routed 820 MHz database
+source flow/setup.tcl
+
+set eco_dir build/pmu_eco
+set eco_reports $eco_dir/reports
+set report_dir $eco_reports
+file mkdir $eco_reports
+set eco_sdc constraints/func_eco.sdc
+
+set round $::env(ECO_ROUND)
+set stage eco_$round
+if {$round == 1} {
+    set input $build_dir/6_final
+} else {
+    set input $eco_dir/eco_[expr {$round - 1}]
+}
+set start_time [clock seconds]
+
+proc step_time {label} {
+    puts [format "ECO round %s: %s at %.1f min" $::round $label [expr {([clock seconds] - $::start_time) / 60.0}]]
+}
+
+# Margins
+# Setup is repaired to 30 ps at SS on the extracted parasitics, because new
+# buffers carry placement estimates until the next extraction and the block
+# loses a few picoseconds in the slice's flat timing. Hold keeps 5 ps, the
+# difference seen between a block alone and flat at the top.
+set setup_margin 30
+set hold_margin 5
+
+read_corner_libraries
+read_db $input.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Fill and decaps go before any parasitics are loaded (EST-0104).
+remove_fillers
+
+set ::clock_tree_built 1
+read_constraints $eco_sdc
+foreach pattern $dont_use_patterns {
+    set_dont_use [get_lib_cells $pattern]
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Parasitics of the input
+# The placement estimate covers the nets that the repair makes, and the
+# extraction of the input replaces it on all others.
+estimate_parasitics -placement
+read_spef -corner slow $input.spef
+read_spef -corner fast $input.spef
+step_time "parasitics read"
+
+# Frozen cells
+# Registers, clock gates and macros keep their cells because no flop, gate
+# or latch may be chosen, and the clock nets and tree buffers are untouched.
+# A dont_touch on a register would also bar the hold buffers in front of
+# its data pin (RSZ-3009).
+foreach pattern {DFF* SDF* DHL* DLL* ICG*} {
+    set_dont_use [get_lib_cells */$pattern]
+}
+set frozen_nets 0
+set frozen_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set_dont_touch [sta::find_net [$net getName]]
+    incr frozen_nets
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![string match ICG* [[$inst getMaster] getName]]} {
+            set_dont_touch [sta::find_instance [$inst getName]]
+            incr frozen_buffers
+        }
+    }
+}
+puts "Frozen: $frozen_nets clock nets, $frozen_buffers tree buffers"
+
+# Figures of one extraction
+proc worst_ps {corner side} {
+    return [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]]
+}
+
+proc total_ps {corner side} {
+    return [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]]
+}
+
+proc misses {check corner} {
+    set file $::eco_reports/${::stage}_${check}_${corner}.rpt
+    report_check_types -$check -violators -digits 1 -scenes $corner > $file
+    set handle [open $file]
+    set count [regexp -all {VIOLATED} [read $handle]]
+    close $handle
+    return $count
+}
+
+proc figures {} {
+    dict create \
+        setup_slow_ps [worst_ps slow max] \
+        setup_fast_ps [worst_ps fast max] \
+        setup_tns_slow_ps [total_ps slow max] \
+        setup_endpoints [sta::endpoint_violation_count max] \
+        hold_slow_ps [worst_ps slow min] \
+        hold_fast_ps [worst_ps fast min] \
+        hold_tns_ps [expr {[total_ps slow min] + [total_ps fast min]}] \
+        hold_endpoints [sta::endpoint_violation_count min] \
+        slew [expr {[misses max_slew slow] + [misses max_slew fast]}] \
+        capacitance [misses max_capacitance slow]
+}
+
+set before [figures]
+puts "Before: $before"
+
+# Nothing to repair
+# A round whose input already meets the margins passes it on unchanged.
+if {[dict get $before setup_slow_ps] >= $setup_margin && [dict get $before hold_slow_ps] >= $hold_margin
+        && [dict get $before hold_fast_ps] >= $hold_margin
+        && [dict get $before slew] + [dict get $before capacitance] == 0} {
+    file copy -force $input.odb $eco_dir/$stage.odb
+    file copy -force $input.spef $eco_dir/$stage.spef
+    set handle [open $eco_reports/${stage}_summary.rpt w]
+    puts $handle "input meets the margins, passed on unchanged"
+    dict for {key value} $before {
+        puts $handle [format "%-20s %10s" $key $value]
+    }
+    close $handle
+    exit 0
+}
+
+# Starting state
+set masters [dict create]
+set origins [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set origins [$inst getName] [$inst getOrigin]
+}
+
+# Repair
+# Vt swaps and buffering only, so that every cell of the base keeps its
+# footprint and place, and only new buffers need room. Pin swaps and gate
+# clones would change the logic's structure, and buffer removal stops on
+# nets whose routes came from the guides (RSZ-0074).
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,buffer" \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+step_time "setup repair"
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+step_time "hold repair"
+
+# Legal placement of the new cells
+# Every cell of the input is locked, resized or not, since a Vt swap keeps
+# the footprint.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+step_time "legal placement"
+
+# Changes of the round
+set added {}
+set swapped {}
+set moved {}
+set present [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $masters $name]} {
+        lappend added $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend swapped $inst
+    } elseif {[dict get $origins $name] ne [$inst getOrigin]} {
+        lappend moved $inst
+    }
+}
+set removed 0
+foreach name [dict keys $masters] {
+    if {![dict exists $present $name]} {
+        incr removed
+    }
+}
+
+# Nets with new pins
+# A Vt swap keeps the pin shapes, so only the nets of new cells lose their
+# wires and are routed again.
+set touched [dict create]
+foreach inst [concat $added $moved] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "Changes: [llength $added] added, [llength $swapped] swapped or resized, [llength $moved] moved,\
+    $removed removed; [dict size $touched] nets routed again"
+global_route -end_incremental -allow_congestion
+step_time "incremental global route"
+
+set route_args [list \
+    -output_drc $eco_reports/${stage}_drc.rpt \
+    -output_maze $eco_dir/${stage}_maze.log \
+    -droute_end_iter 64 \
+    -drc_report_iter_step 10 \
+    -or_seed 1 \
+    -verbose 1]
+detailed_route {*}$route_args
+step_time "detailed route"
+
+# Antennas
+for {set antenna_round 1} {$antenna_round <= 3} {incr antenna_round} {
+    if {![check_antennas -report_file $eco_reports/${stage}_antennas_$antenna_round.rpt]} break
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $eco_reports/${stage}_antennas.rpt
+if {![design_is_routed]} {
+    stop_flow "nets are left unrouted"
+}
+set markers [drt::detailed_route_num_drvs]
+
+# Fill
+set fill_cells {}
+foreach flavour $flavours {
+    foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells [cell_name $base $flavour]
+    }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+require_legal_macros
+require_connected_supply
+require_constrained
+write_db $eco_dir/$stage.odb
+step_time "written"
+
+# Extraction
+# The database is written first, because extraction rewrites the routed
+# wires in memory.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/$stage.spef
+read_spef -corner slow $eco_dir/$stage.spef
+read_spef -corner fast $eco_dir/$stage.spef
+
+set after [figures]
+set file $eco_reports/${stage}_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $file
+report_checks -path_delay min -scenes slow -group_path_count 3 -digits 1 >> $file
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $file
+
+# Round summary
+set handle [open $eco_reports/${stage}_summary.rpt w]
+puts $handle [format "%-20s %10s %10s" figure before after]
+dict for {key value} $after {
+    puts $handle [format "%-20s %10s %10s" $key [dict get $before $key] $value]
+}
+puts $handle [format "%-20s %10s" added [llength $added]]
+puts $handle [format "%-20s %10s" swapped [llength $swapped]]
+puts $handle [format "%-20s %10s" moved [llength $moved]]
+puts $handle [format "%-20s %10s" removed $removed]
+puts $handle [format "%-20s %10s" nets_routed [dict size $touched]]
+puts $handle [format "%-20s %10s" router_markers $markers]
+puts $handle [format "%-20s %10.1f" minutes [expr {([clock seconds] - $start_time) / 60.0}]]
+close $handle
+puts [exec cat $eco_reports/${stage}_summary.rpt]
+
+# Convergence
+# A round that leaves setup, hold, slew or router markers worse than it
+# found them stops the flow, so that the round is read before another runs.
+if {[dict get $after setup_slow_ps] < min(0.0, [dict get $before setup_slow_ps])
+        || [dict get $after hold_slow_ps] < min(0.0, [dict get $before hold_slow_ps])
+        || [dict get $after hold_fast_ps] < min(0.0, [dict get $before hold_fast_ps])
+        || [dict get $after slew] > [dict get $before slew] || $markers > 0} {
+    stop_flow "round $round did not converge: see $eco_reports/${stage}_summary.rpt"
+}
