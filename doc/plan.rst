@@ -266,6 +266,18 @@ few hundred separate paths. The base is frozen only when a trial ECO on the rout
 the 5% limit; otherwise the base is rebuilt with more setup margin. The freeze record keeps the slack histogram
 of the routed base.
 
+The trial ran on run route-5 (runs/eco.rst). Timed unchanged at 1176.5 ps, the routed base already met setup with
+9.0 ps at SS, and 25 of its 23,097 register setup endpoints lay within 50 ps. One ECO round of 9 Vt swaps and 36
+hold buffers (0.07% of the placed cells) took setup to +33.6 ps and hold to +4.9 ps, and the sign-off's frozen and
+equivalence checks passed on the result. The base therefore needs no extra setup margin and is frozen as built.
+
+================================= ========= ========= ========= ========= =========
+Register endpoints by setup slack < 25 ps   25-50 ps  50-100 ps 100-200   >= 200
+================================= ========= ========= ========= ========= =========
+route-5 at 1176.5 ps, unchanged   10        15        470       2,918     19,684
+route-5 at 1219.5 ps              0         0         123       2,490     20,484
+================================= ========= ========= ========= ========= =========
+
 The block is flat, so the sign-off command's timing of ``pmu`` is the flat timing of the whole unit. There is no
 partition whose views stand in for its logic, and no margin for a hierarchy has to be left in any path. The
 hand-off views (``make views``) are written for the slice, one corner a session, and are not used to sign off
@@ -361,7 +373,7 @@ flop insertion delay, mean, slow / fast                 628.4 / 433.0     489.4 
 flop skew, slow / fast                                  181.9 / 125.4     51.1 / 57.6
 port registers from their own mean, slow / fast         66.3 / 43.4       12.7 / 16.5
 macro clock pins outside -75 to +25 ps                  not all counted   0 of 14
-clock buffers (of them balance stages)                 2,435             3,041 (2,632)
+clock buffers (of them balance stages)                  2,435             3,041 (2,632)
 gate clones added                                       none              639
 hold buffers                                            8,242             1,924
 ======================================================= ================= =================

@@ -25,6 +25,9 @@ place-5   detailed placement, new RTL    +0.3       0.0       +10.6     n/a     
 cts-5     clock tree, gate clones        +3.5       0.0       -0.2      n/a       n/a      n/r   n/r
 route-5   routed, whole sign-off         +51.7      0.0       -19.5     0         0        60130 9099.9
 repair-1  repair round, whole sign-off   +52.0      0.0       +1.7      0         0        60257 9113.0
+clean-1   make signoff, clean checkout   +53.3      0.0       +4.4      0         0        60293 9115.5
+eco-trial route-5 at 1176.5 ps, round 1  +33.6      0.0       +4.9      0         0        60293 9115.6
+eco-1     850 MHz rounds on clean-1      +35.9      0.0       +5.1      0         0        60302 9116.1
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -239,21 +242,20 @@ parasitics, and detailed routing with the trunk rule taken off after the first a
 on the trunk. It ran stage by stage in the main build from the committed scripts (threads: placement 6, tree 4,
 global route 6, detailed route 8, repair 6). Detailed routing ended with no marker in 14 minutes.
 
-=============================== ================== ==================
-Figure (whole sign-off)         route-5, routed    after repair round 1
-=============================== ================== ==================
-setup WNS, SS / TT / FF         +51.7 / +220.8 /   +52.0 / +217.5 /
-                                +289.2 ps          +289.5 ps
-hold WNS, SS / FF               -19.5 / -11.5 ps   +1.7 / +1.9 ps
-hold endpoints missing, FF      19                 0
-slew misses, SS                 176                0
-clock pin slew, worst           55.4 ps            41.2 ps
-port register skew              27.8 ps            27.4 ps
-router markers                  0                  0
-placed cells                    60,130             60,257
-static drop                     0.78%              0.78%
-verdict                         open (slack, elec.) SIGNOFF PASS
-=============================== ================== ==================
+=============================== ========================== ==========================
+Figure (whole sign-off)         route-5, routed            after repair round 1
+=============================== ========================== ==========================
+setup WNS, SS / TT / FF         +51.7 / +220.8 / +289.2 ps +52.0 / +217.5 / +289.5 ps
+hold WNS, SS / FF               -19.5 / -11.5 ps           +1.7 / +1.9 ps
+hold endpoints missing, FF      19                         0
+slew misses, SS                 176                        0
+clock pin slew, worst           55.4 ps                    41.2 ps
+port register skew              27.8 ps                    27.4 ps
+router markers                  0                          0
+placed cells                    60,130                     60,257
+static drop                     0.78%                      0.78%
+verdict                         open (slack, electrical)   SIGNOFF PASS
+=============================== ========================== ==========================
 
 The hold misses were input ports into the drain acknowledge and ring registers: their input delay counts from a
 reference flop's early arrival while the capturing flop is timed late, which costs about 80 ps of derate, and
@@ -261,3 +263,35 @@ extraction left them 10 to 20 ps short. The slew misses were the test_mode net, 
 with 772 clock gate SE pins and which the resizer skips while case analysis holds it. The repair round frees the
 test ports while it repairs slew, adds 127 cells (15 clock slew buffers, hold and slew buffers) and routes again;
 rounds 2 and 3 found nothing to repair. Worst paths are in ``runs/route-5-paths.txt``.
+
+clean-1
+-------
+
+``make signoff`` from a fresh clone of ``432cda0`` with an empty build folder and the fixed thread counts
+(OpenROAD on eight threads, repair rounds on six). It took 2 h 11 min and gave ``SIGNOFF PASS pmu: 28 passed``
+and all five own checks. Placement and routing repeated route-5: 60,130 cells before the repair rounds, 0
+overflow and 0 router markers. The repair rounds differ from route-5's because they ran at the fixed six threads
+on a tree built at eight:
+
+============================== ========== ========== ========== ==========
+Figure (flow, extracted)       round 0    round 1    round 2    round 3
+============================== ========== ========== ========== ==========
+setup, SS                      +54.1 ps   +54.9 ps   +53.3 ps   passed on
+hold, SS                       -9.0 ps    +6.9 ps    +9.2 ps
+hold, FF                       -9.4 ps    +3.5 ps    +4.4 ps
+slew misses, SS                202        0          0
+clock pins over 60 ps          151        12         0
+cells added                               113        50
+============================== ========== ========== ========== ==========
+
+Sign-off figures: setup +53.3 ps SS, +206.1 TT, +276.6 FF; hold +7.9 SS, +8.9 TT, +4.4 FF; clock pin slew
+41.8 ps, port register skew 28.4 ps, clock skew 72.5 ps; 505.2 mm of wire and 850,711 vias; 0.78% drop at
+50.69 mW. The record check passed against route-5's row of runs/signoff.csv. The worst paths are in
+runs/clean-1-paths.txt.
+
+eco-trial and eco-1
+-------------------
+
+See runs/eco.rst. The trial ran one ECO round on route-5 at 1176.5 ps, and eco-1 ran ``make eco-gds`` on the
+base of clean-1 in a fresh clone of ``4b84c57``, followed by ``signoff run signoff/pmu_eco.toml --record``:
+``SIGNOFF PASS pmu_eco: 28 passed``, setup +35.9 ps SS, hold +5.1 ps FF, 18 changed cells (0.03%).

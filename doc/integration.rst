@@ -1,0 +1,284 @@
+Samarskite-PMU integration notes
+================================
+
+``pmu`` is a flat ASAP7 hard block of 252.18 x 126.09 um that sits beside the L2 tag pipeline of one GPU L2
+slice. Its long south edge abuts the tag pipeline and carries every wide interface. The register ring enters on
+the west edge, and clock, core reset and scan on the east edge. The block routes on M1 to M7, and its supply
+pins are M7 straps. Inside it stand twelve 256x64 SRAMs and one 64x64 register file along the north edge, with
+the logic in the band below them.
+
+We deliver two revisions of the same block. Both have the same outline, pins, macros, clock tree and power
+grid, so the floorplan of the slice does not change between them. Only the timing views and the figures below
+differ. Every figure names the run it came from. Tables that are generated from the sign-off reports, the final
+DEF and the final netlist come from the closing runs, clean-1 for the base and eco-1 for the 850 MHz revision.
+
+Revisions
+---------
+
+===================== ================================================ ================================================
+Item                  base                                             eco
+===================== ================================================ ================================================
+core clock            820 MHz (1219.5 ps)                              850 MHz (1176.5 ps)
+functional SDC        ``constraints/func.sdc``                         ``constraints/func_eco.sdc``
+scan shift SDC        ``constraints/shift.sdc``                        ``constraints/shift.sdc``
+sign-off              ``signoff/pmu.toml``                             ``signoff/pmu_eco.toml``, same limits
+database              ``build/pmu/6_final.odb``, built by ``make``     ``build/pmu_eco/6_final.odb``, ECO rounds on the
+                                                                       routed base database
+hand-off views        ``build/pmu/views/base``                         ``build/pmu/views/eco``
+===================== ================================================ ================================================
+
+The base revision is the frozen RTL taken through the whole flow. The eco revision is made from the routed base
+database by timing ECO rounds that may only resize cells, swap threshold voltage, add buffers and move cells, and
+the rounds here use Vt swaps and buffers only. Across all rounds at most 5% of the instances may be added, resized
+or moved, and the result must be proven equivalent to the frozen netlist (``build/pmu/1_synth.v``). The outline,
+the pins, the macros and the clock tree are frozen, and no ECO step touches the power grid, so the pin and supply
+tables below hold for both revisions.
+
+``constraints/func_eco.sdc`` reads ``constraints/func.sdc`` unchanged with the core period set to 1176.5 ps.
+Every core port budget is a share of that period and the reset and crossing bounds are one core period, so they
+all shrink with it. The ring clock, its budgets and the scan shift mode stay as they are.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin revisions
+   :end-before: .. end revisions
+
+Before the ECO rounds, the routed base of run route-5 was timed unchanged with the 850 MHz constraints, which
+shows how much the ECO had to gain (run eco-trial, timing checks only, with an earlier form of
+``constraints/func_eco.sdc`` that set the same period). It is not the eco revision.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin trial
+   :end-before: .. end trial
+
+Pins
+----
+
+South edge
+~~~~~~~~~~
+
+The south edge carries 416 pins on M5, placed in the L2 tag pipeline's port sequence from west to east: L2
+request with lookup response, drain command with drain acknowledge, copy-engine command with completion, and
+host snoop with snoop response. Within each pair the data bits are interleaved as the neighbour's pins are, so
+data bit i of the first interface is followed by data bit i of the second. Where one bus is narrower, the wider
+bus's remaining bits follow in order. The pair's handshake pins come last: first valid, first ready, second
+valid, second ready.
+
+For example, the edge starts with ``l2_req_data[0]`` at x = 5.004 um and ``l2_rsp_data[0]`` at 5.580 um, and
+the first pair ends with ``l2_req_valid``, ``l2_req_ready``, ``l2_rsp_valid`` and ``l2_rsp_ready``. In the
+drain pair, ``drain_ack_data[15]`` at 100.140 um is followed directly by ``drain_cmd_data[16]``. The table
+below is read from the final DEF of run clean-1, and the complete list is at the end of this document.
+
+.. include:: integration_layout.rst
+   :start-after: .. begin south-summary
+   :end-before: .. end south-summary
+
+Ring and scan pins
+~~~~~~~~~~~~~~~~~~
+
+The ring pins are on M4 along the west edge, starting 4 um from the south-west corner, because the ring node
+sits in that corner. ``core_clk``, ``core_rst_n`` and the scan and test pins are on M4 along the east edge,
+starting 4 um from the south-east corner. Both lists come from the final DEF of run clean-1.
+
+.. include:: integration_layout.rst
+   :start-after: .. begin west
+   :end-before: .. end west
+
+.. include:: integration_layout.rst
+   :start-after: .. begin east
+   :end-before: .. end east
+
+Abstract
+~~~~~~~~
+
+The abstract LEF obstructs every layer that the block uses, M1 to M7, over the whole outline. The slice
+therefore routes over the block on M8 and M9 only, and reaches the supply pins with V7 vias. The block never
+depends on a slice wire inside its outline, which leaves the ECO free to reroute its own wiring.
+
+Clocks and port timing
+----------------------
+
+Every interface is registered at the port, and no path runs combinationally from an input to an output. The
+constraints give each interface a share of its clock period for the neighbour's side of the path. The block
+must meet the rest.
+
+=========================================== =============== ==================== ====================
+Interfaces                                  Share           Budget at 1219.5 ps  Budget at 1176.5 ps
+=========================================== =============== ==================== ====================
+L2 request, lookup response, drain pair     40%             487.8 ps             470.6 ps
+host snoop and snoop response               50%             609.8 ps             588.3 ps
+copy-engine command and completion          55%             670.7 ps             647.1 ps
+register ring (``ring_clk``, 10 ns)         40%             4000 ps              4000 ps
+scan and test ports, functional mode        40%             487.8 ps             470.6 ps
+every port, scan shift mode (10 ns)         40%             4000 ps              4000 ps
+=========================================== =============== ==================== ====================
+
+The budgets count from the clock at the block's registers, not at its clock pin. The SDC gives every input and
+output delay against a register whose clock arrives at the block's mean insertion delay, which is 406.1 ps after
+``core_clk`` at SS in runs clean-1 and eco-1. The slice must therefore bring ``core_clk`` to the block's pin earlier than to
+its own port registers by about that delay, or the difference comes out of the neighbour's share. The same
+holds for ``ring_clk`` with its much shorter tree. The mean below is the functional mode's. The scan shift mode
+uses the same tree.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin insertion
+   :end-before: .. end insertion
+
+The port registers lie close to the mean, so each port sees nearly the insertion delay above. The limit is 5% of
+the clock period (61.0 ps at 820 MHz, 58.8 ps at 850 MHz).
+
+.. include:: integration_figures.rst
+   :start-after: .. begin port-skew
+   :end-before: .. end port-skew
+
+The next table gives the worst slack of the paths that start at an interface's inputs or end at its outputs,
+with the budgets above applied. It is taken from the worst path to each endpoint in the sign-off command's
+timing data of the functional mode. A positive figure is margin that the block keeps inside its own share. The
+resets are timed by a bound of one period of their clock, and have no hold check.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin port-paths
+   :end-before: .. end port-paths
+
+Slack of the whole block, every mode and corner:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin slack
+   :end-before: .. end slack
+
+Supply pins and feed points
+---------------------------
+
+``VDD`` and ``VSS`` are M7 straps across the full height of the core, one pin of 23 straps each. The slice's
+upper grid is expected to land on them every 21.6 um along each strap, starting 10.8 um above the strap's south
+end. These are the feed points of the block's drop analysis, 138 a net, written by
+``scripts/power_sources.tcl`` into ``signoff/pmu_sources.toml``. A slice grid that lands elsewhere needs the
+points written again and the drop measured again.
+
+.. include:: integration_layout.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
+
+The static drop limit is 3% of 0.7 V, 21 mV a rail, and it is shared between the block and the slice because
+their drops add. The block's sign-off feeds ideal supplies at the feed points. In run clean-1 the base
+measured 0.78% (5.43 mV) at 50.69 mW, the power of the workload run at TT, and in run eco-1 the 850 MHz revision
+measured 0.81% (5.64 mV) at 51.66 mW. The slice's grid may therefore drop at most 2.19% (15.3 mV) down to the
+feed points. The grid was sized for 71 mW, for which the plan estimates under 2%.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously at the pin and released through a
+two-flop reset synchronizer in its own clock. The resets may come in any order, alone or together, and a reset
+of one domain leaves the other running.
+
+=============== =========== ============== ===============================================================
+Reset           Clock       Minimum low    After release
+=============== =========== ============== ===============================================================
+``core_rst_n``  core_clk    40 ns          table clear of 256 cycles, core ready outputs high within 300
+                                           ``core_clk`` cycles
+``ring_rst_n``  ring_clk    40 ns          ``ring_in_ready`` high within 4 ``ring_clk`` cycles
+=============== =========== ============== ===============================================================
+
+The 40 ns are four ``ring_clk`` cycles, long enough for both synchronizers and for the handshake between the
+domains to see the reset. At 820 MHz that is about 33 ``core_clk`` cycles. While a reset is low, every ready and
+valid output of its domain is low from the moment it falls, and the first cycle in which a ready is high accepts
+a transfer.
+
+Every neighbour on ``core_clk`` (the L2 tag pipeline, the host link and the copy engine) must be reset with
+``core_rst_n``, so that no acknowledgement or completion outlives a core reset. During a core reset and the
+table clear after it, register accesses over the ring are answered with error. Because the core state reaches
+the ring through a synchronizer, an access may still be refused up to 40 core cycles after the core ready
+outputs rise. A ring reset drops any register access that has not yet reached the core. With ``test_mode``
+high, both synchronized resets are held inactive so that the chains shift.
+
+Scan
+----
+
+The block has nine chains, eight on ``core_clk`` and one on ``ring_clk``, so no chain crosses between the
+clocks. In shift mode both clock pins carry the tester's 100 MHz clock and ``scan_enable`` and ``test_mode`` are
+high. Every flop is a scan flop except the four flops of the two reset synchronizers. Each scan flop shifts out
+through its inverting output, so a chain with an odd number of flops delivers its data inverted at
+``scan_out``. The chains below were traced from ``scan_in`` to ``scan_out`` through the final netlist of run
+clean-1. ``scripts/check_scan_shift.sh`` shifts every chain in simulation of each revision's final netlist.
+
+.. include:: integration_layout.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
+Estimates
+---------
+
+Some figures rest on models that are not signed-off data, and they are estimates:
+
+* The SRAM and register-file Liberty is typical only, one view for every corner. Their delays carry a 10%
+  derate (0.90 early, 1.10 late) and their setup checks a late 1.10, against 5% on the standard cells and nets.
+  Every path that starts or ends at a macro is an estimate.
+* Macro power is what the Liberty states plus 2.0 mW for each 256x64 macro and 1.0 mW for the queue. Activity
+  comes from a workload run without cell delays, so glitch power is left out. The power and the drop are
+  therefore estimates.
+* ASAP7 has one RC rule set, which serves every corner. The extracted wire capacitance of run clean-1 is 83.42 pF
+  at SS, TT and FF alike, so the corners differ in their cells only.
+* The clock latency inside the Liberty views is ``write_timing_model``'s own, without derates.
+
+The macros have no layout. Their cells are empty in the GDS and they are black boxes in DRC and LVS, so the
+slice must merge the macro layout when it exists. ASAP7 has no LVS deck, so the sign-off traced the metal and
+vias of the GDS to the cells' pins and extracted no devices. Its DRC deck ran on 68 of the die's 338 windows.
+
+Hand-off files
+--------------
+
+``make views`` writes the hand-off views of both revisions, the base into ``build/pmu/views/base`` and the eco
+revision into ``build/pmu/views/eco`` (``make views-base`` and ``make views-eco`` write one each). Each corner's
+Liberty pair is written in a session of its own. ``scripts/check_views.py`` then checks every file of both
+folders, the ports against the RTL and both netlists, the setup and hold arcs, that the early view lies within
+the late one, that the corners are in order, and the core period of each revision's functional SDC.
+
+========================================= ===============================================================================
+File                                      Contents
+========================================= ===============================================================================
+``pmu.gds``                               layout, with empty macro cells
+``pmu.lef``                               abstract, pins and obstructions on M1 to M7
+``pmu_SS_early.lib``, ``pmu_SS_late.lib`` timing model at SS, early and late
+``pmu_TT_early.lib``, ``pmu_TT_late.lib`` timing model at TT, early and late
+``pmu_FF_early.lib``, ``pmu_FF_late.lib`` timing model at FF, early and late
+``pmu.v``                                 netlist without supply pins, taps, fill and decap
+``pmu_power.v``                           netlist with supply pins and physical cells, for LVS and power-aware simulation
+``pmu_SS.spef``, ``pmu_TT.spef``,         parasitics of every net by corner; the kit has one RC rule set, so the three
+``pmu_FF.spef``                           files hold the same extraction
+``pmu_func.sdc``                          functional mode as timed at SS, without input drivers (``pmu_func_eco.sdc`` in
+                                          the eco revision)
+``pmu_shift.sdc``                         scan shift mode as timed at SS
+========================================= ===============================================================================
+
+The Liberty views include the derates of the functional SDC and leave out the clock uncertainty, which the
+slice applies itself. The slice reads each pair as the minimum and maximum library of one corner and must not
+derate the instance again:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -min pmu_SS_early.lib
+   read_liberty -corner slow -max pmu_SS_late.lib
+
+Both revisions' libraries carry the same library names (``pmu_SS_late`` and so on), so a session loads the views
+of one revision only. The written SDCs give port delays against ``-reference_pin`` on internal register clock
+pins, as the sign-off's helper resolved them.
+
+Generated tables
+----------------
+
+The tables above come from ``scripts/integration_figures.py``. Its ``timing`` mode reads the sign-off report of
+each revision and its timing data, and its ``layout`` mode reads the final DEF, the final netlist and
+``signoff/pmu_sources.toml``. A missing eco report gives ``not built`` columns and a message. A missing or
+incomplete base report stops the script, so that no figure reads zero. When a report was made from source files
+that differ from the checkout, the revision table says which.
+
+South edge pin list
+-------------------
+
+.. include:: integration_layout.rst
+   :start-after: .. begin south-pins
+   :end-before: .. end south-pins

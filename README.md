@@ -8,41 +8,51 @@ then to be taken to 850 MHz by timing ECO.
 
 ![Routed pmu](runs/route.png)
 
-The picture is the routed design of run `route-5` (see runs/), signal wires on M2 to M7. Macros stand in columns
-along the north edge with their pins facing three logic channels, the queue macro at the head of the centre
-channel, and every wide interface has its pins on the south edge. `runs/congestion.png` is the global-route
-congestion map of the same run.
+The picture is the routed design of run `route-5` (see runs/), signal wires on M2 to M7; the closing run
+`clean-1` rebuilt the same layout from the same scripts. Macros stand in columns along the north edge with their
+pins facing three logic channels, the queue macro at the head of the centre channel, and every wide interface
+has its pins on the south edge. `runs/congestion.png` is the global-route congestion map of route-5.
 
-**Status: the 820 MHz base passes sign-off on run `route-5`.** `signoff run signoff/pmu.toml --record` on the
-database of route-5 gave `SIGNOFF PASS` (28 passed, both modes, SS, TT and FF), signoff/pending is empty and every
-own check passes. Route-5 was built stage by stage from the scripts committed at `8423edf` (placement on six
-threads, the tree on four, detailed routing on eight, the repair stage on six), not yet by one clean `make
-signoff` at the pinned thread counts, and the trial ECO to 850 MHz that the freeze condition asks for has not
-run, so the base is not yet frozen. The 850 MHz revision has not started.
+**Status: both revisions pass sign-off.** The 820 MHz base was built by one `make signoff` from a clean checkout
+of `432cda0` with an empty build folder (run `clean-1`, fixed thread counts): `SIGNOFF PASS` on
+`signoff/pmu.toml` (28 passed, both modes, SS, TT and FF) and every own check passed. The 850 MHz revision was
+made from that routed database by the ECO rounds of `4b84c57` (run `eco-1`): `SIGNOFF PASS` on
+`signoff/pmu_eco.toml` (28 passed, frozen and equivalence included), with 18 of the base's 60,293 placed cells
+changed. signoff/pending is empty. The release run and tag are recorded in runs/release.rst.
 
 ## Targets and results
 
-| Target | Specification | Measured | Commit and run |
-|---|---|---|---|
-| Core clock, base | 820 MHz (1219.5 ps) | setup +52.0 ps at SS, +217.5 at TT, +289.5 at FF | 8423edf, run `route-5`, whole sign-off |
-| Hold | met at every corner | +1.7 ps at SS, +4.9 at TT, +1.9 at FF | 8423edf, run `route-5`, whole sign-off |
-| Core clock, ECO | 850 MHz (1176.5 ps) | not started | |
-| L2 request rate | at least 1.0 per cycle | 1.0 | ed3fde6, sign-off `bench` |
-| Snoop request rate | at least 1.0 per cycle | 1.0 | ed3fde6, sign-off `bench` |
-| Drain time | at most 32 cycles | 32 | ed3fde6, sign-off `bench` |
-| Lookup latency | at most 5 cycles | 4 worst, 3 without conflict | ed3fde6, sign-off `bench` |
-| Snoop latency | at most 5 cycles | 5 worst, 3 without conflict | ed3fde6, sign-off `bench` |
-| Placed cells | about 50,000 (plan corrected to about 54,000 of logic) | 60,257: 54,322 logic and scan with repair and port buffers, 2,142 hold buffers, 3,666 tree buffers and gate clones (before the repair round, which added 127) | 8423edf, run `route-5` |
-| SLVT share | at most 35% | 3.73% | 8423edf, run `route-5`, `check_final.tcl` |
-| Outline | 2:1 at 54% start | die 252.18 x 126.09 um as fixed at RTL freeze (54.11%); the revised RTL fills 55.13% of it | 8423edf, `check_floorplan.tcl` |
-| Routing layers | M1 to M7 | signal M2 to M7, nothing above, 0 markers; 505.2 mm, 850,976 vias | 8423edf, run `route-5`, sign-off `routing` |
-| Static IR drop | at most 3% per rail | 0.78% (5.4 mV) at 50.68 mW | 8423edf, run `route-5`, sign-off `ir` |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; survivors 93 and 106 proved unobservable | sign-off `mutants`, `make formal` (runs/survivors.rst) |
-| Coverage | 90% lines and branches | 99.5% lines, 98.1% branches; in CI | sign-off `coverage` |
+Base is the 820 MHz revision (run `clean-1`, commit `432cda0`), eco the 850 MHz revision (run `eco-1`, ECO
+scripts at `4b84c57` on the base of clean-1). Figures come from the sign-off command's whole run of each
+configuration unless the row names another source.
 
-Clock pin slew is 41.2 ps (limit 60), port register skew 27.4 ps (limit 61.0). Routed figures come from the sign-off command's whole run on `build/pmu/6_final.odb` and `6_final.gds`, recorded in
-runs/signoff.csv. The block is flat, so that timing is the flat timing of the unit. The SRAM Liberty is typical
-only, so every figure that depends on SRAM timing or power is an estimate.
+| Target | Specification | Base (820 MHz) | Eco (850 MHz) |
+|---|---|---|---|
+| Core clock | 820 MHz (1219.5 ps), then 850 MHz (1176.5 ps) | setup +53.3 ps SS, +206.1 TT, +276.6 FF | setup +35.9 ps SS, +186.7 TT, +257.2 FF |
+| Hold | met at every corner, 8 ps uncertainty | +7.9 ps SS, +8.9 TT, +4.4 FF | +7.2 ps SS, +8.9 TT, +5.1 FF |
+| ECO disturbance | at most 5% of the base's instances | | 18 of 60,293 (0.03%): 9 hold buffers added, 9 Vt swaps, 0 moved |
+| Frozen and equivalent | outline, pins, macros, clock tree; netlist equivalent | | frozen 7 of 7, equivalence 6 of 6 passed |
+| L2 request rate | at least 1.0 per cycle | 1.0 | 1.0 |
+| Snoop request rate | at least 1.0 per cycle | 1.0 | 1.0 |
+| Drain time | at most 32 cycles | 32 | 32 |
+| Lookup latency | at most 5 cycles | 4 worst, 3 without conflict | same bench |
+| Snoop latency | at most 5 cycles | 5 worst, 3 without conflict | same bench |
+| Placed cells | about 50,000 (plan corrected to about 54,000 of logic) | 60,293: 54,341 logic and scan (with 5,404 repair and 365 port buffers), 2,286 hold buffers, 3,666 tree buffers and gate clones | 60,302 |
+| SLVT share | at most 35% | 3.72% (`check_final.tcl`) | 9 more cells, about 3.74% |
+| Clock pin slew, port skew | 60 ps; 5% of the period | 41.8 ps; 28.4 ps | 41.8 ps; 28.4 ps |
+| Outline | 2:1 at 54% start | die 252.18 x 126.09 um as fixed at RTL freeze; the revised RTL fills 55.13% | unchanged |
+| Routing layers | M1 to M7 | signal M2 to M7, 505.2 mm, 850,711 vias, DRC and LVS pass | 505.2 mm, 850,771 vias, DRC and LVS pass |
+| Static IR drop | at most 3% per rail | 0.78% (5.43 mV) at 50.69 mW | 0.81% (5.64 mV) at 51.66 mW |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; survivors 93 and 106 proved unobservable (`make formal`) | same RTL |
+| Coverage | 90% lines and branches | 99.5% lines, 98.1% branches | same RTL |
+
+The block is flat, so the sign-off's timing is the flat timing of the unit. The SRAM Liberty is typical only,
+so every figure that depends on SRAM timing or power is an estimate. Hold at FF has 4.4 ps in the base, and the
+ECO repairs hold to 5 ps in the 850 MHz revision. The closing help of the sign-off command reports 4 to 6 ps
+worse hold for a block timed flat at its top, so the base's FF hold margin is thin for the slice.
+
+Trial ECO of the freeze condition (run `eco-trial` on route-5, runs/eco.rst): the routed base met 1176.5 ps
+unchanged with +9.0 ps at SS, and one round of 9 Vt swaps and 36 hold buffers gave +33.6 ps.
 
 ## Building
 
@@ -57,17 +67,22 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 | `make cts` | clock tree, setup and hold repair |
 | `make route` | global routing, detailed routing and fill |
 | `make gds` | final database, netlist, extraction and GDS |
-| `make signoff` | everything to GDS, the whole sign-off run, then the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make own-checks` | floorplan, SLVT share and macro clock arrival, scan shift through every chain, four-state reset run, hand-off views |
+| `make eco` | the 850 MHz revision: ECO rounds on the routed base (eco/), then its final database; `make eco-gds` streams it |
+| `make signoff` | both revisions to GDS, the whole sign-off run of each (`signoff/pmu.toml`, `signoff/pmu_eco.toml`), then the own checks on both; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make own-checks` | floorplan, SLVT share and macro clock arrival of both revisions, scan shift through every chain of both, four-state reset run, hand-off views of both |
+| `make integration-figures` | the generated tables of doc/integration.rst from both sign-off reports and the final DEF |
 | `make test-checks` | each own check on a broken copy of the database or the views, which must fail; `TEST_CHECKS=views` runs the views alone |
-| `make views` | early and late Liberty at SS, TT and FF (a session a corner), abstract LEF, netlists, SPEF, SDC and GDS in build/pmu/views/base; `VIEW_REVISION=eco` for the 850 MHz revision |
+| `make views` | hand-off views of both revisions: early and late Liberty at SS, TT and FF (a session a corner), abstract LEF, netlists, SPEF per corner, SDC per mode and GDS, in build/pmu/views/base and build/pmu/views/eco; `make views-base` and `make views-eco` write one each |
 | `make pictures` | placed and routed layout and the congestion map |
 | `make bench` | the sign-off command's design and bench checks |
 | `make model` | both protocol models (about five minutes, outside CI) |
 | `make formal` | SBY miters of the two mutant survivors, each also seen to fail on an observable change (about a minute, outside CI) |
 
-A stage runs again when the content of its sources changes, not their dates. On route-5 the clock tree took about 22 minutes on four threads, global routing with its repair 10, detailed
-routing 14 on eight threads and the repair round 24 on six; the whole sign-off run takes about 13 minutes.
+A stage runs again when the content of its sources changes, not their dates. OpenROAD runs on eight threads,
+the repair and ECO rounds on six and the views on two, fixed, so that a run repeats. In run clean-1, `make
+signoff` took 2 h 11 min from an empty build folder: synthesis 5 min, floorplan and placement 11, clock tree 7,
+global routing 8, detailed routing 22, three repair rounds 56, finish and GDS 2, the sign-off run 10 and the
+own checks 9. An ECO round takes about 15 minutes.
 
 `build/` holds every generated file; it may be a link to a folder elsewhere.
 
@@ -79,11 +94,12 @@ routing 14 on eight threads and the repair round 24 on six; the whole sign-off r
 | tb/ | self-checking testbench and reference model |
 | tests/ | inputs of the own checks: reset and scan-shift benches, cell models, miters of the mutant survivors |
 | model/ | Murphi protocol models |
-| constraints/ | SDC by mode (`func`, `shift`) |
-| flow/ | Tcl flow, one file per stage |
+| constraints/ | SDC by mode (`func`, `shift`) and the 850 MHz functional mode (`func_eco`) |
+| flow/ | Tcl flow, one file per stage, and the views' make file |
+| eco/ | ECO rounds and final stage of the 850 MHz revision |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and pending list |
-| doc/ | specification (`interface.rst`), plan, design review |
+| doc/ | specification (`interface.rst`), plan, design review, integration notes (`integration.rst`) |
 | runs/ | run table, run records and pictures |
 
 ## Own checks
@@ -91,27 +107,27 @@ routing 14 on eight threads and the repair round 24 on six; the whole sign-off r
 The sign-off command does not measure these, so the project has its own scripts, each seen to fail on a broken
 copy (`make test-checks`):
 
-| Check | Script | Result on run `route-5` |
-|---|---|---|
-| start utilization, outline, macro places, pin sides and order, layers, scan chains | scripts/check_floorplan.tcl | 17 passed |
-| SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | 4 passed: SLVT 3.73%, all 14 macro clock pins inside -75 to +25 ps |
-| scan shift through all nine chains of the final netlist | scripts/check_scan_shift.sh | 12 passed |
-| no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed |
-| hand-off views: ports against the RTL and the netlist, setup and hold arcs, early within late, corner order | scripts/check_views.py | passed, six views |
+| Check | Script | Base, run `clean-1` | Eco, release run |
+|---|---|---|---|
+| start utilization, outline, macro places, pin sides and order, layers, scan chains | scripts/check_floorplan.tcl | 17 passed | shared placement |
+| SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | 4 passed: SLVT 3.72%, all 14 macro clock pins inside -75 to +25 ps | see runs/release.rst |
+| scan shift through all nine chains of the final netlist | scripts/check_scan_shift.sh | 12 passed, self-test 3 passed | see runs/release.rst |
+| no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed | same RTL |
+| hand-off views of both revisions: every file, ports against the RTL and both netlists, setup and hold arcs, early within late, corner order, SDC of both modes with the core period | scripts/check_views.py | passed, 15 files | passed, 15 files |
 
 ## Open items
 
-- The trial ECO to 1176.5 ps on the routed base (freeze condition, review rows R18 and R21) has not run, and the
-  850 MHz revision, its sign-off configuration and doc/integration.rst are not written.
-- Route-5 has not been rebuilt by one clean `make signoff` at the pinned thread counts; its stages ran with
-  the thread counts named above.
 - The calibrated wire estimate reads 49 to 60 ps pessimistic on the uncongested runs route-4 and route-5, while
-  the platform values land within 4 ps (runs/correlation.rst); its resistance is to be taken by layer share.
+  the platform values land within 4 ps (runs/correlation.rst), so finding 1's 30 ps is met by the platform
+  values and not by the estimate that the flow uses. Changing it would rebuild the frozen base.
 - Scan chains are grouped by clock gate before the tree stage clones the gates (review row R23).
 - The clock trunk's double-width rule is planned in global routing and taken off before detailed routing.
-- The hand-off views carry `write_timing_model`'s clock latency without derates; the eco revision of the
-  views has no inputs yet.
+- Hold at FF is +4.4 ps in the base, inside the 4 to 6 ps that flat timing at a top can lose.
+- The hand-off views carry `write_timing_model`'s clock latency without derates, and both revisions' libraries
+  carry the same library names.
+- The shift SDC of the views keeps its input drivers and the 1219.5 ps bound on its crossings in both revisions.
 - `l2_rsp_ready` still passes 11 gates before a register, because it must feed the drain check.
 - The register file has no debug access to the tables, which the plan mentions.
 - A queue drop that finds the eight-entry count-clear buffer full loses its count clear (specified).
 - The SRAM Liberty is typical only, so SRAM timing and power are estimates.
+- `duplicates` lists pairs, most of them formal miter copies of RTL; they are not reduced.
