@@ -28,6 +28,7 @@ repair-1  repair round, whole sign-off   +52.0      0.0       +1.7      0       
 clean-1   make signoff, clean checkout   +53.3      0.0       +4.4      0         0        60293 9115.5
 eco-trial route-5 at 1176.5 ps, round 1  +33.6      0.0       +4.9      0         0        60293 9115.6
 eco-1     850 MHz rounds on clean-1      +35.9      0.0       +5.1      0         0        60302 9116.1
+release   both revisions, --release      +35.9      0.0       +4.4      0         0        60302 9116.1
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -295,3 +296,10 @@ eco-trial and eco-1
 See runs/eco.rst. The trial ran one ECO round on route-5 at 1176.5 ps, and eco-1 ran ``make eco-gds`` on the
 base of clean-1 in a fresh clone of ``4b84c57``, followed by ``signoff run signoff/pmu_eco.toml --record``:
 ``SIGNOFF PASS pmu_eco: 28 passed``, setup +35.9 ps SS, hold +5.1 ps FF, 18 changed cells (0.03%).
+
+release
+-------
+
+``make signoff SIGNOFF_FLAGS=--release`` on ``1757a97`` (tag ``v1.0``): both configurations ``SIGNOFF PASS`` and 7
+of 7 own checks, figures equal to clean-1 and eco-1. See runs/release.rst. The WNS column gives the eco
+revision's setup and the base's hold.

@@ -1,0 +1,36 @@
+Release 1.0
+===========
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of ``1757a97``, which is tagged
+``v1.0``. Its build folder held the base stages of run clean-1 (a ``make signoff`` from an empty build folder at
+``432cda0``) and the ECO stages of run eco-1 (``4b84c57``). No file that a base or ECO stage reads differs
+between those commits and ``1757a97``, so make's content stamps kept both, and the run rebuilt neither. It
+reran the pass-on ECO round 2, which only copies round 1 (its copy keeps round 1's date to the second, so make
+sees it as older), then ran the sign-off with the release bars on both configurations and the own checks on
+both databases.
+
+.. code-block:: text
+
+   SIGNOFF PASS pmu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pmu_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   own checks: 7 passed, 0 failed
+   5 passed, 0 failed
+
+The lock check is not applicable in that clone, because the locked limits are compared only where the lock is
+present; in the working checkout ``signoff lock`` passes.
+
+==================================== ================= ================= =================================
+Figure                               base, release     eco, release      README (clean-1, eco-1)
+==================================== ================= ================= =================================
+period                               1219.5 ps         1176.5 ps         same
+setup, SS                            +53.3 ps          +35.9 ps          same
+hold, worst (FF)                     +4.4 ps           +5.1 ps           same
+power                                50.69 mW          51.66 mW          same
+wire                                 505.2 mm          505.2 mm          same
+changed cells against the base                         0.030%            18 of 60,293
+SLVT (``check_final.tcl``)           3.72%             3.73%             3.72%, eco 3.73%
+==================================== ================= ================= =================================
+
+The own checks gave floorplan 17 passed, final 4 on each database, scan shift 12 on each netlist with the
+self-test's 3, reset-x 36, and the views of both revisions. Every figure equals the README's, which came from runs clean-1 and eco-1 on the same databases. The run took
+about 45 minutes: 13 minutes for each sign-off run and the rest for the own checks.

@@ -3,22 +3,25 @@
 Samarskite-PMU is the page-migration coherence shadow unit of one GPU L2 slice. It counts GPU accesses to
 host-resident 4 KB pages, nominates hot pages, drains their lines from the slice, has the copy engine move them
 to device memory and commits a remap, so that later lookups and host snoops see the page at its device frame.
-It is one flat ASAP7 block, `pmu`, with twelve 256x64 SRAMs and one 64x64 register file, built for 820 MHz and
-then to be taken to 850 MHz by timing ECO.
+It is one flat ASAP7 block, `pmu`, with twelve 256x64 SRAMs and one 64x64 register file, signed off at 820 MHz and
+taken to 850 MHz by timing ECO on the routed database. Both revisions are handed to the slice integrator
+(doc/integration.rst).
 
 ![Routed pmu](runs/route.png)
 
-The picture is the routed design of run `route-5` (see runs/), signal wires on M2 to M7; the closing run
-`clean-1` rebuilt the same layout from the same scripts. Macros stand in columns along the north edge with their
-pins facing three logic channels, the queue macro at the head of the centre channel, and every wide interface
-has its pins on the south edge. `runs/congestion.png` is the global-route congestion map of route-5.
+The picture is the routed base of the closing run `clean-1` (see runs/), signal wires on M2 to M7. Macros stand
+in columns along the north edge with their pins facing three logic channels, the queue macro at the head of the
+centre channel, and every wide interface has its pins on the south edge. `runs/congestion.png` is the
+global-route congestion map of the same run.
 
 **Status: both revisions pass sign-off.** The 820 MHz base was built by one `make signoff` from a clean checkout
 of `432cda0` with an empty build folder (run `clean-1`, fixed thread counts): `SIGNOFF PASS` on
 `signoff/pmu.toml` (28 passed, both modes, SS, TT and FF) and every own check passed. The 850 MHz revision was
 made from that routed database by the ECO rounds of `4b84c57` (run `eco-1`): `SIGNOFF PASS` on
 `signoff/pmu_eco.toml` (28 passed, frozen and equivalence included), with 18 of the base's 60,293 placed cells
-changed. signoff/pending is empty. The release run and tag are recorded in runs/release.rst.
+changed. signoff/pending is empty. The release run (`make signoff SIGNOFF_FLAGS=--release` on `1757a97`, tagged
+`v1.0`) gave `SIGNOFF PASS` on both configurations and 7 of 7 own checks, with the figures below
+(runs/release.rst).
 
 ## Targets and results
 
@@ -38,7 +41,7 @@ configuration unless the row names another source.
 | Lookup latency | at most 5 cycles | 4 worst, 3 without conflict | same bench |
 | Snoop latency | at most 5 cycles | 5 worst, 3 without conflict | same bench |
 | Placed cells | about 50,000 (plan corrected to about 54,000 of logic) | 60,293: 54,341 logic and scan (with 5,404 repair and 365 port buffers), 2,286 hold buffers, 3,666 tree buffers and gate clones | 60,302 |
-| SLVT share | at most 35% | 3.72% (`check_final.tcl`) | 9 more cells, about 3.74% |
+| SLVT share | at most 35% | 3.72% (`check_final.tcl`) | 3.73% (`check_final.tcl`) |
 | Clock pin slew, port skew | 60 ps; 5% of the period | 41.8 ps; 28.4 ps | 41.8 ps; 28.4 ps |
 | Outline | 2:1 at 54% start | die 252.18 x 126.09 um as fixed at RTL freeze; the revised RTL fills 55.13% | unchanged |
 | Routing layers | M1 to M7 | signal M2 to M7, 505.2 mm, 850,711 vias, DRC and LVS pass | 505.2 mm, 850,771 vias, DRC and LVS pass |
@@ -107,11 +110,11 @@ own checks 9. An ECO round takes about 15 minutes.
 The sign-off command does not measure these, so the project has its own scripts, each seen to fail on a broken
 copy (`make test-checks`):
 
-| Check | Script | Base, run `clean-1` | Eco, release run |
+| Check | Script | Base, run `clean-1` | Eco, release run of `v1.0` |
 |---|---|---|---|
 | start utilization, outline, macro places, pin sides and order, layers, scan chains | scripts/check_floorplan.tcl | 17 passed | shared placement |
-| SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | 4 passed: SLVT 3.72%, all 14 macro clock pins inside -75 to +25 ps | see runs/release.rst |
-| scan shift through all nine chains of the final netlist | scripts/check_scan_shift.sh | 12 passed, self-test 3 passed | see runs/release.rst |
+| SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | 4 passed: SLVT 3.72%, all 14 macro clock pins inside -75 to +25 ps | 4 passed: SLVT 3.73%, same clock |
+| scan shift through all nine chains of the final netlist | scripts/check_scan_shift.sh | 12 passed, self-test 3 passed | 12 passed |
 | no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed | same RTL |
 | hand-off views of both revisions: every file, ports against the RTL and both netlists, setup and hold arcs, early within late, corner order, SDC of both modes with the core period | scripts/check_views.py | passed, 15 files | passed, 15 files |
 
@@ -130,4 +133,8 @@ copy (`make test-checks`):
 - The register file has no debug access to the tables, which the plan mentions.
 - A queue drop that finds the eight-entry count-clear buffer full loses its count clear (specified).
 - The SRAM Liberty is typical only, so SRAM timing and power are estimates.
+- A CI trial in a clean clone at `1757a97` passed in 21 min 16 s while the release run shared the machine,
+  over the 20 minutes that CI is held to; the previous landing's CI took 14 min 18 s.
+- The ECO round's routing, antenna and fill steps repeat flow/repair.tcl's, because that script is frozen
+  with the base. A pass-on round copies its input with the input's date, so make runs it again each time.
 - `duplicates` lists pairs, most of them formal miter copies of RTL; they are not reduced.
