@@ -34,3 +34,7 @@ SLVT (``check_final.tcl``)           3.72%             3.73%             3.72%, 
 The own checks gave floorplan 17 passed, final 4 on each database, scan shift 12 on each netlist with the
 self-test's 3, reset-x 36, and the views of both revisions. Every figure equals the README's, which came from runs clean-1 and eco-1 on the same databases. The run took
 about 45 minutes: 13 minutes for each sign-off run and the rest for the own checks.
+
+After the release run, ``make test-checks`` on the same build folder (``3895c8b``) ran every own check on its
+broken copies: the final, floorplan and views groups, the views of both revisions with five broken sets each.
+Every case failed or passed as expected ("every case as expected").
