@@ -108,16 +108,12 @@ proc read_corner_libraries {} {
 }
 
 # Wire estimates
-# Per-layer values are the platform's. The per-micron values for placement
-# estimates come from the extraction of run route-3 (runs/correlation.rst):
-# a routed micron of signal wire carried 45.3 ohm with its vias and 0.173 fF,
-# and routed length ran 1.25 to 1.38 times the bounding box, so each estimated
-# micron counts 1.25 routed ones. Clock wire measured 44.8 ohm and 0.168 fF
-# a routed micron at 1.3 times the bounding box.
+# The platform's values, with clock wire at M5's resistance. On the routed
+# floorplan they land within 4 ps of extraction at both corners, where the
+# route-3 calibration read 49 to 60 ps pessimistic (runs/correlation.rst).
 proc set_wire_estimates {} {
     source $::platform_dir/setRC.tcl
-    set_wire_rc -signal -resistance 0.0453 -capacitance 0.216
-    set_wire_rc -clock -resistance 0.0582 -capacitance 0.218
+    set_wire_rc -clock -layer M5
 }
 
 proc read_physical {} {
