@@ -110,6 +110,14 @@ foreach gate $logic_gates {
 }
 puts "Gate clones added: $gate_clones"
 
+# Scan chains by clone
+# The chains were grouped by gate before the gates were split, and each
+# clone hangs on the root tree apart from its siblings, so a hop between
+# clones sees their skew. Each chain is ordered again with the clones as
+# groups.
+source flow/scan.tcl
+restitch_scan_chains $report_dir/4_1_scan_chains.rpt
+
 # Macro clock pins off the tree
 # The tree builder puts macro clock pins on a tree of their own, which clocks
 # the SRAMs well ahead of the flops around them. Each SRAM gate drives only

@@ -255,6 +255,39 @@ proc connect_port_to {port_name net} {
     $port connect $net
 }
 
+# A chain must not end on a first synchronizer stage, whose output would then
+# reach a port, so the last other flop is moved to the end.
+proc synchronizer_off_end {members clock chain} {
+    set end [expr {[llength $members] - 1}]
+    set pick $end
+    while {$pick >= 0 && [samples_other_clock [lindex $members $pick] $clock]} {
+        incr pick -1
+    }
+    if {$pick < 0} {
+        stop_flow "scan chain $chain holds only synchronizer stages"
+    }
+    if {$pick != $end} {
+        set flop [lindex $members $pick]
+        set members [concat [lreplace $members $pick $pick] [list $flop]]
+    }
+    return $members
+}
+
+# Group changes and SI wire in microns, flop to flop
+proc chain_figures {members groups_name} {
+    upvar 1 $groups_name group_of
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set changes 0
+    set wire 0
+    foreach from [lrange $members 0 end-1] to [lrange $members 1 end] {
+        if {$group_of($from) ne $group_of($to)} { incr changes }
+        lassign [centre [$from getBBox]] x0 y0
+        lassign [centre [$to getBBox]] x1 y1
+        incr wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return [list $changes [expr {double($wire) / $dbu}]]
+}
+
 proc stitch_scan_chains {report_file} {
     global scan_chains
     set block [ord::get_db_block]
@@ -297,22 +330,7 @@ proc stitch_scan_chains {report_file} {
             set chain [lindex $chains $index]
             set first [expr {$index * $total / $count}]
             set last [expr {($index + 1) * $total / $count - 1}]
-            set members [lrange $flops $first $last]
-
-            # A chain must not end on a first synchronizer stage, whose output
-            # would then reach a port.
-            set end [expr {[llength $members] - 1}]
-            set pick $end
-            while {$pick >= 0 && [samples_other_clock [lindex $members $pick] $clock]} {
-                incr pick -1
-            }
-            if {$pick < 0} {
-                stop_flow "scan chain $chain holds only synchronizer stages"
-            }
-            if {$pick != $end} {
-                set flop [lindex $members $pick]
-                set members [concat [lreplace $members $pick $pick] [list $flop]]
-            }
+            set members [synchronizer_off_end [lrange $flops $first $last] $clock $chain]
 
             set previous [port_net "scan_in\[$chain\]"]
             foreach flop $members {
@@ -326,16 +344,7 @@ proc stitch_scan_chains {report_file} {
             }
             connect_port_to "scan_out\[$chain\]" $previous
 
-            # Group changes and SI wire, flop to flop
-            set changes 0
-            set wire 0
-            foreach from [lrange $members 0 end-1] to [lrange $members 1 end] {
-                if {$group_of($from) ne $group_of($to)} { incr changes }
-                lassign [centre [$from getBBox]] x0 y0
-                lassign [centre [$to getBBox]] x1 y1
-                incr wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-            }
-            set wire [expr {double($wire) / $dbu}]
+            lassign [chain_figures $members group_of] changes wire
             incr all_changes $changes
             set all_wire [expr {$all_wire + $wire}]
             puts $handle [format "%-6d %-10s %6d %7d %8.1f  %-40s %s" $chain $clock [llength $members] \
@@ -345,4 +354,117 @@ proc stitch_scan_chains {report_file} {
     puts $handle ""
     puts $handle [format "changes of clock group %d, SI wire %.1f um" $all_changes $all_wire]
     close $handle
+}
+
+# Scan loads of a net through buffers, each as {flop INST PIN} or
+# {port NAME PIN}, where PIN is the load's pin on this net ("" for the port
+# itself).
+proc scan_loads_of {net} {
+    set found {}
+    foreach port [$net getBTerms] {
+        if {[string match scan_out* [$port getName]]} { lappend found [list port [$port getName] ""] }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $inst $iterm]
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            foreach load [scan_loads_of $output] {
+                lappend found [lreplace $load 2 2 $iterm]
+            }
+        }
+    }
+    return $found
+}
+
+# Chains again by clone, once the tree stage has split the gates. Each chain
+# keeps its flops and its ports, and only the order inside it changes, with
+# the flops on one clone gate (or on the bare clock) as a group. The input
+# and output buffers stay at the ports, and buffers that fed only scan inputs
+# go.
+proc restitch_scan_chains {report_file} {
+    global scan_chains
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bucket_size [expr {round(4.0 * $dbu)}]
+    set die [$block getDieArea]
+    set rings [expr {max([$die dx], [$die dy]) / $bucket_size + 2}]
+
+    set handle [open $report_file w]
+    puts $handle [format "%-6s %-10s %6s %7s %8s %7s %8s  %-40s %s" \
+        chain clock flops changes wire_um stitched stitched_um first last]
+    set totals {0 0.0 0 0.0}
+    dict for {clock chains} $scan_chains {
+        foreach chain $chains {
+            # Chain as stitched
+            set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+            set members {}
+            while 1 {
+                set loads [scan_loads_of $net]
+                if {[llength $loads] != 1} {
+                    stop_flow "scan chain $chain has [llength $loads] scan loads after [llength $members] flops"
+                }
+                lassign [lindex $loads 0] kind object tail
+                if {$kind eq "port"} break
+                lappend members $object
+                set net [[$object findITerm QN] getNet]
+            }
+            if {$object ne "scan_out\[$chain\]" || ![llength $members]} {
+                stop_flow "scan chain $chain ends on $object after [llength $members] flops"
+            }
+
+            set groups {}
+            foreach flop $members {
+                set clock_pin [$flop findITerm CLK]
+                if {[clock_source $clock_pin] ne $clock} {
+                    stop_flow "scan chain $chain holds [$flop getName], which is not on $clock"
+                }
+                set group_of($flop) [clock_source $clock_pin 1]
+                lappend groups $group_of($flop)
+            }
+            set stitched [chain_figures $members group_of]
+
+            # Order by clone group
+            set start [centre [[$block findBTerm "scan_in\[$chain\]"] getBBox]]
+            set end [centre [[$block findBTerm "scan_out\[$chain\]"] getBBox]]
+            set order [group_order $members $groups $start $end $bucket_size $rings]
+            set order [synchronizer_off_end $order $clock $chain]
+
+            # Rewire
+            set head [[[lindex $members 0] findITerm SI] getNet]
+            set old_nets {}
+            foreach flop $members {
+                set input [$flop findITerm SI]
+                lappend old_nets [[$input getNet] getName]
+                $input disconnect
+            }
+            set previous $head
+            foreach flop $order {
+                [$flop findITerm SI] connect $previous
+                set previous [[$flop findITerm QN] getNet]
+            }
+            if {$tail eq ""} {
+                connect_port_to "scan_out\[$chain\]" $previous
+            } else {
+                $tail disconnect
+                $tail connect $previous
+            }
+            foreach name [lsort -unique $old_nets] {
+                set old [$block findNet $name]
+                if {$old ne "NULL" && $old ne $head} { remove_dead_driver $old }
+            }
+
+            set figures [chain_figures $order group_of]
+            set totals [lmap total $totals value [concat $figures $stitched] {expr {$total + $value}}]
+            puts $handle [format "%-6d %-10s %6d %7d %8.1f %7d %8.1f  %-40s %s" $chain $clock [llength $order] \
+                {*}$figures {*}$stitched [[lindex $order 0] getName] [[lindex $order end] getName]]
+        }
+    }
+    puts $handle ""
+    puts $handle [format "changes of clone group %d, SI wire %.1f um (as stitched: %d, %.1f um)" {*}$totals]
+    close $handle
+    puts [format "scan: chains ordered by clone, %d changes of group and %.1f um of SI wire (as stitched: %d, %.1f um)" {*}$totals]
 }
