@@ -5,7 +5,7 @@
 set -u -o pipefail
 
 netlist=${NETLIST:-build/pmu/6_final.v}
-chain_report=${CHAIN_REPORT:-build/pmu/reports/3_1_scan_chains.rpt}
+chain_report=${CHAIN_REPORT:-build/pmu/reports/4_1_scan_chains.rpt}
 simulator=${SIMULATOR:-verilator}
 out_dir=${OUT_DIR:-build/scan-shift}
 limit=${TIME_LIMIT:-600}
@@ -117,9 +117,9 @@ fi
 mkdir -p "$out_dir"
 
 # Expected chains
-# Lengths come from the stitcher's report and not from the netlist, so that a
-# netlist which lost or gained a flop on a chain is held to the stitched chain.
-# No later stage adds or removes a scan flop.
+# Lengths come from the tree stage's chain report and not from the netlist, so
+# that a netlist which lost or gained a flop on a chain is held to the chain as
+# last ordered. No later stage adds, removes or reorders a scan flop.
 plusargs=("+margin=$margin")
 chains=0
 total=0
