@@ -185,9 +185,12 @@ faults that reading showed, with what was done.
    * - R24
      - Chains are grouped by the gate before cloning, so hops between clones of one gate see clone-to-clone skew.
      - minor
-     - Not changed; the stage's hold repair covers it (1,924 hold buffers on the revised RTL). Stitching by clone
-       is listed as open.
-     - run cts-5
+     - The tree stage orders each chain again right after the split, with the clones as groups, keeping every
+       chain's flops and ports. From the placed database of ``66b3cb8`` the hops between clones fell from 2,002
+       to 818 and the hold buffers feeding scan inputs from 763 to 316 (1,266 to 820 in all), for 5.5% more scan
+       wire.
+     - tree-stage trials on ``66b3cb8``, ``scripts/check_floorplan.tcl`` (scan_chains) and the scan shift check on the
+       ordered tree database
    * - R25
      - SRAM timing at SS and FF rests on a typical Liberty view with a 10% derate, which may be optimistic at SS
        and for hold at FF.

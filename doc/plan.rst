@@ -416,8 +416,31 @@ inside a group because every gate gets a sub-tree of its own, and a hop between 
 and needs hold buffers. With a serpentine across all gates, 6,747 of the 10,348 core hops crossed between groups
 and the tree stage added 6,116 hold buffers, while grouping leaves 156 such hops and 1,072 hold buffers for
 about the same scan wire (34.2 mm against 34.8 mm), both on the netlist of route-3. The tree stage later splits
-a gate into clones of up to 12 flops, so hops between clones of one gate still see clone-to-clone skew; on the
-revised RTL the stage added 1,924 hold buffers. Stitching by clone would need the clones made before stitching.
+a gate into clones of up to 12 flops, and each clone hangs on the root tree by itself, so a hop between two clones
+of one gate sees their skew too. Right after the split the stage orders every chain again, with the clones (and the
+bare clock) as groups. A chain keeps its flops, its ports and the rule on synchronizer stages, and only the order
+inside it changes. ``build/pmu/reports/4_1_scan_chains.rpt`` lists the chains in their final order, and the scan
+shift check reads its lengths.
+
+Both orders were taken through the tree stage from the placed database of ``66b3cb8``:
+
+=================================== ============== ================
+Figure                              Stitched order Ordered by clone
+=================================== ============== ================
+SI hops between clone groups        2,002          818
+SI hops between leaf drivers        2,667          1,470
+scan wire, flop to flop             35.2 mm        37.2 mm
+hold buffers feeding a scan input   763            316
+hold buffers in all                 1,266          820
+=================================== ============== ================
+
+The ungated flops still hop between the leaf buffers of the bare clock (455 hops on chain 1), because those
+clusters are formed only when the tree is built. Shift paths get their hold buffers from the functional repair,
+at the tree stage and again after routing. ``scan_enable`` is 0 there, but the scan flop's SI pin also has a hold
+check without a condition, equal to the larger of the two that ``scan_enable`` selects. Timed with the shift
+constraints on placement estimates, neither tree database has a scan input below zero hold slack (worst +3.1 ps
+stitched, +4.2 ps ordered by clone). That session leaves ``test_mode`` and ``scan_enable`` free, because OpenSTA
+passes no edge through a clock gate held enabled.
 
 The SRAMs and the queue macro are balanced against the flops, not against each other. Each macro clock pin is
 driven only by its own clock gate: one for each 256x64 macro, and one each for the queue's write and read clocks

@@ -123,7 +123,8 @@ copy (`make test-checks`):
 - The calibrated wire estimate reads 49 to 60 ps pessimistic on the uncongested runs route-4 and route-5, while
   the platform values land within 4 ps (runs/correlation.rst), so finding 1's 30 ps is met by the platform
   values and not by the estimate that the flow uses. Changing it would rebuild the frozen base.
-- Scan chains are grouped by clock gate before the tree stage clones the gates (review row R23).
+- The tree stage orders the scan chains by gate clone, but the ungated flops still hop between the bare clock's
+  leaf buffers, which the tree builder forms later (runs/scan-order.rst, review row R24).
 - The clock trunk's double-width rule is planned in global routing and taken off before detailed routing.
 - Hold at FF is +4.4 ps in the base, inside the 4 to 6 ps that flat timing at a top can lose.
 - The hand-off views carry `write_timing_model`'s clock latency without derates, and both revisions' libraries
