@@ -405,8 +405,10 @@ foreach net [$block getNets] {
 puts "Trunk rule on $trunk_nets nets"
 
 # Legal placement
+# No mirroring pass. optimize_mirroring flipped two of 25,000 cells
+# differently in two runs of one input at one thread count, and the
+# routed databases then parted.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect

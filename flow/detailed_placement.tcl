@@ -35,8 +35,10 @@ set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # Legal placement
+# No mirroring pass. optimize_mirroring flipped two of 25,000 cells
+# differently in two runs of one input at one thread count, and the
+# routed databases then parted.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect
