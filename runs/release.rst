@@ -38,3 +38,30 @@ about 45 minutes: 13 minutes for each sign-off run and the rest for the own chec
 After the release run, ``make test-checks`` on the same build folder (``3895c8b``) ran every own check on its
 broken copies: the final, floorplan and views groups, the views of both revisions with five broken sets each.
 Every case failed or passed as expected ("every case as expected").
+
+Rebuild of 1.0 from a clean checkout
+------------------------------------
+
+Run clean-2 was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of ``564c585`` with an empty build
+folder, on another machine of the same kind (15 cores). It took 3 h 18 min and ended ``4 passed, 1 failed``:
+the 850 MHz revision failed the record check. The figures above therefore belong to one build, clean-1 with
+eco-1, and not to every build of the committed scripts.
+
+=============================================== ======================== ===================================
+Figure                                          clean-1 and eco-1        clean-2 (``564c585``, from empty)
+=============================================== ======================== ===================================
+base verdict                                    SIGNOFF PASS, 28 passed  SIGNOFF PASS, 28 passed
+placed cells, setup before repair               60,130, +54.1 ps         60,130, +54.1 ps
+repair round 0: hold SS / FF                    -9.0 / -9.4 ps           -14.4 / -8.8 ps
+repair round 0: slew misses, clock pins > 60 ps 202, 151                 214, 162
+base cells after repair                         60,293                   60,284
+base setup SS, hold FF (sign-off)               +53.3 ps, +4.4 ps        +55.0 ps, +3.9 ps
+ECO round 1                                     9 added, 9 Vt swaps (18) 17 added, 8 Vt swaps (25)
+eco setup SS, hold FF (sign-off)                +35.9 ps, +5.1 ps        +30.9 ps, +5.1 ps
+eco verdict                                     SIGNOFF PASS, 29 passed  SIGNOFF FAIL: record
+own checks                                      7 of 7                   7 of 7
+=============================================== ======================== ===================================
+
+The record check failed on ``changed_share``, 0.0004147 against the 0.00029854 in runs/signoff.csv: 25 changed
+cells against 18. The 850 MHz revision of 1.0 therefore does not pass the release bars when rebuilt. Where the
+two builds part is in runs/repeat.rst.
