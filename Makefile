@@ -21,7 +21,7 @@ RTL := $(shell grep -o '"rtl/[^"]*\.sv"' $(DESIGN_JSON) 2>/dev/null | tr -d '"')
 SETUP := flow/setup.tcl
 SDC := constraints/func.sdc
 
-.PHONY: flow synth floorplan global place cts route repair finish gds picture pictures check-floorplan early clean-flow
+.PHONY: flow synth floorplan global spares place cts route repair finish gds picture pictures check-floorplan early clean-flow
 
 # ---------------------------------------------------------------------------
 # Flow: synthesis through the clock tree
@@ -31,6 +31,7 @@ flow: place picture
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 global: $(BUILD)/3_1_global.odb
+spares: $(BUILD)/3_2_spares.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_3_fill.odb
@@ -52,6 +53,7 @@ SOURCES_macros := flow/macro_placement.tcl $(SETUP)
 SOURCES_pins := flow/pin_placement.tcl $(SETUP)
 SOURCES_grid := flow/power_grid.tcl $(SETUP)
 SOURCES_global := flow/global_placement.tcl flow/scan.tcl $(SETUP) $(SDC)
+SOURCES_spares := flow/spares.tcl $(SETUP)
 SOURCES_place := flow/detailed_placement.tcl $(SETUP) $(SDC)
 SOURCES_cts := flow/clock_tree.tcl $(SETUP) $(SDC)
 SOURCES_grt := flow/global_route.tcl $(SETUP) $(SDC)
@@ -86,8 +88,11 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/grid.md5 $(BUILD)/2_3_pins.odb | $(LOGS)
 $(BUILD)/3_1_global.odb: $(STAMPS)/global.md5 $(BUILD)/2_floorplan.odb | $(LOGS)
 	$(OPENROAD) flow/global_placement.tcl 2>&1 | tee $(LOGS)/3_1_global.log > /dev/null
 
-$(BUILD)/3_place.odb: $(STAMPS)/place.md5 $(BUILD)/3_1_global.odb | $(LOGS)
-	$(OPENROAD) flow/detailed_placement.tcl 2>&1 | tee $(LOGS)/3_2_detailed.log
+$(BUILD)/3_2_spares.odb: $(STAMPS)/spares.md5 $(BUILD)/3_1_global.odb | $(LOGS)
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(LOGS)/3_2_spares.log > /dev/null
+
+$(BUILD)/3_place.odb: $(STAMPS)/place.md5 $(BUILD)/3_2_spares.odb | $(LOGS)
+	$(OPENROAD) flow/detailed_placement.tcl 2>&1 | tee $(LOGS)/3_3_detailed.log
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.md5 $(BUILD)/3_place.odb | $(LOGS)
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/4_cts.log > /dev/null

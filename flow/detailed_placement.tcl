@@ -1,7 +1,7 @@
 # Port buffers, electrical repair, legal placement and the placed timing report
 source flow/setup.tcl
 set_thread_count $threads
-open_stage 3_1_global
+open_stage 3_2_spares
 
 set_wire_estimates
 read_constraints $flow_sdc

@@ -156,9 +156,27 @@ proc read_constraints {file} {
     }
 }
 
+# A spare flop's clock pin is held by its group's tie cell and takes no clock,
+# so unclocked registers are looked for here rather than by check_setup.
 proc require_constrained {} {
-    if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
-        stop_flow "check_setup found unconstrained or unclocked timing objects"
+    if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks]} {
+        stop_flow "check_setup found unconstrained timing objects"
+    }
+    set unclocked {}
+    foreach pin [all_registers -clock_pins] {
+        if {[llength [get_property $pin clocks]]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set tied 0
+        if {[string match spare_* [$inst getName]] && [$iterm getNet] ne "NULL"} {
+            foreach driver [[$iterm getNet] getITerms] {
+                if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+            }
+        }
+        if {!$tied} { lappend unclocked [get_full_name $pin] }
+    }
+    if {[llength $unclocked]} {
+        stop_flow "[llength $unclocked] register clock pins take no clock, first [lrange $unclocked 0 4]"
     }
 }
 
@@ -238,7 +256,7 @@ proc report_placed_design {stage} {
     set tap_area 0.0
     set macro_area 0.0
     array set count {
-        cells 0 logic_scan 0 hold_buffers 0 tree_cells 0 port_buffers 0 repair_cells 0
+        cells 0 logic_scan 0 spare_cells 0 hold_buffers 0 tree_cells 0 port_buffers 0 repair_cells 0
         tap_cells 0 decap_cells 0 fill_cells 0
     }
     array set flavour {L 0 R 0 SL 0}
@@ -277,7 +295,9 @@ proc report_placed_design {stage} {
 
         # Inserted cells by the names that OpenROAD gives them
         set name [$inst getName]
-        if {[regexp {^hold\d+$} $name]} {
+        if {[string match spare_* $name]} {
+            incr count(spare_cells)
+        } elseif {[regexp {^hold\d+$} $name]} {
             incr count(hold_buffers)
         } elseif {[regexp {^(clkbuf_|delaybuf_|clkload\d+$|clock_balance_)} $name]
                 || ([regexp {_clone\d+$} $name] && [string match ICG* [$master getName]])} {
@@ -299,6 +319,7 @@ proc report_placed_design {stage} {
         stage $stage \
         cells $cells \
         logic_scan_cells $count(logic_scan) \
+        spare_cells $count(spare_cells) \
         hold_buffers $count(hold_buffers) \
         tree_cells $count(tree_cells) \
         port_buffers $count(port_buffers) \
