@@ -346,9 +346,16 @@ proc first_stage {inst clock} {
     return 0
 }
 
+# Spare flops have their inputs tied and stay off the chains.
 set all_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { dict set all_flops $inst 0 }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        dict set spare_flops $inst 1
+    } else {
+        dict set all_flops $inst 0
+    }
 }
 set chain_ok 1
 set lengths {}
@@ -372,6 +379,11 @@ for {set chain 0} {$chain < 9} {incr chain} {
                 lappend problems "chain $chain ends on $object"
                 set chain_ok 0
             }
+            break
+        }
+        if {[dict exists $spare_flops $object]} {
+            lappend problems "chain $chain reaches the spare flop [plain [$object getName]]"
+            set chain_ok 0
             break
         }
         if {[dict get $all_flops $object]} {
@@ -399,7 +411,7 @@ dict for {inst on_chain} $all_flops {
     if {!$on_chain} { incr loose }
 }
 result scan_chains [expr {$chain_ok && $loose == 0}] \
-    "lengths $lengths, $loose scan flops on no chain [lrange $problems 0 2]"
+    "lengths $lengths, $loose scan flops on no chain, [dict size $spare_flops] spare flops apart [lrange $problems 0 2]"
 
 puts "$passed passed, $failed failed"
 if {$failed} {

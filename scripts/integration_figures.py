@@ -534,10 +534,12 @@ def trace_chains(netlist_path, chain_count):
             fail(f"chain {chain} holds no flop")
         clocks = sorted({clock_port(flop) for flop in flops})
         chains.append({"chain": chain, "flops": len(flops), "clocks": clocks, "inverted": inversions % 2 == 1})
-    scan_flops = sum(1 for name in instances if is_scan_flop(name))
+    # Spare flops have their inputs tied and stay off the chains.
+    spare_flops = sum(1 for name in instances if is_scan_flop(name) and name.startswith("spare_"))
+    scan_flops = sum(1 for name in instances if is_scan_flop(name)) - spare_flops
     other_flops = sorted(instances[name][0] for name in instances
                          if re.match(r"^(DFF|SDF|DHL|DLL|ASYNC)", instances[name][0]) and not is_scan_flop(name))
-    return chains, scan_flops, other_flops
+    return chains, scan_flops, spare_flops, other_flops
 
 
 def write_layout(args):
@@ -615,7 +617,7 @@ def write_layout(args):
     # Scan chains
     if args.netlist:
         chain_count = sum(1 for pin in pins if pin.startswith("scan_in["))
-        chains, scan_flops, other_flops = trace_chains(args.netlist, chain_count)
+        chains, scan_flops, spare_flops, other_flops = trace_chains(args.netlist, chain_count)
         rows = [[str(chain["chain"]), ", ".join(chain["clocks"]), str(chain["flops"]),
                  "inverted" if chain["inverted"] else "straight"] for chain in chains]
         text = table(["Chain", "Clock", "Flops", "scan_out against scan_in"], rows)
@@ -623,6 +625,8 @@ def write_layout(args):
         kinds = ", ".join(sorted(set(other_flops))) or "none"
         text += [f"{chained} of the netlist's {scan_flops} scan flops are on the chains. "
                  f"{len(other_flops)} flops are not scan flops ({kinds}).", ""]
+        if spare_flops:
+            text[-1:-1] = [f"The {spare_flops} spare scan flops are not counted and are on no chain."]
         if chained != scan_flops:
             note(f"{scan_flops - chained} scan flops are on no chain")
         lines += block("scan", text)

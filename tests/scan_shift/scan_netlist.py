@@ -97,9 +97,12 @@ def main():
 
     if arguments.command == "prepare":
         masters = write_gate_models(instances, arguments.gate_models)
-        flops = sum(1 for item in instances if SCAN_FLOP.match(item.master))
+        # Spare flops have their inputs tied and stay off the chains.
+        spares = sum(1 for item in instances if SCAN_FLOP.match(item.master) and item.name.startswith("spare_"))
+        flops = sum(1 for item in instances if SCAN_FLOP.match(item.master)) - spares
         print(f"instances {len(instances)}")
         print(f"scan_flops {flops}")
+        print(f"spare_flops {spares}")
         print(f"clock_gates {' '.join(masters) if masters else 'none'}")
         return
 
