@@ -428,6 +428,101 @@ driven only by its own clock gate: one for each 256x64 macro, and one each for t
 queue (``rclk`` 126.2 ps late at SS), whose two gates the old stage left to the builder; the stage now counts
 ``wclk`` too, since the queue model launches nothing from it and the timer alone would miss it.
 
+Spare cells
+-----------
+
+A functional fix found after the base is routed can be made in metal alone if the cells it needs already stand
+nearby. The flow therefore adds 24 groups of spare cells after global placement (``flow/spares.tcl``, database
+``3_2_spares.odb``), and the detailed placement stage legalizes them with the rest of the logic. The scan chains
+are stitched before this stage, so no spare flop joins a chain. Every spare's name starts with ``spare_``.
+
+Each group holds 32 LVT spares and one tie cell. The mix follows the cells that the synthesized logic uses most,
+and the flop is the netlist's own scan flop:
+
+============ ========= ===== ===============================================================
+Cell         Per group Total Typical use
+============ ========= ===== ===============================================================
+SDFHx1       4         96    a new state bit
+NAND2x1      4         96    gating and decode
+NOR2x1       4         96    gating and decode
+AO21x1       2         48    a term added to an enable
+OA21x2       2         48    a condition added to an enable
+AOI21x1      2         48    inverting forms of the two above
+OAI21x1      2         48
+AO22x1       2         48    two-input mux, with an INVx2 on the select (the kit has no mux cell)
+XOR2x2       1         24    compare and parity
+INVx2        4         96    polarity, mux select
+BUFx2        3         72    a repeater for a longer new net
+TIEHIx1      1         24    a new constant 1
+TIELOx1      1         24    a new constant 0
+============ ========= ===== ===============================================================
+
+The group's own TIELOx1 (``spare_N_tie`` on net ``spare_N_low``) holds every spare input of the group at 0, clock
+pins of the spare flops included, and the outputs are left open. The number of groups is 1.5% of the logic cells
+at global placement divided by the group's size, 0.015 x 52,210 / 32 = 24. The 768 spares and 24 ties are 792 of
+the 53,599 cells placed on trial spares-1, and take 96 um2, which raises the placed utilization from 55.47% to
+55.78%.
+
+The stage finds the logic regions by binning the logic cells' area in 8 um squares over the core. A bin that is
+at least a third full may take a group, at the point nearest its centre where the group's footprint, with a
+micron to spare, stays clear of three keep-outs:
+
+* every macro with its 1 um halo;
+* the hold-buffer strips beside the SRAM pin edges, which are still in the database after global placement;
+* the south band under the east-centre macro pair (table banks 1 and 3), from the pair's west edge to the middle
+  of the east channel and from the core's south edge up to the macros (x 150.8 to 208.8 um, y 1.1 to 39.0 um).
+  The congestion map of run clean-1 (``runs/congestion.png``) peaks there, where the L2, snoop, drain and copy
+  paths meet their port pins.
+
+Groups are then chosen one at a time, each where it most shortens the longest distance from a logic bin to its
+nearest group, and among equal choices where it most shortens the sum of distances over the logic cells. A few
+passes then move each group within its own share of bins by the same rule. Distances are Manhattan.
+
+``scripts/spare_figures.tcl`` measures the result on the placed database:
+
+============================================================= ==========================
+Figure (trial spares-1, ``3_place.odb``)                      Value
+============================================================= ==========================
+groups, spares, tie cells                                     24, 768, 24
+largest distance from a logic cell to a group's centre        41.3 um
+the same, for cells outside the congestion keep-out           37.5 um
+largest distance from a spare to its group's centre           4.2 um
+spares moved by legalization                                  699 of 792, at most 1.62 um
+spares in a hold-buffer strip or the congestion keep-out      0
+setup worst slack at placement, slow corner                   +12.9 ps, as without spares
+============================================================= ==========================
+
+The farthest logic cells lie at the south edge of the keep-out band, which no group may enter.
+
+Later stages leave the spares alone. The gates, the tie cells and the tie nets are dont_touch, which the
+database keeps from stage to stage, so electrical and timing repair and buffer removal pass them by. The flops
+have no dont_touch, because a dont_touch flop stops the tree builder (ODB-0370), but none of their pins is on a
+timing path, their pins sit on the dont_touch tie net, and a clock pin on a tie net is not part of any clock net,
+so the tree builder never reaches them. Detailed placement moves spares only to legalize them, and filler goes
+into the gaps around them. check_setup counts the 96 tied clock pins as unclocked registers, so the flow's
+constraint check (``require_constrained`` in ``flow/setup.tcl``) looks for unclocked registers itself and passes
+only a spare's clock pin that a tie cell holds. ``scripts/check_floorplan.tcl``, ``scripts/check_scan_shift.sh``
+and the integration figures count spare flops apart from the chained scan flops, and the stage reports count
+``spare_cells`` apart from logic, repair and tree cells. The sign-off configuration needs no entry for spares: on
+the trial, the early run (lock, placement, constrained, exceptions, sdc) passed on both ``3_2_spares.odb`` and
+``3_place.odb``, and structure, crossings and equivalence to the synthesized netlist passed on ``3_place.odb``.
+The trial went on through the clock tree stage. The tree took the same 10,612 ``core_clk`` flops as without
+spares, every input of the 96 spare flops stayed on its tie net, all 792 spare and tie cells were still placed
+and outside the keep-outs (the tree stage's legalization moved them at most 3.56 um from where the spare stage
+put them), and the stage ended with +6.4 ps of setup at SS and +3.6 ps of hold at FF on placement estimates.
+Routing, the repair rounds, the ECO revision and a whole sign-off run have not been run with spares yet.
+
+A metal-only change uses them as follows. The fix is synthesized from the changed RTL and mapped by hand onto the
+spare kinds, and the nearest group with enough free spares of each kind is taken. An ECO script on
+``6_final.odb`` clears dont_touch on the spares it uses and on their group's tie net, moves their inputs from the
+tie net to the design's nets, connects their outputs, and sets dont_touch again. A spare flop takes its clock
+from the leaf net of a flop beside it, so that it lands on that flop's gate clone and branch of the tree. Only
+the changed nets are routed again (``global_route -start_incremental``, ``odb::dbWire_destroy`` on each changed
+net, ``global_route -end_incremental``, ``detailed_route``), and no cell is added, removed or moved. The ECO's
+sign-off configuration then keeps ``base_layers`` under ``[frozen]``, compares equivalence with the netlist of the
+changed RTL as ``files.synth``, and lists a reused flop under the clock tree's ``except`` with its reason. A
+reused flop stays off the scan chains unless a chain is rerouted through it in the same metal change.
+
 RTL freeze
 ----------
 

@@ -29,6 +29,7 @@ clean-1   make signoff, clean checkout   +53.3      0.0       +4.4      0       
 eco-trial route-5 at 1176.5 ps, round 1  +33.6      0.0       +4.9      0         0        60293 9115.6
 eco-1     850 MHz rounds on clean-1      +35.9      0.0       +5.1      0         0        60302 9116.1
 release   both revisions, --release      +35.9      0.0       +4.4      0         0        60302 9116.1
+spares-1  clock tree, with spare cells   +6.4       0.0       +3.6      n/a       n/a      58167 8947.3
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -303,3 +304,52 @@ release
 ``make signoff SIGNOFF_FLAGS=--release`` on ``1757a97`` (tag ``v1.0``): both configurations ``SIGNOFF PASS`` and 7
 of 7 own checks, figures equal to clean-1 and eco-1. See runs/release.rst. The WNS column gives the eco
 revision's setup and the base's hold.
+
+spares-1
+--------
+
+The first run with the spare cell stage (``flow/spares.tcl``), from the global placement of the main build at
+``66b3cb8``, stage by stage on four threads. The stage put 24 groups of 32 spares and a tie cell each on the
+logic bins (``build/pmu/reports/3_2_spares.rpt``):
+
+.. code-block:: text
+
+   Congestion keep-out: x 150.8 to 208.8 um, y 1.1 to 39.0 um
+   Spares: 52210 logic cells, 24 groups of 32, 252 candidate bins
+
+The first detailed placement stopped at the flow's own constraint check:
+
+.. code-block:: text
+
+   Warning: There are 96 unclocked register/latch pins.
+     spare_0_sdfhx1_0/CLK
+   FLOW STOP: check_setup found unconstrained or unclocked timing objects
+
+The spare flops' clock pins are on their group's tie net, so check_setup counts them as unclocked. The sign-off
+command's early run on ``3_2_spares.odb`` passed ``constrained`` with them, so the flops stay in the mix, and
+``require_constrained`` now looks for unclocked registers itself and passes only a spare's clock pin that a tie
+cell holds. A test session showed that it still stops on a spare flop whose clock pin is taken off its tie.
+The second detailed placement passed, with the same repair as without spares:
+
+============================== ====================== ======================
+Figure (3_place, SS, ideal)    main build, no spares  spares-1
+============================== ====================== ======================
+placed cells                   52,807                 53,599 (792 spare)
+logic and scan, repair cells   48,558, 3,884          48,558, 3,884
+cell area                      8,276.4 um2            8,372.6 um2
+utilization                    55.47%                 55.78%
+setup worst slack              +12.9 ps               +12.9 ps
+hold worst slack               +11.7 ps               +11.7 ps
+============================== ====================== ======================
+
+``scripts/spare_figures.tcl`` on ``3_place.odb``: largest distance from a logic cell to a group 41.3 um (a cell
+at the south edge of the congestion keep-out), 37.5 um outside it; 699 of the 792 cells moved by legalization, at
+most 1.62 um; none in a hold-buffer strip or the keep-out; 696 dont_touch (all but the flops). The early run on
+``3_place.odb`` passed lock, placement, constrained, exceptions and sdc, and structure, crossings and equivalence
+passed on it too. ``scripts/check_floorplan.tcl`` passed 17 of 17, with the 96 spare flops counted apart.
+
+The clock tree stage ran without ODB-0370 and kept every spare. It took the same 10,612 ``core_clk`` flops,
+every spare flop pin stayed on its tie net, and the spares moved at most 3.56 um from the spare stage's place.
+Setup +6.4 ps at SS, hold +3.6 ps at FF, 1,282 hold buffers, 2,518 clock buffers and 639 gate clones, on
+placement estimates. There is no run of the tree stage without spares at this commit to compare with.
+Routing, the repair rounds, the ECO revision and the whole sign-off were not run with spares.
