@@ -505,11 +505,13 @@ only a spare's clock pin that a tie cell holds. ``scripts/check_floorplan.tcl``,
 and the integration figures count spare flops apart from the chained scan flops, and the stage reports count
 ``spare_cells`` apart from logic, repair and tree cells. The sign-off configuration needs no entry for spares: on
 the trial, the early run (lock, placement, constrained, exceptions, sdc) passed on both ``3_2_spares.odb`` and
-``3_place.odb``, and structure, crossings and equivalence to the synthesized netlist passed on ``3_place.odb``.
+``3_place.odb``, and structure, crossings, equivalence to the synthesized netlist and the match with the RTL
+passed on ``3_place.odb``.
 The trial went on through the clock tree stage. The tree took the same 10,612 ``core_clk`` flops as without
 spares, every input of the 96 spare flops stayed on its tie net, all 792 spare and tie cells were still placed
 and outside the keep-outs (the tree stage's legalization moved them at most 3.56 um from where the spare stage
 put them), and the stage ended with +6.4 ps of setup at SS and +3.6 ps of hold at FF on placement estimates.
+The scan shift check on the tree stage's netlist and ``scripts/check_final.tcl`` on its database passed.
 Routing, the repair rounds, the ECO revision and a whole sign-off run have not been run with spares yet.
 
 A metal-only change uses them as follows. The fix is synthesized from the changed RTL and mapped by hand onto the

@@ -351,5 +351,9 @@ passed on it too. ``scripts/check_floorplan.tcl`` passed 17 of 17, with the 96 s
 The clock tree stage ran without ODB-0370 and kept every spare. It took the same 10,612 ``core_clk`` flops,
 every spare flop pin stayed on its tie net, and the spares moved at most 3.56 um from the spare stage's place.
 Setup +6.4 ps at SS, hold +3.6 ps at FF, 1,282 hold buffers, 2,518 clock buffers and 639 gate clones, on
-placement estimates. There is no run of the tree stage without spares at this commit to compare with.
+placement estimates. There is no run of the tree stage without spares at this commit to compare with. On the
+tree stage's netlist, ``scripts/check_scan_shift.sh`` passed 12 of 12 (10,690 scan flops on the nine chains,
+96 spare flops apart), and ``scripts/check_final.tcl`` on its database, with estimated parasitics, passed 4 of 4
+(10,707 register clock pins measured, the spare flops not among them). The sign-off's rtl check on
+``3_place.odb`` passed 7 of 7, with 37 of 33,447 compare points resting on random cycles.
 Routing, the repair rounds, the ECO revision and the whole sign-off were not run with spares.
