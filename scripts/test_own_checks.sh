@@ -63,8 +63,10 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
 set wanted [expr {int(0.40 * [llength $cells]) + 1}]
+# Spare cells are dont_touch, and odb refuses to swap their masters.
 foreach inst $cells {
     if {$slvt >= $wanted} break
+    if {[$inst isDoNotTouch]} continue
     set name [[$inst getMaster] getName]
     if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin_name]} continue
     set twin [$db findMaster $twin_name]
