@@ -496,23 +496,26 @@ The farthest logic cells lie at the south edge of the keep-out band, which no gr
 
 Later stages leave the spares alone. The gates, the tie cells and the tie nets are dont_touch, which the
 database keeps from stage to stage, so electrical and timing repair and buffer removal pass them by. The flops
-have no dont_touch, because a dont_touch flop stops the tree builder (ODB-0370), but none of their pins is on a
-timing path, their pins sit on the dont_touch tie net, and a clock pin on a tie net is not part of any clock net,
-so the tree builder never reaches them. Detailed placement moves spares only to legalize them, and filler goes
-into the gaps around them. check_setup counts the 96 tied clock pins as unclocked registers, so the flow's
-constraint check (``require_constrained`` in ``flow/setup.tcl``) looks for unclocked registers itself and passes
-only a spare's clock pin that a tie cell holds. ``scripts/check_floorplan.tcl``, ``scripts/check_scan_shift.sh``
-and the integration figures count spare flops apart from the chained scan flops, and the stage reports count
-``spare_cells`` apart from logic, repair and tree cells. The sign-off configuration needs no entry for spares: on
+have no dont_touch, because a dont_touch flop stops the tree builder (ODB-0370). None of their pins is on a timing
+path, all of them sit on the dont_touch tie net, and a clock pin on a tie net belongs to no clock net, so the
+tree builder never reaches them. Detailed placement moves spares only to legalize them, and filler placement
+takes only free sites.
+
+check_setup counts the 96 tied clock pins as unclocked registers, so the flow's constraint check
+(``require_constrained`` in ``flow/setup.tcl``) looks for unclocked registers itself and passes only a spare's
+clock pin that a tie cell holds. ``scripts/check_floorplan.tcl``, ``scripts/check_scan_shift.sh`` and the
+integration figures count spare flops apart from the chained scan flops, and the stage reports count
+``spare_cells`` apart from logic, repair and tree cells. The sign-off configuration needs no entry for spares. On
 the trial, the early run (lock, placement, constrained, exceptions, sdc) passed on both ``3_2_spares.odb`` and
 ``3_place.odb``, and structure, crossings, equivalence to the synthesized netlist and the match with the RTL
 passed on ``3_place.odb``.
+
 The trial went on through the clock tree stage. The tree took the same 10,612 ``core_clk`` flops as without
-spares, every input of the 96 spare flops stayed on its tie net, all 792 spare and tie cells were still placed
-and outside the keep-outs (the tree stage's legalization moved them at most 3.56 um from where the spare stage
-put them), and the stage ended with +6.4 ps of setup at SS and +3.6 ps of hold at FF on placement estimates.
-The scan shift check on the tree stage's netlist and ``scripts/check_final.tcl`` on its database passed.
-Routing, the repair rounds, the ECO revision and a whole sign-off run have not been run with spares yet.
+spares, every input of the 96 spare flops stayed on its tie net, and all 792 spare and tie cells were still placed
+and outside the keep-outs. The tree stage's legalization moved them at most 3.56 um from where the spare stage
+put them, and the stage ended with +6.4 ps of setup at SS and +3.6 ps of hold at FF on placement estimates. The
+scan shift check on the tree stage's netlist and ``scripts/check_final.tcl`` on its database passed. Routing,
+the repair rounds, the ECO revision and a whole sign-off run have not been run with spares yet.
 
 A metal-only change uses them as follows. The fix is synthesized from the changed RTL and mapped by hand onto the
 spare kinds, and the nearest group with enough free spares of each kind is taken. An ECO script on
@@ -524,6 +527,10 @@ net, ``global_route -end_incremental``, ``detailed_route``), and no cell is adde
 sign-off configuration then keeps ``base_layers`` under ``[frozen]``, compares equivalence with the netlist of the
 changed RTL as ``files.synth``, and lists a reused flop under the clock tree's ``except`` with its reason. A
 reused flop stays off the scan chains unless a chain is rerouted through it in the same metal change.
+
+For example, a counter clear that must also wait for a new condition held in a register takes one spare flop
+for the condition, one AO21 or OA21 to merge it into the clear's enable and, if the sense is wrong, one INVx2,
+all from the group nearest the counter. A new constant 0 can come from the group's own tie net.
 
 RTL freeze
 ----------
