@@ -356,4 +356,9 @@ tree stage's netlist, ``scripts/check_scan_shift.sh`` passed 12 of 12 (10,690 sc
 96 spare flops apart), and ``scripts/check_final.tcl`` on its database, with estimated parasitics, passed 4 of 4
 (10,707 register clock pins measured, the spare flops not among them). The sign-off's rtl check on
 ``3_place.odb`` passed 7 of 7, with 37 of 33,447 compare points resting on random cycles.
+Global routing with its repair then ended with no overflow after two extra iterations, 618 mm of guides, setup
++16.0 ps and hold +4.3 ps on global-route parasitics, and every spare still placed, dont_touch as before and
+outside the keep-outs. Its congestion map (``make pictures`` target ``5_1_congestion.png``) has the same peak
+under the east-centre macro pair as clean-1's, no routing cell over 1.0, and its worst cells (ratio 1.00) on M4
+along the south pin edge.
 Routing, the repair rounds, the ECO revision and the whole sign-off were not run with spares.
