@@ -514,8 +514,9 @@ The trial went on through the clock tree stage. The tree took the same 10,612 ``
 spares, every input of the 96 spare flops stayed on its tie net, and all 792 spare and tie cells were still placed
 and outside the keep-outs. The tree stage's legalization moved them at most 3.56 um from where the spare stage
 put them, and the stage ended with +6.4 ps of setup at SS and +3.6 ps of hold at FF on placement estimates. The
-scan shift check on the tree stage's netlist and ``scripts/check_final.tcl`` on its database passed. Routing,
-the repair rounds, the ECO revision and a whole sign-off run have not been run with spares yet.
+scan shift check on the tree stage's netlist and ``scripts/check_final.tcl`` on its database passed. Global
+routing ended with no overflow, detailed routing with no violation, and filler placement left every spare in
+place. The repair rounds, the ECO revision and a whole sign-off run have not been run with spares yet.
 
 A metal-only change uses them as follows. The fix is synthesized from the changed RTL and mapped by hand onto the
 spare kinds, and the nearest group with enough free spares of each kind is taken. An ECO script on

@@ -29,7 +29,7 @@ clean-1   make signoff, clean checkout   +53.3      0.0       +4.4      0       
 eco-trial route-5 at 1176.5 ps, round 1  +33.6      0.0       +4.9      0         0        60293 9115.6
 eco-1     850 MHz rounds on clean-1      +35.9      0.0       +5.1      0         0        60302 9116.1
 release   both revisions, --release      +35.9      0.0       +4.4      0         0        60302 9116.1
-spares-1  clock tree, with spare cells   +6.4       0.0       +3.6      n/a       n/a      58167 8947.3
+spares-1  routed and filled, spares      +16.0      0.0       +4.3      0         0        58222 8951.4
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -361,4 +361,7 @@ Global routing with its repair then ended with no overflow after two extra itera
 outside the keep-outs. Its congestion map (``make pictures`` target ``5_1_congestion.png``) has the same peak
 under the east-centre macro pair as clean-1's, no routing cell over 1.0, and its worst cells (ratio 1.00) on M4
 along the south pin edge.
-Routing, the repair rounds, the ECO revision and the whole sign-off were not run with spares.
+Detailed routing (four threads, 28 minutes) ended with 0 violations and 843,641 vias, and filler placement
+filled around the spares. On ``5_3_fill.odb`` all 792 spare and tie cells were still placed, 696 of them
+dont_touch, and none lay in a hold-buffer strip or the congestion keep-out. The repair rounds, the finish stage,
+the ECO revision and the whole sign-off were not run with spares.
