@@ -128,16 +128,205 @@ foreach gate $sram_gates {
 }
 puts "Lifted [llength $macro_clocks] macro clock pins"
 
-# Tree
-# Only the two roots are built. The gated nets are left to their gates, and
-# the gates themselves are sinks of the root tree. Clusters are kept small
-# because leaf nets are routed on the signal layers (the router gives the
-# clock layers only to nets that drive no register).
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc place_at {inst x y} {
+    global dbu
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc clock_buffer {name master x y input_net} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster [cell_name $master]] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    place_at $inst $x $y
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+# Leaf buffers
+# Flops without a gate are driven by a BUFx4f for each group of up to 12
+# neighbours, split as the gate clones are. Every flop then hangs one leaf
+# driver below the tree, and the builder sees only one kind of sink. Given
+# gates and flops on one net, it builds a separate register tree and puts a
+# delay buffer on top of the other one.
+set leaf_buffers 0
+foreach clock {core_clk ring_clk} {
+    set clock_net [$block findNet $clock]
+    $clock_net setSigType CLOCK
+    set flops {}
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] findITerm GCLK] eq "NULL"} { lappend flops $iterm }
+    }
+    foreach group [split_sinks $flops] {
+        incr leaf_buffers
+        set centre [centre_of $group]
+        foreach iterm $group { $iterm disconnect }
+        set net [clock_buffer clock_leaf_$leaf_buffers BUFx4f [expr {[lindex $centre 0] / double($dbu)}] \
+            [expr {[lindex $centre 1] / double($dbu)}] $clock_net]
+        foreach iterm $group { $iterm connect $net }
+    }
+}
+puts "Leaf buffers added: $leaf_buffers"
+
+# Band and channels
+# The lower row of macros stands on the south band. Columns closer than
+# 5 um are one column, and each gap wider than 20 um between columns is a
+# logic channel.
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set band_top $core_top
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set band_top [expr {min($band_top, [[$inst getBBox] yMin] / double($dbu))}]
+    }
+}
+set columns {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] / double($dbu) - $band_top < 1.0} {
+        lappend columns [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+}
+set columns [lsort -real -index 0 $columns]
+set ribs {}
+set column_right [lindex $columns 0 1]
+foreach column [lrange $columns 1 end] {
+    lassign $column left right
+    if {$left - $column_right > 20.0} { lappend ribs [expr {($left + $column_right) / 2.0}] }
+    set column_right [expr {max($column_right, $right)}]
+}
+set spine_y [expr {($core_bottom + $band_top) / 2.0}]
+set channel_middle [expr {($band_top + $core_top) / 2.0}]
+puts [format "Band top %.2f um, spine at y %.2f um, ribs at x %s um" $band_top $spine_y \
+    [join [lmap x $ribs {format %.2f $x}] {, }]]
+
+# Regions and taps
+# Each rib serves three regions: its part of the band (up to halfway to the
+# next rib) and the lower and upper halves of its channel. A region's leaf
+# drivers are halved along their longer side until no group holds more than
+# 64, and each group gets a tap at its centre.
+set sinks_per_tap 64
+
+proc halve {iterms size} {
+    if {[llength $iterms] <= $size} { return [list $iterms] }
+    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+    set ordered [lmap pair $ordered {lindex $pair 0}]
+    set half [expr {[llength $ordered] / 2}]
+    return [concat [halve [lrange $ordered 0 [expr {$half - 1}]] $size] [halve [lrange $ordered $half end] $size]]
+}
+
+set core_net [$block findNet core_clk]
+set regions {}
+foreach iterm [$core_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set rib 0
+    foreach rib_x $ribs {
+        if {abs($x - $rib_x) < abs($x - [lindex $ribs $rib])} { set rib [lsearch $ribs $rib_x] }
+    }
+    set part [expr {$y < $band_top ? "band" : ($y < $channel_middle ? "lower" : "upper")}]
+    dict lappend regions [list $rib $part] $iterm
+}
+
+# Feed and spine
+# The root buffer stands at the core_clk pin on the east edge, and BUFx16f
+# repeaters at most 60 um apart carry the clock along the south edge and up
+# to the middle rib's foot on the spine. That node drives one BUFx16f at the
+# foot of each rib.
+set root_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_x [expr {min([$root_pin xMin] / double($dbu), $core_right - 2.0)}]
+set root_y [expr {([$root_pin yMin] + [$root_pin yMax]) / 2.0 / $dbu}]
+set middle 0
+foreach rib_x $ribs {
+    if {abs($rib_x - ($core_left + $core_right) / 2.0) < abs([lindex $ribs $middle] - ($core_left + $core_right) / 2.0)} {
+        set middle [lsearch $ribs $rib_x]
+    }
+}
+set centre_x [lindex $ribs $middle]
+set trunk_nets {}
+set trunk_buffers 0
+
+set net [clock_buffer clock_trunk_root BUFx16f $root_x $root_y $core_net]
+lappend trunk_nets $net
+set run_x [expr {$root_x - $centre_x}]
+set run_y [expr {$spine_y - $root_y}]
+set feed_length [expr {abs($run_x) + abs($run_y)}]
+set feed_stages [expr {int(ceil($feed_length / 60.0))}]
+for {set stage 1} {$stage < $feed_stages} {incr stage} {
+    set along [expr {$feed_length * $stage / $feed_stages}]
+    if {$along <= abs($run_x)} {
+        set x [expr {$root_x - $along * ($run_x >= 0 ? 1 : -1)}]
+        set y $root_y
+    } else {
+        set x $centre_x
+        set y [expr {$root_y + ($along - abs($run_x)) * ($run_y >= 0 ? 1 : -1)}]
+    }
+    set net [clock_buffer clock_trunk_feed_$stage BUFx16f $x $y $net]
+    lappend trunk_nets $net
+}
+set spine_net [clock_buffer clock_trunk_spine BUFx16f $centre_x $spine_y $net]
+lappend trunk_nets $spine_net
+
+# Ribs and taps
+# The rib buffers stand on the spine, the middle one beside the spine node.
+# Each drives a BUFx12f tap at the centre of every leaf group of its regions.
+set tap_nets {}
+set tap_regions {}
+foreach rib_x $ribs {
+    set rib [lsearch $ribs $rib_x]
+    set offset [expr {$rib == $middle ? 2.0 : 0.0}]
+    set rib_net [clock_buffer clock_trunk_rib_$rib BUFx16f [expr {$rib_x + $offset}] $spine_y $spine_net]
+    lappend trunk_nets $rib_net
+    foreach part {band lower upper} {
+        if {![dict exists $regions [list $rib $part]]} continue
+        set index 0
+        foreach group [halve [dict get $regions [list $rib $part]] $sinks_per_tap] {
+            set centre [centre_of $group]
+            set name clock_trunk_tap_${rib}_${part}_$index
+            foreach iterm $group { $iterm disconnect }
+            set tap_net [clock_buffer $name BUFx12f [expr {[lindex $centre 0] / double($dbu)}] \
+                [expr {[lindex $centre 1] / double($dbu)}] $rib_net]
+            foreach iterm $group { $iterm connect $tap_net }
+            lappend tap_nets [$tap_net getName]
+            dict set tap_regions [$tap_net getName] [list $rib $part [llength $group]]
+            incr index
+        }
+    }
+}
+puts "Trunk: $feed_stages feed stages, [llength $ribs] ribs, [llength $tap_nets] taps"
+foreach tap $tap_nets {
+    puts "  $tap: [lindex [dict get $tap_regions $tap] 2] leaf drivers"
+}
+
+# Local trees
+# The builder makes one tree below each tap and one for ring_clk, whose
+# sinks are gates and leaf buffers only. No clock net repair: the feed is
+# already buffered, and the repair's repeaters were unsized data buffers.
 set buffers [list [cell_name BUFx4f] [cell_name BUFx6f] [cell_name BUFx12f]]
-set start_cells [llength [$block getInsts]]
 clock_tree_synthesis \
-    -clk_nets {core_clk ring_clk} \
-    -root_buf [cell_name BUFx16f] \
+    -clk_nets [concat $tap_nets ring_clk] \
+    -root_buf [cell_name BUFx12f] \
     -buf_list $buffers \
     -sink_clustering_enable \
     -sink_clustering_size 16 \
@@ -145,8 +334,8 @@ clock_tree_synthesis \
     -macro_clustering_size 8 \
     -macro_clustering_max_diameter 20 \
     -distance_between_buffers 40 \
-    -apply_ndr none \
-    -repair_clock_nets
+    -dont_use_dummy_load \
+    -apply_ndr none
 
 # Macro clock pins back on their gates
 foreach pair $macro_clocks {
@@ -154,17 +343,34 @@ foreach pair $macro_clocks {
     $iterm connect $net
 }
 
-set tree_cells [expr {[llength [$block getInsts]] - $start_cells}]
+# Clock network held from data repair
+# Every buffer on a clock net and every net into a buffer or gate is
+# marked do-not-touch, so that repair_design and repair_timing can neither
+# buffer nor size them. The leaf nets below the gates and leaf buffers stay
+# free for the slew repair after routing. global_connect skips held
+# instances, so their supply pins are joined first.
+global_connect
+set held_nets 0
+foreach inst [$block getInsts] {
+    set input [clock_input $inst]
+    if {$input eq ""} continue
+    set master [[$inst getMaster] getName]
+    if {![is_buffer_cell $master] && [$inst findITerm GCLK] eq "NULL"} continue
+    if {[is_buffer_cell $master]} { $inst setDoNotTouch 1 }
+    if {![[$input getNet] isDoNotTouch]} {
+        [$input getNet] setDoNotTouch 1
+        incr held_nets
+    }
+}
+puts "Clock nets held from repair: $held_nets"
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 estimate_parasitics -placement
 
-# Clock wire and enable nets
-# The platform's repair splits clock wires at 114 um, which with the measured
-# clock wire takes over 60 ps. The enables now drive the gate clones too.
-repair_clock_nets -max_wire_length 40
+# Enable nets
+# The enables now drive the gate clones too.
 repair_design
 detailed_placement
 estimate_parasitics -placement
@@ -234,135 +440,6 @@ proc macro_clock_pins {} {
 set macro_early 75.0
 set macro_late 25.0
 
-# Leaf balancing
-# The builder leaves gates and leaf buffers up to 150 ps apart, because some
-# hang straight off a trunk buffer and others sit behind long leaf wires.
-# Every instance that drives only flop or macro clock pins and whose sinks
-# arrive early gets buffers in front, about one for each 20 ps, until it is within
-# 15 ps of a fixed target, the 90th percentile of the drivers. SRAM gates aim
-# 25 ps before it, the middle of their window. Late drivers are left alone:
-# hung one level higher, they loaded the upper net and shifted every other
-# branch on it.
-proc leaf_drivers {} {
-    set drivers {}
-    set seen {}
-    foreach pin [concat [all_registers -rise_clock [get_clocks core_clk] -clock_pins] [macro_clock_pins]] {
-        set name [get_full_name $pin]
-        if {[dict exists $seen $name]} continue
-        dict set seen $name 1
-        set iterm [sta::sta_to_db_pin $pin]
-        set driver ""
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} { set driver [$other getInst] }
-        }
-        if {$driver ne ""} { dict lappend drivers $driver $pin }
-    }
-
-    return $drivers
-}
-
-# A buffer that also drives other tree buffers must not be delayed in front,
-# because that would delay its whole subtree. Its own sinks are moved to a
-# new buffer instead, which the next round can delay.
-proc drives_only {driver pins} {
-    set loads 0
-    foreach output [$driver getITerms] {
-        if {![$output isOutputSignal]} continue
-        foreach iterm [[$output getNet] getITerms] {
-            if {[$iterm isInputSignal]} { incr loads }
-        }
-    }
-    return [expr {$loads == [llength $pins]}]
-}
-
-proc clock_input {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc leaf_offsets {} {
-    global macro_names
-    sta::worst_slack_cmd max
-    set offsets {}
-    dict for {driver pins} [leaf_drivers] {
-        dict set ::leaf_pins $driver $pins
-        set times {}
-        set macro_sinks 0
-        foreach pin $pins {
-            set arrivals [clock_arrivals $pin]
-            if {[dict exists $arrivals slow]} { lappend times [dict get $arrivals slow] }
-            if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_names} { incr macro_sinks }
-        }
-        if {[llength $times]} {
-            dict set offsets $driver [expr {[tcl::mathop::+ {*}$times] / [llength $times] + ($macro_sinks ? 25.0 : 0.0)}]
-        }
-    }
-    return $offsets
-}
-
-set balance_master [[ord::get_db] findMaster [cell_name BUFx2]]
-set split_master [[ord::get_db] findMaster [cell_name BUFx4f]]
-set leaf_pins {}
-set leaf_buffers 0
-set means [lsort -real [dict values [leaf_offsets]]]
-set target [lindex $means [expr {int(0.9 * [llength $means])}]]
-for {set round 0} {$round < 5} {incr round} {
-    set delayed 0
-    dict for {driver mean} [leaf_offsets] {
-        if {$mean > $target - 15.0} continue
-        set pins [dict get $leaf_pins $driver]
-        if {![drives_only $driver $pins]} {
-            incr leaf_buffers
-            set buffer [odb::dbInst_create $block $split_master "clock_balance_$leaf_buffers"]
-            set net [odb::dbNet_create $block "clock_balance_net_$leaf_buffers"]
-            $net setSigType CLOCK
-            set sinks [lmap pin $pins {sta::sta_to_db_pin $pin}]
-            $buffer setLocation {*}[centre_of $sinks]
-            $buffer setPlacementStatus PLACED
-            set driver_net [[lindex $sinks 0] getNet]
-            foreach iterm $sinks {
-                $iterm disconnect
-                $iterm connect $net
-            }
-            foreach iterm [$buffer getITerms] {
-                if {[$iterm isInputSignal]} { $iterm connect $driver_net }
-                if {[$iterm isOutputSignal]} { $iterm connect $net }
-            }
-            incr delayed
-            continue
-        }
-        set input [clock_input $driver]
-        if {$input eq ""} continue
-        set stages [expr {max(1, int(round(($target - $mean) / 20.0)))}]
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            set input_net [$input getNet]
-            incr leaf_buffers
-            set buffer [odb::dbInst_create $block $balance_master "clock_balance_$leaf_buffers"]
-            set net [odb::dbNet_create $block "clock_balance_net_$leaf_buffers"]
-            $net setSigType CLOCK
-            $buffer setLocation {*}[$driver getLocation]
-            $buffer setPlacementStatus PLACED
-            $input disconnect
-            $input connect $net
-            foreach iterm [$buffer getITerms] {
-                if {[$iterm isInputSignal]} { $iterm connect $input_net }
-                if {[$iterm isOutputSignal]} { $iterm connect $net }
-            }
-        }
-        incr delayed
-    }
-    puts "Leaf balancing round $round: target [format %.1f $target] ps, $delayed drivers delayed"
-    if {!$delayed} break
-    estimate_parasitics -placement
-}
-
-detailed_placement
-estimate_parasitics -placement
-
 # Setup and hold repair
 # The placement estimate read 18 ps better than extraction on run route-3,
 # so setup is repaired with 30 ps to spare. Hold is repaired at both corners
@@ -374,27 +451,15 @@ repair_timing -hold -hold_margin 5
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 
 # Trunk rule
-# Nets that drive only tree buffers, balance chains aside, are the ones the
-# router keeps on the clock layers. They get double width and spacing once repair is done,
-# because repair after the tree can stop on a net with a rule (ODB-0445).
-create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
-set trunk_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [string match clock_balance* [$net getName]]} continue
-    set trunk 1
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        incr loads
-        set load [$iterm getInst]
-        if {![is_buffer_cell [[$load getMaster] getName]] || [string match clock_balance* [$load getName]]} { set trunk 0 }
-    }
-    if {$trunk && $loads} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        incr trunk_nets
-    }
+# Feed, spine and rib nets get double spacing at default width, which
+# detailed routing keeps. Double width made non-rectangular bends on M4 and
+# M5 (896 markers in run route-5). The rule goes on after repair, because
+# repair can stop on a net with a rule (ODB-0445).
+create_ndr -name clock_trunk -spacing {M2:M7 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "Trunk rule on $trunk_nets nets"
+puts "Trunk rule on [llength $trunk_nets] nets"
 
 # Legal placement
 detailed_placement
@@ -460,8 +525,24 @@ proc clock_gate_of {iterm} {
     }
 }
 
+# Tap above a clock pin, through buffers and gates
+proc tap_of {iterm} {
+    while 1 {
+        set net [$iterm getNet]
+        if {[dict exists $::tap_regions [$net getName]]} { return [$net getName] }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set iterm [clock_input $driver]
+        if {$iterm eq ""} { return "" }
+    }
+}
+
 set groups {}
 set gate_sinks {}
+set tap_times {}
 set slew_worst 0.0
 set slew_pin ""
 set slew_over 0
@@ -474,6 +555,7 @@ foreach clock {core_clk ring_clk} {
         set kind [expr {[dict exists $port_registers $name] ? "port registers" : "other flops"}]
         set arrivals [clock_arrivals $pin $clock]
         set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
+        set tap [expr {$clock eq "core_clk" ? [tap_of [sta::sta_to_db_pin $pin]] : ""}]
         foreach corner $corners {
             if {![dict exists $arrivals $corner]} continue
             set time [dict get $arrivals $corner]
@@ -483,6 +565,7 @@ foreach clock {core_clk ring_clk} {
                 dict lappend groups [list $clock $corner "gated flops"] $time
                 dict lappend gate_sinks [list [$gate getName] $corner] $time
             }
+            if {$tap ne ""} { dict lappend tap_times [list $tap $corner] $time }
         }
         set slew [get_property $pin slew_max]
         if {$slew > $slew_limit} { incr slew_over }
@@ -603,17 +686,67 @@ foreach {label scene side} {
     puts $handle [format "%-44s %10.1f" $label [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]
 }
 puts $handle [format "%-44s %10.1f" "setup TNS, slow (ps)" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]]
-set clock_buffers 0
+
+# Taps: trunk arrival at the tap input and the flops below each tap
+puts $handle ""
+puts $handle "Taps: arrival at the tap buffer input and at the flops below it, ps"
+puts $handle [format "  %-34s %-6s %6s %6s %8s %8s %8s %8s %8s" tap region drivers flops trunk_slow flops_slow spread trunk_fast flops_fast]
+set tap_means {}
+foreach tap $tap_nets {
+    lassign [dict get $tap_regions $tap] rib part drivers
+    set trunk [clock_arrivals [get_pins [string range $tap 0 end-4]/A]]
+    set line [list $tap "$rib $part" $drivers]
+    if {![dict exists $tap_times [list $tap slow]]} continue
+    lassign [summary [dict get $tap_times [list $tap slow]]] count slow_mean low high
+    lassign [summary [dict get $tap_times [list $tap fast]]] - fast_mean
+    dict lappend tap_means slow $slow_mean
+    dict lappend tap_means fast $fast_mean
+    puts $handle [format "  %-34s %-6s %6d %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $tap "$rib $part" $drivers $count \
+        [dict get $trunk slow] $slow_mean [expr {$high - $low}] [dict get $trunk fast] $fast_mean]
+}
+foreach corner $corners {
+    lassign [summary [dict get $tap_means $corner]] count mean low high
+    puts $handle [format "  tap means at %-6s %7.1f to %7.1f, a spread of %.1f" $corner $low $high [expr {$high - $low}]]
+}
+
+# Clock cells by kind
+# Every buffer whose input is a clock net, by the name its maker gives it.
+set kinds {}
+set off_family 0
 foreach inst [$block getInsts] {
     set input [clock_input $inst]
-    if {$input ne "" && [is_buffer_cell [[$inst getMaster] getName]]} { incr clock_buffers }
+    set master [[$inst getMaster] getName]
+    if {$input eq "" || ![is_buffer_cell $master]} continue
+    set name [$inst getName]
+    switch -regexp -- $name {
+        {^clock_trunk_tap} { dict incr kinds "tap buffers" }
+        {^clock_trunk_} { dict incr kinds "feed, spine and rib buffers" }
+        {^clock_leaf_} { dict incr kinds "leaf buffers" }
+        {^clkbuf_} { dict incr kinds "local tree buffers (builder)" }
+        default { dict incr kinds "other clock buffers ([regsub {\d+_?$} $name {}])" }
+    }
+    if {![regexp {^BUFx(4|6|12|16)f_ASAP7_75t_L$} $master]} { incr off_family }
 }
-puts $handle [format "%-44s %10d" "clock buffers, builder's" $tree_cells]
+set clock_buffers [tcl::mathop::+ 0 {*}[dict values $kinds]]
+puts $handle ""
+foreach kind [lsort [dict keys $kinds]] {
+    puts $handle [format "%-44s %10d" "clock buffers: $kind" [dict get $kinds $kind]]
+}
 puts $handle [format "%-44s %10d" "clock buffers in the final tree" $clock_buffers]
+puts $handle [format "%-44s %10d" "clock buffers outside LVT BUFx*f" $off_family]
 puts $handle [format "%-44s %10d" "gate clones" $gate_clones]
-puts $handle [format "%-44s %10d" "balance buffers" $leaf_buffers]
 puts $handle [format "%-44s %10d" "hold buffers" $hold_buffers]
-puts $handle [format "%-44s %10d" "trunk nets with the double rule" $trunk_nets]
+puts $handle [format "%-44s %10d" "trunk nets with the spacing rule" [llength $trunk_nets]]
+
+# Clock power at the slow corner, default activity, placement estimates
+report_power -corner slow > $report_dir/4_cts_power.rpt
+set power_handle [open $report_dir/4_cts_power.rpt]
+foreach line [split [read $power_handle] \n] {
+    if {[regexp {^(Clock|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
+        puts $handle [format "%-44s %10.3f" "$group power, slow corner (mW)" [expr {$total * 1e3}]]
+    }
+}
+close $power_handle
 close $handle
 puts [exec cat $report_dir/4_cts_clock.rpt]
 

@@ -6,20 +6,15 @@ open_stage 5_1_grt
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_propagated_clock [all_clocks]
 
-# Clock trunk rule off
-# M4 and M5 take rectangles only, and the trunk's double-width wires made
-# non-rectangular joins at every bend and via: 896 markers were still open
-# after ten passes of run route-5, falling 4% a pass. The trunk keeps the
-# guides that global routing gave it with the rule, and is routed at
-# default width.
+# Clock trunk rule
+# The feed, spine and rib nets keep their double spacing rule. It has the
+# default width, so M4 and M5 see only rectangles. Double width left 896
+# markers on their bends in run route-5.
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr trunk_nets
-    }
+    if {[$net getNonDefaultRule] ne "NULL"} { incr trunk_nets }
 }
-puts "non-default rule taken off $trunk_nets nets"
+puts "nets with a non-default rule: $trunk_nets"
 
 # Routing
 # The first passes are most of the run time; later ones clear the last DRC.

@@ -279,7 +279,7 @@ proc report_placed_design {stage} {
         set name [$inst getName]
         if {[regexp {^hold\d+$} $name]} {
             incr count(hold_buffers)
-        } elseif {[regexp {^(clkbuf_|delaybuf_|clkload\d+$|clock_balance_)} $name]
+        } elseif {[regexp {^(clkbuf_|delaybuf_|clkload\d+$|clock_balance_|clock_trunk_|clock_leaf_)} $name]
                 || ([regexp {_clone\d+$} $name] && [string match ICG* [$master getName]])} {
             incr count(tree_cells)
         } elseif {[regexp {^(input|output)\d+$} $name]} {
