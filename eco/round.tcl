@@ -41,7 +41,7 @@ read_constraints $eco_sdc
 foreach pattern $dont_use_patterns {
     set_dont_use [get_lib_cells $pattern]
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 

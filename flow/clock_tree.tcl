@@ -10,7 +10,7 @@ read_constraints $flow_sdc
 foreach pattern $dont_use_patterns {
     set_dont_use [get_lib_cells $pattern]
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -210,8 +210,9 @@ foreach column [lrange $columns 1 end] {
     if {$left - $column_right > 20.0} { lappend ribs [expr {($left + $column_right) / 2.0}] }
     set column_right [expr {max($column_right, $right)}]
 }
-set spine_y [expr {($core_bottom + $band_top) / 2.0}]
+set band_middle [expr {($core_bottom + $band_top) / 2.0}]
 set channel_middle [expr {($band_top + $core_top) / 2.0}]
+set spine_y [expr {($band_middle + $channel_middle) / 2.0}]
 puts [format "Band top %.2f um, spine at y %.2f um, ribs at x %s um" $band_top $spine_y \
     [join [lmap x $ribs {format %.2f $x}] {, }]]
 
@@ -219,7 +220,8 @@ puts [format "Band top %.2f um, spine at y %.2f um, ribs at x %s um" $band_top $
 # Each rib serves three regions: its part of the band (up to halfway to the
 # next rib) and the lower and upper halves of its channel. A region's leaf
 # drivers are halved along their longer side until no group holds more than
-# 64, and each group gets a tap at its centre.
+# 64, and each group gets a tap at its centre. The SRAM gates join their
+# nearest tap after the local trees are built.
 set sinks_per_tap 64
 
 proc halve {iterms size} {
@@ -237,7 +239,7 @@ proc halve {iterms size} {
 set core_net [$block findNet core_clk]
 set regions {}
 foreach iterm [$core_net getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isInputSignal] || [$iterm getInst] in $sram_gates} continue
     lassign [[$iterm getInst] getLocation] x y
     set x [expr {$x / double($dbu)}]
     set y [expr {$y / double($dbu)}]
@@ -252,8 +254,9 @@ foreach iterm [$core_net getITerms] {
 # Feed and spine
 # The root buffer stands at the core_clk pin on the east edge, and BUFx16f
 # repeaters at most 60 um apart carry the clock along the south edge and up
-# to the middle rib's foot on the spine. That node drives one BUFx16f at the
-# foot of each rib.
+# the middle channel to the spine node. The spine crosses the macro columns
+# on the upper layers, halfway between the middles of the band and of the
+# channels, and the spine node drives one BUFx16f on each rib.
 set root_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set root_x [expr {min([$root_pin xMin] / double($dbu), $core_right - 2.0)}]
 set root_y [expr {([$root_pin yMin] + [$root_pin yMax]) / 2.0 / $dbu}]
@@ -288,9 +291,12 @@ for {set stage 1} {$stage < $feed_stages} {incr stage} {
 set spine_net [clock_buffer clock_trunk_spine BUFx16f $centre_x $spine_y $net]
 lappend trunk_nets $spine_net
 
-# Ribs and taps
-# The rib buffers stand on the spine, the middle one beside the spine node.
-# Each drives a BUFx12f tap at the centre of every leaf group of its regions.
+# Ribs, nodes and taps
+# Each rib buffer stands on the spine, the middle one beside the spine node,
+# and drives a band node at the middle of the band and a channel node at the
+# middle of the channel, both about 31 um away. The band node drives the taps
+# of the band region, the channel node those of both channel regions, each a
+# BUFx12f at the centre of its leaf group.
 set tap_nets {}
 set tap_regions {}
 foreach rib_x $ribs {
@@ -298,7 +304,11 @@ foreach rib_x $ribs {
     set offset [expr {$rib == $middle ? 2.0 : 0.0}]
     set rib_net [clock_buffer clock_trunk_rib_$rib BUFx16f [expr {$rib_x + $offset}] $spine_y $spine_net]
     lappend trunk_nets $rib_net
+    set band_net [clock_buffer clock_trunk_band_$rib BUFx16f $rib_x $band_middle $rib_net]
+    set channel_net [clock_buffer clock_trunk_channel_$rib BUFx16f $rib_x $channel_middle $rib_net]
+    lappend trunk_nets $band_net $channel_net
     foreach part {band lower upper} {
+        set node_net [expr {$part eq "band" ? $band_net : $channel_net}]
         if {![dict exists $regions [list $rib $part]]} continue
         set index 0
         foreach group [halve [dict get $regions [list $rib $part]] $sinks_per_tap] {
@@ -306,7 +316,7 @@ foreach rib_x $ribs {
             set name clock_trunk_tap_${rib}_${part}_$index
             foreach iterm $group { $iterm disconnect }
             set tap_net [clock_buffer $name BUFx12f [expr {[lindex $centre 0] / double($dbu)}] \
-                [expr {[lindex $centre 1] / double($dbu)}] $rib_net]
+                [expr {[lindex $centre 1] / double($dbu)}] $node_net]
             foreach iterm $group { $iterm connect $tap_net }
             lappend tap_nets [$tap_net getName]
             dict set tap_regions [$tap_net getName] [list $rib $part [llength $group]]
@@ -336,6 +346,40 @@ clock_tree_synthesis \
     -distance_between_buffers 40 \
     -dont_use_dummy_load \
     -apply_ndr none
+
+# SRAM gates on the taps
+# Each SRAM gate stands beside its macro clock pin and hangs on the nearest
+# tap, above the local tree, because a gate driving one macro pin arrives
+# about 20 ps after a gate driving 12 flops, and the window allows 25 ps
+# late and 75 ps early.
+foreach pair $macro_clocks {
+    lassign $pair iterm net
+    set pin [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set gate [$other getInst] }
+    }
+    set gate_width [[$gate getMaster] getWidth]
+    if {[$pin xMin] - [$macro xMin] < [$macro xMax] - [$pin xMax]} {
+        set x [expr {[$macro xMin] - $gate_width - round(1.5 * $dbu)}]
+    } else {
+        set x [expr {[$macro xMax] + round(1.5 * $dbu)}]
+    }
+    $gate setLocation $x [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest ""
+    set best 1e12
+    foreach tap $tap_nets {
+        lassign [[$block findInst [string range $tap 0 end-4]] getLocation] tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - [lindex [$gate getLocation] 1])}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $tap
+        }
+    }
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $nearest]
+}
 
 # Macro clock pins back on their gates
 foreach pair $macro_clocks {
@@ -440,6 +484,58 @@ proc macro_clock_pins {} {
 set macro_early 75.0
 set macro_late 25.0
 
+# Trunk trim
+# The outer ribs hang 83 um of spine wire beyond the middle one, and the
+# nodes drive from two to six taps. Each of these buffers takes the size of
+# the BUFx*f family that brings the mean trunk arrival at its taps nearest
+# to the latest group's, the middle rib first and then the nodes. The
+# estimate is repeated after each swap, because a swap outside the resizer
+# leaves the nets on the swapped buffer without parasitics.
+proc node_of {tap} {
+    lassign [dict get $::tap_regions $tap] rib part
+    return [expr {$part eq "band" ? "clock_trunk_band_$rib" : "clock_trunk_channel_$rib"}]
+}
+
+proc trunk_means {} {
+    global tap_nets middle
+    sta::worst_slack_cmd max
+    set times {}
+    foreach tap $tap_nets {
+        set arrival [dict get [clock_arrivals [get_pins [string range $tap 0 end-4]/A]] slow]
+        dict lappend times [node_of $tap] $arrival
+        dict lappend times [expr {[lindex [dict get $::tap_regions $tap] 0] == $middle ? "middle" : "outer"}] $arrival
+    }
+    return [dict map {key values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+proc trim {name group target} {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setDoNotTouch 0
+    set best_size ""
+    set best_miss 1e9
+    foreach size {BUFx16f BUFx12f BUFx6f BUFx4f} {
+        $inst swapMaster [[ord::get_db] findMaster [cell_name $size]]
+        estimate_parasitics -placement
+        set mean [dict get [trunk_means] [expr {$group eq "" ? $name : $group}]]
+        if {abs($mean - $target) < $best_miss} {
+            set best_miss [expr {abs($mean - $target)}]
+            set best_size $size
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [cell_name $best_size]]
+    $inst setDoNotTouch 1
+    estimate_parasitics -placement
+    puts [format "Trunk trim: %s %s, %.1f ps from the target" $name $best_size $best_miss]
+}
+
+set means [trunk_means]
+trim clock_trunk_rib_$middle middle [dict get $means outer]
+set means [trunk_means]
+set target [tcl::mathfunc::max {*}[dict values [dict filter $means key clock_trunk_*]]]
+dict for {node mean} [dict filter $means key clock_trunk_*] {
+    trim $node "" $target
+}
+
 # Setup and hold repair
 # The placement estimate read 18 ps better than extraction on run route-3,
 # so setup is repaired with 30 ps to spare. Hold is repaired at both corners
@@ -451,7 +547,7 @@ repair_timing -hold -hold_margin 5
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 
 # Trunk rule
-# Feed, spine and rib nets get double spacing at default width, which
+# Feed, spine, rib and node nets get double spacing at default width, which
 # detailed routing keeps. Double width made non-rectangular bends on M4 and
 # M5 (896 markers in run route-5). The rule goes on after repair, because
 # repair can stop on a net with a rule (ODB-0445).
@@ -620,7 +716,7 @@ foreach clock {core_clk ring_clk} {
 }
 
 puts $handle ""
-puts $handle [format "Port registers: largest distance from their own mean, ps (limit %.1f, 5%% of the period)" [expr {0.05 * $period}]]
+puts $handle [format "Port registers: largest distance from their own mean, ps (limit %.1f, 5%% of the period and at most 30 ps)" [expr {min(0.05 * $period, 30.0)}]]
 foreach clock {core_clk ring_clk} {
     foreach corner $corners {
         set key [list $clock $corner "port registers"]
@@ -720,7 +816,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     switch -regexp -- $name {
         {^clock_trunk_tap} { dict incr kinds "tap buffers" }
-        {^clock_trunk_} { dict incr kinds "feed, spine and rib buffers" }
+        {^clock_trunk_} { dict incr kinds "feed, spine, rib and node buffers" }
         {^clock_leaf_} { dict incr kinds "leaf buffers" }
         {^clkbuf_} { dict incr kinds "local tree buffers (builder)" }
         default { dict incr kinds "other clock buffers ([regsub {\d+_?$} $name {}])" }

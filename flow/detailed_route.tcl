@@ -3,7 +3,7 @@ source flow/setup.tcl
 set_thread_count $threads
 open_stage 5_1_grt
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_propagated_clock [all_clocks]
 
 # Clock trunk rule

@@ -13,12 +13,14 @@ foreach pattern $dont_use_patterns {
 }
 
 # Layers
-# Signals on M2 to M7, clocks on M4 to M7; M1 carries cell pins only. Left to
-# itself the router keeps long nets on M2 and M3, which carry twice the
-# resistance of M6 and M7, and leaves M7 almost empty (0.15% in run route-4).
+# Signals on M2 to M7, and clock nets that drive no register on M6 and M7,
+# where the trunk ran on M4 and M5 when all four were allowed. M1 carries
+# cell pins only. Left to itself the router keeps long nets on M2 and M3,
+# which carry twice the resistance of M6 and M7, and leaves M7 almost empty
+# (0.15% in run route-4).
 # Resistance-aware layer assignment moves long nets up: M7 took 4.1% and M6
 # 17.3% (from 12.8%), and the worst hold estimate rose from -68.9 to -50.3 ps.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 set block [ord::get_db_block]

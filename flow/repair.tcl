@@ -70,7 +70,7 @@ read_constraints $flow_sdc
 foreach pattern $dont_use_patterns {
     set_dont_use [get_lib_cells $pattern]
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
 
 # Wire models

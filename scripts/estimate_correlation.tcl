@@ -6,7 +6,7 @@ read_corner_libraries
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 read_constraints $flow_sdc
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 proc figures {label} {
     set s [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
     set t [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
