@@ -230,11 +230,11 @@ with their via stacks down to M2, for signals. The sign-off drop analysis of eac
 Layer plan
 ----------
 
-Signals route on M2 to M7, with M1 for cell pins only. Clock nets that drive only tree buffers route on M4 to
-M7; the global router gives clock leaf nets, which drive register clock pins, the signal layers. A routed micron of signal wire
-carries about 0.17 fF on every layer, but 30 ohm on M2 and M3 against 12 to 19 ohm on M4 to M7, and each via
-adds 12 to 18 ohm (``runs/correlation.rst``). Left to itself, the global router keeps long nets on M2 and M3,
-where they cost fewest vias, and leaves M7 almost empty: in route-3, 40% of the wire was on M3 and 8 mm on M7,
+Signals route on M2 to M7, with M1 for cell pins only. Clock nets that drive no register clock pin route on M6 and
+M7; the global router gives clock leaf nets, which drive register clock pins, the signal layers. A routed micron of
+signal wire carries about 0.17 fF on every layer, but 30 ohm on M2 and M3 against 12 to 19 ohm on M4 to M7, and
+each via adds 12 to 18 ohm (``runs/correlation.rst``). Left to itself, the global router keeps long nets on M2 and
+M3, where they cost fewest vias, and leaves M7 almost empty: in route-3, 40% of the wire was on M3 and 8 mm on M7,
 and in route-4 M7 carried 0.5 mm.
 
 Global routing therefore runs with resistance-aware layer assignment, which moves long nets to M6 and M7 where
@@ -336,52 +336,115 @@ the functional SDC (1219.5 ps for the base, 1176.5 ps for the eco revision).
 Clock tree
 ----------
 
-``core_clk`` enters on the east edge near the south-east corner and clocks 10,612 flops, the logic clock gates
-and 14 macro clock pins. Flat synthesis gives a gate up to 150 flops, so the flow splits each gate into LVT ICGx4
-clones of at most 12 neighbouring flops, found by halving the flops' bounding box, and places every clone at the
-centre of its flops. A gate then drives its flops with no buffer below it, and its enable is checked about 35 ps
-(one gate delay at SS) ahead of them rather than a whole sub-tree ahead. Twelve sinks keep the gate output under
-60 ps of slew at the typical corner. The tree builder builds only the two roots (``-clk_nets``), from LVT BUFx4f
-to BUFx12f with a BUFx16f root, in clusters of 16 sinks within 20 um and with a buffer every 40 um; the gated nets
-are left to their gates. The SRAM clock pins are lifted off their gates while the builder runs, so that it makes
-no separate macro tree, and each SRAM gate is then an ordinary sink.
+``core_clk`` enters on the east edge 5 um above the south-east corner of the core and clocks 10,612 flops, the
+logic clock gates and 14 macro clock pins. Flat synthesis gives a gate up to 150 flops, so the flow splits each
+gate into LVT ICGx4 clones of at most 12 neighbouring flops, found by halving the flops' bounding box, and places
+every clone at the centre of its flops. A gate then drives its flops with no buffer below it, and its enable is
+checked about 35 ps (one gate delay at SS) ahead of them rather than a whole sub-tree ahead. Twelve sinks keep the
+gate output under 60 ps of slew at the typical corner. The 1,966 flops without a gate get the same treatment: a
+BUFx4f leaf buffer for each group of up to 12 neighbours. Every flop therefore hangs one leaf driver below the
+tree, and the tree only has to deliver the clock to about 1,000 leaf drivers (gates, clones and leaf buffers) at
+the same time.
 
-With the measured clock wire the builder leaves branches up to 150 ps apart, so the flow balances the leaves
-itself. Every driver of flop or macro clock pins whose sinks arrive early gets BUFx2 stages in front, about one
-for each 20 ps, until it lies within 15 ps of the 90th percentile of the drivers; SRAM gates aim 25 ps earlier,
-the middle of their window. A buffer that drives both flops and other tree buffers first hands its flops to a
-buffer of their own, so that a delay chain in front of it does not also delay its children. The global router
-gives M4 to M7 only to clock nets that drive no register clock pin, so every leaf net is routed on the signal
-layers (the ``*_regs`` nets of run route-3 are such leaves), and leaf clusters are kept small for that reason.
-The nets that drive only tree buffers get double width and spacing after repair, because repair can stop on a
-net with a rule (ODB-0445). Global routing plans them with the rule, but detailed routing takes it off again:
-M4 and M5 take rectangles only, and the double-width bends left 896 markers after ten passes of run route-5. The
-trunk is therefore routed at default width inside its wider guides. ``ring_clk`` has 82 sinks and one small tree.
+The distribution is a fishbone shaped from the floorplan. Its spine runs east and west at y = 51 um, halfway
+between the middle of the south band (y = 20 um) and the middle of the channels (y = 82 um), and crosses the macro
+columns on the upper layers. A rib stands in each of the three channels (x = 43.5, 126.2 and 208.8 um), and the
+flow finds them from the gaps between the lower row of macros. The trunk is built by the flow, one placed buffer at
+a time:
+
+=================== ========== ==================================================================================
+Level               Cell       Place and load
+=================== ========== ==================================================================================
+root and feed       BUFx16f    at the ``core_clk`` pin, then two repeaters along the south edge and up the centre
+                               channel, at most 60 um apart (167 um in all)
+spine node          BUFx16f    on the spine at the centre rib, drives the three rib buffers (83 um to each outer
+                               rib)
+rib                 BUFx16f    on the spine, drives a band node and a channel node, each 31 um away
+band, channel node  BUFx*f     middle of the band or of the channel, drives its taps (two to six)
+tap                 BUFx12f    centre of a group of at most 64 leaf drivers of one region
+local tree          BUFx4f to  the tree builder's, below each tap (two levels, clusters of 16 within 20 um)
+                    BUFx12f
+leaf driver         ICGx4 or   gate, clone or leaf buffer, at most 12 flops
+                    BUFx4f
+=================== ========== ==================================================================================
+
+Each rib serves three regions: its part of the band (up to halfway to the next rib) and the lower and upper half of
+its channel. A region's leaf drivers are halved along their longer side until no group holds more than 64, which
+gives 25 taps of 33 to 58 drivers. Equal groups give the builder equal trees (two buffer levels under every tap),
+and the builder sees only one kind of sink. Given gates and flops on one net it builds a separate register tree and
+puts a delay buffer on top of the other one, which is where ``delaybuf_0_`` came from. The outer ribs hang 83 um of
+spine wire beyond the middle one, and the nodes drive different numbers of taps, so the flow trims the middle rib
+buffer and then each node to the BUFx*f size that brings the mean trunk arrival at its taps nearest to the latest
+group's. Every clock buffer is LVT and of the BUFx*f family.
+
+The SRAM gates stand beside their macro clock pins and hang on the nearest tap, above the local tree. A gate that
+drives one macro pin takes about 20 ps longer than one driving 12 flops, and the rule for the macros is an arrival
+no more than 75 ps before and no more than 25 ps after the mean of the flops at every corner, so taking the two
+local levels away puts them near the middle of that window. The SRAM clock pins are lifted off their gates while
+the builder runs, so that it makes no separate macro tree. ``ring_clk`` has 82 sinks behind its own leaf buffers
+and gates and one small tree from the builder.
+
+The path from the ``core_clk`` pin to the spine node is part of the tree. The repeaters named ``wire*`` that stood
+there before (BUFx3, BUFx6f and BUFx12f in SLVT, about 135 ps in run clean-1) are those that ``repair_clock_nets``
+puts on the wire from the clock pin to the root buffer. The stage called it both through the builder's
+``-repair_clock_nets`` and on its own, and nothing kept later repair from sizing them into SLVT. Neither call is
+made now. After the tree, every clock buffer and every net into a buffer or a gate is marked do-not-touch, so that
+``repair_design`` and ``repair_timing`` in this and the later stages can neither buffer nor size them. The leaf
+nets below the leaf drivers stay free for the clock slew repair after routing.
+
+Clock nets other than the leaf nets are routed on M6 and M7, and the feed, spine, rib and node nets carry a
+non-default rule of double spacing at default width, which detailed routing keeps. The rule goes on after repair,
+because repair can stop on a net with a rule (ODB-0445). The earlier double-width rule had to be taken off before
+detailed routing, because M4 and M5 take rectangles only and its bends left 896 markers in run route-5.
+
+Budgets
+~~~~~~~
+
+The budgets follow from the outline (core 247.86 x 123.93 um). The longest trunk path runs 167 um from the pin to
+the spine node, 83 um to an outer rib, 31 um to a node and up to 40 um to a tap, and the local tree and the leaf
+net add up to about 50 um. With a buffer at most every 60 um that is ten cell stages from the pin to a flop. At
+about 30 ps a stage at SS, including its wire, the insertion delay is budgeted at 350 ps at SS.
+
+The skew budget is 60 ps between any two flops at SS. The trunk is matched by its shape and the trim to within 10
+ps, the two-level local trees under taps of equal size to within 25 ps, and a gate and a leaf buffer with up to 12
+flops differ by about 10 ps, with the leaf wire taking the rest. The registers on port paths must lie within 30 ps
+of their own mean at every corner (5% of the period, at most 30 ps), and the macro clock pins inside -75 to +25 ps
+of the flop mean.
+
+The clock power is set by the capacitance switched each cycle, and the outline puts most of it at the leaves:
+10,612 flop clock pins and about 1,000 leaf nets of some 25 um, against a few millimetres of trunk and local tree
+wire. We budget 10 pF, which is 4.0 mW of switching power at 0.7 V and 820 MHz, and 6 mW with the internal power of
+about 350 buffers and 830 gates. The stage reads the clock group of the power report at SS with default activity.
+For the kept tree (cts-8) it gives 3.25 mW of switching power, about 10 pF at 0.63 V, and 5.09 mW in all.
 
 After the tree the SDC is read again, so that the port budgets count from the measured mean arrival, and setup is
 repaired with 30 ps to spare, then hold at the slow and fast corners with 5 ps to spare and without costing setup.
 The stage's report (``build/pmu/reports/4_cts_clock.rpt``) gives insertion delay and skew at SS and FF for all
-flops, port registers and each gate group, and each of the 14 macro clock pins against its window. On the revised
-RTL, placement estimates with the calibrated wire values, against the previous stage on the same netlist:
+flops, port registers and each gate group, each of the 14 macro clock pins against its window, the trunk arrival at
+each tap with the flops below it, the clock buffers by kind and the clock power. On the same placed database and
+placement estimates, the earlier tree (run cts-5) and the three trials of this one (runs/runs.rst):
 
-======================================================= ================= =================
-Figure (run cts-5, times in ps)                         previous stage    this stage
-======================================================= ================= =================
-setup worst slack (TNS), slow                           -248.3 (-108,179) +3.5 (0)
-hold worst slack, fast                                  -80.8             -0.2
-flop insertion delay, mean, slow / fast                 628.4 / 433.0     489.4 / 327.0
-flop skew, slow / fast                                  181.9 / 125.4     51.1 / 57.6
-port registers from their own mean, slow / fast         66.3 / 43.4       12.7 / 16.5
-macro clock pins outside -75 to +25 ps                  not all counted   0 of 14
-clock buffers (of them balance stages)                  2,435             3,041 (2,632)
-gate clones added                                       none              639
-hold buffers                                            8,242             1,924
-======================================================= ================= =================
+=================================================== ============= ============= ============= =============
+Figure (times in ps, slow / fast)                   cts-5         cts-6         cts-7         cts-8
+=================================================== ============= ============= ============= =============
+flop insertion delay, mean                          489.4 / 327.0 319.5 / 207.3 326.8 / 205.7 336.2 / 207.8
+flop skew                                           51.1 / 57.6   98.8 / 89.5   69.5 / 49.0   49.5 / 42.3
+port registers from their own mean                  12.7 / 16.5   46.0 / 43.8   36.5 / 26.9   20.3 / 21.8
+trunk arrival at the taps, spread                   not measured  69.3 / 72.5   27.0 / 24.2   9.0 / 18.1
+macro clock pins outside -75 to +25 ps              0 of 14       8 of 14       0 of 14       0 of 14
+clock buffers                                       3,041         330           336           336
+of them balance stages                              2,632         none          none          none
+gate clones                                         639           639           639           639
+hold buffers                                        1,924         2,105         653           697
+setup worst slack (TNS), slow                       +3.5 (0)      +32.3 (0)     +29.7 (0)     +31.7 (0)
+hold worst slack, fast                              -0.2          +3.0          +2.8          +3.6
+clock power, slow corner, default activity (mW)     not measured  5.09          5.11          5.09
+=================================================== ============= ============= ============= =============
 
-The limits are 61.0 ps for the port registers (5% of the period) and 60 ps for clock pin slew. The worst clock
-pin slew estimate at SS is 123.8 ps, on the clock pin of the remap SRAM of table bank 2, and 359 pins read over
-60 ps at SS on estimates; the sign-off command judges clock slew on the routed design. The balance stages are
-most of the clock buffers, which costs clock power.
+The clock buffers of cts-8 are 13 in the feed, spine, ribs and nodes, 25 taps, 132 in the local trees and 166 leaf
+buffers, every one an LVT BUFx*f. The limit for clock pin slew is 60 ps at the typical corner. At SS the worst
+estimate is 82.7 ps, on a flop of table bank 3, and 366 pins read over 60 ps at SS on estimates (359 in cts-5,
+whose worst was 123.8 ps on a macro pin). The sign-off command judges clock slew on the routed design.
 
 The RTL places 187 gates through the ``clock_gate`` wrapper, in every unit including the register file and the
 ring node. A gate's enable is checked against the gate's own clock, which comes ahead of its flops' clock by

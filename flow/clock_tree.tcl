@@ -268,7 +268,6 @@ foreach rib_x $ribs {
 }
 set centre_x [lindex $ribs $middle]
 set trunk_nets {}
-set trunk_buffers 0
 
 set net [clock_buffer clock_trunk_root BUFx16f $root_x $root_y $core_net]
 lappend trunk_nets $net
@@ -331,8 +330,9 @@ foreach tap $tap_nets {
 
 # Local trees
 # The builder makes one tree below each tap and one for ring_clk, whose
-# sinks are gates and leaf buffers only. No clock net repair: the feed is
-# already buffered, and the repair's repeaters were unsized data buffers.
+# sinks are gates and leaf buffers only. The clock net repair stays off,
+# because the feed is buffered above and its repeaters came in any flavour,
+# SLVT included. Dummy loads would only pad the local trees.
 set buffers [list [cell_name BUFx4f] [cell_name BUFx6f] [cell_name BUFx12f]]
 clock_tree_synthesis \
     -clk_nets [concat $tap_nets ring_clk] \

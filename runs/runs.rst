@@ -29,6 +29,9 @@ clean-1   make signoff, clean checkout   +53.3      0.0       +4.4      0       
 eco-trial route-5 at 1176.5 ps, round 1  +33.6      0.0       +4.9      0         0        60293 9115.6
 eco-1     850 MHz rounds on clean-1      +35.9      0.0       +5.1      0         0        60302 9116.1
 release   both revisions, --release      +35.9      0.0       +4.4      0         0        60302 9116.1
+cts-6     clock tree, own trunk          +32.3      0.0       +3.0      n/a       n/a      55940 8701.3
+cts-7     clock tree, balanced ribs      +29.7      0.0       +2.8      n/a       n/a      54494 8597.4
+cts-8     clock tree, trunk trim         +31.7      0.0       +3.6      n/a       n/a      54536 8599.3
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -303,3 +306,60 @@ release
 ``make signoff SIGNOFF_FLAGS=--release`` on ``1757a97`` (tag ``v1.0``): both configurations ``SIGNOFF PASS`` and 7
 of 7 own checks, figures equal to clean-1 and eco-1. See runs/release.rst. The WNS column gives the eco
 revision's setup and the base's hold.
+
+cts-6 to cts-8
+--------------
+
+The tree of cts-5 was balanced by padding. Its worst setup path in clean-1 ran from the ``core_clk`` pin through
+six SLVT repeaters named ``wire*`` and ``delaybuf_0_`` for 170 ps before the first tree buffer, and 2,632 of its
+3,041 clock buffers were BUFx2 balance stages. The ``wire*`` repeaters are those that ``repair_clock_nets`` puts
+on the wire from the clock pin to the root buffer, which the stage called through the builder's
+``-repair_clock_nets`` and once more on its own, and nothing kept later repair from sizing them into SLVT.
+``delaybuf_0_`` came from the builder, which gave the gates and the bare flops separate trees and delayed one to
+match the other. The new stage builds its own
+fishbone trunk down to 25 taps, lets the builder make only the local trees below them, puts the bare flops behind
+leaf buffers so that every sink of the builder is a leaf driver, and marks the clock network do-not-touch for data
+repair. All three trials ran the tree stage on the same ``3_place.odb`` (4 threads, placement estimates).
+
+cts-6 hung every tap straight on its rib buffer. The rib nets reached the taps in the upper channel up to 55 ps
+after those in the band, and the middle rib's taps 10 to 25 ps ahead of the outer ones, so the taps spread over
+69.3 ps and the flops over 98.8 ps at SS (tap means 273.0 to 360.0 ps). Eight macro pins fell outside their window
+by up to 37.5 ps late.
+
+.. code-block:: text
+
+   clock_trunk_tap_1_band_1_net       1 band     35    416    165.5    273.0     23.7    103.4    165.2
+   clock_trunk_tap_2_upper_1_net      2 upper     37    381    234.8    360.0     12.3    175.9    247.5
+
+cts-7 gave each rib a band node and a channel node 31 um away on either side, moved the spine up between them, and
+hung the SRAM gates beside their macro pins on the nearest tap. The taps came within 27.0 ps, the macros inside
+their window and hold repair fell to 653 buffers. A size trim of the middle rib read the wrong arrivals, because a
+swap outside the resizer leaves the nets on that buffer without parasitics, and it kept BUFx16f.
+
+cts-8 estimates again after each swap and trims the middle rib and then each node. It kept BUFx4f on the middle
+rib, BUFx6f on two band nodes, BUFx4f on a band and a channel node and BUFx12f on another channel node, and the
+taps came within 9.0 ps at SS.
+
+.. code-block:: text
+
+   Trunk trim: clock_trunk_rib_1 BUFx4f, 3.3 ps from the target
+   Trunk trim: clock_trunk_band_2 BUFx4f, 5.6 ps from the target
+   core_clk  slow   all flops         10612   336.2   316.5   366.0    49.5      29.8       0.0
+   core_clk  fast   all flops         10612   207.8   188.9   231.2    42.3      23.4       0.0
+
+============================================ ============= ============= ============= =============
+Figure (ps, slow / fast)                     cts-5         cts-6         cts-7         cts-8
+============================================ ============= ============= ============= =============
+flop insertion delay, mean                   489.4 / 327.0 319.5 / 207.3 326.8 / 205.7 336.2 / 207.8
+flop skew                                    51.1 / 57.6   98.8 / 89.5   69.5 / 49.0   49.5 / 42.3
+port registers from their own mean           12.7 / 16.5   46.0 / 43.8   36.5 / 26.9   20.3 / 21.8
+macro pins outside -75 to +25                0             8             0             0
+clock buffers (balance stages)               3,041 (2,632) 330 (0)       336 (0)       336 (0)
+hold buffers                                 1,924         2,105         653           697
+setup / hold worst slack                     +3.5 / -0.2   +32.3 / +3.0  +29.7 / +2.8  +31.7 / +3.6
+============================================ ============= ============= ============= =============
+
+cts-8 is kept. Its port registers lie further from their mean than in cts-5 (20.3 against 12.7 ps at SS), inside
+the 30 ps of the sign-off rule, because the band taps of the three ribs land a few picoseconds apart and the local
+trees of the band taps spread up to 32.6 ps. The clock pin slew estimate at SS is 82.7 ps at worst, with 366 pins
+over 60 ps, against 123.8 ps and 359 pins in cts-5. cts-5's clock power was not measured.
