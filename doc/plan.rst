@@ -231,11 +231,11 @@ Layer plan
 ----------
 
 Signals route on M2 to M7, with M1 for cell pins only. Clock nets that drive no register clock pin route on M6 and
-M7; the global router gives clock leaf nets, which drive register clock pins, the signal layers. A routed micron of
-signal wire carries about 0.17 fF on every layer, but 30 ohm on M2 and M3 against 12 to 19 ohm on M4 to M7, and
-each via adds 12 to 18 ohm (``runs/correlation.rst``). Left to itself, the global router keeps long nets on M2 and
-M3, where they cost fewest vias, and leaves M7 almost empty: in route-3, 40% of the wire was on M3 and 8 mm on M7,
-and in route-4 M7 carried 0.5 mm.
+M7, and the global router gives clock leaf nets, which drive register clock pins, the two layers below that range
+and the range itself (M4 to M7). A routed micron of signal wire carries about 0.17 fF on every layer, but 30 ohm on
+M2 and M3 against 12 to 19 ohm on M4 to M7, and each via adds 12 to 18 ohm (``runs/correlation.rst``). Left to
+itself, the global router keeps long nets on M2 and M3, where they cost fewest vias, and leaves M7 almost empty: in
+route-3, 40% of the wire was on M3 and 8 mm on M7, and in route-4 M7 carried 0.5 mm.
 
 Global routing therefore runs with resistance-aware layer assignment, which moves long nets to M6 and M7 where
 the lower resistance pays for the vias. On the route-4 database that raised the M7 share of global-route demand
@@ -392,10 +392,14 @@ made now. After the tree, every clock buffer and every net into a buffer or a ga
 ``repair_design`` and ``repair_timing`` in this and the later stages can neither buffer nor size them. The leaf
 nets below the leaf drivers stay free for the clock slew repair after routing.
 
-Clock nets other than the leaf nets are routed on M6 and M7, and the feed, spine, rib and node nets carry a
-non-default rule of double spacing at default width, which detailed routing keeps. The rule goes on after repair,
-because repair can stop on a net with a rule (ODB-0445). The earlier double-width rule had to be taken off before
-detailed routing, because M4 and M5 take rectangles only and its bends left 896 markers in run route-5.
+Clock nets that drive no register are routed on M6 and M7, and the global router puts the leaf nets on M4 to M7.
+The feed, spine, rib and node nets carry a non-default rule of double spacing at default width, which detailed
+routing keeps. The rule goes on after repair, because repair can stop on a net with a rule (ODB-0445). The earlier
+double-width rule had to be taken off before detailed routing, because M4 and M5 take rectangles only and its
+bends left 896 markers in run route-5. In global routing of the kept tree (run route-7) the trunk's guides lie on
+M6 and M7, and a detailed route of its 1,164 clock nets alone, with the rule, ended with no violation after six
+passes, with 565 um of trunk on M6 and 423 um on M7. A detailed route of the whole design with the rule was started
+but not finished (runs/runs.rst).
 
 Budgets
 ~~~~~~~

@@ -32,6 +32,8 @@ release   both revisions, --release      +35.9      0.0       +4.4      0       
 cts-6     clock tree, own trunk          +32.3      0.0       +3.0      n/a       n/a      55940 8701.3
 cts-7     clock tree, balanced ribs      +29.7      0.0       +2.8      n/a       n/a      54494 8597.4
 cts-8     clock tree, trunk trim         +31.7      0.0       +3.6      n/a       n/a      54536 8599.3
+route-6   global route of cts-6          -10.7      -14.7     -18.4     0         n/r      56089 8712.2
+route-7   global route of cts-8          +8.8       0.0       +1.0      0         n/r      54576 8602.3
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -363,3 +365,30 @@ cts-8 is kept. Its port registers lie further from their mean than in cts-5 (20.
 the 30 ps of the sign-off rule, because the band taps of the three ribs land a few picoseconds apart and the local
 trees of the band taps spread up to 32.6 ps. The clock pin slew estimate at SS is 82.7 ps at worst, with 366 pins
 over 60 ps, against 123.8 ps and 359 pins in cts-5. cts-5's clock power was not measured.
+
+route-6 and route-7
+-------------------
+
+Both ran the global routing stage on their tree database (4 threads). With clocks on M4 to M7, the trunk of cts-6
+took M4 and M5 (guides of 620 um on M4, 348 um on M5 and 10 um on M6), and the rib buffer of the west channel,
+loaded with 64.6 fF over ten taps, put 63 ps into the worst setup path (-10.7 ps). route-7 gives clock nets that
+drive no register M6 and M7. Its trunk guides lie on M6 (630 um) and M7 (450 um), the leaf nets move up to M4 to
+M7, and no layer overflows:
+
+.. code-block:: text
+
+   M5              679040         36646            5.40%             0 /  0 /  0
+   M6              551197         91710           16.64%             0 /  0 /  0
+   M7              522188         19161            3.67%             0 /  0 /  0
+
+On global-route parasitics the stage ends at +8.8 ps setup and +1.0 ps hold after its repair, and the clock network
+holds no ``wire*`` or SLVT cell after the stage's ``repair_design`` and ``repair_timing``.
+
+A detailed route of route-7 with the trunk rule kept (4 threads) reached 16,137 markers after its first pass and
+was stopped at the time limit, unfinished. route-6's was stopped after its first pass (22,315 markers). To check
+the rule itself, all 1,164 clock nets of route-7 (trunk, taps, local trees and the 992 leaf nets) were routed
+alone, every other signal net removed from a copy of the database, on their own guides: 2,193 markers after the
+first pass, then 93, 23, 1, 1 and none after the sixth. The 13 trunk nets kept the rule and routed 565 um on M6 and
+423 um on M7. That test leaves out the neighbours that the rule spaces the trunk from, so a whole detailed route
+with the rule is still to be run.
+
