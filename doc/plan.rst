@@ -395,11 +395,10 @@ nets below the leaf drivers stay free for the clock slew repair after routing.
 Clock nets that drive no register are routed on M6 and M7, and the global router puts the leaf nets on M4 to M7.
 The feed, spine, rib and node nets carry a non-default rule of double spacing at default width, which detailed
 routing keeps. The rule goes on after repair, because repair can stop on a net with a rule (ODB-0445). The earlier
-double-width rule had to be taken off before detailed routing, because M4 and M5 take rectangles only and its
-bends left 896 markers in run route-5. In global routing of the kept tree (run route-7) the trunk's guides lie on
-M6 and M7, and a detailed route of its 1,164 clock nets alone, with the rule, ended with no violation after six
-passes, with 565 um of trunk on M6 and 423 um on M7. A detailed route of the whole design with the rule was started
-but not finished (runs/runs.rst).
+double-width rule had to be taken off before detailed routing, because M4 and M5 take rectangles only and its bends
+left 896 markers in run route-5. With the spacing rule the whole design of the kept tree (run route-7) routed clean
+in five passes (16,137, 1,239, 630, 10 and no markers), with the 13 trunk nets still on the rule and 564 um of
+trunk on M6 and 422 um on M7 out of 1,008 um. The clock wire came to 34.3 mm, of which 29.3 mm is on the leaf nets.
 
 Budgets
 ~~~~~~~

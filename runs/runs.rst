@@ -33,7 +33,7 @@ cts-6     clock tree, own trunk          +32.3      0.0       +3.0      n/a     
 cts-7     clock tree, balanced ribs      +29.7      0.0       +2.8      n/a       n/a      54494 8597.4
 cts-8     clock tree, trunk trim         +31.7      0.0       +3.6      n/a       n/a      54536 8599.3
 route-6   global route of cts-6          -10.7      -14.7     -18.4     0         n/r      56089 8712.2
-route-7   global route of cts-8          +8.8       0.0       +1.0      0         n/r      54576 8602.3
+route-7   detailed route of cts-8        +8.8       0.0       +1.0      0         0        54576 8602.3
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -384,11 +384,23 @@ M7, and no layer overflows:
 On global-route parasitics the stage ends at +8.8 ps setup and +1.0 ps hold after its repair, and the clock network
 holds no ``wire*`` or SLVT cell after the stage's ``repair_design`` and ``repair_timing``.
 
-A detailed route of route-7 with the trunk rule kept (4 threads) reached 16,137 markers after its first pass and
-was stopped at the time limit, unfinished. route-6's was stopped after its first pass (22,315 markers). To check
-the rule itself, all 1,164 clock nets of route-7 (trunk, taps, local trees and the 992 leaf nets) were routed
-alone, every other signal net removed from a copy of the database, on their own guides: 2,193 markers after the
-first pass, then 93, 23, 1, 1 and none after the sixth. The 13 trunk nets kept the rule and routed 565 um on M6 and
-423 um on M7. That test leaves out the neighbours that the rule spaces the trunk from, so a whole detailed route
-with the rule is still to be run.
+The detailed route of route-7 kept the trunk rule (4 threads, 38 minutes) and ended clean, with no antenna
+violation, and fill followed:
+
+.. code-block:: text
+
+   nets with a non-default rule: 13
+   [INFO DRT-0199]   Number of violations = 16137.
+   [INFO DRT-0199]   Number of violations = 1239.
+   [INFO DRT-0199]   Number of violations = 630.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 0.
+   routing violations: 0
+
+The routed trunk is 1,008 um long, 564 um on M6 and 422 um on M7, and the clock wire 34.3 mm in all (29.3 mm of
+leaf nets, 4.1 mm of taps and local trees), against 468.7 mm of signal wire. Before it, the 1,164 clock nets had
+been routed alone on a copy of the database with every other signal net removed, and ended clean after six
+passes. route-6's detailed route (trunk on M4 and M5) was stopped after its first pass, at 22,315 markers, once
+route-7 was started. Neither run has been extracted or timed after detailed routing, and neither has been through
+the repair rounds or sign-off.
 

@@ -126,7 +126,7 @@ copy (`make test-checks`):
 - Scan chains are grouped by clock gate before the tree stage clones the gates (review row R23).
 - The clock distribution was rebuilt after the release as a fishbone trunk with a double-spacing rule that
   detailed routing keeps (runs cts-6 to cts-8, route-7). The release figures above come from the earlier tree, and
-  the new one has been through global routing but not yet through a whole detailed route or sign-off.
+  the new one has been routed clean (route-7) but not yet extracted, repaired or signed off.
 - Hold at FF is +4.4 ps in the base, inside the 4 to 6 ps that flat timing at a top can lose.
 - The hand-off views carry `write_timing_model`'s clock latency without derates, and both revisions' libraries
   carry the same library names.
