@@ -126,6 +126,8 @@ copy (`make test-checks`):
 - The tree stage orders the scan chains by gate clone, but the ungated flops still hop between the bare clock's
   leaf buffers, which the tree builder forms later (runs/scan-order.rst, review row R24).
 - The clock trunk's double-width rule is planned in global routing and taken off before detailed routing.
+- The clock distribution was rebuilt as a fishbone trunk with a double-spacing rule that detailed routing keeps
+  (runs cts-6 to cts-8, route-7). The release figures above come from the earlier tree.
 - Hold at FF is +4.4 ps in the base, inside the 4 to 6 ps that flat timing at a top can lose.
 - The hand-off views carry `write_timing_model`'s clock latency without derates, and both revisions' libraries
   carry the same library names.
