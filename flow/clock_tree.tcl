@@ -110,14 +110,6 @@ foreach gate $logic_gates {
 }
 puts "Gate clones added: $gate_clones"
 
-# Scan chains by clone
-# The chains were grouped by gate before the gates were split, and each
-# clone hangs on the root tree apart from its siblings, so a hop between
-# clones sees their skew. Each chain is ordered again with the clones as
-# groups.
-source flow/scan.tcl
-restitch_scan_chains $report_dir/4_1_scan_chains.rpt
-
 # Macro clock pins off the tree
 # The tree builder puts macro clock pins on a tree of their own, which clocks
 # the SRAMs well ahead of the flops around them. Each SRAM gate drives only
@@ -186,6 +178,14 @@ foreach clock {core_clk ring_clk} {
     }
 }
 puts "Leaf buffers added: $leaf_buffers"
+
+# Scan chains by leaf driver
+# The chains were grouped by gate before the gates were split and the
+# ungated flops given leaf buffers, and each leaf driver hangs on the tree
+# apart from its siblings, so a hop between them sees their skew. Each chain
+# is ordered again with the gate clones and leaf buffers as groups.
+source flow/scan.tcl
+restitch_scan_chains $report_dir/4_1_scan_chains.rpt
 
 # Band and channels
 # The lower row of macros stands on the south band. Columns closer than

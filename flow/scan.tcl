@@ -75,6 +75,16 @@ proc clock_source {iterm {stop_at_gate 0}} {
     return ""
 }
 
+# Gate clone or leaf buffer that drives a clock pin, else its first gate
+proc leaf_group {iterm} {
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal] && [string match clock_leaf_* [[$candidate getInst] getName]]} {
+            return [[$candidate getInst] getName]
+        }
+    }
+    return [clock_source $iterm 1]
+}
+
 proc is_scan_flop {inst} {
     return [string match SDFH* [[$inst getMaster] getName]]
 }
@@ -422,7 +432,7 @@ proc restitch_scan_chains {report_file} {
                 if {[clock_source $clock_pin] ne $clock} {
                     stop_flow "scan chain $chain holds [$flop getName], which is not on $clock"
                 }
-                set group_of($flop) [clock_source $clock_pin 1]
+                set group_of($flop) [leaf_group $clock_pin]
                 lappend groups $group_of($flop)
             }
             set stitched [chain_figures $members group_of]
