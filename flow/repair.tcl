@@ -105,6 +105,8 @@ proc clock_pin_slews {} {
     set slews {}
     foreach pin [sta::all_registers -clock_pins] {
         if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} continue
+        # Spare flops' clock pins sit on their group's tie net.
+        if {![llength [get_property $pin clocks]]} continue
         lappend slews [list [get_property $pin slew_max] $pin]
     }
     return [lsort -real -decreasing -index 0 $slews]
