@@ -1,6 +1,9 @@
 # pmu functional mode, times in ps, loads in fF
 
-set core_period 1219.5
+# The 850 MHz revision sets core_period before it reads this file.
+if {![info exists core_period]} {
+    set core_period 1219.5
+}
 set ring_period 10000.0
 
 # Clocks
