@@ -56,7 +56,7 @@ SOURCES_place := flow/detailed_placement.tcl $(SETUP) $(SDC)
 SOURCES_cts := flow/clock_tree.tcl $(SETUP) $(SDC)
 SOURCES_grt := flow/global_route.tcl $(SETUP) $(SDC)
 SOURCES_route := flow/detailed_route.tcl $(SETUP)
-SOURCES_repair := flow/repair.tcl $(SETUP) $(SDC)
+SOURCES_repair := flow/repair.tcl flow/route_changes.tcl $(SETUP) $(SDC)
 SOURCES_finish := flow/finish.tcl $(SETUP) $(SDC)
 
 $(STAMPS):

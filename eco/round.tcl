@@ -1,5 +1,6 @@
 # Timing ECO round of the 850 MHz revision on the routed 820 MHz database
 source flow/setup.tcl
+source flow/route_changes.tcl
 
 set eco_dir build/pmu_eco
 set eco_reports $eco_dir/reports
@@ -15,10 +16,7 @@ if {$round == 1} {
     set input $eco_dir/eco_[expr {$round - 1}]
 }
 set start_time [clock seconds]
-
-proc step_time {label} {
-    puts [format "ECO round %s: %s at %.1f min" $::round $label [expr {([clock seconds] - $::start_time) / 60.0}]]
-}
+set step_prefix "ECO round $round"
 
 # Margins
 # Setup is repaired to 30 ps at SS on the extracted parasitics, because new
@@ -117,8 +115,7 @@ puts "Before: $before"
 if {[dict get $before setup_slow_ps] >= $setup_margin && [dict get $before hold_slow_ps] >= $hold_margin
         && [dict get $before hold_fast_ps] >= $hold_margin
         && [dict get $before slew] + [dict get $before capacitance] == 0} {
-    file copy -force $input.odb $eco_dir/$stage.odb
-    file copy -force $input.spef $eco_dir/$stage.spef
+    pass_on_files $input.odb $input.spef $eco_dir/$stage
     set handle [open $eco_reports/${stage}_summary.rpt w]
     puts $handle "input meets the margins, passed on unchanged"
     dict for {key value} $before {
@@ -200,63 +197,22 @@ foreach inst [concat $added $moved] {
         }
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+destroy_wires [dict values $touched]
 puts "Changes: [llength $added] added, [llength $swapped] swapped or resized, [llength $moved] moved,\
     $removed removed; [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion
 step_time "incremental global route"
 
-set route_args [list \
-    -output_drc $eco_reports/${stage}_drc.rpt \
-    -output_maze $eco_dir/${stage}_maze.log \
-    -droute_end_iter 64 \
-    -drc_report_iter_step 10 \
-    -or_seed 1 \
-    -verbose 1]
-detailed_route {*}$route_args
-step_time "detailed route"
-
-# Antennas
-for {set antenna_round 1} {$antenna_round <= 3} {incr antenna_round} {
-    if {![check_antennas -report_file $eco_reports/${stage}_antennas_$antenna_round.rpt]} break
-    repair_antennas
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $eco_reports/${stage}_antennas.rpt
-if {![design_is_routed]} {
-    stop_flow "nets are left unrouted"
-}
-set markers [drt::detailed_route_num_drvs]
+# Detailed routing
+set markers [route_changes $eco_reports $eco_dir $stage]
 
 # Fill
-set fill_cells {}
-foreach flavour $flavours {
-    foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells [cell_name $base $flavour]
-    }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-require_legal_macros
-require_connected_supply
-require_constrained
+fill_and_connect
 write_db $eco_dir/$stage.odb
 step_time "written"
 
 # Extraction
-# The database is written first, because extraction rewrites the routed
-# wires in memory.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_dir/$stage.spef
-read_spef -corner slow $eco_dir/$stage.spef
-read_spef -corner fast $eco_dir/$stage.spef
+extract_round $eco_dir/$stage.spef
 
 set after [figures]
 set file $eco_reports/${stage}_timing.rpt

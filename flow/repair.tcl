@@ -1,5 +1,6 @@
 # Timing repair on the routed database, one round a session
 source flow/setup.tcl
+source flow/route_changes.tcl
 
 # Round 0 only extracts and measures the routed database. Round N repairs the
 # result of round N-1 on its extracted parasitics, routes the changes and
@@ -9,10 +10,7 @@ set stage 5_4_${round}_repair
 set previous 5_4_[expr {$round - 1}]_repair
 set input_db [expr {$round <= 1 ? "5_3_fill" : $previous}]
 set start_time [clock seconds]
-
-proc step_time {label} {
-    puts [format "REPAIR round %s: %s at %.1f min" $::round $label [expr {([clock seconds] - $::start_time) / 60.0}]]
-}
+set step_prefix "REPAIR round $round"
 
 proc read_figures {name} {
     set handle [open $::report_dir/${name}_summary.rpt]
@@ -38,8 +36,7 @@ proc write_figures {name figures} {
 # A round after one that stopped only passes the database on.
 proc pass_on {from reason} {
     global build_dir stage round input_db
-    file copy -force $build_dir/$input_db.odb $build_dir/$stage.odb
-    file copy -force $build_dir/$from.spef $build_dir/$stage.spef
+    pass_on_files $build_dir/$input_db.odb $build_dir/$from.spef $build_dir/$stage
     set figures [read_figures $from]
     dict set figures round $round
     dict set figures kept 0
@@ -145,18 +142,6 @@ proc measure {} {
     return $figures
 }
 
-# Extraction
-# The database is written before this, because extraction rewrites the
-# routed wires and drops the router's patches.
-proc extract {name} {
-    global build_dir platform_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/$name.spef
-    read_spef -corner slow $build_dir/$name.spef
-    read_spef -corner fast $build_dir/$name.spef
-}
-
 proc report_paths {name} {
     set file $::report_dir/${name}_timing.rpt
     report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
@@ -180,7 +165,7 @@ proc router_markers {file} {
 }
 
 if {$round == 0} {
-    extract $stage
+    extract_round $build_dir/$stage.spef
     step_time "extracted"
     set figures [measure]
     dict set figures round 0
@@ -373,53 +358,16 @@ step_time "incremental global route"
 # cells that the router did not clear, and it can stop on a pin without an
 # access point (DRT-1231) when it rips up a net that kept its wire. So every
 # signal wire goes, and the router starts afresh from the guides.
-foreach net [signal_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-set route_args [list \
-    -output_drc $report_dir/${stage}_drc.rpt \
-    -output_maze $build_dir/${stage}_maze.log \
-    -droute_end_iter 64 \
-    -drc_report_iter_step 10 \
-    -or_seed 1 \
-    -verbose 1]
-detailed_route {*}$route_args
-step_time "detailed route"
-
-# Antennas
-for {set antenna_round 1} {$antenna_round <= 3} {incr antenna_round} {
-    if {![check_antennas -report_file $report_dir/${stage}_antennas_$antenna_round.rpt]} break
-    repair_antennas
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $report_dir/${stage}_antennas.rpt
-if {![design_is_routed]} {
-    stop_flow "nets are left unrouted"
-}
-set drc [drt::detailed_route_num_drvs]
+destroy_wires [signal_nets]
+set drc [route_changes $report_dir $build_dir $stage]
 
 # Fill
-set fill_cells {}
-foreach flavour $flavours {
-    foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells [cell_name $base $flavour]
-    }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-require_legal_macros
-require_connected_supply
-require_constrained
-
+fill_and_connect
 write_db $build_dir/$stage.odb
 step_time "written"
 
 # Figures of the round
-extract $stage
+extract_round $build_dir/$stage.spef
 set figures [measure]
 dict set figures round $round
 dict set figures clock_buffers $clock_buffers
