@@ -20,9 +20,9 @@ $(BUILD)/6_final.%:
 
 # Views of one revision
 # Arguments: revision, build folder, functional SDC. Each corner's Liberty
-# comes from a session of its own. The SS session also writes the abstract,
-# both netlists and the functional SDC, and a shorter SS session writes the
-# shift SDC. Both SDCs are written by write_sdc as the session timed them.
+# comes from a session of its own, and the SS session also writes the
+# abstract and both netlists. Each mode's SDC is written by write_sdc in a
+# shorter SS session of its own, as the sign-off reads the mode.
 define revision_views
 VIEW_DIR_$(1) := $(BUILD)/views/$(1)
 VIEW_FILES_$(1) := $(addprefix $(BUILD)/views/$(1)/pmu,.gds .lef .v _power.v \
@@ -30,16 +30,22 @@ VIEW_FILES_$(1) := $(addprefix $(BUILD)/views/$(1)/pmu,.gds .lef .v _power.v \
     _$(basename $(notdir $(3))).sdc _shift.sdc)
 
 $(BUILD)/views/$(1)/pmu_%_late.lib $(BUILD)/views/$(1)/pmu_%_early.lib: \
-        flow/views.tcl $(SETUP) $(3) $(2)/6_final.odb $(2)/6_final.spef | $(LOGS)
-	VIEW_CORNER=$$* VIEW_DB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef VIEW_SDC=$(3) \
+        flow/views.tcl $(SETUP) $(3) $(SDC) $(2)/6_final.odb $(2)/6_final.spef | $(LOGS)
+	VIEW_REVISION=$(1) VIEW_CORNER=$$* VIEW_DB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef VIEW_SDC=$(3) \
 	    VIEW_DIR=$(BUILD)/views/$(1) $(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$(1)_$$*.log > /dev/null
 
-$(addprefix $(BUILD)/views/$(1)/pmu,.lef .v _power.v _$(basename $(notdir $(3))).sdc): $(BUILD)/views/$(1)/pmu_SS_late.lib
+$(addprefix $(BUILD)/views/$(1)/pmu,.lef .v _power.v): $(BUILD)/views/$(1)/pmu_SS_late.lib
 	@test -s $$@ || { echo "views: the SS session of $(1) did not write $$@" >&2; exit 1; }
 
+$(BUILD)/views/$(1)/pmu_$(basename $(notdir $(3))).sdc: flow/views.tcl $(SETUP) $(3) $(SDC) $(2)/6_final.odb $(2)/6_final.spef | $(LOGS)
+	VIEW_REVISION=$(1) VIEW_CORNER=SS VIEW_SDC_ONLY=1 VIEW_DB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef \
+	    VIEW_SDC=$(3) VIEW_DIR=$(BUILD)/views/$(1) $(VIEW_OPENROAD) flow/views.tcl 2>&1 \
+	    | tee $(LOGS)/views_$(1)_$(basename $(notdir $(3))).log > /dev/null
+
 $(BUILD)/views/$(1)/pmu_shift.sdc: flow/views.tcl $(SETUP) $(VIEW_SHIFT_SDC) $(2)/6_final.odb $(2)/6_final.spef | $(LOGS)
-	VIEW_CORNER=SS VIEW_SDC_ONLY=1 VIEW_DB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef VIEW_SDC=$(VIEW_SHIFT_SDC) \
-	    VIEW_DIR=$(BUILD)/views/$(1) $(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$(1)_shift.log > /dev/null
+	VIEW_REVISION=$(1) VIEW_CORNER=SS VIEW_SDC_ONLY=1 VIEW_DB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef \
+	    VIEW_SDC=$(VIEW_SHIFT_SDC) VIEW_DIR=$(BUILD)/views/$(1) $(VIEW_OPENROAD) flow/views.tcl 2>&1 \
+	    | tee $(LOGS)/views_$(1)_shift.log > /dev/null
 
 # ASAP7 has one extraction rule set, so every corner's SPEF is the same
 # extraction. The slice expects a file per corner, named by the corner.

@@ -12,6 +12,10 @@ set corner [setting VIEW_CORNER ""]
 if {$corner ni {SS TT FF}} {
     stop_flow "VIEW_CORNER must be SS, TT or FF, not '$corner'"
 }
+set revision [setting VIEW_REVISION ""]
+if {$revision ni {base eco}} {
+    stop_flow "VIEW_REVISION must be base or eco, not '$revision'"
+}
 set view_db [setting VIEW_DB $build_dir/6_final.odb]
 set view_sdc [setting VIEW_SDC $flow_sdc]
 set view_spef [setting VIEW_SPEF ""]
@@ -46,21 +50,24 @@ proc load_parasitics {spef} {
 }
 load_parasitics $view_spef
 
-# Constraints
-# Clocks are propagated, and the drivers stay out of this session because
-# write_timing_model would count the clock port's driver into every arc.
+# Constraints of one mode
+# Both modes are written as the sign-off reads them, input drivers included,
+# in a session that writes no timing model. The file is named after the
+# mode's SDC (pmu_func.sdc, pmu_func_eco.sdc, pmu_shift.sdc).
 set ::clock_tree_built 1
-set ::views_no_drivers 1
-read_constraints $view_sdc
-load_parasitics $view_spef
-
-# Shift constraints
-# The shift mode's SDC sets its input drivers unconditionally and is written
-# as sign-off reads it. It serves no timing model.
 if {$sdc_only} {
+    read_constraints $view_sdc
+    load_parasitics $view_spef
     write_sdc -no_timestamp $view_dir/${design_top}_[file rootname [file tail $view_sdc]].sdc
     exit
 }
+
+# Constraints of the timing model
+# The drivers stay out of this session because write_timing_model would
+# count the clock port's driver into every arc.
+set ::views_no_drivers 1
+read_constraints $view_sdc
+load_parasitics $view_spef
 
 # No drivers
 set scratch [file tempfile scratch_sdc .sdc]
@@ -74,21 +81,19 @@ if {[string match *set_driving_cell* $written]} {
     stop_flow "$view_sdc still sets input drivers with ::views_no_drivers set"
 }
 
-# Constraints as timed
-# Written before the uncertainty is taken out below, and named after the
-# mode's SDC (pmu_func.sdc, pmu_func_eco.sdc).
-if {$corner eq $slow_corner} {
-    write_sdc -no_timestamp $view_dir/${design_top}_[file rootname [file tail $view_sdc]].sdc
-}
-
 # Timing model
 # write_timing_model applies no set_timing_derate and keeps only the late
 # clock-to-output, so it gives the pins and arcs, and every value below is
 # measured again from the timer's paths with the SDC's derates. The model
 # leaves clock uncertainty out, and so do we, because the slice adds its own.
 set_clock_uncertainty 0 [all_clocks]
+
+# Library names by revision and corner
+# The two revisions' views can then stand in one library set without a
+# clash of library names (pmu_base_SS_late, pmu_eco_SS_late).
+set library_name ${design_top}_${revision}_${corner}
 set liberty_file $view_dir/${design_top}_${corner}_late.lib
-write_timing_model -library_name ${design_top}_${corner}_late -cell_name $design_top $liberty_file
+write_timing_model -library_name ${library_name}_late -cell_name $design_top $liberty_file
 
 set handle [open $liberty_file]
 set liberty [read $handle]
@@ -159,12 +164,60 @@ foreach load $loads {
     }
 }
 
+# Clock latency
+# write_timing_model leaves the derates out of the clock tree path arcs, so
+# the latency is measured again at every register and macro clock pin, early
+# for the early view and late for the late one. The min arc of a clock edge
+# gets the shortest latency over the pins, and the max arc the longest.
+# The worst slacks bring the arrivals up to date before they are read.
+sta::worst_slack_cmd min
+sta::worst_slack_cmd max
+foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach {view side} {early min late max} {
+        foreach transition {rise fall} {
+            set paths [$vertex path_iterator $transition $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark]} continue
+                set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+                set latency [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
+                set key $view,$clock,$edge
+                if {![info exists shortest($key)] || $latency < $shortest($key)} {
+                    set shortest($key) $latency
+                }
+                if {![info exists longest($key)] || $latency > $longest($key)} {
+                    set longest($key) $latency
+                }
+            }
+            $paths finish
+        }
+    }
+}
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    foreach view {early late} {
+        foreach edge {rise fall} {
+            set key $view,$clock_name,$edge
+            if {![info exists shortest($key)]} {
+                stop_flow "$view view: no $edge latency of $clock_name at any register"
+            }
+            set measured($view,$port,min_clock_tree_path,cell_$edge) [format %.5f $shortest($key)]
+            set measured($view,$port,max_clock_tree_path,cell_$edge) [format %.5f $longest($key)]
+        }
+    }
+}
+
 # Both views
-# Each values() of a setup, hold or clock-to-output table gets its measured
-# figure. A table with none stops the flow, so no view keeps a model value.
-# The clock tree path arcs keep the model's latency, without derates.
+# Each values() of a setup, hold, clock-to-output or clock tree path table
+# gets its measured figure. A table with none stops the flow, so no view
+# keeps a model value. The model's min arc is the shortest early latency and
+# its max arc the longest late one, both without derates, so those two must
+# come out as the model's times the SDC's derate on cells and nets.
+set clock_derates {early 0.95 late 1.05}
 proc fill_view {liberty view} {
-    global measured
+    global measured clock_derates
     set lines {}
     set pin ""
     set type ""
@@ -175,10 +228,19 @@ proc fill_view {liberty view} {
             set type ""
         } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
         } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\s*\(} $line -> table]} {
-        } elseif {[regexp {^(\s*)values\(} $line -> indent] && $type in {setup_rising hold_rising rising_edge}} {
+        } elseif {[regexp {^(\s*)values\("([^"]*)"} $line -> indent model]
+                && $type in {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path}} {
             set key $view,$pin,$type,$table
             if {![info exists measured($key)]} {
                 stop_flow "$view view: no measured $table for $type at $pin"
+            }
+            if {[string match *clock_tree_path $type]} {
+                puts [format "%s view: %s %s %s %.1f ps, model %.1f ps" $view $pin $type $table $measured($key) $model]
+                set expected [expr {[dict get $clock_derates $view] * $model}]
+                if {"$view $type" in {"early min_clock_tree_path" "late max_clock_tree_path"}
+                        && abs($measured($key) - $expected) > 0.005 * $expected + 0.1} {
+                    stop_flow "$view view: $pin $type $table measured $measured($key) ps, not $expected"
+                }
             }
             set line "${indent}values(\"[join $measured($key) ,]\");"
             incr replaced
@@ -190,7 +252,9 @@ proc fill_view {liberty view} {
 }
 set late_liberty [fill_view $liberty late]
 set early_liberty [fill_view $liberty early]
-regsub "library \\(${design_top}_${corner}_late\\)" $early_liberty "library (${design_top}_${corner}_early)" early_liberty
+if {![regsub "library \\(${library_name}_late\\)" $early_liberty "library (${library_name}_early)" early_liberty]} {
+    stop_flow "$liberty_file: no library ${library_name}_late"
+}
 
 # Supply pins and area
 # write_timing_model gives the supply ports as plain input pins and the area of

@@ -27,6 +27,14 @@ SUPPLY_PORTS = {"VDD": "inout", "VSS": "inout"}
 
 SETUP_TYPES = {"setup_rising", "recovery_rising"}
 HOLD_TYPES = {"hold_rising", "removal_rising"}
+CLOCK_TREE_TYPES = ("min_clock_tree_path", "max_clock_tree_path")
+
+# Derates of the functional SDC on the cells and nets of the clock tree. A
+# late arrival is never earlier than the early one at the same pin, so with
+# the derates applied the late view's latency is at least the early view's
+# times their ratio.
+DERATES = {"early": 0.95, "late": 1.05}
+ROUNDING_PS = 0.05
 
 
 class ViewError(Exception):
@@ -392,6 +400,36 @@ def compress(names):
     return " ".join(parts)
 
 
+def clock_latency(pins):
+    """Clock tree path values by clock port, arc type and edge table."""
+    latency = {}
+    for port in sorted(CLOCK_PORTS):
+        if port not in pins:
+            continue
+        for group in pins[port]["timing"]:
+            kind = group["attrs"].get("timing_type")
+            if kind not in CLOCK_TREE_TYPES:
+                continue
+            for table in group["groups"]:
+                if table["kind"] in ("cell_rise", "cell_fall"):
+                    values = table_values(table)
+                    if values:
+                        latency[(port, kind, table["kind"])] = values[0]
+    return latency
+
+
+def check_latency(label, latency, problems):
+    for port in sorted(CLOCK_PORTS):
+        for edge in ("cell_rise", "cell_fall"):
+            shortest = latency.get((port, "min_clock_tree_path", edge))
+            longest = latency.get((port, "max_clock_tree_path", edge))
+            if shortest is None or longest is None:
+                problems.append(("clock_latency", f"{label}: {port} has no min and max clock tree path {edge}"))
+            elif shortest > longest:
+                problems.append(("clock_latency", f"{label}: {port} {edge} latency {shortest:.1f} ps at least, "
+                                                  f"above its most {longest:.1f} ps"))
+
+
 def hold_range(pins):
     values = []
     for pin in pins.values():
@@ -441,7 +479,7 @@ def check_files(folder, top, revision, problems):
 
 
 def check_sdc(path, mode, period, problems):
-    """Core period, scan enable held for the mode, and no input drivers in the functional mode."""
+    """Core period, scan enable held for the mode, and input drivers as the sign-off reads them."""
     text = path.read_text()
     found = re.search(r"create_clock\s+-name\s+core_clk\s+-period\s+([0-9.]+)", text)
     if not found:
@@ -454,8 +492,8 @@ def check_sdc(path, mode, period, problems):
     wanted = "1" if mode == "shift" else "0"
     if not held or held.group(1) != wanted:
         problems.append(("sdc", f"{path.name}: scan_enable is not held at {wanted} for {mode} mode"))
-    if mode != "shift" and "set_driving_cell" in text:
-        problems.append(("sdc", f"{path.name} sets input drivers, which write_timing_model counts into every arc"))
+    if "set_driving_cell" not in text:
+        problems.append(("sdc", f"{path.name} sets no input drivers, unlike the mode that the sign-off reads"))
     return value
 
 
@@ -502,6 +540,7 @@ def check_revision(revision, folder, top, ports):
 
     # Liberty views
     tables = {}
+    latencies = {}
     for corner in CORNER_ORDER:
         for side in SIDES:
             name = f"{top}_{corner}_{side}.lib"
@@ -513,8 +552,9 @@ def check_revision(revision, folder, top, ports):
                 problems.append(("unreadable", f"{name}: {error}"))
                 continue
             library_name = library["args"][0]
-            if library_name != f"{top}_{corner}_{side}":
-                problems.append(("library", f"{name}: library {library_name} is not named {top}_{corner}_{side}"))
+            wanted = f"{top}_{revision}_{corner}_{side}"
+            if library_name != wanted:
+                problems.append(("library", f"{name}: library {library_name} is not named {wanted}"))
                 continue
             cells = [cell for cell in children(library, "cell") if cell["args"][0] == top]
             if len(cells) != 1:
@@ -524,6 +564,8 @@ def check_revision(revision, folder, top, ports):
             label = f"{corner} {side}"
             check_cell(label, pins, ports, netlist, problems, notes)
             tables[(corner, side)] = clock_to_output(pins, ports)
+            latencies[(corner, side)] = clock_latency(pins)
+            check_latency(f"{corner} {side}", latencies[(corner, side)], problems)
             counts = arc_counts(pins)
             line = (f"{revision} {label}: {len(pins)} pins, {counts['setup']} setup, {counts['hold']} hold and "
                     f"{counts['clock_to_output']} clock-to-output arcs")
@@ -533,6 +575,11 @@ def check_revision(revision, folder, top, ports):
             hold = hold_range(pins)
             if hold:
                 line += f", hold {hold[0]:.1f} to {hold[1]:.1f} ps"
+            for port in sorted(CLOCK_PORTS):
+                shortest = latencies[(corner, side)].get((port, "min_clock_tree_path", "cell_rise"))
+                longest = latencies[(corner, side)].get((port, "max_clock_tree_path", "cell_rise"))
+                if shortest is not None and longest is not None:
+                    line += f", {port} latency {shortest:.1f} to {longest:.1f} ps"
             print(line)
 
     # Corner order, early and late alike
@@ -546,6 +593,20 @@ def check_revision(revision, folder, top, ports):
                 problems.append(("corner_order",
                                  f"{side}: {faster} is not faster than {slower} at {len(crossed)} outputs, "
                                  f"first {crossed[0]}: {fast[crossed[0]]:.1f} against {slow[crossed[0]]:.1f} ps"))
+
+    # Clock latency with the derates
+    # write_timing_model gives both views the same latency without derates.
+    ratio = DERATES["late"] / DERATES["early"]
+    for corner in CORNER_ORDER:
+        if (corner, "early") not in latencies or (corner, "late") not in latencies:
+            continue
+        early = latencies[(corner, "early")]
+        late = latencies[(corner, "late")]
+        for key in sorted(set(early) & set(late)):
+            if early[key] <= 0 or late[key] < ratio * early[key] - ROUNDING_PS:
+                port, kind, edge = key
+                problems.append(("clock_latency", f"{corner}: {port} {kind} {edge} late {late[key]:.1f} ps against "
+                                                  f"early {early[key]:.1f} ps, under the derates' ratio {ratio:.3f}"))
 
     # Early against late
     # Every point of every table, since the early view must never be later
@@ -617,7 +678,7 @@ def main():
             print(f"{revision}: {len(problems)} problems")
         else:
             print(f"{revision}: {len(view_files(options.top, revision))} files, views agree with the RTL and the "
-                  f"netlists, early within late, FF faster than TT and SS, SDC of both modes")
+                  f"netlists, early within late, clock latency derated, FF faster than TT and SS, SDC of both modes")
         failures += len(problems)
     return 1 if failures else 0
 

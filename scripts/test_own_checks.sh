@@ -302,6 +302,27 @@ def without_input(port):
     return lambda text: re.sub(rf"^\s*input {re.escape(port)};\n", "", text, count=1, flags=re.M)
 
 
+def without_drivers(text):
+    return re.sub(r"^set_driving_cell(?:[^\n]*\\\n)*[^\n]*\n", "", text, flags=re.M)
+
+
+def library_named(name):
+    return lambda text: re.sub(r"^library\s*\([^)]*\)", f"library ({name})", text, count=1, flags=re.M)
+
+
+def clock_tree_scaled(factor):
+    def change(text):
+        for found in reversed(list(re.finditer(r"timing_type\s*:\s*(?:min|max)_clock_tree_path", text))):
+            start = text.rindex("timing()", 0, found.start())
+            end = group_end(text, start)
+            body = re.sub(r'(values\(")([^"]+)',
+                          lambda value: value.group(1) + f"{factor * float(value.group(2)):.5f}",
+                          text[start:end])
+            text = text[:start] + body + text[end:]
+        return text
+    return change
+
+
 # Each SDC case puts the other revision's core period in the functional SDC.
 cases = {
     "base_port_missing": ("base", "pmu_SS_late.lib", lambda text: without_port(text, "l2_req_valid"),
@@ -319,6 +340,11 @@ cases = {
                          "input l2_req_valid taken out of the netlist"),
     "eco_shift_missing": ("eco", "pmu_shift.sdc", None, "shift SDC removed"),
     "eco_period": ("eco", "pmu_func_eco.sdc", core_period("1219.5000"), "func_eco SDC at the base period"),
+    "base_no_drivers": ("base", "pmu_func.sdc", without_drivers, "input drivers taken out of the func SDC"),
+    "eco_library_name": ("eco", "pmu_SS_late.lib", library_named("pmu_base_SS_late"),
+                         "SS late library named as the base revision's"),
+    "eco_latency_early": ("eco", "pmu_FF_late.lib", clock_tree_scaled(0.95 / 1.05),
+                          "FF late clock tree paths at the early derate"),
 }
 for case, (revision, name, change, says) in cases.items():
     for other, source in sources.items():
@@ -342,7 +368,8 @@ EOF
             python3 scripts/check_views.py base="$views_base" eco="$views_eco"
         for case in base_port_missing:ports base_early_later:early_late base_no_hold:hold_arcs \
                 base_spef_empty:files base_period:sdc eco_fast_slower:corner_order eco_truncated:unreadable \
-                eco_netlist_port:ports eco_shift_missing:files eco_period:sdc; do
+                eco_netlist_port:ports eco_shift_missing:files eco_period:sdc base_no_drivers:sdc \
+                eco_library_name:library eco_latency_early:clock_latency; do
             name=${case%%:*}
             item="${case##*:} ${name%%_*}"
             expect bad "views_$name" "$item" -- \
