@@ -175,6 +175,28 @@ include eco/eco.mk
 
 include flow/views.mk
 
+# Worst hold of the port paths at FF, one session a revision with the fast
+# corner alone. A report for doc/integration.rst, not a check.
+PORT_HOLD_OPENROAD := openroad -no_splash -threads 2 -exit
+
+define port_hold
+	PORT_HOLD_REVISION=$(1) PORT_HOLD_DB=$(2)/6_final.odb PORT_HOLD_SPEF=$(2)/6_final.spef PORT_HOLD_SDC=$(3) \
+	    PORT_HOLD_REPORT=$(2)/reports/port_hold_FF.rpt $(PORT_HOLD_OPENROAD) scripts/port_hold.tcl 2>&1 \
+	    | tee $(2)/logs/port_hold_FF.log > /dev/null
+endef
+
+.PHONY: port-hold port-hold-base port-hold-eco
+port-hold: port-hold-base port-hold-eco
+port-hold-base: $(REPORTS)/port_hold_FF.rpt
+port-hold-eco: $(ECO_BUILD)/reports/port_hold_FF.rpt
+
+$(REPORTS)/port_hold_FF.rpt: scripts/port_hold.tcl $(SETUP) $(SDC) $(BUILD)/6_final.odb $(BUILD)/6_final.spef | $(LOGS)
+	$(call port_hold,base,$(BUILD),$(SDC))
+
+$(ECO_BUILD)/reports/port_hold_FF.rpt: scripts/port_hold.tcl $(SETUP) constraints/func_eco.sdc $(SDC) \
+        $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef | $(ECO_LOGS)
+	$(call port_hold,eco,$(ECO_BUILD),constraints/func_eco.sdc)
+
 # Integration tables of doc/integration.rst, from both revisions' sign-off
 # reports and the base's final DEF and netlist. INTEGRATION_RUN names the run.
 INTEGRATION_RUN ?= local
