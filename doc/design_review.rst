@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements alone, by reading, before any design work: ordinary operation,
 limits, errors and mode changes, and the area, timing, power and ECO budgets. A second reading of the plan added
-cases R14 to R19. Each row gives a failing case that was shown on the plan, its severity, the fix taken into the
+cases R14 to R19. A third reading, of the changed floorplan (spare groups) and the fishbone clock plan against
+the requirements alone, added R32 to R43. Each row gives a failing case that was shown on the plan, its severity, the fix taken into the
 specification or the design, and the test or run that covers it. Bench runs are named by their ``+test``
 argument.
 
@@ -231,3 +232,83 @@ faults that reading showed, with what was done.
      - serious
      - The head-slot lookup applies the staged writes, so a lookup sees the update in the same cycle as before.
      - bench ``tracker``, ``queue``, ``commit``
+   * - R32
+     - The port budgets count from the block's mean clock arrival, now 336 ps at SS and 208 ps at FF on the tree
+       stage, and the plan gives the integrator no latency per corner. Timed from the pin, an output at 850 MHz
+       keeps about 158 ps for clock-to-output and wire.
+     - serious
+     - The slice times the block's ports from the same mean arrival, which the hand-off views carry per corner
+       and revision. The integration notes state it and the derate that goes with it. The SDC sets minimum and
+       maximum delays on every port.
+     - ``make views``, ``make port-hold``; integration notes
+   * - R33
+     - Flops on different ribs share only the feed and spine, so 5% derates on the unshared stages cost about 20
+       ps of setup and 12 ps of hold, and the trim balances the taps at SS only (18.1 ps tap spread at FF).
+     - serious
+     - The sign-off timing applies the 5% derates with common-path credit, so cross-rib paths are in its setup and
+       hold slack at every corner. Trimming against both corners is left open.
+     - sign-off timing of each trial and the release; trim at FF open
+   * - R34
+     - Ten stages of about 30 ps do not add up to the 350 ps budget, and the feed from the east-edge pin runs
+       along the south edge through the congested band.
+     - minor
+     - The plan derives the budget from the measured 34 ps a stage. The clock pin is frozen with the outline, so
+       the feed stays; its two repeaters are trunk cells under the trunk rule.
+     - plan text
+   * - R35
+     - The clock-pin slew limit is at TT, the tree stage reports SS only (385 pins over 60 ps), and a slew buffer
+       added under a leaf driver after routing adds a stage to its flops.
+     - serious
+     - The sign-off judges slew at TT on the routed design. The repair rounds buffer a leaf net only where its
+       routed wire, not its driver, sets the slew, and report the count; port registers keep their 30 ps
+       window in the sign-off.
+     - repair rounds of trial int-2 (clock slew buffers), sign-off ``clocks``
+   * - R36
+     - "Clock tree stays frozen" is not defined for the 850 MHz ECO: flop sizing and moves change leaf loads.
+     - serious
+     - Flops, gates and latches are dont_use in the ECO, clock nets and tree drivers dont_touch, and base cells are
+       locked during legalization, so no leaf load moves. The sign-off's frozen check compares the tree.
+     - sign-off ``frozen`` of the ECO revision
+   * - R37
+     - The macro window (-75 to +25 ps) is set against the mean of all flops, not derived from the macros' own
+       hold and setup, and nothing bounds the queue's ``wclk`` against ``rclk``.
+     - minor
+     - The window stays as the plan's rule from run route-3. The sign-off times every macro pin with the SRAM
+       derate at every corner, and the tree stage reports ``wclk`` and ``rclk`` (0.2 ps apart on the merged tree).
+     - tree-stage clock report; sign-off timing
+   * - R38
+     - The clock-power budget (4.0 mW at 0.7 V) and the measurement (5.09 mW at SS, 0.63 V, default activity) are
+       on different bases.
+     - minor
+     - The plan states both at the sign-off power corner and workload once measured there. Until then the
+       figure is marked as an SS estimate with default activity.
+     - open
+   * - R39
+     - The trunk runs at default width with no electromigration check, and the M6 and M7 rule also takes the short
+       local-tree nets, with a via stack at each end.
+     - minor
+     - The ASAP7 technology LEF carries no current limits, so no check can be made against the kit. The local-tree
+       nets' layers are measured from the routed database.
+     - open
+   * - R40
+     - One TIELOx1 holds all 73 inputs of a spare group on a dont_touch net.
+     - minor
+     - The tie cell's Liberty has no load limit, and the net carries no transition. The repair rounds leave the
+       spare flops' tied clock pins out of the clock slew measure, which stopped trial int-1 (RSZ-3006).
+     - trial int-2; splitting the tie net is open
+   * - R41
+     - A used spare flop takes its clock from a nearby leaf net, which may be gated, and stays off the scan chains.
+     - serious
+     - A used spare flop takes the nearest ungated leaf buffer (``clock_leaf_*``) and joins the chain by breaking
+       the nearest scan hop, both in metal.
+     - plan text; not rehearsed
+   * - R42
+     - No metal-only change has been made with the spares.
+     - serious
+     - The plan's counter-clear example is to be run as a metal-only ECO on both routed databases.
+     - open
+   * - R43
+     - Every clock and spare figure of the plan comes from placement estimates.
+     - serious
+     - The routed figures come from trial int-2 and the release run, with the ECO revision.
+     - trial int-2; release 1.1
