@@ -139,6 +139,38 @@ resets are timed by a bound of one period of their clock, and have no hold check
    :start-after: .. begin port-paths
    :end-before: .. end port-paths
 
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+The block's worst hold at FF in the base (+4.4 ps in run clean-1, both modes) is a scan chain connection inside
+table bank 2, from ``bank[2].tables.buffer_word[305]`` to the scan input of ``bank[2].tables.buffer_word[299]``.
+Both registers and all of their clock path below the block's pin are inside the block, so the slice's timing
+cannot change that path.
+The slice's clock and wiring move only the paths through the ports. ``make port-hold`` times those at FF from
+each revision's final database and its SPEF, with the functional SDC and the fast corner alone in the session,
+and writes ``reports/port_hold_FF.rpt`` into the revision's build folder. In the base, rebuilt from an empty
+build folder at ``564c585`` (the same repair rounds and figures as run clean-1), the worst hold of each
+interface was:
+
+=================================== ========================= ====================== ==========================
+Interface                           Input to register (ps)    Register to output     Worst input
+                                                              (ps)
+=================================== ========================= ====================== ==========================
+L2 request and lookup response      +5.6                      +57.8                  ``l2_req_data[30]``
+drain command and acknowledge       +5.4                      +43.6                  ``drain_ack_valid``
+host snoop and snoop response       +5.5                      +61.7                  ``snoop_req_data[18]``
+copy command and completion         +4.5                      +50.3                  ``copy_cpl_data[7]``
+register ring                       +7.1                      +40.9                  ``ring_in_data[14]``
+scan and test                       +5.9                      +60.1                  ``scan_in[7]``
+=================================== ========================= ====================== ==========================
+
+The input figures agree with the sign-off's hold at FF in the table above. The eco revision's report
+(``make port-hold-eco``) has not been run at this commit.
+
+The input and output delays have a minimum of 0 ps against the block's mean register arrival. A neighbour
+register that the slice clocks earlier than that mean takes the difference from an input's figure, and one
+clocked later takes it from an output's. No path runs from an input straight to an output.
+
 Slack of the whole block, every mode and corner:
 
 .. include:: integration_figures.rst
@@ -222,7 +254,6 @@ Some figures rest on models that are not signed-off data, and they are estimates
   therefore estimates.
 * ASAP7 has one RC rule set, which serves every corner. The extracted wire capacitance of run clean-1 is 83.42 pF
   at SS, TT and FF alike, so the corners differ in their cells only.
-* The clock latency inside the Liberty views is ``write_timing_model``'s own, without derates.
 
 The macros have no layout. Their cells are empty in the GDS and they are black boxes in DRC and LVS, so the
 slice must merge the macro layout when it exists. ASAP7 has no LVS deck, so the sign-off traced the metal and
@@ -234,8 +265,9 @@ Hand-off files
 ``make views`` writes the hand-off views of both revisions, the base into ``build/pmu/views/base`` and the eco
 revision into ``build/pmu/views/eco`` (``make views-base`` and ``make views-eco`` write one each). Each corner's
 Liberty pair is written in a session of its own. ``scripts/check_views.py`` then checks every file of both
-folders, the ports against the RTL and both netlists, the setup and hold arcs, that the early view lies within
-the late one, that the corners are in order, and the core period of each revision's functional SDC.
+folders, the ports against the RTL and both netlists, the library names, the setup and hold arcs, that the early
+view lies within the late one, the derates of the clock latency, that the corners are in order, and the core
+period and input drivers of each mode's SDC.
 
 ========================================= ===============================================================================
 File                                      Contents
@@ -249,23 +281,36 @@ File                                      Contents
 ``pmu_power.v``                           netlist with supply pins and physical cells, for LVS and power-aware simulation
 ``pmu_SS.spef``, ``pmu_TT.spef``,         parasitics of every net by corner; the kit has one RC rule set, so the three
 ``pmu_FF.spef``                           files hold the same extraction
-``pmu_func.sdc``                          functional mode as timed at SS, without input drivers (``pmu_func_eco.sdc`` in
-                                          the eco revision)
-``pmu_shift.sdc``                         scan shift mode as timed at SS
+``pmu_func.sdc``                          functional mode as the sign-off reads it at SS (``pmu_func_eco.sdc`` in the
+                                          eco revision)
+``pmu_shift.sdc``                         scan shift mode as the sign-off reads it at SS
 ========================================= ===============================================================================
 
 The Liberty views include the derates of the functional SDC and leave out the clock uncertainty, which the
-slice applies itself. The slice reads each pair as the minimum and maximum library of one corner and must not
-derate the instance again:
+slice applies itself. They were timed without input drivers, because ``write_timing_model`` counts the clock
+port's driving cell into every arc (about 25 ps). Each library is named by revision, corner and side
+(``pmu_base_SS_late``, ``pmu_eco_SS_late`` and so on), and its cell is ``pmu`` in both revisions. The slice reads
+each pair as the minimum and maximum library of one corner and must not derate the instance again:
 
 .. code-block:: tcl
 
    read_liberty -corner slow -min pmu_SS_early.lib
    read_liberty -corner slow -max pmu_SS_late.lib
 
-Both revisions' libraries carry the same library names (``pmu_SS_late`` and so on), so a session loads the views
-of one revision only. The written SDCs give port delays against ``-reference_pin`` on internal register clock
-pins, as the sign-off's helper resolved them.
+Each view's clock tree path arcs on ``core_clk`` and ``ring_clk`` give the shortest (``min_clock_tree_path``)
+and the longest (``max_clock_tree_path``) latency from the clock pin to the block's registers and macro clock
+pins, with that view's derate on cells and nets, 0.95 in the early view and 1.05 in the late one.
+``write_timing_model`` writes these arcs without derates, so ``flow/views.tcl`` measures them again, and it
+stops unless the early view's shortest and the late view's longest latency equal the model's times 0.95 and
+1.05. The slice adds nothing to them. ``scripts/check_views.py`` prints the rising edge's shortest and longest
+latency of every view, and fails a pair in which the late view's latency is less than the early view's times
+1.05/0.95.
+
+Both SDCs are written as the sign-off reads each mode, with a ``BUFx4_ASAP7_75t_R`` driver on every input, so
+that the block alone can be timed again from ``pmu.v`` and the SPEF as it was signed off. They give port delays
+against ``-reference_pin`` on internal register clock pins, as the sign-off's helper resolved them. The scan
+shift SDC is the same file in both revisions, and its bound on the crossings between the clocks stays at one
+functional period of the base (1219.5 ps) in the eco revision too.
 
 Generated tables
 ----------------
