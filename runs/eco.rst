@@ -6,9 +6,11 @@ The 850 MHz revision is made by ``make eco``: rounds of ``eco/round.tcl`` on the
 ``constraints/func_eco.sdc`` and repairs setup to 30 ps and hold to 5 ps. Only Vt swaps and buffers are allowed.
 Registers, clock gates and latches cannot be chosen, and the clock nets and tree buffers are dont_touch. Every
 cell of the input is locked during legalization, so only new buffers move, and only their nets lose their wires
-before the incremental global route and detailed routing. A round whose input meets the margins passes it on,
-and a round that leaves setup, hold, slew or router markers worse stops the flow. Figures below are the round's
-own, on its extraction.
+before the incremental global route and detailed routing. Detailed routing, antenna repair, fill and extraction
+are the steps of ``flow/route_changes.tcl``, which the base's repair rounds read as well. A round whose input
+meets the margins passes it on as a new file with the round's date, so that make does not run it again, and a
+round that leaves setup, hold, slew or router markers worse stops the flow. Figures below are the round's own,
+on its extraction.
 
 Trial on route-5 (freeze condition)
 -----------------------------------
