@@ -405,8 +405,9 @@ Budgets
 
 The budgets follow from the outline (core 247.86 x 123.93 um). The longest trunk path runs 167 um from the pin to
 the spine node, 83 um to an outer rib, 31 um to a node and up to 40 um to a tap, and the local tree and the leaf
-net add up to about 50 um. With a buffer at most every 60 um that is ten cell stages from the pin to a flop. At
-about 30 ps a stage at SS, including its wire, the insertion delay is budgeted at 350 ps at SS.
+net add up to about 50 um. With a buffer at most every 60 um that is ten cell stages from the pin to a flop. A
+BUFx*f stage with its wire took 30 to 35 ps at SS on the trials, so ten stages come to 340 ps, and the insertion
+delay is budgeted at 350 ps at SS.
 
 The skew budget is 60 ps between any two flops at SS. The trunk is matched by its shape and the trim to within 10
 ps, the two-level local trees under taps of equal size to within 25 ps, and a gate and a leaf buffer with up to 12
