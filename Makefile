@@ -250,7 +250,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-run signoff-run-eco own-checks check-final-eco scan-shift-eco
 signoff:
 	@passed=0; failed=0; \
-	for step in gds eco-gds signoff-run signoff-run-eco own-checks; do \
+	for step in gds eco-gds signoff-run signoff-run-eco own-checks port-hold release-figures; do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
 	done; \
@@ -280,6 +280,16 @@ check-final-eco: $(ECO_BUILD)/6_final.odb | $(ECO_LOGS)
 
 scan-shift-eco: $(ECO_BUILD)/6_final.odb | $(ECO_LOGS)
 	NETLIST=$(ECO_BUILD)/6_final.v OUT_DIR=build/scan-shift-eco scripts/check_scan_shift.sh 2>&1 | tee $(ECO_LOGS)/scan_shift.log
+
+# Figures of both revisions for the release table (runs/release.rst).
+# RELEASE and RELEASE_RUN name the release and the run.
+RELEASE ?= local
+RELEASE_RUN ?= local
+.PHONY: release-figures
+release-figures:
+	python3 scripts/release_figures.py collect --build build --release $(RELEASE) --run $(RELEASE_RUN) \
+	    --commit $$(git rev-parse --short HEAD) --out build/release_figures.json
+	cat build/release_figures.json
 
 # ---------------------------------------------------------------------------
 # Models
