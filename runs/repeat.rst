@@ -18,6 +18,8 @@ clock tree (4_cts)         2 of 62,000 instances differ       orientation only: 
                                                               against FN
 global route               identical from one input           rep-b rerun on rep-a's 4_cts.odb: odb,
                                                               DEF and guides identical
+detailed route and fill    identical from one input           rep-b rerun on the same 5_1_grt.odb:
+                                                              5_2_route.odb and 5_3_fill.odb identical
 ========================== ================================== =========================================
 
 Both differences are x-flips, which only ``optimize_mirroring`` makes. It mirrored 25,367 instances in the tree
@@ -32,6 +34,11 @@ So clean-1 and clean-2 differ by the same step and not by the machine.
 The flow now has no mirroring pass (``9a339f8``), in the placement stage too, where it happened to agree. It cost
 1.4% of placed wire length there and 1.5% in the tree stage, as the stage logs read.
 
-Not done: detailed routing from one input twice (rep-b's run was stopped at 70% by the machine's memory while
-four routers ran) and the repair and ECO rounds from one input twice. The release run of 1.1 and a second build
-from empty at the same commit are the test of the whole flow.
+Two more comparisons were made on the 1.1 flow. Trials int-1 and int-2 (commits ``0a18e24`` and ``c866c21``)
+differ in no file that placement reads, and wrote byte-identical placed DEFs. The tree stage of int-2 at eight
+threads and a tree-stage test of the same script on int-1's placement at four threads wrote byte-identical DEFs,
+so the tree stage without the mirroring pass repeats across thread counts too.
+
+The repair rounds from one input twice, the ECO rounds from one input twice, and a second whole build from empty
+at the release commit were not done when this record was written. The release run of 1.1 and a second build from
+empty at the same commit are the test of the whole flow.
