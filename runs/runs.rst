@@ -336,7 +336,8 @@ command's early run on ``3_2_spares.odb`` passed ``constrained`` with them, so t
 cell holds. A test session showed that it still stops on a spare flop whose clock pin is taken off its tie.
 The second detailed placement passed, with the same repair as without spares:
 
-============================== ====================== ===============Figure (3_place, SS, ideal)    main build, no spares  spares-1
+============================== ====================== ======================
+Figure (3_place, SS, ideal)    main build, no spares  spares-1
 ============================== ====================== ======================
 placed cells                   52,807                 53,599 (792 spare)
 logic and scan, repair cells   48,558, 3,884          48,558, 3,884
