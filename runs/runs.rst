@@ -466,3 +466,57 @@ passes. route-6's detailed route (trunk on M4 and M5) was stopped after its firs
 route-7 was started. Neither run has been extracted or timed after detailed routing, and neither has been through
 the repair rounds or sign-off.
 
+
+int-1
+-----
+
+The first build of the 1.1 flow from an empty folder (``0a18e24``: platform wire estimate, no mirroring pass,
+scan order by gate clone, spare cells, the earlier tree), pinned thread counts. It stopped in repair round 1:
+
+.. code-block:: text
+
+   [WARNING ODB-1202] InsertBufferBeforeLoads: Target net 'spare_1_low' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net spare_1_low
+
+The round's clock leaf slew step listed every register clock pin by slew, and the spare flops' clock pins, held
+by their group's tie net, read over 60 ps. The round now leaves out clock pins that carry no clock (``c866c21``).
+Up to that point the run measured what the estimate change alone does, against the same stages of 1.0 (run
+rep-a, equal to clean-1):
+
+=============================== ================== ==================
+Figure                          1.0 (rep-a)        int-1
+=============================== ================== ==================
+repair cells at the tree stage  5,399              4,035
+hold buffers at the tree stage  1,924              706
+cell area at the tree stage     9,084.0 um2        8,928.6 um2
+setup after extraction, SS      +54.1 ps           +27.9 ps
+hold after extraction, FF       -9.4 ps            -4.9 ps
+=============================== ================== ==================
+
+cts-9
+-----
+
+The tree stage of the merged flow (fishbone tree of cts-8 with the scan order moved after the leaf buffers, so
+that ungated flops group by their leaf buffer) on int-1's placed database, four threads. Scan: 2,546 changes of
+leaf group as stitched, 1,036 after the order, 37.7 mm of SI wire against 35.2. Figures equal those of int-2's tree
+stage below, whose DEF is byte-identical.
+
+int-2
+-----
+
+The second build of the 1.1 flow from an empty folder (``c866c21``), pinned thread counts, with the fishbone
+tree, the order by leaf driver, the spare cells and the constraints, ECO and views changes. Stage by stage:
+
+=========================== ========= ========= ========= ========= ========
+Stage                       setup SS  hold FF   cells     repair    hold buf
+=========================== ========= ========= ========= ========= ========
+placement (ideal clocks)    +7.3      +12.2     53,599    3,884     0
+tree (placement estimate)   +30.0     +5.0      55,044    3,961     393
+global route (its estimate) +20.2     +5.1      55,076    3,983     403
+extracted, repair round 0   +30.5     +0.9      55,076    3,983     403
+=========================== ========= ========= ========= ========= ========
+
+The tree stage gave 336 clock buffers (no balance stages), 639 gate clones and 166 leaf buffers, insertion 339.4
+ps at SS and 209.9 at FF, flop skew 49.8 and 42.6 ps, port registers within 19.5 and 21.1 ps of their mean, and
+every macro clock pin inside its window. Detailed routing with the trunk rule kept ended with 0 violations and
+0 antenna violations. Round 0 read 198 clock pins over 60 ps at SS (worst 79.4 ps) and 377 slew misses.

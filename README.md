@@ -14,20 +14,30 @@ in columns along the north edge with their pins facing three logic channels, the
 centre channel, and every wide interface has its pins on the south edge. `runs/congestion.png` is the
 global-route congestion map of the same run.
 
-**Status: both revisions pass sign-off.** The 820 MHz base was built by one `make signoff` from a clean checkout
-of `432cda0` with an empty build folder (run `clean-1`, fixed thread counts): `SIGNOFF PASS` on
-`signoff/pmu.toml` (28 passed, both modes, SS, TT and FF) and every own check passed. The 850 MHz revision was
-made from that routed database by the ECO rounds of `4b84c57` (run `eco-1`): `SIGNOFF PASS` on
-`signoff/pmu_eco.toml` (28 passed, frozen and equivalence included), with 18 of the base's 60,293 placed cells
-changed. signoff/pending is empty. The release run (`make signoff SIGNOFF_FLAGS=--release` on `1757a97`, tagged
-`v1.0`) gave `SIGNOFF PASS` on both configurations and 7 of 7 own checks, with the figures below
-(runs/release.rst).
+## Releases
 
-## Targets and results
+| Release | Commit | What it is | Verdicts |
+|---|---|---|---|
+| 1.0 | `1757a97` (tag `v1.0` in the working repository; the landed main does not carry the tag) | base of run clean-1 (`432cda0`), 850 MHz revision of run eco-1 (`4b84c57`), release run on `1757a97` | both `SIGNOFF PASS` as built; rebuilt from a clean checkout (run clean-2), the 850 MHz revision fails the record check |
+| 1.1 | not yet named | the flow of this main: spare cells, fishbone clock distribution, scan order after cloning, platform wire estimate, no mirroring pass, constraints and views for the integrator | trial int-2 below; no release run yet |
+
+**Status: 1.0 is signed off as one build, and 1.1 is not yet released.** Release 1.0 was built by one `make
+signoff` from a clean checkout of `432cda0` (run clean-1) and the ECO rounds of `4b84c57` (run eco-1), and its
+release run on `1757a97` gave `SIGNOFF PASS` on `signoff/pmu.toml` (28 passed) and `signoff/pmu_eco.toml` (29
+passed) with 7 of 7 own checks. A later `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of `564c585`
+with an empty build folder (run clean-2, 3 h 18 min) ended `4 passed, 1 failed`: the base passed again with
+other figures, and the 850 MHz revision failed the record check (`changed_share` 0.0004147 against 0.00029854,
+25 changed cells against 18). The figures of 1.0 below are therefore those of one build and not of every build
+of its scripts (runs/release.rst). The two builds part at the tree stage, where `optimize_mirroring` broke a
+tie on two of 25,367 cells differently (runs/repeat.rst). The flow no longer mirrors, and the tree stage, global
+and detailed routing now repeat byte for byte from one input. signoff/pending is empty.
+
+## Release 1.0: targets and results
 
 Base is the 820 MHz revision (run `clean-1`, commit `432cda0`), eco the 850 MHz revision (run `eco-1`, ECO
 scripts at `4b84c57` on the base of clean-1). Figures come from the sign-off command's whole run of each
-configuration unless the row names another source.
+configuration unless the row names another source. Run clean-2 rebuilt the same scripts with setup +55.0 ps
+and hold +3.9 ps (base) and +30.9 / +5.1 ps (eco), 60,284 base cells and 25 changed ECO cells.
 
 | Target | Specification | Base (820 MHz) | Eco (850 MHz) |
 |---|---|---|---|
@@ -50,9 +60,12 @@ configuration unless the row names another source.
 | Coverage | 90% lines and branches | 99.5% lines, 98.1% branches | same RTL |
 
 The block is flat, so the sign-off's timing is the flat timing of the unit. The SRAM Liberty is typical only,
-so every figure that depends on SRAM timing or power is an estimate. Hold at FF has 4.4 ps in the base, and the
-ECO repairs hold to 5 ps in the 850 MHz revision. The closing help of the sign-off command reports 4 to 6 ps
-worse hold for a block timed flat at its top, so the base's FF hold margin is thin for the slice.
+so every figure that depends on SRAM timing or power is an estimate. The base's worst hold at FF (+4.4 ps) is an
+internal shift path (`bank[2].tables.buffer_word[305]` to `[299]`), which timing at the slice's top does not
+change. The paths that the top can change are the port paths. At FF on the 1.0 base (`make port-hold`, on the
+rebuilt database of run rep-a, which equals clean-1's) the worst input-to-register hold is +4.5 ps
+(`copy_cpl_data[7]`) and the worst register-to-output hold +40.9 ps (`ring_out_frame`); every interface is in
+doc/integration.rst.
 
 Trial ECO of the freeze condition (run `eco-trial` on route-5, runs/eco.rst): the routed base met 1176.5 ps
 unchanged with +9.0 ps at SS, and one round of 9 Vt swaps and 36 hold buffers gave +33.6 ps.
