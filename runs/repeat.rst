@@ -20,6 +20,8 @@ global route               identical from one input           rep-b rerun on rep
                                                               DEF and guides identical
 detailed route and fill    identical from one input           rep-b rerun on the same 5_1_grt.odb:
                                                               5_2_route.odb and 5_3_fill.odb identical
+repair rounds 1 to 3        identical from one input           rep-b rerun on rep-a's 5_3_fill.odb:
+                                                              every round's odb identical
 ========================== ================================== =========================================
 
 Both differences are x-flips, which only ``optimize_mirroring`` makes. It mirrored 25,367 instances in the tree
@@ -39,6 +41,6 @@ differ in no file that placement reads, and wrote byte-identical placed DEFs. Th
 threads and a tree-stage test of the same script on int-1's placement at four threads wrote byte-identical DEFs,
 so the tree stage without the mirroring pass repeats across thread counts too.
 
-The repair rounds from one input twice, the ECO rounds from one input twice, and a second whole build from empty
-at the release commit were not done when this record was written. The release run of 1.1 and a second build from
+The ECO rounds from one input twice and a second whole build from empty at the release commit were not done when
+this record was written. The release run of 1.1 and a second build from
 empty at the same commit are the test of the whole flow.
