@@ -242,7 +242,7 @@ the lower resistance pays for the vias. On the route-4 database that raised the 
 from 0.15% to 4.1% and M6 from 12.8% to 17.3%, and the worst hold estimate from -68.9 to -50.3 ps, for a routing
 time of two minutes instead of 18 seconds. The routing layers are otherwise nearly empty above M4 (M5 6%, M6
 17%), so the freed grid tracks and the upper layers leave room for it. Long cross-channel nets get repeaters from
-``repair_design`` on the calibrated estimate, which sees their resistance, and again on global-route parasitics.
+``repair_design`` on the wire estimate, which sees their resistance, and again on global-route parasitics.
 No non-default rule is used on signal nets; the clock trunk's rule is described under Clock tree.
 
 Timing budgets

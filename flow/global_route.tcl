@@ -28,9 +28,9 @@ pin_access
 global_route -congestion_report_file $report_dir/5_1_congestion.rpt -allow_congestion -verbose -resistance_aware
 
 # Repair on global-route parasitics
-# With the calibrated wire estimate the placement and tree stages aim at the
-# right delays; global routing then shows the detours and layers that no
-# estimate sees. Changed nets are routed again incrementally.
+# The placement and tree stages aim at the platform's wire estimate, and
+# global routing then shows the detours and layers that no estimate sees.
+# Changed nets are routed again incrementally.
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report_dir/5_1_grt_paths_before.rpt

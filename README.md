@@ -79,12 +79,14 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the four-state reset run, the flow through placement, the early sign-off on the placed database and the floorplan check |
-| `make flow` | synthesis, floorplan, macros, pins, power grid, global and detailed placement, picture |
-| `make cts` | clock tree, setup and hold repair |
+| `make flow` | synthesis, floorplan, macros, pins, power grid, global placement and scan stitching, spare cells, detailed placement, picture |
+| `make cts` | gate clones, scan order by leaf driver, fishbone trunk and local trees, setup and hold repair |
 | `make route` | global routing, detailed routing and fill |
 | `make gds` | final database, netlist, extraction and GDS |
 | `make eco` | the 850 MHz revision: ECO rounds on the routed base (eco/), then its final database; `make eco-gds` streams it |
-| `make signoff` | both revisions to GDS, the whole sign-off run of each (`signoff/pmu.toml`, `signoff/pmu_eco.toml`), then the own checks on both; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make signoff` | both revisions to GDS, the whole sign-off run of each (`signoff/pmu.toml`, `signoff/pmu_eco.toml`), the own checks on both, the port-path hold reports and the release figures; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make port-hold` | worst hold of the port paths at FF of both revisions, from the final database and SPEF, one corner a session (`make port-hold-base`, `make port-hold-eco`) |
+| `make release-figures` | the figures of both revisions of this build for the release table, in build/release_figures.json (`RELEASE` and `RELEASE_RUN` name them); `scripts/release_figures.py table` writes the table |
 | `make own-checks` | floorplan, SLVT share and macro clock arrival of both revisions, scan shift through every chain of both, four-state reset run, hand-off views of both |
 | `make integration-figures` | the generated tables of doc/integration.rst from both sign-off reports and the final DEF |
 | `make test-checks` | each own check on a broken copy of the database or the views, which must fail; `TEST_CHECKS=views` runs the views alone |
@@ -133,24 +135,21 @@ copy (`make test-checks`):
 
 ## Open items
 
-- The calibrated wire estimate reads 49 to 60 ps pessimistic on the uncongested runs route-4 and route-5, while
-  the platform values land within 4 ps (runs/correlation.rst), so finding 1's 30 ps is met by the platform
-  values and not by the estimate that the flow uses. Changing it would rebuild the frozen base.
-- The tree stage orders the scan chains by gate clone, but the ungated flops still hop between the bare clock's
-  leaf buffers, which the tree builder forms later (runs/scan-order.rst, review row R24).
-- The clock trunk's double-width rule is planned in global routing and taken off before detailed routing.
-- The clock distribution was rebuilt as a fishbone trunk with a double-spacing rule that detailed routing keeps
-  (runs cts-6 to cts-8, route-7). The release figures above come from the earlier tree.
-- Hold at FF is +4.4 ps in the base, inside the 4 to 6 ps that flat timing at a top can lose.
-- The hand-off views carry `write_timing_model`'s clock latency without derates, and both revisions' libraries
-  carry the same library names.
-- The shift SDC of the views keeps its input drivers and the 1219.5 ps bound on its crossings in both revisions.
+- Release 1.1 has not been run. Trial int-2 is the only whole build of the 1.1 flow, and its figures are a
+  trial's. The release run and a second build from empty at the same commit are still to be made.
+- Two builds from empty were compared stage by stage only on the 1.0 flow, with the repair rounds and routing
+  repeated from one input (runs/repeat.rst). The ECO rounds have not been repeated from one input.
+- The clock trunk is trimmed against SS arrivals only, so the taps spread 18 ps at FF (review row R33). The
+  clock-power budget and its measurement are on different bases (R38). The ASAP7 technology LEF has no current
+  limits, so the trunk has no electromigration check (R39).
+- The repair rounds still add a buffer under a leaf driver where the routed leaf wire sets the clock-pin slew
+  (17 in trial int-2), which adds a stage to those flops (R35).
+- Each spare group's 73 inputs hang on one tie cell (R40). No metal-only change has been made with the spares,
+  and a used spare flop must be stitched into a chain by hand (R41, R42).
+- `scripts/check_scan_shift.sh` checks chain lengths against the tree stage's chain report, not the first and
+  last flop of each chain.
+- The shift SDC keeps its 1219.5 ps bound on the crossings in both revisions.
 - `l2_rsp_ready` still passes 11 gates before a register, because it must feed the drain check.
 - The register file has no debug access to the tables, which the plan mentions.
 - A queue drop that finds the eight-entry count-clear buffer full loses its count clear (specified).
 - The SRAM Liberty is typical only, so SRAM timing and power are estimates.
-- A CI trial in a clean clone at `1757a97` passed in 21 min 16 s while the release run shared the machine,
-  over the 20 minutes that CI is held to; the previous landing's CI took 14 min 18 s.
-- The ECO round's routing, antenna and fill steps repeat flow/repair.tcl's, because that script is frozen
-  with the base. A pass-on round copies its input with the input's date, so make runs it again each time.
-- `duplicates` lists pairs, most of them formal miter copies of RTL; they are not reduced.
