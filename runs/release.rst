@@ -65,3 +65,12 @@ own checks                                      7 of 7                   7 of 7
 The record check failed on ``changed_share``, 0.0004147 against the 0.00029854 in runs/signoff.csv: 25 changed
 cells against 18. The 850 MHz revision of 1.0 therefore does not pass the release bars when rebuilt. Where the
 two builds part is in runs/repeat.rst.
+
+Release 1.1
+-----------
+
+Release 1.1 rebuilds the base with spare cells, the fishbone clock distribution, the scan order after gate
+cloning and the platform's wire estimate, without the mirroring pass, and reruns the 850 MHz ECO rounds on the
+new routed base. Its release run, one ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder on the
+commit that the README names as 1.1, has not been made yet. The trial builds of the 1.1 flow are int-1 (stopped in
+repair round 1 on a spare tie net), int-2 and int-3 (runs/runs.rst).
