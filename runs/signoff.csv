@@ -4,19 +4,19 @@ pmu,bench_l2_request_rate,1
 pmu,bench_lookup_latency,3
 pmu,bench_snoop_latency,3
 pmu,bench_snoop_request_rate,1
-pmu,cell_area_um2,9113.02
+pmu,cell_area_um2,8691.2
 pmu,core_area_um2,30717.3
 pmu,die_area_um2,31797.4
 pmu,excepted_endpoints,308
 pmu,exceptions,20
-pmu,hold_slack_ns,0.001677
+pmu,hold_slack_ns,0.004099
 pmu,max_delays_ns,11.2195
 pmu,period_ns,1.2195
-pmu,power_mw,50.6821
-pmu,setup_slack_ns,0.052042
+pmu,power_mw,46.3242
+pmu,setup_slack_ns,0.031029
 pmu,synth_cells,54668
 pmu,timed_endpoints,46492
-pmu,wire_length_um,505203
+pmu,wire_length_um,506667
 pmu_eco,bench_drain_cycles,32
 pmu_eco,bench_l2_request_rate,1
 pmu_eco,bench_lookup_latency,3
