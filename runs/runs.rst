@@ -35,6 +35,9 @@ cts-7     clock tree, balanced ribs      +29.7      0.0       +2.8      n/a     
 cts-8     clock tree, trunk trim         +31.7      0.0       +3.6      n/a       n/a      54536 8599.3
 route-6   global route of cts-6          -10.7      -14.7     -18.4     0         n/r      56089 8712.2
 route-7   detailed route of cts-8        +8.8       0.0       +1.0      0         0        54576 8602.3
+int-1     1.1 flow, earlier tree, stop   +27.9      0.0       -4.9      0         0        57999 8934.6
+int-2     1.1 flow, base sign-off        +31.0      0.0       +4.1      0         0        55153 8691.2
+int-3     1.1 flow again, to routing     +30.5      0.0       +0.9      0         0        55076 n/r
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -520,3 +523,36 @@ The tree stage gave 336 clock buffers (no balance stages), 639 gate clones and 1
 ps at SS and 209.9 at FF, flop skew 49.8 and 42.6 ps, port registers within 19.5 and 21.1 ps of their mean, and
 every macro clock pin inside its window. Detailed routing with the trunk rule kept ended with 0 violations and
 0 antenna violations. Round 0 read 198 clock pins over 60 ps at SS (worst 79.4 ps) and 377 slew misses.
+
+The repair rounds on extracted parasitics, each in a session of its own at six threads:
+
+========= ========= ======== ====== ============ =========
+Round     setup SS  hold FF  cells  added cells  clock slew buffers
+========= ========= ======== ====== ============ =========
+0         +30.5     +0.9     55,076 none         none
+1         +26.2     +4.5     55,138 62           17
+2         +32.5     +3.8     55,147 9            2
+3         +31.0     +4.1     55,153 6            1
+========= ========= ======== ====== ============ =========
+
+The sign-off run of the base (``make signoff-run SIGNOFF_FLAGS=--record``) gave ``SIGNOFF PASS pmu: 27 passed``,
+setup +31.0 ps at SS, hold +4.1 ps at FF, 46.32 mW and 0.55% of static drop; its figures are in runs/signoff.csv.
+
+The first ECO round stopped in its setup repair:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place6186/Y' and net 'net6186' at grid
+   (135945, 106305): found route to 1 pins, expected 12
+   Error: round.tcl, 143 RSZ-0074
+
+The same round had run on the 1.0 base (eco-1, and again on rep-a's base with the shared routing steps). The
+cause was not found when this record was written, so the trial has no 850 MHz revision.
+
+int-3
+-----
+
+A second build from an empty folder at ``c866c21``, started while int-2 was in its repair rounds. Every stage up
+to detailed routing and fill wrote a byte-identical database or DEF to int-2's: synthesis, floorplan, global
+placement, spares, detailed placement, tree, global route, detailed route and fill.
+

@@ -32,6 +32,35 @@ of its scripts (runs/release.rst). The two builds part at the tree stage, where 
 tie on two of 25,367 cells differently (runs/repeat.rst). The flow no longer mirrors, and the tree stage, global
 and detailed routing now repeat byte for byte from one input. signoff/pending is empty.
 
+## Release 1.1 in preparation: trial int-2
+
+Trial int-2 built the 1.1 flow (`c866c21`) from an empty build folder at the pinned thread counts. Its base
+gave `SIGNOFF PASS` on `signoff/pmu.toml` (27 passed; the record check wrote runs/signoff.csv instead of
+comparing). Its first ECO round stopped in the setup repair (`RSZ-0074`, a global route that reaches 1 of 12
+pins of a data net), so the trial has no 850 MHz revision yet. Run int-3, a second build from empty at the same
+commit, gave byte-identical databases through detailed routing and fill. Figures of the base against 1.0:
+
+| Figure | 1.0 base (clean-1) | 1.1 base (int-2, trial) |
+|---|---|---|
+| placed cells | 60,293 | 55,153 |
+| logic and scan | 54,341 (with 5,404 repair and 365 port buffers) | 52,940 (with 3,997 repair and 365 port buffers) |
+| spare cells | none | 792 (24 groups of 32 spares and a tie cell) |
+| hold buffers | 2,286 | 446 |
+| tree cells (buffers, clones) | 3,666 (3,027 buffers, 2,632 of them balance stages) | 975 (336 buffers, 639 clones; no balance stage) |
+| cell area | 9,115.5 um2 | 8,691.2 um2 |
+| clock insertion, tree stage, SS / FF | 489.4 / 327.0 ps | 339.4 / 209.9 ps |
+| flop skew, tree stage, SS / FF | 51.1 / 57.6 ps | 49.8 / 42.6 ps |
+| clock latency, skew, clock-pin slew (sign-off) | n/r | 299.4 ps, 64.1 ps, 43.4 ps |
+| setup SS / TT / FF | +53.3 / +206.1 / +276.6 ps | +31.0 / +187.6 / +252.5 ps |
+| hold SS / TT / FF | +7.9 / +8.9 / +4.4 ps | +11.9 / +6.9 / +4.1 ps |
+| power, of it clock | 50.69 mW | 46.32 mW, 3.37 mW |
+| static drop | 0.78% | 0.55% |
+| wire | 505.2 mm | 506.7 mm |
+
+The worst setup path of int-2 (runs/int-2-paths.txt) takes its clock from the pin through the root, two feed
+repeaters, the spine, a rib, a band node, a tap, two local-tree levels and a leaf buffer, every one an LVT BUFx*f,
+314.6 ps at SS. The tree-stage figures are on placement estimates, and the rest come from the sign-off run.
+
 ## Release 1.0: targets and results
 
 Base is the 820 MHz revision (run `clean-1`, commit `432cda0`), eco the 850 MHz revision (run `eco-1`, ECO
