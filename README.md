@@ -17,7 +17,7 @@ global-route congestion map of the same run.
 ## Releases
 
 | Release | Commit | What it is | Verdicts |
-|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | `1757a97` (tag `v1.0` in the working repository; the landed main does not carry the tag) | base of run clean-1 (`432cda0`), 850 MHz revision of run eco-1 (`4b84c57`), release run on `1757a97` | both `SIGNOFF PASS` as built; rebuilt from a clean checkout (run clean-2), the 850 MHz revision fails the record check |
 | 1.1 | not yet named | the flow of this main: spare cells, fishbone clock distribution, scan order after cloning, platform wire estimate, no mirroring pass, constraints and views for the integrator | trial int-2 below; no release run yet |
 
@@ -53,6 +53,7 @@ commit, gave byte-identical databases through detailed routing and fill. Figures
 | clock latency, skew, clock-pin slew (sign-off) | n/r | 299.4 ps, 64.1 ps, 43.4 ps |
 | setup SS / TT / FF | +53.3 / +206.1 / +276.6 ps | +31.0 / +187.6 / +252.5 ps |
 | hold SS / TT / FF | +7.9 / +8.9 / +4.4 ps | +11.9 / +6.9 / +4.1 ps |
+| port-path hold at FF, input to register / register to output (`make port-hold`) | +4.5 / +40.9 ps (run rep-a, equal to clean-1) | +9.0 / +34.7 ps |
 | power, of it clock | 50.69 mW | 46.32 mW, 3.37 mW |
 | static drop | 0.78% | 0.55% |
 | wire | 505.2 mm | 506.7 mm |
@@ -69,7 +70,7 @@ configuration unless the row names another source. Run clean-2 rebuilt the same 
 and hold +3.9 ps (base) and +30.9 / +5.1 ps (eco), 60,284 base cells and 25 changed ECO cells.
 
 | Target | Specification | Base (820 MHz) | Eco (850 MHz) |
-|---|---|---|---|
+|---|---|---|---|---|
 | Core clock | 820 MHz (1219.5 ps), then 850 MHz (1176.5 ps) | setup +53.3 ps SS, +206.1 TT, +276.6 FF | setup +35.9 ps SS, +186.7 TT, +257.2 FF |
 | Hold | met at every corner, 8 ps uncertainty | +7.9 ps SS, +8.9 TT, +4.4 FF | +7.2 ps SS, +8.9 TT, +5.1 FF |
 | ECO disturbance | at most 5% of the base's instances | | 18 of 60,293 (0.03%): 9 hold buffers added, 9 Vt swaps, 0 moved |
@@ -154,13 +155,13 @@ own checks 9. An ECO round takes about 15 minutes.
 The sign-off command does not measure these, so the project has its own scripts, each seen to fail on a broken
 copy (`make test-checks`):
 
-| Check | Script | Base, run `clean-1` | Eco, release run of `v1.0` |
-|---|---|---|---|
-| start utilization, outline, macro places, pin sides and order, layers, scan chains | scripts/check_floorplan.tcl | 17 passed | shared placement |
-| SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | 4 passed: SLVT 3.72%, all 14 macro clock pins inside -75 to +25 ps | 4 passed: SLVT 3.73%, same clock |
-| scan shift through all nine chains of the final netlist | scripts/check_scan_shift.sh | 12 passed, self-test 3 passed | 12 passed |
-| no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed | same RTL |
-| hand-off views of both revisions: every file, ports against the RTL and both netlists, setup and hold arcs, early within late, corner order, SDC of both modes with the core period | scripts/check_views.py | passed, 15 files | passed, 15 files |
+| Check | Script | 1.0 base, run `clean-1` | 1.0 eco, release run of `v1.0` | 1.1 base, trial int-2 |
+|---|---|---|---|---|
+| start utilization, outline, macro places, pin sides and order, layers, scan chains | scripts/check_floorplan.tcl | 17 passed | shared placement | 17 passed, 96 spare flops apart from the chains |
+| SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | 4 passed: SLVT 3.72%, all 14 macro clock pins inside -75 to +25 ps | 4 passed: SLVT 3.73%, same clock | 4 passed: SLVT 3.75%, macro clock pins -31.6 to -15.8 ps from the flop mean at SS |
+| scan shift through all nine chains of the final netlist | scripts/check_scan_shift.sh | 12 passed, self-test 3 passed | 12 passed | 12 passed, self-test 3 passed |
+| no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed | same RTL | 36 passed |
+| hand-off views of both revisions: every file, ports against the RTL and both netlists, setup and hold arcs, early within late, corner order, SDC of both modes with the core period | scripts/check_views.py | passed, 15 files | passed, 15 files | base views: see below |
 
 ## Open items
 
