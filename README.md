@@ -61,6 +61,7 @@ commit, gave byte-identical databases through detailed routing and fill. Figures
 The worst setup path of int-2 (runs/int-2-paths.txt) takes its clock from the pin through the root, two feed
 repeaters, the spine, a rib, a band node, a tap, two local-tree levels and a leaf buffer, every one an LVT BUFx*f,
 314.6 ps at SS. The tree-stage figures are on placement estimates, and the rest come from the sign-off run.
+`runs/int-2-route.png` is its routed base and `runs/int-2-congestion.png` its global-route congestion map.
 
 ## Release 1.0: targets and results
 
@@ -161,7 +162,7 @@ copy (`make test-checks`):
 | SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | 4 passed: SLVT 3.72%, all 14 macro clock pins inside -75 to +25 ps | 4 passed: SLVT 3.73%, same clock | 4 passed: SLVT 3.75%, macro clock pins -31.6 to -15.8 ps from the flop mean at SS |
 | scan shift through all nine chains of the final netlist | scripts/check_scan_shift.sh | 12 passed, self-test 3 passed | 12 passed | 12 passed, self-test 3 passed |
 | no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed | same RTL | 36 passed |
-| hand-off views of both revisions: every file, ports against the RTL and both netlists, setup and hold arcs, early within late, corner order, SDC of both modes with the core period | scripts/check_views.py | passed, 15 files | passed, 15 files | base views: see below |
+| hand-off views of both revisions: every file, ports against the RTL and both netlists, setup and hold arcs, early within late, corner order, SDC of both modes with the core period | scripts/check_views.py | passed, 15 files | passed, 15 files | base: 15 files passed, libraries named by revision and corner, clock latency derated |
 
 ## Open items
 
