@@ -98,3 +98,26 @@ ps on the pessimistic side. Repair against it does somewhat more than needed, wh
 The platform values land within 2.0 and 3.9 ps on the two uncongested runs. The next revision of the estimate
 takes its resistance from route-5's extraction by layer share rather than as one figure; until then the
 pessimism is listed as open in the README.
+
+Correlation on the 1.1 base
+---------------------------
+
+From 1.1 on, the placement and tree stages use the platform values (``set_wire_estimates`` in
+``flow/setup.tcl``). The same measurement on the final database of trial int-2 (``c866c21``), read by
+``scripts/estimate_correlation.tcl`` with the old calibrated values as the candidate, times in ps:
+
+================================ ========= ========= =========
+Estimate on int-2's final base   Setup SS  TNS SS    Hold FF
+================================ ========= ========= =========
+placement, platform values       +30.0     0.0       +1.7
+placement, calibrated            -105.9    -22,197   -45.9
+global route, after its repair   +20.2     0.0       +5.1
+extracted                        +31.0     0.0       +4.1
+================================ ========= ========= =========
+
+The platform values land 1.0 ps from extraction on setup and 2.4 ps on hold, and the calibrated values would
+now read 137 ps pessimistic. What the estimate changes is the repair before routing. On the same placement
+(run int-1 against the 1.0 stages of run rep-a, which equal clean-1's) the tree stage left 4,035 repair cells
+instead of 5,399, 706 hold buffers instead of 1,924 and 8,928.6 um2 of cells instead of 9,084.0. The whole 1.1
+base (int-2, which also has the new tree, the scan order and the spares) has 3,997 repair cells against 5,404,
+8,691.2 um2 against 9,115.5 and 46.32 mW against 50.69.
