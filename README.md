@@ -128,10 +128,11 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 | `make formal` | SBY miters of the two mutant survivors, each also seen to fail on an observable change (about a minute, outside CI) |
 
 A stage runs again when the content of its sources changes, not their dates. OpenROAD runs on eight threads,
-the repair and ECO rounds on six and the views on two, fixed, so that a run repeats. In run clean-1, `make
-signoff` took 2 h 11 min from an empty build folder: synthesis 5 min, floorplan and placement 11, clock tree 7,
-global routing 8, detailed routing 22, three repair rounds 56, finish and GDS 2, the sign-off run 10 and the
-own checks 9. An ECO round takes about 15 minutes.
+the repair and ECO rounds on six and the views and port-path hold reports on two, fixed, so that a run repeats
+(runs/repeat.rst). In run clean-1 (1.0), `make signoff` took 2 h 11 min from an empty build folder. In trial
+int-2 (1.1), with other runs on the machine, the base took 2 h 26 min from an empty folder to GDS: synthesis and
+placement 20 min, the tree stage 5, global routing 10, detailed routing 28, three repair rounds 81 and the
+final stage and GDS 2. Its sign-off run took 13 min. An ECO round takes 15 to 30 minutes.
 
 `build/` holds every generated file; it may be a link to a folder elsewhere.
 
