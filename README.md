@@ -17,20 +17,20 @@ global-route congestion map of the same run.
 ## Releases
 
 | Release | Commit | What it is | Verdicts |
-|---|---|---|---|---|
+|---|---|---|---|
 | 1.0 | `1757a97` (tag `v1.0` in the working repository; the landed main does not carry the tag) | base of run clean-1 (`432cda0`), 850 MHz revision of run eco-1 (`4b84c57`), release run on `1757a97` | both `SIGNOFF PASS` as built; rebuilt from a clean checkout (run clean-2), the 850 MHz revision fails the record check |
 | 1.1 | not yet named | the flow of this main: spare cells, fishbone clock distribution, scan order after cloning, platform wire estimate, no mirroring pass, constraints and views for the integrator | trial int-2 below; no release run yet |
 
 **Status: 1.0 is signed off as one build, and 1.1 is not yet released.** Release 1.0 was built by one `make
 signoff` from a clean checkout of `432cda0` (run clean-1) and the ECO rounds of `4b84c57` (run eco-1), and its
 release run on `1757a97` gave `SIGNOFF PASS` on `signoff/pmu.toml` (28 passed) and `signoff/pmu_eco.toml` (29
-passed) with 7 of 7 own checks. A later `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of `564c585`
-with an empty build folder (run clean-2, 3 h 18 min) ended `4 passed, 1 failed`: the base passed again with
-other figures, and the 850 MHz revision failed the record check (`changed_share` 0.0004147 against 0.00029854,
-25 changed cells against 18). The figures of 1.0 below are therefore those of one build and not of every build
-of its scripts (runs/release.rst). The two builds part at the tree stage, where `optimize_mirroring` broke a
-tie on two of 25,367 cells differently (runs/repeat.rst). The flow no longer mirrors, and the tree stage, global
-and detailed routing now repeat byte for byte from one input. signoff/pending is empty.
+passed) with 7 of 7 own checks. A later `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of `564c585` with
+an empty build folder (run clean-2, 3 h 18 min) ended `4 passed, 1 failed`: the base passed again with other
+figures, and the 850 MHz revision failed the record check (`changed_share` 0.0004147 against 0.00029854, 25 changed
+cells against 18). The figures of 1.0 below are therefore those of one build and not of every build of its scripts
+(runs/release.rst). The two builds part at the tree stage, where `optimize_mirroring` broke a tie on two of 25,367
+cells differently (runs/repeat.rst). The flow no longer mirrors, and the tree stage, global and detailed routing
+and the repair rounds now repeat byte for byte from one input. signoff/pending is empty.
 
 ## Release 1.1 in preparation: trial int-2
 
@@ -71,7 +71,7 @@ configuration unless the row names another source. Run clean-2 rebuilt the same 
 and hold +3.9 ps (base) and +30.9 / +5.1 ps (eco), 60,284 base cells and 25 changed ECO cells.
 
 | Target | Specification | Base (820 MHz) | Eco (850 MHz) |
-|---|---|---|---|---|
+|---|---|---|---|
 | Core clock | 820 MHz (1219.5 ps), then 850 MHz (1176.5 ps) | setup +53.3 ps SS, +206.1 TT, +276.6 FF | setup +35.9 ps SS, +186.7 TT, +257.2 FF |
 | Hold | met at every corner, 8 ps uncertainty | +7.9 ps SS, +8.9 TT, +4.4 FF | +7.2 ps SS, +8.9 TT, +5.1 FF |
 | ECO disturbance | at most 5% of the base's instances | | 18 of 60,293 (0.03%): 9 hold buffers added, 9 Vt swaps, 0 moved |
