@@ -169,13 +169,16 @@ copy (`make test-checks`):
 
 - Release 1.1 has not been run. Trial int-2 is the only whole build of the 1.1 flow, and its figures are a
   trial's. The release run and a second build from empty at the same commit are still to be made.
-- Two builds from empty were compared stage by stage only on the 1.0 flow, with the repair rounds and routing
-  repeated from one input (runs/repeat.rst). The ECO rounds have not been repeated from one input.
+- The 1.1 flow's two builds from empty (int-2, int-3) were compared through detailed routing and fill, and the
+  repair rounds were repeated from one input on the 1.0 flow only (runs/repeat.rst). The ECO rounds have not
+  been repeated from one input.
+- The ECO rounds stop on the 1.1 base (`RSZ-0074` in round 1 of int-2), so 1.1 has no 850 MHz revision yet, and
+  the `pmu_eco` rows of runs/signoff.csv are still 1.0's.
 - The clock trunk is trimmed against SS arrivals only, so the taps spread 18 ps at FF (review row R33). The
   clock-power budget and its measurement are on different bases (R38). The ASAP7 technology LEF has no current
   limits, so the trunk has no electromigration check (R39).
 - The repair rounds still add a buffer under a leaf driver where the routed leaf wire sets the clock-pin slew
-  (17 in trial int-2), which adds a stage to those flops (R35).
+  (20 in trial int-2), which adds a stage to those flops (R35).
 - Each spare group's 73 inputs hang on one tie cell (R40). No metal-only change has been made with the spares,
   and a used spare flop must be stitched into a chain by hand (R41, R42).
 - `scripts/check_scan_shift.sh` checks chain lengths against the tree stage's chain report, not the first and
