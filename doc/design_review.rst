@@ -262,7 +262,8 @@ faults that reading showed, with what was done.
      - The sign-off judges slew at TT on the routed design. The repair rounds buffer a leaf net only where its
        routed wire, not its driver, sets the slew, and report the count; port registers keep their 30 ps
        window in the sign-off.
-     - repair rounds of trial int-2 (clock slew buffers), sign-off ``clocks``
+     - trial int-2: 20 clock slew buffers in three repair rounds, sign-off ``clocks`` passed (43.4 ps worst
+       clock-pin slew, port skew 15.6 ps)
    * - R36
      - "Clock tree stays frozen" is not defined for the 850 MHz ECO: flop sizing and moves change leaf loads.
      - serious
@@ -295,7 +296,7 @@ faults that reading showed, with what was done.
      - minor
      - The tie cell's Liberty has no load limit, and the net carries no transition. The repair rounds leave the
        spare flops' tied clock pins out of the clock slew measure, which stopped trial int-1 (RSZ-3006).
-     - trial int-2; splitting the tie net is open
+     - trial int-2 (repair rounds and base sign-off passed with the spares); splitting the tie net is open
    * - R41
      - A used spare flop takes its clock from a nearby leaf net, which may be gated, and stays off the scan chains.
      - serious
@@ -311,4 +312,4 @@ faults that reading showed, with what was done.
      - Every clock and spare figure of the plan comes from placement estimates.
      - serious
      - The routed figures come from trial int-2 and the release run, with the ECO revision.
-     - trial int-2; release 1.1
+     - trial int-2 base (sign-off clocks, slack and power); the ECO revision and release 1.1 are open
