@@ -20,7 +20,7 @@ global route               identical from one input           rep-b rerun on rep
                                                               DEF and guides identical
 detailed route and fill    identical from one input           rep-b rerun on the same 5_1_grt.odb:
                                                               5_2_route.odb and 5_3_fill.odb identical
-repair rounds 1 to 3        identical from one input           rep-b rerun on rep-a's 5_3_fill.odb:
+repair rounds 1 to 3       identical from one input           rep-b rerun on rep-a's 5_3_fill.odb:
                                                               every round's odb identical
 ========================== ================================== =========================================
 
@@ -37,7 +37,9 @@ The flow now has no mirroring pass (``9a339f8``), in the placement stage too, wh
 1.4% of placed wire length there and 1.5% in the tree stage, as the stage logs read.
 
 Two more comparisons were made on the 1.1 flow. Trials int-1 and int-2 (commits ``0a18e24`` and ``c866c21``)
-differ in no file that placement reads, and wrote byte-identical placed DEFs. The tree stage of int-2 at eight
+differ in no file that placement reads, and wrote byte-identical placed DEFs. Trial int-3, a second build from
+empty at ``c866c21``, wrote the same databases as int-2 at every stage through detailed routing, fill and repair
+round 1. The tree stage of int-2 at eight
 threads and a tree-stage test of the same script on int-1's placement at four threads wrote byte-identical DEFs,
 so the tree stage without the mirroring pass repeats across thread counts too.
 

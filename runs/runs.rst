@@ -554,5 +554,5 @@ int-3
 
 A second build from an empty folder at ``c866c21``, started while int-2 was in its repair rounds. Every stage up
 to detailed routing and fill wrote a byte-identical database or DEF to int-2's: synthesis, floorplan, global
-placement, spares, detailed placement, tree, global route, detailed route and fill.
+placement, spares, detailed placement, tree, global route, detailed route and fill, and repair round 1.
 

@@ -38,7 +38,7 @@ Trial int-2 built the 1.1 flow (`c866c21`) from an empty build folder at the pin
 gave `SIGNOFF PASS` on `signoff/pmu.toml` (27 passed; the record check wrote runs/signoff.csv instead of
 comparing). Its first ECO round stopped in the setup repair (`RSZ-0074`, a global route that reaches 1 of 12
 pins of a data net), so the trial has no 850 MHz revision yet. Run int-3, a second build from empty at the same
-commit, gave byte-identical databases through detailed routing and fill. Figures of the base against 1.0:
+commit, gave byte-identical databases through detailed routing, fill and the first repair round. Figures of the base against 1.0:
 
 | Figure | 1.0 base (clean-1) | 1.1 base (int-2, trial) |
 |---|---|---|
@@ -169,8 +169,8 @@ copy (`make test-checks`):
 
 - Release 1.1 has not been run. Trial int-2 is the only whole build of the 1.1 flow, and its figures are a
   trial's. The release run and a second build from empty at the same commit are still to be made.
-- The 1.1 flow's two builds from empty (int-2, int-3) were compared through detailed routing and fill, and the
-  repair rounds were repeated from one input on the 1.0 flow only (runs/repeat.rst). The ECO rounds have not
+- The 1.1 flow's two builds from empty (int-2, int-3) were compared through the first repair round, and the
+  later repair rounds were repeated from one input on the 1.0 flow only (runs/repeat.rst). The ECO rounds have not
   been repeated from one input.
 - The ECO rounds stop on the 1.1 base (`RSZ-0074` in round 1 of int-2), so 1.1 has no 850 MHz revision yet, and
   the `pmu_eco` rows of runs/signoff.csv are still 1.0's.
