@@ -546,8 +546,26 @@ The first ECO round stopped in its setup repair:
    (135945, 106305): found route to 1 pins, expected 12
    Error: round.tcl, 143 RSZ-0074
 
-The same round had run on the 1.0 base (eco-1, and again on rep-a's base with the shared routing steps). The
-cause was not found when this record was written, so the trial has no 850 MHz revision.
+The same round had run on the 1.0 base (eco-1, and again on rep-a's base with the shared routing steps). A
+diagnosis on a copy of int-2's base found the following, which is not yet a fix:
+
+* After ``read_db``, ``global_route -start_incremental`` loads the routes from the database's guides. The
+  detailed-route stage reads ``route.guide`` with ``read_guides``, which keeps boxes without their vias, so on
+  int-2's ``6_final`` 31,591 nets (34,663 on the 1.0 base) load a route that does not join all pins across
+  layers. Marking each one-gcell guide under a guide on the next layer up as a via again left 4 such nets, and the
+  round still stopped on the same error.
+* With the wire of ``net6186`` alone destroyed before the repair, the setup repair ran to the end without
+  RSZ-0075 warnings: setup at SS from -12.0 to +30.6 ps, 130 endpoints to 0, 22 buffers and 43 Vt swaps for
+  setup and one hold buffer (resizer figures on placement estimates). So the resizer builds its buffer trees
+  from the detailed wires while every net has one, and ``net6186`` has a load in its driver's own gcell. The
+  1.0 round logged the same warning on two drivers and inserted no setup buffer.
+* That run then stopped in detailed routing on ``DRT-1231`` (``tracker.entry[13].page[12]$_DFFE_PP_/SI`` has no
+  access point), which ``flow/repair.tcl`` meets too and answers by routing every signal net again.
+
+So the trial has no 850 MHz revision. The ECO round must not depend on a named net, so the fix is still to be
+made: the repair should run on global routes that join every pin (guides with vias kept from global routing,
+which rebuilds the base from detailed routing on), and the round's detailed route must handle DRT-1231 as the
+repair rounds do.
 
 int-3
 -----

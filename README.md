@@ -173,7 +173,8 @@ copy (`make test-checks`):
   later repair rounds were repeated from one input on the 1.0 flow only (runs/repeat.rst). The ECO rounds have not
   been repeated from one input.
 - The ECO rounds stop on the 1.1 base (`RSZ-0074` in round 1 of int-2), so 1.1 has no 850 MHz revision yet, and
-  the `pmu_eco` rows of runs/signoff.csv are still 1.0's.
+  the `pmu_eco` rows of runs/signoff.csv are still 1.0's. The resizer builds buffer trees from guides that the
+  detailed-route stage read back without vias; runs/runs.rst (int-2) has the diagnosis.
 - The clock trunk is trimmed against SS arrivals only, so the taps spread 18 ps at FF (review row R33). The
   clock-power budget and its measurement are on different bases (R38). The ASAP7 technology LEF has no current
   limits, so the trunk has no electromigration check (R39).
