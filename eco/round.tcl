@@ -34,6 +34,24 @@ set dbu [$block getDbUnitsPerMicron]
 # Fill and decaps go before any parasitics are loaded (EST-0104).
 remove_fillers
 
+# Fresh global route
+# Guides loaded from the database carry no layer changes, and the resizer
+# builds its buffer trees from the routes that the global router holds: on
+# the 1.1 base those broke at a net whose route reached 1 of its 12 pins
+# (RSZ-0074). So every signal wire goes, as in the repair rounds, and the
+# global route of the routing stage runs again on the placed cells. The
+# router then routes every net afresh from its guides.
+proc signal_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+destroy_wires [signal_nets]
+
 set ::clock_tree_built 1
 read_constraints $eco_sdc
 foreach pattern $dont_use_patterns {
@@ -42,6 +60,10 @@ foreach pattern $dont_use_patterns {
 set_routing_layers -signal M2-M7 -clock M6-M7
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -allow_congestion -resistance_aware
+step_time "global route"
 
 # Parasitics of the input
 # The placement estimate covers the nets that the repair makes, and the
@@ -136,8 +158,7 @@ foreach inst [$block getInsts] {
 # Repair
 # Vt swaps and buffering only, so that every cell of the base keeps its
 # footprint and place, and only new buffers need room. Pin swaps and gate
-# clones would change the logic's structure, and buffer removal stops on
-# nets whose routes came from the guides (RSZ-0074).
+# clones would change the logic's structure.
 global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,buffer" \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
@@ -186,8 +207,8 @@ foreach name [dict keys $masters] {
 }
 
 # Nets with new pins
-# A Vt swap keeps the pin shapes, so only the nets of new cells lose their
-# wires and are routed again.
+# The incremental global route gives these new guides, and the rest keep
+# theirs. A Vt swap keeps the pin shapes.
 set touched [dict create]
 foreach inst [concat $added $moved] {
     foreach iterm [$inst getITerms] {
@@ -197,13 +218,14 @@ foreach inst [concat $added $moved] {
         }
     }
 }
-destroy_wires [dict values $touched]
 puts "Changes: [llength $added] added, [llength $swapped] swapped or resized, [llength $moved] moved,\
-    $removed removed; [dict size $touched] nets routed again"
+    $removed removed; [dict size $touched] nets with new pins"
 global_route -end_incremental -allow_congestion
 step_time "incremental global route"
 
 # Detailed routing
+# Every net is routed from its guides, since routing only the changed nets
+# can stop on a pin without an access point (DRT-1231).
 set markers [route_changes $eco_reports $eco_dir $stage]
 
 # Fill
@@ -231,7 +253,7 @@ puts $handle [format "%-20s %10s" added [llength $added]]
 puts $handle [format "%-20s %10s" swapped [llength $swapped]]
 puts $handle [format "%-20s %10s" moved [llength $moved]]
 puts $handle [format "%-20s %10s" removed $removed]
-puts $handle [format "%-20s %10s" nets_routed [dict size $touched]]
+puts $handle [format "%-20s %10s" nets_new_pins [dict size $touched]]
 puts $handle [format "%-20s %10s" router_markers $markers]
 puts $handle [format "%-20s %10.1f" minutes [expr {([clock seconds] - $start_time) / 60.0}]]
 close $handle
