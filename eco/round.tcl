@@ -35,12 +35,12 @@ set dbu [$block getDbUnitsPerMicron]
 remove_fillers
 
 # Fresh global route
-# Guides loaded from the database carry no layer changes, and the resizer
-# builds its buffer trees from the routes that the global router holds: on
-# the 1.1 base those broke at a net whose route reached 1 of its 12 pins
-# (RSZ-0074). So every signal wire goes, as in the repair rounds, and the
-# global route of the routing stage runs again on the placed cells. The
-# router then routes every net afresh from its guides.
+# The resizer builds its buffer trees from a net's detailed wire while it
+# has one, and else from the global router's route. Guides loaded from the
+# database carry no layer changes. On the 1.1 base both broke at a net
+# whose route reached 1 of its 12 pins (RSZ-0074, runs eco-3 and int-2).
+# So every signal wire goes, as in the repair rounds, and the global route
+# of the routing stage runs again on the placed cells for the resizer.
 proc signal_nets {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -51,6 +51,7 @@ proc signal_nets {} {
     return $nets
 }
 destroy_wires [signal_nets]
+
 
 set ::clock_tree_built 1
 read_constraints $eco_sdc
@@ -133,13 +134,16 @@ set before [figures]
 puts "Before: $before"
 
 # Nothing to repair
-# A round whose input already meets the margins passes it on unchanged.
-if {[dict get $before setup_slow_ps] >= $setup_margin && [dict get $before hold_slow_ps] >= $hold_margin
-        && [dict get $before hold_fast_ps] >= $hold_margin
+# A round whose input has no setup, hold, slew or capacitance miss passes it
+# on unchanged. The margins are what a repair aims at, not a reason for
+# another round: each round routes every net again, which moves slews that
+# sit at their limit (runs eco-2 and eco-4).
+if {[dict get $before setup_slow_ps] >= 0.0 && [dict get $before hold_slow_ps] >= 0.0
+        && [dict get $before hold_fast_ps] >= 0.0
         && [dict get $before slew] + [dict get $before capacitance] == 0} {
     pass_on_files $input.odb $input.spef $eco_dir/$stage
     set handle [open $eco_reports/${stage}_summary.rpt w]
-    puts $handle "input meets the margins, passed on unchanged"
+    puts $handle "input meets timing, passed on unchanged"
     dict for {key value} $before {
         puts $handle [format "%-20s %10s" $key $value]
     }
@@ -160,6 +164,18 @@ foreach inst [$block getInsts] {
 # footprint and place, and only new buffers need room. Pin swaps and gate
 # clones would change the logic's structure.
 global_route -start_incremental -allow_congestion
+
+# Slew margin
+# Every net is routed again, which pushed slews at their limit over it, by
+# up to 2.6 ps on fresh guides (runs eco-2, eco-4) and by 53.6 ps on the
+# base's own guides (eco-5). So slews within 10% of the limit are repaired
+# first. The test ports are freed meanwhile, since the resizer leaves
+# constant nets alone, and scan enable pins reached 320.2 ps (eco-4).
+set test_ports [get_ports {scan_enable test_mode}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 10 -match_cell_footprint
+set_case_analysis 0 $test_ports
+step_time "slew repair"
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,buffer" \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 step_time "setup repair"
@@ -224,8 +240,8 @@ global_route -end_incremental -allow_congestion
 step_time "incremental global route"
 
 # Detailed routing
-# Every net is routed from its guides, since routing only the changed nets
-# can stop on a pin without an access point (DRT-1231).
+# Every net is routed from its guides, since its wire is gone. Routing only
+# the changed nets can also stop on a pin without an access point (DRT-1231).
 set markers [route_changes $eco_reports $eco_dir $stage]
 
 # Fill

@@ -5,12 +5,20 @@ The 850 MHz revision is made by ``make eco``: rounds of ``eco/round.tcl`` on the
 ``eco/finish.tcl``. Each round reads its input's extracted parasitics at SS and FF, times the design with
 ``constraints/func_eco.sdc`` and repairs setup to 30 ps and hold to 5 ps. Only Vt swaps and buffers are allowed.
 Registers, clock gates and latches cannot be chosen, and the clock nets and tree buffers are dont_touch. Every
-cell of the input is locked during legalization, so only new buffers move, and only their nets lose their wires
-before the incremental global route and detailed routing. Detailed routing, antenna repair, fill and extraction
-are the steps of ``flow/route_changes.tcl``, which the base's repair rounds read as well. A round whose input
-meets the margins passes it on as a new file with the round's date, so that make does not run it again, and a
-round that leaves setup, hold, slew or router markers worse stops the flow. Figures below are the round's own,
-on its extraction.
+cell of the input is locked during legalization, so only new buffers move. Detailed routing, antenna repair,
+fill and extraction are the steps of ``flow/route_changes.tcl``, which the base's repair rounds read as well. A
+round whose input meets the margins passes it on as a new file with the round's date, so that make does not run
+it again, and a round that leaves setup, hold, slew or router markers worse stops the flow. Figures below are
+the round's own, on its extraction.
+
+That is the round of release 1.0. For 1.1 it changed in three ways (section "Rounds on the 1.1 base" below):
+
+* Every signal wire is taken off and the routing stage's global route runs again on the placed cells before the
+  repair, so that the resizer builds its buffer trees from complete global routes. Detailed routing then routes
+  every net from its guides, as the base's repair rounds do.
+* Slews within 10% of their limit are repaired first, with the test ports freed.
+* A later round passes its input on when it has no setup, hold, slew or capacitance miss, rather than when it
+  meets the margins.
 
 Trial on route-5 (freeze condition)
 -----------------------------------
@@ -74,3 +82,40 @@ minutes                             15.0       1
 Against the base (``build/pmu_eco/reports/changes.rpt``), 18 of the 60,293 placed cells changed (0.03%): 9
 added, 9 resized (all Vt swaps), none moved or removed. The sign-off figures of this revision are in the runs
 table and the README.
+
+Rounds on the 1.1 base
+----------------------
+
+Round 1 of the 1.0 script stopped on the 1.1 base of trial int-2 (``RSZ-0074``, runs/runs.rst). The trials below
+ran round 1 on copies of int-2's routed base (``c866c21``), six threads each, and changed one thing at a time.
+Figures are the round's own, on its extraction; setup before the round was -12.0 ps at SS with 7 endpoints, hold
++4.1 ps at FF.
+
+======= ========================================== ============ ========== ========== ====== ==================
+Run     Round script                               setup SS     hold FF    added, Vt  slew   Result
+                                                                                      misses
+======= ========================================== ============ ========== ========== ====== ==================
+eco-2   wires off, fresh global route, every net   +14.4 ps     +4.0 ps    23, 43     2      stopped: slew
+        routed again (``a84fec3``)
+eco-3   as eco-2, wires kept, changed nets only    n/a          n/a        n/a        n/a    ``RSZ-0074``
+eco-4   eco-2 with slews within 5% repaired        +18.0 ps     +4.2 ps    24, 43     2      stopped: slew
+eco-5   eco-4 with the base's own guides restored  +15.8 ps     +4.7 ps    24, 43     81     stopped: slew
+eco-6   eco-2 with slews within 10% repaired,      +14.2 ps     +5.0 ps    33, 43     0      passed
+        test ports freed
+eco-7   eco-6 again from the same input            +14.2 ps     +5.0 ps    33, 43     0      same database
+======= ========================================== ============ ========== ========== ====== ==================
+
+What they showed:
+
+* The resizer builds a buffer tree from the net's detailed wire while it has one (eco-3 stopped on the same net
+  with a fresh global route in memory), and from the global router's route otherwise. With every signal wire
+  taken off and the global route run again, the repair ran to the end in every trial.
+* Routing every net again moves slews that sit at their limit, which the base's repair rounds left at 320 ps
+  exactly. eco-2 had two data pins 2.6 and 1.3 ps over; eco-4, which repaired the one net within 5%, had two scan
+  enable pins 0.2 ps over, on nets that the resizer leaves alone while the test ports are held constant.
+* The base's own guides did not bring back the base's routes: eco-5 left 81 scan and test enable pins of clock
+  gates up to 53.6 ps over.
+* eco-6 repaired 12 nets with 10 buffers before the setup repair, and its routed result had no slew or
+  capacitance miss, setup +14.2 ps at SS and hold +5.0 ps at FF, with 0 router markers in 39.2 minutes. Its
+  setup repair reached +30.6 ps on placement estimates for the new nets; the routed figure is lower.
+* eco-7 wrote a byte-identical ``eco_1.odb``, and its SPEF differed only in the date line.

@@ -132,6 +132,7 @@ ROWS = (
     ("placed cells", "cells", "{:,}"),
     ("logic and scan", "logic_scan_cells", "{:,}"),
     ("of them repair buffers", "repair_cells", "{:,}"),
+    ("of them port buffers", "port_buffers", "{:,}"),
     ("spare cells", "spare_cells", "{:,}"),
     ("hold buffers", "hold_buffers", "{:,}"),
     ("tree cells", "tree_cells", "{:,}"),
@@ -139,6 +140,7 @@ ROWS = (
     ("insertion, SS / FF (ps)", ("tree_insertion_SS_ps", "tree_insertion_FF_ps"), "{:.1f}"),
     ("flop skew, SS / FF (ps)", ("tree_skew_SS_ps", "tree_skew_FF_ps"), "{:.1f}"),
     ("balance stages", "balance_stages", "{:,}"),
+    ("clock latency / skew, sign-off (ps)", ("clock_latency_ns", "clock_skew_ns"), "{:.1f}"),
     ("setup, SS / FF (ps)", ("setup_SS_ps", "setup_FF_ps"), "{:+.1f}"),
     ("hold, SS / FF (ps)", ("hold_SS_ps", "hold_FF_ps"), "{:+.1f}"),
     ("port-path hold at FF, in / out (ps)", ("worst_input_to_register_ps", "worst_register_to_output_ps"), "{:+.1f}"),
@@ -159,6 +161,8 @@ def cell(entry, key, form):
         value = entry[name]
         if name == "wire_length_um":
             value = value / 1000.0
+        elif name.endswith("_ns"):
+            value = value * 1000.0
         values.append(form.format(value))
     return " / ".join(values)
 
