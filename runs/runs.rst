@@ -562,10 +562,10 @@ diagnosis on a copy of int-2's base found the following, which is not yet a fix:
 * That run then stopped in detailed routing on ``DRT-1231`` (``tracker.entry[13].page[12]$_DFFE_PP_/SI`` has no
   access point), which ``flow/repair.tcl`` meets too and answers by routing every signal net again.
 
-So the trial has no 850 MHz revision. The ECO round must not depend on a named net, so the fix is still to be
-made: the repair should run on global routes that join every pin (guides with vias kept from global routing,
-which rebuilds the base from detailed routing on), and the round's detailed route must handle DRT-1231 as the
-repair rounds do.
+So the trial had no 850 MHz revision. The fix that followed takes every signal wire off, runs the global route
+again and routes every net from its guides, with slews near their limit repaired first; its trials on copies of
+int-2's base are eco-2 to eco-7 (runs/eco.rst, "Rounds on the 1.1 base"), and the 850 MHz revision of int-2's
+base is eco-6.
 
 int-3
 -----

@@ -113,8 +113,9 @@ def read_changes(path):
 def collect(build):
     build = pathlib.Path(build)
     figures = {}
-    for revision, folder, signoff in (("base", build / "pmu", "pmu"), ("eco", build / "pmu_eco", "pmu_eco")):
-        summary = read_summary(folder / "reports" / "6_final_summary.rpt")
+    for revision, folder, signoff, stage in (("base", build / "pmu", "pmu", "6_final"),
+                                             ("eco", build / "pmu_eco", "pmu_eco", "eco_final")):
+        summary = read_summary(folder / "reports" / f"{stage}_summary.rpt")
         parts = {key: int(summary.get(key, 0)) for key in
                  ("cells", "logic_scan_cells", "spare_cells", "hold_buffers", "tree_cells", "repair_cells",
                   "port_buffers")}
@@ -131,8 +132,8 @@ def collect(build):
 ROWS = (
     ("placed cells", "cells", "{:,}"),
     ("logic and scan", "logic_scan_cells", "{:,}"),
-    ("of them repair buffers", "repair_cells", "{:,}"),
-    ("of them port buffers", "port_buffers", "{:,}"),
+    ("repair buffers", "repair_cells", "{:,}"),
+    ("port buffers", "port_buffers", "{:,}"),
     ("spare cells", "spare_cells", "{:,}"),
     ("hold buffers", "hold_buffers", "{:,}"),
     ("tree cells", "tree_cells", "{:,}"),
