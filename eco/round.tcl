@@ -52,26 +52,38 @@ proc signal_nets {} {
 }
 destroy_wires [signal_nets]
 
+set_routing_layers -signal M2-M7 -clock M6-M7
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Parasitics of the input
+# The placement estimate covers the nets that the repair makes, and the
+# extraction of the input replaces it on all others. They are read before
+# the constraints as well, because at_mean_arrival picks the reference
+# register of the port budgets from the clock arrivals at that moment.
+# Read without them, the round timed the input paths 7.9 ps better than the
+# sign-off did (run eco-6).
+proc read_input_parasitics {} {
+    estimate_parasitics -placement
+    read_spef -corner slow $::input.spef
+    read_spef -corner fast $::input.spef
+}
+read_input_parasitics
 
 set ::clock_tree_built 1
 read_constraints $eco_sdc
 foreach pattern $dont_use_patterns {
     set_dont_use [get_lib_cells $pattern]
 }
-set_routing_layers -signal M2-M7 -clock M6-M7
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -allow_congestion -resistance_aware
 step_time "global route"
 
-# Parasitics of the input
-# The placement estimate covers the nets that the repair makes, and the
-# extraction of the input replaces it on all others.
-estimate_parasitics -placement
-read_spef -corner slow $input.spef
-read_spef -corner fast $input.spef
+# Parasitics again
+# OpenSTA times a load that the constraints set later wrongly until the
+# parasitics are read again.
+read_input_parasitics
 step_time "parasitics read"
 
 # Frozen cells
