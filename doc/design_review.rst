@@ -210,7 +210,7 @@ faults that reading showed, with what was done.
      - ECO moves and resizes of flops can change leaf clock nets and the frozen tree.
      - serious
      - The ECO touches combinational cells and data buffers only; flops keep their master and place.
-     - ECO rounds (not started)
+     - frozen check of the sign-off on runs eco-1 and eco-6 (7 of 7 items, clock tree among them)
    * - R28
      - The trunk's wider rule is applied after balancing and hold repair, so its effect on skew is not in the
        balance.

@@ -101,8 +101,10 @@ eco-3   as eco-2, wires kept, changed nets only    n/a          n/a        n/a  
 eco-4   eco-2 with slews within 5% repaired        +18.0 ps     +4.2 ps    24, 43     2      stopped: slew
 eco-5   eco-4 with the base's own guides restored  +15.8 ps     +4.7 ps    24, 43     81     stopped: slew
 eco-6   eco-2 with slews within 10% repaired,      +14.2 ps     +5.0 ps    33, 43     0      passed
-        test ports freed
+        test ports freed (``d1bdd88``)
 eco-7   eco-6 again from the same input            +14.2 ps     +5.0 ps    33, 43     0      same database
+eco-8   eco-6 with the input's parasitics read     +13.8 ps     +5.2 ps    33, 47     0      passed
+        before the constraints (``50a6fa0``)
 ======= ========================================== ============ ========== ========== ====== ==================
 
 What they showed:
@@ -119,3 +121,10 @@ What they showed:
   capacitance miss, setup +14.2 ps at SS and hold +5.0 ps at FF, with 0 router markers in 39.2 minutes. Its
   setup repair reached +30.6 ps on placement estimates for the new nets; the routed figure is lower.
 * eco-7 wrote a byte-identical ``eco_1.odb``, and its SPEF differed only in the date line.
+* The sign-off run of eco-6 (``signoff/pmu_eco.toml``) passed with setup +6.3 ps at SS, 7.9 ps under the round's
+  own figure, on the input path from ``l2_rsp_ready`` to ``drain_check_line[0]``. The port budgets of
+  ``constraints/func.sdc`` count from a reference register that ``at_mean_arrival`` picks from the clock
+  arrivals when the constraints are read, and the round read them before any parasitics. With the extracted
+  parasitics loaded first, the same database timed +6.6 ps. eco-8 reads them first: its repair saw 142 setup
+  endpoints instead of 130 and made 4 more Vt swaps, and its routed result timed +13.8 ps at SS.
+* In eco-6 and eco-8, round 2 found no setup, hold, slew or capacitance miss and passed round 1 on.

@@ -73,4 +73,14 @@ Release 1.1 rebuilds the base with spare cells, the fishbone clock distribution,
 cloning and the platform's wire estimate, without the mirroring pass, and reruns the 850 MHz ECO rounds on the
 new routed base. Its release run, one ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder on the
 commit that the README names as 1.1, has not been made yet. The trial builds of the 1.1 flow are int-1 (stopped in
-repair round 1 on a spare tie net), int-2 and int-3 (runs/runs.rst).
+repair round 1 on a spare tie net), int-2 and int-3, the ECO trials eco-2 to eco-8 on int-2's base, and the
+rehearsal int-4 (runs/runs.rst, runs/eco.rst).
+
+The table compares 1.0 with the 1.1 trials, int-2's base and eco-8's ECO on a copy of it. It is written by
+``scripts/release_figures.py table`` from two figure files. runs/trial-1.1.json was collected by
+``scripts/release_figures.py collect`` from eco-8's build folder, which held int-2's base with its sign-off
+report. runs/release-1.0.json was written by hand from the 1.0 records (its ``source`` entry names them), because
+no build folder of 1.0 holds both revisions; where 1.0 recorded no figure the cell is empty. The release run's
+``make release-figures`` writes the file that will replace the trial's.
+
+.. include:: release_table.rst

@@ -38,6 +38,13 @@ route-7   detailed route of cts-8        +8.8       0.0       +1.0      0       
 int-1     1.1 flow, earlier tree, stop   +27.9      0.0       -4.9      0         0        57999 8934.6
 int-2     1.1 flow, base sign-off        +31.0      0.0       +4.1      0         0        55153 8691.2
 int-3     1.1 flow again, to routing     +30.5      0.0       +0.9      0         0        55076 n/r
+eco-2     ECO of int-2, all nets routed  +14.4      0.0       +4.0      n/r       0        55176 n/r
+eco-3     ECO of int-2, wires kept       n/a        n/a       n/a       n/a       n/a      n/a   n/a
+eco-4     ECO of int-2, 5% slew margin   +18.0      0.0       +4.2      n/r       0        55177 n/r
+eco-5     ECO of int-2, base guides      +15.8      0.0       +4.7      n/r       0        55177 n/r
+eco-6     ECO of int-2, 10% slew margin  +14.2      0.0       +5.0      n/r       0        55186 8695.4
+eco-7     eco-6 again, same input        +14.2      0.0       +5.0      n/r       0        55186 n/r
+eco-8     ECO of int-2, parasitics first +13.8      0.0       +5.2      n/r       0        55186 8695.4
 ========= ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -573,4 +580,24 @@ int-3
 A second build from an empty folder at ``c866c21``, started while int-2 was in its repair rounds. Every stage up
 to detailed routing and fill wrote a byte-identical database or DEF to int-2's: synthesis, floorplan, global
 placement, spares, detailed placement, tree, global route, detailed route and fill, and repair round 1.
+
+eco-2 to eco-8
+--------------
+
+ECO round 1 of the 1.1 flow on copies of int-2's routed base, one change at a time; runs/eco.rst ("Rounds on the
+1.1 base") has their table and findings. eco-6 and eco-8 were taken through round 2, the final stage, GDS and the
+whole sign-off run of ``signoff/pmu_eco.toml`` with ``--record``: both ``SIGNOFF PASS``, 28 passed. eco-8
+(``50a6fa0``) gave setup +12.6 ps at SS and hold +5.2 ps at FF at sign-off, 80 changed cells (33 added, 47 Vt
+swaps), 47.14 mW, and its own checks passed (final 4, scan shift 12, views of the eco revision, port-path hold
++8.7 / +33.8 ps). Its figures are the ``pmu_eco`` rows of runs/signoff.csv, and runs/eco-8-paths.txt holds its
+worst paths.
+
+int-4
+-----
+
+A rehearsal of the release command, ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder at
+``2c2f9d8`` (the ECO round of eco-6), with the eco-8 trial running beside it. It reached the repair
+rounds in 50 minutes. Its synthesis netlist, placed, tree and global-route DEFs, guides, routed and filled
+databases and the body of round 0's SPEF are byte-identical to int-2's (``c866c21``, whose flow files differ from
+``2c2f9d8`` in comments only). It had not ended when this record was written, so it has no later result here.
 

@@ -23,16 +23,16 @@ pmu_eco,bench_lookup_latency,3
 pmu_eco,bench_snoop_latency,3
 pmu_eco,bench_snoop_request_rate,1
 pmu_eco,cell_area_um2,8695.41
-pmu_eco,changed_share,0.00137798
+pmu_eco,changed_share,0.00145051
 pmu_eco,core_area_um2,30717.3
 pmu_eco,die_area_um2,31797.4
 pmu_eco,excepted_endpoints,308
 pmu_eco,exceptions,20
-pmu_eco,hold_slack_ns,0.00495
+pmu_eco,hold_slack_ns,0.005156
 pmu_eco,max_delays_ns,12.396
 pmu_eco,period_ns,1.1765
-pmu_eco,power_mw,47.1341
-pmu_eco,setup_slack_ns,0.006271
+pmu_eco,power_mw,47.1354
+pmu_eco,setup_slack_ns,0.01259
 pmu_eco,synth_cells,54668
 pmu_eco,timed_endpoints,46492
-pmu_eco,wire_length_um,506682
+pmu_eco,wire_length_um,506766

@@ -19,7 +19,7 @@ global-route congestion map of the same run.
 | Release | Commit | What it is | Verdicts |
 |---|---|---|---|
 | 1.0 | `1757a97` (tag `v1.0` in the working repository; the landed main does not carry the tag) | base of run clean-1 (`432cda0`), 850 MHz revision of run eco-1 (`4b84c57`), release run on `1757a97` | both `SIGNOFF PASS` as built; rebuilt from a clean checkout (run clean-2), the 850 MHz revision fails the record check |
-| 1.1 | not yet named | the flow of this main: spare cells, fishbone clock distribution, scan order after cloning, platform wire estimate, no mirroring pass, constraints and views for the integrator | trial int-2 below; no release run yet |
+| 1.1 | not yet named | the flow of this main: spare cells, fishbone clock distribution, scan order after cloning, platform wire estimate, no mirroring pass, constraints and views for the integrator, ECO rounds on a fresh global route | trials int-2 (base) and eco-8 (850 MHz revision), both `SIGNOFF PASS`; no release run yet |
 
 **Status: 1.0 is signed off as one build, and 1.1 is not yet released.** Release 1.0 was built by one `make
 signoff` from a clean checkout of `432cda0` (run clean-1) and the ECO rounds of `4b84c57` (run eco-1), and its
@@ -29,39 +29,46 @@ an empty build folder (run clean-2, 3 h 18 min) ended `4 passed, 1 failed`: the 
 figures, and the 850 MHz revision failed the record check (`changed_share` 0.0004147 against 0.00029854, 25 changed
 cells against 18). The figures of 1.0 below are therefore those of one build and not of every build of its scripts
 (runs/release.rst). The two builds part at the tree stage, where `optimize_mirroring` broke a tie on two of 25,367
-cells differently (runs/repeat.rst). The flow no longer mirrors, and the tree stage, global and detailed routing
-and the repair rounds now repeat byte for byte from one input. signoff/pending is empty.
+cells differently (runs/repeat.rst). The flow no longer mirrors, and the tree stage, global and detailed routing,
+the repair rounds and the ECO round now repeat byte for byte from one input. signoff/pending is empty.
 
-## Release 1.1 in preparation: trial int-2
+## Release 1.1 in preparation: trials int-2 and eco-8
 
-Trial int-2 built the 1.1 flow (`c866c21`) from an empty build folder at the pinned thread counts. Its base
-gave `SIGNOFF PASS` on `signoff/pmu.toml` (27 passed; the record check wrote runs/signoff.csv instead of
-comparing). Its first ECO round stopped in the setup repair (`RSZ-0074`, a global route that reaches 1 of 12
-pins of a data net), so the trial has no 850 MHz revision yet. Run int-3, a second build from empty at the same
-commit, gave byte-identical databases through detailed routing, fill and the first repair round. Figures of the base against 1.0:
+Trial int-2 built the 1.1 base (`c866c21`) from an empty build folder at the pinned thread counts, and its base
+gave `SIGNOFF PASS` on `signoff/pmu.toml` (27 passed). Its first ECO round stopped on `RSZ-0074`. The round now
+takes every signal wire off, runs the global route again for the resizer, repairs slews within 10% of their
+limit, reads the input's parasitics before the constraints and routes every net from its guides (runs/eco.rst,
+trials eco-2 to eco-8). On a copy of int-2's base, trial eco-8 (`50a6fa0`) gave `SIGNOFF PASS` on
+`signoff/pmu_eco.toml` (28 passed; the record check wrote the `pmu_eco` rows of runs/signoff.csv). Run
+int-3, a second build from empty at `c866c21`, gave byte-identical databases through detailed routing, fill and
+the first repair round, and eco-7 repeated eco-6's ECO round from one input byte for byte. The release run has not
+been made. Figures of both trial revisions against 1.0 (the whole table is in runs/release.rst):
 
-| Figure | 1.0 base (clean-1) | 1.1 base (int-2, trial) |
-|---|---|---|
-| placed cells | 60,293 | 55,153 |
-| logic and scan | 54,341 (with 5,404 repair and 365 port buffers) | 52,940 (with 3,997 repair and 365 port buffers) |
-| spare cells | none | 792 (24 groups of 32 spares and a tie cell) |
-| hold buffers | 2,286 | 446 |
-| tree cells (buffers, clones) | 3,666 (3,027 buffers, 2,632 of them balance stages) | 975 (336 buffers, 639 clones; no balance stage) |
-| cell area | 9,115.5 um2 | 8,691.2 um2 |
-| clock insertion, tree stage, SS / FF | 489.4 / 327.0 ps | 339.4 / 209.9 ps |
-| flop skew, tree stage, SS / FF | 51.1 / 57.6 ps | 49.8 / 42.6 ps |
-| clock latency, skew, clock-pin slew (sign-off) | n/r | 299.4 ps, 64.1 ps, 43.4 ps |
-| setup SS / TT / FF | +53.3 / +206.1 / +276.6 ps | +31.0 / +187.6 / +252.5 ps |
-| hold SS / TT / FF | +7.9 / +8.9 / +4.4 ps | +11.9 / +6.9 / +4.1 ps |
-| port-path hold at FF, input to register / register to output (`make port-hold`) | +4.5 / +40.9 ps (run rep-a, equal to clean-1) | +9.0 / +34.7 ps |
-| power, of it clock | 50.69 mW | 46.32 mW, 3.37 mW |
-| static drop | 0.78% | 0.55% |
-| wire | 505.2 mm | 506.7 mm |
+| Figure | 1.0 base (clean-1) | 1.0 eco (eco-1) | 1.1 base (int-2, trial) | 1.1 eco (eco-8, trial) |
+|---|---|---|---|---|
+| placed cells | 60,293 | 60,302 | 55,153 | 55,186 |
+| logic and scan, repair buffers, port buffers | 48,572, 5,404, 365 | | 48,578, 3,997, 365 | 48,578, 4,029, 365 |
+| spare cells | none | none | 792 (24 groups of 32 spares and a tie cell) | 792 |
+| hold buffers | 2,286 | | 446 | 447 |
+| tree cells (buffers, clones) | 3,666 (3,027 buffers, 2,632 of them balance stages) | same tree | 975 (336 buffers, 639 clones; no balance stage) | same tree |
+| cell area | 9,115.5 um2 | | 8,691.2 um2 | 8,695.4 um2 |
+| clock insertion, tree stage, SS / FF | 489.4 / 327.0 ps | same tree | 339.4 / 209.9 ps | same tree |
+| flop skew, tree stage, SS / FF | 51.1 / 57.6 ps | same tree | 49.8 / 42.6 ps | same tree |
+| clock latency, skew (sign-off, SS) | n/r | n/r | 299.4 ps, 64.1 ps | 300.6 ps, 60.3 ps |
+| setup SS / TT / FF | +53.3 / +206.1 / +276.6 ps | +35.9 / +186.7 / +257.2 ps | +31.0 / +187.6 / +252.5 ps | +12.6 / +169.8 / +236.6 ps |
+| hold SS / TT / FF | +7.9 / +8.9 / +4.4 ps | +7.2 / +8.9 / +5.1 ps | +11.9 / +6.9 / +4.1 ps | +10.9 / +7.0 / +5.2 ps |
+| port-path hold at FF, input to register / register to output (`make port-hold`) | +4.5 / +40.9 ps (run rep-a, equal to clean-1) | n/r | +9.0 / +34.7 ps | +8.7 / +33.8 ps |
+| power, of it clock | 50.69 mW | 51.66 mW | 46.32 mW, 3.37 mW | 47.14 mW, 3.50 mW |
+| static drop | 0.78% | 0.81% | 0.55% | 0.57% |
+| wire | 505.2 mm | 505.2 mm | 506.7 mm | 506.8 mm |
+| ECO changes against the base | | 18 (9 added, 9 Vt swaps) | | 80 (33 added, 47 Vt swaps), 0.15% |
 
 The worst setup path of int-2 (runs/int-2-paths.txt) takes its clock from the pin through the root, two feed
 repeaters, the spine, a rib, a band node, a tap, two local-tree levels and a leaf buffer, every one an LVT BUFx*f,
-314.6 ps at SS. The tree-stage figures are on placement estimates, and the rest come from the sign-off run.
-`runs/int-2-route.png` is its routed base and `runs/int-2-congestion.png` its global-route congestion map.
+314.6 ps at SS. The worst setup path of eco-8 at SS (runs/eco-8-paths.txt, +12.6 ps) is the input path from
+`l2_rsp_ready` to `drain_check_line[0]`, which passes 11 gates before its register (open items). The tree-stage
+figures are on placement estimates, and the rest come from the sign-off runs. `runs/int-2-route.png` is the routed base of int-2 and `runs/int-2-congestion.png` its
+global-route congestion map.
 
 ## Release 1.0: targets and results
 
@@ -132,7 +139,10 @@ the repair and ECO rounds on six and the views and port-path hold reports on two
 (runs/repeat.rst). In run clean-1 (1.0), `make signoff` took 2 h 11 min from an empty build folder. In trial
 int-2 (1.1), with other runs on the machine, the base took 2 h 26 min from an empty folder to GDS: synthesis and
 placement 20 min, the tree stage 5, global routing 10, detailed routing 28, three repair rounds 81 and the
-final stage and GDS 2. Its sign-off run took 13 min. An ECO round takes 15 to 30 minutes.
+final stage and GDS 2. Its sign-off run took 13 min. On the 1.1 base an ECO round takes about 35 minutes (eco-8:
+5 for the global route, 1 for the repair, 27 for routing every net, the rest for fill and extraction), and a
+round that passes its input on about 6. Rehearsal int-4 (`make signoff SIGNOFF_FLAGS=--release` from empty at
+`2c2f9d8`, with one ECO trial beside it) reached the repair rounds 50 minutes after it started.
 
 `build/` holds every generated file; it may be a link to a folder elsewhere.
 
@@ -157,24 +167,34 @@ final stage and GDS 2. Its sign-off run took 13 min. An ECO round takes 15 to 30
 The sign-off command does not measure these, so the project has its own scripts, each seen to fail on a broken
 copy (`make test-checks`):
 
-| Check | Script | 1.0 base, run `clean-1` | 1.0 eco, release run of `v1.0` | 1.1 base, trial int-2 |
-|---|---|---|---|---|
-| start utilization, outline, macro places, pin sides and order, layers, scan chains | scripts/check_floorplan.tcl | 17 passed | shared placement | 17 passed, 96 spare flops apart from the chains |
-| SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | 4 passed: SLVT 3.72%, all 14 macro clock pins inside -75 to +25 ps | 4 passed: SLVT 3.73%, same clock | 4 passed: SLVT 3.75%, macro clock pins -31.6 to -15.8 ps from the flop mean at SS |
-| scan shift through all nine chains of the final netlist | scripts/check_scan_shift.sh | 12 passed, self-test 3 passed | 12 passed | 12 passed, self-test 3 passed |
-| no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed | same RTL | 36 passed |
-| hand-off views of both revisions: every file, ports against the RTL and both netlists, setup and hold arcs, early within late, corner order, SDC of both modes with the core period | scripts/check_views.py | passed, 15 files | passed, 15 files | base: 15 files passed, libraries named by revision and corner, clock latency derated |
+| Check | Script | 1.0 base, run `clean-1` | 1.0 eco, release run of `v1.0` | 1.1 base, trial int-2 | 1.1 eco, trial eco-8 |
+|---|---|---|---|---|---|
+| start utilization, outline, macro places, pin sides and order, layers, scan chains | scripts/check_floorplan.tcl | 17 passed | shared placement | 17 passed, 96 spare flops apart from the chains | shared placement |
+| SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | 4 passed: SLVT 3.72%, all 14 macro clock pins inside -75 to +25 ps | 4 passed: SLVT 3.73%, same clock | 4 passed: SLVT 3.75%, macro clock pins -31.6 to -15.8 ps from the flop mean at SS | 4 passed: SLVT 3.83%, same clock |
+| scan shift through all nine chains of the final netlist | scripts/check_scan_shift.sh | 12 passed, self-test 3 passed | 12 passed | 12 passed, self-test 3 passed | 12 passed |
+| no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed | same RTL | 36 passed | same RTL |
+| hand-off views of both revisions: every file, ports against the RTL and both netlists, setup and hold arcs, early within late, corner order, SDC of both modes with the core period | scripts/check_views.py | passed, 15 files | passed, 15 files | base: 15 files passed, libraries named by revision and corner, clock latency derated | eco: 15 files passed |
 
 ## Open items
 
-- Release 1.1 has not been run. Trial int-2 is the only whole build of the 1.1 flow, and its figures are a
-  trial's. The release run and a second build from empty at the same commit are still to be made.
-- The 1.1 flow's two builds from empty (int-2, int-3) were compared through the first repair round, and the
-  later repair rounds were repeated from one input on the 1.0 flow only (runs/repeat.rst). The ECO rounds have not
-  been repeated from one input.
-- The ECO rounds stop on the 1.1 base (`RSZ-0074` in round 1 of int-2), so 1.1 has no 850 MHz revision yet, and
-  the `pmu_eco` rows of runs/signoff.csv are still 1.0's. The resizer builds buffer trees from guides that the
-  detailed-route stage read back without vias; runs/runs.rst (int-2) has the diagnosis.
+- Release 1.1 has not been run. The ECO round on the 1.1 base was fixed and tried in this landing (eco-2 to
+  eco-8), after which a release run from empty, about four hours, would not have ended within six hours of the
+  session's start. The 1.1 figures above are trials': int-2's base and eco-8's ECO on a copy of it. Rehearsal
+  int-4 (`2c2f9d8`, eco-6's round) was still running when this landed and has no result here. The release run and
+  a second build from empty at the same commit are still to be made.
+- No two builds from empty at one commit have been compared through the ECO. int-2 and int-3 were compared
+  through the first repair round, the later repair rounds were repeated from one input on the 1.0 flow only
+  (runs/repeat.rst), and the ECO round was repeated from one input (eco-6, eco-7).
+- The ECO round routes every net again, not only the nets of its new cells, so every wire of the 850 MHz revision
+  may differ from the base's. The resizer would otherwise build its trees from the detailed wires, which broke on
+  the 1.1 base (runs/eco.rst).
+- The ECO reaches +13.8 ps of setup at SS after routing (+12.6 ps at sign-off), under the 30 ps that its repair
+  aims at, on the input path from `l2_rsp_ready`. A round whose input meets timing passes it on, because each
+  round routes every net again (eco-2, eco-4).
+- The repair rounds of the base (`flow/repair.tcl`) read the constraints before any parasitics, so their port
+  budgets count from a reference register picked without wire delays; the ECO round read them so too until
+  eco-8, and timed the input paths 7.9 ps better than the sign-off did. The base's worst setup path at sign-off
+  is a register path (+31.0 ps); changing the repair rounds would rebuild the base, so it waits for the next base.
 - The clock trunk is trimmed against SS arrivals only, so the taps spread 18 ps at FF (review row R33). The
   clock-power budget and its measurement are on different bases (R38). The ASAP7 technology LEF has no current
   limits, so the trunk has no electromigration check (R39).
