@@ -41,15 +41,6 @@ remove_fillers
 # whose route reached 1 of its 12 pins (RSZ-0074, runs eco-3 and int-2).
 # So every signal wire goes, as in the repair rounds, and the global route
 # of the routing stage runs again on the placed cells for the resizer.
-proc signal_nets {} {
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
 destroy_wires [signal_nets]
 
 set_routing_layers -signal M2-M7 -clock M6-M7

@@ -216,16 +216,6 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-proc signal_nets {} {
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
 set connections [dict create]
 foreach net [signal_nets] {
     dict set connections [$net getName] [net_pins $net]

@@ -5,6 +5,17 @@ proc step_time {label} {
     puts [format "%s: %s at %.1f min" $::step_prefix $label [expr {([clock seconds] - $::start_time) / 60.0}]]
 }
 
+# Every net but the supplies
+proc signal_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 proc destroy_wires {nets} {
     foreach net $nets {
         set wire [$net getWire]
