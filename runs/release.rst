@@ -71,16 +71,33 @@ Release 1.1
 
 Release 1.1 rebuilds the base with spare cells, the fishbone clock distribution, the scan order after gate
 cloning and the platform's wire estimate, without the mirroring pass, and reruns the 850 MHz ECO rounds on the
-new routed base. Its release run, one ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder on the
-commit that the README names as 1.1, has not been made yet. The trial builds of the 1.1 flow are int-1 (stopped in
-repair round 1 on a spare tie net), int-2 and int-3, the ECO trials eco-2 to eco-8 on int-2's base, and the
-rehearsal int-4 (runs/runs.rst, runs/eco.rst).
+new routed base. Its release run, release-1.1, was one ``make -j3 signoff SIGNOFF_FLAGS=--release RELEASE=1.1
+RELEASE_RUN=release-1.1`` from an empty build folder in a fresh clone of ``be34e89``, the commit that the README
+names as 1.1. It took 4 h 12 min, with repeat-1.1 and v10-build-check on the machine beside it.
 
-The table compares 1.0 with the 1.1 trials, int-2's base and eco-8's ECO on a copy of it. It is written by
-``scripts/release_figures.py table`` from two figure files. runs/trial-1.1.json was collected by
-``scripts/release_figures.py collect`` from eco-8's build folder, which held int-2's base with its sign-off
-report. runs/release-1.0.json was written by hand from the 1.0 records (its ``source`` entry names them), because
-no build folder of 1.0 holds both revisions; where 1.0 recorded no figure the cell is empty. The release run's
-``make release-figures`` writes the file that will replace the trial's.
+.. code-block:: text
+
+   SIGNOFF PASS pmu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pmu_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   own checks: 7 passed, 0 failed
+   7 passed, 0 failed
+
+The record check passed on both configurations against the rows of runs/signoff.csv, which came from trials
+int-2 (``pmu``) and eco-8 (``pmu_eco``); the release run wrote the same databases as those trials
+(runs/repeat.rst). The lock check is not applicable in a clone, as for 1.0. The own checks gave floorplan 17
+passed, final 4 on each database (SLVT 3.75% and 3.83%), scan shift 12 on each netlist with the self-test's 3,
+reset-x 36, and the views of both revisions (15 files each). The port-path hold at FF was +9.0 / +34.7 ps on the
+base and +8.7 / +33.8 ps on the 850 MHz revision (input to register / register to output).
+
+The table compares 1.0 with 1.1 for both revisions. It is written by ``scripts/release_figures.py table`` from
+two figure files: runs/release-1.1.json is the release run's ``make release-figures`` output, and
+runs/release-1.0.json was written by hand from the 1.0 records (its ``source`` entry names them), because no
+build folder of 1.0 holds both revisions; where 1.0 recorded no figure the cell is empty. The trials that led to
+1.1 are int-1 to int-4 and eco-2 to eco-8 (runs/runs.rst, runs/eco.rst).
 
 .. include:: release_table.rst
+
+The layout picture and the congestion map of the 1.1 base are runs/release-1.1-route.png and
+runs/release-1.1-congestion.png (``make pictures`` in the release run's build folder), and its worst paths are
+runs/release-1.1-paths.txt and runs/release-1.1-eco-paths.txt (``scripts/worst_paths.py`` on its sign-off
+reports).

@@ -43,6 +43,57 @@ round 1. The tree stage of int-2 at eight
 threads and a tree-stage test of the same script on int-1's placement at four threads wrote byte-identical DEFs,
 so the tree stage without the mirroring pass repeats across thread counts too.
 
-The ECO rounds from one input twice and a second whole build from empty at the release commit were not done when
-this record was written. The release run of 1.1 and a second build from
-empty at the same commit are the test of the whole flow.
+Release 1.1 and its repeat
+--------------------------
+
+Run release-1.1 (``make -j3 signoff SIGNOFF_FLAGS=--release RELEASE=1.1 RELEASE_RUN=release-1.1``) and run
+repeat-1.1 (``make eco``) started from empty build folders in two fresh clones of ``be34e89``, 30 seconds apart on
+one machine, at the pinned thread counts. The table gives the first ten hex digits of each file's MD5, with
+trial int-2's base (``c866c21``) and trial eco-8's ECO on a copy of it (``50a6fa0``) beside them. repeat-1.1
+made no GDS, because ``make eco`` stops at the ECO's final database.
+
+======================== ================================ ============ ============ ============
+Stage                    File                             release-1.1  repeat-1.1   int-2, eco-8
+======================== ================================ ============ ============ ============
+synthesis netlist        pmu/1_synth.v                    712ba997c0   712ba997c0   712ba997c0
+floorplan                pmu/2_floorplan.odb              44d11deefe   44d11deefe   44d11deefe
+placement                pmu/3_place.odb                  99b7b1054b   99b7b1054b   99b7b1054b
+tree stage               pmu/4_cts.odb                    804d5c6cfe   804d5c6cfe   804d5c6cfe
+global route             pmu/5_1_grt.odb                  fa0dcac01d   fa0dcac01d   fa0dcac01d
+route guides             pmu/route.guide                  894642d0f0   894642d0f0   894642d0f0
+detailed route           pmu/5_2_route.odb                1eb88504ca   1eb88504ca   1eb88504ca
+fill                     pmu/5_3_fill.odb                 d66f6f97b7   d66f6f97b7   d66f6f97b7
+repair round 1           pmu/5_4_1_repair.odb             93235342f2   93235342f2   93235342f2
+repair round 2           pmu/5_4_2_repair.odb             07f253afea   07f253afea   07f253afea
+repair round 3           pmu/5_4_3_repair.odb             7bc8557be5   7bc8557be5   7bc8557be5
+repaired base            pmu/5_4_repair.odb               7bc8557be5   7bc8557be5   7bc8557be5
+final base               pmu/6_final.odb                  7bc8557be5   7bc8557be5   7bc8557be5
+final netlist            pmu/6_final.v                    4799d15f3e   4799d15f3e   4799d15f3e
+final DEF                pmu/6_final.def                  2352a26a5c   2352a26a5c   2352a26a5c
+GDS                      pmu/6_final.gds                  aae23336d9   -            70fd7c8266
+ECO round 1              pmu_eco/eco_1.odb                8b43cdade9   8b43cdade9   8b43cdade9
+ECO round 2 (pass-on)    pmu_eco/eco_2.odb                8b43cdade9   8b43cdade9   8b43cdade9
+ECO final                pmu_eco/6_final.odb              8b43cdade9   8b43cdade9   8b43cdade9
+ECO netlist              pmu_eco/6_final.v                f4dca9b67d   f4dca9b67d   f4dca9b67d
+ECO DEF                  pmu_eco/6_final.def              edf37ed269   edf37ed269   edf37ed269
+ECO GDS                  pmu_eco/6_final.gds              214b8c7d6e   -            d405d47b10
+======================== ================================ ============ ============ ============
+
+Every database, netlist and DEF of both revisions is byte-identical in all three builds. The GDS files differ
+between release-1.1 and the trials in their bytes; a GDS stream carries its write date in its header, and the
+layouts were not compared shape by shape. The commits between ``c866c21`` and ``be34e89`` change no base stage's
+behaviour, and those between ``50a6fa0`` and ``be34e89`` only move the signal-net query of the ECO round into
+the shared routing steps. So two builds from empty at one commit give the same routed base and the same ECO
+changes (80 cells: 33 added, 47 Vt swaps) on this machine. The table was written by a shell loop over
+``md5sum`` on the three build folders; it was not rerun on another machine.
+
+Rebuild of 1.0
+--------------
+
+Run v10-build-check was ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder in a fresh clone of
+``1757a97`` (v1.0), at the lowest scheduling priority beside release-1.1 and repeat-1.1. It ended
+``4 passed, 1 failed`` in 4 h 16 min: the base gave ``SIGNOFF PASS`` (28 passed; setup +52.0 ps at SS, hold
++1.9 ps at FF, 60,257 cells), and the 850 MHz revision ``SIGNOFF FAIL`` on the record check alone
+(``changed_share`` 0.0007634 against 0.00029854; setup +33.6 ps, hold +5.0 ps). The own checks passed, 7 of 7.
+This is the third build of the 1.0 scripts (clean-1, clean-2 and this one) and the third base, as the mirroring
+tie above predicts.

@@ -6,46 +6,49 @@ Every run of the flow that decided something. Slack figures are the flow's own, 
 estimated parasitics; from the clock tree on, clocks are propagated and hold is read at the fast corner (FF).
 Overflow and DRC come from routing. n/r marks a figure that was not recorded.
 
-========= ============================== ========== ========= ========= ========= ======== ===== ==========================
-Run       Stage reached                  WNS (ps)   TNS (ps)  Hold (ps) Overflow  DRC      Cells Cell area (um2)
-========= ============================== ========== ========= ========= ========= ======== ===== ==========================
-place-1   detailed placement             -130.6     -9450.0   11.8      n/a       n/a      50183 7613.5
-place-2   detailed placement             -3.3       -3.9      40.1      n/a       n/a      51271 8079.9
-place-3   detailed placement             +5.8       0.0       40.2      n/a       n/a      50639 8000.7
-cts-1     clock tree, setup and hold     -18.1      n/r       n/r       n/a       n/a      n/r   n/r
-cts-2     clock tree, setup and hold     +4.7       0.0       -0.6      n/a       n/a      58587 8822.8
-cts-3     clock tree, 30 ps setup margin +13.3      0.0       -0.6      n/a       n/a      n/r   n/r
-route-1   global route, stopped          -302.6     n/r       -165.8    0         n/a      n/r   n/r
-place-4   detailed placement, 0.48       -5.3       -5.3      21.8      n/a       n/a      51294 8081.3
-cts-4     clock tree, 30 ps setup margin +8.3       0.0       +3.0      n/a       n/a      59699 8942.7
-route-2   global route, stopped          -306.3     n/r       -100.9    0         n/a      n/r   n/r
-route-3   routed, fill, GDS, sign-off    -280.1     -109696.6 -122.6    0         6        59699 8942.7
-route-4   routed, timing sign-off        +13.5      0.0       -17.9     0         0        n/r   n/r
-place-5   detailed placement, new RTL    +0.3       0.0       +10.6     n/a       n/a      54120 8412.7
-cts-5     clock tree, gate clones        +3.5       0.0       -0.2      n/a       n/a      n/r   n/r
-route-5   routed, whole sign-off         +51.7      0.0       -19.5     0         0        60130 9099.9
-repair-1  repair round, whole sign-off   +52.0      0.0       +1.7      0         0        60257 9113.0
-clean-1   make signoff, clean checkout   +53.3      0.0       +4.4      0         0        60293 9115.5
-eco-trial route-5 at 1176.5 ps, round 1  +33.6      0.0       +4.9      0         0        60293 9115.6
-eco-1     850 MHz rounds on clean-1      +35.9      0.0       +5.1      0         0        60302 9116.1
-release   both revisions, --release      +35.9      0.0       +4.4      0         0        60302 9116.1
-spares-1  routed and filled, spares      +16.0      0.0       +4.3      0         0        58222 8951.4
-cts-6     clock tree, own trunk          +32.3      0.0       +3.0      n/a       n/a      55940 8701.3
-cts-7     clock tree, balanced ribs      +29.7      0.0       +2.8      n/a       n/a      54494 8597.4
-cts-8     clock tree, trunk trim         +31.7      0.0       +3.6      n/a       n/a      54536 8599.3
-route-6   global route of cts-6          -10.7      -14.7     -18.4     0         n/r      56089 8712.2
-route-7   detailed route of cts-8        +8.8       0.0       +1.0      0         0        54576 8602.3
-int-1     1.1 flow, earlier tree, stop   +27.9      0.0       -4.9      0         0        57999 8934.6
-int-2     1.1 flow, base sign-off        +31.0      0.0       +4.1      0         0        55153 8691.2
-int-3     1.1 flow again, to routing     +30.5      0.0       +0.9      0         0        55076 n/r
-eco-2     ECO of int-2, all nets routed  +14.4      0.0       +4.0      n/r       0        55176 n/r
-eco-3     ECO of int-2, wires kept       n/a        n/a       n/a       n/a       n/a      n/a   n/a
-eco-4     ECO of int-2, 5% slew margin   +18.0      0.0       +4.2      n/r       0        55177 n/r
-eco-5     ECO of int-2, base guides      +15.8      0.0       +4.7      n/r       0        55177 n/r
-eco-6     ECO of int-2, 10% slew margin  +14.2      0.0       +5.0      n/r       0        55186 8695.4
-eco-7     eco-6 again, same input        +14.2      0.0       +5.0      n/r       0        55186 n/r
-eco-8     ECO of int-2, parasitics first +13.8      0.0       +5.2      n/r       0        55186 8695.4
-========= ============================== ========== ========= ========= ========= ======== ===== ==========================
+=============== ============================== ========== ========= ========= ========= ======== ===== ==========================
+Run             Stage reached                  WNS (ps)   TNS (ps)  Hold (ps) Overflow  DRC      Cells Cell area (um2)
+=============== ============================== ========== ========= ========= ========= ======== ===== ==========================
+place-1         detailed placement             -130.6     -9450.0   11.8      n/a       n/a      50183 7613.5
+place-2         detailed placement             -3.3       -3.9      40.1      n/a       n/a      51271 8079.9
+place-3         detailed placement             +5.8       0.0       40.2      n/a       n/a      50639 8000.7
+cts-1           clock tree, setup and hold     -18.1      n/r       n/r       n/a       n/a      n/r   n/r
+cts-2           clock tree, setup and hold     +4.7       0.0       -0.6      n/a       n/a      58587 8822.8
+cts-3           clock tree, 30 ps setup margin +13.3      0.0       -0.6      n/a       n/a      n/r   n/r
+route-1         global route, stopped          -302.6     n/r       -165.8    0         n/a      n/r   n/r
+place-4         detailed placement, 0.48       -5.3       -5.3      21.8      n/a       n/a      51294 8081.3
+cts-4           clock tree, 30 ps setup margin +8.3       0.0       +3.0      n/a       n/a      59699 8942.7
+route-2         global route, stopped          -306.3     n/r       -100.9    0         n/a      n/r   n/r
+route-3         routed, fill, GDS, sign-off    -280.1     -109696.6 -122.6    0         6        59699 8942.7
+route-4         routed, timing sign-off        +13.5      0.0       -17.9     0         0        n/r   n/r
+place-5         detailed placement, new RTL    +0.3       0.0       +10.6     n/a       n/a      54120 8412.7
+cts-5           clock tree, gate clones        +3.5       0.0       -0.2      n/a       n/a      n/r   n/r
+route-5         routed, whole sign-off         +51.7      0.0       -19.5     0         0        60130 9099.9
+repair-1        repair round, whole sign-off   +52.0      0.0       +1.7      0         0        60257 9113.0
+clean-1         make signoff, clean checkout   +53.3      0.0       +4.4      0         0        60293 9115.5
+eco-trial       route-5 at 1176.5 ps, round 1  +33.6      0.0       +4.9      0         0        60293 9115.6
+eco-1           850 MHz rounds on clean-1      +35.9      0.0       +5.1      0         0        60302 9116.1
+release         both revisions, --release      +35.9      0.0       +4.4      0         0        60302 9116.1
+spares-1        routed and filled, spares      +16.0      0.0       +4.3      0         0        58222 8951.4
+cts-6           clock tree, own trunk          +32.3      0.0       +3.0      n/a       n/a      55940 8701.3
+cts-7           clock tree, balanced ribs      +29.7      0.0       +2.8      n/a       n/a      54494 8597.4
+cts-8           clock tree, trunk trim         +31.7      0.0       +3.6      n/a       n/a      54536 8599.3
+route-6         global route of cts-6          -10.7      -14.7     -18.4     0         n/r      56089 8712.2
+route-7         detailed route of cts-8        +8.8       0.0       +1.0      0         0        54576 8602.3
+int-1           1.1 flow, earlier tree, stop   +27.9      0.0       -4.9      0         0        57999 8934.6
+int-2           1.1 flow, base sign-off        +31.0      0.0       +4.1      0         0        55153 8691.2
+int-3           1.1 flow again, to routing     +30.5      0.0       +0.9      0         0        55076 n/r
+eco-2           ECO of int-2, all nets routed  +14.4      0.0       +4.0      n/r       0        55176 n/r
+eco-3           ECO of int-2, wires kept       n/a        n/a       n/a       n/a       n/a      n/a   n/a
+eco-4           ECO of int-2, 5% slew margin   +18.0      0.0       +4.2      n/r       0        55177 n/r
+eco-5           ECO of int-2, base guides      +15.8      0.0       +4.7      n/r       0        55177 n/r
+eco-6           ECO of int-2, 10% slew margin  +14.2      0.0       +5.0      n/r       0        55186 8695.4
+eco-7           eco-6 again, same input        +14.2      0.0       +5.0      n/r       0        55186 n/r
+eco-8           ECO of int-2, parasitics first +13.8      0.0       +5.2      n/r       0        55186 8695.4
+release-1.1     1.1 release, both revisions    +12.6      0.0       +4.1      n/r       0        55186 8695.4
+repeat-1.1      1.1 again from empty, to ECO   n/r        n/r       n/r       n/r       n/r      55186 n/r
+v10-build-check 1.0 again from empty           +33.6      0.0       +1.9      n/r       0        60294 n/r
+=============== ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
 -------
@@ -589,8 +592,7 @@ ECO round 1 of the 1.1 flow on copies of int-2's routed base, one change at a ti
 whole sign-off run of ``signoff/pmu_eco.toml`` with ``--record``: both ``SIGNOFF PASS``, 28 passed. eco-8
 (``50a6fa0``) gave setup +12.6 ps at SS and hold +5.2 ps at FF at sign-off, 80 changed cells (33 added, 47 Vt
 swaps), 47.14 mW, and its own checks passed (final 4, scan shift 12, views of the eco revision, port-path hold
-+8.7 / +33.8 ps). Its figures are the ``pmu_eco`` rows of runs/signoff.csv, and runs/eco-8-paths.txt holds its
-worst paths.
++8.7 / +33.8 ps). Its figures are the ``pmu_eco`` rows of runs/signoff.csv.
 
 int-4
 -----
@@ -599,5 +601,18 @@ A rehearsal of the release command, ``make signoff SIGNOFF_FLAGS=--release`` fro
 ``2c2f9d8`` (the ECO round of eco-6), with the eco-8 trial running beside it. It reached the repair
 rounds in 50 minutes. Its synthesis netlist, placed, tree and global-route DEFs, guides, routed and filled
 databases and the body of round 0's SPEF are byte-identical to int-2's (``c866c21``, whose flow files differ from
-``2c2f9d8`` in comments only). It had not ended when this record was written, so it has no later result here.
+``2c2f9d8`` in comments only). It had not ended when its session closed, and every run of that session ended with it, so it has no later
+result.
+
+release-1.1, repeat-1.1 and v10-build-check
+-------------------------------------------
+
+release-1.1     1.1 release, both revisions    +12.6      0.0       +4.1      n/r       0        55186 8695.4
+RELEASE_RUN=release-1.1`` from an empty build folder in a fresh clone of ``be34e89``. It ended ``7 passed, 0
+failed`` in 4 h 12 min, with ``SIGNOFF PASS pmu`` (28 passed) and ``SIGNOFF PASS pmu_eco`` (29 passed, record
+included) and 7 of 7 own checks. The table row gives the 850 MHz revision's setup at SS and the base's hold at
+FF, both from the sign-off runs; the figures of both revisions are in the README and runs/release.rst, and its
+worst paths in runs/release-1.1-paths.txt and runs/release-1.1-eco-paths.txt. repeat-1.1 was ``make eco`` from
+empty at the same commit beside it, and v10-build-check ``make signoff SIGNOFF_FLAGS=--release`` from empty at
+``1757a97``; runs/repeat.rst compares them.
 

@@ -7,44 +7,64 @@ It is one flat ASAP7 block, `pmu`, with twelve 256x64 SRAMs and one 64x64 regist
 taken to 850 MHz by timing ECO on the routed database. Both revisions are handed to the slice integrator
 (doc/integration.rst).
 
-![Routed pmu](runs/route.png)
+![Routed pmu](runs/release-1.1-route.png)
 
-The picture is the routed base of the closing run `clean-1` (see runs/), signal wires on M2 to M7. Macros stand
-in columns along the north edge with their pins facing three logic channels, the queue macro at the head of the
-centre channel, and every wide interface has its pins on the south edge. `runs/congestion.png` is the
-global-route congestion map of the same run.
+The picture is the routed base of release 1.1 (run `release-1.1`), signal wires on M2 to M7. Macros stand in
+columns along the north edge with their pins facing three logic channels, the queue macro at the head of the
+centre channel, and every wide interface has its pins on the south edge. `runs/release-1.1-congestion.png` is
+the global-route congestion map of the same run. The pictures of 1.0 (run clean-1) are `runs/route.png` and
+`runs/congestion.png`.
 
 ## Releases
 
 | Release | Commit | What it is | Verdicts |
 |---|---|---|---|
 | 1.0 | `1757a97` (tag `v1.0` in the working repository; the landed main does not carry the tag) | base of run clean-1 (`432cda0`), 850 MHz revision of run eco-1 (`4b84c57`), release run on `1757a97` | both `SIGNOFF PASS` as built; rebuilt from a clean checkout (run clean-2), the 850 MHz revision fails the record check |
-| 1.1 | not yet named | the flow of this main: spare cells, fishbone clock distribution, scan order after cloning, platform wire estimate, no mirroring pass, constraints and views for the integrator, ECO rounds on a fresh global route | trials int-2 (base) and eco-8 (850 MHz revision), both `SIGNOFF PASS`; no release run yet |
+| 1.1 | `be34e89` | spare cells, fishbone clock distribution, scan order after cloning, platform wire estimate, no mirroring pass, constraints and views for the integrator, ECO rounds on a fresh global route; release run `release-1.1` from an empty build folder | both `SIGNOFF PASS` with the release bars and the record check, 7 of 7 own checks; a second build from empty (run repeat-1.1) gave the same databases |
 
-**Status: 1.0 is signed off as one build, and 1.1 is not yet released.** Release 1.0 was built by one `make
-signoff` from a clean checkout of `432cda0` (run clean-1) and the ECO rounds of `4b84c57` (run eco-1), and its
-release run on `1757a97` gave `SIGNOFF PASS` on `signoff/pmu.toml` (28 passed) and `signoff/pmu_eco.toml` (29
-passed) with 7 of 7 own checks. A later `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of `564c585` with
-an empty build folder (run clean-2, 3 h 18 min) ended `4 passed, 1 failed`: the base passed again with other
-figures, and the 850 MHz revision failed the record check (`changed_share` 0.0004147 against 0.00029854, 25 changed
-cells against 18). The figures of 1.0 below are therefore those of one build and not of every build of its scripts
-(runs/release.rst). The two builds part at the tree stage, where `optimize_mirroring` broke a tie on two of 25,367
-cells differently (runs/repeat.rst). The flow no longer mirrors, and the tree stage, global and detailed routing,
-the repair rounds and the ECO round now repeat byte for byte from one input. signoff/pending is empty.
+**Status: 1.1 is released and signed off.** Release 1.1 is `be34e89`. Its release run `release-1.1` was one
+`make -j3 signoff SIGNOFF_FLAGS=--release RELEASE=1.1 RELEASE_RUN=release-1.1` in a fresh clone with an empty
+build folder. It gave `SIGNOFF PASS` on `signoff/pmu.toml` (28 passed) and `signoff/pmu_eco.toml` (29 passed,
+the record check included), 7 of 7 own checks and `7 passed, 0 failed` for its steps, in 4 h 12 min with two
+other builds on the machine. Run repeat-1.1, `make eco` from empty at the same commit beside it, wrote the same
+bytes for every database, netlist and DEF of both revisions, and both equal the trials int-2 and eco-8 (runs/repeat.rst).
+signoff/pending is empty.
 
-## Release 1.1 in preparation: trials int-2 and eco-8
+Release 1.0 (`1757a97`) was signed off as one build. Its release run gave `SIGNOFF PASS` on both configurations,
+but rebuilt from empty (runs clean-2 at `564c585` and v10-build-check at `1757a97`) its base passes and its
+850 MHz revision fails the record check (`changed_share` 0.0004147 and 0.0007634 against 0.00029854). The two
+builds part at the tree stage, where `optimize_mirroring` broke a tie on two of 25,367 cells differently
+(runs/repeat.rst). The 1.1 flow does not mirror.
 
-Trial int-2 built the 1.1 base (`c866c21`) from an empty build folder at the pinned thread counts, and its base
-gave `SIGNOFF PASS` on `signoff/pmu.toml` (27 passed). Its first ECO round stopped on `RSZ-0074`. The round now
-takes every signal wire off, runs the global route again for the resizer, repairs slews within 10% of their
-limit, reads the input's parasitics before the constraints and routes every net from its guides (runs/eco.rst,
-trials eco-2 to eco-8). On a copy of int-2's base, trial eco-8 (`50a6fa0`) gave `SIGNOFF PASS` on
-`signoff/pmu_eco.toml` (28 passed; the record check wrote the `pmu_eco` rows of runs/signoff.csv). Run
-int-3, a second build from empty at `c866c21`, gave byte-identical databases through detailed routing, fill and
-the first repair round, and eco-7 repeated eco-6's ECO round from one input byte for byte. The release run has not
-been made. Figures of both trial revisions against 1.0 (the whole table is in runs/release.rst):
+## Release 1.1: targets and results
 
-| Figure | 1.0 base (clean-1) | 1.0 eco (eco-1) | 1.1 base (int-2, trial) | 1.1 eco (eco-8, trial) |
+Base is the 820 MHz revision, eco the 850 MHz revision, both from the release run `release-1.1` at `be34e89`.
+Figures come from the sign-off command's whole run of each configuration unless the row names another source.
+
+| Target | Specification | Base (820 MHz) | Eco (850 MHz) |
+|---|---|---|---|
+| Core clock | 820 MHz (1219.5 ps), then 850 MHz (1176.5 ps) | setup +31.0 ps SS, +187.6 TT, +252.5 FF | setup +12.6 ps SS, +169.8 TT, +236.6 FF |
+| Hold | met at every corner, 8 ps uncertainty | +11.9 ps SS, +6.9 TT, +4.1 FF | +10.9 ps SS, +7.0 TT, +5.2 FF |
+| ECO disturbance | at most 5% of the base's instances | | 80 of 55,153 (0.15%): 33 cells added, 47 Vt swaps, 0 moved |
+| Frozen and equivalent | outline, pins, macros, clock tree; netlist equivalent | | frozen and equivalence passed |
+| L2 request rate | at least 1.0 per cycle | 1.0 | 1.0 |
+| Snoop request rate | at least 1.0 per cycle | 1.0 | 1.0 |
+| Drain time | at most 32 cycles | 32 | 32 |
+| Lookup latency | at most 5 cycles | 4 worst, 3 without conflict | same bench |
+| Snoop latency | at most 5 cycles | 5 worst, 3 without conflict | same bench |
+| Placed cells | about 50,000 (plan corrected to about 54,000 of logic) | 55,153: 48,578 logic and scan, 3,997 repair and 365 port buffers, 792 spares, 446 hold buffers, 975 tree buffers and gate clones | 55,186 |
+| SLVT share | at most 35% | 3.75% (`check_final.tcl`) | 3.83% (`check_final.tcl`) |
+| Clock pin slew, port skew | 60 ps; 5% of the period | 43.4 ps; 15.6 ps | 43.3 ps; 16.1 ps |
+| Outline | 2:1 at 54% start | die 252.18 x 126.09 um as fixed at RTL freeze; 56.82% of the core | 56.83% |
+| Routing layers | M1 to M7 | signal M2 to M7, 506.7 mm, 723,596 vias, DRC and LVS pass | 506.8 mm, 724,665 vias, DRC and LVS pass |
+| Static IR drop | at most 3% per rail | 0.55% (3.85 mV) at 46.32 mW | 0.57% (4.01 mV) at 47.14 mW |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (100%, 90%) | same RTL |
+| Coverage | 90% lines and branches | 99.5% lines, 98.1% branches | same RTL |
+
+Figures of 1.0 against 1.1 for both revisions (runs/release.rst, generated from runs/release-1.0.json and
+runs/release-1.1.json):
+
+| Figure | 1.0 base (clean-1) | 1.0 eco (eco-1) | 1.1 base (release-1.1) | 1.1 eco (release-1.1) |
 |---|---|---|---|---|
 | placed cells | 60,293 | 60,302 | 55,153 | 55,186 |
 | logic and scan, repair buffers, port buffers | 48,572, 5,404, 365 | | 48,578, 3,997, 365 | 48,578, 4,029, 365 |
@@ -63,12 +83,14 @@ been made. Figures of both trial revisions against 1.0 (the whole table is in ru
 | wire | 505.2 mm | 505.2 mm | 506.7 mm | 506.8 mm |
 | ECO changes against the base | | 18 (9 added, 9 Vt swaps) | | 80 (33 added, 47 Vt swaps), 0.15% |
 
-The worst setup path of int-2 (runs/int-2-paths.txt) takes its clock from the pin through the root, two feed
-repeaters, the spine, a rib, a band node, a tap, two local-tree levels and a leaf buffer, every one an LVT BUFx*f,
-314.6 ps at SS. The worst setup path of eco-8 at SS (runs/eco-8-paths.txt, +12.6 ps) is the input path from
-`l2_rsp_ready` to `drain_check_line[0]`, which passes 11 gates before its register (open items). The tree-stage
-figures are on placement estimates, and the rest come from the sign-off runs. `runs/int-2-route.png` is the routed base of int-2 and `runs/int-2-congestion.png` its
-global-route congestion map.
+The worst setup path of the base (runs/release-1.1-paths.txt, +31.0 ps at SS) takes its clock from the pin
+through the root, two feed repeaters, the spine, a rib, a band node, a tap, two local-tree levels and a leaf
+buffer, every one an LVT BUFx*f, 314.6 ps at SS. The worst setup path of the 850 MHz revision
+(runs/release-1.1-eco-paths.txt, +12.6 ps at SS) is the input path from `l2_rsp_ready` to
+`drain_check_line[0]`, which passes 11 gates before its register (open items). The tree-stage figures are on
+placement estimates, and the rest come from the sign-off runs. The base's worst hold at FF (+4.1 ps) is an
+internal path, which timing at the slice's top does not change; the paths that the top can change are the port
+paths, whose worst hold is in the table.
 
 ## Release 1.0: targets and results
 
@@ -139,10 +161,9 @@ the repair and ECO rounds on six and the views and port-path hold reports on two
 (runs/repeat.rst). In run clean-1 (1.0), `make signoff` took 2 h 11 min from an empty build folder. In trial
 int-2 (1.1), with other runs on the machine, the base took 2 h 26 min from an empty folder to GDS: synthesis and
 placement 20 min, the tree stage 5, global routing 10, detailed routing 28, three repair rounds 81 and the
-final stage and GDS 2. Its sign-off run took 13 min. On the 1.1 base an ECO round takes about 35 minutes (eco-8:
-5 for the global route, 1 for the repair, 27 for routing every net, the rest for fill and extraction), and a
-round that passes its input on about 6. Rehearsal int-4 (`make signoff SIGNOFF_FLAGS=--release` from empty at
-`2c2f9d8`, with one ECO trial beside it) reached the repair rounds 50 minutes after it started.
+final stage and GDS 2. Its sign-off run took 13 min. The release run `release-1.1` took 4 h 12 min from an
+empty folder with two other builds beside it: the base to GDS 2 h 59 min, the ECO round 32 min, the pass-on
+round and the ECO's GDS 9 min, both sign-off runs, the own checks, the port-path hold and the figures 32 min.
 
 `build/` holds every generated file; it may be a link to a folder elsewhere.
 
@@ -167,7 +188,7 @@ round that passes its input on about 6. Rehearsal int-4 (`make signoff SIGNOFF_F
 The sign-off command does not measure these, so the project has its own scripts, each seen to fail on a broken
 copy (`make test-checks`):
 
-| Check | Script | 1.0 base, run `clean-1` | 1.0 eco, release run of `v1.0` | 1.1 base, trial int-2 | 1.1 eco, trial eco-8 |
+| Check | Script | 1.0 base, run `clean-1` | 1.0 eco, release run of `v1.0` | 1.1 base, run `release-1.1` | 1.1 eco, run `release-1.1` |
 |---|---|---|---|---|---|
 | start utilization, outline, macro places, pin sides and order, layers, scan chains | scripts/check_floorplan.tcl | 17 passed | shared placement | 17 passed, 96 spare flops apart from the chains | shared placement |
 | SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | 4 passed: SLVT 3.72%, all 14 macro clock pins inside -75 to +25 ps | 4 passed: SLVT 3.73%, same clock | 4 passed: SLVT 3.75%, macro clock pins -31.6 to -15.8 ps from the flop mean at SS | 4 passed: SLVT 3.83%, same clock |
@@ -177,14 +198,11 @@ copy (`make test-checks`):
 
 ## Open items
 
-- Release 1.1 has not been run. The ECO round on the 1.1 base was fixed and tried in this landing (eco-2 to
-  eco-8), after which a release run from empty, about four hours, would not have ended within six hours of the
-  session's start. The 1.1 figures above are trials': int-2's base and eco-8's ECO on a copy of it. Rehearsal
-  int-4 (`2c2f9d8`, eco-6's round) was still running when this landed and has no result here. The release run and
-  a second build from empty at the same commit are still to be made.
-- No two builds from empty at one commit have been compared through the ECO. int-2 and int-3 were compared
-  through the first repair round, the later repair rounds were repeated from one input on the 1.0 flow only
-  (runs/repeat.rst), and the ECO round was repeated from one input (eco-6, eco-7).
+- The 850 MHz revision of 1.0 does not repeat from its commit: v10-build-check (`make signoff
+  SIGNOFF_FLAGS=--release` from empty at `1757a97`) gave `SIGNOFF PASS` on the base (setup +52.0 ps SS, hold
+  +1.9 ps FF, 60,257 cells) and `SIGNOFF FAIL` on the record check of the 850 MHz revision (`changed_share`
+  0.0007634 against 0.00029854). 1.0 still builds from its commit, and its release figures are those of the
+  build clean-1 with eco-1 (runs/release.rst). 1.1 replaces it.
 - The ECO round routes every net again, not only the nets of its new cells, so every wire of the 850 MHz revision
   may differ from the base's. The resizer would otherwise build its trees from the detailed wires, which broke on
   the 1.1 base (runs/eco.rst).
@@ -199,7 +217,7 @@ copy (`make test-checks`):
   clock-power budget and its measurement are on different bases (R38). The ASAP7 technology LEF has no current
   limits, so the trunk has no electromigration check (R39).
 - The repair rounds still add a buffer under a leaf driver where the routed leaf wire sets the clock-pin slew
-  (20 in trial int-2), which adds a stage to those flops (R35).
+  (20 in the 1.1 base), which adds a stage to those flops (R35).
 - Each spare group's 73 inputs hang on one tie cell (R40). No metal-only change has been made with the spares,
   and a used spare flop must be stitched into a chain by hand (R41, R42).
 - `scripts/check_scan_shift.sh` checks chain lengths against the tree stage's chain report, not the first and
