@@ -8,6 +8,28 @@ see the page at its device frame. This document gives what is seen at the ports 
 to verify the unit from. Where two requests can meet on one address or resource it gives the outcome, or says
 that the order is free.
 
+Revisions
+---------
+
+The unit exists in two functional revisions, told apart by ``IDENTITY[15:8]``. Where a rule differs, the text
+names the revision; every other rule holds for both.
+
+======== ============================================================= ==============================================
+Revision What changed                                                  Why
+======== ============================================================= ==============================================
+0x01     first release                                                 
+0x02     a count that reaches 4095 nominates its page (Counting)       a page whose count clear was lost at a full
+                                                                       count-clear buffer keeps its entry while it
+                                                                       stays hot, so under 0x01 it is never
+                                                                       nominated again
+0x02     ``STATUS[10]`` reads 1 once a queue drop has lost its count   software can see that a page may be stranded
+         clear since the last core reset (Hot-page queue)
+0x02     ``IDENTITY[15:8]`` reads 0x02                                 software tells the revisions apart
+======== ============================================================= ==============================================
+
+Revision 0x02 is made from the 850 MHz layout by a change of metal masks alone. Its ports, pin places and
+timing budgets are those of 0x01.
+
 Conventions
 -----------
 
@@ -266,6 +288,12 @@ When an update changes the count and makes it equal to ``THRESHOLD`` the page is
 threshold of zero nominates nothing. A page is therefore nominated once per climb to the threshold. Counting is
 posted and never delays a lookup response.
 
+Revision 0x02 also nominates a page when an update changes its count and makes it 4095, under the same
+conditions (``CONTROL.migrate`` 1 and ``THRESHOLD`` not zero). A count at 4095 no longer changes, so this
+happens once per climb too. With ``THRESHOLD`` at 4095 the two rules name the same update, which nominates
+once. A page whose count is not cleared (below) is therefore nominated again when its count reaches 4095. A
+page that is still queued when its count reaches 4095 is queued twice (Allocation).
+
 Hot-page queue
 ~~~~~~~~~~~~~~
 
@@ -274,7 +302,9 @@ enter in bank order). The queue takes one nomination per cycle through an input 
 that finds the queue or its input buffer full is dropped, counted in ``QUEUE_DROPS``, and its page's count is
 cleared so that the page can be nominated again. Count clears wait in a buffer of eight; a drop that finds that
 buffer full is still counted, but its count is not cleared, and the page is nominated again only after its
-counter entry is replaced. The tracker can take a new head every third cycle.
+counter entry is replaced, or in revision 0x02 when its count reaches 4095. In revision 0x02 such a drop also
+sets ``STATUS[10]`` (clear lost), which stays 1 until the next core reset. A pop never loses its count clear.
+The tracker can take a new head every third cycle.
 
 Allocation
 ~~~~~~~~~~
@@ -286,6 +316,12 @@ generation bit toggles, the slot bit is set and the page becomes migrating. Eith
 cleared, so a refused page, a page that shares a busy slot and a page whose migration ends in error can all be
 nominated again. Two pages on one slot therefore never both hold a remap, and a page queued twice is migrated
 once.
+
+In revision 0x02 a page queued twice at the threshold and at 4095 shows so in the counters: ``NOMINATIONS``
+counts it twice, and when the second copy reaches the head the page is migrating or remapped, so the copy is
+refused and counted once in ``SLOT_REFUSALS``. Both pops clear the page's count. If the first migration ended
+in a copy error before the second copy reached the head, the slot bit is clear again and the second copy is
+allocated like any new nomination.
 
 Drain
 ~~~~~
@@ -347,7 +383,9 @@ lookup or snoop against release             wholly remapped or wholly host resid
 snoop then lookup or snoop, same line       a request accepted after the snoop's response has left sees the snoop's change; snoops are applied in their acceptance order
 lookup and snoop in one cycle, same line    free
 counter updates to one word                 each counted lookup updates the word once, in acceptance order, none lost
-nomination with queue full                  dropped, counted, count cleared
+nomination with queue full                  dropped, counted, count cleared; with the count-clear buffer full, dropped and counted with the count kept, and in revision 0x02 ``STATUS[10]`` set
+page reaching 4095 while queued (0x02)      queued a second time; the second copy is refused at the head while the page migrates or is remapped
+threshold and 4095 in one update (0x02)     one nomination
 nominations in one cycle                    enter the queue in bank order
 commit visibility                           with no other completion or release in flight, a lookup accepted 32 cycles or more after the completion's transfer sees the page remapped
 ring access during core reset               answered with error, no register changes
@@ -433,10 +471,10 @@ are cleared by a core reset. A response header echoes the register address of it
 ======= ================ ==== ============ =====================================================
 Address Name             Type Reset        Fields
 ======= ================ ==== ============ =====================================================
-0x00    IDENTITY         RO   see fields   [31:16] 0x504D, [15:8] 0x01, [7:0] tracker entries
+0x00    IDENTITY         RO   see fields   [31:16] 0x504D, [15:8] revision (0x01 or 0x02), [7:0] tracker entries
 0x01    CONTROL          RW   0x3          [0] count, [1] migrate
 0x02    THRESHOLD        RW   16           [11:0] nomination threshold
-0x03    STATUS           RO   0            [4:0] entries in use, [8] drain active, [9] release pending
+0x03    STATUS           RO   0            [4:0] entries in use, [8] drain active, [9] release pending, [10] clear lost (0x02; reads 0 in 0x01)
 0x04    RELEASE          RW   0            [29:0] page; a write starts a release, a read returns the last page written
 0x08    NOMINATIONS      RO   0            pages entered into the queue
 0x09    QUEUE_DROPS      RO   0            nominations dropped at a full queue

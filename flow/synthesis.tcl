@@ -6,6 +6,24 @@ if {$top ne $design_top} {
     error "$design_json names top $top, the flow builds $design_top"
 }
 
+# Defines of the design file, which select a revision
+set handle [open $design_json]
+set design_text [read $handle]
+close $handle
+set defines {}
+if {[regexp {\n  "defines"\s*:\s*\[([^\]]*)\]} $design_text -> define_text]} {
+    foreach {-> name} [regexp -all -inline {"([^"]+)"} $define_text] {
+        lappend defines -D $name
+    }
+}
+
+# A revision of its own builds in its own folder
+if {[info exists ::env(SYNTH_BUILD)] && $::env(SYNTH_BUILD) ne ""} {
+    set build_dir $::env(SYNTH_BUILD)
+    set report_dir $build_dir/reports
+    file mkdir $build_dir $report_dir
+}
+
 # Plain Liberty for ABC
 set liberty_dir $build_dir/liberty
 file mkdir $liberty_dir
@@ -25,7 +43,7 @@ set flop_lib [lsearch -inline $slow_libs *SEQ_LVT_SS*]
 foreach file [concat $slow_libs $macro_libs] {
     yosys read_liberty -lib $file
 }
-yosys read_slang --top $design_top {*}$sources
+yosys read_slang --top $design_top {*}$defines {*}$sources
 yosys hierarchy -check -top $design_top
 yosys chformal -remove
 

@@ -335,7 +335,13 @@ module counter_bank #(
         if (reset) begin
             nominate_valid <= 1'b0;
         end else begin
+`ifdef PMU_REVISION_2
+            // Revision 0x02: a count that reaches 4095 nominates too
+            nominate_valid <= word_fresh && migrate_enable && threshold != 12'd0
+                           && (fresh_count == threshold || fresh_count == 12'hfff);
+`else
             nominate_valid <= word_fresh && migrate_enable && threshold != 12'd0 && fresh_count == threshold;
+`endif
         end
     end
 

@@ -8,6 +8,9 @@ module hot_page_queue (
     input  logic             clock,
     input  logic             reset,
     input  logic             test_enable,
+`ifdef PMU_REVISION_2
+    output logic             clear_lost,
+`endif
     input  logic [3:0]       nominate_valid,
     input  logic [3:0][29:0] nominate_page,
     output logic             head_valid,
@@ -377,5 +380,17 @@ module hot_page_queue (
             queue_drop_count <= drop_total;
         end
     end
+`ifdef PMU_REVISION_2
+
+    // Clear lost, revision 0x02
+    // Set by a drop whose count clear found the buffer full, until the next core reset
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            clear_lost <= 1'b0;
+        end else if (|(drop & ~clear_write[4:1])) begin
+            clear_lost <= 1'b1;
+        end
+    end
+`endif
 
 endmodule

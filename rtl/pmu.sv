@@ -111,6 +111,9 @@ module pmu #(
     logic        release_ready;
     logic [2:0]  nomination_count;
     logic [2:0]  queue_drop_count;
+`ifdef PMU_REVISION_2
+    logic        clear_lost;
+`endif
     logic        slot_refusal;
     logic        commit_done;
     logic        copy_error;
@@ -154,6 +157,9 @@ module pmu #(
         .clock            (core_clk),
         .reset            (core_reset),
         .test_enable      (scan_enable),
+`ifdef PMU_REVISION_2
+        .clear_lost       (clear_lost),
+`endif
         .tables_ready     (tables_ready),
         .access_valid     (access_valid),
         .access_write     (access_write),
@@ -595,6 +601,9 @@ module pmu #(
         .clock            (core_clk),
         .reset            (core_reset),
         .test_enable      (scan_enable),
+`ifdef PMU_REVISION_2
+        .clear_lost       (clear_lost),
+`endif
         .nominate_valid   (nominate_valid),
         .nominate_page    (nominate_page),
         .head_valid       (head_valid),
