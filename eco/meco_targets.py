@@ -85,3 +85,9 @@ TARGETS["threshold_set_out_of_reset"] = lambda state: threshold_set(state) * (1 
 TARGETS["migrate"] = lambda state: state("counter[0].counts.migrate_enable")
 for bank in range(4):
     TARGETS[f"fresh[{bank}]"] = (lambda bank: lambda state: state(f"counter[{bank}].counts.nominate_gate.enable"))(bank)
+TARGETS["migrate_threshold_set_out_of_reset"] = lambda state: (state("counter[0].counts.migrate_enable")
+                                                               * threshold_set(state) * (1 - reset(state)))
+for bank in range(4):
+    TARGETS[f"fresh_migrate_threshold[{bank}]"] = (lambda bank: lambda state:
+        state(f"counter[{bank}].counts.nominate_gate.enable") * state("counter[0].counts.migrate_enable")
+        * threshold_set(state) * (1 - reset(state)))(bank)

@@ -431,8 +431,8 @@ def main():
             equal = by_value.get(value, [])
             inverse = by_value.get(MASK ^ value, [])
             new_equal = [net for net, other in new_values.items() if other == value][:3]
-            match_text = "; ".join([f"= {n} [{drivers.get(n, 'source')}]" for n in equal[:12]] +
-                                   [f"~ {n} [{drivers.get(n, 'source')}]" for n in inverse[:12]])
+            match_text = "; ".join([f"= {n} [{drivers.get(n, 'source')}]" for n in equal[:60]] +
+                                   [f"~ {n} [{drivers.get(n, 'source')}]" for n in inverse[:60]])
             lines.append(f"  {target}, ones {int(bits.sum())}: {match_text or 'NO MATCH'}; new netlist: {new_equal or 'none'}")
         lines.append("")
     lines.append(f"undriven nets taken as sources: old {old_unknown}, new {new_unknown}")

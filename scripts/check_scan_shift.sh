@@ -1,16 +1,19 @@
 #!/usr/bin/env bash
 # Scan shift simulation through every chain of the pmu gate netlist
-# scripts/check_scan_shift.sh [--self-test]  (NETLIST and CHAIN_REPORT name other inputs, SIMULATOR=icarus)
+# scripts/check_scan_shift.sh [--self-test]  (NETLIST, CHAIN_REPORT and TREE_DEF name other inputs, SIMULATOR=icarus)
 
 set -u -o pipefail
 
 netlist=${NETLIST:-build/pmu/6_final.v}
 chain_report=${CHAIN_REPORT:-build/pmu/reports/4_1_scan_chains.rpt}
+tree_def=${TREE_DEF:-$(dirname "$(dirname "$chain_report")")/4_cts.def}
 simulator=${SIMULATOR:-verilator}
 out_dir=${OUT_DIR:-build/scan-shift}
 limit=${TIME_LIMIT:-600}
 margin=${MARGIN:-64}
 broken_chain=${SELF_TEST_CHAIN:-3}
+swapped_chain=${SELF_TEST_SWAP_CHAIN:-5}
+spare_chain=${SELF_TEST_SPARE_CHAIN:-0}
 bench=tests/scan_shift/pmu_scan_shift_tb.sv
 netlist_tool=tests/scan_shift/scan_netlist.py
 
@@ -36,40 +39,69 @@ finish() {
 }
 
 # Self-test
-# A copy of the netlist loses one flop from the middle of one chain. The check
-# must then fail on that chain alone.
+# Each copy of the netlist differs on one chain. The broken copy loses a flop
+# from the middle of its chain, and the swapped copy has two neighbours trade
+# places, so that its chain keeps the reported length and shifts the pattern
+# out unchanged. Both must fail on that chain alone. The spare copy puts a
+# spare flop to functional use beside its chain and must pass.
 if [ "${1:-}" = "--self-test" ]; then
-    test_dir=$out_dir/self-test
-    mkdir -p "$test_dir"
     if [ ! -f "$netlist" ]; then
         fail "netlist $netlist not found"
         finish
     fi
-    if ! python3 "$netlist_tool" break "$netlist" "$broken_chain" "$test_dir/pmu_broken.v"; then
-        fail "broken netlist not written"
-        finish
-    fi
-    NETLIST=$test_dir/pmu_broken.v OUT_DIR=$test_dir "$0" > "$test_dir/check.log" 2>&1
-    status=$?
-    sed 's/^/  /' "$test_dir/check.log"
+    for case in broken:break:$broken_chain swapped:swap:$swapped_chain spare:spare:$spare_chain; do
+        IFS=: read -r name command chain <<< "$case"
+        test_dir=$out_dir/self-test/$name
+        mkdir -p "$test_dir"
+        if ! python3 "$netlist_tool" "$command" "$netlist" "$chain" "$test_dir/pmu_$name.v" \
+                --names "$test_dir/flops.txt"; then
+            fail "$name netlist not written"
+            continue
+        fi
 
-    if [ "$status" -ne 0 ]; then
-        pass "check exits with status $status on the broken netlist"
-    else
-        fail "check exits with status 0 on the broken netlist"
-    fi
-    if grep -q "^FAIL chain $broken_chain:" "$test_dir/check.log"; then
-        pass "chain $broken_chain fails"
-    else
-        fail "chain $broken_chain does not fail"
-    fi
-    others=$(grep -c "^PASS chain " "$test_dir/check.log")
-    chains=$(grep -c "^\(PASS\|FAIL\) chain [0-9]*:" "$test_dir/check.log")
-    if [ "$chains" -eq 9 ] && [ "$others" -eq 8 ] && ! grep -q "^PASS chain $broken_chain:" "$test_dir/check.log"; then
-        pass "the other $others chains pass"
-    else
-        fail "$others of $chains chains pass, 8 of 9 expected"
-    fi
+        start=$(date +%s)
+        NETLIST=$test_dir/pmu_$name.v OUT_DIR=$test_dir TREE_DEF=$tree_def "$0" > "$test_dir/check.log" 2>&1
+        status=$?
+        seconds=$(( $(date +%s) - start ))
+        sed 's/^/  /' "$test_dir/check.log"
+        chains=$(grep -c "^\(PASS\|FAIL\) chain [0-9]*:" "$test_dir/check.log")
+        others=$(grep -c "^PASS chain [0-9]*:" "$test_dir/check.log")
+        line=$(grep "^FAIL chain $chain:" "$test_dir/check.log")
+        stray=$(grep "^FAIL " "$test_dir/check.log" | grep -v "^FAIL chain $chain:" | head -n 3)
+
+        if [ "$name" = spare ]; then
+            if [ "$status" -eq 0 ] && [ "$chains" -eq 9 ] && [ "$others" -eq 9 ] &&
+               grep -q "^PASS scan flops: .* spare flops apart" "$test_dir/check.log"; then
+                pass "$name: check passes after $seconds s with $(cat "$test_dir/flops.txt") in use off the chains"
+            else
+                fail "$name: status $status after $seconds s, $others of $chains chains pass, 9 of 9 expected"
+            fi
+            continue
+        fi
+
+        if [ "$status" -ne 0 ] && [ -n "$line" ]; then
+            pass "$name: check exits with status $status after $seconds s, chain $chain fails"
+        else
+            fail "$name: check exits with status $status after $seconds s, chain $chain does not fail"
+        fi
+        if [ "$chains" -eq 9 ] && [ "$others" -eq 8 ] && [ -z "$stray" ]; then
+            pass "$name: the other $others chains pass and nothing else fails"
+        else
+            fail "$name: $others of $chains chains pass, 8 of 9 expected ${stray:+, also $stray}"
+        fi
+        if [ "$name" = swapped ]; then
+            unnamed=()
+            while read -r flop; do
+                [[ $line == *"$flop holds the bits of position"* ]] || unnamed+=("$flop")
+            done < "$test_dir/flops.txt"
+            if [ "$(wc -l < "$test_dir/flops.txt")" -eq 2 ] && [ ${#unnamed[@]} -eq 0 ] &&
+               [[ $line == *", 2 flops out of place,"* && $line == *"scan_out "*" bits compared"* ]]; then
+                pass "$name: both flops named out of place while scan_out shifts as expected"
+            else
+                fail "$name: swapped flops not both named (${unnamed[*]:-}), or scan_out wrong"
+            fi
+        fi
+    done
     finish
 fi
 
@@ -105,7 +137,7 @@ for vt in LVT RVT SLVT; do
 done
 models=(tests/models/icg_asap7.v rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_64x64.sv)
 missing=0
-for file in "$netlist" "$chain_report" "$bench" "$netlist_tool" "${models[@]}" "${libraries[@]}"; do
+for file in "$netlist" "$chain_report" "$tree_def" "$bench" "$netlist_tool" "${models[@]}" "${libraries[@]}"; do
     if [ ! -f "$file" ]; then
         fail "file $file not found"
         missing=1
@@ -116,45 +148,25 @@ if [ "$missing" -ne 0 ]; then
 fi
 mkdir -p "$out_dir"
 
-# Expected chains
-# Lengths come from the tree stage's chain report and not from the netlist, so
-# that a netlist which lost or gained a flop on a chain is held to the chain as
-# last ordered. No later stage adds, removes or reorders a scan flop.
-plusargs=("+margin=$margin")
-chains=0
-total=0
-while read -r chain clock flops; do
-    case $clock in
-        core_clk) plusargs+=("+length_$chain=$flops") ;;
-        ring_clk) plusargs+=("+length_$chain=$flops" "+ring_$chain=1") ;;
-        *)
-            fail "chain $chain in $chain_report is on clock $clock"
-            finish
-            ;;
-    esac
-    if [ "$chain" -ne "$chains" ]; then
-        fail "chain report $chain_report lists chain $chain in place of $chains"
-        finish
-    fi
-    chains=$((chains + 1))
-    total=$((total + flops))
-done < <(awk 'NR > 1 && $1 ~ /^[0-9]+$/ && $3 ~ /^[0-9]+$/ { print $1, $2, $3 }' "$chain_report")
-if [ "$chains" -ne 9 ]; then
-    fail "chain report $chain_report lists $chains chains, the unit has 9"
+# Chains and flop probes
+# The chain report gives each chain's length and its first and last flop. The
+# order between them is traced from scan_in to scan_out in the tree stage's
+# DEF, which the same step wrote, and must agree with the report at both ends.
+# No later stage adds, removes or reorders a scan flop, so the final netlist
+# is held to this order.
+timeout "$limit" python3 "$netlist_tool" prepare "$netlist" "$chain_report" "$tree_def" "$out_dir" \
+    > "$out_dir/netlist.txt" 2>&1
+status=$?
+grep '^\(PASS\|FAIL\) ' "$out_dir/netlist.txt"
+passed=$((passed + $(grep -c '^PASS ' "$out_dir/netlist.txt")))
+failed=$((failed + $(grep -c '^FAIL ' "$out_dir/netlist.txt")))
+if [ "$status" -ne 0 ] || [ ! -s "$out_dir/scan_chains.svh" ] || [ ! -s "$out_dir/order.txt" ]; then
+    grep -v '^\(PASS\|FAIL\) ' "$out_dir/netlist.txt" | tail -n 5
+    fail "chain order and probes not written (status $status), see $out_dir/netlist.txt"
     finish
 fi
-
-# Netlist summary and clock gate models
-if ! python3 "$netlist_tool" prepare "$netlist" "$out_dir/clock_gates.v" > "$out_dir/netlist.txt"; then
-    fail "netlist $netlist not read"
-    finish
-fi
-flops=$(awk '$1 == "scan_flops" { print $2 }' "$out_dir/netlist.txt")
-if [ -n "$flops" ] && [ "$flops" -eq "$total" ]; then
-    pass "scan flops: $flops in the netlist, $total on the reported chains"
-else
-    fail "scan flops: $flops in the netlist, $total on the reported chains"
-fi
+chains=$(wc -l < "$out_dir/chains.txt")
+plusargs=("+margin=$margin" "+order=$out_dir/order.txt")
 
 # Cell models from Liberty
 # Yosys models every cell that has a function. It leaves out the clock gates,
@@ -175,12 +187,14 @@ sources=("$bench" "$netlist" "$out_dir/cells.v" "$out_dir/clock_gates.v" "${mode
 start=$(date +%s)
 case $simulator in
     verilator)
+        # The C++ is compiled without optimization, since the shift runs for
+        # under two thousand cycles and the compiler would take longer than the run.
         timeout "$limit" verilator --binary --timing -O3 -j 2 -Wno-fatal -Wno-lint -Wno-style \
-            --top-module pmu_scan_shift_tb --Mdir "$out_dir/verilator" -o pmu_scan_shift \
-            "${sources[@]}" > "$out_dir/build.log" 2>&1
+            -MAKEFLAGS OPT_FAST=-O0 --top-module pmu_scan_shift_tb --Mdir "$out_dir/verilator" \
+            -o pmu_scan_shift -I"$out_dir" "${sources[@]}" > "$out_dir/build.log" 2>&1
         ;;
     icarus)
-        timeout "$limit" iverilog -g2012 -s pmu_scan_shift_tb -o "$out_dir/pmu_scan_shift.vvp" \
+        timeout "$limit" iverilog -g2012 -s pmu_scan_shift_tb -o "$out_dir/pmu_scan_shift.vvp" -I "$out_dir" \
             "${sources[@]}" > "$out_dir/build.log" 2>&1
         ;;
 esac

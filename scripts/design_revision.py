@@ -2,21 +2,24 @@
 """Design file of revision 0x02 from design.json.
 
 Writes design_0x02.json: design.json with the define that selects the
-fixed revision, for the RTL and for the bench. --check compares the
-committed file with a fresh one instead.
+fixed revision in the RTL, and the bench's own define that makes it expect
+that revision. The simulator passes every define to every file, so the
+bench cannot share the RTL's define and still catch an RTL built without
+it. --check compares the committed file with a fresh one instead.
 """
 import argparse
 import json
 import sys
 
 DEFINE = "PMU_REVISION_2"
+BENCH_DEFINE = "PMU_BENCH_REVISION_2"
 
 
 def revision(design):
     fixed = dict(design)
     fixed["defines"] = [DEFINE]
     bench = dict(design["bench"])
-    bench["defines"] = [DEFINE]
+    bench["defines"] = [BENCH_DEFINE]
     fixed["bench"] = bench
     return fixed
 

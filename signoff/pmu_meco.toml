@@ -30,3 +30,32 @@ workload = "test=workload +period_ns=1.1765"
 [[goal]]
 figure = "period_ns"
 max = 1.1765
+
+# Frozen against the 850 MHz revision: a change of metal masks alone. The
+# reused spare flop takes a clock, which adds a sink to one leaf of the tree.
+[frozen]
+start = "build/pmu_eco/6_final.odb"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+except = ["spare_20_sdfhx1_0"]
+reason = "spare flop reused as the clear-lost register of revision 0x02; its clock pin moves from the group's tie net to clock_leaf_76_net"
+
+# Revision 0x02 nominates at THRESHOLD only
+[[fault]]
+patch = "tests/faults/nomination_at_4095_reverted.patch"
+fails = "bench:run/test=queue"
+
+# Revision 0x02 reads STATUS[10] as 0
+[[fault]]
+patch = "tests/faults/clear_lost_reverted.patch"
+fails = "bench:run/test=queue"
+
+# Revision 0x02 reports 0x01 in IDENTITY
+[[fault]]
+patch = "tests/faults/identity_reverted.patch"
+fails = "bench:run/test=ring"
+
+# The 1.1 RTL under the bench of revision 0x02
+[[fault]]
+patch = "tests/faults/rtl_define_removed.patch"
+fails = "bench"

@@ -18,6 +18,15 @@ package pmu_model_pkg;
   localparam int LINE_SHARED = 1;
   localparam int LINE_OWNED = 2;
 
+  // Revision the bench expects in IDENTITY[15:8]
+  // The bench has a define of its own, because the simulator passes every define to the RTL as well.
+`ifdef PMU_BENCH_REVISION_2
+  localparam bit [7:0] REVISION = 8'h02;
+`else
+  localparam bit [7:0] REVISION = 8'h01;
+`endif
+  localparam int COUNT_LIMIT = 4095;
+
   // Register addresses
   localparam bit [6:0] REG_IDENTITY = 7'h00;
   localparam bit [6:0] REG_CONTROL = 7'h01;
@@ -263,6 +272,8 @@ package pmu_model_pkg;
     bit control_migrate;
     int threshold;
     bit [29:0] release_page;
+    bit clear_lost;
+    bit clear_lost_known;
 
     page_record pages[bit [29:0]];
     counter_word words[bit [9:0]];
@@ -301,6 +312,8 @@ package pmu_model_pkg;
       control_migrate = 1;
       threshold = 16;
       release_page = 0;
+      clear_lost = 0;
+      clear_lost_known = 1;
       pages.delete();
       words.delete();
       for (int entry = 0; entry < MAX_ENTRIES; entry++) begin
@@ -410,6 +423,12 @@ package pmu_model_pkg;
     endfunction
 
     // Counting
+    function bit nominates(int count, int previous);
+      if (!control_migrate || threshold == 0 || count == previous)
+        return 0;
+      return count == threshold || REVISION == 8'h02 && count == COUNT_LIMIT;
+    endfunction
+
     function void count_lookup(bit [29:0] page, longint accepted_at, longint now);
       counter_word w;
       page_record pr;
@@ -426,7 +445,7 @@ package pmu_model_pkg;
       previous = 0;
       if (way >= 0) begin
         previous = w.count[way];
-        if (w.count[way] < 4095)
+        if (w.count[way] < COUNT_LIMIT)
           w.count[way]++;
       end else begin
         if (w.count[0] == 0)
@@ -442,16 +461,24 @@ package pmu_model_pkg;
       end
       if (pr.nominations > 0)
         pr.last_counted_at = accepted_at;
-      if (control_migrate && threshold != 0 && w.count[way] == threshold && previous != threshold &&
-          pr.last().awaiting_nomination) begin
+      if (nominates(w.count[way], previous) && pr.last().awaiting_nomination) begin
         pr.last().awaiting_nomination = 0;
         nominations++;
         w.count[way] = 0;
-      end else if (control_migrate && threshold != 0 && w.count[way] == threshold && previous != threshold) begin
+      end else if (nominates(w.count[way], previous)) begin
         pr.nominations++;
         pr.nominated_at = accepted_at;
         nominations++;
       end
+    endfunction
+
+    // Where the bench has learned a page's count at the ports
+    function void set_count(bit [29:0] page, int count);
+      counter_word w;
+      w = word(page);
+      for (int way = 0; way < 2; way++)
+        if (w.count[way] != 0 && w.tag[way] == tag_of(page))
+          w.count[way] = count;
     endfunction
 
     function void clear_count(bit [29:0] page);

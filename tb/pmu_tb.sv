@@ -906,7 +906,7 @@ module pmu_tb;
     wait_core_ready();
     wait_ring_ready();
     reg_read(REG_IDENTITY, value, error, lost);
-    bench.check(!error && !lost && value[31:16] == 16'h504D && value[15:8] == 8'h01 && value[7:0] >= 8 && value[7:0] <= 24,
+    bench.check(!error && !lost && value[31:16] == 16'h504D && value[15:8] == REVISION && value[7:0] >= 8 && value[7:0] <= 24,
           $sformatf("IDENTITY read %h", value));
     if (value[7:0] >= 8 && value[7:0] <= 24)
       bench.model.entries = value[7:0];
@@ -1230,7 +1230,41 @@ module pmu_tb;
     bench.print_drain_figure = 1;
   endtask
 
-  // Counter saturation, a full queue, two pages on one slot and one page queued twice
+  task automatic read_counter(bit [6:0] address, output int value);
+    bit [31:0] data;
+    bit error;
+    bit lost;
+    reg_read(address, data, error, lost);
+    bench.check(!error && !lost, $sformatf("read of register %h failed (error %0d, lost %0d)", address, error, lost));
+    value = data;
+  endtask
+
+  // Every tracker entry migrating, with its completion held back
+  task automatic hold_tracker();
+    bit [29:0] holders[$];
+    write_ok(REG_THRESHOLD, 2);
+    bench.completion_hold = 1;
+    for (int k = 0; k < bench.model.entries; k++) begin
+      holders.push_back(bench.fresh_page(bench.below(4), 0, 127));
+      make_hot(holders[k], 2);
+    end
+    foreach (holders[k])
+      wait_until_copy(holders[k]);
+    bench.check(bench.model.busy_entries() == bench.model.entries, "tracker not full with every completion held");
+  endtask
+
+  // One lookup for each page on its own counter word, taken in bank runs of the given length
+  task automatic nominate_pages(ref bit [29:0] pages[$], input int count, input int run);
+    for (int k = 0; k < count; k++) begin
+      pages.push_back(bench.fresh_page((k / run) % 4, 0, 127));
+      void'(bench.lookup(pages[pages.size() - 1], 0));
+    end
+    while (!bench.requests_idle())
+      tick();
+    tick(50);
+  endtask
+
+  // Counter saturation, a full queue, two pages on one slot, pages queued twice and bursts of drops
   task automatic run_queue();
     bit [29:0] saturated;
     bit [29:0] climber;
@@ -1396,6 +1430,136 @@ module pmu_tb;
     bench.check(bench.model.pages[rival].epochs.size() == 1, "rival page on the same slot was migrated");
     bench.model.settle_refusals();
     check_statistics(1, 0, drops, refusals);
+
+    // a page still queued when its count reaches 4095 is queued a second time in revision 0x02
+    begin
+      bit [29:0] page;
+      int nominations;
+      int refusals_before;
+      int nominations_expected;
+      hold_tracker();
+      page = bench.fresh_page(1, 0, 127);
+      read_counter(REG_NOMINATIONS, nominations_before);
+      read_counter(REG_SLOT_REFUSALS, refusals_before);
+      for (int k = 0; k < COUNT_LIMIT; k++) begin
+        void'(bench.lookup(page, k % LINES));
+        if (bench.l2_send.size() > 8)
+          tick();
+      end
+      while (!bench.requests_idle())
+        tick();
+      tick(50);
+      nominations_expected = REVISION == 8'h02 ? 2 : 1;
+      bench.check(bench.model.pages[page].nominations == nominations_expected,
+                  $sformatf("model predicts %0d nominations of the page counted to 4095 while queued",
+                            bench.model.pages[page].nominations));
+      read_counter(REG_NOMINATIONS, nominations);
+      bench.check(nominations - nominations_before == nominations_expected,
+                  $sformatf("NOMINATIONS rose by %0d for a page counted to 4095 while queued, expected %0d",
+                            nominations - nominations_before, nominations_expected));
+      bench.completion_hold = 0;
+      wait_idle(20000);
+      bench.check(bench.model.state_now(page) == REMAPPED && bench.model.pages[page].epochs.size() == 3,
+                  "page counted to 4095 while queued not migrated exactly once");
+      // every lookup of the page was counted before its pop, which left the count at zero
+      bench.model.settle_refusals();
+      bench.model.word(page).uncertain = 0;
+      read_counter(REG_SLOT_REFUSALS, refusals);
+      bench.check(refusals - refusals_before == nominations_expected - 1,
+                  $sformatf("SLOT_REFUSALS rose by %0d once the page's copies left the queue, expected %0d",
+                            refusals - refusals_before, nominations_expected - 1));
+    end
+
+    // drops in a burst: a drop that finds the count-clear buffer full keeps its count
+    begin
+      bit [29:0] spread[$];
+      bit [29:0] runs[$];
+      bit [29:0] dropped_pages[$];
+      bit [29:0] queued_again[$];
+      bit [29:0] kept[$];
+      bit [31:0] status_spread;
+      bit [31:0] status_runs;
+      bit error;
+      bit lost;
+      int kept_spread;
+      hold_tracker();
+      for (int k = 0; k < 64; k++) begin
+        queued_again.push_back(bench.fresh_page(bench.below(4), 0, 127));
+        make_hot(queued_again[k], 2);
+      end
+      tick(50);
+      write_ok(REG_THRESHOLD, 1);
+      read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS before the bursts");
+
+      // drops spread over the banks, then in runs of eight to one bank
+      // A clear goes back through its page's own counter bank, so a run of drops to one bank comes faster than
+      // that bank takes the clears and fills the buffer, while spread drops are cleared as they come.
+      bench.model.clear_lost_known = 0;
+      nominate_pages(spread, 16, 1);
+      reg_read(REG_STATUS, status_spread, error, lost);
+      bench.check(!error && !lost, "STATUS read after the spread drops failed");
+      nominate_pages(runs, 32, 8);
+      reg_read(REG_STATUS, status_runs, error, lost);
+      bench.check(!error && !lost, "STATUS read after the drops in runs failed");
+      drops += spread.size() + runs.size();
+      read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS after the bursts");
+
+      // every dropped page is taken as cleared until one more lookup shows otherwise
+      dropped_pages = {spread, runs};
+      foreach (dropped_pages[k]) begin
+        bench.model.pages[dropped_pages[k]].nominations = 0;
+        bench.model.clear_count(dropped_pages[k]);
+        bench.model.nominations--;
+      end
+      bench.completion_hold = 0;
+      wait_idle(30000);
+      foreach (dropped_pages[k])
+        void'(bench.lookup(dropped_pages[k], 1));
+      wait_idle(30000);
+
+      // a cleared page counts one and is nominated again, a kept one counts two
+      kept_spread = 0;
+      foreach (dropped_pages[k])
+        if (bench.model.pages[dropped_pages[k]].epochs.size() == 1) begin
+          kept.push_back(dropped_pages[k]);
+          if (k < spread.size())
+            kept_spread++;
+          bench.model.pages[dropped_pages[k]].nominations = 0;
+          bench.model.nominations--;
+          bench.model.set_count(dropped_pages[k], 2);
+        end
+      $display("queue: %0d of %0d spread drops and %0d of %0d drops in runs kept their count", kept_spread, spread.size(),
+               kept.size() - kept_spread, runs.size());
+      bench.check(kept.size() > kept_spread, "no drop in the runs found the count-clear buffer full");
+      bench.check(status_spread[10] == (REVISION == 8'h02 && kept_spread > 0),
+                  $sformatf("STATUS[10] reads %0d after %0d of the spread drops kept their count", status_spread[10],
+                            kept_spread));
+      bench.check(status_runs[10] == (REVISION == 8'h02 && kept.size() > 0),
+                  $sformatf("STATUS[10] reads %0d after %0d drops kept their count", status_runs[10], kept.size()));
+      bench.model.clear_lost = REVISION == 8'h02 && kept.size() > 0;
+      bench.model.clear_lost_known = 1;
+
+      // a page that kept its count is nominated again at 4095 in revision 0x02
+      for (int k = 2; k < COUNT_LIMIT; k++) begin
+        void'(bench.lookup(kept[0], k % LINES));
+        if (bench.l2_send.size() > 8)
+          tick();
+      end
+      wait_idle();
+      if (REVISION == 8'h02)
+        bench.check(bench.model.state_now(kept[0]) == REMAPPED, "page that kept its count not migrated after reaching 4095");
+      else
+        bench.check(bench.model.pages[kept[0]].epochs.size() == 1, "page that kept its count was nominated at 4095");
+    end
+    check_statistics(1, 0, drops, refusals);
+
+    // STATUS[10] holds until a core reset
+    read_expect(REG_STATUS, {21'b0, bench.model.clear_lost, 10'b0}, "STATUS before a core reset");
+    align_off_edge();
+    pulse_core_reset(40.0);
+    wait_core_ready();
+    tick(bench.ring_clear_lag);
+    read_expect(REG_STATUS, 0, "STATUS after a core reset");
     bench.print_drain_figure = 1;
   endtask
 
@@ -1599,6 +1763,7 @@ module pmu_tb;
     bench.completion_delay_max = 20;
 
     // reset values
+    read_expect(REG_IDENTITY, {16'h504D, REVISION, 8'(bench.model.entries)}, "IDENTITY");
     read_expect(REG_CONTROL, 3, "CONTROL");
     read_expect(REG_THRESHOLD, 16, "THRESHOLD");
     read_expect(REG_STATUS, 0, "STATUS");
@@ -1706,7 +1871,7 @@ module pmu_tb;
     reg_read(REG_THRESHOLD, value, error, lost);
     wait_core_ready();
     read_expect(REG_THRESHOLD, 16, "THRESHOLD after a core reset");
-    read_expect(REG_IDENTITY, {16'h504D, 8'h01, 8'(bench.model.entries)}, "IDENTITY after a core reset");
+    read_expect(REG_IDENTITY, {16'h504D, REVISION, 8'(bench.model.entries)}, "IDENTITY after a core reset");
   endtask
 
   // Each reset alone in mid-traffic, with an access in the first cycle after each

@@ -5,6 +5,7 @@ module pmu_scan_shift_tb;
 
     localparam int CHAINS = 9;
     localparam int MAX_CYCLES = 65536;
+    localparam int SNAPSHOTS = 64;
     localparam realtime PERIOD = 10.0;
 
     // unit ports
@@ -51,11 +52,11 @@ module pmu_scan_shift_tb;
 
     pmu unit (.*);
 
-    // chain table from the plusargs
-    int length [CHAINS];
-    int on_ring [CHAINS];
+    `include "scan_chains.svh"
+
     int margin;
     int seed;
+    string order_file;
     int core_cycles;
     int ring_cycles;
 
@@ -63,6 +64,11 @@ module pmu_scan_shift_tb;
     logic pattern [CHAINS][MAX_CYCLES];
     logic response [CHAINS][MAX_CYCLES];
     logic [31:0] state [CHAINS];
+
+    // each flop's QN as read and as it must read at its reported position
+    logic [SNAPSHOTS-1:0] flop_state [CHAINS][LONGEST];
+    logic [SNAPSHOTS-1:0] expected_state [LONGEST];
+    string flop_name [CHAINS][LONGEST];
 
     function automatic logic [31:0] xorshift(input logic [31:0] value);
         logic [31:0] next;
@@ -73,7 +79,17 @@ module pmu_scan_shift_tb;
     endfunction
 
     function automatic int cycles_of(input int chain);
-        return on_ring[chain] != 0 ? ring_cycles : core_cycles;
+        return chain_on_ring(chain) != 0 ? ring_cycles : core_cycles;
+    endfunction
+
+    function automatic string clock_of(input int chain);
+        return chain_on_ring(chain) != 0 ? "ring_clk" : "core_clk";
+    endfunction
+
+    // Flops are read in the last SNAPSHOTS cycles of their chain, when every
+    // one of them holds a pattern bit.
+    function automatic int first_snapshot(input int chain);
+        return cycles_of(chain) - SNAPSHOTS;
     endfunction
 
     // Count mismatches of the response against the pattern delayed by a
@@ -94,7 +110,7 @@ module pmu_scan_shift_tb;
     function automatic int unknowns(input int chain);
         int count;
         count = 0;
-        for (int cycle = length[chain] - 1; cycle < cycles_of(chain); cycle++) begin
+        for (int cycle = chain_length(chain) - 1; cycle < cycles_of(chain); cycle++) begin
             if (response[chain][cycle] !== 1'b0 && response[chain][cycle] !== 1'b1) count++;
         end
         return count;
@@ -112,32 +128,94 @@ module pmu_scan_shift_tb;
         return "output matches no chain length";
     endfunction
 
+    // Instance names by chain and position, for the report
+    task automatic read_names(output int count);
+        int file;
+        int chain;
+        int position;
+        string name;
+        count = 0;
+        file = $fopen(order_file, "r");
+        if (file == 0) return;
+        while ($fscanf(file, "%d %d %s\n", chain, position, name) == 3) begin
+            if (chain >= 0 && chain < CHAINS && position >= 0 && position < LONGEST) begin
+                flop_name[chain][position] = name;
+                count++;
+            end
+        end
+        $fclose(file);
+    endtask
+
+    task automatic capture(input int chain, input int snapshot);
+        for (int position = 0; position < chain_length(chain); position++) begin
+            flop_state[chain][position][snapshot] = flop_qn[chain][position];
+        end
+    endtask
+
+    // Every scan flop has only QN. The QN of a flop at an even position reads
+    // the inverse of the bit that entered the chain that many cycles before,
+    // and at an odd position the bit itself.
+    task automatic expect_states(input int chain);
+        for (int position = 0; position < chain_length(chain); position++) begin
+            for (int snapshot = 0; snapshot < SNAPSHOTS; snapshot++) begin
+                expected_state[position][snapshot] =
+                    pattern[chain][first_snapshot(chain) + snapshot - position] ^ (position % 2 == 0);
+            end
+        end
+    endtask
+
+    // Two positions that read alike would hide a swap of their flops.
+    function automatic int alike(input int chain);
+        int count;
+        int length;
+        count = 0;
+        length = chain_length(chain);
+        for (int position = 0; position < length; position++) begin
+            for (int other = position + 1; other < length; other++) begin
+                if (expected_state[position] === expected_state[other]) count++;
+            end
+        end
+        return count;
+    endfunction
+
+    function automatic string where_is(input int chain, input int position);
+        logic [SNAPSHOTS-1:0] seen;
+        seen = flop_state[chain][position];
+        if ((seen ^ seen) !== '0) return "reads unknown";
+        for (int other = 0; other < chain_length(chain); other++) begin
+            if (seen === expected_state[other]) return $sformatf("holds the bits of position %0d", other);
+        end
+        return "holds the bits of no position";
+    endfunction
+
     initial begin
         int passed;
         int failed;
+        int named;
+        int chained;
         logic inverted;
 
-        // chain table
         if (!$value$plusargs("margin=%d", margin)) margin = 64;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        if (margin < SNAPSHOTS) begin
+            $display("FAIL margin %0d is shorter than the %0d cycles in which the flops are read", margin, SNAPSHOTS);
+            $finish;
+        end
+        chained = 0;
+        for (int chain = 0; chain < CHAINS; chain++) chained += chain_length(chain);
+        if (!$value$plusargs("order=%s", order_file)) order_file = "order.txt";
+        read_names(named);
+        if (named != chained) begin
+            $display("FAIL %0d of %0d flop names read from %s", named, chained, order_file);
+            $finish;
+        end
         core_cycles = 0;
         ring_cycles = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
-            string name;
-            int value;
-            name = $sformatf("length_%0d=%%d", chain);
-            if (!$value$plusargs(name, value)) begin
-                $display("no length given for chain %0d", chain);
-                $finish;
-            end
-            length[chain] = value;
-            name = $sformatf("ring_%0d=%%d", chain);
-            if (!$value$plusargs(name, value)) value = 0;
-            on_ring[chain] = value;
-            if (on_ring[chain] != 0) begin
-                ring_cycles = length[chain] + margin > ring_cycles ? length[chain] + margin : ring_cycles;
+            if (chain_on_ring(chain) != 0) begin
+                if (chain_length(chain) + margin > ring_cycles) ring_cycles = chain_length(chain) + margin;
             end else begin
-                core_cycles = length[chain] + margin > core_cycles ? length[chain] + margin : core_cycles;
+                if (chain_length(chain) + margin > core_cycles) core_cycles = chain_length(chain) + margin;
             end
             state[chain] = 32'h9E37_79B9 * (chain + 1) + 32'(seed);
         end
@@ -167,25 +245,66 @@ module pmu_scan_shift_tb;
             #(PERIOD * 0.1);
             for (int chain = 0; chain < CHAINS; chain++) begin
                 if (step < cycles_of(chain)) response[chain][step] = scan_out[chain];
+                if (step >= first_snapshot(chain) && step < cycles_of(chain)) begin
+                    capture(chain, step - first_snapshot(chain));
+                end
             end
         end
 
-        // Every scan flop has only QN, so a chain of odd length inverts.
+        // Every flop at its reported position, and scan_out behind the last
+        // one. A chain of odd length inverts.
         passed = 0;
         failed = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
             int wrong;
-            inverted = 1'(length[chain] % 2);
-            wrong = mismatches(chain, length[chain], inverted);
+            int misplaced;
+            int repeats;
+            int first_wrong;
+            int last_wrong;
+            string order;
+            string output_state;
+
+            expect_states(chain);
+            repeats = alike(chain);
+            misplaced = 0;
+            first_wrong = -1;
+            last_wrong = -1;
+            for (int position = 0; position < chain_length(chain); position++) begin
+                if (flop_state[chain][position] !== expected_state[position]) begin
+                    misplaced++;
+                    if (first_wrong < 0) first_wrong = position;
+                    last_wrong = position;
+                end
+            end
+            if (misplaced == 0) begin
+                order = "every flop in its reported place";
+            end else if (misplaced == 1) begin
+                order = $sformatf("1 flop out of place, at position %0d (%s %s)", first_wrong,
+                                  flop_name[chain][first_wrong], where_is(chain, first_wrong));
+            end else begin
+                order = $sformatf("%0d flops out of place, from position %0d (%s %s) to %0d (%s %s)", misplaced,
+                                  first_wrong, flop_name[chain][first_wrong], where_is(chain, first_wrong),
+                                  last_wrong, flop_name[chain][last_wrong], where_is(chain, last_wrong));
+            end
+
+            inverted = 1'(chain_length(chain) % 2);
+            wrong = mismatches(chain, chain_length(chain), inverted);
             if (wrong == 0) begin
-                $display("PASS chain %0d: %0d flops on %s, %s, %0d bits compared", chain, length[chain],
-                         on_ring[chain] != 0 ? "ring_clk" : "core_clk", inverted ? "inverted" : "straight",
-                         cycles_of(chain) - length[chain] + 1);
+                output_state = $sformatf("scan_out %s, %0d bits compared", inverted ? "inverted" : "straight",
+                                         cycles_of(chain) - chain_length(chain) + 1);
+            end else begin
+                output_state = $sformatf("scan_out %0d of %0d bits wrong, %0d unknown, %s", wrong,
+                                         cycles_of(chain) - chain_length(chain) + 1, unknowns(chain), seen_as(chain));
+            end
+
+            if (wrong == 0 && misplaced == 0 && repeats == 0) begin
+                $display("PASS chain %0d: %0d flops on %s in the reported order, each read in %0d cycles, %s", chain,
+                         chain_length(chain), clock_of(chain), SNAPSHOTS, output_state);
                 passed++;
             end else begin
-                $display("FAIL chain %0d: %0d flops on %s expected, %0d of %0d bits wrong, %0d unknown, %s",
-                         chain, length[chain], on_ring[chain] != 0 ? "ring_clk" : "core_clk", wrong,
-                         cycles_of(chain) - length[chain] + 1, unknowns(chain), seen_as(chain));
+                $display("FAIL chain %0d: %0d flops on %s expected, %s, %s%s", chain, chain_length(chain),
+                         clock_of(chain), order, output_state,
+                         repeats != 0 ? $sformatf(", %0d pairs of positions read alike", repeats) : "");
                 failed++;
             end
         end

@@ -1,0 +1,67 @@
+# Revision 0x02: metal-only change of the 850 MHz revision on its spare cells
+#
+# The fixed RTL is synthesised from design_0x02.json as the netlist of
+# record. The patch (eco/meco_patch.txt) connects spare cells in the 850 MHz
+# revision's final database, the changed nets are routed in a session of
+# their own with every other wire held, and their wiring is spliced back
+# into the patched DEF. Six threads for the routing, fixed.
+
+MECO_BUILD := build/pmu_meco
+MECO_LOGS := $(MECO_BUILD)/logs
+MECO_STAMPS := $(MECO_BUILD)/stamps
+MECO_REPORTS := $(MECO_BUILD)/reports
+MECO_DESIGN := design_0x02.json
+MECO_LAYERS := M2-M4
+
+SOURCES_meco_synth := flow/synthesis.tcl $(SETUP) $(MECO_DESIGN) $(RTL)
+SOURCES_meco_patch := eco/meco.tcl eco/meco_patch.txt $(SETUP)
+SOURCES_meco_route := eco/meco_route.py
+SOURCES_meco_finish := eco/meco_finish.tcl eco/splice_def.py flow/route_changes.tcl $(SETUP) constraints/func_eco.sdc $(SDC)
+
+.PHONY: meco meco-gds meco-synth meco-masks
+meco: $(MECO_BUILD)/6_final.odb $(MECO_REPORTS)/masks.rpt
+meco-gds: $(MECO_BUILD)/6_final.gds
+meco-synth: $(MECO_BUILD)/1_synth.v
+meco-masks: $(MECO_REPORTS)/masks.rpt
+
+$(MECO_LOGS) $(MECO_STAMPS):
+	mkdir -p $@
+
+$(MECO_STAMPS)/%.md5: FORCE | $(MECO_STAMPS)
+	@md5sum $(SOURCES_$*) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(MECO_BUILD)/1_synth.v: $(MECO_STAMPS)/meco_synth.md5 | $(MECO_LOGS)
+	python3 scripts/design_revision.py --check
+	DESIGN_JSON=$(MECO_DESIGN) SYNTH_BUILD=$(MECO_BUILD) $(YOSYS) -c flow/synthesis.tcl 2>&1 \
+	    | tee $(MECO_LOGS)/1_synth.log > /dev/null
+
+$(MECO_BUILD)/meco_1_patched.def: $(MECO_STAMPS)/meco_patch.md5 $(ECO_BUILD)/6_final.odb | $(MECO_LOGS)
+	$(OPENROAD) eco/meco.tcl 2>&1 | tee $(MECO_LOGS)/meco_1_patch.log
+
+$(MECO_BUILD)/meco_2_routed.def: $(MECO_STAMPS)/meco_route.md5 $(MECO_BUILD)/meco_1_patched.def | $(MECO_LOGS)
+	MECO_DIR=$(MECO_BUILD) MECO_LAYERS=$(MECO_LAYERS) MECO_THREADS=6 \
+	    openroad -python -no_splash -exit eco/meco_route.py 2>&1 | tee $(MECO_LOGS)/meco_2_route.log > /dev/null
+	test -s $@
+
+$(MECO_BUILD)/meco_3_spliced.def: $(MECO_BUILD)/meco_2_routed.def eco/splice_def.py
+	python3 eco/splice_def.py --patched $(MECO_BUILD)/meco_1_patched.def --routed $< \
+	    --changed $(MECO_BUILD)/changed_nets.txt --out $@
+
+$(MECO_BUILD)/6_final.odb: $(MECO_STAMPS)/meco_finish.md5 $(MECO_BUILD)/meco_3_spliced.def | $(MECO_LOGS)
+	$(OPENROAD) eco/meco_finish.tcl 2>&1 | tee $(MECO_LOGS)/6_final.log > /dev/null
+
+$(MECO_REPORTS)/masks.rpt: eco/meco_masks.py $(MECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
+	MECO_START=$(ECO_BUILD)/6_final.odb MECO_FINAL=$(MECO_BUILD)/6_final.odb MECO_REPORT=$@ \
+	    MECO_CHANGED=$(MECO_BUILD)/changed_nets.txt \
+	    openroad -python -no_splash -exit eco/meco_masks.py 2>&1 | tee $(MECO_LOGS)/masks.log > /dev/null
+	test -s $@
+
+$(MECO_BUILD)/klayout.lyt: flow/setup.tcl | $(MECO_LOGS)
+	$(call klayout_tech,$(MECO_BUILD))
+
+$(MECO_BUILD)/6_final.gds: $(MECO_BUILD)/6_final.odb $(MECO_BUILD)/klayout.lyt | $(MECO_LOGS)
+	$(call stream_gds,$(MECO_BUILD),$(MECO_LOGS))
+
+# Written with the final database
+$(MECO_BUILD)/6_final.spef $(MECO_BUILD)/6_final.v $(MECO_BUILD)/6_final.def: $(MECO_BUILD)/6_final.odb
+	@test -s $@ || { echo "meco: the final stage did not write $@" >&2; exit 1; }

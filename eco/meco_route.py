@@ -1,0 +1,87 @@
+# Routing of the changed nets of revision 0x02, every other wire held
+#
+# A scratch session from the patched DEF. Each net that keeps its wire turns
+# special, with every shape of its wire as a special shape, so that the
+# routers see it as fixed metal and route only the changed nets. The wiring
+# of the changed nets then goes back into the patched DEF (eco/splice_def.py).
+# Run by openroad -python; MECO_DIR, MECO_LAYERS and MECO_THREADS set it.
+import os
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+meco_dir = os.environ["MECO_DIR"]
+layers = os.environ.get("MECO_LAYERS", "M2-M4")
+threads = int(os.environ.get("MECO_THREADS", "6"))
+reports = os.path.join(meco_dir, "reports")
+start = time.time()
+
+
+def step(label):
+    print(f"meco route: {label} at {(time.time() - start) / 60:.1f} min", flush=True)
+
+
+tech = Tech()
+with open(os.path.join(meco_dir, "lefs.txt")) as handle:
+    for lef in handle.read().split():
+        tech.readLef(lef)
+design = Design(tech)
+design.readDef(os.path.join(meco_dir, "meco_1_patched.def"))
+block = design.getBlock()
+with open(os.path.join(meco_dir, "changed_nets.txt")) as handle:
+    changed = set(handle.read().split())
+step("read")
+
+# Held nets
+held = 0
+shapes = 0
+for net in block.getNets():
+    if net.getName() in changed or net.isSpecial():
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                point = path_shape.point
+                odb.dbSBox_create(swire, via, point.x(), point.y(), "NONE")
+            else:
+                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax(), "NONE")
+            shapes += 1
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held += 1
+step(f"{held} nets held as special, {shapes} shapes")
+
+unrouted = [net.getName() for net in block.getNets() if not net.isSpecial() and net.getWire() is None
+            and net.getSigType() not in ("POWER", "GROUND")]
+missing = sorted(set(unrouted) - changed)
+step(f"{len(unrouted)} nets to route, {len(missing)} of them without a wire before the patch: {missing[:10]}")
+
+# Route
+openroad_threads = f"set_thread_count {threads}"
+design.evalTclString(openroad_threads)
+design.evalTclString(f"set_routing_layers -signal {layers}")
+design.evalTclString("global_route -verbose")
+step("global route")
+design.evalTclString(
+    f"detailed_route -output_drc {reports}/meco_2_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 1 -or_seed 1 -verbose 1")
+step("detailed route")
+violations = int(design.evalTclString("drt::detailed_route_num_drvs"))
+antennas = int(design.evalTclString(f"check_antennas -report_file {reports}/meco_2_antennas.rpt"))
+step(f"{violations} routing violations, {antennas} antenna violations")
+if violations or antennas:
+    sys.exit("the changed nets do not route clean; no DEF written")
+design.evalTclString(f"write_def {meco_dir}/meco_2_routed.def")
+step("written")
