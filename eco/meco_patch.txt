@@ -16,7 +16,7 @@
 # Nomination qualifier, group 3, with repeaters to the east banks in groups 0 and 12
 spare_3_invx2_0          A=_45998_ Y=meco_threshold_set                                                                                 | THRESHOLD not zero
 spare_3_nand2x1_0        A=meco_threshold_set B=_51003_ Y=meco_qualifier_n                                                              | not (migrate enabled, THRESHOLD not zero)
-spare_3_bufx2_0          A=meco_qualifier_n Y=meco_qualifier_west_n                                                                     | to counter banks 0 and 1
+spare_3_bufx2_2          A=meco_qualifier_n Y=meco_qualifier_west_n                                                                     | to counter banks 0 and 1
 spare_3_bufx2_1          A=meco_qualifier_n Y=meco_qualifier_middle_n                                                                   | towards counter banks 2 and 3
 spare_0_bufx2_0          A=meco_qualifier_middle_n Y=meco_qualifier_far_n                                                               | repeater
 spare_12_bufx2_0         A=meco_qualifier_far_n Y=meco_qualifier_east_n                                                                 | to counter banks 2 and 3
