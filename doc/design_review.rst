@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements alone, by reading, before any design work: ordinary operation,
 limits, errors and mode changes, and the area, timing, power and ECO budgets. A second reading of the plan added
 cases R14 to R19. A third reading, of the changed floorplan (spare groups) and the fishbone clock plan against
-the requirements alone, added R32 to R43. Each row gives a failing case that was shown on the plan, its severity, the fix taken into the
+the requirements alone, added R32 to R43. A fourth reading, of the specification of revision 0x02 and its
+spare-cell patch plan (``eco/meco_patch.txt``) against the requirements alone, added R44 to R55. Each row gives a failing case that was shown on the plan, its severity, the fix taken into the
 specification or the design, and the test or run that covers it. Bench runs are named by their ``+test``
 argument.
 
@@ -300,16 +301,94 @@ faults that reading showed, with what was done.
    * - R41
      - A used spare flop takes its clock from a nearby leaf net, which may be gated, and stays off the scan chains.
      - serious
-     - A used spare flop takes the nearest ungated leaf buffer (``clock_leaf_*``) and joins the chain by breaking
-       the nearest scan hop, both in metal.
-     - plan text; not rehearsed
+     - A used spare flop takes the nearest ungated leaf buffer (``clock_leaf_*``). Revision 0x02's flop hangs on
+       ``clock_leaf_74_net``, an ungated ``core_clk`` leaf routed on M4 and below, and stays off the chains
+       (R47).
+     - sign-off ``equiv`` (clocks) and ``frozen`` (clock tree, one listed exception) of ``signoff/pmu_meco.toml``
    * - R42
      - No metal-only change has been made with the spares.
      - serious
-     - The plan's counter-clear example is to be run as a metal-only ECO on both routed databases.
-     - open
+     - Revision 0x02 is the metal-only change, made on the 850 MHz revision with 76 spares in eight groups.
+     - ``make meco`` and the sign-off of ``signoff/pmu_meco.toml`` (runs/meco.rst)
    * - R43
      - Every clock and spare figure of the plan comes from placement estimates.
      - serious
      - The routed figures come from trial int-2 and the release run, with the ECO revision.
      - trial int-2 base (sign-off clocks, slack and power); the ECO revision and release 1.1 are open
+   * - R44
+     - The 4095 nomination could carry the page of an earlier nomination if the nominated page's register loaded
+       only on a threshold match.
+     - serious
+     - The nominated page's register loads on every counted update (its gate opens on the fresh-count flag), so the
+       patch leaves it as it is and only the valid bit changes.
+     - bench ``queue`` (page queued twice, re-nomination at 4095); sign-off ``equiv`` against the fixed synthesis
+   * - R45
+     - Five spare stages behind each bank's count bits, with routes out to a spare group and back, could miss
+       1176.5 ps at SS.
+     - serious
+     - Each bank's gates stand in the spare group nearest its count logic, reset joins at the last gate from a
+       local copy, and the qualifier from the west registers goes east through three repeaters.
+     - sign-off ``slack`` of ``signoff/pmu_meco.toml`` at SS, TT and FF (runs/meco.rst)
+   * - R46
+     - The clear-lost flop could sit on a gated leaf, take a reset of the wrong polarity or share no clock with the
+       read data register.
+     - serious
+     - ``clock_leaf_74_net`` is an ungated ``core_clk`` leaf. ``_26591_`` is the active-high core reset held off in
+       test mode. The read data registers are on ``core_clk`` behind the answer gate.
+     - sign-off ``equiv`` (clocks, resets, registers), ``crossings`` and ``frozen``
+   * - R47
+     - The clear-lost flop is off the scan chains, so its state is unknown in capture and reaches
+       ``access_read_data[10]`` when STATUS is read.
+     - minor
+     - Kept off the chains. Stitching it would break a chain hop in metal and change a chain that the slice's test
+       program knows. Its set and reset logic (seven gates) and the flop are not covered by scan, and pattern
+       generation must take its output as unknown.
+     - ``scripts/check_scan_shift.sh`` (spare flops apart from the chains); the coverage cost is written in
+       doc/integration.rst
+   * - R48
+     - The specification said a second copy of a page always meets a migrating or remapped page, which is false
+       after a release, a copy error or a refused first copy.
+     - serious
+     - Allocation now judges each copy by the slot bit when it reaches the head, and names release and copy error
+       as the cases where the second copy migrates.
+     - doc/interface.rst (Allocation); bench ``queue`` covers the migrating case only, the release and copy-error
+       cases are not run
+   * - R49
+     - The 850 MHz revision must stay equivalent to the frozen netlist, which a functional fix cannot be.
+     - note
+     - Revision 0x02 is a third configuration with its own netlist of record (the fixed synthesis) and ``[frozen]``
+       table. The 820 MHz and 850 MHz revisions keep their RTL and databases.
+     - ``signoff/pmu_meco.toml``; runs/repeat.rst
+   * - R50
+     - New nets that cross the die on M2 to M4 could need M5 or detours round the macros.
+     - minor
+     - The masks are measured, not assumed: every shape of every net is compared with the 850 MHz database.
+     - ``make meco-masks`` (M1 to M4 and V1 to V3 change, M5 and above as they were)
+   * - R51
+     - Revision 0x02 still strands a page whose count reached 4095 while migration was off, or whose 4095
+       nomination lost its clear.
+     - minor
+     - The specification says so, and names STATUS[10] and a core reset.
+     - doc/interface.rst (Counting)
+   * - R52
+     - Which drop loses its count clear when several meet a nearly full buffer was not stated.
+     - minor
+     - The order is stated: the popped head's clear first, then drops in bank order, each while there is room.
+     - doc/interface.rst (Hot-page queue); bench ``queue`` (runs of eight drops to one bank)
+   * - R53
+     - STATUS[10] had no bound in time and cannot be cleared but by a core reset.
+     - minor
+     - It is set no later than the drop is counted in QUEUE_DROPS, and is sticky until a core reset.
+     - doc/interface.rst (Hot-page queue); bench ``queue``
+   * - R54
+     - The tapped nets of the patch are named only by number, with polarities that a reader must take on trust.
+     - minor
+     - Each tapped net's function and polarity comes from ``eco/net_match.py`` with ``eco/meco_targets.py`` and is
+       written in the patch; equivalence proves them.
+     - ``eco/net_match.py --patch`` (every register's next state agrees on 16,384 patterns); sign-off ``equiv``
+   * - R55
+     - After the patch, groups 6, 12, 14 and 15 have no NAND2, NOR2, AO22 or OAI21 left for a later fix near the
+       counter banks.
+     - note
+     - Written in the integration notes. Groups 3, 13, 19, 21 and 23 stay nearly full.
+     - doc/integration.rst

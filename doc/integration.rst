@@ -50,6 +50,46 @@ shows how much the ECO had to gain (run eco-trial, timing checks only, with an e
    :start-after: .. begin trial
    :end-before: .. end trial
 
+Revision 0x02
+-------------
+
+Revision 0x02 (``IDENTITY[15:8]`` reads 0x02) is a functional fix of the 850 MHz revision made by a change of
+metal masks alone. It nominates a page whose count reaches 4095 and adds ``STATUS[10]`` (clear lost), as the
+interface specification's revision table states. The slice sees it as a third revision of the same block.
+
+===================== ===========================================================================================
+Item                  meco (revision 0x02)
+===================== ===========================================================================================
+core clock            850 MHz (1176.5 ps), the 850 MHz revision's constraints (``constraints/func_eco.sdc``)
+sign-off              ``signoff/pmu_meco.toml``, same limits; netlist of record is the synthesis of the fixed RTL
+                      (``design_0x02.json``)
+database              ``build/pmu_meco/6_final.odb``, the 850 MHz database with 76 spare cells wired (``make meco``)
+hand-off views        ``build/pmu/views/meco``, libraries ``pmu_meco_SS_late`` and so on
+===================== ===========================================================================================
+
+For the slice's floorplan nothing changes: outline, pins, pin order, abstract, macros, power grid and every
+placed cell are those of the 850 MHz revision, which the sign-off's ``frozen`` check holds against its database
+(base layers, placement, ports, pins, pin order, outline, clock tree and the layers M5 and above). The port
+budgets and the SDC are the 850 MHz revision's. The timing views differ only where the patch's gates and
+wires lie, and their interface figures are in the release record. The masks that change are listed with the
+change in ``runs/meco.rst``: metal and via layers from M1 to M4. No base layer changes, so a respin takes only
+those metal and via masks.
+
+The software-visible differences are the identity field, ``STATUS[10]``, and the counters under load: a page can
+be queued twice, so ``NOMINATIONS`` and ``SLOT_REFUSALS`` rise by one for such a page, and the extra queue entry
+can raise ``QUEUE_DROPS``. The 820 MHz and 850 MHz revisions (0x01) can strand a page with no sign; there
+``STATUS[10]`` reads 0, ``QUEUE_DROPS`` is the only hint and a core reset the only cure.
+
+The reused spare flop (``spare_20_sdfhx1_0``) holds the clear-lost state and stays off the scan chains, so the
+chains are those of the 850 MHz revision. It takes its clock from ``clock_leaf_74_net``, an ungated
+``core_clk`` leaf. In test mode its state is not set by the chains, so pattern generation must take its output as
+unknown, and its set and reset logic (seven gates) and the flop itself are not covered by scan. The chains are
+unchanged, but the logic in front of the patched registers changed, so the scan patterns must be generated again
+for revision 0x02.
+
+Spare cells used up near the counter banks leave groups 6, 12, 14 and 15 without NAND2, NOR2, AO22 or OAI21 for
+a later fix there.
+
 Pins
 ----
 
@@ -262,8 +302,9 @@ vias of the GDS to the cells' pins and extracted no devices. Its DRC deck ran on
 Hand-off files
 --------------
 
-``make views`` writes the hand-off views of both revisions, the base into ``build/pmu/views/base`` and the eco
-revision into ``build/pmu/views/eco`` (``make views-base`` and ``make views-eco`` write one each). Each corner's
+``make views`` writes the hand-off views of every revision, the base into ``build/pmu/views/base``, the eco
+revision into ``build/pmu/views/eco`` and revision 0x02 into ``build/pmu/views/meco`` (``make views-base``,
+``make views-eco`` and ``make views-meco`` write one each). Each corner's
 Liberty pair is written in a session of its own. ``scripts/check_views.py`` then checks every file of both
 folders, the ports against the RTL and both netlists, the library names, the setup and hold arcs, that the early
 view lies within the late one, the derates of the clock latency, that the corners are in order, and the core

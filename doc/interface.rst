@@ -294,16 +294,22 @@ happens once per climb too. With ``THRESHOLD`` at 4095 the two rules name the sa
 once. A page whose count is not cleared (below) is therefore nominated again when its count reaches 4095. A
 page that is still queued when its count reaches 4095 is queued twice (Allocation).
 
+Revision 0x02 gives such a page one more nomination, not an unlimited number. A page whose count reached 4095
+while ``CONTROL.migrate`` was 0, or whose nomination at 4095 was dropped and lost its count clear, keeps its
+entry at 4095 until the entry is replaced or the core is reset. ``STATUS[10]`` shows the second case.
+
 Hot-page queue
 ~~~~~~~~~~~~~~
 
 Nominations enter a queue of 64 pages in the order they are made (nominations of several banks in one cycle
 enter in bank order). The queue takes one nomination per cycle through an input buffer of eight. A nomination
 that finds the queue or its input buffer full is dropped, counted in ``QUEUE_DROPS``, and its page's count is
-cleared so that the page can be nominated again. Count clears wait in a buffer of eight; a drop that finds that
-buffer full is still counted, but its count is not cleared, and the page is nominated again only after its
-counter entry is replaced, or in revision 0x02 when its count reaches 4095. In revision 0x02 such a drop also
-sets ``STATUS[10]`` (clear lost), which stays 1 until the next core reset. A pop never loses its count clear.
+cleared so that the page can be nominated again. Count clears wait in a buffer of eight. In each cycle they
+enter it in a fixed order, the popped head's clear first and then the drops in bank order, each while the
+buffer has room. A drop whose clear finds the buffer full is still counted, but its count is not cleared, and
+the page is nominated again only after its counter entry is replaced, or in revision 0x02 when its count
+reaches 4095. In revision 0x02 such a drop also sets ``STATUS[10]`` (clear lost), no later than the drop is
+counted in ``QUEUE_DROPS``, and only a core reset clears it. A pop never loses its count clear.
 The tracker can take a new head every third cycle.
 
 Allocation
@@ -314,14 +320,16 @@ A 1024-bit slot vector marks every remap slot that holds a remapped page or belo
 the page is refused and counted in ``SLOT_REFUSALS``. Otherwise it is allocated: the entry takes the page, its
 generation bit toggles, the slot bit is set and the page becomes migrating. Either way the page's count is
 cleared, so a refused page, a page that shares a busy slot and a page whose migration ends in error can all be
-nominated again. Two pages on one slot therefore never both hold a remap, and a page queued twice is migrated
-once.
+nominated again. Two pages on one slot therefore never both hold a remap, and a page queued twice is not
+migrated again while its first migration holds the slot.
 
-In revision 0x02 a page queued twice at the threshold and at 4095 shows so in the counters: ``NOMINATIONS``
-counts it twice, and when the second copy reaches the head the page is migrating or remapped, so the copy is
-refused and counted once in ``SLOT_REFUSALS``. Both pops clear the page's count. If the first migration ended
-in a copy error before the second copy reached the head, the slot bit is clear again and the second copy is
-allocated like any new nomination.
+In revision 0x02 a page can be queued twice, at the threshold and at 4095. Each copy is judged by the page's
+slot bit when it reaches the head, like any nomination, and each pop clears the page's count. While the page
+migrates or is remapped the second copy is refused, so ``NOMINATIONS`` counts the page twice and
+``SLOT_REFUSALS`` counts the second copy. If the first copy was itself refused, both are. If the first
+migration ended in a copy error, or the page was released, before the second copy reached the head, the slot
+bit is clear and the second copy is allocated like a new nomination. Software that releases a page must
+therefore expect a migration from a copy that was queued before the release.
 
 Drain
 ~~~~~

@@ -15,8 +15,8 @@ MECO_LAYERS := M2-M4
 
 SOURCES_meco_synth := flow/synthesis.tcl $(SETUP) $(MECO_DESIGN) $(RTL)
 SOURCES_meco_patch := eco/meco.tcl eco/meco_patch.txt $(SETUP)
-SOURCES_meco_route := eco/meco_route.py
-SOURCES_meco_finish := eco/meco_finish.tcl eco/splice_def.py flow/route_changes.tcl $(SETUP) constraints/func_eco.sdc $(SDC)
+SOURCES_meco_route := eco/meco_route.py eco/splice_def.py eco/meco_check.tcl $(SETUP)
+SOURCES_meco_finish := eco/meco_finish.tcl flow/route_changes.tcl $(SETUP) constraints/func_eco.sdc $(SDC)
 
 .PHONY: meco meco-gds meco-synth meco-masks
 meco: $(MECO_BUILD)/6_final.odb $(MECO_REPORTS)/masks.rpt
@@ -38,14 +38,26 @@ $(MECO_BUILD)/1_synth.v: $(MECO_STAMPS)/meco_synth.md5 | $(MECO_LOGS)
 $(MECO_BUILD)/meco_1_patched.def: $(MECO_STAMPS)/meco_patch.md5 $(ECO_BUILD)/6_final.odb | $(MECO_LOGS)
 	$(OPENROAD) eco/meco.tcl 2>&1 | tee $(MECO_LOGS)/meco_1_patch.log
 
-$(MECO_BUILD)/meco_2_routed.def: $(MECO_STAMPS)/meco_route.md5 $(MECO_BUILD)/meco_1_patched.def | $(MECO_LOGS)
-	MECO_DIR=$(MECO_BUILD) MECO_LAYERS=$(MECO_LAYERS) MECO_THREADS=6 \
-	    openroad -python -no_splash -exit eco/meco_route.py 2>&1 | tee $(MECO_LOGS)/meco_2_route.log > /dev/null
-	test -s $@
+# Routing rounds
+# Round 1 routes every changed net with every other wire held and splices
+# the result into the patched DEF. The whole die is then checked, and each
+# later round routes again only the changed nets found in a marker, on the
+# last spliced DEF.
+MECO_ROUTE_ROUNDS := 6
 
-$(MECO_BUILD)/meco_3_spliced.def: $(MECO_BUILD)/meco_2_routed.def eco/splice_def.py
-	python3 eco/splice_def.py --patched $(MECO_BUILD)/meco_1_patched.def --routed $< \
-	    --changed $(MECO_BUILD)/changed_nets.txt --out $@
+$(MECO_BUILD)/meco_3_spliced.def: $(MECO_STAMPS)/meco_route.md5 $(MECO_BUILD)/meco_1_patched.def | $(MECO_LOGS)
+	rm -f $(MECO_BUILD)/meco_check_*
+	cp $(MECO_BUILD)/meco_1_patched.def $@.part
+	for round in $$(seq 1 $(MECO_ROUTE_ROUNDS)); do \
+	    MECO_DIR=$(MECO_BUILD) MECO_ROUND=$$round MECO_LAYERS=$(MECO_LAYERS) MECO_THREADS=6 \
+	        openroad -python -no_splash -exit eco/meco_route.py 2>&1 | tee $(MECO_LOGS)/meco_2_route_$$round.log > /dev/null || exit 1; \
+	    python3 eco/splice_def.py --patched $@.part --routed $(MECO_BUILD)/meco_2_routed.def \
+	        --changed $(MECO_BUILD)/routed_nets.txt --out $(MECO_BUILD)/meco_3_next.def || exit 1; \
+	    mv $(MECO_BUILD)/meco_3_next.def $@.part; cp $@.part $(MECO_BUILD)/meco_3_spliced.def; \
+	    MECO_ROUND=$$round $(OPENROAD) eco/meco_check.tcl 2>&1 | tee $(MECO_LOGS)/meco_3_check_$$round.log > /dev/null || exit 1; \
+	    if [ "$$(cat $(MECO_BUILD)/meco_check_$$round.count)" = 0 ]; then rm -f $@.part; exit 0; fi; \
+	done; \
+	rm -f $@ $@.part; echo "meco: changed nets still break routing rules after $(MECO_ROUTE_ROUNDS) rounds" >&2; exit 1
 
 $(MECO_BUILD)/6_final.odb: $(MECO_STAMPS)/meco_finish.md5 $(MECO_BUILD)/meco_3_spliced.def | $(MECO_LOGS)
 	$(OPENROAD) eco/meco_finish.tcl 2>&1 | tee $(MECO_LOGS)/6_final.log > /dev/null

@@ -97,8 +97,9 @@ lines.append(f"changed masks: {' '.join(changed_layers) or 'none'}")
 lines.append(f"nets whose shapes differ: {len(changed_nets)}")
 with open(changed_path) as handle:
     patched_nets = set(handle.read().split())
+lines.append(f"nets of the patch rerouted: {len(changed_nets & patched_nets)}")
 unexpected = sorted(changed_nets - patched_nets)
-lines.append(f"nets rerouted that the patch did not change: {len(unexpected)}")
+lines.append(f"other nets rerouted: {len(unexpected)}")
 lines += [f"  {name}" for name in unexpected[:20]]
 
 # Changed nets by length

@@ -92,8 +92,8 @@ rewire                   counter[3].counts.nominate_valid$_SDFF_PN0_ D=meco_bank
 # Clear lost, group 20
 spare_20_nor2x1_0        A=_17324_ B=_20876_ Y=meco_lost_bank0                                                                          | bank 0 dropped, its clear not written
 spare_20_nor2x1_3        A=_17317_ B=_17371_ Y=meco_lost_bank2                                                                          | bank 2 dropped, its clear not written
-spare_20_invx2_0         A=_17357_ Y=meco_clear_write4_n                                                                                | clear of bank 3 not written
-spare_20_ao22x1_0        A1=_17320_ A2=_20870_ B1=_17356_ B2=meco_clear_write4_n Y=meco_lost_bank1_bank3                                | bank 1 or bank 3 dropped, its clear not written
+spare_20_invx2_0         A=_17357_ Y=meco_bank3_clear_not_written                                                                       | clear of bank 3 not written
+spare_20_ao22x1_0        A1=_17320_ A2=_20870_ B1=_17356_ B2=meco_bank3_clear_not_written Y=meco_lost_bank1_bank3                       | bank 1 or bank 3 dropped, its clear not written
 spare_20_ao21x1_0        A1=meco_lost_bank0 A2=meco_lost_bank0 B=meco_lost_bank2 Y=meco_lost_bank0_bank2                                | bank 0 or bank 2 lost
 spare_20_nor2x1_2        A=meco_lost_bank0_bank2 B=meco_lost_bank1_bank3 Y=meco_lost_n                                                  | no count clear lost
 spare_20_aoi21x1_0       A1=meco_clear_lost_n A2=meco_lost_n B=_26591_ Y=meco_clear_lost_next                                           | set on a lost clear, cleared by core reset

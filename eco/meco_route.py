@@ -1,10 +1,13 @@
 # Routing of the changed nets of revision 0x02, every other wire held
 #
-# A scratch session from the patched DEF. Each net that keeps its wire turns
+# A scratch session from a DEF. Each net that keeps its wire turns
 # special, with every shape of its wire as a special shape, so that the
 # routers see it as fixed metal and route only the changed nets. The wiring
 # of the changed nets then goes back into the patched DEF (eco/splice_def.py).
-# Run by openroad -python; MECO_DIR, MECO_LAYERS and MECO_THREADS set it.
+# The router skips corner and end-of-line rules against special shapes, so
+# eco/meco_check.tcl checks each spliced result as one regular database.
+# Run by openroad -python; MECO_DIR, MECO_ROUND, MECO_LAYERS and MECO_THREADS
+# set it.
 import os
 import sys
 import time
@@ -28,11 +31,30 @@ with open(os.path.join(meco_dir, "lefs.txt")) as handle:
     for lef in handle.read().split():
         tech.readLef(lef)
 design = Design(tech)
-design.readDef(os.path.join(meco_dir, "meco_1_patched.def"))
+# Round 1 routes every changed net on the patched DEF. A later round starts
+# from the last spliced DEF and routes again only the changed nets that the
+# whole-die check found in a marker, holding every other wire, those of the
+# changed nets routed before included.
+route_round = int(os.environ.get("MECO_ROUND", "1"))
+if route_round == 1:
+    source_def = os.path.join(meco_dir, "meco_1_patched.def")
+    route_list = os.path.join(meco_dir, "changed_nets.txt")
+else:
+    source_def = os.path.join(meco_dir, "meco_3_spliced.def")
+    route_list = os.path.join(meco_dir, f"meco_check_{route_round - 1}.nets")
+design.readDef(source_def)
 block = design.getBlock()
-with open(os.path.join(meco_dir, "changed_nets.txt")) as handle:
+with open(route_list) as handle:
     changed = set(handle.read().split())
-step("read")
+for name in sorted(changed):
+    net = block.findNet(name)
+    if net is None:
+        sys.exit(f"{route_list}: no net {name}")
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+with open(os.path.join(meco_dir, "routed_nets.txt"), "w") as handle:
+    handle.write("\n".join(sorted(changed)) + "\n")
+step(f"round {route_round}: {len(changed)} nets to route on {source_def}")
 
 # Held nets
 held = 0
@@ -67,7 +89,7 @@ step(f"{held} nets held as special, {shapes} shapes")
 unrouted = [net.getName() for net in block.getNets() if not net.isSpecial() and net.getWire() is None
             and net.getSigType() not in ("POWER", "GROUND")]
 missing = sorted(set(unrouted) - changed)
-step(f"{len(unrouted)} nets to route, {len(missing)} of them without a wire before the patch: {missing[:10]}")
+step(f"{len(unrouted)} nets without a wire, {len(missing)} of them unconnected: {missing[:5]}")
 
 # Route
 openroad_threads = f"set_thread_count {threads}"
