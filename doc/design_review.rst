@@ -390,5 +390,5 @@ faults that reading showed, with what was done.
      - After the patch, groups 6, 12, 14 and 15 have no NAND2, NOR2, AO22 or OAI21 left for a later fix near the
        counter banks.
      - note
-     - Written in the integration notes. Groups 3, 13, 19, 21 and 23 stay nearly full.
+     - Written in the integration notes. Groups 13, 19, 21 and 23 are untouched, and groups 0, 3 and 9 keep most of their cells.
      - doc/integration.rst

@@ -77,3 +77,29 @@ $(MECO_BUILD)/6_final.gds: $(MECO_BUILD)/6_final.odb $(MECO_BUILD)/klayout.lyt |
 # Written with the final database
 $(MECO_BUILD)/6_final.spef $(MECO_BUILD)/6_final.v $(MECO_BUILD)/6_final.def: $(MECO_BUILD)/6_final.odb
 	@test -s $@ || { echo "meco: the final stage did not write $@" >&2; exit 1; }
+
+# Pictures of the used spares and the changed nets, the whole die and
+# counter bank 3's group
+.PHONY: meco-pictures
+meco-pictures: $(MECO_BUILD)/meco.png $(MECO_BUILD)/meco_bank3.png
+
+$(MECO_BUILD)/meco.png: eco/meco_picture.py eco/meco_patch.txt $(MECO_BUILD)/6_final.def
+	$(KLAYOUT) -rd def_file=$(MECO_BUILD)/6_final.def -rd patch=eco/meco_patch.txt \
+	    -rd nets=$(MECO_BUILD)/changed_nets.txt -rd png_file=$@ -r eco/meco_picture.py
+
+$(MECO_BUILD)/meco_bank3.png: eco/meco_picture.py eco/meco_patch.txt $(MECO_BUILD)/6_final.def
+	$(KLAYOUT) -rd def_file=$(MECO_BUILD)/6_final.def -rd patch=eco/meco_patch.txt \
+	    -rd nets=$(MECO_BUILD)/changed_nets.txt -rd png_file=$@ -rd zoom="196 74 234 122" -r eco/meco_picture.py
+
+# Slack at the patched registers, before (the 850 MHz database) and after
+.PHONY: meco-paths
+meco-paths: $(MECO_REPORTS)/patched_registers.rpt $(MECO_REPORTS)/patched_registers_before.rpt
+
+$(MECO_REPORTS)/patched_registers.rpt: eco/meco_paths.tcl $(MECO_BUILD)/6_final.odb $(MECO_BUILD)/6_final.spef
+	MECO_PATHS_DB=$(MECO_BUILD)/6_final.odb MECO_PATHS_SPEF=$(MECO_BUILD)/6_final.spef MECO_PATHS_REPORT=$@ \
+	    openroad -no_splash -threads 2 -exit eco/meco_paths.tcl 2>&1 | tee $(MECO_LOGS)/patched_registers.log > /dev/null
+
+$(MECO_REPORTS)/patched_registers_before.rpt: eco/meco_paths.tcl $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef | $(MECO_LOGS)
+	mkdir -p $(MECO_REPORTS)
+	MECO_PATHS_DB=$(ECO_BUILD)/6_final.odb MECO_PATHS_SPEF=$(ECO_BUILD)/6_final.spef MECO_PATHS_REPORT=$@ \
+	    openroad -no_splash -threads 2 -exit eco/meco_paths.tcl 2>&1 | tee $(MECO_LOGS)/patched_registers_before.log > /dev/null

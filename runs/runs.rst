@@ -48,6 +48,7 @@ eco-8           ECO of int-2, parasitics first +13.8      0.0       +5.2      n/
 release-1.1     1.1 release, both revisions    +12.6      0.0       +4.1      n/r       0        55186 8695.4
 repeat-1.1      1.1 again from empty, to ECO   n/r        n/r       n/r       n/r       n/r      55186 n/r
 v10-build-check 1.0 again from empty           +33.6      0.0       +1.9      n/r       0        60294 n/r
+meco-1          revision 0x02, metal only      +12.4      0.0       +5.2      n/a       41       55186 8695.4
 =============== ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -616,3 +617,11 @@ worst paths in runs/release-1.1-paths.txt and runs/release-1.1-eco-paths.txt. re
 empty at the same commit beside it, and v10-build-check ``make signoff SIGNOFF_FLAGS=--release`` from empty at
 ``1757a97``; runs/repeat.rst compares them.
 
+meco-1
+------
+
+Revision 0x02 by ``make meco`` stages on release-1.1's 850 MHz database, in a clone of ``fbdfc58``: 76 spare
+cells wired, 162 nets routed on M2 to M4 with every other wire held, three routing rounds. The sign-off run of
+``signoff/pmu_meco.toml`` gave ``SIGNOFF FAIL`` with 27 passed; routing and drc failed on 41 corner-spacing and
+end-of-line markers where changed wires end near held corners, and record has no row yet. The DRC column is
+those markers. runs/meco.rst has the patch, the routing attempts, the masks and the timing.

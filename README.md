@@ -20,6 +20,7 @@ the global-route congestion map of the same run. The pictures of 1.0 (run clean-
 | Release | Commit | What it is | Verdicts |
 |---|---|---|---|
 | 1.0 | `1757a97` (tag `v1.0` in the working repository; the landed main does not carry the tag) | base of run clean-1 (`432cda0`), 850 MHz revision of run eco-1 (`4b84c57`), release run on `1757a97` | both `SIGNOFF PASS` as built; rebuilt from a clean checkout (run clean-2), the 850 MHz revision fails the record check |
+| 1.2 | in work | revision 0x02 (nomination at 4095, `STATUS[10]` clear lost, `IDENTITY` 0x02) as a metal-only change of the 850 MHz revision on its spare cells, beside the unchanged 1.1 revisions | not released; trial meco-1 `SIGNOFF FAIL` on routing and drc only (signoff/pending) |
 | 1.1 | `be34e89` | spare cells, fishbone clock distribution, scan order after cloning, platform wire estimate, no mirroring pass, constraints and views for the integrator, ECO rounds on a fresh global route; release run `release-1.1` from an empty build folder | both `SIGNOFF PASS` with the release bars and the record check, 7 of 7 own checks; a second build from empty (run repeat-1.1) gave the same databases |
 
 **Status: 1.1 is released and signed off.** Release 1.1 is `be34e89`. Its release run `release-1.1` was one
@@ -28,13 +29,50 @@ build folder. It gave `SIGNOFF PASS` on `signoff/pmu.toml` (28 passed) and `sign
 the record check included), 7 of 7 own checks and `7 passed, 0 failed` for its steps, in 4 h 12 min with two
 other builds on the machine. Run repeat-1.1, `make eco` from empty at the same commit beside it, wrote the same
 bytes for every database, netlist and DEF of both revisions, and both equal the trials int-2 and eco-8 (runs/repeat.rst).
-signoff/pending is empty.
+
+
+Release 1.2 is in work (next section). signoff/pending holds its three open rows, all of `pmu_meco`.
 
 Release 1.0 (`1757a97`) was signed off as one build. Its release run gave `SIGNOFF PASS` on both configurations,
 but rebuilt from empty (runs clean-2 at `564c585` and v10-build-check at `1757a97`) its base passes and its
 850 MHz revision fails the record check (`changed_share` 0.0004147 and 0.0007634 against 0.00029854). The two
 builds part at the tree stage, where `optimize_mirroring` broke a tie on two of 25,367 cells differently
 (runs/repeat.rst). The 1.1 flow does not mirror.
+
+## Release 1.2: revision 0x02 (in work)
+
+Revision 0x02 fixes a case in which the hottest pages are shut out of migration for good (interface
+specification, Revisions). It is the 1.1 RTL under the define `PMU_REVISION_2`, selected by
+`design_0x02.json`, which `scripts/design_revision.py` generates from `design.json`; the 1.1 revisions build
+from the same sources with the same synthesis netlist as release-1.1. `make meco` wires 76 spare cells of the
+850 MHz database (`eco/meco_patch.txt`) and routes the 162 changed nets on M2 to M4 with every other wire held
+(runs/meco.rst). The bench checks all three changes in both revisions, and four faults put each change back to
+1.1 and fail it.
+
+Trial meco-1 (stages of `make meco` at `fbdfc58` on release-1.1's 850 MHz database) against the 850 MHz
+revision of release-1.1:
+
+| Figure | 850 MHz revision, run release-1.1 | Revision 0x02, run meco-1 |
+|---|---|---|
+| sign-off of the configuration | `SIGNOFF PASS`, 29 passed | `SIGNOFF FAIL`, 27 passed; routing, drc and record fail (signoff/pending) |
+| setup SS / TT / FF | +12.6 / +169.8 / +236.6 ps | +12.4 / +169.4 / +236.9 ps |
+| hold SS / TT / FF | +10.9 / +7.0 / +5.2 ps | +10.9 / +7.0 / +5.2 ps |
+| worst setup at the patched registers, SS | | +162.4 ps (counter bank 0's nomination) |
+| equivalence | with the 1.1 synthesis | with the synthesis of the fixed RTL, 6 of 6 |
+| frozen | logic, ports, pins, pin order, outline, clock tree, placement | base layers, placement, ports, pins, pin order, outline, clock tree (one listed sink), layers V4 to M9: 19 of 19 |
+| cells added, removed, resized, moved | 33, 0, 47, 0 against the base | 0, 0, 0, 0 |
+| spare cells used | | 76 in eight groups, 7 register D pins rewired |
+| nets rerouted, changed masks | every net | 162; M1 to M4 and V1 to V3 |
+| longest new net | | `meco_qualifier_far_n`, 124.8 um on M2 to M4 |
+| routing markers | 0 | 41 corner-spacing and end-of-line markers against held wires |
+| power, drop | 47.14 mW, 0.57% | 47.14 mW, 0.57% |
+| port-path hold at FF, in / out | +8.7 / +33.8 ps | +9.2 / +35.3 ps |
+| mutants, coverage (function checks of the fixed bench) | 30 of 30, 18 of 20; 99.5% lines, 98.1% branches | 30 of 30, 18 of 20; 99.47% lines, 98.12% branches |
+
+The router skips the corner-spacing and end-of-line rules between a routed wire and the held wires, which the
+routing session keeps as special shapes, so a whole-die check follows each round. Three ways round it have not
+cleared the last markers (runs/meco.rst), and `make meco` stops while any is left. The release 1.2 run has not
+been made.
 
 ## Release 1.1: targets and results
 
@@ -138,21 +176,23 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the four-state reset run, the flow through placement, the early sign-off on the placed database and the floorplan check |
+| `make ci` | the test command, two lanes side by side: the sign-off function checks (lock, design, bench, coverage, mutants) of the 1.1 configuration and of revision 0x02 with its faults; and the four-state reset run, the flow through placement, the early sign-off on the placed database and the floorplan check |
 | `make flow` | synthesis, floorplan, macros, pins, power grid, global placement and scan stitching, spare cells, detailed placement, picture |
 | `make cts` | gate clones, scan order by leaf driver, fishbone trunk and local trees, setup and hold repair |
 | `make route` | global routing, detailed routing and fill |
 | `make gds` | final database, netlist, extraction and GDS |
 | `make eco` | the 850 MHz revision: ECO rounds on the routed base (eco/), then its final database; `make eco-gds` streams it |
-| `make signoff` | both revisions to GDS, the whole sign-off run of each (`signoff/pmu.toml`, `signoff/pmu_eco.toml`), the own checks on both, the port-path hold reports and the release figures; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
-| `make port-hold` | worst hold of the port paths at FF of both revisions, from the final database and SPEF, one corner a session (`make port-hold-base`, `make port-hold-eco`) |
-| `make release-figures` | the figures of both revisions of this build for the release table, in build/release_figures.json (`RELEASE` and `RELEASE_RUN` name them); `scripts/release_figures.py table` writes the table |
-| `make own-checks` | floorplan, SLVT share and macro clock arrival of both revisions, scan shift through every chain of both, four-state reset run, hand-off views of both |
+| `make meco` | revision 0x02: synthesis of the fixed RTL (`make meco-synth`), the spare-cell patch on the 850 MHz database, routing rounds of the changed nets with every other wire held, the final database and the masks report (`make meco-masks`); `make meco-gds` streams it, `make meco-paths` times the patched registers before and after, `make meco-pictures` draws the used spares and changed nets |
+| `make signoff` | all three revisions to GDS, the whole sign-off run of each (`signoff/pmu.toml`, `signoff/pmu_eco.toml`, `signoff/pmu_meco.toml`), the own checks on all, the port-path hold reports and the release figures; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make port-hold` | worst hold of the port paths at FF of every revision, from the final database and SPEF, one corner a session (`make port-hold-base`, `make port-hold-eco`, `make port-hold-meco`) |
+| `make release-figures` | the figures of every revision of this build for the release table, in build/release_figures.json (`RELEASE` and `RELEASE_RUN` name them); `scripts/release_figures.py table` writes the table |
+| `make own-checks` | floorplan, SLVT share and macro clock arrival of every revision, scan shift through every chain of every revision, four-state reset run, hand-off views of every revision |
 | `make integration-figures` | the generated tables of doc/integration.rst from both sign-off reports and the final DEF |
 | `make test-checks` | each own check on a broken copy of the database or the views, which must fail; `TEST_CHECKS=views` runs the views alone |
-| `make views` | hand-off views of both revisions: early and late Liberty at SS, TT and FF (a session a corner), abstract LEF, netlists, SPEF per corner, SDC per mode and GDS, in build/pmu/views/base and build/pmu/views/eco; `make views-base` and `make views-eco` write one each |
+| `make views` | hand-off views of every revision: early and late Liberty at SS, TT and FF (a session a corner), abstract LEF, netlists, SPEF per corner, SDC per mode and GDS, in build/pmu/views/base, eco and meco; `make views-base`, `make views-eco` and `make views-meco` write one each |
 | `make pictures` | placed and routed layout and the congestion map |
 | `make bench` | the sign-off command's design and bench checks |
+| `make function`, `make function-0x02` | the sign-off function checks of the 1.1 configuration, and of revision 0x02 with its four faults |
 | `make model` | both protocol models (about five minutes, outside CI) |
 | `make formal` | SBY miters of the two mutant survivors, each also seen to fail on an observable change (about a minute, outside CI) |
 
@@ -172,14 +212,14 @@ round and the ECO's GDS 9 min, both sign-off runs, the own checks, the port-path
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, and the own model of the register-file macro |
-| tb/ | self-checking testbench and reference model |
-| tests/ | inputs of the own checks: reset and scan-shift benches, cell models, miters of the mutant survivors |
+| tb/ | self-checking testbench and reference model, both revisions |
+| tests/ | inputs of the own checks: reset and scan-shift benches, cell models, miters of the mutant survivors, fault patches of revision 0x02 |
 | model/ | Murphi protocol models |
 | constraints/ | SDC by mode (`func`, `shift`) and the 850 MHz functional mode (`func_eco`) |
 | flow/ | Tcl flow, one file per stage, and the views' make file |
-| eco/ | ECO rounds and final stage of the 850 MHz revision |
+| eco/ | ECO rounds and final stage of the 850 MHz revision; the spare-cell patch, routing rounds, masks report and pictures of revision 0x02 |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits and pending list |
+| signoff/ | sign-off configurations of the three revisions, locked limits and pending list |
 | doc/ | specification (`interface.rst`), plan, design review, integration notes (`integration.rst`) |
 | runs/ | run table, run records and pictures |
 
@@ -188,13 +228,13 @@ round and the ECO's GDS 9 min, both sign-off runs, the own checks, the port-path
 The sign-off command does not measure these, so the project has its own scripts, each seen to fail on a broken
 copy (`make test-checks`):
 
-| Check | Script | 1.0 base, run `clean-1` | 1.0 eco, release run of `v1.0` | 1.1 base, run `release-1.1` | 1.1 eco, run `release-1.1` |
-|---|---|---|---|---|---|
-| start utilization, outline, macro places, pin sides and order, layers, scan chains | scripts/check_floorplan.tcl | 17 passed | shared placement | 17 passed, 96 spare flops apart from the chains | shared placement |
-| SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | 4 passed: SLVT 3.72%, all 14 macro clock pins inside -75 to +25 ps | 4 passed: SLVT 3.73%, same clock | 4 passed: SLVT 3.75%, macro clock pins -31.6 to -15.8 ps from the flop mean at SS | 4 passed: SLVT 3.83%, same clock |
-| scan shift through all nine chains of the final netlist | scripts/check_scan_shift.sh | 12 passed, self-test 3 passed | 12 passed | 12 passed, self-test 3 passed | 12 passed |
-| no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed | same RTL | 36 passed | same RTL |
-| hand-off views of both revisions: every file, ports against the RTL and both netlists, setup and hold arcs, early within late, corner order, SDC of both modes with the core period | scripts/check_views.py | passed, 15 files | passed, 15 files | base: 15 files passed, libraries named by revision and corner, clock latency derated | eco: 15 files passed |
+| Check | Script | 1.0 base, run `clean-1` | 1.0 eco, release run of `v1.0` | 1.1 base, run `release-1.1` | 1.1 eco, run `release-1.1` | 0x02, trial `meco-1` |
+|---|---|---|---|---|---|---|
+| start utilization, outline, macro places, pin sides and order, layers, scan chains | scripts/check_floorplan.tcl | 17 passed | shared placement | 17 passed, 96 spare flops apart from the chains | shared placement | shared placement |
+| SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | 4 passed: SLVT 3.72%, all 14 macro clock pins inside -75 to +25 ps | 4 passed: SLVT 3.73%, same clock | 4 passed: SLVT 3.75%, macro clock pins -31.6 to -15.8 ps from the flop mean at SS | 4 passed: SLVT 3.83%, same clock | 4 passed: SLVT 3.83% |
+| scan shift through all nine chains of the final netlist; since 1.2 each chain's flops in the reported order, first and last included | scripts/check_scan_shift.sh | 12 passed, self-test 3 passed (lengths only) | 12 passed (lengths only) | 12 passed, self-test 3 passed (lengths only) | 12 passed (lengths only) | 13 passed, flop by flop; self-test 6 passed on the 1.1 base, with a swapped pair and a used spare |
+| no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed | same RTL | 36 passed | same RTL | not run: the script builds the 1.1 RTL only |
+| hand-off views of both revisions: every file, ports against the RTL and both netlists, setup and hold arcs, early within late, corner order, SDC of both modes with the core period | scripts/check_views.py | passed, 15 files | passed, 15 files | base: 15 files passed, libraries named by revision and corner, clock latency derated | eco: 15 files passed | meco: 15 files passed |
 
 ## Open items
 
@@ -218,10 +258,13 @@ copy (`make test-checks`):
   limits, so the trunk has no electromigration check (R39).
 - The repair rounds still add a buffer under a leaf driver where the routed leaf wire sets the clock-pin slew
   (20 in the 1.1 base), which adds a stage to those flops (R35).
-- Each spare group's 73 inputs hang on one tie cell (R40). No metal-only change has been made with the spares,
-  and a used spare flop must be stitched into a chain by hand (R41, R42).
-- `scripts/check_scan_shift.sh` checks chain lengths against the tree stage's chain report, not the first and
-  last flop of each chain.
+- Each spare group's 73 inputs hang on one tie cell (R40). Revision 0x02's reused flop stays off the scan chains
+  (R47), so its set logic and the flop are not covered by scan.
+- Revision 0x02 does not route clean yet: 41 corner-spacing and end-of-line markers between changed and held
+  wires (trial meco-1, signoff/pending), after three different attempts (runs/meco.rst). The release 1.2 run
+  (all three configurations from empty) waits for it, and `runs/signoff.csv` has no `pmu_meco` row.
+- The bench does not run a page's second copy after a release or a copy error in revision 0x02 (R48), and
+  `scripts/check_reset_x.sh` and `make test-checks` cover the 1.1 RTL and the base and eco views only.
 - The shift SDC keeps its 1219.5 ps bound on the crossings in both revisions.
 - `l2_rsp_ready` still passes 11 gates before a register, because it must feed the drain check.
 - The register file has no debug access to the tables, which the plan mentions.
