@@ -152,10 +152,10 @@ $(BUILD)/5_1_congestion.png: flow/congestion.py $(BUILD)/5_1_grt.odb
 	python3 flow/congestion.py --guide $(BUILD)/route.guide --def $(BUILD)/5_1_grt.def \
 	    --adjustment 0.25 --measure edge --png $@ --report $(REPORTS)/5_1_congestion_map.rpt
 
-$(BUILD)/6_final.png: flow/picture.py $(BUILD)/6_final.odb
+$(BUILD)/6_final.png: flow/picture.py flow/picture_view.py $(BUILD)/6_final.odb
 	$(KLAYOUT) -rd def_file=$(BUILD)/6_final.def -rd png_file=$@ -rd routing=1 -r flow/picture.py
 
-$(BUILD)/3_place.png: flow/picture.py $(BUILD)/3_place.odb
+$(BUILD)/3_place.png: flow/picture.py flow/picture_view.py $(BUILD)/3_place.odb
 	$(KLAYOUT) -rd def_file=$(BUILD)/3_place.def -rd png_file=$@ -r flow/picture.py
 
 clean-flow:

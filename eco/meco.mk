@@ -83,11 +83,11 @@ $(MECO_BUILD)/6_final.spef $(MECO_BUILD)/6_final.v $(MECO_BUILD)/6_final.def: $(
 .PHONY: meco-pictures
 meco-pictures: $(MECO_BUILD)/meco.png $(MECO_BUILD)/meco_bank3.png
 
-$(MECO_BUILD)/meco.png: eco/meco_picture.py eco/meco_patch.txt $(MECO_BUILD)/6_final.def
+$(MECO_BUILD)/meco.png: eco/meco_picture.py flow/picture_view.py eco/meco_patch.txt $(MECO_BUILD)/6_final.def
 	$(KLAYOUT) -rd def_file=$(MECO_BUILD)/6_final.def -rd patch=eco/meco_patch.txt \
 	    -rd nets=$(MECO_BUILD)/changed_nets.txt -rd png_file=$@ -r eco/meco_picture.py
 
-$(MECO_BUILD)/meco_bank3.png: eco/meco_picture.py eco/meco_patch.txt $(MECO_BUILD)/6_final.def
+$(MECO_BUILD)/meco_bank3.png: eco/meco_picture.py flow/picture_view.py eco/meco_patch.txt $(MECO_BUILD)/6_final.def
 	$(KLAYOUT) -rd def_file=$(MECO_BUILD)/6_final.def -rd patch=eco/meco_patch.txt \
 	    -rd nets=$(MECO_BUILD)/changed_nets.txt -rd png_file=$@ -rd zoom="196 74 234 122" -r eco/meco_picture.py
 

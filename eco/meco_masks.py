@@ -11,6 +11,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.getcwd(), "eco"))
+from wire_shapes import wire_shapes  # noqa: E402
+
 start_path = os.environ["MECO_START"]
 final_path = os.environ["MECO_FINAL"]
 report_path = os.environ["MECO_REPORT"]
@@ -39,18 +42,11 @@ def net_shapes(block):
 
         wire = net.getWire()
         if wire is not None:
-            paths = odb.dbWirePathItr()
-            path = odb.dbWirePath()
-            path_shape = odb.dbWirePathShape()
-            paths.begin(wire)
-            while paths.getNextPath(path):
-                while paths.getNextShape(path_shape):
-                    shape = path_shape.shape
-                    if shape.isVia():
-                        via = shape.getTechVia() or shape.getVia()
-                        via_shapes(via, path_shape.point.x(), path_shape.point.y(), add)
-                    else:
-                        add(shape.getTechLayer().getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+            for kind, item, *place in wire_shapes(wire):
+                if kind == "via":
+                    via_shapes(item, *place, add)
+                else:
+                    add(item.getName(), tuple(place))
         for swire in net.getSWires():
             for box in swire.getWires():
                 if box.isVia():

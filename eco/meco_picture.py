@@ -3,8 +3,13 @@
 #         [-rd zoom="x0 y0 x1 y1"] -r eco/meco_picture.py
 import os
 import re
+import sys
 import time
+
 import pya
+
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+from picture_view import save_picture  # noqa: E402
 
 started = time.time()
 lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
@@ -105,34 +110,10 @@ shown = [
     ("USED", 0xffd040, 0, 0),
     ("DIE", 0xffffff, 1, 1),
 ]
-view = pya.LayoutView()
-view.show_layout(layout, False)
-view.clear_layers()
-present = set(layout.get_info(index).name for index in layout.layer_indexes())
-for name, colour, width, dither in shown:
-    if name not in present:
-        continue
-    properties = pya.LayerPropertiesNode()
-    properties.source = name
-    properties.name = name
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.width = width
-    properties.dither_pattern = dither
-    view.insert_layer(view.end_layers(), properties)
-view.set_config("background-color", "#000000")
-view.set_config("text-visible", "false")
-view.set_config("cell-box-visible", "false")
-view.set_config("grid-visible", "false")
-view.max_hier_levels = 1
 zoom = globals().get("zoom", "")
 if zoom:
-    x0, y0, x1, y1 = (float(value) for value in zoom.split())
-    view.zoom_box(pya.DBox(x0, y0, x1, y1))
-    size = (900, 600)
+    save_picture(layout, shown, png_file, (900, 600), [float(value) for value in zoom.split()])
 else:
-    view.zoom_fit()
-    size = (1200, 620)
-view.save_image(png_file, *size)
+    save_picture(layout, shown, png_file, (1200, 620))
 print(f"meco picture: {png_file}, {wires} wire shapes of {len(changed)} changed nets, "
       f"{sum(1 for name in spare_boxes if name in used)} used spares, {time.time() - started:.1f} s")

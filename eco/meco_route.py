@@ -15,6 +15,9 @@ import time
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.join(os.getcwd(), "eco"))
+from wire_shapes import wire_shapes  # noqa: E402
+
 meco_dir = os.environ["MECO_DIR"]
 layers = os.environ.get("MECO_LAYERS", "M2-M4")
 threads = int(os.environ.get("MECO_THREADS", "6"))
@@ -66,21 +69,9 @@ for net in block.getNets():
     if wire is None:
         continue
     swire = odb.dbSWire_create(net, "ROUTED")
-    paths = odb.dbWirePathItr()
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    paths.begin(wire)
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                point = path_shape.point
-                odb.dbSBox_create(swire, via, point.x(), point.y(), "NONE")
-            else:
-                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                  shape.xMax(), shape.yMax(), "NONE")
-            shapes += 1
+    for _, item, *place in wire_shapes(wire):
+        odb.dbSBox_create(swire, item, *place, "NONE")
+        shapes += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1

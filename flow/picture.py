@@ -1,8 +1,13 @@
 # Layout picture from a placed or routed DEF
 # klayout -zz -rd def_file=DEF -rd png_file=PNG [-rd routing=1] -r flow/picture.py
 import os
+import sys
 import time
+
 import pya
+
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+from picture_view import save_picture  # noqa: E402
 
 started = time.time()
 show_routing = globals().get("routing", "0") not in ("", "0")
@@ -88,29 +93,6 @@ else:
         ("DIE", 0xffffff, 1, 1),
     ]
 
-view = pya.LayoutView()
-view.show_layout(layout, False)
-view.clear_layers()
-present = set(layout.get_info(index).name for index in layout.layer_indexes())
-
-for name, colour, width, dither in shown:
-    if name not in present:
-        continue
-    properties = pya.LayerPropertiesNode()
-    properties.source = name
-    properties.name = name
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.width = width
-    properties.dither_pattern = dither
-    view.insert_layer(view.end_layers(), properties)
-
-view.set_config("background-color", "#000000")
-view.set_config("text-visible", "false")
-view.set_config("cell-box-visible", "false")
-view.set_config("grid-visible", "false")
-view.max_hier_levels = 1
-view.zoom_fit()
-view.save_image(png_file, 1200, 620)
+save_picture(layout, shown, png_file, (1200, 620))
 kilobytes = os.path.getsize(png_file) / 1024
 print(f"picture: {png_file}, {kilobytes:.0f} kB, read in {read_seconds:.1f} s, done in {time.time() - started:.1f} s")
