@@ -9,17 +9,9 @@ import time
 import pya
 
 sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
-from picture_view import save_picture  # noqa: E402
+from picture_view import MACRO_MASTERS, read_def, save_picture  # noqa: E402
 
 started = time.time()
-lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
-lefs = ["asap7_tech_1x_201209.lef",
-        "asap7sc7p5t_28_L_1x_220121a.lef",
-        "asap7sc7p5t_28_R_1x_220121a.lef",
-        "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x64.lef",
-        "fakeregfile_64x64.lef"]
-macro_masters = ("fakeram_256x64", "fakeregfile_64x64")
 routing_layers = ("M1", "M2", "M3", "M4")
 
 used = set()
@@ -31,18 +23,7 @@ with open(patch) as handle:
 with open(nets) as handle:
     changed = set(name.replace("\\", "") for name in handle.read().split())
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = [lef_dir + name for name in lefs]
-config.macro_resolution_mode = 1
-config.produce_net_names = True
-config.net_property_name = "NET"
-config.special_routing_suffix = ".SUPPLY"
-config.special_routing_datatype = 5
-options.lefdef_config = config
-
-source = pya.Layout()
-source.read(def_file, options)
+source = read_def(def_file, net_names=True)
 source_top = source.top_cell()
 
 # Flat picture: cells, spares, macros and the changed nets' wires
@@ -58,7 +39,7 @@ for instance in source_top.each_inst():
     name = instance.cell.name
     if name.startswith("VIA_"):
         continue
-    if name in macro_masters:
+    if name in MACRO_MASTERS:
         layer = macros_layer
     else:
         layer = cells_layer

@@ -7,35 +7,14 @@ import time
 import pya
 
 sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
-from picture_view import save_picture  # noqa: E402
+from picture_view import MACRO_MASTERS, read_def, save_picture  # noqa: E402
 
 started = time.time()
 show_routing = globals().get("routing", "0") not in ("", "0")
 
-lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
-lefs = ["asap7_tech_1x_201209.lef",
-        "asap7sc7p5t_28_L_1x_220121a.lef",
-        "asap7sc7p5t_28_R_1x_220121a.lef",
-        "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x64.lef",
-        "fakeregfile_64x64.lef"]
-macro_masters = ("fakeram_256x64", "fakeregfile_64x64")
 routing_layers = ("M2", "M3", "M4", "M5", "M6", "M7")
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = [lef_dir + name for name in lefs]
-# The kit's LEFs name GDS cells by FOREIGN; draw them from the LEF instead.
-config.macro_resolution_mode = 1
-config.produce_cell_outlines = True
-config.cell_outline_layer = "CELL_OUTLINE (199/0)"
-# Keep the supply grid apart from signal wires
-config.special_routing_suffix = ".SUPPLY"
-config.special_routing_datatype = 5
-options.lefdef_config = config
-
-source = pya.Layout()
-source.read(def_file, options)
+source = read_def(def_file, outlines=True)
 source_top = source.top_cell()
 read_seconds = time.time() - started
 
@@ -49,7 +28,7 @@ macros_layer = layout.layer(pya.LayerInfo("MACROS"))
 for instance in source_top.each_inst():
     if instance.cell.name.startswith("VIA_"):
         continue
-    layer = macros_layer if instance.cell.name in macro_masters else cells_layer
+    layer = macros_layer if instance.cell.name in MACRO_MASTERS else cells_layer
     top.shapes(layer).insert(instance.bbox())
 top.shapes(die_layer).insert(source_top.bbox())
 

@@ -1,5 +1,37 @@
-# Drawing of a flat picture layout into a PNG, shared by the layout pictures
+# Reading a DEF and drawing a flat picture layout into a PNG, shared by the layout pictures
+import os
+
 import pya
+
+MACRO_MASTERS = ("fakeram_256x64", "fakeregfile_64x64")
+LEFS = ["asap7_tech_1x_201209.lef",
+        "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef",
+        "fakeram_256x64.lef",
+        "fakeregfile_64x64.lef"]
+
+
+def read_def(def_file, outlines=False, net_names=False):
+    """The DEF with the kit's LEFs, supply wires on datatype 5 with the suffix .SUPPLY."""
+    lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
+    options = pya.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = [lef_dir + name for name in LEFS]
+    # The kit's LEFs name GDS cells by FOREIGN; draw them from the LEF instead.
+    config.macro_resolution_mode = 1
+    if outlines:
+        config.produce_cell_outlines = True
+        config.cell_outline_layer = "CELL_OUTLINE (199/0)"
+    if net_names:
+        config.produce_net_names = True
+        config.net_property_name = "NET"
+    config.special_routing_suffix = ".SUPPLY"
+    config.special_routing_datatype = 5
+    options.lefdef_config = config
+    layout = pya.Layout()
+    layout.read(def_file, options)
+    return layout
 
 
 def save_picture(layout, shown, png_file, size, zoom=None):
