@@ -1321,15 +1321,7 @@ module pmu_tb;
     wait_until_state(climber, REMAPPED);
 
     // a full queue: every entry held, 64 pages queued, then one more dropped twice
-    write_ok(REG_THRESHOLD, 2);
-    bench.completion_hold = 1;
-    for (int k = 0; k < bench.model.entries; k++) begin
-      holders.push_back(bench.fresh_page(bench.below(4), 0, 127));
-      make_hot(holders[k], 2);
-    end
-    foreach (holders[k])
-      wait_until_copy(holders[k]);
-    bench.check(bench.model.busy_entries() == bench.model.entries, "tracker not full with every completion held");
+    hold_tracker();
     for (int k = 0; k < 64; k++) begin
       queued.push_back(bench.fresh_page(bench.below(4), 0, 127));
       make_hot(queued[k], 2);
