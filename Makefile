@@ -281,7 +281,7 @@ signoff-run-meco: $(MECO_BUILD)/6_final.gds $(MECO_BUILD)/1_synth.v $(MECO_REPOR
 
 own-checks:
 	@passed=0; failed=0; \
-	for step in check-floorplan check-final check-final-eco check-final-meco scan-shift scan-shift-eco scan-shift-meco reset-x views; do \
+	for step in check-floorplan check-final check-final-eco check-final-meco scan-shift scan-shift-eco scan-shift-meco reset-x reset-x-0x02 views; do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
 	done; \
@@ -358,9 +358,12 @@ formal: $(foreach kind,survivor observable,$(FORMAL)/$(kind)_93/l2_lookup_pipe.s
 # Testbench
 
 # Four-state run of the RTL: no unknown control output after reset
-.PHONY: reset-x
+.PHONY: reset-x reset-x-0x02
 reset-x:
 	scripts/check_reset_x.sh
+
+reset-x-0x02:
+	DESIGN_JSON=design_0x02.json OUT_DIR=build/reset_x_0x02 scripts/check_reset_x.sh
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -15,7 +15,7 @@ MECO_LAYERS := M2-M4
 
 SOURCES_meco_synth := flow/synthesis.tcl $(SETUP) $(MECO_DESIGN) $(RTL)
 SOURCES_meco_patch := eco/meco.tcl eco/meco_patch.txt $(SETUP)
-SOURCES_meco_route := eco/meco_route.py eco/splice_def.py eco/meco_check.tcl $(SETUP)
+SOURCES_meco_route := eco/meco_route.py eco/wire_shapes.py eco/check_report.py eco/splice_def.py eco/meco_check.tcl eco/meco_corners.py $(SETUP)
 SOURCES_meco_finish := eco/meco_finish.tcl flow/route_changes.tcl $(SETUP) constraints/func_eco.sdc $(SDC)
 
 .PHONY: meco meco-gds meco-synth meco-masks
@@ -40,21 +40,28 @@ $(MECO_BUILD)/meco_1_patched.def: $(MECO_STAMPS)/meco_patch.md5 $(ECO_BUILD)/6_f
 
 # Routing rounds
 # Round 1 routes every changed net with every other wire held and splices
-# the result into the patched DEF. The whole die is then checked, and each
-# later round routes again only the changed nets found in a marker, on the
-# last spliced DEF.
+# the result into the patched DEF. The whole die is then checked. Corner
+# markers against held wires are mended by extending the changed shape
+# (eco/meco_corners.py), and the die is checked again. Each later round
+# routes again only the changed nets still in a marker, on the last
+# spliced DEF, with keep-outs at its end-of-line markers.
 MECO_ROUTE_ROUNDS := 6
 
 $(MECO_BUILD)/meco_3_spliced.def: $(MECO_STAMPS)/meco_route.md5 $(MECO_BUILD)/meco_1_patched.def | $(MECO_LOGS)
-	rm -f $(MECO_BUILD)/meco_check_*
+	rm -f $(MECO_BUILD)/meco_check_* $(MECO_REPORTS)/meco_check_* $(MECO_REPORTS)/meco_corners_*
 	cp $(MECO_BUILD)/meco_1_patched.def $@.part
 	for round in $$(seq 1 $(MECO_ROUTE_ROUNDS)); do \
 	    MECO_DIR=$(MECO_BUILD) MECO_ROUND=$$round MECO_LAYERS=$(MECO_LAYERS) MECO_THREADS=6 \
 	        openroad -python -no_splash -exit eco/meco_route.py 2>&1 | tee $(MECO_LOGS)/meco_2_route_$$round.log > /dev/null || exit 1; \
 	    python3 eco/splice_def.py --patched $@.part --routed $(MECO_BUILD)/meco_2_routed.def \
 	        --changed $(MECO_BUILD)/routed_nets.txt --out $(MECO_BUILD)/meco_3_next.def || exit 1; \
-	    mv $(MECO_BUILD)/meco_3_next.def $@.part; cp $@.part $(MECO_BUILD)/meco_3_spliced.def; \
+	    mv $(MECO_BUILD)/meco_3_next.def $(MECO_BUILD)/meco_3_spliced.def; \
+	    MECO_ROUND=$$round MECO_CHECK=$${round}_routed $(OPENROAD) eco/meco_check.tcl 2>&1 \
+	        | tee $(MECO_LOGS)/meco_3_check_$${round}_routed.log > /dev/null || exit 1; \
+	    MECO_DIR=$(MECO_BUILD) MECO_ROUND=$$round openroad -python -no_splash -exit eco/meco_corners.py 2>&1 \
+	        | tee $(MECO_LOGS)/meco_3_corners_$$round.log > /dev/null || exit 1; \
 	    MECO_ROUND=$$round $(OPENROAD) eco/meco_check.tcl 2>&1 | tee $(MECO_LOGS)/meco_3_check_$$round.log > /dev/null || exit 1; \
+	    cp $(MECO_BUILD)/meco_3_spliced.def $@.part; \
 	    if [ "$$(cat $(MECO_BUILD)/meco_check_$$round.count)" = 0 ]; then rm -f $@.part; exit 0; fi; \
 	done; \
 	rm -f $@ $@.part; echo "meco: changed nets still break routing rules after $(MECO_ROUTE_ROUNDS) rounds" >&2; exit 1

@@ -5,7 +5,8 @@
 # routers see it as fixed metal and route only the changed nets. The wiring
 # of the changed nets then goes back into the patched DEF (eco/splice_def.py).
 # The router skips corner and end-of-line rules against special shapes, so
-# eco/meco_check.tcl checks each spliced result as one regular database.
+# eco/meco_check.tcl checks each spliced result as one regular database, and
+# eco/meco_corners.py mends the corners it finds.
 # Run by openroad -python; MECO_DIR, MECO_ROUND, MECO_LAYERS and MECO_THREADS
 # set it.
 import os
@@ -16,6 +17,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.join(os.getcwd(), "eco"))
+from check_report import markers  # noqa: E402
 from wire_shapes import wire_shapes  # noqa: E402
 
 meco_dir = os.environ["MECO_DIR"]
@@ -49,6 +51,8 @@ design.readDef(source_def)
 block = design.getBlock()
 with open(route_list) as handle:
     changed = set(handle.read().split())
+with open(os.path.join(meco_dir, "changed_nets.txt")) as handle:
+    changed_all = set(handle.read().split())
 for name in sorted(changed):
     net = block.findNet(name)
     if net is None:
@@ -76,6 +80,29 @@ for net in block.getNets():
     net.setSpecial()
     held += 1
 step(f"{held} nets held as special, {shapes} shapes")
+
+# Keep-outs
+# A marker that the corner extensions (eco/meco_corners.py) could not mend
+# is left in the check after them. From round 2 on, each such marker of a
+# changed net in any earlier round becomes a routing obstruction of this
+# session alone, over the marker's box, which the rerouted nets keep their
+# spacing from. The router does not apply the corner and end-of-line rules
+# against held shapes, but it does keep its spacing.
+keepouts = 0
+if route_round > 1:
+    units = block.getDbUnitsPerMicron()
+    windows = set()
+    for earlier in range(1, route_round):
+        for kind, names, box, layer_name in markers(os.path.join(reports, f"meco_check_{earlier}.rpt"), units):
+            if not any(name in changed_all for name in names):
+                continue
+            if box[0] == box[2] or box[1] == box[3]:
+                continue
+            windows.add((layer_name, *box))
+    for layer_name, x0, y0, x1, y1 in sorted(windows):
+        odb.dbObstruction_create(block, block.getTech().findLayer(layer_name), x0, y0, x1, y1)
+        keepouts += 1
+step(f"{keepouts} keep-outs at markers of earlier rounds")
 
 unrouted = [net.getName() for net in block.getNets() if not net.isSpecial() and net.getWire() is None
             and net.getSigType() not in ("POWER", "GROUND")]

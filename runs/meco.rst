@@ -9,8 +9,11 @@ synthesis (``make meco-synth``) is the netlist of record. The 1.1 synthesis from
 byte-identical to release-1.1's.
 
 Trial meco-1 was built stage by stage in a clone of ``fbdfc58`` on release-1.1's 850 MHz database (the one
-that runs release-1.1 and repeat-1.1 both wrote), with the patch and routing scripts of that commit. Every
-figure below is from meco-1 unless the row names another source.
+that runs release-1.1 and repeat-1.1 both wrote), with the patch and routing scripts of that commit. Trial
+meco-2 was ``make meco`` on the same database in a clone of ``4b67da2`` with the corner extensions and the
+patch rectangles of held wires added (the commit after it), and its sign-off run. The patch, the timing at the
+patched registers and the pictures are from meco-1, whose patch meco-2 kept unchanged; routing, masks and the
+sign-off figures are from meco-2.
 
 Patch
 -----
@@ -60,30 +63,45 @@ Routing
 The router cannot route some nets of a routed database and leave the rest alone: an ordinary detailed route on
 the spliced database ripped up untouched nets, and stopped on a pin of one of them (DRT-1231), with their wire
 type FIXED as well. So ``eco/meco_route.py`` routes in a scratch session from the patched DEF, where every net
-that keeps its wire is turned special with each shape of its wire, and only the 162 changed nets (the tapped
-nets, the new nets and the six tie nets that lose pins) are routed on M2 to M4. ``eco/splice_def.py`` puts
-their wiring back into the patched DEF, and ``eco/meco_finish.tcl`` builds the final database from it.
+that keeps its wire is turned special with each shape of its wire (its patch rectangles included), and only the
+162 changed nets (the tapped nets, the new nets and the six tie nets that lose pins) are routed on M2 to M4.
+``eco/splice_def.py`` puts their wiring back into the patched DEF, and ``eco/meco_finish.tcl`` builds the final
+database from it.
 
 The router does not apply the corner-spacing and end-of-line rules of M2 to M4 between a routed wire and a
-special shape, so the scratch route ends with no marker while the whole die, checked as one regular database
-(``eco/meco_check.tcl``, the router's own check), has new markers where a changed wire ends near a held corner.
-Three ways round it were tried:
+special shape: its own check of the scratch database shows none of them, while the whole die, checked as one
+regular database (``eco/meco_check.tcl``, the router's own check), has new markers where a changed wire ends
+diagonally next to a held corner on the adjacent track. The corner rule there holds where two shapes overlap in
+neither direction and lie closer than 20 nm (M2, M3) or 40 nm (M4) in both. ``eco/meco_corners.py`` mends each
+such marker by extending the changed shape along its layer's direction, at its own width, until it runs beside
+the held shape at the track spacing. It takes the first overlap past the held corner (10, 6, 3, 1, 14, 20, 30
+or 40 nm) that keeps the spacing, corner and end-of-line keep-out rules against every other shape on the layer,
+the extensions made before it in the same round included, and writes it as a patch rectangle of the changed
+net. The die is then checked again. A marker that no extension mends goes to the next round, which routes its
+changed nets again with a routing obstruction over each earlier marker's box.
 
-========================================= ============================================================
-Attempt                                    Result
-========================================= ============================================================
-keep-out boxes at each marker, grown       the keep-outs blocked pin access of the changed nets; 21
-by 40 nm and 20 nm, in later rounds        markers the router could not clear
-routing the held neighbour of each marker  not converging: 59 markers after round 1, 60 after round 2
-again, with the changed nets               with 15 to 45 neighbours, eight of them on M5 or M6 and one a
-                                           clock leaf
-routing again only the changed nets in a   59, 40 and 41 markers after rounds 1 to 3 (the committed
-marker, on the last spliced DEF            stage, up to six rounds)
-========================================= ============================================================
+================================================ ==================================================
+Attempt                                          Result
+================================================ ==================================================
+keep-out boxes at each marker, grown by 40 nm    the keep-outs blocked pin access of the changed nets;
+and 20 nm, in later rounds (meco-1 stages)       21 markers the router could not clear
+routing the held neighbour of each marker        not converging: 59 markers after round 1, 60 after
+again, with the changed nets (meco-1 stages)     round 2, with 15 to 45 neighbours, eight of them on
+                                                 M5 or M6 and one a clock leaf
+routing again only the changed nets in a         59, 40 and 41 markers after rounds 1 to 3 (trial
+marker, on the last spliced DEF                  meco-1)
+corner extensions after each round, keep-outs    46 markers after round 1's routing, 46 extensions
+for the rest (trial meco-2)                      on 39 nets, no marker left; one round
+================================================ ==================================================
 
-meco-1 is the committed stage after three rounds. Its 41 markers stand in signoff/pending, and ``make meco``
-stops while any is left. The next attempt is to move the ends of the changed wires away from held corners in
-the spliced DEF, or to route in a regular session whose held nets cannot be ripped up.
+In trial meco-2 the whole-die check after the extensions found 289 markers, none on a changed net. They are the
+289 markers that the same check, run by hand on the 850 MHz database, lists between the same nets at the same
+places. The extensions are listed in ``reports/meco_corners_1.rpt`` of the stages.
+
+Two faults of the first version of the extensions were found on trial data before meco-2 and are fixed in the
+committed script: an extension was judged against the database before that round's other extensions (two
+extensions then met at a corner, and the round after did not converge), and against each rectangle alone
+rather than against the merged shape of its net (a corner inside another net's wire counted as a corner).
 
 Masks and nets
 --------------
@@ -95,37 +113,41 @@ Masks and nets
 Layer     Changed Nets   Shapes before Shapes after
 ========= ======= ====== ============= ============
 M1        yes     162    189,556       189,639
-M2        yes     162    798,273       800,915
-M3        yes     162    792,019       796,352
-M4        yes     150    191,428       193,145
+M2        yes     162    871,344       873,969
+M3        yes     162    820,339       824,653
+M4        yes     151    203,063       204,727
 V1        yes     162    2,366,182     2,366,265
-V2        yes     162    442,669       444,424
-V3        yes     150    107,741       108,884
+V2        yes     162    442,669       444,360
+V3        yes     151    107,741       108,846
 V4 to M9  no      0      unchanged     unchanged
 ========= ======= ====== ============= ============
 
 Seven masks change, M1 to M4 and V1 to V3. M1 changes only by the landing of the new V1 vias on cell pins, V1
 because every new connection reaches an M1 pin, and M2 to M4 with V2 and V3 carry the wires. No cell moved or
 changed, and no net outside the patch was routed again (``nets_rerouted`` 162 at sign-off). The longest new
-net is the qualifier's last repeater net, ``meco_qualifier_far_n``, 124.8 um on M2 to M4.
+net is the qualifier's last repeater net, ``meco_qualifier_far_n``, 125.5 um on M2 to M4. The shape counts
+include the patch rectangles of every wire, which the meco-1 report left out (it read the wires through their
+paths only); the meco-1 counts were 798,273 and 800,915 on M2, for instance.
 
 Timing
 ------
 
-The sign-off of ``signoff/pmu_meco.toml`` on meco-1 (``SIGNOFF FAIL``, 27 passed; failed routing, drc and
-record, all three in signoff/pending) gave, against the 850 MHz revision of release-1.1:
+The sign-off of ``signoff/pmu_meco.toml`` on meco-1 gave ``SIGNOFF FAIL`` with 27 passed (routing, drc and
+record failed). On meco-2, with ``--record``, 27 passed, and routing, drc and record failed only on their rows
+in signoff/pending, which had nothing left to hold and are removed. Against the 850 MHz revision of release-1.1:
 
-========================= =============================== ===============================
-Figure                    850 MHz revision (release-1.1)  revision 0x02 (meco-1)
-========================= =============================== ===============================
-setup SS / TT / FF        +12.6 / +169.8 / +236.6 ps      +12.4 / +169.4 / +236.9 ps
-hold SS / TT / FF         +10.9 / +7.0 / +5.2 ps          +10.9 / +7.0 / +5.2 ps
-clock pin slew, port skew 43.3 ps, 16.1 ps                43.3 ps, 16.1 ps
-port-path hold at FF      +8.7 / +33.8 ps                 +9.2 / +35.3 ps
-power, drop               47.14 mW, 0.57%                 47.14 mW, 0.57%
-wire                      506.8 mm                        509.5 mm
-placed cells              55,186                          55,186
-========================= =============================== ===============================
+========================= ============================== ============================== ==============================
+Figure                    850 MHz revision (release-1.1) revision 0x02 (meco-1)         revision 0x02 (meco-2)
+========================= ============================== ============================== ==============================
+setup SS / TT / FF        +12.6 / +169.8 / +236.6 ps     +12.4 / +169.4 / +236.9 ps     +12.9 / +169.6 / +236.4 ps
+hold SS / TT / FF         +10.9 / +7.0 / +5.2 ps         +10.9 / +7.0 / +5.2 ps         +10.9 / +7.0 / +5.2 ps
+clock pin slew, port skew 43.3 ps, 16.1 ps               43.3 ps, 16.1 ps               43.3 ps, 16.2 ps
+port-path hold at FF      +8.7 / +33.8 ps                +9.2 / +35.3 ps                not run
+power, drop               47.14 mW, 0.57%                47.14 mW, 0.57%                47.14 mW, 0.57%
+wire                      506.8 mm                       509.5 mm                       509.5 mm
+placed cells              55,186                         55,186                         55,186
+routing markers, changed  0                              41                             0
+========================= ============================== ============================== ==============================
 
 The worst setup path is still the 850 MHz revision's input path from ``l2_rsp_ready`` (runs/meco-1-paths.txt).
 At the patched registers (``make meco-paths``, extracted parasitics, SS and FF):
@@ -143,7 +165,7 @@ counter bank 3 nomination    +342.6 ps       +217.8 ps       +62.4 ps       +112
 clear-lost flop              spare, unused   +315.9 ps                      +30.3 ps
 ============================ =============== =============== ============== ==============
 
-The other checks of that run passed: equivalence with the fixed synthesis, ``rtl``, gate simulation of the
+The other checks of the meco-1 run passed: equivalence with the fixed synthesis, ``rtl``, gate simulation of the
 fixed bench on both netlists, frozen (19 items, the clock tree with its one listed exception), structure,
 crossings, electrical, clocks, LVS, power, drop and the four faults. ``check_final.tcl`` passed 4 of 4 (SLVT
 3.83%), and the hand-off views (``build/pmu/views/meco``) passed ``check_views.py`` with 15 files.
@@ -158,6 +180,7 @@ M2 (blue), M3 (green) and M4 (red), and ``runs/meco-1-bank3.png`` counter bank 3
 Not done
 --------
 
-* The routing markers above, so there is no signed-off layout of revision 0x02 and no record row.
-* The release 1.2 run (all three configurations from an empty build folder) has not been made.
+* The release 1.2 run (all three configurations from an empty build folder) has not been made, so revision 0x02
+  has no ``SIGNOFF PASS`` yet; the record rows are from meco-2.
+* meco-2 ran no own checks, patched-register timing or pictures; those of meco-1 stand above.
 * The bench does not run the second copy of a page after a release or a copy error (design review R48).

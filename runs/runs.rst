@@ -49,6 +49,7 @@ release-1.1     1.1 release, both revisions    +12.6      0.0       +4.1      n/
 repeat-1.1      1.1 again from empty, to ECO   n/r        n/r       n/r       n/r       n/r      55186 n/r
 v10-build-check 1.0 again from empty           +33.6      0.0       +1.9      n/r       0        60294 n/r
 meco-1          revision 0x02, metal only      +12.4      0.0       +5.2      n/a       41       55186 8695.4
+meco-2          0x02, corner extensions        +12.9      0.0       +5.2      n/a       0        55186 8695.4
 =============== ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -625,3 +626,13 @@ cells wired, 162 nets routed on M2 to M4 with every other wire held, three routi
 ``signoff/pmu_meco.toml`` gave ``SIGNOFF FAIL`` with 27 passed; routing and drc failed on 41 corner-spacing and
 end-of-line markers where changed wires end near held corners, and record has no row yet. The DRC column is
 those markers. runs/meco.rst has the patch, the routing attempts, the masks and the timing.
+
+meco-2
+------
+
+``make meco`` in a clone of ``4b67da2`` with the corner extensions (``eco/meco_corners.py``) and the held wires'
+patch rectangles, on release-1.1's 850 MHz database. Round 1 routed the 162 changed nets; the whole-die check
+found 46 corner markers between changed and held wires, 46 extensions on 39 nets mended them all, and the check
+after them found only the 289 markers between held wires that the 850 MHz database has too. The sign-off run with
+``--record`` passed 27 checks, and routing, drc and record failed only on their signoff/pending rows, which are
+removed. The slack, hold and DRC columns are the sign-off's; runs/meco.rst has the figures.

@@ -36,3 +36,21 @@ pmu_eco,setup_slack_ns,0.01259
 pmu_eco,synth_cells,54668
 pmu_eco,timed_endpoints,46492
 pmu_eco,wire_length_um,506766
+pmu_meco,bench_drain_cycles,32
+pmu_meco,bench_l2_request_rate,1
+pmu_meco,bench_lookup_latency,3
+pmu_meco,bench_snoop_latency,3
+pmu_meco,bench_snoop_request_rate,1
+pmu_meco,cell_area_um2,8695.41
+pmu_meco,core_area_um2,30717.3
+pmu_meco,die_area_um2,31797.4
+pmu_meco,excepted_endpoints,308
+pmu_meco,exceptions,20
+pmu_meco,hold_slack_ns,0.005156
+pmu_meco,max_delays_ns,12.396
+pmu_meco,period_ns,1.1765
+pmu_meco,power_mw,47.1424
+pmu_meco,setup_slack_ns,0.012854
+pmu_meco,synth_cells,54179
+pmu_meco,timed_endpoints,46494
+pmu_meco,wire_length_um,509456

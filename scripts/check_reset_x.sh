@@ -4,6 +4,7 @@
 set -u -o pipefail
 
 rtl_dir=${RTL_DIR:-rtl}
+design_json=${DESIGN_JSON:-design.json}
 out_dir=${OUT_DIR:-build/reset_x}
 limit=${TIME_LIMIT:-600}
 
@@ -47,10 +48,18 @@ fi
 mkdir -p "$out_dir"
 if ! rtl_files=$(python3 -c '
 import json, sys
-for name in json.load(open("design.json"))["files"]:
+for name in json.load(open(sys.argv[2]))["files"]:
     print(sys.argv[1] + name[len("rtl"):])
-' "$rtl_dir"); then
-    fail "file list from design.json"
+' "$rtl_dir" "$design_json"); then
+    fail "file list from $design_json"
+    finish
+fi
+# Defines of the design file select the revision
+if ! defines=$(python3 -c '
+import json, sys
+print(" ".join("-D" + name for name in json.load(open(sys.argv[1])).get("defines", [])))
+' "$design_json"); then
+    fail "defines from $design_json"
     finish
 fi
 
@@ -60,9 +69,10 @@ sources=(tests/reset_x/pmu_reset_x_tb.sv tests/models/icg_asap7.v
 mapfile -t -O ${#sources[@]} sources <<< "$rtl_files"
 
 # build
-if iverilog -g2012 -s pmu_reset_x_tb -o "$out_dir/pmu_reset_x.vvp" "${sources[@]}" \
+# shellcheck disable=SC2086
+if iverilog -g2012 $defines -s pmu_reset_x_tb -o "$out_dir/pmu_reset_x.vvp" "${sources[@]}" \
         > "$out_dir/build.log" 2>&1; then
-    pass "build ($(grep -ci warning "$out_dir/build.log") warnings)"
+    pass "build of $design_json ($(grep -ci warning "$out_dir/build.log") warnings${defines:+, $defines})"
 else
     cat "$out_dir/build.log"
     fail "build"

@@ -20,7 +20,7 @@ the global-route congestion map of the same run. The pictures of 1.0 (run clean-
 | Release | Commit | What it is | Verdicts |
 |---|---|---|---|
 | 1.0 | `1757a97` (tag `v1.0` in the working repository; the landed main does not carry the tag) | base of run clean-1 (`432cda0`), 850 MHz revision of run eco-1 (`4b84c57`), release run on `1757a97` | both `SIGNOFF PASS` as built; rebuilt from a clean checkout (run clean-2), the 850 MHz revision fails the record check |
-| 1.2 | in work | revision 0x02 (nomination at 4095, `STATUS[10]` clear lost, `IDENTITY` 0x02) as a metal-only change of the 850 MHz revision on its spare cells, beside the unchanged 1.1 revisions | not released; trial meco-1 `SIGNOFF FAIL` on routing and drc only (signoff/pending) |
+| 1.2 | in work | revision 0x02 (nomination at 4095, `STATUS[10]` clear lost, `IDENTITY` 0x02) as a metal-only change of the 850 MHz revision on its spare cells, beside the unchanged 1.1 revisions | not released; trial meco-2 routes clean, and its sign-off fails only on the open rows that it cleared, since removed; the release run is to come |
 | 1.1 | `be34e89` | spare cells, fishbone clock distribution, scan order after cloning, platform wire estimate, no mirroring pass, constraints and views for the integrator, ECO rounds on a fresh global route; release run `release-1.1` from an empty build folder | both `SIGNOFF PASS` with the release bars and the record check, 7 of 7 own checks; a second build from empty (run repeat-1.1) gave the same databases |
 
 **Status: 1.1 is released and signed off.** Release 1.1 is `be34e89`. Its release run `release-1.1` was one
@@ -31,7 +31,7 @@ other builds on the machine. Run repeat-1.1, `make eco` from empty at the same c
 bytes for every database, netlist and DEF of both revisions, and both equal the trials int-2 and eco-8 (runs/repeat.rst).
 
 
-Release 1.2 is in work (next section). signoff/pending holds its three open rows, all of `pmu_meco`.
+Release 1.2 is in work (next section). signoff/pending is gone: trial meco-2 cleared its three rows.
 
 Release 1.0 (`1757a97`) was signed off as one build. Its release run gave `SIGNOFF PASS` on both configurations,
 but rebuilt from empty (runs clean-2 at `564c585` and v10-build-check at `1757a97`) its base passes and its
@@ -49,30 +49,34 @@ from the same sources with the same synthesis netlist as release-1.1. `make meco
 (runs/meco.rst). The bench checks all three changes in both revisions, and four faults put each change back to
 1.1 and fail it.
 
-Trial meco-1 (stages of `make meco` at `fbdfc58` on release-1.1's 850 MHz database) against the 850 MHz
-revision of release-1.1:
+Trial meco-2 (`make meco` in a clone of `4b67da2` with the corner extensions of this commit, on release-1.1's
+850 MHz database) against the 850 MHz revision of release-1.1. Its sign-off run of `signoff/pmu_meco.toml` with
+`--record` passed every check but routing, drc and record, and those three failed only because their open rows
+in signoff/pending had nothing left to hold; the rows are removed. Figures from that run unless the row names
+another source:
 
-| Figure | 850 MHz revision, run release-1.1 | Revision 0x02, run meco-1 |
+| Figure | 850 MHz revision, run release-1.1 | Revision 0x02, trial meco-2 |
 |---|---|---|
-| sign-off of the configuration | `SIGNOFF PASS`, 29 passed | `SIGNOFF FAIL`, 27 passed; routing, drc and record fail (signoff/pending) |
-| setup SS / TT / FF | +12.6 / +169.8 / +236.6 ps | +12.4 / +169.4 / +236.9 ps |
+| sign-off of the configuration | `SIGNOFF PASS`, 29 passed | 27 passed; routing, drc and record failed on their open rows alone |
+| setup SS / TT / FF | +12.6 / +169.8 / +236.6 ps | +12.9 / +169.6 / +236.4 ps |
 | hold SS / TT / FF | +10.9 / +7.0 / +5.2 ps | +10.9 / +7.0 / +5.2 ps |
-| worst setup at the patched registers, SS | | +162.4 ps (counter bank 0's nomination) |
+| worst setup at the patched registers, SS | | +162.4 ps (counter bank 0's nomination, meco-1) |
 | equivalence | with the 1.1 synthesis | with the synthesis of the fixed RTL, 6 of 6 |
 | frozen | logic, ports, pins, pin order, outline, clock tree, placement | base layers, placement, ports, pins, pin order, outline, clock tree (one listed sink), layers V4 to M9: 19 of 19 |
 | cells added, removed, resized, moved | 33, 0, 47, 0 against the base | 0, 0, 0, 0 |
 | spare cells used | | 76 in eight groups, 7 register D pins rewired |
-| nets rerouted, changed masks | every net | 162; M1 to M4 and V1 to V3 |
-| longest new net | | `meco_qualifier_far_n`, 124.8 um on M2 to M4 |
-| routing markers | 0 | 41 corner-spacing and end-of-line markers against held wires |
+| nets rerouted, changed masks | every net | 162; M1 to M4 and V1 to V3 (`reports/masks.rpt`) |
+| longest new net | | `meco_qualifier_far_n`, 125.5 um on M2 to M4 |
+| routing markers on changed nets | 0 | 46 after routing, 0 after 46 corner extensions (one round) |
 | power, drop | 47.14 mW, 0.57% | 47.14 mW, 0.57% |
-| port-path hold at FF, in / out | +8.7 / +33.8 ps | +9.2 / +35.3 ps |
+| clock pin slew, port skew | 43.3 ps, 16.1 ps | 43.3 ps, 16.2 ps |
 | mutants, coverage (function checks of the fixed bench) | 30 of 30, 18 of 20; 99.5% lines, 98.1% branches | 30 of 30, 18 of 20; 99.47% lines, 98.12% branches |
 
 The router skips the corner-spacing and end-of-line rules between a routed wire and the held wires, which the
-routing session keeps as special shapes, so a whole-die check follows each round. Three ways round it have not
-cleared the last markers (runs/meco.rst), and `make meco` stops while any is left. The release 1.2 run has not
-been made.
+routing session keeps as special shapes. So each round's result is checked as a whole die, and every corner
+marker between a changed and a held wire is mended by extending the changed wire along its track, past the held
+corner (`eco/meco_corners.py`); what no extension mends is routed again with keep-outs. Three earlier ways round
+it left 21 to 60 markers (runs/meco.rst). The release 1.2 run has not been made.
 
 ## Release 1.1: targets and results
 
@@ -182,11 +186,11 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 | `make route` | global routing, detailed routing and fill |
 | `make gds` | final database, netlist, extraction and GDS |
 | `make eco` | the 850 MHz revision: ECO rounds on the routed base (eco/), then its final database; `make eco-gds` streams it |
-| `make meco` | revision 0x02: synthesis of the fixed RTL (`make meco-synth`), the spare-cell patch on the 850 MHz database, routing rounds of the changed nets with every other wire held, the final database and the masks report (`make meco-masks`); `make meco-gds` streams it, `make meco-paths` times the patched registers before and after, `make meco-pictures` draws the used spares and changed nets |
+| `make meco` | revision 0x02: synthesis of the fixed RTL (`make meco-synth`), the spare-cell patch on the 850 MHz database, routing rounds of the changed nets with every other wire held and corner extensions after each, the final database and the masks report (`make meco-masks`); `make meco-gds` streams it, `make meco-paths` times the patched registers before and after, `make meco-pictures` draws the used spares and changed nets |
 | `make signoff` | all three revisions to GDS, the whole sign-off run of each (`signoff/pmu.toml`, `signoff/pmu_eco.toml`, `signoff/pmu_meco.toml`), the own checks on all, the port-path hold reports and the release figures; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
 | `make port-hold` | worst hold of the port paths at FF of every revision, from the final database and SPEF, one corner a session (`make port-hold-base`, `make port-hold-eco`, `make port-hold-meco`) |
 | `make release-figures` | the figures of every revision of this build for the release table, in build/release_figures.json (`RELEASE` and `RELEASE_RUN` name them); `scripts/release_figures.py table` writes the table |
-| `make own-checks` | floorplan, SLVT share and macro clock arrival of every revision, scan shift through every chain of every revision, four-state reset run, hand-off views of every revision |
+| `make own-checks` | floorplan, SLVT share and macro clock arrival of every revision, scan shift through every chain of every revision, four-state reset run of the 1.1 and the fixed RTL, hand-off views of every revision |
 | `make integration-figures` | the generated tables of doc/integration.rst from both sign-off reports and the final DEF |
 | `make test-checks` | each own check on a broken copy of the database or the views, which must fail; `TEST_CHECKS=views` runs the views alone |
 | `make views` | hand-off views of every revision: early and late Liberty at SS, TT and FF (a session a corner), abstract LEF, netlists, SPEF per corner, SDC per mode and GDS, in build/pmu/views/base, eco and meco; `make views-base`, `make views-eco` and `make views-meco` write one each |
@@ -217,7 +221,7 @@ round and the ECO's GDS 9 min, both sign-off runs, the own checks, the port-path
 | model/ | Murphi protocol models |
 | constraints/ | SDC by mode (`func`, `shift`) and the 850 MHz functional mode (`func_eco`) |
 | flow/ | Tcl flow, one file per stage, and the views' make file |
-| eco/ | ECO rounds and final stage of the 850 MHz revision; the spare-cell patch, routing rounds, masks report and pictures of revision 0x02 |
+| eco/ | ECO rounds and final stage of the 850 MHz revision; the spare-cell patch, routing rounds, corner extensions, masks report and pictures of revision 0x02 |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configurations of the three revisions, locked limits and pending list |
 | doc/ | specification (`interface.rst`), plan, design review, integration notes (`integration.rst`) |
@@ -233,7 +237,7 @@ copy (`make test-checks`):
 | start utilization, outline, macro places, pin sides and order, layers, scan chains | scripts/check_floorplan.tcl | 17 passed | shared placement | 17 passed, 96 spare flops apart from the chains | shared placement | shared placement |
 | SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | 4 passed: SLVT 3.72%, all 14 macro clock pins inside -75 to +25 ps | 4 passed: SLVT 3.73%, same clock | 4 passed: SLVT 3.75%, macro clock pins -31.6 to -15.8 ps from the flop mean at SS | 4 passed: SLVT 3.83%, same clock | 4 passed: SLVT 3.83% |
 | scan shift through all nine chains of the final netlist; since 1.2 each chain's flops in the reported order, first and last included | scripts/check_scan_shift.sh | 12 passed, self-test 3 passed (lengths only) | 12 passed (lengths only) | 12 passed, self-test 3 passed (lengths only) | 12 passed (lengths only) | 13 passed, flop by flop; self-test 6 passed on the 1.1 base, with a swapped pair and a used spare |
-| no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed | same RTL | 36 passed | same RTL | not run: the script builds the 1.1 RTL only |
+| no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed | same RTL | 36 passed | same RTL | 36 passed on the fixed RTL (`make reset-x-0x02`, by hand at this commit) |
 | hand-off views of both revisions: every file, ports against the RTL and both netlists, setup and hold arcs, early within late, corner order, SDC of both modes with the core period | scripts/check_views.py | passed, 15 files | passed, 15 files | base: 15 files passed, libraries named by revision and corner, clock latency derated | eco: 15 files passed | meco: 15 files passed |
 
 ## Open items
@@ -260,11 +264,10 @@ copy (`make test-checks`):
   (20 in the 1.1 base), which adds a stage to those flops (R35).
 - Each spare group's 73 inputs hang on one tie cell (R40). Revision 0x02's reused flop stays off the scan chains
   (R47), so its set logic and the flop are not covered by scan.
-- Revision 0x02 does not route clean yet: 41 corner-spacing and end-of-line markers between changed and held
-  wires (trial meco-1, signoff/pending), after three different attempts (runs/meco.rst). The release 1.2 run
-  (all three configurations from empty) waits for it, and `runs/signoff.csv` has no `pmu_meco` row.
+- The release 1.2 run (all three configurations from empty) has not been made; the 0x02 figures above are from
+  trial meco-2, and the `pmu_meco` rows of `runs/signoff.csv` from its sign-off run.
 - The bench does not run a page's second copy after a release or a copy error in revision 0x02 (R48), and
-  `scripts/check_reset_x.sh` and `make test-checks` cover the 1.1 RTL and the base and eco views only.
+  `make test-checks` covers the base and eco views only.
 - The shift SDC keeps its 1219.5 ps bound on the crossings in both revisions.
 - `l2_rsp_ready` still passes 11 gates before a register, because it must feed the drain check.
 - The register file has no debug access to the tables, which the plan mentions.
