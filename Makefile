@@ -238,9 +238,9 @@ check-final: $(FINAL_DB) | $(LOGS)
 # views. TEST_CHECKS narrows them to some of final, floorplan and views.
 TEST_CHECKS ?=
 TEST_VIEWS := $(if $(TEST_CHECKS),$(filter views,$(TEST_CHECKS)),views)
-test-checks: $(FINAL_DB) $(BUILD)/3_place.odb $(BUILD)/2_floorplan.odb $(if $(TEST_VIEWS),$(VIEW_FILES_base) $(VIEW_FILES_eco))
+test-checks: $(FINAL_DB) $(BUILD)/3_place.odb $(BUILD)/2_floorplan.odb $(if $(TEST_VIEWS),$(VIEW_FILES_base) $(VIEW_FILES_eco) $(VIEW_FILES_meco))
 	FINAL_DB=$(FINAL_DB) PLACED_DB=$(BUILD)/3_place.odb FLOORPLAN_DB=$(BUILD)/2_floorplan.odb \
-	    VIEWS_BASE=$(VIEW_DIR_base) VIEWS_ECO=$(VIEW_DIR_eco) \
+	    VIEWS_BASE=$(VIEW_DIR_base) VIEWS_ECO=$(VIEW_DIR_eco) VIEWS_MECO=$(VIEW_DIR_meco) \
 	    scripts/test_own_checks.sh $(TEST_CHECKS) 2>&1 | tee $(LOGS)/test_checks.log
 
 # Scan shift through every chain of the final netlist, then on a copy with

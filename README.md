@@ -266,8 +266,7 @@ copy (`make test-checks`):
   (R47), so its set logic and the flop are not covered by scan.
 - The release 1.2 run (all three configurations from empty) has not been made; the 0x02 figures above are from
   trial meco-2, and the `pmu_meco` rows of `runs/signoff.csv` from its sign-off run.
-- The bench does not run a page's second copy after a release or a copy error in revision 0x02 (R48), and
-  `make test-checks` covers the base and eco views only.
+- The bench does not run a page's second copy after a release or a copy error in revision 0x02 (R48).
 - The shift SDC keeps its 1219.5 ps bound on the crossings in both revisions.
 - `l2_rsp_ready` still passes 11 gates before a register, because it must feed the drain check.
 - The register file has no debug access to the tables, which the plan mentions.
