@@ -8,12 +8,13 @@ resized. The fixed RTL is the 1.1 RTL under the define ``PMU_REVISION_2`` (``des
 synthesis (``make meco-synth``) is the netlist of record. The 1.1 synthesis from the same sources is
 byte-identical to release-1.1's.
 
-Trial meco-1 was built stage by stage in a clone of ``fbdfc58`` on release-1.1's 850 MHz database (the one
-that runs release-1.1 and repeat-1.1 both wrote), with the patch and routing scripts of that commit. Trial
-meco-2 was ``make meco`` on the same database in a clone of ``4b67da2`` with the corner extensions and the
-patch rectangles of held wires added (the commit after it), and its sign-off run. The patch, the timing at the
-patched registers and the pictures are from meco-1, whose patch meco-2 kept unchanged; routing, masks and the
-sign-off figures are from meco-2.
+Trial meco-1 was built stage by stage in a clone of ``fbdfc58`` on release-1.1's 850 MHz database (the one that
+runs release-1.1 and repeat-1.1 both wrote), with the patch and routing scripts of that commit. Trial meco-2 was
+``make meco`` on the same database in a clone of ``4b67da2`` with the corner extensions and the patch rectangles of
+held wires added (the commit after it), and its sign-off run. Run release-1.2 built the same databases from empty
+at ``a8d0467`` (runs/repeat.rst) and signed them off. The patch is from meco-1, whose patch meco-2 kept unchanged;
+routing and masks are from meco-2, which release-1.2 repeated byte for byte; the sign-off figures, the timing at
+the patched registers and the pictures are from release-1.2.
 
 Patch
 -----
@@ -134,7 +135,8 @@ Timing
 
 The sign-off of ``signoff/pmu_meco.toml`` on meco-1 gave ``SIGNOFF FAIL`` with 27 passed (routing, drc and
 record failed). On meco-2, with ``--record``, 27 passed, and routing, drc and record failed only on their rows
-in signoff/pending, which had nothing left to hold and are removed. Against the 850 MHz revision of release-1.1:
+in signoff/pending, which had nothing left to hold and are removed. Release-1.2 gave ``SIGNOFF PASS`` with 30
+passed, the record check included, and the same figures as meco-2. Against the 850 MHz revision of release-1.1:
 
 ========================= ============================== ============================== ==============================
 Figure                    850 MHz revision (release-1.1) revision 0x02 (meco-1)         revision 0x02 (meco-2)
@@ -142,27 +144,28 @@ Figure                    850 MHz revision (release-1.1) revision 0x02 (meco-1) 
 setup SS / TT / FF        +12.6 / +169.8 / +236.6 ps     +12.4 / +169.4 / +236.9 ps     +12.9 / +169.6 / +236.4 ps
 hold SS / TT / FF         +10.9 / +7.0 / +5.2 ps         +10.9 / +7.0 / +5.2 ps         +10.9 / +7.0 / +5.2 ps
 clock pin slew, port skew 43.3 ps, 16.1 ps               43.3 ps, 16.1 ps               43.3 ps, 16.2 ps
-port-path hold at FF      +8.7 / +33.8 ps                +9.2 / +35.3 ps                not run
+port-path hold at FF      +8.7 / +33.8 ps                +9.2 / +35.3 ps                +9.0 / +35.5 ps (release-1.2)
 power, drop               47.14 mW, 0.57%                47.14 mW, 0.57%                47.14 mW, 0.57%
 wire                      506.8 mm                       509.5 mm                       509.5 mm
 placed cells              55,186                         55,186                         55,186
 routing markers, changed  0                              41                             0
 ========================= ============================== ============================== ==============================
 
-The worst setup path is still the 850 MHz revision's input path from ``l2_rsp_ready`` (runs/meco-1-paths.txt).
-At the patched registers (``make meco-paths``, extracted parasitics, SS and FF):
+The worst setup path is still the 850 MHz revision's input path from ``l2_rsp_ready``
+(runs/release-1.2-meco-paths.txt). At the patched registers (``make meco-paths`` in the release-1.2 clone,
+extracted parasitics, SS and FF; the 850 MHz database before, revision 0x02 after):
 
 ============================ =============== =============== ============== ==============
 Register                     setup SS before setup SS after  hold FF before hold FF after
 ============================ =============== =============== ============== ==============
-counter bank 0 nomination    +501.9 ps       +162.4 ps       +62.7 ps       +72.6 ps
-counter bank 1 nomination    +488.9 ps       +178.3 ps       +59.6 ps       +96.6 ps
-counter bank 2 nomination    +349.7 ps       +296.1 ps       +61.8 ps       +83.5 ps
-counter bank 3 nomination    +342.6 ps       +217.8 ps       +62.4 ps       +112.2 ps
-``access_read_data[8]``      +364.5 ps       +316.1 ps       +67.1 ps       +83.3 ps
-``access_read_data[9]``      +378.3 ps       +336.9 ps       +53.4 ps       +69.6 ps
-``access_read_data[10]``     +392.3 ps       +288.2 ps       +46.9 ps       +76.5 ps
-clear-lost flop              spare, unused   +315.9 ps                      +30.3 ps
+counter bank 0 nomination    +501.9 ps       +166.0 ps       +62.7 ps       +71.4 ps
+counter bank 1 nomination    +488.9 ps       +177.7 ps       +59.6 ps       +96.8 ps
+counter bank 2 nomination    +349.7 ps       +296.6 ps       +61.8 ps       +83.3 ps
+counter bank 3 nomination    +342.6 ps       +223.4 ps       +62.4 ps       +109.9 ps
+``access_read_data[8]``      +364.5 ps       +315.7 ps       +67.1 ps       +83.2 ps
+``access_read_data[9]``      +378.3 ps       +336.5 ps       +53.4 ps       +69.6 ps
+``access_read_data[10]``     +392.3 ps       +287.8 ps       +46.9 ps       +76.5 ps
+clear-lost flop              spare, unused   +316.5 ps                      +30.6 ps
 ============================ =============== =============== ============== ==============
 
 The other checks of the meco-1 run passed: equivalence with the fixed synthesis, ``rtl``, gate simulation of the
@@ -173,14 +176,12 @@ crossings, electrical, clocks, LVS, power, drop and the four faults. ``check_fin
 Pictures
 --------
 
-``runs/meco-1-spares.png`` shows the die with the used spares in yellow and the changed nets' wires on M1 (white),
-M2 (blue), M3 (green) and M4 (red), and ``runs/meco-1-bank3.png`` counter bank 3's group 14 and its count nets
-(``make meco-pictures``).
+``runs/release-1.2-meco-spares.png`` (run release-1.2) shows the die with the used spares in yellow and the
+changed nets' wires on M1 (white), M2 (blue), M3 (green) and M4 (red), and ``runs/release-1.2-meco-bank3.png``
+counter bank 3's group 14 and its count nets (``make meco-pictures``).
 
 Not done
 --------
 
-* The release 1.2 run (all three configurations from an empty build folder) has not been made, so revision 0x02
-  has no ``SIGNOFF PASS`` yet; the record rows are from meco-2.
-* meco-2 ran no own checks, patched-register timing or pictures; those of meco-1 stand above.
+* The record rows of ``pmu_meco`` are from meco-2's sign-off run, on the databases that release-1.2 repeated.
 * The bench does not run the second copy of a page after a release or a copy error (design review R48).

@@ -89,8 +89,9 @@ passed, final 4 on each database (SLVT 3.75% and 3.83%), scan shift 12 on each n
 reset-x 36, and the views of both revisions (15 files each). The port-path hold at FF was +9.0 / +34.7 ps on the
 base and +8.7 / +33.8 ps on the 850 MHz revision (input to register / register to output).
 
-The table compares 1.0 with 1.1 for both revisions. It is written by ``scripts/release_figures.py table`` from
-two figure files: runs/release-1.1.json is the release run's ``make release-figures`` output, and
+The table compares 1.0, 1.1 and 1.2, whose base and 850 MHz revision are 1.1's databases and whose third
+column is revision 0x02 (runs/meco.rst). It is written by ``scripts/release_figures.py table`` from three figure
+files: runs/release-1.1.json and runs/release-1.2.json are the release runs' ``make release-figures`` output, and
 runs/release-1.0.json was written by hand from the 1.0 records (its ``source`` entry names them), because no
 build folder of 1.0 holds both revisions; where 1.0 recorded no figure the cell is empty. The trials that led to
 1.1 are int-1 to int-4 and eco-2 to eco-8 (runs/runs.rst, runs/eco.rst).

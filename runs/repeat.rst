@@ -97,3 +97,37 @@ Run v10-build-check was ``make signoff SIGNOFF_FLAGS=--release`` from an empty b
 (``changed_share`` 0.0007634 against 0.00029854; setup +33.6 ps, hold +5.0 ps). The own checks passed, 7 of 7.
 This is the third build of the 1.0 scripts (clean-1, clean-2 and this one) and the third base, as the mirroring
 tie above predicts.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Run release-1.2 (``make -j3 signoff SIGNOFF_FLAGS=--release RELEASE=1.2 RELEASE_RUN=release-1.2`` from an empty
+build folder in a fresh clone of ``a8d0467``) rebuilt both 1.1 revisions before revision 0x02. The table gives
+the first ten hex digits of each file's MD5 against release-1.1 and, for revision 0x02, against trial meco-2
+(``make meco`` in a clone with the scripts of ``a8d0467``). It was written by a shell loop over ``md5sum``.
+
+========================== ================================ ============ ============ ============
+Stage                      File                             release-1.2  release-1.1  meco-2
+========================== ================================ ============ ============ ============
+synthesis netlist          pmu/1_synth.v                    712ba997c0   712ba997c0
+placement                  pmu/3_place.odb                  99b7b1054b   99b7b1054b
+tree stage                 pmu/4_cts.odb                    804d5c6cfe   804d5c6cfe
+detailed route             pmu/5_2_route.odb                1eb88504ca   1eb88504ca
+repair round 2             pmu/5_4_2_repair.odb             07f253afea   07f253afea
+final base                 pmu/6_final.odb                  7bc8557be5   7bc8557be5
+final netlist              pmu/6_final.v                    4799d15f3e   4799d15f3e
+final DEF                  pmu/6_final.def                  2352a26a5c   2352a26a5c
+ECO final                  pmu_eco/6_final.odb              8b43cdade9   8b43cdade9
+ECO netlist                pmu_eco/6_final.v                f4dca9b67d   f4dca9b67d
+ECO DEF                    pmu_eco/6_final.def              edf37ed269   edf37ed269
+0x02 patched DEF           pmu_meco/meco_1_patched.def      f613b1726b                f613b1726b
+0x02 spliced DEF           pmu_meco/meco_3_spliced.def      e9eb2df1a4                e9eb2df1a4
+0x02 final                 pmu_meco/6_final.odb             6299120396                6299120396
+0x02 netlist               pmu_meco/6_final.v               612b498d19                612b498d19
+0x02 DEF                   pmu_meco/6_final.def             d59ef0c723                d59ef0c723
+========================== ================================ ============ ============ ============
+
+Every other stage file of the table above (floorplan, global route and guides, fill, repair rounds 1 and 3, ECO
+rounds) is byte-identical to release-1.1's as well; the GDS files differ only in bytes, as before, and were not
+compared shape by shape. So the 1.1 revisions of release 1.2 are release-1.1's databases, and revision 0x02
+repeats from empty.

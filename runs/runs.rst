@@ -50,6 +50,7 @@ repeat-1.1      1.1 again from empty, to ECO   n/r        n/r       n/r       n/
 v10-build-check 1.0 again from empty           +33.6      0.0       +1.9      n/r       0        60294 n/r
 meco-1          revision 0x02, metal only      +12.4      0.0       +5.2      n/a       41       55186 8695.4
 meco-2          0x02, corner extensions        +12.9      0.0       +5.2      n/a       0        55186 8695.4
+release-1.2     1.2 release, three revisions   +12.9      0.0       +4.1      n/r       0        55186 8695.4
 =============== ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -636,3 +637,12 @@ found 46 corner markers between changed and held wires, 46 extensions on 39 nets
 after them found only the 289 markers between held wires that the 850 MHz database has too. The sign-off run with
 ``--record`` passed 27 checks, and routing, drc and record failed only on their signoff/pending rows, which are
 removed. The slack, hold and DRC columns are the sign-off's; runs/meco.rst has the figures.
+
+release-1.2
+-----------
+
+``make -j3 signoff SIGNOFF_FLAGS=--release RELEASE=1.2 RELEASE_RUN=release-1.2`` from an empty build folder in a
+fresh clone of ``a8d0467``. ``SIGNOFF PASS`` on ``signoff/pmu.toml`` (28 passed; setup +31.0 ps SS, hold +4.1 ps
+FF), ``signoff/pmu_eco.toml`` (29 passed; +12.6 ps, +5.2 ps) and ``signoff/pmu_meco.toml`` (30 passed; +12.9 ps,
++5.2 ps). The row gives revision 0x02's setup and the worst hold of the three. The databases of the base and the
+850 MHz revision are byte-identical to release-1.1's and those of revision 0x02 to meco-2's (runs/repeat.rst).

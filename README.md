@@ -20,18 +20,19 @@ the global-route congestion map of the same run. The pictures of 1.0 (run clean-
 | Release | Commit | What it is | Verdicts |
 |---|---|---|---|
 | 1.0 | `1757a97` (tag `v1.0` in the working repository; the landed main does not carry the tag) | base of run clean-1 (`432cda0`), 850 MHz revision of run eco-1 (`4b84c57`), release run on `1757a97` | both `SIGNOFF PASS` as built; rebuilt from a clean checkout (run clean-2), the 850 MHz revision fails the record check |
-| 1.2 | in work | revision 0x02 (nomination at 4095, `STATUS[10]` clear lost, `IDENTITY` 0x02) as a metal-only change of the 850 MHz revision on its spare cells, beside the unchanged 1.1 revisions | not released; trial meco-2 routes clean, and its sign-off fails only on the open rows that it cleared, since removed; the release run is to come |
+| 1.2 | `a8d0467` | revision 0x02 (nomination at 4095, `STATUS[10]` clear lost, `IDENTITY` 0x02) as a metal-only change of the 850 MHz revision on its spare cells, beside the unchanged 1.1 revisions; release run `release-1.2` from an empty build folder | all three `SIGNOFF PASS` with the release bars and the record check, 10 of 10 own checks; the 1.1 revisions' databases equal release-1.1's |
 | 1.1 | `be34e89` | spare cells, fishbone clock distribution, scan order after cloning, platform wire estimate, no mirroring pass, constraints and views for the integrator, ECO rounds on a fresh global route; release run `release-1.1` from an empty build folder | both `SIGNOFF PASS` with the release bars and the record check, 7 of 7 own checks; a second build from empty (run repeat-1.1) gave the same databases |
 
-**Status: 1.1 is released and signed off.** Release 1.1 is `be34e89`. Its release run `release-1.1` was one
-`make -j3 signoff SIGNOFF_FLAGS=--release RELEASE=1.1 RELEASE_RUN=release-1.1` in a fresh clone with an empty
-build folder. It gave `SIGNOFF PASS` on `signoff/pmu.toml` (28 passed) and `signoff/pmu_eco.toml` (29 passed,
-the record check included), 7 of 7 own checks and `7 passed, 0 failed` for its steps, in 4 h 12 min with two
-other builds on the machine. Run repeat-1.1, `make eco` from empty at the same commit beside it, wrote the same
-bytes for every database, netlist and DEF of both revisions, and both equal the trials int-2 and eco-8 (runs/repeat.rst).
+**Status: 1.2 is released and signed off.** Release 1.2 is `a8d0467`. Its release run `release-1.2` was one `make
+-j3 signoff SIGNOFF_FLAGS=--release RELEASE=1.2 RELEASE_RUN=release-1.2` in a fresh clone with an empty build
+folder, started at 22:12 UTC and ended at 02:51 (4 h 39 min). It gave `SIGNOFF PASS` on `signoff/pmu.toml` (28
+passed), `signoff/pmu_eco.toml` (29 passed) and `signoff/pmu_meco.toml` (30 passed), the record check included on
+all three, 10 of 10 own checks and `9 passed, 0 failed` for its steps. Every database, netlist and DEF of the base
+and the 850 MHz revision is byte-identical to release-1.1's, and those of revision 0x02 to trial meco-2's
+(runs/repeat.rst).
 
-
-Release 1.2 is in work (next section). signoff/pending is gone: trial meco-2 cleared its three rows.
+Release 1.1 is `be34e89`: its release run `release-1.1` gave `SIGNOFF PASS` on the base (28 passed) and the 850
+MHz revision (29 passed) and 7 of 7 own checks, and run repeat-1.1 from empty wrote the same databases.
 
 Release 1.0 (`1757a97`) was signed off as one build. Its release run gave `SIGNOFF PASS` on both configurations,
 but rebuilt from empty (runs clean-2 at `564c585` and v10-build-check at `1757a97`) its base passes and its
@@ -39,7 +40,7 @@ but rebuilt from empty (runs clean-2 at `564c585` and v10-build-check at `1757a9
 builds part at the tree stage, where `optimize_mirroring` broke a tie on two of 25,367 cells differently
 (runs/repeat.rst). The 1.1 flow does not mirror.
 
-## Release 1.2: revision 0x02 (in work)
+## Release 1.2: revision 0x02
 
 Revision 0x02 fixes a case in which the hottest pages are shut out of migration for good (interface
 specification, Revisions). It is the 1.1 RTL under the define `PMU_REVISION_2`, selected by
@@ -49,34 +50,33 @@ from the same sources with the same synthesis netlist as release-1.1. `make meco
 (runs/meco.rst). The bench checks all three changes in both revisions, and four faults put each change back to
 1.1 and fail it.
 
-Trial meco-2 (`make meco` in a clone of `4b67da2` with the corner extensions of this commit, on release-1.1's
-850 MHz database) against the 850 MHz revision of release-1.1. Its sign-off run of `signoff/pmu_meco.toml` with
-`--record` passed every check but routing, drc and record, and those three failed only because their open rows
-in signoff/pending had nothing left to hold; the rows are removed. Figures from that run unless the row names
-another source:
+Figures from the release run `release-1.2` at `a8d0467`, against the 850 MHz revision of the same run, unless
+the row names another source:
 
-| Figure | 850 MHz revision, run release-1.1 | Revision 0x02, trial meco-2 |
+| Figure | 850 MHz revision, run release-1.2 | Revision 0x02, run release-1.2 |
 |---|---|---|
-| sign-off of the configuration | `SIGNOFF PASS`, 29 passed | 27 passed; routing, drc and record failed on their open rows alone |
+| sign-off of the configuration | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 30 passed (record and faults included) |
 | setup SS / TT / FF | +12.6 / +169.8 / +236.6 ps | +12.9 / +169.6 / +236.4 ps |
 | hold SS / TT / FF | +10.9 / +7.0 / +5.2 ps | +10.9 / +7.0 / +5.2 ps |
-| worst setup at the patched registers, SS | | +162.4 ps (counter bank 0's nomination, meco-1) |
+| worst setup at the patched registers, SS (`make meco-paths`) | +342.6 ps (counter bank 3's nomination) | +166.0 ps (counter bank 0's nomination) |
 | equivalence | with the 1.1 synthesis | with the synthesis of the fixed RTL, 6 of 6 |
 | frozen | logic, ports, pins, pin order, outline, clock tree, placement | base layers, placement, ports, pins, pin order, outline, clock tree (one listed sink), layers V4 to M9: 19 of 19 |
 | cells added, removed, resized, moved | 33, 0, 47, 0 against the base | 0, 0, 0, 0 |
 | spare cells used | | 76 in eight groups, 7 register D pins rewired |
-| nets rerouted, changed masks | every net | 162; M1 to M4 and V1 to V3 (`reports/masks.rpt`) |
+| nets rerouted, changed masks | 32,206 (every net routed again) | 162; M1 to M4 and V1 to V3 (`reports/masks.rpt`) |
 | longest new net | | `meco_qualifier_far_n`, 125.5 um on M2 to M4 |
-| routing markers on changed nets | 0 | 46 after routing, 0 after 46 corner extensions (one round) |
+| routing markers on changed nets | | 46 after routing, 0 after 46 corner extensions (one round) |
 | power, drop | 47.14 mW, 0.57% | 47.14 mW, 0.57% |
 | clock pin slew, port skew | 43.3 ps, 16.1 ps | 43.3 ps, 16.2 ps |
+| port-path hold at FF, in / out | +8.7 / +33.8 ps | +9.0 / +35.5 ps |
 | mutants, coverage (function checks of the fixed bench) | 30 of 30, 18 of 20; 99.5% lines, 98.1% branches | 30 of 30, 18 of 20; 99.47% lines, 98.12% branches |
 
 The router skips the corner-spacing and end-of-line rules between a routed wire and the held wires, which the
 routing session keeps as special shapes. So each round's result is checked as a whole die, and every corner
 marker between a changed and a held wire is mended by extending the changed wire along its track, past the held
 corner (`eco/meco_corners.py`); what no extension mends is routed again with keep-outs. Three earlier ways round
-it left 21 to 60 markers (runs/meco.rst). The release 1.2 run has not been made.
+it left 21 to 60 markers (runs/meco.rst). The layout picture of the used spares and changed nets is
+`runs/release-1.2-meco-spares.png`, the worst paths `runs/release-1.2-meco-paths.txt`.
 
 ## Release 1.1: targets and results
 
@@ -232,13 +232,13 @@ round and the ECO's GDS 9 min, both sign-off runs, the own checks, the port-path
 The sign-off command does not measure these, so the project has its own scripts, each seen to fail on a broken
 copy (`make test-checks`):
 
-| Check | Script | 1.0 base, run `clean-1` | 1.0 eco, release run of `v1.0` | 1.1 base, run `release-1.1` | 1.1 eco, run `release-1.1` | 0x02, trial `meco-1` |
+| Check | Script | 1.0 base, run `clean-1` | 1.0 eco, release run of `v1.0` | 1.1 base, run `release-1.1` | 1.1 eco, run `release-1.1` | 0x02, run `release-1.2` |
 |---|---|---|---|---|---|---|
 | start utilization, outline, macro places, pin sides and order, layers, scan chains | scripts/check_floorplan.tcl | 17 passed | shared placement | 17 passed, 96 spare flops apart from the chains | shared placement | shared placement |
-| SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | 4 passed: SLVT 3.72%, all 14 macro clock pins inside -75 to +25 ps | 4 passed: SLVT 3.73%, same clock | 4 passed: SLVT 3.75%, macro clock pins -31.6 to -15.8 ps from the flop mean at SS | 4 passed: SLVT 3.83%, same clock | 4 passed: SLVT 3.83% |
-| scan shift through all nine chains of the final netlist; since 1.2 each chain's flops in the reported order, first and last included | scripts/check_scan_shift.sh | 12 passed, self-test 3 passed (lengths only) | 12 passed (lengths only) | 12 passed, self-test 3 passed (lengths only) | 12 passed (lengths only) | 13 passed, flop by flop; self-test 6 passed on the 1.1 base, with a swapped pair and a used spare |
-| no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed | same RTL | 36 passed | same RTL | 36 passed on the fixed RTL (`make reset-x-0x02`, by hand at this commit) |
-| hand-off views of both revisions: every file, ports against the RTL and both netlists, setup and hold arcs, early within late, corner order, SDC of both modes with the core period | scripts/check_views.py | passed, 15 files | passed, 15 files | base: 15 files passed, libraries named by revision and corner, clock latency derated | eco: 15 files passed | meco: 15 files passed |
+| SLVT share, clock insertion and skew by group, macro clock arrival | scripts/check_final.tcl | 4 passed: SLVT 3.72%, all 14 macro clock pins inside -75 to +25 ps | 4 passed: SLVT 3.73%, same clock | 4 passed: SLVT 3.75%, macro clock pins -31.6 to -15.8 ps from the flop mean at SS | 4 passed: SLVT 3.83%, same clock | 4 passed: SLVT 3.83%, same clock |
+| scan shift through all nine chains of the final netlist; since 1.2 each chain's flops in the reported order, first and last included | scripts/check_scan_shift.sh | 12 passed, self-test 3 passed (lengths only) | 12 passed (lengths only) | 12 passed, self-test 3 passed (lengths only) | 12 passed (lengths only) | 13 passed, flop by flop (the 1.2 base and 850 MHz netlists too); self-test 6 passed on the base, with a swapped pair and a used spare |
+| no unknown control output after reset, four-state Icarus | scripts/check_reset_x.sh | 36 passed | same RTL | 36 passed | same RTL | 36 passed on the fixed RTL (`make reset-x-0x02`) |
+| hand-off views of both revisions: every file, ports against the RTL and both netlists, setup and hold arcs, early within late, corner order, SDC of both modes with the core period | scripts/check_views.py | passed, 15 files | passed, 15 files | base: 15 files passed, libraries named by revision and corner, clock latency derated | eco: 15 files passed | meco: 15 files passed, libraries named by revision and corner |
 
 ## Open items
 
@@ -264,8 +264,9 @@ copy (`make test-checks`):
   (20 in the 1.1 base), which adds a stage to those flops (R35).
 - Each spare group's 73 inputs hang on one tie cell (R40). Revision 0x02's reused flop stays off the scan chains
   (R47), so its set logic and the flop are not covered by scan.
-- The release 1.2 run (all three configurations from empty) has not been made; the 0x02 figures above are from
-  trial meco-2, and the `pmu_meco` rows of `runs/signoff.csv` from its sign-off run.
+- The `pmu_meco` rows of `runs/signoff.csv` come from trial meco-2's sign-off run, which wrote the same databases
+  as release-1.2. v1.1 was not built again from `be34e89` this session; release-1.2 rebuilt its databases byte
+  for byte from `a8d0467`.
 - The bench does not run a page's second copy after a release or a copy error in revision 0x02 (R48).
 - The shift SDC keeps its 1219.5 ps bound on the crossings in both revisions.
 - `l2_rsp_ready` still passes 11 gates before a register, because it must feed the drain check.
