@@ -2,6 +2,8 @@
 // counter word of its page by a read-modify-write on the single-ported SRAM. The last updated word stays in
 // a register and is forwarded, so a run of increments to one word costs one read and one write. The word is
 // written back in the cycle after its last update, and a read of another word may take any other cycle.
+// Counts saturate at 4094. A nominated page's count is set to 4095, the nominated mark, until its count
+// clear comes back, so a page at or above the threshold is nominated by its next update unless it is marked.
 
 module counter_bank #(
     parameter int BANK = 0
@@ -24,6 +26,7 @@ module counter_bank #(
     output logic        count_clear_ready,
     input  logic [11:0] threshold,
     input  logic        migrate_enable,
+    input  logic        clear_lost,
     output logic        nominate_valid,
     output logic [29:0] nominate_page
 );
@@ -53,8 +56,6 @@ module counter_bank #(
 
     logic        word_valid;
     logic        word_dirty;
-    logic        word_fresh;
-    logic        word_entry;
     logic [27:0] word_page;
     logic [63:0] word_data;
 
@@ -83,9 +84,16 @@ module counter_bank #(
     logic        hit1;
     logic        take_entry1;
     logic [63:0] updated;
-    logic        updated_fresh;
-    logic        updated_entry;
-    logic [11:0] fresh_count;
+    logic        updated_nominate;
+    logic        nominate_enable;
+    logic [11:0] threshold_less_one;
+    logic        marked0;
+    logic        marked1;
+    logic        reach0;
+    logic        reach1;
+    logic [6:0]  outstanding;
+    logic        outstanding_none;
+    logic        word_nominate;
 
     // Posted increment queue
     for (genvar e = 0; e < DEPTH; e++) begin : queue_entry
@@ -250,10 +258,20 @@ module counter_bank #(
     // Replacement takes a free entry, entry 0 first, else the lower count with entry 0 on a tie
     assign take_entry1 = count0 != 12'd0 && (count1 == 12'd0 || count1 < count0);
 
+    // Nomination test
+    // A count reaches the threshold when it is at least threshold - 1 before the update. A marked entry
+    // nominates again only while no nomination of this bank awaits its clear, because then its mark can
+    // only have been left by a lost clear.
+    assign nominate_enable    = migrate_enable && threshold != 12'd0;
+    assign threshold_less_one = threshold - 12'd1;
+    assign marked0            = count0 == 12'hfff;
+    assign marked1            = count1 == 12'hfff;
+    assign reach0             = marked0 ? outstanding_none && !word_nominate : count0 >= threshold_less_one;
+    assign reach1             = marked1 ? outstanding_none && !word_nominate : count1 >= threshold_less_one;
+
     always_comb begin
-        updated       = base;
-        updated_fresh = 1'b0;
-        updated_entry = 1'b0;
+        updated          = base;
+        updated_nominate = 1'b0;
         if (stage_clear) begin
             if (hit0) begin
                 updated[11:0] = 12'd0;
@@ -262,23 +280,49 @@ module counter_bank #(
                 updated[43:32] = 12'd0;
             end
         end else if (hit0) begin
-            if (count0 != 12'hfff) begin
+            updated_nominate = nominate_enable && reach0;
+            if (updated_nominate) begin
+                updated[11:0] = 12'hfff;
+            end else if (count0 < 12'hffe) begin
                 updated[11:0] = count0 + 12'd1;
-                updated_fresh = 1'b1;
             end
         end else if (hit1) begin
-            updated_entry = 1'b1;
-            if (count1 != 12'hfff) begin
+            updated_nominate = nominate_enable && reach1;
+            if (updated_nominate) begin
+                updated[43:32] = 12'hfff;
+            end else if (count1 < 12'hffe) begin
                 updated[43:32] = count1 + 12'd1;
-                updated_fresh  = 1'b1;
             end
-        end else if (take_entry1) begin
-            updated[63:32] = {tag, 12'd1};
-            updated_fresh  = 1'b1;
-            updated_entry  = 1'b1;
         end else begin
-            updated[31:0] = {tag, 12'd1};
-            updated_fresh = 1'b1;
+            updated_nominate = nominate_enable && threshold_less_one == 12'd0;
+            if (take_entry1) begin
+                updated[63:32] = {tag, updated_nominate ? 12'hfff : 12'd1};
+            end else begin
+                updated[31:0] = {tag, updated_nominate ? 12'hfff : 12'd1};
+            end
+        end
+    end
+
+    // Outstanding nominations
+    // Counted from the cycle after the marking update until the clear is applied here or lost in the queue
+    logic [6:0] outstanding_next;
+
+    assign outstanding_next = outstanding + 7'(word_nominate) - 7'(stage_valid && stage_clear) - 7'(clear_lost);
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            outstanding      <= 7'd0;
+            outstanding_none <= 1'b1;
+        end else begin
+            outstanding      <= outstanding_next;
+            outstanding_none <= outstanding_next == 7'd0;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset) begin
+            assert (!(outstanding == 7'h7f && word_nominate));
+            assert (!(outstanding == 7'd0 && !word_nominate && ((stage_valid && stage_clear) || clear_lost)));
         end
     end
 
@@ -295,16 +339,15 @@ module counter_bank #(
     always_ff @(posedge word_clock) begin
         word_data  <= updated;
         word_page  <= stage_page;
-        word_entry <= updated_entry;
     end
 
     always_ff @(posedge clock) begin
         if (reset || clear_active) begin
-            word_valid <= 1'b0;
-            word_dirty <= 1'b0;
-            word_fresh <= 1'b0;
+            word_valid    <= 1'b0;
+            word_dirty    <= 1'b0;
+            word_nominate <= 1'b0;
         end else begin
-            word_fresh <= stage_valid && updated_fresh;
+            word_nominate <= stage_valid && updated_nominate;
             if (stage_valid) begin
                 word_valid <= 1'b1;
                 word_dirty <= 1'b1;
@@ -317,11 +360,9 @@ module counter_bank #(
     // Nomination
     logic nominate_clock;
 
-    assign fresh_count = word_entry ? word_data[43:32] : word_data[11:0];
-
     clock_gate nominate_gate (
         .clock      (clock),
-        .enable     (word_fresh),
+        .enable     (word_nominate),
         .test_enable(test_enable),
         .gated_clock(nominate_clock)
     );
@@ -335,13 +376,7 @@ module counter_bank #(
         if (reset) begin
             nominate_valid <= 1'b0;
         end else begin
-`ifdef PMU_REVISION_2
-            // Revision 0x02: a count that reaches 4095 nominates too
-            nominate_valid <= word_fresh && migrate_enable && threshold != 12'd0
-                           && (fresh_count == threshold || fresh_count == 12'hfff);
-`else
-            nominate_valid <= word_fresh && migrate_enable && threshold != 12'd0 && fresh_count == threshold;
-`endif
+            nominate_valid <= word_nominate;
         end
     end
 

@@ -8,9 +8,8 @@ module hot_page_queue (
     input  logic             clock,
     input  logic             reset,
     input  logic             test_enable,
-`ifdef PMU_REVISION_2
     output logic             clear_lost,
-`endif
+    output logic [3:0]       bank_clear_lost,
     input  logic [3:0]       nominate_valid,
     input  logic [3:0][29:0] nominate_page,
     output logic             head_valid,
@@ -380,17 +379,20 @@ module hot_page_queue (
             queue_drop_count <= drop_total;
         end
     end
-`ifdef PMU_REVISION_2
 
-    // Clear lost, revision 0x02
-    // Set by a drop whose count clear found the buffer full, until the next core reset
+    // Clear lost
+    // The sticky flag is STATUS[10]. The bank flags go back to the counter banks, which stop waiting for
+    // those clears.
     always_ff @(posedge clock) begin
         if (reset) begin
-            clear_lost <= 1'b0;
-        end else if (|(drop & ~clear_write[4:1])) begin
-            clear_lost <= 1'b1;
+            clear_lost      <= 1'b0;
+            bank_clear_lost <= 4'd0;
+        end else begin
+            bank_clear_lost <= drop & ~clear_write[4:1];
+            if (|(drop & ~clear_write[4:1])) begin
+                clear_lost <= 1'b1;
+            end
         end
     end
-`endif
 
 endmodule

@@ -111,9 +111,7 @@ module pmu #(
     logic        release_ready;
     logic [2:0]  nomination_count;
     logic [2:0]  queue_drop_count;
-`ifdef PMU_REVISION_2
     logic        clear_lost;
-`endif
     logic        slot_refusal;
     logic        commit_done;
     logic        copy_error;
@@ -157,9 +155,7 @@ module pmu #(
         .clock            (core_clk),
         .reset            (core_reset),
         .test_enable      (scan_enable),
-`ifdef PMU_REVISION_2
         .clear_lost       (clear_lost),
-`endif
         .tables_ready     (tables_ready),
         .access_valid     (access_valid),
         .access_write     (access_write),
@@ -573,6 +569,7 @@ module pmu #(
     logic [3:0]       count_clear_valid;
     logic [29:0]      count_clear_page;
     logic [3:0]       count_clear_ready;
+    logic [3:0]       bank_clear_lost;
 
     for (genvar b = 0; b < 4; b++) begin : counter
         counter_bank #(
@@ -592,6 +589,7 @@ module pmu #(
             .count_clear_ready    (count_clear_ready[b]),
             .threshold            (threshold),
             .migrate_enable       (migrate_enable),
+            .clear_lost           (bank_clear_lost[b]),
             .nominate_valid       (nominate_valid[b]),
             .nominate_page        (nominate_page[b])
         );
@@ -601,9 +599,8 @@ module pmu #(
         .clock            (core_clk),
         .reset            (core_reset),
         .test_enable      (scan_enable),
-`ifdef PMU_REVISION_2
         .clear_lost       (clear_lost),
-`endif
+        .bank_clear_lost  (bank_clear_lost),
         .nominate_valid   (nominate_valid),
         .nominate_page    (nominate_page),
         .head_valid       (head_valid),
