@@ -176,11 +176,6 @@ early: $(BUILD)/3_place.odb
 include eco/eco.mk
 
 # ---------------------------------------------------------------------------
-# Revision 0x02, a metal-only change of the 850 MHz revision
-
-include eco/meco.mk
-
-# ---------------------------------------------------------------------------
 # Hand-off views of both revisions
 
 include flow/views.mk
@@ -195,11 +190,10 @@ define port_hold
 	    | tee $(2)/logs/port_hold_FF.log > /dev/null
 endef
 
-.PHONY: port-hold port-hold-base port-hold-eco port-hold-meco
-port-hold: port-hold-base port-hold-eco port-hold-meco
+.PHONY: port-hold port-hold-base port-hold-eco
+port-hold: port-hold-base port-hold-eco
 port-hold-base: $(REPORTS)/port_hold_FF.rpt
 port-hold-eco: $(ECO_BUILD)/reports/port_hold_FF.rpt
-port-hold-meco: $(MECO_REPORTS)/port_hold_FF.rpt
 
 $(REPORTS)/port_hold_FF.rpt: scripts/port_hold.tcl $(SETUP) $(SDC) $(BUILD)/6_final.odb $(BUILD)/6_final.spef | $(LOGS)
 	$(call port_hold,base,$(BUILD),$(SDC))
@@ -207,10 +201,6 @@ $(REPORTS)/port_hold_FF.rpt: scripts/port_hold.tcl $(SETUP) $(SDC) $(BUILD)/6_fi
 $(ECO_BUILD)/reports/port_hold_FF.rpt: scripts/port_hold.tcl $(SETUP) constraints/func_eco.sdc $(SDC) \
         $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef | $(ECO_LOGS)
 	$(call port_hold,eco,$(ECO_BUILD),constraints/func_eco.sdc)
-
-$(MECO_REPORTS)/port_hold_FF.rpt: scripts/port_hold.tcl $(SETUP) constraints/func_eco.sdc $(SDC) \
-        $(MECO_BUILD)/6_final.odb $(MECO_BUILD)/6_final.spef | $(MECO_LOGS)
-	$(call port_hold,meco,$(MECO_BUILD),constraints/func_eco.sdc)
 
 # Integration tables of doc/integration.rst, from both revisions' sign-off
 # reports and the base's final DEF and netlist. INTEGRATION_RUN names the run.
@@ -238,9 +228,9 @@ check-final: $(FINAL_DB) | $(LOGS)
 # views. TEST_CHECKS narrows them to some of final, floorplan and views.
 TEST_CHECKS ?=
 TEST_VIEWS := $(if $(TEST_CHECKS),$(filter views,$(TEST_CHECKS)),views)
-test-checks: $(FINAL_DB) $(BUILD)/3_place.odb $(BUILD)/2_floorplan.odb $(if $(TEST_VIEWS),$(VIEW_FILES_base) $(VIEW_FILES_eco) $(VIEW_FILES_meco))
+test-checks: $(FINAL_DB) $(BUILD)/3_place.odb $(BUILD)/2_floorplan.odb $(if $(TEST_VIEWS),$(VIEW_FILES_base) $(VIEW_FILES_eco))
 	FINAL_DB=$(FINAL_DB) PLACED_DB=$(BUILD)/3_place.odb FLOORPLAN_DB=$(BUILD)/2_floorplan.odb \
-	    VIEWS_BASE=$(VIEW_DIR_base) VIEWS_ECO=$(VIEW_DIR_eco) VIEWS_MECO=$(VIEW_DIR_meco) \
+	    VIEWS_BASE=$(VIEW_DIR_base) VIEWS_ECO=$(VIEW_DIR_eco) \
 	    scripts/test_own_checks.sh $(TEST_CHECKS) 2>&1 | tee $(LOGS)/test_checks.log
 
 # Scan shift through every chain of the final netlist, then on a copy with
@@ -257,10 +247,10 @@ scan-shift: $(BUILD)/6_final.odb | $(LOGS)
 
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-run signoff-run-eco signoff-run-meco own-checks check-final-eco check-final-meco scan-shift-eco scan-shift-meco
+.PHONY: signoff signoff-run signoff-run-eco own-checks check-final-eco scan-shift-eco
 signoff:
 	@passed=0; failed=0; \
-	for step in gds eco-gds meco-gds signoff-run signoff-run-eco signoff-run-meco own-checks port-hold release-figures; do \
+	for step in gds eco-gds signoff-run signoff-run-eco own-checks port-hold release-figures; do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
 	done; \
@@ -275,13 +265,9 @@ signoff-run-eco: $(ECO_BUILD)/6_final.gds
 	signoff run signoff/pmu_eco.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_LOGS)/signoff.log
 	python3 scripts/worst_paths.py --timing build/signoff/pmu_eco/timing --run local --out $(ECO_BUILD)/reports/worst_paths.txt
 
-signoff-run-meco: $(MECO_BUILD)/6_final.gds $(MECO_BUILD)/1_synth.v $(MECO_REPORTS)/masks.rpt
-	signoff run signoff/pmu_meco.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(MECO_LOGS)/signoff.log
-	python3 scripts/worst_paths.py --timing build/signoff/pmu_meco/timing --run local --out $(MECO_REPORTS)/worst_paths.txt
-
 own-checks:
 	@passed=0; failed=0; \
-	for step in check-floorplan check-final check-final-eco check-final-meco scan-shift scan-shift-eco scan-shift-meco reset-x reset-x-0x02 views; do \
+	for step in check-floorplan check-final check-final-eco scan-shift scan-shift-eco reset-x views; do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
 	done; \
@@ -295,12 +281,6 @@ check-final-eco: $(ECO_BUILD)/6_final.odb | $(ECO_LOGS)
 scan-shift-eco: $(ECO_BUILD)/6_final.odb | $(ECO_LOGS)
 	NETLIST=$(ECO_BUILD)/6_final.v OUT_DIR=build/scan-shift-eco scripts/check_scan_shift.sh 2>&1 | tee $(ECO_LOGS)/scan_shift.log
 
-check-final-meco: $(MECO_BUILD)/6_final.odb | $(MECO_LOGS)
-	FINAL_DB=$< FINAL_SDC=constraints/func_eco.sdc SPEF_SLOW=$(MECO_BUILD)/6_final.spef SPEF_FAST=$(MECO_BUILD)/6_final.spef \
-	    $(OPENROAD) scripts/check_final.tcl 2>&1 | tee $(MECO_LOGS)/check_final.log
-
-scan-shift-meco: $(MECO_BUILD)/6_final.odb | $(MECO_LOGS)
-	NETLIST=$(MECO_BUILD)/6_final.v OUT_DIR=build/scan-shift-meco scripts/check_scan_shift.sh 2>&1 | tee $(MECO_LOGS)/scan_shift.log
 
 # Figures of both revisions for the release table (runs/release.rst).
 # RELEASE and RELEASE_RUN name the release and the run.
@@ -358,34 +338,25 @@ formal: $(foreach kind,survivor observable,$(FORMAL)/$(kind)_93/l2_lookup_pipe.s
 # Testbench
 
 # Four-state run of the RTL: no unknown control output after reset
-.PHONY: reset-x reset-x-0x02
+.PHONY: reset-x
 reset-x:
 	scripts/check_reset_x.sh
-
-reset-x-0x02:
-	DESIGN_JSON=design_0x02.json OUT_DIR=build/reset_x_0x02 scripts/check_reset_x.sh
 
 # ---------------------------------------------------------------------------
 # Sign-off
 
 # Function checks of the sign-off command: lock, design, bench, coverage and mutants
-.PHONY: bench function function-0x02
+.PHONY: bench function
 bench:
 	signoff run signoff/pmu.toml --only lock,design,bench --out build/signoff/bench
 
 function:
 	signoff run signoff/pmu.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The same of revision 0x02, with its faults: each fix of the revision put
-# back to 1.1 in a copy must fail the bench
-function-0x02:
-	python3 scripts/design_revision.py --check
-	signoff run signoff/pmu_meco.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/function-0x02
-
 # ---------------------------------------------------------------------------
-# Continuous integration: function checks of both functional revisions in
-# one lane, and in the other the four-state reset run, the flow through
-# placement, the early sign-off on the placed database and the floorplan check
+# Continuous integration: function checks in one lane, and in the other the
+# four-state reset run, the flow through placement, the early sign-off on the
+# placed database and the floorplan check
 
 .PHONY: ci ci-function ci-flow
 ci:
@@ -393,7 +364,7 @@ ci:
 
 ci-function:
 	@passed=0; failed=0; \
-	for step in function function-0x02; do \
+	for step in function; do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
 	done; \

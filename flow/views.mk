@@ -1,5 +1,4 @@
-# Hand-off views of the base (820 MHz), eco (850 MHz) and meco (revision 0x02)
-# revisions
+# Hand-off views of the base (820 MHz) and eco (850 MHz) revisions
 
 # Two threads, fixed, so that a view repeats exactly
 VIEW_OPENROAD := openroad -no_splash -threads 2 -exit
@@ -65,10 +64,9 @@ endef
 
 $(eval $(call revision_views,base,$(BUILD),$(SDC)))
 $(eval $(call revision_views,eco,$(ECO_BUILD),constraints/func_eco.sdc))
-$(eval $(call revision_views,meco,$(MECO_BUILD),constraints/func_eco.sdc))
 
 # Every revision
 .PHONY: views
-views: $(VIEW_FILES_base) $(VIEW_FILES_eco) $(VIEW_FILES_meco) | $(LOGS)
-	python3 scripts/check_views.py base=$(VIEW_DIR_base) eco=$(VIEW_DIR_eco) meco=$(VIEW_DIR_meco) 2>&1 \
+views: $(VIEW_FILES_base) $(VIEW_FILES_eco) | $(LOGS)
+	python3 scripts/check_views.py base=$(VIEW_DIR_base) eco=$(VIEW_DIR_eco) 2>&1 \
 	    | tee $(LOGS)/views_check.log

@@ -13,8 +13,8 @@ if {$corner ni {SS TT FF}} {
     stop_flow "VIEW_CORNER must be SS, TT or FF, not '$corner'"
 }
 set revision [setting VIEW_REVISION ""]
-if {$revision ni {base eco meco}} {
-    stop_flow "VIEW_REVISION must be base, eco or meco, not '$revision'"
+if {$revision ni {base eco}} {
+    stop_flow "VIEW_REVISION must be base or eco, not '$revision'"
 }
 set view_db [setting VIEW_DB $build_dir/6_final.odb]
 set view_sdc [setting VIEW_SDC $flow_sdc]

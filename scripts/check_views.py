@@ -22,7 +22,6 @@ RESET_PORTS = {"core_rst_n", "ring_rst_n"}
 REVISIONS = {
     "base": {"func_sdc": "func", "core_period": 1219.5},
     "eco": {"func_sdc": "func_eco", "core_period": 1176.5},
-    "meco": {"func_sdc": "func_eco", "core_period": 1176.5},
 }
 SUPPLY_PORTS = {"VDD": "inout", "VSS": "inout"}
 

@@ -110,35 +110,11 @@ def read_changes(path):
     return figures
 
 
-def read_metal_change(folder):
-    """Spares used, nets rerouted and changed masks of revision 0x02."""
-    figures = {}
-    patch = read_summary(folder / "reports" / "meco_patch.rpt")
-    figures["spares_used"] = int(patch["spare_cells_used"])
-    figures["pins_rewired"] = int(patch["pins_rewired"])
-    try:
-        text = (folder / "reports" / "masks.rpt").read_text()
-    except OSError as error:
-        fail(f"masks report is unreadable: {error}")
-    for key, pattern in (("nets_rerouted", r"^nets whose shapes differ: (\d+)"),
-                         ("other_nets_rerouted", r"^other nets rerouted: (\d+)")):
-        match = re.search(pattern, text, re.M)
-        if not match:
-            fail(f"masks report: no line for {key}")
-        figures[key] = int(match.group(1))
-    match = re.search(r"^changed masks: (.*)$", text, re.M)
-    if not match:
-        fail("masks report: no changed masks line")
-    figures["changed_masks"] = match.group(1).strip()
-    return figures
-
-
 def collect(build):
     build = pathlib.Path(build)
     figures = {}
     for revision, folder, signoff, stage in (("base", build / "pmu", "pmu", "6_final"),
-                                             ("eco", build / "pmu_eco", "pmu_eco", "eco_final"),
-                                             ("meco", build / "pmu_meco", "pmu_meco", "meco_final")):
+                                             ("eco", build / "pmu_eco", "pmu_eco", "eco_final")):
         summary = read_summary(folder / "reports" / f"{stage}_summary.rpt")
         parts = {key: int(summary.get(key, 0)) for key in
                  ("cells", "logic_scan_cells", "spare_cells", "hold_buffers", "tree_cells", "repair_cells",
@@ -150,7 +126,6 @@ def collect(build):
         figures[revision] = entry
     figures["base"].update(read_clock_report(build / "pmu" / "reports" / "4_cts_clock.rpt"))
     figures["eco"].update(read_changes(build / "pmu_eco" / "reports" / "changes.rpt"))
-    figures["meco"].update(read_metal_change(build / "pmu_meco"))
     return figures
 
 
@@ -236,7 +211,7 @@ def main():
             fail(f"{name} is unreadable: {error}")
         for revision in REVISIONS:
             if revision not in figures:
-                # releases before 1.2 have no revision 0x02
+                # only release 1.2 has revision 0x02
                 if revision == "meco":
                     continue
                 fail(f"{name} has no {revision} figures")

@@ -250,17 +250,16 @@ only_reason() {
 if wanted views; then
     views_base=${VIEWS_BASE:-build/pmu/views/base}
     views_eco=${VIEWS_ECO:-build/pmu/views/eco}
-    views_meco=${VIEWS_MECO:-build/pmu/views/meco}
     views_work=$work/views
     rm -rf "$views_work"
-    if python3 - "$views_base" "$views_eco" "$views_meco" "$views_work" > "$work/break_views.log" 2>&1 <<'EOF'
+    if python3 - "$views_base" "$views_eco" "$views_work" > "$work/break_views.log" 2>&1 <<'EOF'
 import os
 import re
 import sys
 from pathlib import Path
 
-sources = {"base": Path(sys.argv[1]), "eco": Path(sys.argv[2]), "meco": Path(sys.argv[3])}
-work = Path(sys.argv[4])
+sources = {"base": Path(sys.argv[1]), "eco": Path(sys.argv[2])}
+work = Path(sys.argv[3])
 
 
 def group_end(text, start):
@@ -349,11 +348,6 @@ cases = {
                          "SS late library named as the base revision's"),
     "eco_latency_early": ("eco", "pmu_FF_late.lib", clock_tree_scaled(0.95 / 1.05),
                           "FF late clock tree paths at the early derate"),
-    "meco_library_name": ("meco", "pmu_TT_late.lib", library_named("pmu_eco_TT_late"),
-                          "TT late library named as the 850 MHz revision's"),
-    "meco_netlist_port": ("meco", "pmu.v", without_input("ring_in_valid"),
-                          "input ring_in_valid taken out of the netlist"),
-    "meco_period": ("meco", "pmu_func_eco.sdc", core_period("1219.5000"), "func_eco SDC at the base period"),
 }
 for case, (revision, name, change, says) in cases.items():
     for other, source in sources.items():
@@ -374,17 +368,15 @@ EOF
     then
         cat "$work/break_views.log"
         expect good views_good -- \
-            python3 scripts/check_views.py base="$views_base" eco="$views_eco" meco="$views_meco"
+            python3 scripts/check_views.py base="$views_base" eco="$views_eco"
         for case in base_port_missing:ports base_early_later:early_late base_no_hold:hold_arcs \
                 base_spef_empty:files base_period:sdc eco_fast_slower:corner_order eco_truncated:unreadable \
                 eco_netlist_port:ports eco_shift_missing:files eco_period:sdc base_no_drivers:sdc \
-                eco_library_name:library eco_latency_early:clock_latency meco_library_name:library \
-                meco_netlist_port:ports meco_period:sdc; do
+                eco_library_name:library eco_latency_early:clock_latency; do
             name=${case%%:*}
             item="${case##*:} ${name%%_*}"
             expect bad "views_$name" "$item" -- \
-                python3 scripts/check_views.py base="$views_work/$name/base" eco="$views_work/$name/eco" \
-                meco="$views_work/$name/meco"
+                python3 scripts/check_views.py base="$views_work/$name/base" eco="$views_work/$name/eco"
             only_reason "views_$name" "$item"
         done
     else
