@@ -11,24 +11,33 @@ that the order is free.
 Revisions
 ---------
 
-The unit exists in two functional revisions, told apart by ``IDENTITY[15:8]``. Where a rule differs, the text
-names the revision; every other rule holds for both.
+The unit exists in three functional revisions, told apart by ``IDENTITY[15:8]``. This document states the
+rules of revision 0x03. The table gives what each revision changed and why.
 
 ======== ============================================================= ==============================================
 Revision What changed                                                  Why
 ======== ============================================================= ==============================================
-0x01     first release                                                 
-0x02     a count that reaches 4095 nominates its page (Counting)       a page whose count clear was lost at a full
+0x01     first release
+0x02     a count that reaches 4095 nominates its page                  a page whose count clear was lost at a full
                                                                        count-clear buffer keeps its entry while it
                                                                        stays hot, so under 0x01 it is never
                                                                        nominated again
 0x02     ``STATUS[10]`` reads 1 once a queue drop has lost its count   software can see that a page may be stranded
          clear since the last core reset (Hot-page queue)
 0x02     ``IDENTITY[15:8]`` reads 0x02                                 software tells the revisions apart
+0x03     a page at or above ``THRESHOLD`` is nominated by its next     under 0x01 a page whose count passed
+         counted lookup wherever its count came from (Counting)        ``THRESHOLD`` while ``CONTROL.migrate`` was 0,
+                                                                       or stood above a ``THRESHOLD`` that was then
+                                                                       lowered, or whose count clear was lost, is
+                                                                       never nominated again. 0x02 nominates such a
+                                                                       page only when its count reaches 4095, so a
+                                                                       page already at 4095 stays stranded
+0x03     ``IDENTITY[15:8]`` reads 0x03                                 software tells the revisions apart
 ======== ============================================================= ==============================================
 
-Revision 0x02 is made from the 850 MHz layout by a change of metal masks alone. Its ports, pin places and
-timing budgets are those of 0x01.
+Revision 0x03 keeps ``STATUS[10]`` of 0x02. It is laid out anew at 820 MHz and, by timing ECO, at 850 MHz, with
+the ports, pin places and timing budgets of 0x01 and 0x02. Release 1.3 contains revision 0x03 alone. Revisions
+0x01 and 0x02 were handed over in release 1.2.
 
 Conventions
 -----------
@@ -277,40 +286,52 @@ Counting
 ~~~~~~~~
 
 Each counter bank word holds two entries of {20-bit tag, 12-bit count} (entry 0 in bits 31:0, tag in 31:12
-and count in 11:0; entry 1 likewise in bits 63:32). A count of zero marks a free entry. A word is a two-way set: every page with the word's bank and index competes for its two
-entries, told apart by tag. Each counted lookup updates the word of its page once:
+and count in 11:0, entry 1 likewise in bits 63:32). A count of zero marks a free entry. A word is a two-way
+set: every page with the word's bank and index competes for its two entries, told apart by tag. Each counted
+lookup updates the word of its page once:
 
-1. If an entry's tag matches and its count is not zero, its count rises by one and saturates at 4095.
+1. If an entry's tag matches and its count is not zero, the lookup updates that entry.
 2. Otherwise the page takes a free entry (entry 0 first), or else the entry with the lower count (entry 0 on a
    tie), with a count of one.
 
-When an update changes the count and makes it equal to ``THRESHOLD`` the page is nominated, if ``CONTROL.migrate`` is 1. A
-threshold of zero nominates nothing. A page is therefore nominated once per climb to the threshold. Counting is
-posted and never delays a lookup response.
+The count of the entry then follows these rules:
 
-Revision 0x02 also nominates a page when an update changes its count and makes it 4095, under the same
-conditions (``CONTROL.migrate`` 1 and ``THRESHOLD`` not zero). A count at 4095 no longer changes, so this
-happens once per climb too. With ``THRESHOLD`` at 4095 the two rules name the same update, which nominates
-once. A page whose count is not cleared (below) is therefore nominated again when its count reaches 4095. A
-page that is still queued when its count reaches 4095 is queued twice (Allocation).
+1. A count rises by one with each counted lookup and saturates at 4094.
+2. The value 4095 marks a nominated page. The entry holds it until the page's count clear (Hot-page queue)
+   sets the count to zero, which frees the entry. A marked entry has the highest count, so replacement takes
+   it only when both entries of the word are marked.
+3. With ``CONTROL.migrate`` 1 and ``THRESHOLD`` not zero, a counted lookup of an unmarked page nominates the
+   page when the count it reaches (the count before plus one, or one for a new entry, taken before
+   saturation) is at or above ``THRESHOLD``. The entry is then set to 4095 instead. This holds wherever the
+   count came from: counts made while ``CONTROL.migrate`` was 0, counts above a ``THRESHOLD`` that was
+   lowered, and counts left by a lost clear. With ``THRESHOLD`` at 4095 a page is nominated by its 4095th
+   counted lookup.
+4. A counted lookup of a marked page changes nothing and nominates nothing, except as in rule 5.
+5. When none of the nominations of its counter bank is outstanding, a counted lookup of a marked page
+   nominates the page again, and the entry stays at 4095.
+6. A nomination is outstanding from the lookup that made it until its count clear has been applied in the
+   counter bank, or until the queue has dropped it and lost its clear.
 
-Revision 0x02 gives such a page one more nomination, not an unlimited number. A page whose count reached 4095
-while ``CONTROL.migrate`` was 0, or whose nomination at 4095 was dropped and lost its count clear, keeps its
-entry at 4095 until the entry is replaced or the core is reset. ``STATUS[10]`` shows the second case.
+A page is therefore never nominated again while a nomination of it is queued. With no nomination of the bank
+outstanding, a mark can only have been left by a lost clear, and the page's next counted lookup nominates it.
+For example, a page counted to 60 under a ``THRESHOLD`` of 100 is nominated by its first counted lookup after
+``THRESHOLD`` is written to 50. A page taken from the queue head, allocated or refused, has its count cleared and
+is nominated again only after it climbs back to ``THRESHOLD``. Counting is posted and never delays a lookup
+response.
 
 Hot-page queue
 ~~~~~~~~~~~~~~
 
 Nominations enter a queue of 64 pages in the order they are made (nominations of several banks in one cycle
-enter in bank order). The queue takes one nomination per cycle through an input buffer of eight. A nomination
-that finds the queue or its input buffer full is dropped, counted in ``QUEUE_DROPS``, and its page's count is
-cleared so that the page can be nominated again. Count clears wait in a buffer of eight. In each cycle they
-enter it in a fixed order, the popped head's clear first and then the drops in bank order, each while the
-buffer has room. A drop whose clear finds the buffer full is still counted, but its count is not cleared, and
-the page is nominated again only after its counter entry is replaced, or in revision 0x02 when its count
-reaches 4095. In revision 0x02 such a drop also sets ``STATUS[10]`` (clear lost), no later than the drop is
-counted in ``QUEUE_DROPS``, and only a core reset clears it. A pop never loses its count clear.
-The tracker can take a new head every third cycle.
+enter in bank order). The queue takes one nomination per cycle through an input buffer of eight.
+
+A nomination that finds the queue or its input buffer full is dropped, counted in ``QUEUE_DROPS``, and its
+page's count is cleared so that the page can be nominated again. Count clears wait in a buffer of eight. In each
+cycle they enter it in a fixed order, the popped head's clear first and then the drops in bank order, each while
+the buffer has room. A pop never loses its count clear. A drop whose clear finds the buffer full is still
+counted, but its entry keeps the mark. Such a drop sets ``STATUS[10]`` (clear lost) no later than it is counted
+in ``QUEUE_DROPS``, and only a core reset clears that bit. The page is nominated again by a counted lookup once
+its bank has no nomination outstanding (Counting). The tracker can take a new head every third cycle.
 
 Allocation
 ~~~~~~~~~~
@@ -320,16 +341,8 @@ A 1024-bit slot vector marks every remap slot that holds a remapped page or belo
 the page is refused and counted in ``SLOT_REFUSALS``. Otherwise it is allocated: the entry takes the page, its
 generation bit toggles, the slot bit is set and the page becomes migrating. Either way the page's count is
 cleared, so a refused page, a page that shares a busy slot and a page whose migration ends in error can all be
-nominated again. Two pages on one slot therefore never both hold a remap, and a page queued twice is not
-migrated again while its first migration holds the slot.
-
-In revision 0x02 a page can be queued twice, at the threshold and at 4095. Each copy is judged by the page's
-slot bit when it reaches the head, like any nomination, and each pop clears the page's count. While the page
-migrates or is remapped the second copy is refused, so ``NOMINATIONS`` counts the page twice and
-``SLOT_REFUSALS`` counts the second copy. If the first copy was itself refused, both are. If the first
-migration ended in a copy error, or the page was released, before the second copy reached the head, the slot
-bit is clear and the second copy is allocated like a new nomination. Software that releases a page must
-therefore expect a migration from a copy that was queued before the release.
+nominated again. Two pages on one slot therefore never both hold a remap, and a page nominated again while it
+migrates or is remapped is refused.
 
 Drain
 ~~~~~
@@ -380,25 +393,24 @@ Ordering
 
 These are the cases in which requests meet on one address or resource.
 
-=========================================== =============================================================
-Case                                        Outcome
-=========================================== =============================================================
-lookup against drain of its line            a response with install 1 leaves before the line's drain command; lookups matched after the drain is issued get install 0
-lookup or snoop against commit              the request sees the page wholly migrating or wholly remapped, never a mix of fields; which one is free
-snoop against commit, same cycle            a host-copy change made in the commit cycle is in the committed line state
-two commits                                 each is atomic; two commits to one bank are written in turn, in completion order
-lookup or snoop against release             wholly remapped or wholly host resident; which one is free
-snoop then lookup or snoop, same line       a request accepted after the snoop's response has left sees the snoop's change; snoops are applied in their acceptance order
-lookup and snoop in one cycle, same line    free
-counter updates to one word                 each counted lookup updates the word once, in acceptance order, none lost
-nomination with queue full                  dropped, counted, count cleared; with the count-clear buffer full, dropped and counted with the count kept, and in revision 0x02 ``STATUS[10]`` set
-page reaching 4095 while queued (0x02)      queued a second time; the second copy is refused at the head while the page migrates or is remapped
-threshold and 4095 in one update (0x02)     one nomination
-nominations in one cycle                    enter the queue in bank order
-commit visibility                           with no other completion or release in flight, a lookup accepted 32 cycles or more after the completion's transfer sees the page remapped
-ring access during core reset               answered with error, no register changes
-ring reset during a register access         the access is either done wholly or not at all; the core keeps running
-=========================================== =============================================================
+=================================================================== =============================================================
+Case                                                                Outcome
+=================================================================== =============================================================
+lookup against drain of its line                                    a response with install 1 leaves before the line's drain command; lookups matched after the drain is issued get install 0
+lookup or snoop against commit                                      the request sees the page wholly migrating or wholly remapped, never a mix of fields; which one is free
+snoop against commit, same cycle                                    a host-copy change made in the commit cycle is in the committed line state
+two commits                                                         each is atomic; two commits to one bank are written in turn, in completion order
+lookup or snoop against release                                     wholly remapped or wholly host resident; which one is free
+snoop then lookup or snoop, same line                               a request accepted after the snoop's response has left sees the snoop's change; snoops are applied in their acceptance order
+lookup and snoop in one cycle, same line                            free
+counter updates to one word                                         each counted lookup updates the word once, in acceptance order, none lost
+counted lookup of a page at or above ``THRESHOLD``                  with ``CONTROL.migrate`` 1 and ``THRESHOLD`` not zero, it nominates the page if the entry is unmarked (and marks it), or if the entry is marked and no nomination of its counter bank is outstanding. Otherwise nothing changes
+nomination with queue full                                          dropped, counted and its count cleared. With the count-clear buffer also full, the entry keeps its mark and ``STATUS[10]`` is set
+nominations in one cycle                                            enter the queue in bank order
+commit visibility                                                   with no other completion or release in flight, a lookup accepted 32 cycles or more after the completion's transfer sees the page remapped
+ring access during core reset                                       answered with error, no register changes
+ring reset during a register access                                 the access is either done wholly or not at all; the core keeps running
+=================================================================== =============================================================
 
 Neighbour rules
 ---------------
@@ -479,10 +491,10 @@ are cleared by a core reset. A response header echoes the register address of it
 ======= ================ ==== ============ =====================================================
 Address Name             Type Reset        Fields
 ======= ================ ==== ============ =====================================================
-0x00    IDENTITY         RO   see fields   [31:16] 0x504D, [15:8] revision (0x01 or 0x02), [7:0] tracker entries
+0x00    IDENTITY         RO   see fields   [31:16] 0x504D, [15:8] revision 0x03, [7:0] tracker entries
 0x01    CONTROL          RW   0x3          [0] count, [1] migrate
 0x02    THRESHOLD        RW   16           [11:0] nomination threshold
-0x03    STATUS           RO   0            [4:0] entries in use, [8] drain active, [9] release pending, [10] clear lost (0x02; reads 0 in 0x01)
+0x03    STATUS           RO   0            [4:0] entries in use, [8] drain active, [9] release pending, [10] clear lost
 0x04    RELEASE          RW   0            [29:0] page; a write starts a release, a read returns the last page written
 0x08    NOMINATIONS      RO   0            pages entered into the queue
 0x09    QUEUE_DROPS      RO   0            nominations dropped at a full queue
