@@ -292,7 +292,8 @@ lookup updates the word of its page once:
 
 1. If an entry's tag matches and its count is not zero, the lookup updates that entry.
 2. Otherwise the page takes a free entry (entry 0 first), or else the entry with the lower count (entry 0 on a
-   tie), with a count of one.
+   tie), with a count of one, which is a change of the page's count (its count before the lookup counts as
+   zero).
 
 The count of the entry then follows these rules:
 
@@ -322,8 +323,10 @@ response.
 Hot-page queue
 ~~~~~~~~~~~~~~
 
-Nominations enter a queue of 64 pages in the order they are made (nominations of several banks in one cycle
-enter in bank order). The queue takes one nomination per cycle through an input buffer of eight.
+Nominations enter a queue of 64 pages through an input buffer of eight, one nomination per cycle. The 64
+include the pages in the input buffer and at the head. Counting is posted, so nominations of different counter
+banks can enter in an order other than that of their lookups. Within one bank they keep acceptance order, and
+nominations of several banks in one cycle enter in bank order.
 
 A nomination that finds the queue or its input buffer full is dropped, counted in ``QUEUE_DROPS``, and its
 page's count is cleared so that the page can be nominated again. Count clears wait in a buffer of eight. In each
@@ -342,14 +345,16 @@ the page is refused and counted in ``SLOT_REFUSALS``. Otherwise it is allocated:
 generation bit toggles, the slot bit is set and the page becomes migrating. Either way the page's count is
 cleared, so a refused page, a page that shares a busy slot and a page whose migration ends in error can all be
 nominated again. Two pages on one slot therefore never both hold a remap, and a page nominated again while it
-migrates or is remapped is refused.
+migrates or is remapped is refused. A core reset clears every generation bit, so an entry's first allocation
+carries generation 1.
 
 Drain
 ~~~~~
 
 Allocated entries wait for the drain sequencer, which serves them one page at a time, oldest first. It issues
 one drain command per cycle for lines 0 to 31 in order. With ``drain_cmd_ready`` high and no lookup response
-held back (below), the 32 commands of a page leave in 32 consecutive cycles.
+held back (below), the 32 commands of a page leave in 32 consecutive cycles. At most four drain commands are
+issued and not yet transferred.
 
 A line's drain-issued bit is set when its command is issued, and from then on lookups of that line are answered
 with install 0. A drain command for a line leaves only after every lookup response for that page and line
@@ -357,8 +362,8 @@ with install 1 has left. The L2 can therefore never install a line after its dra
 
 Acknowledgements may return in any order. One is accepted when its entry is migrating, its generation matches,
 the line's drain was issued and the line is not yet drained. It then sets the line's drained bit. Any other
-acknowledgement is dropped and counted in ``ACK_DROPS``. ``drain_ack_ready`` is high whenever the core is out of
-reset.
+acknowledgement is dropped and counted in ``ACK_DROPS``. ``drain_ack_ready`` is high from the end of the table
+clear after a core reset.
 
 Copy
 ~~~~
@@ -366,7 +371,7 @@ Copy
 When all 32 lines of an entry are drained, the entry's copy command is sent. Commands of several entries leave
 in the order their entries finished draining. A completion is accepted when its entry has a copy command
 outstanding and its generation matches. Any other is dropped and counted in ``COMPLETION_DROPS``.
-``copy_cpl_ready`` is high whenever the core is out of reset.
+``copy_cpl_ready`` is high from the end of the table clear after a core reset.
 
 Commit
 ~~~~~~
@@ -407,7 +412,8 @@ counter updates to one word                                         each counted
 counted lookup of a page at or above ``THRESHOLD``                  with ``CONTROL.migrate`` 1 and ``THRESHOLD`` not zero, it nominates the page if the entry is unmarked (and marks it), or if the entry is marked and no nomination of its counter bank is outstanding. Otherwise nothing changes
 nomination with queue full                                          dropped, counted and its count cleared. With the count-clear buffer also full, the entry keeps its mark and ``STATUS[10]`` is set
 nominations in one cycle                                            enter the queue in bank order
-commit visibility                                                   with no other completion or release in flight, a lookup accepted 32 cycles or more after the completion's transfer sees the page remapped
+queue head against a slot clear (copy error or release) of its slot refused or allocated, which one is free
+commit visibility                                                   with no other completion or release in flight, a lookup or snoop accepted 32 cycles or more after the completion's transfer sees the page remapped, or host resident after a completion with error
 ring access during core reset                                       answered with error, no register changes
 ring reset during a register access                                 the access is either done wholly or not at all; the core keeps running
 =================================================================== =============================================================
@@ -440,23 +446,24 @@ bank conflicts are:
 
 * an L2 request and a snoop to the same table bank in one cycle, or a table write (commit, release, line-state
   write-back, table clear) to a bank that a request needs;
-* counted lookups of different words of one counter bank closer than two cycles apart, because each such update
-  needs a read and a write on the one port. Counted lookups of one word coalesce and need no second read.
+* counted lookups of different words of one counter bank closer than two cycles apart, and count clears of
+  popped or dropped pages, because each needs a read and a write on the one port. Counted lookups of one word
+  coalesce and need no second read.
 
 Traffic spreads over the banks when, in every cycle, the accepted L2 request and the accepted snoop address
-different table banks, each counter bank receives a counted lookup of a new word at most every second
-cycle, and each table bank is left free by both pipes at least one cycle in three, for commits and write-backs. On such traffic, with every output ready, the unit accepts an L2 request and a snoop every cycle, and
-the measured rate over a window is at least 1.0 per cycle on each interface.
+different table banks, each counter bank receives a counted lookup of a new word or a count clear at most every
+second cycle, and each table bank is left free by both pipes at least one cycle in three, for commits and
+write-backs. On such traffic, with every output ready, the unit accepts an L2 request and a snoop every cycle,
+and the measured rate over a window is at least 1.0 per cycle on each interface.
 
 The latency of a response is the number of cycles from the edge that transfers its request to the edge that
 transfers the response, less the cycles in which the response port held a valid response with ready low. It is
 at most 5 for lookups and snoops, whatever the migration state. With no conflict it is 3. To keep that bound,
 after a cycle in which an L2 request and a snoop competed for one table bank, ``l2_req_ready`` and
 ``snoop_req_ready`` are both low for one cycle, and an interface's request ready is low while four of its accepted
-requests are unanswered. A commit or release is granted its table bank within 12 cycles of
-becoming pending. The drain time of a
-page is the number of cycles from its first drain command to its last, inclusive, counted while
-``drain_cmd_ready`` and ``l2_rsp_ready`` stay high. It is 32.
+requests are unanswered. A commit or release is granted its table bank within 12 cycles of becoming pending.
+The drain time of a page is the number of cycles from its first drain command to its last, inclusive, counted
+while ``drain_cmd_ready`` and ``l2_rsp_ready`` stay high. It is 32.
 
 Register ring
 -------------
@@ -481,6 +488,9 @@ the order they arrived. Error is set for an access while the core is in reset or
 address with no register, and for a write to a read-only register; such an access changes nothing and reads
 zero. The core's state reaches the ring through a synchronizer, so an access may still be refused up to 40
 core cycles after the core ready outputs rise.
+
+A write takes effect before its response leaves the node. The response to a ``RELEASE`` write does not wait
+for its own release, and ``STATUS[9]`` reads 0 once that release is done.
 
 Registers
 ---------
@@ -507,6 +517,17 @@ Address Name             Type Reset        Fields
 0x10    RELEASES         RO   0            releases done
 0x11    RELEASE_MISSES   RO   0            releases of pages that were not remapped
 ======= ================ ==== ============ =====================================================
+
+``STATUS`` fields:
+
+====== ================ ======================================================================================
+Bits   Field            Meaning
+====== ================ ======================================================================================
+4:0    entries in use   tracker entries allocated
+8      drain active     1 while an allocated entry has a drain command that has not yet transferred
+9      release pending  1 from a ``RELEASE`` write until its release is done
+10     clear lost       1 once a queue drop has lost its count clear (Hot-page queue), until a core reset
+====== ================ ======================================================================================
 
 A write to ``RELEASE`` while a release is pending waits in the ring node until the first is done.
 
