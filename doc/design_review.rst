@@ -77,7 +77,8 @@ argument.
      - A hot page dropped at a full queue, or ended by an error, is past the threshold and is never nominated
        again.
      - minor
-     - Every page popped from the queue and every dropped nomination has its count cleared.
+     - Every page popped from the queue and every dropped nomination has its count cleared. A drop that loses
+       its clear is covered by R51.
      - bench ``queue``
    * - R10
      - A ready flop with a synchronous reset is still high in the first cycle of reset, so a port accepts a
@@ -349,10 +350,10 @@ faults that reading showed, with what was done.
      - The specification said a second copy of a page always meets a migrating or remapped page, which is false
        after a release, a copy error or a refused first copy.
      - serious
-     - Allocation now judges each copy by the slot bit when it reaches the head, and names release and copy error
-       as the cases where the second copy migrates.
-     - doc/interface.rst (Allocation); bench ``queue`` covers the migrating case only, the release and copy-error
-       cases are not run
+     - Each queue head is judged by its slot bit when it reaches the head. A head that meets a slot clear of its
+       slot (copy error or release) is refused or allocated, and the specification leaves which one free.
+     - Interface specification, Ordering; bench ``queue`` covers the migrating case only, the release and
+       copy-error cases are not run
    * - R49
      - The 850 MHz revision must stay equivalent to the frozen netlist, which a functional fix cannot be.
      - note
@@ -365,11 +366,17 @@ faults that reading showed, with what was done.
      - The masks are measured, not assumed: every shape of every net is compared with the 850 MHz database.
      - ``make meco-masks`` (M1 to M4 and V1 to V3 change, M5 and above as they were)
    * - R51
-     - Revision 0x02 still strands a page whose count reached 4095 while migration was off, or whose 4095
-       nomination lost its clear.
+     - A page past ``THRESHOLD`` is left unnominated in three cases: page P gets 4,200 counted lookups with
+       ``CONTROL.migrate`` 0 and more after it is set, page Q is counted to 60 under a ``THRESHOLD`` of 100 that
+       is then lowered to 50, and a nomination dropped at a full queue finds the count-clear buffer full and
+       keeps its count. Revision 0x01 never nominates these pages again. Revision 0x02 waits for a count of 4095,
+       which P, and a page whose 4095 nomination lost its clear, already hold and cannot reach again.
      - minor
-     - The specification says so, and names STATUS[10] and a core reset.
-     - doc/interface.rst (Counting)
+     - Fixed in revision 0x03. Counts saturate at 4094 and 4095 marks a nominated page. A counted lookup of an
+       unmarked page at or above ``THRESHOLD`` nominates it wherever its count came from, and a marked page is
+       nominated again once none of its bank's nominations is outstanding (Interface specification, Counting).
+     - bench directed cases of the three cases (run record runs/nomination-0x03.rst); the fault
+       ``tests/faults/exact_count_nomination.patch`` must fail the bench
    * - R52
      - Which drop loses its count clear when several meet a nearly full buffer was not stated.
      - minor
