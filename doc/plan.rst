@@ -32,8 +32,8 @@ Top                          ``pmu``                 ports, reset synchronizers,
 L2 lookup pipe               ``l2_lookup_pipe``      port register, bank arbitration, match, lookup response, posted counts
 Snoop pipe                   ``snoop_pipe``          the same for host snoops, and line-state updates
 Table bank (x4)              ``table_bank``          remap and line-state SRAMs, arbitration, writes, line-state write buffer
-Counter bank (x4)            ``counter_bank``        counter SRAM, posted read-modify-write with forwarding, nomination
-Hot-page queue               ``hot_page_queue``      64-entry queue in the two-clock register file, drops, count clears
+Counter bank (x4)            ``counter_bank``        counter SRAM, posted read-modify-write with forwarding, nomination, count of outstanding nominations
+Hot-page queue               ``hot_page_queue``      64-entry queue in the two-clock register file, drops, count clears, lost-clear flags
 Migration tracker            ``migration_tracker``   tracker entries, bitmaps and the 1024-bit slot vector
 Drain sequencer              ``drain_sequencer``     one line drain per cycle, acknowledgements
 Copy and commit              ``copy_commit``         copy commands, completions, commit and release
@@ -63,6 +63,23 @@ clock tree: 3,027 buffers and 639 gate clones      3,666
 
 The planned size is therefore about 54,000 cells of logic and scan at 15 entries, not 50,000, with about 6,000
 more for the clock tree and hold. The depth stays at 15, the value chosen from the trial syntheses.
+
+Revision 0x03's nomination rule adds state that route-5 did not have. Each counter bank keeps a 7-bit count of
+its outstanding nominations with its zero flag, and the queue sends each bank a lost-clear flag, about 36 flops
+in all, besides the sticky clear-lost flop of ``STATUS[10]``. The bank's two fresh-count flags give way to one
+nomination flag, so the netlist grows by 33 flops. We synthesized the two modules alone, before and after the
+change, with LVT cells at the slow corner and without scan or repair:
+
+================================================== ========= ========= =========
+Module, growth                                     Cells     Flops     Area um2
+================================================== ========= ========= =========
+``counter_bank``, each of four                     +137      +7        +16.5
+``hot_page_queue``                                 +79       +5        +8.5
+total                                              +627      +33       +74.5
+================================================== ========= ========= =========
+
+The planned size is about 55,000 cells of logic and scan with this rule, and the start utilization rises by about
+a quarter of a point. Both are estimates until revision 0x03 is synthesized and placed as a whole.
 
 Memories
 --------
@@ -124,7 +141,11 @@ plus one.
 
 Counting is posted. The L2 pipe sends the page of each matched host-resident lookup to its counter bank, so a
 counter conflict never delays a response. The counter bank reads at edge k and writes back at edge k+2, and the
-in-flight write is forwarded to a later update of the same word.
+in-flight write is forwarded to a later update of the same word. The update compares the new count with
+``THRESHOLD`` and writes 4095, the nominated mark, in place of a nominated page's count, and the nomination leaves
+the bank two cycles after the update. Each bank counts its nominations from the marking update until their count
+clear is applied in the bank or the queue flags the clear as lost, and a marked entry nominates again only while
+that count is zero.
 
 The drain sequencer issues one line a cycle into a two-entry check stage, and a line leaves the check stage into
 a two-entry command register once no lookup response with install 1 for it waits at the L2 port. Both stages
