@@ -212,15 +212,20 @@ $(MECO_REPORTS)/port_hold_FF.rpt: scripts/port_hold.tcl $(SETUP) constraints/fun
         $(MECO_BUILD)/6_final.odb $(MECO_BUILD)/6_final.spef | $(MECO_LOGS)
 	$(call port_hold,meco,$(MECO_BUILD),constraints/func_eco.sdc)
 
-# Integration tables of doc/integration.rst, from both revisions' sign-off
-# reports and the base's final DEF and netlist. INTEGRATION_RUN names the run.
-INTEGRATION_RUN ?= local
+# Integration tables of doc/integration.rst
+# INTEGRATION_RUN must name the run that built the reports (release-1.3, say),
+# because every table prints it.
+INTEGRATION_RUN ?=
 .PHONY: integration-figures
 integration-figures:
-	python3 scripts/integration_figures.py timing build/signoff/pmu/report.json build/signoff/pmu_eco/report.json \
-	    --run $(INTEGRATION_RUN) --eco-run $(INTEGRATION_RUN) --out doc/integration_figures.rst
-	python3 scripts/integration_figures.py layout --def $(BUILD)/6_final.def --netlist $(BUILD)/6_final.v \
-	    --sources signoff/pmu_sources.toml --run $(INTEGRATION_RUN) --out doc/integration_layout.rst
+	@test -n "$(INTEGRATION_RUN)" || { echo "integration-figures: set INTEGRATION_RUN to the run that built the reports" >&2; exit 1; }
+	python3 scripts/integration_figures.py timing --run $(INTEGRATION_RUN) \
+	    --base build/signoff/pmu/report.json --eco build/signoff/pmu_eco/report.json \
+	    --base-hold $(REPORTS)/port_hold_FF.rpt --eco-hold $(ECO_BUILD)/reports/port_hold_FF.rpt \
+	    --out doc/integration_figures.rst
+	python3 scripts/integration_figures.py layout --run $(INTEGRATION_RUN) \
+	    --def $(BUILD)/6_final.def --netlist $(BUILD)/6_final.v --eco-netlist $(ECO_BUILD)/6_final.v \
+	    --sources signoff/pmu_sources.toml --out doc/integration_layout.rst
 
 # ---------------------------------------------------------------------------
 # Own checks on the final database
