@@ -255,7 +255,8 @@ module counter_bank #(
         end
     end
 
-    // Replacement takes a free entry, entry 0 first, else the lower count with entry 0 on a tie
+    // Replacement takes a free entry, entry 0 first, else the lower count with entry 0 on a tie. A word whose
+    // entries are both marked takes no new page, so a queued page is never counted again from one.
     assign take_entry1 = count0 != 12'd0 && (count1 == 12'd0 || count1 < count0);
 
     // Nomination test
@@ -293,7 +294,7 @@ module counter_bank #(
             end else if (count1 < 12'hffe) begin
                 updated[43:32] = count1 + 12'd1;
             end
-        end else begin
+        end else if (!(marked0 && marked1)) begin
             updated_nominate = nominate_enable && threshold_less_one == 12'd0;
             if (take_entry1) begin
                 updated[63:32] = {tag, updated_nominate ? 12'hfff : 12'd1};
@@ -304,7 +305,7 @@ module counter_bank #(
     end
 
     // Outstanding nominations
-    // Counted from the cycle after the marking update until the clear is applied here or lost in the queue
+    // Counted from the cycle after the nominating update until the clear is applied here or lost in the queue
     logic [6:0] outstanding_next;
 
     assign outstanding_next = outstanding + 7'(word_nominate) - 7'(stage_valid && stage_clear) - 7'(clear_lost);
