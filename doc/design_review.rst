@@ -5,7 +5,9 @@ The plan was reviewed against the requirements alone, by reading, before any des
 limits, errors and mode changes, and the area, timing, power and ECO budgets. A second reading of the plan added
 cases R14 to R19. A third reading, of the changed floorplan (spare groups) and the fishbone clock plan against
 the requirements alone, added R32 to R43. A fourth reading, of the specification of revision 0x02 and its
-spare-cell patch plan (``eco/meco_patch.txt``) against the requirements alone, added R44 to R55. Each row gives a failing case that was shown on the plan, its severity, the fix taken into the
+spare-cell patch plan (``eco/meco_patch.txt``) against the requirements alone, added R44 to R55. A fifth reading,
+of the counting and nomination rule of revision 0x03 in the plan and the specification against the requirements
+alone, added R56 to R63. Each row gives a failing case that was shown on the plan, its severity, the fix taken into the
 specification or the design, and the test or run that covers it. Bench runs are named by their ``+test``
 argument.
 
@@ -399,3 +401,60 @@ faults that reading showed, with what was done.
      - note
      - Written in the integration notes. Groups 13, 19, 21 and 23 are untouched, and groups 0, 3 and 9 keep most of their cells.
      - doc/integration.rst
+   * - R56
+     - Pages of all four banks are counted past ``THRESHOLD`` with ``CONTROL.migrate`` 0, then looked up once with
+       it set. The queue fills, drops fill the count-clear buffer and later drops lose their clears. A page L of
+       bank 3 whose clear was lost stays marked, and while fresh pages of bank 3 keep the full queue refilled its
+       bank always has a nomination outstanding, so L is not nominated however hot it stays.
+     - serious
+     - None in 0x03. L is nominated by its first counted lookup once its bank's queued nominations have been taken
+       from the queue, so it waits for the overload to end rather than for a core reset. Deferring a nomination
+       instead of dropping it would remove drops and lost clears, but needs room kept for about twelve
+       nominations in flight, more than the input buffer of eight holds, so it is a change of the queue intake.
+       The specification states the wait (Counting).
+     - not run at the ports; README open items
+   * - R57
+     - With ``THRESHOLD`` 1, pages P, Q and R share a counter word. P and Q are nominated and marked; a lookup of
+       R replaced the marked entry of P and nominated R, and the next lookup of P replaced R and nominated P
+       again, so every lookup nominated while both were queued.
+     - serious
+     - A marked entry is never replaced, and a lookup of a third page to a word whose two entries are marked
+       changes nothing (Interface specification, Counting).
+     - bench directed case (run record runs/nomination-0x03.rst)
+   * - R58
+     - Whether a drop lost its clear depends on the count-clear buffer, which the ports do not show, so a dropped
+       page's next nomination could not be predicted.
+     - serious
+     - The specification makes that nomination free: it comes when the page climbs back to ``THRESHOLD`` or by
+       a counted lookup once its bank has no nomination outstanding.
+     - reference model (a dropped page's count is uncertain)
+   * - R59
+     - The rule that nominates a marked page again lacked the ``CONTROL.migrate`` and ``THRESHOLD`` conditions,
+       against the ordering table.
+     - minor
+     - The conditions are in the rule.
+     - Interface specification, Counting
+   * - R60
+     - The ordering row said "otherwise nothing changes", against the rule that a count rises to 4094.
+     - minor
+     - The row says the count follows the Counting rules.
+     - Interface specification, Ordering
+   * - R61
+     - The plan counted outstanding nominations "from the marking update" and compared "the new count", so a
+       renomination (which writes no new mark) could go uncounted and ``THRESHOLD`` 4095 could never be reached
+       from a saturated count.
+     - minor
+     - The plan counts from the nominating update and compares the count before it with ``THRESHOLD`` minus one.
+     - doc/plan.rst (Pipeline); bench directed cases
+   * - R62
+     - The order of a count clear and a counted lookup of the same page, and of a ``THRESHOLD`` or ``CONTROL``
+       write against a posted update, was not stated.
+     - minor
+     - Both are in the ordering table: the first is free, and a lookup accepted after the write takes effect
+       uses the new value.
+     - Interface specification, Ordering
+   * - R63
+     - A page whose clear was lost and whose renomination is dropped again raises ``QUEUE_DROPS`` each time.
+     - note
+     - Stated in the Hot-page queue section.
+     - Interface specification, Hot-page queue

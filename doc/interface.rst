@@ -293,14 +293,13 @@ lookup updates the word of its page once:
 1. If an entry's tag matches and its count is not zero, the lookup updates that entry.
 2. Otherwise the page takes a free entry (entry 0 first), or else the entry with the lower count (entry 0 on a
    tie), with a count of one, which is a change of the page's count (its count before the lookup counts as
-   zero).
+   zero). When both entries hold the mark (below), the lookup changes nothing and nominates nothing.
 
 The count of the entry then follows these rules:
 
 1. A count rises by one with each counted lookup and saturates at 4094.
 2. The value 4095 marks a nominated page. The entry holds it until the page's count clear (Hot-page queue)
-   sets the count to zero, which frees the entry. A marked entry has the highest count, so replacement takes
-   it only when both entries of the word are marked.
+   sets the count to zero, which frees the entry. A marked entry is never replaced.
 3. With ``CONTROL.migrate`` 1 and ``THRESHOLD`` not zero, a counted lookup of an unmarked page nominates the
    page when the count it reaches (the count before plus one, or one for a new entry, taken before
    saturation) is at or above ``THRESHOLD``. The entry is then set to 4095 instead. This holds wherever the
@@ -308,13 +307,15 @@ The count of the entry then follows these rules:
    lowered, and counts left by a lost clear. With ``THRESHOLD`` at 4095 a page is nominated by its 4095th
    counted lookup.
 4. A counted lookup of a marked page changes nothing and nominates nothing, except as in rule 5.
-5. When none of the nominations of its counter bank is outstanding, a counted lookup of a marked page
-   nominates the page again, and the entry stays at 4095.
+5. With ``CONTROL.migrate`` 1 and ``THRESHOLD`` not zero, and none of the nominations of its counter bank
+   outstanding, a counted lookup of a marked page nominates the page again, and the entry stays at 4095.
 6. A nomination is outstanding from the lookup that made it until its count clear has been applied in the
    counter bank, or until the queue has dropped it and lost its clear.
 
 A page is therefore never nominated again while a nomination of it is queued. With no nomination of the bank
 outstanding, a mark can only have been left by a lost clear, and the page's next counted lookup nominates it.
+Such a page waits for its bank's queued nominations, so while the queue stays full with pages of its bank it is
+not nominated.
 For example, a page counted to 60 under a ``THRESHOLD`` of 100 is nominated by its first counted lookup after
 ``THRESHOLD`` is written to 50. A page taken from the queue head, allocated or refused, has its count cleared and
 is nominated again only after it climbs back to ``THRESHOLD``. Counting is posted and never delays a lookup
@@ -334,7 +335,10 @@ cycle they enter it in a fixed order, the popped head's clear first and then the
 the buffer has room. A pop never loses its count clear. A drop whose clear finds the buffer full is still
 counted, but its entry keeps the mark. Such a drop sets ``STATUS[10]`` (clear lost) no later than it is counted
 in ``QUEUE_DROPS``, and only a core reset clears that bit. The page is nominated again by a counted lookup once
-its bank has no nomination outstanding (Counting). The tracker can take a new head every third cycle.
+its bank has no nomination outstanding (Counting), and a renomination that is dropped again is counted again.
+The ports show whether a drop lost its clear only through the first loss in ``STATUS[10]``, so a checker must
+take a dropped page's next nomination as free: it comes either when the page climbs back to ``THRESHOLD`` or by a
+counted lookup once the bank has no nomination outstanding. The tracker can take a new head every third cycle.
 
 Allocation
 ~~~~~~~~~~
@@ -409,9 +413,11 @@ lookup or snoop against release                                     wholly remap
 snoop then lookup or snoop, same line                               a request accepted after the snoop's response has left sees the snoop's change; snoops are applied in their acceptance order
 lookup and snoop in one cycle, same line                            free
 counter updates to one word                                         each counted lookup updates the word once, in acceptance order, none lost
-counted lookup of a page at or above ``THRESHOLD``                  with ``CONTROL.migrate`` 1 and ``THRESHOLD`` not zero, it nominates the page if the entry is unmarked (and marks it), or if the entry is marked and no nomination of its counter bank is outstanding. Otherwise nothing changes
+counted lookup of a page at or above ``THRESHOLD``                  with ``CONTROL.migrate`` 1 and ``THRESHOLD`` not zero, it nominates the page if the entry is unmarked (and marks it), or if the entry is marked and no nomination of its counter bank is outstanding. Otherwise the count follows the Counting rules and nothing is nominated
 nomination with queue full                                          dropped, counted and its count cleared. With the count-clear buffer also full, the entry keeps its mark and ``STATUS[10]`` is set
 nominations in one cycle                                            enter the queue in bank order
+count clear against a counted lookup of the same page               either order; which one is free
+``THRESHOLD`` or ``CONTROL`` write against counting                 a counted lookup accepted after the write takes effect uses the new value; for one accepted before, which value applies is free, because counting is posted
 queue head against a slot clear (copy error or release) of its slot refused or allocated, which one is free
 commit visibility                                                   with no other completion or release in flight, a lookup or snoop accepted 32 cycles or more after the completion's transfer sees the page remapped, or host resident after a completion with error
 ring access during core reset                                       answered with error, no register changes

@@ -141,11 +141,12 @@ plus one.
 
 Counting is posted. The L2 pipe sends the page of each matched host-resident lookup to its counter bank, so a
 counter conflict never delays a response. The counter bank reads at edge k and writes back at edge k+2, and the
-in-flight write is forwarded to a later update of the same word. The update compares the new count with
-``THRESHOLD`` and writes 4095, the nominated mark, in place of a nominated page's count, and the nomination leaves
-the bank two cycles after the update. Each bank counts its nominations from the marking update until their count
-clear is applied in the bank or the queue flags the clear as lost, and a marked entry nominates again only while
-that count is zero.
+in-flight write is forwarded to a later update of the same word. The update compares the count before it with
+``THRESHOLD`` minus one, so that the unsaturated count plus one decides, and writes 4095, the nominated mark, in
+place of a nominated page's count. The nomination leaves the bank two cycles after the update. Each bank counts
+its nominations from the nominating update, marking or not, until their count clear is applied in the bank or the
+queue flags the clear as lost, and a marked entry nominates again only while that count is zero. A word whose two
+entries are marked takes no new page.
 
 The drain sequencer issues one line a cycle into a two-entry check stage, and a line leaves the check stage into
 a two-entry command register once no lookup response with install 1 for it waits at the L2 port. Both stages
