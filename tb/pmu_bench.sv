@@ -519,9 +519,7 @@ package pmu_bench_pkg;
       end
       if (address == REG_STATUS && !value[9])
         model.releases_done(cycle);
-      if (address == REG_STATUS && REVISION == 8'h01)
-        check(value[31:10] == 0 && value[7:5] == 0, $sformatf("STATUS reserved bits set in %h", value));
-      if (address == REG_STATUS && REVISION == 8'h02) begin
+      if (address == REG_STATUS) begin
         check(value[31:11] == 0 && value[7:5] == 0, $sformatf("STATUS reserved bits set in %h", value));
         if (!crossed_reset && model.clear_lost_known)
           check(value[10] == model.clear_lost, $sformatf("STATUS[10] (clear lost) reads %0d, expected %0d", value[10],

@@ -18,14 +18,14 @@ package pmu_model_pkg;
   localparam int LINE_SHARED = 1;
   localparam int LINE_OWNED = 2;
 
-  // Revision the bench expects in IDENTITY[15:8]
-  // The bench has a define of its own, because the simulator passes every define to the RTL as well.
-`ifdef PMU_BENCH_REVISION_2
-  localparam bit [7:0] REVISION = 8'h02;
-`else
-  localparam bit [7:0] REVISION = 8'h01;
-`endif
-  localparam int COUNT_LIMIT = 4095;
+  localparam bit [7:0] REVISION = 8'h03;
+
+  // Counts saturate one below the nominated mark
+  localparam int COUNT_LIMIT = 4094;
+  localparam int COUNT_MARK = 4095;
+
+  // A clear that the model learns of may land in its counter bank up to this many cycles later
+  localparam int CLEAR_SETTLE = 64;
 
   // Register addresses
   localparam bit [6:0] REG_IDENTITY = 7'h00;
@@ -274,6 +274,7 @@ package pmu_model_pkg;
     bit [29:0] release_page;
     bit clear_lost;
     bit clear_lost_known;
+    longint bank_cleared_at[4];
 
     page_record pages[bit [29:0]];
     counter_word words[bit [9:0]];
@@ -314,6 +315,8 @@ package pmu_model_pkg;
       release_page = 0;
       clear_lost = 0;
       clear_lost_known = 1;
+      foreach (bank_cleared_at[bank])
+        bank_cleared_at[bank] = -FOREVER;
       pages.delete();
       words.delete();
       for (int entry = 0; entry < MAX_ENTRIES; entry++) begin
@@ -422,63 +425,88 @@ package pmu_model_pkg;
       return 0;
     endfunction
 
-    // Counting
-    function bit nominates(int count, int previous);
-      if (!control_migrate || threshold == 0 || count == previous)
-        return 0;
-      return count == threshold || REVISION == 8'h02 && count == COUNT_LIMIT;
+    // Nominations of one counter bank that the model still takes as outstanding
+    function int bank_outstanding(int bank);
+      int total;
+      total = 0;
+      foreach (pages[page])
+        if (bank_of(page) == bank)
+          total += pages[page].nominations;
+      return total;
     endfunction
 
+    // Whether a bank surely has no nomination outstanding for a lookup accepted at the given edge. A clear
+    // that the model has just learned of may still be on its way, and a word that the model does not know
+    // may hold a nomination that it never saw.
+    function bit bank_quiet(int bank, longint accepted_at);
+      if (bank_outstanding(bank) != 0 || accepted_at <= bank_cleared_at[bank] + CLEAR_SETTLE)
+        return 0;
+      foreach (words[slot])
+        if (slot[9:8] == bank && words[slot].uncertain)
+          return 0;
+      return 1;
+    endfunction
+
+    // Counting
     function void count_lookup(bit [29:0] page, longint accepted_at, longint now);
       counter_word w;
       page_record pr;
       int way;
-      int previous;
+      int reached;
+      bit nominate;
       w = word(page);
       pr = record(page);
       if (pr.last().kind != HOST && !(pr.last().awaiting_nomination && accepted_at < pr.last().start_hi))
         w.uncertain = 1;
+      if (pr.nominations > 0)
+        pr.last_counted_at = accepted_at;
       way = -1;
       for (int candidate = 0; candidate < 2; candidate++)
         if (way < 0 && w.count[candidate] != 0 && w.tag[candidate] == tag_of(page))
           way = candidate;
-      previous = 0;
-      if (way >= 0) begin
-        previous = w.count[way];
-        if (w.count[way] < COUNT_LIMIT)
-          w.count[way]++;
+
+      // Marked entry
+      // With the page's own nomination outstanding nothing changes. A mark without one was left by a lost
+      // clear, and the page is nominated again once its bank has no nomination outstanding. Where the model
+      // cannot tell, the word is taken as unknown.
+      if (way >= 0 && w.count[way] == COUNT_MARK) begin
+        if (!control_migrate || threshold == 0 || pr.nominations > 0)
+          return;
+        if (!bank_quiet(bank_of(page), accepted_at)) begin
+          w.uncertain = 1;
+          return;
+        end
+        nominate = 1;
       end else begin
-        if (w.count[0] == 0)
-          way = 0;
-        else if (w.count[1] == 0)
-          way = 1;
-        else if (w.count[1] < w.count[0])
-          way = 1;
-        else
-          way = 0;
-        w.tag[way] = tag_of(page);
-        w.count[way] = 1;
+        if (way >= 0) begin
+          reached = w.count[way] + 1;
+        end else begin
+          if (w.count[0] == 0)
+            way = 0;
+          else if (w.count[1] == 0)
+            way = 1;
+          else if (w.count[1] < w.count[0])
+            way = 1;
+          else
+            way = 0;
+          w.tag[way] = tag_of(page);
+          reached = 1;
+        end
+        nominate = control_migrate && threshold != 0 && reached >= threshold;
+        w.count[way] = nominate ? COUNT_MARK : int'(min2(reached, COUNT_LIMIT));
       end
-      if (pr.nominations > 0)
-        pr.last_counted_at = accepted_at;
-      if (nominates(w.count[way], previous) && pr.last().awaiting_nomination) begin
+      if (!nominate)
+        return;
+
+      nominations++;
+      if (pr.last().awaiting_nomination) begin
+        // taken from the queue already, and cleared behind the mark
         pr.last().awaiting_nomination = 0;
-        nominations++;
         w.count[way] = 0;
-      end else if (nominates(w.count[way], previous)) begin
+      end else begin
         pr.nominations++;
         pr.nominated_at = accepted_at;
-        nominations++;
       end
-    endfunction
-
-    // Where the bench has learned a page's count at the ports
-    function void set_count(bit [29:0] page, int count);
-      counter_word w;
-      w = word(page);
-      for (int way = 0; way < 2; way++)
-        if (w.count[way] != 0 && w.tag[way] == tag_of(page))
-          w.count[way] = count;
     endfunction
 
     function void clear_count(bit [29:0] page);
@@ -489,14 +517,52 @@ package pmu_model_pkg;
           w.count[way] = 0;
     endfunction
 
+    // A nomination leaves the model's books, with its page's count cleared
+    function void end_nomination(bit [29:0] page, longint now);
+      page_record pr;
+      pr = record(page);
+      if (pr.nominations > 0)
+        pr.nominations--;
+      bank_cleared_at[bank_of(page)] = now;
+      clear_count(page);
+    endfunction
+
+    // A nomination dropped at a full queue, with its clear applied
+    function void drop_nomination(bit [29:0] page, longint now);
+      end_nomination(page, now);
+      nominations--;
+    endfunction
+
+    // A dropped nomination whose clear may have been lost: the page's word is unknown until the tests learn
+    // which at the ports
+    function void drop_nomination_unsure(bit [29:0] page, longint now);
+      drop_nomination(page, now);
+      word(page).uncertain = 1;
+    endfunction
+
+    // The tests have learned which: the lookup that found the queue full again either was dropped and cleared
+    // the page's count, or found the mark of a lost clear and nominated nothing
+    function void settle_drop(bit [29:0] page, bit clear_lost, longint now);
+      counter_word w;
+      int marked;
+      w = word(page);
+      marked = -1;
+      for (int way = 0; way < 2; way++)
+        if (marked < 0 && w.count[way] != 0 && w.tag[way] == tag_of(page))
+          marked = way;
+      if (marked < 0)
+        bench_log::error(now, $sformatf("bench: dropped page %h holds no counter entry", page));
+      drop_nomination(page, now);
+      if (clear_lost && marked >= 0)
+        w.count[marked] = COUNT_MARK;
+      w.uncertain = 0;
+    endfunction
+
     // Settle every nomination that the tests know has been taken from the queue and refused
-    function void settle_refusals();
-      foreach (pages[page]) begin
-        if (pages[page].nominations > 0) begin
-          pages[page].nominations = 0;
-          clear_count(page);
-        end
-      end
+    function void settle_refusals(longint now);
+      foreach (pages[page])
+        while (pages[page].nominations > 0)
+          end_nomination(page, now);
     endfunction
 
     // Window rules: a request accepted at edge a and answered at edge r matched in between
@@ -579,11 +645,9 @@ package pmu_model_pkg;
         unverified.push_back(pr);
         return;
       end
-      if (pr.nominations > 0)
-        pr.nominations--;
       if (pr.last_counted_at > pr.nominated_at)
         word(pr.page).uncertain = 1;
-      clear_count(pr.page);
+      end_nomination(pr.page, now);
     endfunction
 
     // Allocations whose nominating lookups have all been checked by now

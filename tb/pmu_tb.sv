@@ -1253,6 +1253,15 @@ module pmu_tb;
     bench.check(bench.model.busy_entries() == bench.model.entries, "tracker not full with every completion held");
   endtask
 
+  // Lookups of one page as fast as the port takes them
+  task automatic count_many(bit [29:0] page, int count);
+    for (int k = 0; k < count; k++) begin
+      void'(bench.lookup(page, k % LINES));
+      if (bench.l2_send.size() > 8)
+        tick();
+    end
+  endtask
+
   // One lookup for each page on its own counter word, taken in bank runs of the given length
   task automatic nominate_pages(ref bit [29:0] pages[$], input int count, input int run);
     for (int k = 0; k < count; k++) begin
@@ -1264,8 +1273,10 @@ module pmu_tb;
     tick(50);
   endtask
 
-  // Counter saturation, a full queue, two pages on one slot, pages queued twice and bursts of drops
+  // Counting with migration paused, saturation, a full queue, two pages on one slot, pages queued twice and
+  // bursts of drops
   task automatic run_queue();
+    bit [29:0] paused;
     bit [29:0] saturated;
     bit [29:0] climber;
     bit [29:0] holders[$];
@@ -1288,32 +1299,51 @@ module pmu_tb;
     drops = 0;
     refusals = 0;
 
-    // saturation: 4098 counts stay at 4095 and never wrap to a fresh climb
+    // migration paused: a page counted past the threshold with CONTROL.migrate 0 is nominated by its first
+    // counted lookup once migration is on
     write_ok(REG_CONTROL, 1);
-    saturated = bench.fresh_page(0, 0, 127);
-    // a companion page in the same word takes entry 0, so the count that saturates is entry 1
-    void'(bench.lookup(page_from(tag_of(saturated) ^ 20'h0F0F0, index_of(saturated), bank_of(saturated)), 0));
-    for (int k = 0; k < 4098; k++) begin
-      void'(bench.lookup(saturated, k % 32));
-      if (bench.l2_send.size() > 8)
-        tick();
-    end
+    paused = bench.fresh_page(0, 0, 127);
+    count_many(paused, 4200);
     wait_idle();
+    bench.check(bench.model.pages[paused].epochs.size() == 1, "page nominated with CONTROL.migrate 0");
     write_ok(REG_CONTROL, 3);
-    write_ok(REG_THRESHOLD, 3);
+    make_hot(paused, 1);
+    tick(100);
+    bench.check(bench.model.pages[paused].epochs.size() > 1,
+                "page counted 4200 times with CONTROL.migrate 0 not nominated by its first counted lookup after CONTROL.migrate was set");
+    wait_until_state(paused, REMAPPED);
+    count_many(paused, 2999);
+    wait_idle();
+    bench.check(bench.model.state_now(paused) == REMAPPED && bench.model.pages[paused].epochs.size() == 3,
+                "page counted with migration paused not migrated exactly once");
+    read_expect(REG_NOMINATIONS, 1, "NOMINATIONS after the page counted with migration paused");
+
+    // saturation at 4094, below the mark: with a nomination of its bank queued, a saturated count is still
+    // nominated by its next lookup, where a mark would wait and a wrapped count would stay below THRESHOLD
+    hold_tracker();
+    saturated = bench.fresh_page(1, 0, 127);
+    make_hot(bench.fresh_page(1, 0, 127), 2);
+    write_ok(REG_CONTROL, 1);
+    // a companion page in the same word takes entry 0, so the count that saturates is entry 1
+    make_hot(page_from(tag_of(saturated) ^ 20'h0F0F0, index_of(saturated), bank_of(saturated)), 1);
+    count_many(saturated, 4200);
+    while (!bench.requests_idle())
+      tick();
+    write_ok(REG_THRESHOLD, 4000);
+    write_ok(REG_CONTROL, 3);
+    read_counter(REG_NOMINATIONS, nominations_before);
     make_hot(saturated, 1);
-    tick(200);
-    bench.check(bench.model.state_now(saturated) == HOST && bench.model.pages[saturated].epochs.size() == 1,
-          "a saturated count nominated its page again");
+    tick(50);
+    read_expect(REG_NOMINATIONS, nominations_before + 1,
+                "NOMINATIONS after one lookup of a page whose count saturated with CONTROL.migrate 0, THRESHOLD 4000");
+    bench.completion_hold = 0;
+    wait_idle();
+    bench.check(bench.model.state_now(saturated) == REMAPPED, "page with a saturated count not migrated");
 
     // a full climb to 4095
     write_ok(REG_THRESHOLD, 4095);
     climber = bench.fresh_page(1, 0, 127);
-    for (int k = 0; k < 4094; k++) begin
-      void'(bench.lookup(climber, k % 32));
-      if (bench.l2_send.size() > 8)
-        tick();
-    end
+    count_many(climber, 4094);
     wait_idle();
     bench.check(bench.model.state_now(climber) == HOST && bench.model.pages[climber].epochs.size() == 1,
           "page nominated before its count reached 4095");
@@ -1330,16 +1360,12 @@ module pmu_tb;
     dropped = bench.fresh_page(2, 0, 127);
     make_hot(dropped, 2);
     tick(50);
-    bench.model.pages[dropped].nominations = 0;
-    bench.model.clear_count(dropped);
-    bench.model.nominations--;
+    bench.model.drop_nomination(dropped, bench.cycle);
     drops++;
     read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS after a nomination at a full queue");
     make_hot(dropped, 2);
     tick(50);
-    bench.model.pages[dropped].nominations = 0;
-    bench.model.clear_count(dropped);
-    bench.model.nominations--;
+    bench.model.drop_nomination(dropped, bench.cycle);
     drops++;
     read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS after a second nomination at a full queue");
     begin
@@ -1387,12 +1413,12 @@ module pmu_tb;
     refusals++;
     bench.check(bench.model.state_now(first) == REMAPPED, "first page on the shared slot not migrated");
     bench.check(bench.model.pages[second].epochs.size() == 1, "second page on the shared slot was migrated");
-    bench.model.settle_refusals();
+    bench.model.settle_refusals(bench.cycle);
     make_hot(second, 2);
     wait_idle();
     refusals++;
     bench.check(bench.model.pages[second].epochs.size() == 1, "page on a remapped slot was migrated");
-    bench.model.settle_refusals();
+    bench.model.settle_refusals(bench.cycle);
     read_expect(REG_SLOT_REFUSALS, refusals, "SLOT_REFUSALS for two pages on one slot");
 
     // one page queued twice while the tracker is full
@@ -1420,53 +1446,47 @@ module pmu_tb;
     bench.check(bench.model.state_now(twice) == REMAPPED && bench.model.pages[twice].epochs.size() == 3,
           "page queued twice not migrated exactly once");
     bench.check(bench.model.pages[rival].epochs.size() == 1, "rival page on the same slot was migrated");
-    bench.model.settle_refusals();
+    bench.model.settle_refusals(bench.cycle);
     check_statistics(1, 0, drops, refusals);
 
-    // a page still queued when its count reaches 4095 is queued a second time in revision 0x02
+    // a marked count does not change: a page counted 4095 times while queued is nominated once
     begin
       bit [29:0] page;
       int nominations;
       int refusals_before;
-      int nominations_expected;
       hold_tracker();
       page = bench.fresh_page(1, 0, 127);
       read_counter(REG_NOMINATIONS, nominations_before);
       read_counter(REG_SLOT_REFUSALS, refusals_before);
-      for (int k = 0; k < COUNT_LIMIT; k++) begin
-        void'(bench.lookup(page, k % LINES));
-        if (bench.l2_send.size() > 8)
-          tick();
-      end
+      count_many(page, COUNT_MARK);
       while (!bench.requests_idle())
         tick();
       tick(50);
-      nominations_expected = REVISION == 8'h02 ? 2 : 1;
-      bench.check(bench.model.pages[page].nominations == nominations_expected,
-                  $sformatf("model predicts %0d nominations of the page counted to 4095 while queued",
+      bench.check(bench.model.pages[page].nominations == 1,
+                  $sformatf("model predicts %0d nominations of the page counted 4095 times while queued",
                             bench.model.pages[page].nominations));
       read_counter(REG_NOMINATIONS, nominations);
-      bench.check(nominations - nominations_before == nominations_expected,
-                  $sformatf("NOMINATIONS rose by %0d for a page counted to 4095 while queued, expected %0d",
-                            nominations - nominations_before, nominations_expected));
+      bench.check(nominations - nominations_before == 1,
+                  $sformatf("NOMINATIONS rose by %0d for a page counted 4095 times while queued, expected 1",
+                            nominations - nominations_before));
       bench.completion_hold = 0;
       wait_idle(20000);
       bench.check(bench.model.state_now(page) == REMAPPED && bench.model.pages[page].epochs.size() == 3,
-                  "page counted to 4095 while queued not migrated exactly once");
+                  "page counted 4095 times while queued not migrated exactly once");
       // every lookup of the page was counted before its pop, which left the count at zero
-      bench.model.settle_refusals();
       bench.model.word(page).uncertain = 0;
       read_counter(REG_SLOT_REFUSALS, refusals);
-      bench.check(refusals - refusals_before == nominations_expected - 1,
-                  $sformatf("SLOT_REFUSALS rose by %0d once the page's copies left the queue, expected %0d",
-                            refusals - refusals_before, nominations_expected - 1));
+      bench.check(refusals == refusals_before, $sformatf("SLOT_REFUSALS rose by %0d once the page left the queue",
+                                                        refusals - refusals_before));
     end
 
-    // drops in a burst: a drop that finds the count-clear buffer full keeps its count
+    // drops in a burst: a drop that finds the count-clear buffer full loses its clear, and its page keeps the
+    // mark until a lookup finds its bank with no nomination outstanding
     begin
       bit [29:0] spread[$];
       bit [29:0] runs[$];
       bit [29:0] dropped_pages[$];
+      bit [29:0] by_bank[4][$];
       bit [29:0] queued_again[$];
       bit [29:0] kept[$];
       bit [31:0] status_spread;
@@ -1474,9 +1494,11 @@ module pmu_tb;
       bit error;
       bit lost;
       int kept_spread;
+      int rounds;
       hold_tracker();
+      // every bank has a nomination queued until the tracker is freed
       for (int k = 0; k < 64; k++) begin
-        queued_again.push_back(bench.fresh_page(bench.below(4), 0, 127));
+        queued_again.push_back(bench.fresh_page(k % 4, 0, 127));
         make_hot(queued_again[k], 2);
       end
       tick(50);
@@ -1496,52 +1518,76 @@ module pmu_tb;
       drops += spread.size() + runs.size();
       read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS after the bursts");
 
-      // every dropped page is taken as cleared until one more lookup shows otherwise
+      // Which drops lost their clear is decided inside the unit, so every dropped page's word is unknown to the
+      // model until the lookups below show it.
       dropped_pages = {spread, runs};
+      rounds = 0;
       foreach (dropped_pages[k]) begin
-        bench.model.pages[dropped_pages[k]].nominations = 0;
-        bench.model.clear_count(dropped_pages[k]);
-        bench.model.nominations--;
+        bench.model.drop_nomination_unsure(dropped_pages[k], bench.cycle);
+        by_bank[bank_of(dropped_pages[k])].push_back(dropped_pages[k]);
+        rounds = int'(max2(rounds, by_bank[bank_of(dropped_pages[k])].size()));
       end
-      bench.completion_hold = 0;
-      wait_idle(30000);
-      foreach (dropped_pages[k])
-        void'(bench.lookup(dropped_pages[k], 1));
-      wait_idle(30000);
 
-      // a cleared page counts one and is nominated again, a kept one counts two
+      // one lookup of each dropped page in turn, with every bank's nominations still queued
+      // A page whose count was cleared is nominated at THRESHOLD 1 and dropped again, with its clear applied
+      // because the buffer is empty. A page whose clear was lost is not, since a marked page waits while its
+      // bank has a nomination outstanding.
       kept_spread = 0;
-      foreach (dropped_pages[k])
-        if (bench.model.pages[dropped_pages[k]].epochs.size() == 1) begin
+      foreach (dropped_pages[k]) begin
+        int value;
+        request_item item;
+        item = bench.lookup(dropped_pages[k], 2);
+        wait_done(item);
+        tick(20);
+        read_counter(REG_QUEUE_DROPS, value);
+        bench.check(value == drops || value == drops + 1,
+                    $sformatf("QUEUE_DROPS rose from %0d to %0d after one lookup of a dropped page", drops, value));
+        if (value == drops + 1) begin
+          drops++;
+          bench.model.settle_drop(dropped_pages[k], 0, bench.cycle);
+        end else begin
           kept.push_back(dropped_pages[k]);
           if (k < spread.size())
             kept_spread++;
-          bench.model.pages[dropped_pages[k]].nominations = 0;
-          bench.model.nominations--;
-          bench.model.set_count(dropped_pages[k], 2);
+          bench.model.settle_drop(dropped_pages[k], 1, bench.cycle);
         end
-      $display("queue: %0d of %0d spread drops and %0d of %0d drops in runs kept their count", kept_spread, spread.size(),
+      end
+      $display("queue: %0d of %0d spread drops and %0d of %0d drops in runs lost their clear", kept_spread, spread.size(),
                kept.size() - kept_spread, runs.size());
       bench.check(kept.size() > kept_spread, "no drop in the runs found the count-clear buffer full");
-      bench.check(status_spread[10] == (REVISION == 8'h02 && kept_spread > 0),
-                  $sformatf("STATUS[10] reads %0d after %0d of the spread drops kept their count", status_spread[10],
+      bench.check(status_spread[10] == (kept_spread > 0),
+                  $sformatf("STATUS[10] reads %0d after %0d of the spread drops lost their clear", status_spread[10],
                             kept_spread));
-      bench.check(status_runs[10] == (REVISION == 8'h02 && kept.size() > 0),
-                  $sformatf("STATUS[10] reads %0d after %0d drops kept their count", status_runs[10], kept.size()));
-      bench.model.clear_lost = REVISION == 8'h02 && kept.size() > 0;
+      bench.check(status_runs[10] == (kept.size() > 0),
+                  $sformatf("STATUS[10] reads %0d after %0d drops lost their clear", status_runs[10], kept.size()));
+      bench.model.clear_lost = kept.size() > 0;
       bench.model.clear_lost_known = 1;
 
-      // a page that kept its count is nominated again at 4095 in revision 0x02
-      for (int k = 2; k < COUNT_LIMIT; k++) begin
-        void'(bench.lookup(kept[0], k % LINES));
-        if (bench.l2_send.size() > 8)
-          tick();
+      // clear lost: once the queue has drained, the first lookup of a page whose clear was lost nominates it
+      // Pages of one bank go one at a time, since a nomination made here is outstanding in its bank until
+      // its own clear comes back.
+      bench.completion_hold = 0;
+      wait_idle(30000);
+      write_ok(REG_THRESHOLD, 4);
+      for (int round = 0; round < rounds; round++) begin
+        foreach (by_bank[bank])
+          if (round < by_bank[bank].size())
+            void'(bench.lookup(by_bank[bank][round], 3));
+        wait_idle();
       end
-      wait_idle();
-      if (REVISION == 8'h02)
-        bench.check(bench.model.state_now(kept[0]) == REMAPPED, "page that kept its count not migrated after reaching 4095");
-      else
-        bench.check(bench.model.pages[kept[0]].epochs.size() == 1, "page that kept its count was nominated at 4095");
+      foreach (kept[k])
+        bench.check(bench.model.state_now(kept[k]) == REMAPPED,
+                    $sformatf("page %h, whose count clear was lost at its drop, not nominated by its first lookup with no nomination of its bank outstanding",
+                              kept[k]));
+
+      // a page whose clear was applied counts on from zero and is nominated at its fourth lookup
+      foreach (dropped_pages[k])
+        if (bench.model.state_now(dropped_pages[k]) == HOST)
+          make_hot(dropped_pages[k], 3);
+      wait_idle(30000);
+      foreach (dropped_pages[k])
+        bench.check(bench.model.state_now(dropped_pages[k]) == REMAPPED,
+                    $sformatf("dropped page %h not migrated", dropped_pages[k]));
     end
     check_statistics(1, 0, drops, refusals);
 
@@ -1828,6 +1874,22 @@ module pmu_tb;
     tick(50);
     bench.check(bench.model.pages[page].epochs.size() == 1, "page nominated with CONTROL.migrate 0");
     write_ok(REG_CONTROL, 3);
+
+    // threshold lowered: a page already above the new THRESHOLD is nominated by its next lookup, once
+    write_ok(REG_THRESHOLD, 20);
+    page = bench.fresh_page(0, 0, 127);
+    make_hot(page, 10);
+    tick(50);
+    bench.check(bench.model.pages[page].epochs.size() == 1, "page nominated at its tenth lookup with THRESHOLD 20");
+    write_ok(REG_THRESHOLD, 5);
+    make_hot(page, 1);
+    tick(100);
+    bench.check(bench.model.pages[page].epochs.size() > 1,
+                "page counted 10 times under THRESHOLD 20 not nominated by its first lookup after THRESHOLD was lowered to 5");
+    make_hot(page, 29);
+    wait_idle();
+    bench.check(bench.model.state_now(page) == REMAPPED && bench.model.pages[page].epochs.size() == 3,
+                "page counted across the lowered THRESHOLD not migrated exactly once");
 
     // a retry and a commit show in the statistics
     write_ok(REG_THRESHOLD, 1);
