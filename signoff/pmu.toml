@@ -15,3 +15,8 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Revision 0x03 nominates a page at or above THRESHOLD; this puts back nomination at exactly THRESHOLD
+[[fault]]
+patch = "tests/faults/exact_count_nomination.patch"
+fails = "bench"
