@@ -275,6 +275,7 @@ package pmu_model_pkg;
     bit clear_lost;
     bit clear_lost_known;
     longint bank_cleared_at[4];
+    bit unsure[bit [29:0]];
 
     page_record pages[bit [29:0]];
     counter_word words[bit [9:0]];
@@ -317,6 +318,7 @@ package pmu_model_pkg;
       clear_lost_known = 1;
       foreach (bank_cleared_at[bank])
         bank_cleared_at[bank] = -FOREVER;
+      unsure.delete();
       pages.delete();
       words.delete();
       for (int entry = 0; entry < MAX_ENTRIES; entry++) begin
@@ -538,6 +540,7 @@ package pmu_model_pkg;
     function void drop_nomination_unsure(bit [29:0] page, longint now);
       drop_nomination(page, now);
       word(page).uncertain = 1;
+      unsure[page] = 1;
     endfunction
 
     // The tests have learned which: the lookup that found the queue full again either was dropped and cleared
@@ -555,7 +558,11 @@ package pmu_model_pkg;
       drop_nomination(page, now);
       if (clear_lost && marked >= 0)
         w.count[marked] = COUNT_MARK;
+      unsure.delete(page);
       w.uncertain = 0;
+      foreach (unsure[other])
+        if (slot_of(other) == slot_of(page))
+          w.uncertain = 1;
     endfunction
 
     // Settle every nomination that the tests know has been taken from the queue and refused

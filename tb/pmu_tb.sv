@@ -1265,8 +1265,9 @@ module pmu_tb;
   // One lookup for each page on its own counter word, taken in bank runs of the given length
   task automatic nominate_pages(ref bit [29:0] pages[$], input int count, input int run);
     for (int k = 0; k < count; k++) begin
-      pages.push_back(bench.fresh_page((k / run) % 4, 0, 127));
-      void'(bench.lookup(pages[pages.size() - 1], 0));
+      if (k >= pages.size())
+        pages.push_back(bench.fresh_page((k / run) % 4, 0, 127));
+      void'(bench.lookup(pages[k], 0));
     end
     while (!bench.requests_idle())
       tick();
@@ -1277,7 +1278,7 @@ module pmu_tb;
   // bursts of drops
   task automatic run_queue();
     bit [29:0] paused;
-    bit [29:0] saturated;
+    bit [29:0] saturated[2];
     bit [29:0] climber;
     bit [29:0] holders[$];
     bit [29:0] queued[$];
@@ -1321,24 +1322,32 @@ module pmu_tb;
     // saturation at 4094, below the mark: with a nomination of its bank queued, a saturated count is still
     // nominated by its next lookup, where a mark would wait and a wrapped count would stay below THRESHOLD
     hold_tracker();
-    saturated = bench.fresh_page(1, 0, 127);
     make_hot(bench.fresh_page(1, 0, 127), 2);
     write_ok(REG_CONTROL, 1);
-    // a companion page in the same word takes entry 0, so the count that saturates is entry 1
-    make_hot(page_from(tag_of(saturated) ^ 20'h0F0F0, index_of(saturated), bank_of(saturated)), 1);
-    count_many(saturated, 4200);
+    foreach (saturated[way]) begin
+      saturated[way] = bench.fresh_page(1, 0, 127);
+      // a companion page in the same word takes entry 0, so that the second count saturates in entry 1
+      if (way == 1)
+        make_hot(page_from(tag_of(saturated[way]) ^ 20'h0F0F0, index_of(saturated[way]), bank_of(saturated[way])), 1);
+      count_many(saturated[way], 4200);
+    end
     while (!bench.requests_idle())
       tick();
     write_ok(REG_THRESHOLD, 4000);
     write_ok(REG_CONTROL, 3);
-    read_counter(REG_NOMINATIONS, nominations_before);
-    make_hot(saturated, 1);
-    tick(50);
-    read_expect(REG_NOMINATIONS, nominations_before + 1,
-                "NOMINATIONS after one lookup of a page whose count saturated with CONTROL.migrate 0, THRESHOLD 4000");
+    foreach (saturated[way]) begin
+      read_counter(REG_NOMINATIONS, nominations_before);
+      make_hot(saturated[way], 1);
+      tick(50);
+      read_expect(REG_NOMINATIONS, nominations_before + 1,
+                  $sformatf("NOMINATIONS after one lookup of a page whose count saturated in entry %0d with CONTROL.migrate 0, THRESHOLD 4000",
+                            way));
+    end
     bench.completion_hold = 0;
     wait_idle();
-    bench.check(bench.model.state_now(saturated) == REMAPPED, "page with a saturated count not migrated");
+    foreach (saturated[way])
+      bench.check(bench.model.state_now(saturated[way]) == REMAPPED,
+                  $sformatf("page with a count saturated in entry %0d not migrated", way));
 
     // a full climb to 4095
     write_ok(REG_THRESHOLD, 4095);
@@ -1494,8 +1503,16 @@ module pmu_tb;
       bit error;
       bit lost;
       int kept_spread;
+      int kept_second;
       int rounds;
       hold_tracker();
+      // every other page of the runs finds a page below THRESHOLD in entry 0 of its word and takes entry 1
+      for (int k = 0; k < 32; k++) begin
+        runs.push_back(bench.fresh_page((k / 8) % 4, 0, 127));
+        if (k % 2 == 1)
+          make_hot(page_from(tag_of(runs[k]) ^ 20'h5A5A5, index_of(runs[k]), bank_of(runs[k])), 1);
+      end
+
       // every bank has a nomination queued until the tracker is freed
       for (int k = 0; k < 64; k++) begin
         queued_again.push_back(bench.fresh_page(k % 4, 0, 127));
@@ -1533,6 +1550,7 @@ module pmu_tb;
       // because the buffer is empty. A page whose clear was lost is not, since a marked page waits while its
       // bank has a nomination outstanding.
       kept_spread = 0;
+      kept_second = 0;
       foreach (dropped_pages[k]) begin
         int value;
         request_item item;
@@ -1549,12 +1567,15 @@ module pmu_tb;
           kept.push_back(dropped_pages[k]);
           if (k < spread.size())
             kept_spread++;
+          else if ((k - spread.size()) % 2 == 1)
+            kept_second++;
           bench.model.settle_drop(dropped_pages[k], 1, bench.cycle);
         end
       end
-      $display("queue: %0d of %0d spread drops and %0d of %0d drops in runs lost their clear", kept_spread, spread.size(),
-               kept.size() - kept_spread, runs.size());
-      bench.check(kept.size() > kept_spread, "no drop in the runs found the count-clear buffer full");
+      $display("queue: %0d of %0d spread drops and %0d of %0d drops in runs lost their clear, %0d of them in entry 1",
+               kept_spread, spread.size(), kept.size() - kept_spread, runs.size(), kept_second);
+      bench.check(kept_second > 0 && kept.size() - kept_spread > kept_second,
+                  "no drop in the runs found the count-clear buffer full, in entry 0 and in entry 1");
       bench.check(status_spread[10] == (kept_spread > 0),
                   $sformatf("STATUS[10] reads %0d after %0d of the spread drops lost their clear", status_spread[10],
                             kept_spread));
@@ -1563,24 +1584,35 @@ module pmu_tb;
       bench.model.clear_lost = kept.size() > 0;
       bench.model.clear_lost_known = 1;
 
-      // clear lost: once the queue has drained, the first lookup of a page whose clear was lost nominates it
+      // clear lost: once the queue has drained, the first lookup of a page whose clear was lost nominates it,
+      // and the lookup right behind it, while that nomination is outstanding, does not
       // Pages of one bank go one at a time, since a nomination made here is outstanding in its bank until
       // its own clear comes back.
       bench.completion_hold = 0;
       wait_idle(30000);
-      write_ok(REG_THRESHOLD, 4);
+      write_ok(REG_THRESHOLD, 5);
+      read_counter(REG_NOMINATIONS, nominations_before);
       for (int round = 0; round < rounds; round++) begin
         foreach (by_bank[bank])
-          if (round < by_bank[bank].size())
+          if (round < by_bank[bank].size()) begin
             void'(bench.lookup(by_bank[bank][round], 3));
+            void'(bench.lookup(by_bank[bank][round], 4));
+          end
         wait_idle();
       end
       foreach (kept[k])
         bench.check(bench.model.state_now(kept[k]) == REMAPPED,
                     $sformatf("page %h, whose count clear was lost at its drop, not nominated by its first lookup with no nomination of its bank outstanding",
                               kept[k]));
+      begin
+        int nominations;
+        read_counter(REG_NOMINATIONS, nominations);
+        bench.check(nominations - nominations_before == kept.size(),
+                    $sformatf("NOMINATIONS rose by %0d over two lookups of each dropped page, %0d of them marked by a lost clear",
+                              nominations - nominations_before, kept.size()));
+      end
 
-      // a page whose clear was applied counts on from zero and is nominated at its fourth lookup
+      // a page whose clear was applied counts on from zero and is nominated at its fifth lookup
       foreach (dropped_pages[k])
         if (bench.model.state_now(dropped_pages[k]) == HOST)
           make_hot(dropped_pages[k], 3);
