@@ -7,7 +7,7 @@ own proof within its time limit:
 .. code-block:: text
 
     note: survivor 93 (control): rtl/l2_lookup_pipe.sv:140: l2_pipe.request_waited stuck at 0
-    note: survivor 106 (control): rtl/counter_bank.sv:237: 'count0 != 12'd0' stuck at 1, in the logic of counter[1].counts.hit0
+    note: survivor 106 (control): rtl/counter_bank.sv:245: 'count0 != 12'd0' stuck at 1, in the logic of counter[1].counts.hit0
 
 ``make formal`` proves both unobservable with SBY, and shows each miter failing on an observable change in the
 same module. The four runs take between 25 seconds and a little over a minute together.
@@ -52,8 +52,10 @@ Survivor 106
 
 With the count test stuck at 1, ``hit0`` also fires on a free entry 0 that holds the request's tag. When entry 1
 does not count that tag, the mutant increments the free entry from 0 to 1 and writes ``{tag, 1}``, exactly what
-the original's allocation of entry 0 writes. The two differ only when entry 1 counts the same tag as the free
-entry 0, which is the pattern that the assertions in ``counter_bank`` rule out. The proof must therefore hold
+the original's allocation of entry 0 writes. In revision 0x03 both also take the same nomination decision, since
+a count of 0 reaches ``THRESHOLD`` only when ``THRESHOLD`` is 1, and both then write ``{tag, 4095}`` and nominate.
+The two differ only when entry 1 counts the same tag as the free entry 0, which is the pattern that the
+assertions in ``counter_bank`` rule out. The proof must therefore hold
 for every word of the SRAM.
 
 ``tests/formal/fakeram_256x64.sv`` replaces the macro with a model that keeps one watched word, at an address
@@ -63,8 +65,9 @@ watched word, the SRAM output register and the word register obey the rule. Each
 write left, so by induction over time the proof for one free address covers all 256.
 
 For k-induction ``tests/formal/counter_unit.sv`` puts every register and clock-gate latch of the bank on its
-outputs, so that the miter compares whole states. The clock gates use the behavioural ICG model in
-``tests/models``, and SBY runs with ``multiclock on``. The bank's test pin is free. The counterexample of
+outputs, so that the miter compares whole states, the count of outstanding nominations of revision 0x03
+included. The clock gates use the behavioural ICG model in ``tests/models``, and SBY runs with ``multiclock on``.
+The bank's test pin and its lost-clear input from the hot-page queue are free. The counterexample of
 ``counter observable`` opens the clock gates through the test pin; with the pin tied low in a one-off copy of
 the unit, the same gate copy failed at step 5 on a functional path.
 

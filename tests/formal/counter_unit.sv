@@ -15,13 +15,14 @@ module counter_unit (
     output logic        count_clear_ready,
     input  logic [11:0] threshold,
     input  logic        migrate_enable,
+    input  logic        clear_lost,
     output logic        nominate_valid,
     output logic [29:0] nominate_page,
 
     input  logic [7:0]  watched_address,
     input  logic [63:0] other_word,
     output logic [63:0] watched_word,
-    output logic [714:0] bank_state,
+    output logic [721:0] bank_state,
     output logic [20:0]  gate_state
 );
 
@@ -42,6 +43,7 @@ module counter_unit (
         .count_clear_ready    (count_clear_ready),
         .threshold            (threshold),
         .migrate_enable       (migrate_enable),
+        .clear_lost           (clear_lost),
         .nominate_valid       (nominate_valid),
         .nominate_page        (nominate_page)
     );
@@ -71,8 +73,9 @@ module counter_unit (
                          counts.write_select, counts.read_select, counts.used, counts.queue_occupied,
                          counts.clear_pending, counts.clear_page,
                          counts.stage_page, counts.stage_clear, counts.stage_forward, counts.stage_valid,
-                         counts.word_data, counts.word_page, counts.word_entry,
-                         counts.word_valid, counts.word_dirty, counts.word_fresh,
+                         counts.word_data, counts.word_page,
+                         counts.word_valid, counts.word_dirty, counts.word_nominate,
+                         counts.outstanding, counts.outstanding_none,
                          counts.counters.macro.rd_out, started, watched_first};
     assign gate_state = {queue_latches,
                          counts.clear_gate.gate.enable_latched, counts.stage_gate.gate.enable_latched,
