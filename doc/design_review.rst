@@ -26,7 +26,8 @@ argument.
      - serious
      - 1024-bit slot vector in flops, set at allocation and cleared by an error completion or a release. The
        tracker refuses a queue head whose slot bit is set and counts it.
-     - bench ``queue`` (two pages on one slot, one page queued twice); message model
+     - bench ``queue`` (two pages on one slot, a page on a remapped slot, three pages of one counter word);
+       message model
    * - R2
      - A snoop sets host-copy bit 5 of page P in the cycle of P's commit, and the commit writes the old bitmap.
        The committed line state loses the host's copy.

@@ -483,6 +483,9 @@ package pmu_model_pkg;
         if (way >= 0) begin
           reached = w.count[way] + 1;
         end else begin
+          // a marked entry is never replaced, so a word with both marked takes no new page
+          if (w.count[0] == COUNT_MARK && w.count[1] == COUNT_MARK)
+            return;
           if (w.count[0] == 0)
             way = 0;
           else if (w.count[1] == 0)

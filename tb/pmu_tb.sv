@@ -1274,8 +1274,8 @@ module pmu_tb;
     tick(50);
   endtask
 
-  // Counting with migration paused, saturation, a full queue, two pages on one slot, pages queued twice and
-  // bursts of drops
+  // Counting with migration paused, saturation, a full queue, two pages on one slot, three pages on one
+  // counter word and bursts of drops
   task automatic run_queue();
     bit [29:0] paused;
     bit [29:0] saturated[2];
@@ -1285,9 +1285,9 @@ module pmu_tb;
     bit [29:0] dropped;
     bit [29:0] first;
     bit [29:0] second;
-    bit [29:0] twice;
+    bit [29:0] owner;
     bit [29:0] rival;
-    bit [29:0] evictor;
+    bit [29:0] outsider;
     int drops;
     int refusals;
     int nominations_before;
@@ -1430,7 +1430,9 @@ module pmu_tb;
     bench.model.settle_refusals(bench.cycle);
     read_expect(REG_SLOT_REFUSALS, refusals, "SLOT_REFUSALS for two pages on one slot");
 
-    // one page queued twice while the tracker is full
+    // three pages of one counter word at THRESHOLD 1
+    // Once the first two are marked and queued, the third takes no entry, so lookups alternating between it
+    // and a marked page nominate nothing.
     bench.completion_hold = 1;
     holders.delete();
     for (int k = 0; k < bench.model.entries; k++) begin
@@ -1439,23 +1441,43 @@ module pmu_tb;
     end
     foreach (holders[k])
       wait_until_copy(holders[k]);
-    twice = bench.fresh_page(3, 0, 127);
-    rival = page_from(tag_of(twice) ^ 20'h0A0A0, index_of(twice), bank_of(twice));
-    evictor = page_from(tag_of(twice) ^ 20'h50505, index_of(twice), bank_of(twice));
-    make_hot(twice, 2);
-    make_hot(rival, 3);
-    make_hot(evictor, 1);
-    make_hot(twice, 2);
+    write_ok(REG_THRESHOLD, 1);
+    owner = bench.fresh_page(3, 0, 127);
+    rival = page_from(tag_of(owner) ^ 20'h0A0A0, index_of(owner), bank_of(owner));
+    outsider = page_from(tag_of(owner) ^ 20'h50505, index_of(owner), bank_of(owner));
+    read_counter(REG_NOMINATIONS, nominations_before);
+    make_hot(owner, 1);
+    make_hot(rival, 1);
     tick(50);
-    bench.check(bench.model.pages[twice].nominations == 2, $sformatf("model predicts %0d nominations of the page queued twice",
-                                                         bench.model.pages[twice].nominations));
+    read_expect(REG_NOMINATIONS, nominations_before + 2,
+                "NOMINATIONS after one lookup each of two pages of one counter word at THRESHOLD 1");
+    for (int k = 0; k < 2; k++) begin
+      make_hot(outsider, 1);
+      make_hot(owner, 1);
+    end
+    tick(50);
+    read_expect(REG_NOMINATIONS, nominations_before + 2,
+                "NOMINATIONS after lookups alternating between a third page and a marked page of a word with both entries marked and queued");
+
+    // with both marks cleared at their pops, the third page is counted and nominated, then refused on the
+    // slot that the first page holds
     bench.completion_hold = 0;
     wait_idle(20000);
-    refusals += 2;
-    bench.check(bench.model.state_now(twice) == REMAPPED && bench.model.pages[twice].epochs.size() == 3,
-          "page queued twice not migrated exactly once");
-    bench.check(bench.model.pages[rival].epochs.size() == 1, "rival page on the same slot was migrated");
+    refusals++;
     bench.model.settle_refusals(bench.cycle);
+    // every lookup of the word was counted before the two pops, whose clears left both entries free
+    bench.model.word(owner).uncertain = 0;
+    bench.check(bench.model.state_now(owner) == REMAPPED && bench.model.pages[owner].epochs.size() == 3,
+                "first page of the shared counter word not migrated exactly once");
+    bench.check(bench.model.pages[rival].epochs.size() == 1, "second page of the shared counter word was migrated");
+    read_counter(REG_NOMINATIONS, nominations_before);
+    make_hot(outsider, 1);
+    wait_idle();
+    refusals++;
+    bench.model.settle_refusals(bench.cycle);
+    read_expect(REG_NOMINATIONS, nominations_before + 1,
+                "NOMINATIONS after one lookup of the third page once both marked entries of its word were cleared");
+    bench.check(bench.model.pages[outsider].epochs.size() == 1, "third page of the shared counter word was migrated");
     check_statistics(1, 0, drops, refusals);
 
     // a marked count does not change: a page counted 4095 times while queued is nominated once
