@@ -517,6 +517,9 @@ package pmu_bench_pkg;
         model.control_migrate = value[1];
         control_uncertain = 0;
       end
+      if ((address == REG_THRESHOLD || address == REG_CONTROL) && !threshold_uncertain && !control_uncertain &&
+          model.settings_settled_at == FOREVER)
+        model.settings_settled_at = cycle;
       if (address == REG_STATUS && !value[9])
         model.releases_done(cycle);
       if (address == REG_STATUS) begin
@@ -545,6 +548,8 @@ package pmu_bench_pkg;
         void'(core_busy_over(packet.header_cycle, packet.response_cycle, partly));
       // a write lost to a ring reset, or one that overlapped a core reset, may or may not have landed
       if (partly) begin
+        if (address == REG_THRESHOLD || address == REG_CONTROL)
+          model.settings_settled_at = FOREVER;
         if (address == REG_THRESHOLD) begin
           threshold_uncertain = 1;
           threshold_alternative = value[11:0];
@@ -555,6 +560,8 @@ package pmu_bench_pkg;
         end
         return;
       end
+      if ((address == REG_CONTROL || address == REG_THRESHOLD) && !threshold_uncertain && !control_uncertain)
+        model.settings_settled_at = cycle;
       case (address)
         REG_CONTROL: begin
           model.control_count = value[0];

@@ -290,6 +290,11 @@ package pmu_model_pkg;
 
     // Expected statistics
     int nominations;
+    // Nominations predicted from a known word and known settings, a lower bound where the words are not all
+    // known
+    int sure_nominations;
+    // A lookup accepted at or before this edge may have used an earlier CONTROL or THRESHOLD
+    longint settings_settled_at;
     int commits;
     int copy_errors;
     int ack_drops;
@@ -336,6 +341,8 @@ package pmu_model_pkg;
       unverified.delete();
       drain_order.delete();
       nominations = 0;
+      sure_nominations = 0;
+      settings_settled_at = -FOREVER;
       commits = 0;
       copy_errors = 0;
       ack_drops = 0;
@@ -504,6 +511,8 @@ package pmu_model_pkg;
         return;
 
       nominations++;
+      if (!w.uncertain && accepted_at > settings_settled_at)
+        sure_nominations++;
       if (pr.last().awaiting_nomination) begin
         // taken from the queue already, and cleared behind the mark
         pr.last().awaiting_nomination = 0;
@@ -536,6 +545,7 @@ package pmu_model_pkg;
     function void drop_nomination(bit [29:0] page, longint now);
       end_nomination(page, now);
       nominations--;
+      sure_nominations--;
     endfunction
 
     // A dropped nomination whose clear may have been lost: the page's word is unknown until the tests learn

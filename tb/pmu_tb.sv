@@ -858,6 +858,10 @@ module pmu_tb;
       else if ((addresses[k] != REG_NOMINATIONS || nominations_known && exact) && (addresses[k] != REG_SLOT_REFUSALS || refusals >= 0 && exact))
         bench.check(!lost && !error && value == expected[k], $sformatf("statistics register %h read %0d (error %0d), expected %0d",
                                                                  addresses[k], value, error, expected[k]));
+      else if (addresses[k] == REG_NOMINATIONS)
+        bench.check(!lost && !error && int'(value) >= bench.model.sure_nominations,
+                    $sformatf("NOMINATIONS read %0d (error %0d), below the %0d nominations predicted from known counts",
+                              value, error, bench.model.sure_nominations));
     end
   endtask
 
