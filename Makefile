@@ -310,10 +310,12 @@ model:
 # Mutant survivors
 
 # Each survivor's miter must prove, and the same miter with an observable
-# change in the same module must give a counterexample. Outside CI, about a
-# minute.
+# change in the same module must give a counterexample. Survivor 6 also needs
+# the pipes' side of its argument (consumers). Outside CI, about two
+# minutes.
 FORMAL := build/formal
-FORMAL_RUNS := arbitration:survivor arbitration:observable counter:survivor counter:observable
+FORMAL_RUNS := arbitration:survivor arbitration:observable counter:survivor counter:observable \
+    tables:survivor tables:observable consumers:unread consumers:read
 
 $(FORMAL)/%_93/l2_lookup_pipe.sv: tests/formal/%_93.sed rtl/l2_lookup_pipe.sv
 	mkdir -p $(@D)
@@ -325,8 +327,20 @@ $(FORMAL)/%_106/counter_bank.sv: tests/formal/%_106.sed rtl/counter_bank.sv
 	sed -f $< rtl/counter_bank.sv > $@
 	! cmp -s rtl/counter_bank.sv $@
 
+$(FORMAL)/%_6/table_bank.sv: tests/formal/%_6.sed rtl/table_bank.sv
+	mkdir -p $(@D)
+	sed -f $< rtl/table_bank.sv > $@
+	! cmp -s rtl/table_bank.sv $@
+
+$(FORMAL)/%_6/consumer_pipes.sv: tests/formal/%_6.sed tests/formal/consumer_pipes.sv
+	mkdir -p $(@D)
+	sed -f $< tests/formal/consumer_pipes.sv > $@
+	! cmp -s tests/formal/consumer_pipes.sv $@
+
 .PHONY: formal
-formal: $(foreach kind,survivor observable,$(FORMAL)/$(kind)_93/l2_lookup_pipe.sv $(FORMAL)/$(kind)_106/counter_bank.sv)
+formal: $(foreach kind,survivor observable,$(FORMAL)/$(kind)_93/l2_lookup_pipe.sv $(FORMAL)/$(kind)_106/counter_bank.sv \
+            $(FORMAL)/$(kind)_6/table_bank.sv) \
+        $(foreach kind,unread read,$(FORMAL)/$(kind)_6/consumer_pipes.sv)
 	@passed=0; failed=0; \
 	for run in $(FORMAL_RUNS); do \
 	    proof=$${run%%:*}; task=$${run#*:}; \

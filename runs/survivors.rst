@@ -1,16 +1,17 @@
-Mutant survivors 93 and 106
-===========================
+Mutant survivors 6, 93 and 106
+==============================
 
-The sign-off ``mutants`` check on the revised RTL leaves two survivors in control logic, both undecided by its
-own proof within its time limit:
+The sign-off ``mutants`` check on the revised RTL leaves three survivors, two of them in control logic, all
+undecided by its own proof within its time limit:
 
 .. code-block:: text
 
+    note: survivor 6 (all): rtl/table_bank.sv:171: bank[3].tables.buffer_valid[2] stuck at 1 in '|buffer_valid', in the logic of bank[3].tables.state_clock_enable (Yosys's $reduce_or, pin A, bit 2 of 6)
     note: survivor 93 (control): rtl/l2_lookup_pipe.sv:140: l2_pipe.request_waited stuck at 0
     note: survivor 106 (control): rtl/counter_bank.sv:245: 'count0 != 12'd0' stuck at 1, in the logic of counter[1].counts.hit0
 
-``make formal`` proves both unobservable with SBY, and shows each miter failing on an observable change in the
-same module. The four runs take between 25 seconds and a little over a minute together.
+``make formal`` proves all three unobservable with SBY, and shows each miter failing on an observable change in
+the same module. The eight runs take about two minutes together.
 
 =========================== ================================================== ============================== ===================== ========
 Run                         Gate copy                                          Engine                         Result                Time
@@ -19,10 +20,14 @@ Run                         Gate copy                                          E
 ``arbitration observable``  ``request_waited`` stuck at 1                      ``abc pdr``                    FAIL at step 3        2 s
 ``counter survivor``        mutant 106, count test of ``hit0`` stuck at 1      ``smtbmc yices``, depth 6      PASS, k-induction     13 s
 ``counter observable``      count test of ``hit0`` stuck at 0                  ``smtbmc yices``, depth 6      FAIL at step 3        2 s
+``tables survivor``         mutant 6, line-state macro clock enable held on    ``smtbmc yices``, depth 8      PASS, k-induction     24-29 s
+``tables observable``       line-state macro clock enable without the buffer   ``smtbmc yices``, depth 8      FAIL at step 7        24-27 s
+``consumers unread``        pipes see a free line state after no bank read     ``abc pdr``                    PASS, proved          30-34 s
+``consumers read``          pipes see a free line state after a bank read      ``abc pdr``                    FAIL at step 4        8-9 s
 =========================== ================================================== ============================== ===================== ========
 
-The make target passes only when both survivors prove and both observable changes give a counterexample. A
-time-out or an undecided induction fails it, as does an edit script that no longer changes its RTL file.
+The make target passes only when every survivor proves and every observable change gives a counterexample. A
+time-out or an undecided induction fails it, as does an edit script that no longer changes its file.
 
 Miters
 ------
@@ -31,7 +36,7 @@ Gold is the RTL as read by ``read_slang``. Gate is the same RTL with one line re
 ``tests/formal`` (``survivor_93.sed`` and so on), which ``make`` applies to a copy in ``build/formal``. The RTL's
 own assertions are removed first, because the mutants check also reads the RTL without them. Both copies start
 from all zeros, as the mutants check defines its start, and every input is free in every cycle, resets and test
-pins included. ``miter -equiv`` asserts that every output of the unit is equal in every cycle. A unit whose
+pins included (the table unit of survivor 6 ties its test pin low). ``miter -equiv`` asserts that every output of the unit is equal in every cycle. A unit whose
 outputs are equal under every input sequence leaves the rest of ``pmu`` seeing the same signals, so the ports
 of ``pmu`` are equal too.
 
@@ -71,10 +76,47 @@ The bank's test pin and its lost-clear input from the hot-page queue are free. T
 ``counter observable`` opens the clock gates through the test pin; with the pin tied low in a one-off copy of
 the unit, the same gate copy failed at step 5 on a functional path.
 
+Survivor 6
+----------
+
+The mutant holds the clock enable of bank 3's line-state macro high. The macro's chip enable is unchanged, so
+every read and write still happens in the same cycle. What changes is the macro output after an edge with the
+chip enable low: with the clock gated it keeps the last word read, and with the clock running the kit's model
+drives X, which the bench's simulator turns into a random word. The sign-off sets such a mutant aside when its
+analysis of the RAM's idle pins finishes. On the loaded machine it ran out of CPU time in two runs
+(``spread6.log`` stopped in frame 2 at its 23 s CPU limit), so we prove it here in two parts.
+
+The first part (``tables.sby``, unit ``tests/formal/table_unit.sv``) is the table bank alone. Its macro model
+``tests/formal/fakeram_table.sv`` keeps one watched word at a free address, as in the counter proof, with its own
+free words for reads of other addresses and for the output after an idle edge. Both copies share them, and a
+defparam tells the line-state macro from the remap macro. The unit compares every register and clock-gate latch of
+the bank in every cycle, with the outputs and watched words of both macros, apart from the line-state macro's
+clock-gate latch and output. That output and the line-state result are compared only in a cycle after the bank was
+read, because they differ in the others. With the line state compared in every cycle, the survivor fails at step 3
+with the result 2 against 0, as expected. The unit assumes the reads that the pipes issue: one pipe at a time, and
+only with that pipe's clock enable for the bank up. It also asserts that a snoop in the match stage follows a
+read, the one fact that the induction needs beyond equal states. The observable change drops the buffer term from
+the enable, so a write-back alone gets no clock and the watched line-state word keeps its old value (step 7).
+
+The second part (``consumers.sby``, unit ``tests/formal/consumer_pipes.sv``) shows that the pipes use a bank's
+line state only in a cycle after a read of that bank. Gold is both pipes wired as in ``pmu``. The gate copy sees
+a free line state from every bank that neither pipe read at the last edge, and its outputs must stay equal in
+every cycle. The same unit asserts the two read rules that the first part assumes, in both copies. The
+observable change feeds the free value after a read instead, and a lookup response differs at step 4.
+
+Together the two parts cover every path from the mutated enable to the ports. Bank results reach nothing in
+``pmu`` but the two pipes, and the other outputs of the bank are equal in every cycle.
+
+Scan enable is tied low in the table unit, since the sign-off holds it at 0 in function. With it high every
+gated clock runs, the buffer entries load in a cycle after no read, and they take the changed macro output. A
+first unit with the pipes and the bank together found that at step 13. With the test pin tied low, PDR did not
+finish that unit within 600 s, which is why the proof is split in two.
+
 Limits
 ------
 
-Both proofs start from zeros, so every SRAM word starts in the legal pattern. In the chip the table clear zeroes
+The proofs start from zeros, so every SRAM word starts in the legal pattern. In the chip the table clear zeroes
 every counter word after each core reset, before the L2 pipe can accept a request, and a word keeps a legal
-pattern through a reset. The proofs cover these two mutants only. They say nothing about the other mutants of
-the draw, which the bench catches.
+pattern through a reset. The proofs cover these three mutants only. They say nothing about the other mutants of
+the draw, which the bench catches. The inputs of each unit that come from the rest of ``pmu`` (commits,
+releases, table clear, tracker probes) are free, which covers more than ``pmu`` can drive.

@@ -198,7 +198,7 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 | `make bench` | the sign-off command's design and bench checks |
 | `make function`, `make function-0x02` | the sign-off function checks of the 1.1 configuration, and of revision 0x02 with its four faults |
 | `make model` | both protocol models (about five minutes, outside CI) |
-| `make formal` | SBY miters of the two mutant survivors, each also seen to fail on an observable change (about a minute, outside CI) |
+| `make formal` | SBY miters of the mutant survivors (6, 93 and 106), each also seen to fail on an observable change (about two minutes, outside CI) |
 
 A stage runs again when the content of its sources changes, not their dates. OpenROAD runs on eight threads,
 the repair and ECO rounds on six and the views and port-path hold reports on two, fixed, so that a run repeats
