@@ -127,25 +127,30 @@ check fails in both old revisions as well (``NOMINATIONS ... read 16, expected 1
 0x01 also reads ``STATUS[10]`` as 0 after the lost clears, and 0x02 nominates the page counted 4095 times while
 queued twice (``NOMINATIONS rose by 2 ... expected 1``).
 
-On 0x03 the sign-off gave:
+On 0x03 the sign-off gave, first on ``264abf6`` and then on HEAD (RTL of ``c4fc7d4``, the bench of R57 and the
+lower bound below), with four threads:
 
-================================ ==========================================================================
-Check                            Result
-================================ ==========================================================================
-bench                            16 of 16 items, ``queue`` 50,522 cycles and ``ring`` 12,669 cycles
-coverage                         99.5% of lines (954 of 959), 98.2% of branches (427 of 435)
-mutants                          29 of 30 caught, 18 of 20 in control logic; survivors 6, 93 and 106
-faults                           1 of 1 caught: ``exact_count_nomination`` fails ``queue`` at cycle 5107
-``make reset-x``                 36 passed, 0 failed
-``make formal``                  4 of 4 as expected
-================================ ==========================================================================
+================================ ========================================== ==========================================
+Check                            ``264abf6``                                HEAD
+================================ ========================================== ==========================================
+bench                            16 of 16 items, ``queue`` 50,522 cycles    16 of 16 items, ``queue`` 51,350 cycles
+                                 and ``ring`` 12,669 cycles                 and ``ring`` 12,669 cycles
+coverage                         99.5% of lines (954 of 959), 98.2% of      99.5% of lines (954 of 959), 98.2% of
+                                 branches (427 of 435)                      branches (428 of 436)
+mutants                          29 of 30 caught, 18 of 20 in control       29 of 30 caught, 18 of 20 in control
+                                 logic; survivors 6, 93 and 106             logic; survivors 6, 93 and 106
+faults                           1 of 1 caught: ``exact_count_nomination``  1 of 1 caught, at the same line
+                                 fails ``queue`` at cycle 5107
+``make reset-x``                 36 passed, 0 failed                        36 passed, 0 failed
+``make formal``                  4 of 4 as expected                         8 of 8 as expected, survivor 6 included
+================================ ========================================== ==========================================
 
 Survivors 93 and 106 are the two that ``make formal`` proves unobservable (runs/survivors.rst). Its counter unit
 had to follow the new ports and registers of ``counter_bank`` before it would elaborate again. Its edit scripts
 still apply, because the line that they change is the same. Mutant 6 enables a clock gate of a table bank. In
 an earlier run on the same RTL the sign-off set it aside as a change of a RAM's idle pins alone. On this run
 that analysis ran out of CPU time on the shared machine, and the mutant stayed a survivor. Both runs are within
-the bars.
+the bars. It stayed a survivor again at ``c4fc7d4`` (below), and ``make formal`` now proves it unobservable.
 
 Hand edits
 ----------
@@ -167,6 +172,92 @@ same-cycle block removed, entry 1                                     case 3, se
 mark ignored in entry 0                                               page counted 4095 times while queued
 ===================================================================== =======================================
 
+Marked entries never replaced (R57)
+-----------------------------------
+
+RTL commit ``c4fc7d4`` (review row R57) makes a marked entry permanent until its clear. A counted lookup of a
+page that matches neither entry of its word, when both entries hold the mark, changes nothing and nominates
+nothing. Before, the entry with the lower count (entry 0 on a tie) was replaced even if marked, so at
+``THRESHOLD`` 1 three pages of one word were nominated on every lookup. The model still replaced the entry, and
+the bench at ``a384532`` failed ``queue`` on the new RTL in its check of one page queued twice:
+
+.. code-block:: text
+
+   queue  BENCH ERROR cycle 29068: statistics register 08 read 120 (error 0), expected 121
+   queue  BENCH ERROR cycle 29158: statistics register 0a read 3 (error 0), expected 4
+
+That check counted a third page into the word, so that it evicted the queued page, and two more lookups then
+nominated that page again from a new entry. In 0x03 a queued page keeps its mark until its own clear, so it
+cannot be queued twice. The model now leaves a word with both entries marked alone, and case 4 replaces the old
+check. Review row R1 names the cases that now cover it.
+
+===== ===================== ================================================================================
+Case  Run                   Stimulus and expected result
+===== ===================== ================================================================================
+4     ``queue``, middle     Every tracker entry held, ``THRESHOLD`` 1, pages P, Q and R of one counter word
+                            (bank 3, one index, three tags). One lookup each of P and Q raises
+                            ``NOMINATIONS`` by 2. Lookups of R, P, R and P must leave it unchanged while P and
+                            Q are queued. Once the tracker is freed, P is allocated and Q refused, and with
+                            both clears applied one lookup of R raises ``NOMINATIONS`` by 1 (R is then refused,
+                            since P holds the slot). ``SLOT_REFUSALS`` rises by 2.
+===== ===================== ================================================================================
+
+We ran the bench of this change on the ``counter_bank`` of ``264abf6`` with every other RTL file from HEAD, in a
+scratch folder with the sign-off command's Verilator options and seed 1, and through ``make bench`` on HEAD:
+
+=============================== ======================== ============================
+RTL                             ``queue``                other eleven runs
+=============================== ======================== ============================
+``264abf6`` (marked entry       fails, cycle 28412       pass
+replaced)
+``c4fc7d4`` (HEAD)              passes                   pass
+=============================== ======================== ============================
+
+.. code-block:: text
+
+   queue  BENCH ERROR cycle 28412: NOMINATIONS after lookups alternating between a third page and a marked page of a word with both entries marked and queued read 124 (error 0, lost 0), expected 120
+   queue  BENCH ERROR cycle 29879: statistics register 08 read 125 (error 0), expected 121
+   queue  BENCH ERROR cycle 29969: statistics register 0a read 8 (error 0), expected 4
+
+On ``264abf6`` each of the four lookups R, P, R, P replaced entry 0 and nominated its page, and all four were
+refused at the queue head.
+
+Nominations the unit never makes
+--------------------------------
+
+A run reads ``NOMINATIONS`` exactly only where the model knows every counter word. ``conflicts``,
+``backpressure``, ``commit``, ``tracker`` and ``reset_traffic`` end with some word unknown, or do not ask for the
+exact count. A page looked up while it is queued, for example, makes its word unknown at its allocation, because
+the model cannot tell whether that lookup landed before or after the clear of the pop. In those runs a
+nomination that the model predicted and the unit never made went unseen: with ``exact_count_nomination``
+planted, ``reset_traffic`` made 4 commits instead of 24 and passed.
+
+The model now also counts the nominations that it predicted from a known word, for a lookup accepted after the
+last ``CONTROL`` or ``THRESHOLD`` write returned and with neither register in doubt after a ring or core reset.
+Less the drops, that count is a lower bound of ``NOMINATIONS``, and every statistics read that cannot check the
+register exactly checks the bound instead. On the RTL the bound holds in every run:
+
+================================== ============== ============ =======================
+Run (last statistics read)         NOMINATIONS    lower bound  model's prediction
+================================== ============== ============ =======================
+``reset_traffic``                  24             24           24
+``tracker``                        43             43           46
+``backpressure``                   45             44           45
+``commit``                         9              8            8
+``queue``                          264            210          258
+================================== ============== ============ =======================
+
+================================== ======================================= =======================================
+Fault                              bench before                            bench now
+================================== ======================================= =======================================
+``exact_count_nomination``         fails ``queue`` and ``ring``            fails ``queue``, ``ring`` and
+                                                                           ``reset_traffic``
+================================== ======================================= =======================================
+
+.. code-block:: text
+
+   reset_traffic  BENCH ERROR cycle 19150: NOMINATIONS read 4 (error 0), below the 24 nominations predicted from known counts
+
 Not checked
 -----------
 
@@ -178,10 +269,10 @@ The sign-off of revision 0x02 (``signoff/pmu_meco.toml``, ``make function-0x02``
 bench on RTL that no longer exists under its define, so it fails until it is retired. ``design_0x02.json`` still
 passes ``PMU_BENCH_REVISION_2``, which the bench no longer reads.
 
-The random runs do not notice a nomination that the model predicts and the unit never makes. With the fault
-planted, ``reset_traffic`` made 4 commits instead of 24 and still passed. Only the directed checks and the exact
-``NOMINATIONS`` reads of ``workload``, ``returns``, ``queue``, ``ring``, ``tracker`` and ``banks`` catch such a
-miss. The 64-cycle window after a clear is the bench's own bound, not a figure of the specification.
+The lower bound of ``NOMINATIONS`` in the random runs rests on the model's known words being right, as the
+exact reads do, and a nomination predicted from an unknown word is still not checked. The 64-cycle window after
+a clear is the bench's own bound, not a figure of the specification. Case 4 on ``264abf6`` was run in the
+scratch folder with the sign-off command's options, not by the command itself.
 
 The old revisions were run in Verilator by hand with the sign-off command's options, not by the command itself.
 Only seed 1 was run. Gate-level simulation, and every check after RTL, was not run.
