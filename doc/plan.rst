@@ -668,6 +668,10 @@ standard cells before scan, against 51,778 cells and 15,684.1 um2 at ``81ce8ca``
 The outline stays as sized below, so the start utilization will rise by about one point, above the half point
 that ``scripts/check_floorplan.tcl`` allows.
 
+Revision 0x03 changes the counting and nomination rule (Counting in the interface specification, review rows
+R51 and R56 to R63) and is frozen at commit ``c4fc7d4``. Its synthesis gives 54,601 cells and 16,006.6 um2 of
+standard cells before scan (release run release-1.3). The outline stays as fixed.
+
 The outline follows from the synthesized netlist at that commit, with every flop counted at the area of the
 scan flop that replaces it (``build/pmu/reports/2_floorplan_size.rpt``):
 
