@@ -422,8 +422,14 @@ read_constraints $flow_sdc
 estimate_parasitics -placement
 
 # Enable nets
-# The enables now drive the gate clones too.
+# The enables now drive the gate clones too, and so do the test nets on the
+# gates' SE pins. The functional SDC holds those by case analysis, and the
+# resizer leaves constant nets alone, so the test ports are freed for this
+# repair as in the repair rounds.
+set test_ports [get_ports {scan_enable test_mode}]
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
 detailed_placement
 estimate_parasitics -placement
 

@@ -369,21 +369,34 @@ proc stitch_scan_chains {report_file} {
 # Scan loads of a net through buffers, each as {flop INST PIN} or
 # {port NAME PIN}, where PIN is the load's pin on this net ("" for the port
 # itself).
+# Each scan load comes with the input pin to rewire when the load moves: the
+# outermost buffer input from which the path runs to the load alone, or the
+# load's own pin. A buffer whose output also feeds functional logic stays on
+# its net, because moving it would move that logic too.
 proc scan_loads_of {net} {
     set found {}
     foreach port [$net getBTerms] {
-        if {[string match scan_out* [$port getName]]} { lappend found [list port [$port getName] ""] }
+        if {[string match scan_out* [$port getName]]} { lappend found [list port [$port getName] "" 1] }
     }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
-            lappend found [list flop $inst $iterm]
+            lappend found [list flop $inst $iterm 1]
         } elseif {[string match BUF* [[$inst getMaster] getName]]} {
             set output [[$inst findITerm Y] getNet]
             if {$output eq "NULL"} continue
+            set sinks [llength [$output getBTerms]]
+            foreach load [$output getITerms] {
+                if {![$load isOutputSignal]} { incr sinks }
+            }
             foreach load [scan_loads_of $output] {
-                lappend found [lreplace $load 2 2 $iterm]
+                lassign $load kind object tail alone
+                if {$alone && $sinks == 1} {
+                    lappend found [list $kind $object $iterm 1]
+                } else {
+                    lappend found [list $kind $object $tail 0]
+                }
             }
         }
     }
