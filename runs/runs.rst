@@ -51,6 +51,8 @@ v10-build-check 1.0 again from empty           +33.6      0.0       +1.9      n/
 meco-1          revision 0x02, metal only      +12.4      0.0       +5.2      n/a       41       55186 8695.4
 meco-2          0x02, corner extensions        +12.9      0.0       +5.2      n/a       0        55186 8695.4
 release-1.2     1.2 release, three revisions   +12.9      0.0       +4.1      n/r       0        55186 8695.4
+release-1.3     0x03 base, sign-off failed     +29.0      0.0       +5.2      0         0        54928 8694.4
+int-4           0x03 base, restitch fixed      n/r        n/r       n/r       n/r       n/r      n/r   n/r
 =============== ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -646,3 +648,36 @@ fresh clone of ``a8d0467``. ``SIGNOFF PASS`` on ``signoff/pmu.toml`` (28 passed;
 FF), ``signoff/pmu_eco.toml`` (29 passed; +12.6 ps, +5.2 ps) and ``signoff/pmu_meco.toml`` (30 passed; +12.9 ps,
 +5.2 ps). The row gives revision 0x02's setup and the worst hold of the three. The databases of the base and the
 850 MHz revision are byte-identical to release-1.1's and those of revision 0x02 to meco-2's (runs/repeat.rst).
+
+release-1.3
+-----------
+
+The first build of revision 0x03: ``make gds eco-gds`` from an empty build folder in a clone of ``c4fc7d4``,
+meant as the layout of the 1.3 release run. The base met timing after three repair rounds (flow setup +29.0 ps
+at SS, hold +5.2 ps at FF, 54,928 cells). Its sign-off run (``signoff/pmu.toml --record``) failed two checks and
+was stopped after 20 of its checks had passed; the ECO round on this base was stopped too.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 23 pins over; worst tracker.slot_group[4].gate.gate_clone5/SE 0.3346 ns (at most 0.32)
+   FAIL  equiv        5 of 6 items passed
+           fail registers: 90 of 10741 registers' next states differ from the synthesised netlist:
+           copies.copy_order.count[0], ... and 85 more
+
+Equivalence run on the earlier databases of the same build (the sign-off command with only ``equiv`` and the
+database named) passed on ``3_place.odb`` and failed the same 90 registers on ``4_cts.odb`` and ``5_3_fill.odb``.
+Comparing the fan-in of ``l2_pipe.read_drain_issued`` in the netlists of the two stages found one input moved
+from ``tracker.entry[7].drain_issued[13]`` to ``tracker.entry[0].page[27]``. The placement stage had buffered the
+output of ``drain_issued[13]``, the last flop of a chain, with ``load_slew8101``, whose output fed two
+functional gates and the wire buffers to ``scan_out``. Reordering the chain after the tree took the outermost
+buffer on the way to ``scan_out`` as the chain's end and connected its input to the new last flop, and the two
+functional gates went with it. The 1.1 and 1.2 bases had no such shared buffer at a chain end, so their
+equivalence passed.
+
+The fix (``4949fb3``) rewires a chain end at the outermost buffer from which the path runs to ``scan_out``
+alone. The slew misses are the SE pins of gate clones on one test net, driven by a ``BUFx24`` with 58 loads
+that repair made in the repair rounds, 1 to 5% over the limit after routing. The tree stage repaired the enable
+nets with the test ports held constant by the functional SDC, so it never buffered the SE nets that the clones
+multiplied. It now frees the test ports for that repair, as the repair rounds do. Run int-4 builds ``4949fb3``
+from empty.
