@@ -51,6 +51,7 @@ puts "Clock gates: [llength $sram_gates] for macros, [llength $logic_gates] for 
 # output under 60 ps of slew at the typical corner.
 set sinks_per_gate 12
 set gate_clones 0
+set gate_families [dict create]
 
 proc centre_of {iterms} {
     set x 0.0
@@ -105,10 +106,37 @@ foreach gate $logic_gates {
         }
         $owner setLocation {*}[centre_of $group]
         $owner setPlacementStatus PLACED
+        dict lappend gate_families [$gate getName] $owner
         incr part
     }
 }
 puts "Gate clones added: $gate_clones"
+
+# Test enables of the gate families
+# A gate and its clones share one SE net, and the clones stand as far apart as
+# their flops. In run release-1.3 such nets ended 1 to 5% over the slew limit
+# after routing, where repair had not seen them on its wire estimates. Each
+# family of two or more gates gets a buffer of its own at its centre.
+set enable_master [[ord::get_db] findMaster [cell_name BUFx4f]]
+set enable_buffers 0
+dict for {name members} $gate_families {
+    if {[llength $members] < 2} continue
+    set source [[[lindex $members 0] findITerm SE] getNet]
+    if {$source eq "NULL"} continue
+    set pins [lmap member $members {$member findITerm SE}]
+    incr enable_buffers
+    set buffer [odb::dbInst_create $block $enable_master "test_enable_buffer_$enable_buffers"]
+    set net [odb::dbNet_create $block "test_enable_net_$enable_buffers"]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    $buffer setLocation {*}[centre_of $pins]
+    $buffer setPlacementStatus PLACED
+}
+puts "Test enable buffers added: $enable_buffers"
 
 # Macro clock pins off the tree
 # The tree builder puts macro clock pins on a tree of their own, which clocks
