@@ -52,7 +52,7 @@ meco-1          revision 0x02, metal only      +12.4      0.0       +5.2      n/
 meco-2          0x02, corner extensions        +12.9      0.0       +5.2      n/a       0        55186 8695.4
 release-1.2     1.2 release, three revisions   +12.9      0.0       +4.1      n/r       0        55186 8695.4
 release-1.3     0x03 base, sign-off failed     +29.0      0.0       +5.2      0         0        54928 8694.4
-int-4           0x03 base, restitch fixed      n/r        n/r       n/r       n/r       n/r      n/r   n/r
+int-4           0x03 base, fixes, running      n/r        n/r       n/r       n/r       n/r      n/r   n/r
 =============== ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -676,8 +676,18 @@ functional gates went with it. The 1.1 and 1.2 bases had no such shared buffer a
 equivalence passed.
 
 The fix (``4949fb3``) rewires a chain end at the outermost buffer from which the path runs to ``scan_out``
-alone. The slew misses are the SE pins of gate clones on one test net, driven by a ``BUFx24`` with 58 loads
-that repair made in the repair rounds, 1 to 5% over the limit after routing. The tree stage repaired the enable
-nets with the test ports held constant by the functional SDC, so it never buffered the SE nets that the clones
-multiplied. It now frees the test ports for that repair, as the repair rounds do. Run int-4 builds ``4949fb3``
-from empty.
+alone. On int-4's placement, the tree stage with the fix passes equivalence on ``4_cts.odb`` (6 of 6).
+
+The slew misses are SE pins of clock gates on one branch of the ``scan_enable`` tree: a ``BUFx24`` that the
+repair rounds added drives 30 gate SE pins and 27 flop SE pins, 334.6 ps at SS against 320. The clones of one
+gate share its SE net across the whole span of their flops, and the repair rounds, which size buffers on wire
+estimates, found the net over the limit after routing but added nothing. The tree stage now gives each family
+of a gate and its clones an SE buffer of its own at the family's centre (``440fde8``, 173 buffers) and frees the
+test ports for its enable-net repair. On placement estimates the worst clock-gate SE slew falls from 102.8 ps to
+70.8 ps; whether the routed nets stay under the limit is for int-4 to show.
+
+int-4
+-----
+
+``make gds eco-gds`` from an empty build folder in a clone of ``4949fb3``, restarted from the tree stage at
+``440fde8`` when the SE buffers were added. It had not finished when this record was written.

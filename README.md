@@ -40,8 +40,9 @@ reset-x` 36 passed. The three cases fail on the RTL of 0x01 and 0x02 and pass on
 The layout is not done. Run release-1.3 (`c4fc7d4`, from empty) met timing on the base (flow setup +29.0 ps
 at SS, hold +5.2 ps at FF), but its sign-off failed equivalence, because the scan reorder of the tree stage
 moved a buffer that also fed functional logic, and slew, on 23 clock-gate SE pins of one test net 1 to 5% over
-the limit (runs/runs.rst, release-1.3). Both are fixed in the flow at `4949fb3`; run int-4 builds that from
-empty and has not finished, so the slew fix is not yet seen to work. Until a release run passes, the integration
+the limit (runs/runs.rst, release-1.3). The scan reorder is fixed at `4949fb3`, and equivalence passes on the
+tree-stage database with it; the SE nets get a buffer for each clock-gate family at `440fde8`. Run int-4 builds
+that from empty and has not finished, so the slew fix is not yet seen to work after routing. Until a release run passes, the integration
 notes' tables wait for it, and the figures of the delivered revisions are those of release 1.2 below and in
 runs/release_table.rst.
 
@@ -269,7 +270,7 @@ copy (`make test-checks`):
 ## Open items
 
 - Release 1.3 is not laid out to a pass. Run release-1.3 failed the base's equivalence and slew checks; the flow
-  fixes (`4949fb3`) are in run int-4, which has not finished, and the slew fix is not yet seen to work. No 1.3
+  fixes (`4949fb3`, `440fde8`) are in run int-4, which has not finished, and the slew fix is not yet seen to work. No 1.3
   sign-off, ECO, own check, view or release figure exists, and the integration notes' tables wait for the run.
 - A page whose count clear was lost waits for its bank's queued nominations before it is nominated again, so
   under a lasting overload that keeps the queue full with pages of its bank it is not nominated (review row R56,
