@@ -366,7 +366,8 @@ checked about 35 ps (one gate delay at SS) ahead of them rather than a whole sub
 gate output under 60 ps of slew at the typical corner. The 1,966 flops without a gate get the same treatment: a
 BUFx4f leaf buffer for each group of up to 12 neighbours. Every flop therefore hangs one leaf driver below the
 tree, and the tree only has to deliver the clock to about 1,000 leaf drivers (gates, clones and leaf buffers) at
-the same time.
+the same time. A gate and its clones share the gate's SE net, which would then run across the span of all their
+flops, so each such family gets a BUFx4f on its SE pins at the family's centre.
 
 The distribution is a fishbone shaped from the floorplan. Its spine runs east and west at y = 51 um, halfway
 between the middle of the south band (y = 20 um) and the middle of the channels (y = 82 um), and crosses the macro
@@ -508,8 +509,10 @@ about the same scan wire (34.2 mm against 34.8 mm), both on the netlist of route
 a gate into clones of up to 12 flops, and each clone hangs on the root tree by itself, so a hop between two clones
 of one gate sees their skew too. Right after the split the stage orders every chain again, with the clones (and the
 bare clock) as groups. A chain keeps its flops, its ports and the rule on synchronizer stages, and only the order
-inside it changes. ``build/pmu/reports/4_1_scan_chains.rpt`` lists the chains in their final order, and the scan
-shift check reads its lengths.
+inside it changes. Where a chain's end reaches ``scan_out`` through buffers, the end is rewired at the first
+buffer from which the path serves the port alone, so that a buffer that also feeds logic keeps its driver.
+``build/pmu/reports/4_1_scan_chains.rpt`` lists the chains in their final order, and the scan shift check reads
+its lengths.
 
 Both orders were taken through the tree stage from the placed database of ``66b3cb8``:
 
