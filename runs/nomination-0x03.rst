@@ -108,6 +108,8 @@ Case    0x01 (``a8d0467``, no define)      0x02 (``a8d0467``, PMU_REVISION_2) 0x
 3       fails, cycle 51825                 fails, cycle 51825                 passes (9 lost clears)
 ======= ================================== ================================== ======================
 
+The large form of case 2 (60 lookups under ``THRESHOLD`` 100, then 50) fails on 0x01 at cycle 10287, seed 1.
+
 Both old revisions fail exactly the runs ``queue`` and ``ring`` and pass the other ten. On 0x03 all twelve
 pass. The bench's lines for the three cases are the same in 0x01 and 0x02:
 

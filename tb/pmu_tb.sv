@@ -1948,6 +1948,21 @@ module pmu_tb;
     wait_idle();
     bench.check(bench.model.state_now(page) == REMAPPED && bench.model.pages[page].epochs.size() == 3,
                 "page counted across the lowered THRESHOLD not migrated exactly once");
+    // larger counts: 60 lookups under THRESHOLD 100, then THRESHOLD 50
+    write_ok(REG_THRESHOLD, 100);
+    page = bench.fresh_page(2, 0, 127);
+    make_hot(page, 60);
+    tick(50);
+    bench.check(bench.model.pages[page].epochs.size() == 1, "page nominated at its 60th lookup with THRESHOLD 100");
+    write_ok(REG_THRESHOLD, 50);
+    make_hot(page, 1);
+    tick(100);
+    bench.check(bench.model.pages[page].epochs.size() > 1,
+                "page counted 60 times under THRESHOLD 100 not nominated by its first lookup after THRESHOLD was lowered to 50");
+    count_many(page, 4099);
+    wait_idle();
+    bench.check(bench.model.state_now(page) == REMAPPED && bench.model.pages[page].epochs.size() == 3,
+                "page counted 60 times across the lowered THRESHOLD of 50 not migrated exactly once");
 
     // a retry and a commit show in the statistics
     write_ok(REG_THRESHOLD, 1);
