@@ -78,6 +78,9 @@ save_copy $db $env(WORK)/slvt_share.odb
 # Clock: the ring_clk port drives nothing, so no register has its arrival
 set db [open_copy $env(FINAL_DB)]
 set block [[$db getChip] getBlock]
+# The tree stage holds the clock nets from repair, and odb refuses to
+# disconnect a held net's port.
+[[$block findBTerm ring_clk] getNet] setDoNotTouch 0
 [$block findBTerm ring_clk] disconnect
 puts "clock_open: ring_clk port disconnected"
 save_copy $db $env(WORK)/clock_open.odb
