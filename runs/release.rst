@@ -1,70 +1,52 @@
-Release 1.0
-===========
+Releases
+========
 
-The release run is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of ``1757a97``, which is tagged
-``v1.0``. Its build folder held the base stages of run clean-1 (a ``make signoff`` from an empty build folder at
-``432cda0``) and the ECO stages of run eco-1 (``4b84c57``). No file that a base or ECO stage reads differs
-between those commits and ``1757a97``, so make's content stamps kept both, and the run rebuilt neither. It
-reran the pass-on ECO round 2, which only copies round 1 (its copy keeps round 1's date to the second, so make
-sees it as older), then ran the sign-off with the release bars on both configurations and the own checks on
-both databases.
+Each release names a commit and its release run. The README gives the current release and its figures; the
+records of the earlier releases are below, newest first.
 
-.. code-block:: text
+Release 1.2
+-----------
 
-   SIGNOFF PASS pmu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS pmu_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
-   own checks: 7 passed, 0 failed
-   5 passed, 0 failed
+Revision 0x02 as a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lock check is not applicable in that clone, because the locked limits are compared only where the lock is
-present; in the working checkout ``signoff lock`` passes.
+Revision 0x02 fixes a case in which the hottest pages are shut out of migration for good (interface
+specification, Revisions). It is the 1.1 RTL under the define ``PMU_REVISION_2``, selected by
+``design_0x02.json``, which ``scripts/design_revision.py`` generates from ``design.json``; the 1.1 revisions build
+from the same sources with the same synthesis netlist as release-1.1. ``make meco`` wires 76 spare cells of the
+850 MHz database (``eco/meco_patch.txt``) and routes the 162 changed nets on M2 to M4 with every other wire held
+(runs/meco.rst). At that commit the bench checked all three changes in both revisions, and four faults put each change back to
+1.1 and fail it.
 
-==================================== ================= ================= =================================
-Figure                               base, release     eco, release      README (clean-1, eco-1)
-==================================== ================= ================= =================================
-period                               1219.5 ps         1176.5 ps         same
-setup, SS                            +53.3 ps          +35.9 ps          same
-hold, worst (FF)                     +4.4 ps           +5.1 ps           same
-power                                50.69 mW          51.66 mW          same
-wire                                 505.2 mm          505.2 mm          same
-changed cells against the base                         0.030%            18 of 60,293
-SLVT (``check_final.tcl``)           3.72%             3.73%             3.72%, eco 3.73%
-==================================== ================= ================= =================================
+Figures from the release run ``release-1.2`` at ``a8d0467``, against the 850 MHz revision of the same run, unless
+the row names another source:
 
-The own checks gave floorplan 17 passed, final 4 on each database, scan shift 12 on each netlist with the
-self-test's 3, reset-x 36, and the views of both revisions. Every figure equals the README's, which came from runs clean-1 and eco-1 on the same databases. The run took
-about 45 minutes: 13 minutes for each sign-off run and the rest for the own checks.
+============================================================== ============================================================= ================================================================================================================
+Figure                                                         850 MHz revision, run release-1.2                             Revision 0x02, run release-1.2
+============================================================== ============================================================= ================================================================================================================
+sign-off of the configuration                                  ``SIGNOFF PASS``, 29 passed                                   ``SIGNOFF PASS``, 30 passed (record and faults included)
+setup SS / TT / FF                                             +12.6 / +169.8 / +236.6 ps                                    +12.9 / +169.6 / +236.4 ps
+hold SS / TT / FF                                              +10.9 / +7.0 / +5.2 ps                                        +10.9 / +7.0 / +5.2 ps
+worst setup at the patched registers, SS (``make meco-paths``) +342.6 ps (counter bank 3's nomination)                       +166.0 ps (counter bank 0's nomination)
+equivalence                                                    with the 1.1 synthesis                                        with the synthesis of the fixed RTL, 6 of 6
+frozen                                                         logic, ports, pins, pin order, outline, clock tree, placement base layers, placement, ports, pins, pin order, outline, clock tree (one listed sink), layers V4 to M9: 19 of 19
+cells added, removed, resized, moved                           33, 0, 47, 0 against the base                                 0, 0, 0, 0
+spare cells used                                                                                                             76 in eight groups, 7 register D pins rewired
+nets rerouted, changed masks                                   32,206 (every net routed again)                               162; M1 to M4 and V1 to V3 (``reports/masks.rpt``)
+longest new net                                                                                                              ``meco_qualifier_far_n``, 125.5 um on M2 to M4
+routing markers on changed nets                                                                                              46 after routing, 0 after 46 corner extensions (one round)
+power, drop                                                    47.14 mW, 0.57%                                               47.14 mW, 0.57%
+clock pin slew, port skew                                      43.3 ps, 16.1 ps                                              43.3 ps, 16.2 ps
+port-path hold at FF, in / out                                 +8.7 / +33.8 ps                                               +9.0 / +35.5 ps
+mutants, coverage (function checks of the fixed bench)         30 of 30, 18 of 20; 99.5% lines, 98.1% branches               30 of 30, 18 of 20; 99.47% lines, 98.12% branches
+============================================================== ============================================================= ================================================================================================================
 
-After the release run, ``make test-checks`` on the same build folder (``3895c8b``) ran every own check on its
-broken copies: the final, floorplan and views groups, the views of both revisions with five broken sets each.
-Every case failed or passed as expected ("every case as expected").
-
-Rebuild of 1.0 from a clean checkout
-------------------------------------
-
-Run clean-2 was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of ``564c585`` with an empty build
-folder, on another machine of the same kind (15 cores). It took 3 h 18 min and ended ``4 passed, 1 failed``:
-the 850 MHz revision failed the record check. The figures above therefore belong to one build, clean-1 with
-eco-1, and not to every build of the committed scripts.
-
-=============================================== ======================== ===================================
-Figure                                          clean-1 and eco-1        clean-2 (``564c585``, from empty)
-=============================================== ======================== ===================================
-base verdict                                    SIGNOFF PASS, 28 passed  SIGNOFF PASS, 28 passed
-placed cells, setup before repair               60,130, +54.1 ps         60,130, +54.1 ps
-repair round 0: hold SS / FF                    -9.0 / -9.4 ps           -14.4 / -8.8 ps
-repair round 0: slew misses, clock pins > 60 ps 202, 151                 214, 162
-base cells after repair                         60,293                   60,284
-base setup SS, hold FF (sign-off)               +53.3 ps, +4.4 ps        +55.0 ps, +3.9 ps
-ECO round 1                                     9 added, 9 Vt swaps (18) 17 added, 8 Vt swaps (25)
-eco setup SS, hold FF (sign-off)                +35.9 ps, +5.1 ps        +30.9 ps, +5.1 ps
-eco verdict                                     SIGNOFF PASS, 29 passed  SIGNOFF FAIL: record
-own checks                                      7 of 7                   7 of 7
-=============================================== ======================== ===================================
-
-The record check failed on ``changed_share``, 0.0004147 against the 0.00029854 in runs/signoff.csv: 25 changed
-cells against 18. The 850 MHz revision of 1.0 therefore does not pass the release bars when rebuilt. Where the
-two builds part is in runs/repeat.rst.
+The router skips the corner-spacing and end-of-line rules between a routed wire and the held wires, which the
+routing session keeps as special shapes. So each round's result is checked as a whole die, and every corner
+marker between a changed and a held wire is mended by extending the changed wire along its track, past the held
+corner (``eco/meco_corners.py``); what no extension mends is routed again with keep-outs. Three earlier ways round
+it left 21 to 60 markers (runs/meco.rst). The layout picture of the used spares and changed nets is
+``runs/release-1.2-meco-spares.png``, the worst paths ``runs/release-1.2-meco-paths.txt``.
 
 Release 1.1
 -----------
@@ -102,3 +84,174 @@ The layout picture and the congestion map of the 1.1 base are runs/release-1.1-r
 runs/release-1.1-congestion.png (``make pictures`` in the release run's build folder), and its worst paths are
 runs/release-1.1-paths.txt and runs/release-1.1-eco-paths.txt (``scripts/worst_paths.py`` on its sign-off
 reports).
+
+Targets and results of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Base is the 820 MHz revision, eco the 850 MHz revision, both from the release run ``release-1.1`` at ``be34e89``.
+Figures come from the sign-off command's whole run of each configuration unless the row names another source.
+
+========================= ====================================================== ================================================================================================================================ ==========================================================
+Target                    Specification                                          Base (820 MHz)                                                                                                                   Eco (850 MHz)
+========================= ====================================================== ================================================================================================================================ ==========================================================
+Core clock                820 MHz (1219.5 ps), then 850 MHz (1176.5 ps)          setup +31.0 ps SS, +187.6 TT, +252.5 FF                                                                                          setup +12.6 ps SS, +169.8 TT, +236.6 FF
+Hold                      met at every corner, 8 ps uncertainty                  +11.9 ps SS, +6.9 TT, +4.1 FF                                                                                                    +10.9 ps SS, +7.0 TT, +5.2 FF
+ECO disturbance           at most 5% of the base's instances                                                                                                                                                      80 of 55,153 (0.15%): 33 cells added, 47 Vt swaps, 0 moved
+Frozen and equivalent     outline, pins, macros, clock tree; netlist equivalent                                                                                                                                   frozen and equivalence passed
+L2 request rate           at least 1.0 per cycle                                 1.0                                                                                                                              1.0
+Snoop request rate        at least 1.0 per cycle                                 1.0                                                                                                                              1.0
+Drain time                at most 32 cycles                                      32                                                                                                                               32
+Lookup latency            at most 5 cycles                                       4 worst, 3 without conflict                                                                                                      same bench
+Snoop latency             at most 5 cycles                                       5 worst, 3 without conflict                                                                                                      same bench
+Placed cells              about 50,000 (plan corrected to about 54,000 of logic) 55,153: 48,578 logic and scan, 3,997 repair and 365 port buffers, 792 spares, 446 hold buffers, 975 tree buffers and gate clones 55,186
+SLVT share                at most 35%                                            3.75% (``check_final.tcl``)                                                                                                      3.83% (``check_final.tcl``)
+Clock pin slew, port skew 60 ps; 5% of the period                                43.4 ps; 15.6 ps                                                                                                                 43.3 ps; 16.1 ps
+Outline                   2:1 at 54% start                                       die 252.18 x 126.09 um as fixed at RTL freeze; 56.82% of the core                                                                56.83%
+Routing layers            M1 to M7                                               signal M2 to M7, 506.7 mm, 723,596 vias, DRC and LVS pass                                                                        506.8 mm, 724,665 vias, DRC and LVS pass
+Static IR drop            at most 3% per rail                                    0.55% (3.85 mV) at 46.32 mW                                                                                                      0.57% (4.01 mV) at 47.14 mW
+Mutants                   85% of 30, 70% of 20 in control                        30 of 30, 18 of 20 (100%, 90%)                                                                                                   same RTL
+Coverage                  90% lines and branches                                 99.5% lines, 98.1% branches                                                                                                      same RTL
+========================= ====================================================== ================================================================================================================================ ==========================================================
+
+Figures of 1.0 against 1.1 for both revisions (runs/release.rst, generated from runs/release-1.0.json and
+runs/release-1.1.json):
+
+================================================================================= =================================================== ========================== =============================================== =================================
+Figure                                                                            1.0 base (clean-1)                                  1.0 eco (eco-1)            1.1 base (release-1.1)                          1.1 eco (release-1.1)
+================================================================================= =================================================== ========================== =============================================== =================================
+placed cells                                                                      60,293                                              60,302                     55,153                                          55,186
+logic and scan, repair buffers, port buffers                                      48,572, 5,404, 365                                                             48,578, 3,997, 365                              48,578, 4,029, 365
+spare cells                                                                       none                                                none                       792 (24 groups of 32 spares and a tie cell)     792
+hold buffers                                                                      2,286                                                                          446                                             447
+tree cells (buffers, clones)                                                      3,666 (3,027 buffers, 2,632 of them balance stages) same tree                  975 (336 buffers, 639 clones; no balance stage) same tree
+cell area                                                                         9,115.5 um2                                                                    8,691.2 um2                                     8,695.4 um2
+clock insertion, tree stage, SS / FF                                              489.4 / 327.0 ps                                    same tree                  339.4 / 209.9 ps                                same tree
+flop skew, tree stage, SS / FF                                                    51.1 / 57.6 ps                                      same tree                  49.8 / 42.6 ps                                  same tree
+clock latency, skew (sign-off, SS)                                                n/r                                                 n/r                        299.4 ps, 64.1 ps                               300.6 ps, 60.3 ps
+setup SS / TT / FF                                                                +53.3 / +206.1 / +276.6 ps                          +35.9 / +186.7 / +257.2 ps +31.0 / +187.6 / +252.5 ps                      +12.6 / +169.8 / +236.6 ps
+hold SS / TT / FF                                                                 +7.9 / +8.9 / +4.4 ps                               +7.2 / +8.9 / +5.1 ps      +11.9 / +6.9 / +4.1 ps                          +10.9 / +7.0 / +5.2 ps
+port-path hold at FF, input to register / register to output (``make port-hold``) +4.5 / +40.9 ps (run rep-a, equal to clean-1)       n/r                        +9.0 / +34.7 ps                                 +8.7 / +33.8 ps
+power, of it clock                                                                50.69 mW                                            51.66 mW                   46.32 mW, 3.37 mW                               47.14 mW, 3.50 mW
+static drop                                                                       0.78%                                               0.81%                      0.55%                                           0.57%
+wire                                                                              505.2 mm                                            505.2 mm                   506.7 mm                                        506.8 mm
+ECO changes against the base                                                                                                          18 (9 added, 9 Vt swaps)                                                   80 (33 added, 47 Vt swaps), 0.15%
+================================================================================= =================================================== ========================== =============================================== =================================
+
+The worst setup path of the base (runs/release-1.1-paths.txt, +31.0 ps at SS) takes its clock from the pin
+through the root, two feed repeaters, the spine, a rib, a band node, a tap, two local-tree levels and a leaf
+buffer, every one an LVT BUFx*f, 314.6 ps at SS. The worst setup path of the 850 MHz revision
+(runs/release-1.1-eco-paths.txt, +12.6 ps at SS) is the input path from ``l2_rsp_ready`` to
+``drain_check_line[0]``, which passes 11 gates before its register (open items). The tree-stage figures are on
+placement estimates, and the rest come from the sign-off runs. The base's worst hold at FF (+4.1 ps) is an
+internal path, which timing at the slice's top does not change; the paths that the top can change are the port
+paths, whose worst hold is in the table.
+
+Release 1.0
+-----------
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of ``1757a97``, which is tagged
+``v1.0``. Its build folder held the base stages of run clean-1 (a ``make signoff`` from an empty build folder at
+``432cda0``) and the ECO stages of run eco-1 (``4b84c57``). No file that a base or ECO stage reads differs
+between those commits and ``1757a97``, so make's content stamps kept both, and the run rebuilt neither. It
+reran the pass-on ECO round 2, which only copies round 1 (its copy keeps round 1's date to the second, so make
+sees it as older), then ran the sign-off with the release bars on both configurations and the own checks on
+both databases.
+
+.. code-block:: text
+
+   SIGNOFF PASS pmu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pmu_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   own checks: 7 passed, 0 failed
+   5 passed, 0 failed
+
+The lock check is not applicable in that clone, because the locked limits are compared only where the lock is
+present; in the working checkout ``signoff lock`` passes.
+
+==================================== ================= ================= =================================
+Figure                               base, release     eco, release      targets table (clean-1, eco-1)
+==================================== ================= ================= =================================
+period                               1219.5 ps         1176.5 ps         same
+setup, SS                            +53.3 ps          +35.9 ps          same
+hold, worst (FF)                     +4.4 ps           +5.1 ps           same
+power                                50.69 mW          51.66 mW          same
+wire                                 505.2 mm          505.2 mm          same
+changed cells against the base                         0.030%            18 of 60,293
+SLVT (``check_final.tcl``)           3.72%             3.73%             3.72%, eco 3.73%
+==================================== ================= ================= =================================
+
+The own checks gave floorplan 17 passed, final 4 on each database, scan shift 12 on each netlist with the
+self-test's 3, reset-x 36, and the views of both revisions. Every figure equals the targets table's below,
+which came from runs clean-1 and eco-1 on the same databases. The run took
+about 45 minutes: 13 minutes for each sign-off run and the rest for the own checks.
+
+After the release run, ``make test-checks`` on the same build folder (``3895c8b``) ran every own check on its
+broken copies: the final, floorplan and views groups, the views of both revisions with five broken sets each.
+Every case failed or passed as expected ("every case as expected").
+
+Rebuild of 1.0 from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run clean-2 was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of ``564c585`` with an empty build
+folder, on another machine of the same kind (15 cores). It took 3 h 18 min and ended ``4 passed, 1 failed``:
+the 850 MHz revision failed the record check. The figures above therefore belong to one build, clean-1 with
+eco-1, and not to every build of the committed scripts.
+
+=============================================== ======================== ===================================
+Figure                                          clean-1 and eco-1        clean-2 (``564c585``, from empty)
+=============================================== ======================== ===================================
+base verdict                                    SIGNOFF PASS, 28 passed  SIGNOFF PASS, 28 passed
+placed cells, setup before repair               60,130, +54.1 ps         60,130, +54.1 ps
+repair round 0: hold SS / FF                    -9.0 / -9.4 ps           -14.4 / -8.8 ps
+repair round 0: slew misses, clock pins > 60 ps 202, 151                 214, 162
+base cells after repair                         60,293                   60,284
+base setup SS, hold FF (sign-off)               +53.3 ps, +4.4 ps        +55.0 ps, +3.9 ps
+ECO round 1                                     9 added, 9 Vt swaps (18) 17 added, 8 Vt swaps (25)
+eco setup SS, hold FF (sign-off)                +35.9 ps, +5.1 ps        +30.9 ps, +5.1 ps
+eco verdict                                     SIGNOFF PASS, 29 passed  SIGNOFF FAIL: record
+own checks                                      7 of 7                   7 of 7
+=============================================== ======================== ===================================
+
+The record check failed on ``changed_share``, 0.0004147 against the 0.00029854 in runs/signoff.csv: 25 changed
+cells against 18. The 850 MHz revision of 1.0 therefore does not pass the release bars when rebuilt. Where the
+two builds part is in runs/repeat.rst.
+
+Targets and results of 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Base is the 820 MHz revision (run ``clean-1``, commit ``432cda0``), eco the 850 MHz revision (run ``eco-1``, ECO
+scripts at ``4b84c57`` on the base of clean-1). Figures come from the sign-off command's whole run of each
+configuration unless the row names another source. Run clean-2 rebuilt the same scripts with setup +55.0 ps
+and hold +3.9 ps (base) and +30.9 / +5.1 ps (eco), 60,284 base cells and 25 changed ECO cells.
+
+========================= ====================================================== ============================================================================================================================== ===============================================================
+Target                    Specification                                          Base (820 MHz)                                                                                                                 Eco (850 MHz)
+========================= ====================================================== ============================================================================================================================== ===============================================================
+Core clock                820 MHz (1219.5 ps), then 850 MHz (1176.5 ps)          setup +53.3 ps SS, +206.1 TT, +276.6 FF                                                                                        setup +35.9 ps SS, +186.7 TT, +257.2 FF
+Hold                      met at every corner, 8 ps uncertainty                  +7.9 ps SS, +8.9 TT, +4.4 FF                                                                                                   +7.2 ps SS, +8.9 TT, +5.1 FF
+ECO disturbance           at most 5% of the base's instances                                                                                                                                                    18 of 60,293 (0.03%): 9 hold buffers added, 9 Vt swaps, 0 moved
+Frozen and equivalent     outline, pins, macros, clock tree; netlist equivalent                                                                                                                                 frozen 7 of 7, equivalence 6 of 6 passed
+L2 request rate           at least 1.0 per cycle                                 1.0                                                                                                                            1.0
+Snoop request rate        at least 1.0 per cycle                                 1.0                                                                                                                            1.0
+Drain time                at most 32 cycles                                      32                                                                                                                             32
+Lookup latency            at most 5 cycles                                       4 worst, 3 without conflict                                                                                                    same bench
+Snoop latency             at most 5 cycles                                       5 worst, 3 without conflict                                                                                                    same bench
+Placed cells              about 50,000 (plan corrected to about 54,000 of logic) 60,293: 54,341 logic and scan (with 5,404 repair and 365 port buffers), 2,286 hold buffers, 3,666 tree buffers and gate clones 60,302
+SLVT share                at most 35%                                            3.72% (``check_final.tcl``)                                                                                                    3.73% (``check_final.tcl``)
+Clock pin slew, port skew 60 ps; 5% of the period                                41.8 ps; 28.4 ps                                                                                                               41.8 ps; 28.4 ps
+Outline                   2:1 at 54% start                                       die 252.18 x 126.09 um as fixed at RTL freeze; the revised RTL fills 55.13%                                                    unchanged
+Routing layers            M1 to M7                                               signal M2 to M7, 505.2 mm, 850,711 vias, DRC and LVS pass                                                                      505.2 mm, 850,771 vias, DRC and LVS pass
+Static IR drop            at most 3% per rail                                    0.78% (5.43 mV) at 50.69 mW                                                                                                    0.81% (5.64 mV) at 51.66 mW
+Mutants                   85% of 30, 70% of 20 in control                        30 of 30, 18 of 20; survivors 93 and 106 proved unobservable (``make formal``)                                                 same RTL
+Coverage                  90% lines and branches                                 99.5% lines, 98.1% branches                                                                                                    same RTL
+========================= ====================================================== ============================================================================================================================== ===============================================================
+
+The block is flat, so the sign-off's timing is the flat timing of the unit. The SRAM Liberty is typical only,
+so every figure that depends on SRAM timing or power is an estimate. The base's worst hold at FF (+4.4 ps) is an
+internal shift path (``bank[2].tables.buffer_word[305]`` to ``[299]``), which timing at the slice's top does not
+change. The paths that the top can change are the port paths. At FF on the 1.0 base (``make port-hold``, on the
+rebuilt database of run rep-a, which equals clean-1's) the worst input-to-register hold is +4.5 ps
+(``copy_cpl_data[7]``) and the worst register-to-output hold +40.9 ps (``ring_out_frame``); every interface is in
+doc/integration.rst.
+
+Trial ECO of the freeze condition (run ``eco-trial`` on route-5, runs/eco.rst): the routed base met 1176.5 ps
+unchanged with +9.0 ps at SS, and one round of 9 Vt swaps and 36 hold buffers gave +33.6 ps.
