@@ -52,7 +52,7 @@ meco-1          revision 0x02, metal only      +12.4      0.0       +5.2      n/
 meco-2          0x02, corner extensions        +12.9      0.0       +5.2      n/a       0        55186 8695.4
 release-1.2     1.2 release, three revisions   +12.9      0.0       +4.1      n/r       0        55186 8695.4
 release-1.3     0x03 base, sign-off failed     +29.0      0.0       +5.2      0         0        54928 8694.4
-int-4           0x03 base, fixes, running      n/r        n/r       n/r       n/r       n/r      n/r   n/r
+int-5           0x03 base, sign-off, ECO stop  +23.1      0.0       +4.9      0         0        55088 8710.5
 =============== ============================== ========== ========= ========= ========= ======== ===== ==========================
 
 place-1
@@ -676,7 +676,7 @@ functional gates went with it. The 1.1 and 1.2 bases had no such shared buffer a
 equivalence passed.
 
 The fix (``4949fb3``) rewires a chain end at the outermost buffer from which the path runs to ``scan_out``
-alone. On int-4's placement, the tree stage with the fix passes equivalence on ``4_cts.odb`` (6 of 6).
+alone. On int-5's placement, the tree stage with the fix passes equivalence on ``4_cts.odb`` (6 of 6).
 
 The slew misses are SE pins of clock gates on one branch of the ``scan_enable`` tree: a ``BUFx24`` that the
 repair rounds added drives 30 gate SE pins and 27 flop SE pins, 334.6 ps at SS against 320. The clones of one
@@ -684,10 +684,35 @@ gate share its SE net across the whole span of their flops, and the repair round
 estimates, found the net over the limit after routing but added nothing. The tree stage now gives each family
 of a gate and its clones an SE buffer of its own at the family's centre (``440fde8``, 173 buffers) and frees the
 test ports for its enable-net repair. On placement estimates the worst clock-gate SE slew falls from 102.8 ps to
-70.8 ps; whether the routed nets stay under the limit is for int-4 to show.
+70.8 ps; whether the routed nets stay under the limit is for int-5 to show.
 
-int-4
+int-5
 -----
 
 ``make gds eco-gds`` from an empty build folder in a clone of ``4949fb3``, restarted from the tree stage at
-``440fde8`` when the SE buffers were added. It had not finished when this record was written.
+``440fde8`` when the SE buffers were added, and taken on from the repair rounds at ``67bae18`` (no flow file
+differs from ``440fde8``). Its synthesis netlist and its placed, tree-stage, routed and filled databases are
+byte-identical to those of the 1.3 release build, which began empty at ``67bae18``, and so are its final
+database, netlist and DEF.
+
+The base took three repair rounds: round 0 found 17 slew misses at SS and 23 at FF on logic pins (up to
+338.5 ps), round 1 left 2 at SS (setup +26.3 ps, hold +4.0 ps FF), round 2 left 5 (+20.4 ps) and round 3 none
+(setup +23.1 ps SS, hold +4.9 ps FF, clock slew 56.5 ps, 55,088 cells). Global routing had no overflow, and
+detailed routing left no violation. The tree stage added 173 test enable buffers.
+
+Sign-off of ``signoff/pmu.toml`` on the base: ``SIGNOFF PASS``, 29 passed (the record check against the rows of
+release 1.2 included). Setup +23.1 / +167.3 / +236.6 ps and hold +16.4 / +11.1 / +4.9 ps (SS / TT / FF),
+equivalence 6 of 6, electrical 13 of 13 with the worst slew 318.4 ps at SS (``place7554/A``) and 310.6 ps at FF
+(``test_enable_buffer_134/A``), 46.29 mW, drop 0.48%, clock slew 39.5 ps, port skew 14.5 ps, wire 506.8 mm.
+The rtl check notes that 37 of 33,546 compare points rest on 20,000 random cycles rather than a proof. A second
+sign-off run with ``--record`` gave the same figures and wrote the ``pmu`` rows of runs/signoff.csv.
+
+The ECO round on this base stopped (``FLOW STOP: round 1 did not converge``). It met timing after routing
+(setup +23.4 ps SS, hold +4.7 ps FF; 35 cells added, 94 Vt swaps) but left 7 slew misses at FF, all on the
+``scan_enable`` tree: six inputs of test enable buffers on one net, which a ``BUFx24`` drives to 63 loads, up to
+332.5 ps, and one flop SE pin at 320.4 ps. Before the round the same pins stood at 310.6 ps on the base's
+extraction. The round's slew repair (``repair_design -slew_margin 10`` with the test ports freed) times a net on
+placement estimates, which put these long nets under their extracted slew, so it left them alone, and the
+round's fresh route of every net took them over. The round now splits each net of the test ports' trees with
+a load within 10% of the limit at either corner on the extracted input: the farther half of its loads move to a
+``BUFx12f`` at their centre (``9965eb0``, 3 nets on this base).
