@@ -4,38 +4,38 @@ pmu,bench_l2_request_rate,1
 pmu,bench_lookup_latency,3
 pmu,bench_snoop_latency,3
 pmu,bench_snoop_request_rate,1
-pmu,cell_area_um2,8691.2
+pmu,cell_area_um2,8710.49
 pmu,core_area_um2,30717.3
 pmu,die_area_um2,31797.4
 pmu,excepted_endpoints,308
 pmu,exceptions,20
-pmu,hold_slack_ns,0.004099
+pmu,hold_slack_ns,0.004898
 pmu,max_delays_ns,11.2195
 pmu,period_ns,1.2195
-pmu,power_mw,46.3242
-pmu,setup_slack_ns,0.031029
-pmu,synth_cells,54668
-pmu,timed_endpoints,46492
-pmu,wire_length_um,506667
+pmu,power_mw,46.2941
+pmu,setup_slack_ns,0.023137
+pmu,synth_cells,54588
+pmu,timed_endpoints,46624
+pmu,wire_length_um,506757
 pmu_eco,bench_drain_cycles,32
 pmu_eco,bench_l2_request_rate,1
 pmu_eco,bench_lookup_latency,3
 pmu_eco,bench_snoop_latency,3
 pmu_eco,bench_snoop_request_rate,1
-pmu_eco,cell_area_um2,8695.41
-pmu_eco,changed_share,0.00145051
+pmu_eco,cell_area_um2,8715.21
+pmu_eco,changed_share,0.00235986
 pmu_eco,core_area_um2,30717.3
 pmu_eco,die_area_um2,31797.4
 pmu_eco,excepted_endpoints,308
 pmu_eco,exceptions,20
-pmu_eco,hold_slack_ns,0.005156
+pmu_eco,hold_slack_ns,0.004856
 pmu_eco,max_delays_ns,12.396
 pmu_eco,period_ns,1.1765
-pmu_eco,power_mw,47.1354
-pmu_eco,setup_slack_ns,0.01259
-pmu_eco,synth_cells,54668
-pmu_eco,timed_endpoints,46492
-pmu_eco,wire_length_um,506766
+pmu_eco,power_mw,47.1114
+pmu_eco,setup_slack_ns,0.014991
+pmu_eco,synth_cells,54588
+pmu_eco,timed_endpoints,46624
+pmu_eco,wire_length_um,506633
 pmu_meco,bench_drain_cycles,32
 pmu_meco,bench_l2_request_rate,1
 pmu_meco,bench_lookup_latency,3
