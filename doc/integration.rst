@@ -7,9 +7,9 @@ the west edge, and clock, core reset and scan on the east edge. The block routes
 pins are M7 straps. Twelve 256x64 SRAMs and one 64x64 register file stand along the north edge, with the logic
 in the band below them.
 
-Release 1.3 is to hand over two revisions of the block, a base at 820 MHz and an 850 MHz revision made from it
-by timing ECO. Its layout has not yet passed sign-off, so its tables below are empty until then. Both have the same outline, pins, macros, clock tree and power grid, so the slice floorplan is the
-same for either. Only the timing views and the measured figures differ. Every measured figure in these notes
+Release 1.3 hands over two revisions of the block, a base at 820 MHz and an 850 MHz revision made from it by
+timing ECO, both of functional revision 0x03. Both have the same outline, pins, macros, clock tree and power
+grid, so the slice floorplan is the same for either. Only the timing views and the measured figures differ. Every measured figure in these notes
 stands in a table that ``scripts/integration_figures.py`` generates from the delivered revisions' reports, and
 each table names the run that it was read from.
 

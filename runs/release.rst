@@ -1,8 +1,56 @@
 Releases
 ========
 
-Each release names a commit and its release run. The README gives the current release and its figures; the
-records of the earlier releases are below, newest first.
+Each release names a commit and its release run. The README gives the current release and its targets table;
+the records of every release are below, newest first. Layout pictures: 1.3 runs/release-1.3-route.png and
+runs/release-1.3-congestion.png; 1.1 (also the 1.2 base) runs/release-1.1-route.png and
+runs/release-1.1-congestion.png; 1.2's spares runs/release-1.2-meco-spares.png; 1.0 runs/route.png and
+runs/congestion.png (run clean-1).
+
+Release 1.3
+-----------
+
+Release 1.3 is revision 0x03, laid out anew: a new base at 820 MHz from the synthesis of 0x03 and the 850 MHz
+revision by timing ECO on it. Release 1.2's databases are not reused. The build began with an empty build folder
+in a fresh clone of ``67bae18`` at 14:31 UTC (``make gds eco-gds``), beside run int-5, and made the base to GDS
+by 17:11. The ECO round of that commit had stopped on int-5's identical base with 7 slew misses on the
+``scan_enable`` tree (runs/runs.rst, int-5), so the build's first ECO round was stopped at its start, and the
+ECO stages ran again at ``9965eb0``, which splits such nets: round 1 met timing with no slew miss (setup +15.0 ps
+SS, hold +5.0 ps FF after routing; 36 added, 94 Vt swaps, 0 router markers), round 2 passed it on. No file that
+a base stage reads differs between ``67bae18`` and ``810bb0a``, and none that an ECO stage reads between
+``9965eb0`` and ``810bb0a``.
+
+``signoff run signoff/pmu_eco.toml --record`` on the build wrote the ``pmu_eco`` rows of runs/signoff.csv, and
+the ``pmu`` rows came from int-5's ``--record`` run on its byte-identical base. The release run was then
+``make signoff SIGNOFF_FLAGS=--release RELEASE=1.3 RELEASE_RUN=release-1.3b`` in the same clone at ``810bb0a``,
+from 18:16 to 18:45 UTC (29 min). Its views and port-path hold reports had been made in the same build folder just
+before it, at ``9965eb0`` (``make views port-hold``; no file that they read differs from ``810bb0a``), so it did
+not make them again.
+
+.. code-block:: text
+
+   SIGNOFF PASS pmu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS pmu_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   own checks: 7 passed, 0 failed
+   7 passed, 0 failed
+
+The record check passed on both configurations (20 and 21 figures), and the base's fault
+``exact_count_nomination`` failed the bench as it must (faults 1 of 1). The lock check is not applicable in a
+clone. The own checks gave floorplan 17 passed, final 4 on each database (SLVT 4.02% and 4.19%), scan shift 13 on
+each netlist with the self-test's 6, reset-x 36, and the views of both revisions (15 files each). The port-path
+hold at FF was +7.3 / +35.7 ps on the base and +4.9 / +36.2 ps on the 850 MHz revision (input to register /
+register to output). After the run, ``scripts/test_own_checks.sh`` on the build's databases and views (from a
+clone of ``e8503bc``) gave 24 of 24 cases as expected. The README has the targets table; the generated table
+below compares 1.3 with the earlier releases (``scripts/release_figures.py table``, with runs/release-1.3.json
+from the run's ``make release-figures``).
+
+.. include:: release_table.rst
+
+The layout picture and the congestion map are runs/release-1.3-route.png and runs/release-1.3-congestion.png
+(the commands of ``make pictures`` on the build's files), and the worst paths runs/release-1.3-paths.txt and
+runs/release-1.3-eco-paths.txt. The first attempt, run release-1.3 at ``c4fc7d4``, failed its sign-off
+(runs/runs.rst).
+
 
 Release 1.2
 -----------
@@ -71,14 +119,12 @@ passed, final 4 on each database (SLVT 3.75% and 3.83%), scan shift 12 on each n
 reset-x 36, and the views of both revisions (15 files each). The port-path hold at FF was +9.0 / +34.7 ps on the
 base and +8.7 / +33.8 ps on the 850 MHz revision (input to register / register to output).
 
-The table compares 1.0, 1.1 and 1.2, whose base and 850 MHz revision are 1.1's databases and whose third
-column is revision 0x02 (runs/meco.rst). It is written by ``scripts/release_figures.py table`` from three figure
-files: runs/release-1.1.json and runs/release-1.2.json are the release runs' ``make release-figures`` output, and
-runs/release-1.0.json was written by hand from the 1.0 records (its ``source`` entry names them), because no
-build folder of 1.0 holds both revisions; where 1.0 recorded no figure the cell is empty. The trials that led to
-1.1 are int-1 to int-4 and eco-2 to eco-8 (runs/runs.rst, runs/eco.rst).
-
-.. include:: release_table.rst
+The release table in the 1.3 record compares 1.0 to 1.3; in the 1.2 columns the base and 850 MHz revision are
+1.1's databases and the third column is revision 0x02 (runs/meco.rst). runs/release-1.1.json to
+runs/release-1.3.json are the release runs' ``make release-figures`` output, and runs/release-1.0.json was written
+by hand from the 1.0 records (its ``source`` entry names them), because no build folder of 1.0 holds both
+revisions; where 1.0 recorded no figure the cell is empty. The trials that led to 1.1 are int-1 to int-4 and
+eco-2 to eco-8 (runs/runs.rst, runs/eco.rst).
 
 The layout picture and the congestion map of the 1.1 base are runs/release-1.1-route.png and
 runs/release-1.1-congestion.png (``make pictures`` in the release run's build folder), and its worst paths are
@@ -255,3 +301,18 @@ doc/integration.rst.
 
 Trial ECO of the freeze condition (run ``eco-trial`` on route-5, runs/eco.rst): the routed base met 1176.5 ps
 unchanged with +9.0 ps at SS, and one round of 9 Vt swaps and 36 hold buffers gave +33.6 ps.
+
+Own checks of releases 1.0 to 1.2
+---------------------------------
+
+The own checks' results as the README gave them for each release (1.0 eco is the release run of ``v1.0``).
+
+=================================================================================================================================================================================== =========================== ================================================================== ================================ ==================================================================================== ================================ =====================================================================================================================================
+Check                                                                                                                                                                               Script                      1.0 base, run ``clean-1``                                          1.0 eco, release run of ``v1.0`` 1.1 base, run ``release-1.1``                                                        1.1 eco, run ``release-1.1``     0x02, run ``release-1.2``
+=================================================================================================================================================================================== =========================== ================================================================== ================================ ==================================================================================== ================================ =====================================================================================================================================
+start utilization, outline, macro places, pin sides and order, layers, scan chains                                                                                                  scripts/check_floorplan.tcl 17 passed                                                          shared placement                 17 passed, 96 spare flops apart from the chains                                      shared placement                 shared placement
+SLVT share, clock insertion and skew by group, macro clock arrival                                                                                                                  scripts/check_final.tcl     4 passed: SLVT 3.72%, all 14 macro clock pins inside -75 to +25 ps 4 passed: SLVT 3.73%, same clock 4 passed: SLVT 3.75%, macro clock pins -31.6 to -15.8 ps from the flop mean at SS    4 passed: SLVT 3.83%, same clock 4 passed: SLVT 3.83%, same clock
+scan shift through all nine chains of the final netlist; since 1.2 each chain's flops in the reported order, first and last included                                                scripts/check_scan_shift.sh 12 passed, self-test 3 passed (lengths only)                       12 passed (lengths only)         12 passed, self-test 3 passed (lengths only)                                         12 passed (lengths only)         13 passed, flop by flop (the 1.2 base and 850 MHz netlists too); self-test 6 passed on the base, with a swapped pair and a used spare
+no unknown control output after reset, four-state Icarus                                                                                                                            scripts/check_reset_x.sh    36 passed                                                          same RTL                         36 passed                                                                            same RTL                         36 passed on the fixed RTL (``make reset-x-0x02``)
+hand-off views of both revisions: every file, ports against the RTL and both netlists, setup and hold arcs, early within late, corner order, SDC of both modes with the core period scripts/check_views.py      passed, 15 files                                                   passed, 15 files                 base: 15 files passed, libraries named by revision and corner, clock latency derated eco: 15 files passed             meco: 15 files passed, libraries named by revision and corner
+=================================================================================================================================================================================== =========================== ================================================================== ================================ ==================================================================================== ================================ =====================================================================================================================================

@@ -131,3 +131,33 @@ Every other stage file of the table above (floorplan, global route and guides, f
 rounds) is byte-identical to release-1.1's as well; the GDS files differ only in bytes, as before, and were not
 compared shape by shape. So the 1.1 revisions of release 1.2 are release-1.1's databases, and revision 0x02
 repeats from empty.
+
+Release 1.3 and int-5
+---------------------
+
+The 1.3 release build (run release-1.3b, from empty at ``67bae18``) and run int-5 (from empty at ``4949fb3``,
+later stages at ``440fde8`` and ``67bae18``; no base stage's input differs between these commits from the
+stage it started at) made the same base. First ten hex digits of each file's MD5:
+
+========================== ================================ ============ ============
+Stage                      File                             release-1.3b int-5
+========================== ================================ ============ ============
+synthesis                  pmu/1_synth.v                    d465da3c74   d465da3c74
+floorplan                  pmu/2_floorplan.odb              123f88ebe8   123f88ebe8
+placement                  pmu/3_place.odb                  1ed250ee98   1ed250ee98
+tree                       pmu/4_cts.odb                    e97d534123   e97d534123
+global route               pmu/5_1_grt.def                  028c086b1e   028c086b1e
+guides                     pmu/route.guide                  bb8cadc224   bb8cadc224
+detailed route             pmu/5_2_route.odb                c0aea581a2   c0aea581a2
+fill                       pmu/5_3_fill.odb                 aef1a523cf   aef1a523cf
+repair round 1             pmu/5_4_1_repair.odb             00dc4f1a22   00dc4f1a22
+repair round 2             pmu/5_4_2_repair.odb             cc72ee2dae   cc72ee2dae
+repair round 3, final      pmu/6_final.odb                  3fcb1d2104   3fcb1d2104
+final netlist              pmu/6_final.v                    65aff73699   65aff73699
+final DEF                  pmu/6_final.def                  60ba45cc1c   60ba45cc1c
+========================== ================================ ============ ============
+
+The final SPEF files differ only in their date line. The global-route databases (``5_1_grt.odb``) differ in
+621 bytes while their DEF and guides are identical; what those bytes hold was not looked into. The GDS files
+differ in bytes and were not compared shape by shape. int-5's ECO ran on the round of ``67bae18`` and stopped
+(runs/runs.rst), so the 850 MHz revision of 1.3 has one build only.
