@@ -173,6 +173,9 @@ copy (`make test-checks`: 24 of 24 cases as expected on the databases and views 
 - The ECO of 1.3 reaches +15.0 ps of setup at SS after routing and at sign-off, under the 30 ps that its repair
   aims at (a register path, `bank[3].tables.buffer_valid[5]` to `snoop_rsp_data[18]`). A round whose input meets timing passes it on, because each round routes every net
   again (eco-2, eco-4).
+- The 850 MHz revision's worst hold at FF (+4.9 ps) is the input path from `copy_cpl_data[18]` to
+  `completion_frame[18]`, just under the 5 ps that the ECO round's hold repair aims at; the slice's own timing
+  must keep that path's hold (doc/integration.rst, port paths).
 - The ECO round splits a test enable net whose load stands within 10% of the slew limit on the extracted
   input, because the resizer times those nets on placement estimates (run int-5); the rule has run on the 0x03
   base alone (3 nets). Logic nets near the limit are left to the resizer: on the 0x03 base the worst stood at
