@@ -62,7 +62,7 @@ from the sign-off command's whole run of each configuration unless the row names
 | Drain time | at most 32 cycles | 32 | 32 |
 | Lookup latency | at most 5 cycles | 4 worst, 3 without conflict | same bench |
 | Snoop latency | at most 5 cycles | 5 worst, 3 without conflict | same bench |
-| Placed cells | about 50,000 (plan corrected to about 54,000 of logic) | 55,088: 48,693 logic and scan, 3,899 repair and 363 port buffers, 792 spares, 363 hold buffers, 978 tree buffers and gate clones | 55,124 |
+| Placed cells | about 50,000 (plan corrected to about 54,000 of logic) | 55,088: 48,693 logic and scan, 3,899 repair and 363 port buffers, 792 spares, 363 hold buffers, 978 tree cells | 55,124 |
 | SLVT share | at most 35% | 4.02% (`check_final.tcl`) | 4.19% (`check_final.tcl`) |
 | Clock pin slew, port skew | 60 ps; 5% of the period | 39.5 ps; 14.5 ps | 41.3 ps; 13.9 ps |
 | Outline | 2:1 at 54% start | die 252.18 x 126.09 um as fixed at RTL freeze; 56.88% of the core | 56.90% |
