@@ -4,6 +4,8 @@
 // written back in the cycle after its last update, and a read of another word may take any other cycle.
 // Counts saturate at 4094. A nominated page's count is set to 4095, the nominated mark, until its count
 // clear comes back, so a page at or above the threshold is nominated by its next update unless it is marked.
+// A nomination that the queue drops comes back as a one-bit verdict, and the bank unmarks that entry itself
+// from a small buffer of dropped entries, so that no mark outlives its nomination.
 
 module counter_bank #(
     parameter int BANK = 0
@@ -26,7 +28,7 @@ module counter_bank #(
     output logic        count_clear_ready,
     input  logic [11:0] threshold,
     input  logic        migrate_enable,
-    input  logic        clear_lost,
+    input  logic        nomination_dropped,
     output logic        nominate_valid,
     output logic [29:0] nominate_page
 );
@@ -34,6 +36,7 @@ module counter_bank #(
     // The L2 pipe stops within RESERVE - 2 increments of almost full, and the rest is margin.
     localparam int DEPTH = 16;
     localparam int RESERVE = 8;
+    localparam int DROPS = 8;
     localparam logic [1:0] BANK_BITS = 2'(BANK);
 
     // Pages are held without bits 1:0, which follow from the bank and the index.
@@ -51,6 +54,8 @@ module counter_bank #(
 
     logic        stage_valid;
     logic        stage_clear;
+    logic        stage_unmark;
+    logic        stage_slot;
     logic        stage_forward;
     logic [27:0] stage_page;
 
@@ -58,9 +63,11 @@ module counter_bank #(
     logic        word_dirty;
     logic [27:0] word_page;
     logic [63:0] word_data;
+    logic        word_slot;
 
     logic        candidate_valid;
     logic        candidate_clear;
+    logic        candidate_unmark;
     logic [27:0] candidate_page;
     logic        candidate_forward;
     logic [7:0]  next_word_index;
@@ -85,15 +92,22 @@ module counter_bank #(
     logic        take_entry1;
     logic [63:0] updated;
     logic        updated_nominate;
+    logic        updated_slot;
     logic        nominate_enable;
     logic [11:0] threshold_less_one;
     logic        marked0;
     logic        marked1;
     logic        reach0;
     logic        reach1;
-    logic [6:0]  outstanding;
-    logic        outstanding_none;
     logic        word_nominate;
+    logic        nominate_slot;
+
+    logic [2:0]  drop_write_pointer;
+    logic [2:0]  drop_read_pointer;
+    logic [3:0]  drop_count;
+    logic        drop_waiting;
+    logic        drop_room;
+    logic [8:0]  drop_head;
 
     // Posted increment queue
     for (genvar e = 0; e < DEPTH; e++) begin : queue_entry
@@ -122,7 +136,7 @@ module counter_bank #(
         end
     end
 
-    assign queue_pop = issue && !candidate_clear;
+    assign queue_pop = issue && !candidate_clear && !candidate_unmark;
     assign used_next = used + 5'(increment_valid) - 5'(queue_pop);
 
     always_ff @(posedge clock) begin
@@ -181,11 +195,14 @@ module counter_bank #(
     end
 
     // Issue and port arbitration
-    // A count clear goes first. A candidate whose word will be in the word register at the next edge
-    // takes it from there and needs no port, otherwise it reads the SRAM when no write-back is due.
-    assign candidate_clear = clear_pending;
-    assign candidate_valid = clear_pending || used != 5'd0;
-    assign candidate_page  = clear_pending ? clear_page : head_page;
+    // A count clear goes first, then the unmarking of a dropped nomination, then an increment. A candidate
+    // whose word will be in the word register at the next edge takes it from there and needs no port,
+    // otherwise it reads the SRAM when no write-back is due. Increments wait while the dropped-entry buffer
+    // could not take every nomination still on its way back from the queue.
+    assign candidate_clear  = clear_pending;
+    assign candidate_unmark = !clear_pending && drop_waiting;
+    assign candidate_valid  = clear_pending || drop_waiting || (used != 5'd0 && drop_room);
+    assign candidate_page   = clear_pending ? clear_page : (drop_waiting ? {20'd0, drop_head[8:1]} : head_page);
 
     assign next_word_index   = stage_valid ? stage_page[7:0] : word_page[7:0];
     assign candidate_forward = (stage_valid || word_valid) && candidate_page[7:0] == next_word_index;
@@ -203,7 +220,7 @@ module counter_bank #(
     sram_256x64 counters (
         .clock       (clock),
         .test_enable (test_enable),
-        .clock_enable(clear_active || word_dirty || clear_pending || queue_occupied),
+        .clock_enable(clear_active || word_dirty || clear_pending || drop_waiting || queue_occupied),
         .chip_enable (sram_enable),
         .write_enable(sram_write),
         .address     (sram_address),
@@ -217,7 +234,7 @@ module counter_bank #(
     // The stage registers are read only with stage_valid, so they may load in any cycle that could issue.
     clock_gate stage_gate (
         .clock      (clock),
-        .enable     ((clear_pending || queue_occupied) && !clear_active),
+        .enable     ((clear_pending || drop_waiting || queue_occupied) && !clear_active),
         .test_enable(test_enable),
         .gated_clock(stage_clock)
     );
@@ -225,6 +242,8 @@ module counter_bank #(
     always_ff @(posedge stage_clock) begin
         stage_page    <= candidate_page;
         stage_clear   <= candidate_clear;
+        stage_unmark  <= candidate_unmark;
+        stage_slot    <= drop_head[0];
         stage_forward <= candidate_forward;
     end
 
@@ -261,24 +280,37 @@ module counter_bank #(
 
     // Nomination test
     // A count reaches the threshold when it is at least threshold - 1 before the update. A marked entry
-    // nominates again only while no nomination of this bank awaits its clear, because then its mark can
-    // only have been left by a lost clear.
+    // never nominates.
     assign nominate_enable    = migrate_enable && threshold != 12'd0;
     assign threshold_less_one = threshold - 12'd1;
     assign marked0            = count0 == 12'hfff;
     assign marked1            = count1 == 12'hfff;
-    assign reach0             = marked0 ? outstanding_none && !word_nominate : count0 >= threshold_less_one;
-    assign reach1             = marked1 ? outstanding_none && !word_nominate : count1 >= threshold_less_one;
+    assign reach0             = !marked0 && count0 >= threshold_less_one;
+    assign reach1             = !marked1 && count1 >= threshold_less_one;
+
+    // A dropped nomination's entry still holds its mark, since a marked entry is never replaced.
+    always @(posedge clock) begin
+        if (!reset) begin
+            assert (!(stage_valid && stage_unmark && (stage_slot ? !marked1 : !marked0)));
+        end
+    end
 
     always_comb begin
         updated          = base;
         updated_nominate = 1'b0;
+        updated_slot     = 1'b0;
         if (stage_clear) begin
             if (hit0) begin
                 updated[11:0] = 12'd0;
             end
             if (hit1) begin
                 updated[43:32] = 12'd0;
+            end
+        end else if (stage_unmark) begin
+            if (stage_slot) begin
+                updated[43:32] = 12'd0;
+            end else begin
+                updated[11:0] = 12'd0;
             end
         end else if (hit0) begin
             updated_nominate = nominate_enable && reach0;
@@ -289,6 +321,7 @@ module counter_bank #(
             end
         end else if (hit1) begin
             updated_nominate = nominate_enable && reach1;
+            updated_slot     = 1'b1;
             if (updated_nominate) begin
                 updated[43:32] = 12'hfff;
             end else if (count1 < 12'hffe) begin
@@ -296,34 +329,12 @@ module counter_bank #(
             end
         end else if (!(marked0 && marked1)) begin
             updated_nominate = nominate_enable && threshold_less_one == 12'd0;
+            updated_slot     = take_entry1;
             if (take_entry1) begin
                 updated[63:32] = {tag, updated_nominate ? 12'hfff : 12'd1};
             end else begin
                 updated[31:0] = {tag, updated_nominate ? 12'hfff : 12'd1};
             end
-        end
-    end
-
-    // Outstanding nominations
-    // Counted from the cycle after the nominating update until the clear is applied here or lost in the queue
-    logic [6:0] outstanding_next;
-
-    assign outstanding_next = outstanding + 7'(word_nominate) - 7'(stage_valid && stage_clear) - 7'(clear_lost);
-
-    always_ff @(posedge clock) begin
-        if (reset) begin
-            outstanding      <= 7'd0;
-            outstanding_none <= 1'b1;
-        end else begin
-            outstanding      <= outstanding_next;
-            outstanding_none <= outstanding_next == 7'd0;
-        end
-    end
-
-    always_ff @(posedge clock) begin
-        if (!reset) begin
-            assert (!(outstanding == 7'h7f && word_nominate));
-            assert (!(outstanding == 7'd0 && !word_nominate && ((stage_valid && stage_clear) || clear_lost)));
         end
     end
 
@@ -340,6 +351,7 @@ module counter_bank #(
     always_ff @(posedge word_clock) begin
         word_data  <= updated;
         word_page  <= stage_page;
+        word_slot  <= updated_slot;
     end
 
     always_ff @(posedge clock) begin
@@ -371,6 +383,7 @@ module counter_bank #(
     always_ff @(posedge nominate_clock) begin
         nominate_page[29:2] <= word_page;
         nominate_page[1:0]  <= BANK_BITS ^ word_page[1:0] ^ word_page[3:2] ^ word_page[5:4] ^ word_page[7:6];
+        nominate_slot       <= word_slot;
     end
 
     always_ff @(posedge clock) begin
@@ -378,6 +391,80 @@ module counter_bank #(
             nominate_valid <= 1'b0;
         end else begin
             nominate_valid <= word_nominate;
+        end
+    end
+
+    // Nominations awaiting the queue's verdict
+    // The queue decides two cycles after nominate_valid and its verdict arrives one cycle later, so each
+    // nomination's word index and entry follow it down a two-stage line.
+    logic       sent_valid [2];
+    logic [8:0] sent_entry [2];
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            sent_valid[0] <= 1'b0;
+            sent_valid[1] <= 1'b0;
+        end else begin
+            sent_valid[0] <= nominate_valid;
+            sent_valid[1] <= sent_valid[0];
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (nominate_valid) begin
+            sent_entry[0] <= {nominate_page[9:2], nominate_slot};
+        end
+        if (sent_valid[0]) begin
+            sent_entry[1] <= sent_entry[0];
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset) begin
+            assert (!(nomination_dropped && !sent_valid[1]));
+        end
+    end
+
+    // Dropped entries
+    // An increment issues only while at most two entries wait, because the five issued before it and the
+    // increment itself can each still bring back a drop.
+    logic [8:0] drop_entry [DROPS];
+    logic       drop_unmark;
+    logic [3:0] drop_count_next;
+
+    assign drop_unmark     = issue && candidate_unmark;
+    assign drop_count_next = drop_count + 4'(nomination_dropped) - 4'(drop_unmark);
+    assign drop_head       = drop_entry[drop_read_pointer];
+
+    always_ff @(posedge clock) begin
+        if (nomination_dropped) begin
+            drop_entry[drop_write_pointer] <= sent_entry[1];
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            drop_write_pointer <= 3'd0;
+            drop_read_pointer  <= 3'd0;
+            drop_count         <= 4'd0;
+            drop_waiting       <= 1'b0;
+            drop_room          <= 1'b1;
+        end else begin
+            if (nomination_dropped) begin
+                drop_write_pointer <= drop_write_pointer + 3'd1;
+            end
+            if (drop_unmark) begin
+                drop_read_pointer <= drop_read_pointer + 3'd1;
+            end
+            drop_count   <= drop_count_next;
+            drop_waiting <= drop_count_next != 4'd0;
+            drop_room    <= drop_count_next <= 4'd2;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset) begin
+            assert (!(nomination_dropped && !drop_unmark && drop_count == 4'(DROPS)));
         end
     end
 

@@ -1,15 +1,14 @@
 // Queue of nominated pages in front of the migration tracker. Up to four banks nominate in one cycle, so
 // nominations wait in bank order in a small staging buffer and move to the register file one per cycle.
 // A nomination is dropped when 64 pages are queued, counting those still in staging, or when staging is
-// full. The head is read ahead into a register, and popped and dropped pages go back to their counter
-// bank as count clears through a second small buffer.
+// full. The head is read ahead into a register, and popped pages go back to their counter bank as count
+// clears through a second small buffer. A dropped nomination goes back to its bank as a one-bit verdict.
 
 module hot_page_queue (
     input  logic             clock,
     input  logic             reset,
     input  logic             test_enable,
-    output logic             clear_lost,
-    output logic [3:0]       bank_clear_lost,
+    output logic [3:0]       nomination_dropped,
     input  logic [3:0]       nominate_valid,
     input  logic [3:0][29:0] nominate_page,
     output logic             head_valid,
@@ -41,7 +40,6 @@ module hot_page_queue (
     logic [3:0][1:0] rank;
     logic [6:0]      queue_space;
     logic [3:0]      staging_space;
-    logic [3:0]      clear_space;
     logic [3:0]      accept;
     logic [3:0]      drop;
     logic [2:0]      accept_total;
@@ -70,18 +68,12 @@ module hot_page_queue (
     logic [2:0]      clear_write_pointer;
     logic [2:0]      clear_read_pointer;
     logic [3:0]      clear_count;
-    logic [4:0]      clear_request;
-    logic [4:0]      clear_write;
-    logic [4:0][2:0] clear_rank;
-    logic [4:0][29:0] clear_source_page;
-    logic [4:0][1:0]  clear_source_bank;
-    logic [2:0]      clear_write_total;
+    logic [1:0]      popped_bank;
     logic            clear_send;
 
     // Nomination intake
     assign queue_space   = 7'(ENTRIES) - queue_count;
     assign staging_space = 4'(STAGING) - staging_count;
-    assign clear_space   = 4'(CLEARS) - clear_count;
 
     for (genvar b = 0; b < 4; b++) begin : arrival
         logic        arrival_clock;
@@ -250,10 +242,10 @@ module hot_page_queue (
 
     // The count clear of a popped page is queued in the next cycle, while the head register still holds the
     // page, so that head_pop stays off the clear buffer enables. The head is offered only while the clear
-    // buffer has room for it behind a full cycle of drops.
+    // buffer has room for its clear behind that of the previous pop.
     logic popped;
 
-    assign head_valid = head_valid_register && clear_count <= 4'(CLEARS - 5);
+    assign head_valid = head_valid_register && clear_count <= 4'(CLEARS - 2);
     assign pop        = head_pop && head_valid;
 
     always_ff @(posedge clock) begin
@@ -272,73 +264,24 @@ module hot_page_queue (
         end
     end
 
-    // Count clears, the popped page first and then drops in bank order
-    // A drop that finds the clear buffer full loses its clear. A pop never does.
-    // Requests are granted in order while there is space, so each rank is a count of the requests before it.
-    always_comb begin
-        clear_source_page[0] = head_page;
-        clear_source_bank[0] = head_page[1:0] ^ head_page[3:2] ^ head_page[5:4] ^ head_page[7:6] ^ head_page[9:8];
-        clear_request[0]     = popped;
-        for (int b = 0; b < 4; b++) begin
-            clear_source_page[b + 1] = arrival_page[b];
-            clear_source_bank[b + 1] = 2'(b);
-            clear_request[b + 1]     = drop[b];
-        end
-        for (int s = 0; s < 5; s++) begin
-            clear_rank[s] = 3'd0;
-            for (int lower = 0; lower < s; lower++) begin
-                clear_rank[s] = clear_rank[s] + 3'(clear_request[lower]);
-            end
-            clear_write[s] = clear_request[s] && 4'(clear_rank[s]) < clear_space;
-        end
-    end
+    // Count clears of popped pages
+    assign popped_bank = head_page[1:0] ^ head_page[3:2] ^ head_page[5:4] ^ head_page[7:6] ^ head_page[9:8];
 
-    assign clear_write_total = 3'(clear_write[0]) + 3'(clear_write[1]) + 3'(clear_write[2])
-                             + 3'(clear_write[3]) + 3'(clear_write[4]);
-
-    // Gated like the staging entries, on a pop or any arrival while the entry is free
     for (genvar e = 0; e < CLEARS; e++) begin : clear_entry
         logic        entry_clock;
-        logic        occupied;
-        logic [4:0]  select;
         logic [29:0] page;
         logic [1:0]  bank;
-        logic [29:0] source_page;
-        logic [1:0]  source_bank;
-        logic [2:0]  offset;
-
-        assign offset = 3'(e) - clear_write_pointer;
-
-        always_comb begin
-            source_page = clear_source_page[0];
-            source_bank = clear_source_bank[0];
-            for (int s = 0; s < 5; s++) begin
-                select[s] = clear_write[s] && clear_rank[s] == offset;
-                if (select[s]) begin
-                    source_page = clear_source_page[s];
-                    source_bank = clear_source_bank[s];
-                end
-            end
-        end
-
-        always_ff @(posedge clock) begin
-            if (reset) begin
-                occupied <= 1'b0;
-            end else begin
-                occupied <= (occupied && !(clear_send && clear_read_pointer == 3'(e))) || (|select);
-            end
-        end
 
         clock_gate gate (
             .clock      (clock),
-            .enable     ((popped || arrival_any) && !occupied),
+            .enable     (popped && clear_write_pointer == 3'(e)),
             .test_enable(test_enable),
             .gated_clock(entry_clock)
         );
 
         always_ff @(posedge entry_clock) begin
-            page <= source_page;
-            bank <= source_bank;
+            page <= head_page;
+            bank <= popped_bank;
         end
 
         assign clear_page[e] = page;
@@ -361,11 +304,13 @@ module hot_page_queue (
             clear_read_pointer  <= 3'd0;
             clear_count         <= 4'd0;
         end else begin
-            clear_write_pointer <= clear_write_pointer + clear_write_total;
+            if (popped) begin
+                clear_write_pointer <= clear_write_pointer + 3'd1;
+            end
             if (clear_send) begin
                 clear_read_pointer <= clear_read_pointer + 3'd1;
             end
-            clear_count <= clear_count + 4'(clear_write_total) - 4'(clear_send);
+            clear_count <= clear_count + 4'(popped) - 4'(clear_send);
         end
     end
 
@@ -380,18 +325,18 @@ module hot_page_queue (
         end
     end
 
-    // Clear lost
-    // The sticky flag is STATUS[10]. The bank flags go back to the counter banks, which stop waiting for
-    // those clears.
+    // Drop verdicts, one cycle after the drop
     always_ff @(posedge clock) begin
         if (reset) begin
-            clear_lost      <= 1'b0;
-            bank_clear_lost <= 4'd0;
+            nomination_dropped <= 4'd0;
         end else begin
-            bank_clear_lost <= drop & ~clear_write[4:1];
-            if (|(drop & ~clear_write[4:1])) begin
-                clear_lost <= 1'b1;
-            end
+            nomination_dropped <= drop;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset) begin
+            assert (!(popped && !clear_send && clear_count == 4'(CLEARS)));
         end
     end
 

@@ -111,7 +111,6 @@ module pmu #(
     logic        release_ready;
     logic [2:0]  nomination_count;
     logic [2:0]  queue_drop_count;
-    logic        clear_lost;
     logic        slot_refusal;
     logic        commit_done;
     logic        copy_error;
@@ -155,7 +154,6 @@ module pmu #(
         .clock            (core_clk),
         .reset            (core_reset),
         .test_enable      (scan_enable),
-        .clear_lost       (clear_lost),
         .tables_ready     (tables_ready),
         .access_valid     (access_valid),
         .access_write     (access_write),
@@ -569,7 +567,7 @@ module pmu #(
     logic [3:0]       count_clear_valid;
     logic [29:0]      count_clear_page;
     logic [3:0]       count_clear_ready;
-    logic [3:0]       bank_clear_lost;
+    logic [3:0]       nomination_dropped;
 
     for (genvar b = 0; b < 4; b++) begin : counter
         counter_bank #(
@@ -589,7 +587,7 @@ module pmu #(
             .count_clear_ready    (count_clear_ready[b]),
             .threshold            (threshold),
             .migrate_enable       (migrate_enable),
-            .clear_lost           (bank_clear_lost[b]),
+            .nomination_dropped   (nomination_dropped[b]),
             .nominate_valid       (nominate_valid[b]),
             .nominate_page        (nominate_page[b])
         );
@@ -599,8 +597,7 @@ module pmu #(
         .clock            (core_clk),
         .reset            (core_reset),
         .test_enable      (scan_enable),
-        .clear_lost       (clear_lost),
-        .bank_clear_lost  (bank_clear_lost),
+        .nomination_dropped(nomination_dropped),
         .nominate_valid   (nominate_valid),
         .nominate_page    (nominate_page),
         .head_valid       (head_valid),

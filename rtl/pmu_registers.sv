@@ -8,7 +8,6 @@ module pmu_registers #(
     input  logic        clock,
     input  logic        reset,
     input  logic        test_enable,
-    input  logic        clear_lost,
     input  logic        tables_ready,
     input  logic        access_valid,
     input  logic        access_write,
@@ -170,7 +169,7 @@ module pmu_registers #(
         writable = 1'b0;
         read_value = 32'd0;
         case (access_address)
-            IDENTITY:  read_value = {16'h504D, 8'h03, 8'(TRACKER_ENTRIES)};
+            IDENTITY:  read_value = {16'h504D, 8'h04, 8'(TRACKER_ENTRIES)};
             CONTROL: begin
                 read_value = {30'd0, migrate_enable, count_enable};
                 writable   = 1'b1;
@@ -179,7 +178,7 @@ module pmu_registers #(
                 read_value = {20'd0, threshold};
                 writable   = 1'b1;
             end
-            STATUS:    read_value = {21'd0, clear_lost, release_pending, drain_active, 3'd0, entries_in_use};
+            STATUS:    read_value = {22'd0, release_pending, drain_active, 3'd0, entries_in_use};
             RELEASE: begin
                 read_value = {2'd0, release_page};
                 writable   = 1'b1;
