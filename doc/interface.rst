@@ -11,8 +11,8 @@ that the order is free.
 Revisions
 ---------
 
-The unit exists in three functional revisions, told apart by ``IDENTITY[15:8]``. This document states the
-rules of revision 0x03. The table gives what each revision changed and why.
+The unit exists in four functional revisions, told apart by ``IDENTITY[15:8]``. This document states the
+rules of revision 0x04. The table gives what each revision changed and why.
 
 ======== ============================================================= ==============================================
 Revision What changed                                                  Why
@@ -33,11 +33,18 @@ Revision What changed                                                  Why
                                                                        page only when its count reaches 4095, so a
                                                                        page already at 4095 stays stranded
 0x03     ``IDENTITY[15:8]`` reads 0x03                                 software tells the revisions apart
+0x04     a dropped nomination's count clear is applied by its own      under 0x03 a drop whose clear found the
+         counter bank and is never lost, and a marked entry never      count-clear buffer full left its entry marked,
+         nominates (Counting, Hot-page queue)                          so the page waited for every queued nomination
+                                                                       of its bank, and a word with two such marks
+                                                                       took no new page until a core reset
+0x04     ``STATUS[10]`` reads 0                                        no count clear is lost
+0x04     ``IDENTITY[15:8]`` reads 0x04                                 software tells the revisions apart
 ======== ============================================================= ==============================================
 
-Revision 0x03 keeps ``STATUS[10]`` of 0x02. It is laid out anew at 820 MHz and, by timing ECO, at 850 MHz, with
-the ports, pin places and timing budgets of 0x01 and 0x02. Release 1.3 contains revision 0x03 alone. Revisions
-0x01 and 0x02 were handed over in release 1.2.
+Revision 0x04 is laid out anew at 820 MHz and, by timing ECO, at 850 MHz, with the ports, pin places and timing
+budgets of the earlier revisions. Release 1.4 contains revision 0x04 alone. Revision 0x03 was handed over in
+release 1.3, and revisions 0x01 and 0x02 in release 1.2.
 
 Conventions
 -----------
@@ -303,19 +310,15 @@ The count of the entry then follows these rules:
 3. With ``CONTROL.migrate`` 1 and ``THRESHOLD`` not zero, a counted lookup of an unmarked page nominates the
    page when the count it reaches (the count before plus one, or one for a new entry, taken before
    saturation) is at or above ``THRESHOLD``. The entry is then set to 4095 instead. This holds wherever the
-   count came from: counts made while ``CONTROL.migrate`` was 0, counts above a ``THRESHOLD`` that was
-   lowered, and counts left by a lost clear. With ``THRESHOLD`` at 4095 a page is nominated by its 4095th
-   counted lookup.
-4. A counted lookup of a marked page changes nothing and nominates nothing, except as in rule 5.
-5. With ``CONTROL.migrate`` 1 and ``THRESHOLD`` not zero, and none of the nominations of its counter bank
-   outstanding, a counted lookup of a marked page nominates the page again, and the entry stays at 4095.
-6. A nomination is outstanding from the lookup that made it until its count clear has been applied in the
-   counter bank, or until the queue has dropped it and lost its clear.
+   count came from, including counts made while ``CONTROL.migrate`` was 0 and counts above a ``THRESHOLD``
+   that was lowered. With ``THRESHOLD`` at 4095 a page is nominated by its 4095th counted lookup.
+4. A counted lookup of a marked page changes nothing and nominates nothing.
 
-A page is therefore never nominated again while a nomination of it is queued. With no nomination of the bank
-outstanding, a mark can only have been left by a lost clear, and the page's next counted lookup nominates it.
-Such a page waits for its bank's queued nominations, so while the queue stays full with pages of its bank it is
-not nominated.
+Every nomination ends in a count clear, whether the queue pops it or drops it (Hot-page queue), and no clear is
+lost. An entry therefore holds the mark only from its nomination until that clear has been applied, so a page
+is never nominated again while a nomination of it is queued, and once the clear is applied the page is counted
+afresh.
+
 For example, a page counted to 60 under a ``THRESHOLD`` of 100 is nominated by its first counted lookup after
 ``THRESHOLD`` is written to 50. A page taken from the queue head, allocated or refused, has its count cleared and
 is nominated again only after it climbs back to ``THRESHOLD``. Counting is posted and never delays a lookup
@@ -329,16 +332,14 @@ include the pages in the input buffer and at the head. Counting is posted, so no
 banks can enter in an order other than that of their lookups. Within one bank they keep acceptance order, and
 nominations of several banks in one cycle enter in bank order.
 
-A nomination that finds the queue or its input buffer full is dropped, counted in ``QUEUE_DROPS``, and its
-page's count is cleared so that the page can be nominated again. Count clears wait in a buffer of eight. In each
-cycle they enter it in a fixed order, the popped head's clear first and then the drops in bank order, each while
-the buffer has room. A pop never loses its count clear. A drop whose clear finds the buffer full is still
-counted, but its entry keeps the mark. Such a drop sets ``STATUS[10]`` (clear lost) no later than it is counted
-in ``QUEUE_DROPS``, and only a core reset clears that bit. The page is nominated again by a counted lookup once
-its bank has no nomination outstanding (Counting), and a renomination that is dropped again is counted again.
-The ports show whether a drop lost its clear only through the first loss in ``STATUS[10]``, so a checker must
-take a dropped page's next nomination as free: it comes either when the page climbs back to ``THRESHOLD`` or by a
-counted lookup once the bank has no nomination outstanding. The tracker can take a new head every third cycle.
+A nomination that finds the queue or its input buffer full is dropped and counted in ``QUEUE_DROPS``, and its
+page's count is cleared so that the page is nominated again once it climbs back to ``THRESHOLD``. The queue
+tells the nominating counter bank of the drop, and the bank clears the count itself. A counter bank holds up
+to eight such clears and takes no counted lookup from its own queue while more than two wait, so that every
+nomination still on its way to the queue finds room. The count clear of a popped head waits in a buffer of eight
+on its way to the head's counter bank, and a head is offered only while that buffer has room, so no count clear
+is lost. A counter bank applies a popped page's clear first, then a dropped page's, then counted lookups. The
+tracker can take a new head every third cycle.
 
 Allocation
 ~~~~~~~~~~
@@ -413,8 +414,8 @@ lookup or snoop against release                                     wholly remap
 snoop then lookup or snoop, same line                               a request accepted after the snoop's response has left sees the snoop's change; snoops are applied in their acceptance order
 lookup and snoop in one cycle, same line                            free
 counter updates to one word                                         each counted lookup updates the word once, in acceptance order, none lost
-counted lookup of a page at or above ``THRESHOLD``                  with ``CONTROL.migrate`` 1 and ``THRESHOLD`` not zero, it nominates the page if the entry is unmarked (and marks it), or if the entry is marked and no nomination of its counter bank is outstanding. Otherwise the count follows the Counting rules and nothing is nominated
-nomination with queue full                                          dropped, counted and its count cleared. With the count-clear buffer also full, the entry keeps its mark and ``STATUS[10]`` is set
+counted lookup of a page at or above ``THRESHOLD``                  with ``CONTROL.migrate`` 1 and ``THRESHOLD`` not zero, it nominates the page if the entry is unmarked, and marks it. A marked entry nominates nothing
+nomination with queue full                                          dropped, counted and its count cleared by its counter bank; no count clear is lost
 nominations in one cycle                                            enter the queue in bank order
 count clear against a counted lookup of the same page               either order; which one is free
 ``THRESHOLD`` or ``CONTROL`` write against counting                 a counted lookup accepted after the write takes effect uses the new value; for one accepted before, which value applies is free, because counting is posted
@@ -507,10 +508,10 @@ are cleared by a core reset. A response header echoes the register address of it
 ======= ================ ==== ============ =====================================================
 Address Name             Type Reset        Fields
 ======= ================ ==== ============ =====================================================
-0x00    IDENTITY         RO   see fields   [31:16] 0x504D, [15:8] revision 0x03, [7:0] tracker entries
+0x00    IDENTITY         RO   see fields   [31:16] 0x504D, [15:8] revision 0x04, [7:0] tracker entries
 0x01    CONTROL          RW   0x3          [0] count, [1] migrate
 0x02    THRESHOLD        RW   16           [11:0] nomination threshold
-0x03    STATUS           RO   0            [4:0] entries in use, [8] drain active, [9] release pending, [10] clear lost
+0x03    STATUS           RO   0            [4:0] entries in use, [8] drain active, [9] release pending
 0x04    RELEASE          RW   0            [29:0] page; a write starts a release, a read returns the last page written
 0x08    NOMINATIONS      RO   0            pages entered into the queue
 0x09    QUEUE_DROPS      RO   0            nominations dropped at a full queue
@@ -532,7 +533,6 @@ Bits   Field            Meaning
 4:0    entries in use   tracker entries allocated
 8      drain active     1 while an allocated entry has a drain command that has not yet transferred
 9      release pending  1 from a ``RELEASE`` write until its release is done
-10     clear lost       1 once a queue drop has lost its count clear (Hot-page queue), until a core reset
 ====== ================ ======================================================================================
 
 A write to ``RELEASE`` while a release is pending waits in the ring node until the first is done.
