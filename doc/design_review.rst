@@ -408,32 +408,32 @@ faults that reading showed, with what was done.
        bank 3 whose clear was lost stays marked, and while fresh pages of bank 3 keep the full queue refilled its
        bank always has a nomination outstanding, so L is not nominated however hot it stays.
      - serious
-     - None in 0x03. L is nominated by its first counted lookup once its bank's queued nominations have been taken
-       from the queue, so it waits for the overload to end rather than for a core reset. Deferring a nomination
-       instead of dropping it would remove drops and lost clears, but needs room kept for about twelve
-       nominations in flight, more than the input buffer of eight holds, so it is a change of the queue intake.
-       The specification states the wait (Counting).
-     - not run at the ports; README open items
+     - Revision 0x04: no count clear is lost. The queue tells the nominating counter bank of each drop, and the
+       bank clears the entry itself from a buffer of eight, taking no increment while more than two wait. A
+       marked entry never nominates, so L is counted afresh once its clear is applied (Interface specification,
+       Counting and Hot-page queue).
+     - bench queue test, directed cases (run record runs/nomination-0x04.rst)
    * - R57
      - With ``THRESHOLD`` 1, pages P, Q and R share a counter word. P and Q are nominated and marked; a lookup of
        R replaced the marked entry of P and nominated R, and the next lookup of P replaced R and nominated P
        again, so every lookup nominated while both were queued.
      - serious
      - A marked entry is never replaced, and a lookup of a third page to a word whose two entries are marked
-       changes nothing (Interface specification, Counting).
-     - bench directed case (run record runs/nomination-0x03.rst)
+       changes nothing (Interface specification, Counting). In 0x04 a mark lasts only until its page's clear,
+       which is never lost, so such a word is closed only while both of its pages await their clears.
+     - bench directed cases (run records runs/nomination-0x03.rst and runs/nomination-0x04.rst)
    * - R58
      - Whether a drop lost its clear depends on the count-clear buffer, which the ports do not show, so a dropped
        page's next nomination could not be predicted.
      - serious
-     - The specification makes that nomination free: it comes when the page climbs back to ``THRESHOLD`` or by
-       a counted lookup once its bank has no nomination outstanding.
-     - reference model (a dropped page's count is uncertain)
+     - Revision 0x04 loses no clear, so a dropped page's count is always cleared and the page is nominated when
+       it climbs back to ``THRESHOLD``.
+     - reference model
    * - R59
      - The rule that nominates a marked page again lacked the ``CONTROL.migrate`` and ``THRESHOLD`` conditions,
        against the ordering table.
      - minor
-     - The conditions are in the rule.
+     - The conditions were put in the rule. Revision 0x04 removes the rule: a marked page never nominates.
      - Interface specification, Counting
    * - R60
      - The ordering row said "otherwise nothing changes", against the rule that a count rises to 4094.
@@ -445,7 +445,8 @@ faults that reading showed, with what was done.
        renomination (which writes no new mark) could go uncounted and ``THRESHOLD`` 4095 could never be reached
        from a saturated count.
      - minor
-     - The plan counts from the nominating update and compares the count before it with ``THRESHOLD`` minus one.
+     - The plan compares the count before the update with ``THRESHOLD`` minus one. Revision 0x04 keeps no count of
+       outstanding nominations.
      - doc/plan.rst (Pipeline); bench directed cases
    * - R62
      - The order of a count clear and a counted lookup of the same page, and of a ``THRESHOLD`` or ``CONTROL``
@@ -457,5 +458,6 @@ faults that reading showed, with what was done.
    * - R63
      - A page whose clear was lost and whose renomination is dropped again raises ``QUEUE_DROPS`` each time.
      - note
-     - Stated in the Hot-page queue section.
+     - Revision 0x04 loses no clear. A dropped page that climbs back to ``THRESHOLD`` and is dropped again is
+       counted again (Hot-page queue).
      - Interface specification, Hot-page queue

@@ -7,8 +7,8 @@ the west edge, and clock, core reset and scan on the east edge. The block routes
 pins are M7 straps. Twelve 256x64 SRAMs and one 64x64 register file stand along the north edge, with the logic
 in the band below them.
 
-Release 1.3 hands over two revisions of the block, a base at 820 MHz and an 850 MHz revision made from it by
-timing ECO, both of functional revision 0x03. Both have the same outline, pins, macros, clock tree and power
+Release 1.4 hands over two revisions of the block, a base at 820 MHz and an 850 MHz revision made from it by
+timing ECO, both of functional revision 0x04. Both have the same outline, pins, macros, clock tree and power
 grid, so the slice floorplan is the same for either. Only the timing views and the measured figures differ. Every measured figure in these notes
 stands in a table that ``scripts/integration_figures.py`` generates from the delivered revisions' reports, and
 each table names the run that it was read from.
@@ -46,13 +46,11 @@ all shrink with it. The ring clock, its budgets and the scan shift mode stay as 
 Function
 ~~~~~~~~
 
-Both revisions are functional revision 0x03, and ``IDENTITY[15:8]`` reads 0x03. Counts saturate at 4094. A
-nominated page's counter entry holds the mark 4095 until its count clear comes back, and any other page whose
-count is at or above ``THRESHOLD`` is nominated by its next counted lookup. A marked entry is nominated again
-by its next counted lookup while no nomination of its bank awaits a clear, because its mark can then only have
-been left by a clear that was lost at a full count-clear buffer. Such a page waits for its bank's queued
-nominations, not for a core reset. ``STATUS[10]`` reads 1 once a queue drop has lost its count clear
-since the last core reset, as it did in revision 0x02 of release 1.2, which is no longer built or delivered.
+Both revisions are functional revision 0x04, and ``IDENTITY[15:8]`` reads 0x04. Counts saturate at 4094. A
+nominated page's counter entry holds the mark 4095 until its count clear is applied, and every nomination gets
+one: a popped page's from the queue, a dropped page's from its own counter bank. No count clear is lost, so a
+marked entry never nominates and any other page whose count is at or above ``THRESHOLD`` is nominated by its
+next counted lookup. ``STATUS[10]`` reads 0.
 
 Pins
 ----

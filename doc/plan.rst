@@ -32,8 +32,8 @@ Top                          ``pmu``                 ports, reset synchronizers,
 L2 lookup pipe               ``l2_lookup_pipe``      port register, bank arbitration, match, lookup response, posted counts
 Snoop pipe                   ``snoop_pipe``          the same for host snoops, and line-state updates
 Table bank (x4)              ``table_bank``          remap and line-state SRAMs, arbitration, writes, line-state write buffer
-Counter bank (x4)            ``counter_bank``        counter SRAM, posted read-modify-write with forwarding, nomination, count of outstanding nominations
-Hot-page queue               ``hot_page_queue``      64-entry queue in the two-clock register file, drops, count clears, lost-clear flags
+Counter bank (x4)            ``counter_bank``        counter SRAM, posted read-modify-write with forwarding, nomination, dropped-entry buffer
+Hot-page queue               ``hot_page_queue``      64-entry queue in the two-clock register file, drops, count clears, drop verdicts
 Migration tracker            ``migration_tracker``   tracker entries, bitmaps and the 1024-bit slot vector
 Drain sequencer              ``drain_sequencer``     one line drain per cycle, acknowledgements
 Copy and commit              ``copy_commit``         copy commands, completions, commit and release
@@ -80,6 +80,14 @@ total                                              +627      +33       +74.5
 
 The planned size is about 55,000 cells of logic and scan with this rule, and the start utilization rises by about
 a quarter of a point. Both are estimates until revision 0x03 is synthesized and placed as a whole.
+
+Revision 0x04 takes the count of outstanding nominations and the lost-clear flags out again. Each counter bank
+gains a buffer of eight dropped entries (word index and entry, 9 bits each) with its pointers and flags, the
+entry of its last update, and a two-stage line that carries each nomination's entry until the queue's verdict
+comes back, about 100 flops a bank. The queue's count-clear buffer takes popped pages only and loses its
+occupancy flags and ranking logic. Synthesis of the whole unit gives 54,782 cells and 16,102.1 um2 before scan,
+against 54,601 cells and 16,006.6 um2 for 0x03, and 11,118 flops against 10,723, so the planned size of about
+55,000 cells stands (``build/pmu/reports/1_synth_area.rpt`` and ``2_floorplan_size.rpt`` of run int-6).
 
 Memories
 --------
@@ -143,10 +151,12 @@ Counting is posted. The L2 pipe sends the page of each matched host-resident loo
 counter conflict never delays a response. The counter bank reads at edge k and writes back at edge k+2, and the
 in-flight write is forwarded to a later update of the same word. The update compares the count before it with
 ``THRESHOLD`` minus one, so that the unsaturated count plus one decides, and writes 4095, the nominated mark, in
-place of a nominated page's count. The nomination leaves the bank two cycles after the update. Each bank counts
-its nominations from the nominating update, marking or not, until their count clear is applied in the bank or the
-queue flags the clear as lost, and a marked entry nominates again only while that count is zero. A word whose two
-entries are marked takes no new page.
+place of a nominated page's count. The nomination leaves the bank two cycles after the update, and the queue's
+verdict on it comes back three cycles after that. On a drop the bank files the nominated entry (word index and
+entry number) in its buffer of eight dropped entries and sets that count to zero by a read-modify-write of its
+own, after any waiting count clear and before increments. An increment issues only while at most two dropped
+entries wait, because the five increments issued before it and the increment itself can each still bring back
+a drop. A marked entry never nominates, and a word whose two entries are marked takes no new page.
 
 The drain sequencer issues one line a cycle into a two-entry check stage, and a line leaves the check stage into
 a two-entry command register once no lookup response with install 1 for it waits at the L2 port. Both stages
@@ -674,6 +684,9 @@ that ``scripts/check_floorplan.tcl`` allows.
 Revision 0x03 changes the counting and nomination rule (Counting in the interface specification, review rows
 R51 and R56 to R63) and is frozen at commit ``c4fc7d4``. Its synthesis gives 54,601 cells and 16,006.6 um2 of
 standard cells before scan (release run release-1.3). The outline stays as fixed.
+
+Revision 0x04 loses no count clear (Counting and Hot-page queue in the interface specification, review row R56).
+Its synthesis gives 54,782 cells and 16,102.1 um2 of standard cells before scan. The outline stays as fixed.
 
 The outline follows from the synthesized netlist at that commit, with every flop counted at the area of the
 scan flop that replaces it (``build/pmu/reports/2_floorplan_size.rpt``):

@@ -20,3 +20,8 @@ sdc = ["constraints/shift.sdc"]
 [[fault]]
 patch = "tests/faults/exact_count_nomination.patch"
 fails = "bench"
+
+# Revision 0x04 clears every dropped page's count in its bank; this leaves dropped pages marked
+[[fault]]
+patch = "tests/faults/drop_clear_ignored.patch"
+fails = "bench"

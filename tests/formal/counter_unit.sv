@@ -15,14 +15,14 @@ module counter_unit (
     output logic        count_clear_ready,
     input  logic [11:0] threshold,
     input  logic        migrate_enable,
-    input  logic        clear_lost,
+    input  logic        nomination_dropped,
     output logic        nominate_valid,
     output logic [29:0] nominate_page,
 
     input  logic [7:0]  watched_address,
     input  logic [63:0] other_word,
     output logic [63:0] watched_word,
-    output logic [721:0] bank_state,
+    output logic [821:0] bank_state,
     output logic [20:0]  gate_state
 );
 
@@ -43,7 +43,7 @@ module counter_unit (
         .count_clear_ready    (count_clear_ready),
         .threshold            (threshold),
         .migrate_enable       (migrate_enable),
-        .clear_lost           (clear_lost),
+        .nomination_dropped   (nomination_dropped),
         .nominate_valid       (nominate_valid),
         .nominate_page        (nominate_page)
     );
@@ -64,18 +64,27 @@ module counter_unit (
     logic [15:0][27:0] queue_pages;
     logic [15:0]       queue_latches;
 
+    logic [7:0][8:0]   drop_entries;
+
     for (genvar e = 0; e < 16; e++) begin : queue
         assign queue_pages[e] = counts.queue_entry[e].page;
         assign queue_latches[e] = counts.queue_entry[e].gate.gate.enable_latched;
+    end
+
+    for (genvar e = 0; e < 8; e++) begin : drops
+        assign drop_entries[e] = counts.drop_entry[e];
     end
 
     assign bank_state = {queue_pages,
                          counts.write_select, counts.read_select, counts.used, counts.queue_occupied,
                          counts.clear_pending, counts.clear_page,
                          counts.stage_page, counts.stage_clear, counts.stage_forward, counts.stage_valid,
-                         counts.word_data, counts.word_page,
-                         counts.word_valid, counts.word_dirty, counts.word_nominate,
-                         counts.outstanding, counts.outstanding_none,
+                         counts.stage_unmark, counts.stage_slot,
+                         counts.word_data, counts.word_page, counts.word_slot,
+                         counts.word_valid, counts.word_dirty, counts.word_nominate, counts.nominate_slot,
+                         counts.sent_valid[0], counts.sent_valid[1], counts.sent_entry[0], counts.sent_entry[1],
+                         drop_entries, counts.drop_write_pointer, counts.drop_read_pointer, counts.drop_count,
+                         counts.drop_waiting, counts.drop_room,
                          counts.counters.macro.rd_out, started, watched_first};
     assign gate_state = {queue_latches,
                          counts.clear_gate.gate.enable_latched, counts.stage_gate.gate.enable_latched,
