@@ -397,8 +397,8 @@ module counter_bank #(
     // Nominations awaiting the queue's verdict
     // The queue decides two cycles after nominate_valid and its verdict arrives one cycle later, so each
     // nomination's word index and entry follow it down a two-stage line.
-    logic       sent_valid [2];
-    logic [8:0] sent_entry [2];
+    logic [1:0]      sent_valid;
+    logic [1:0][8:0] sent_entry;
 
     always_ff @(posedge clock) begin
         if (reset) begin
@@ -428,9 +428,9 @@ module counter_bank #(
     // Dropped entries
     // An increment issues only while at most two entries wait, because the five issued before it and the
     // increment itself can each still bring back a drop.
-    logic [8:0] drop_entry [DROPS];
-    logic       drop_unmark;
-    logic [3:0] drop_count_next;
+    logic [DROPS-1:0][8:0] drop_entry;
+    logic                  drop_unmark;
+    logic [3:0]            drop_count_next;
 
     assign drop_unmark     = issue && candidate_unmark;
     assign drop_count_next = drop_count + 4'(nomination_dropped) - 4'(drop_unmark);

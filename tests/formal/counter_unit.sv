@@ -64,15 +64,9 @@ module counter_unit (
     logic [15:0][27:0] queue_pages;
     logic [15:0]       queue_latches;
 
-    logic [7:0][8:0]   drop_entries;
-
     for (genvar e = 0; e < 16; e++) begin : queue
         assign queue_pages[e] = counts.queue_entry[e].page;
         assign queue_latches[e] = counts.queue_entry[e].gate.gate.enable_latched;
-    end
-
-    for (genvar e = 0; e < 8; e++) begin : drops
-        assign drop_entries[e] = counts.drop_entry[e];
     end
 
     assign bank_state = {queue_pages,
@@ -82,8 +76,8 @@ module counter_unit (
                          counts.stage_unmark, counts.stage_slot,
                          counts.word_data, counts.word_page, counts.word_slot,
                          counts.word_valid, counts.word_dirty, counts.word_nominate, counts.nominate_slot,
-                         counts.sent_valid[0], counts.sent_valid[1], counts.sent_entry[0], counts.sent_entry[1],
-                         drop_entries, counts.drop_write_pointer, counts.drop_read_pointer, counts.drop_count,
+                         counts.sent_valid, counts.sent_entry,
+                         counts.drop_entry, counts.drop_write_pointer, counts.drop_read_pointer, counts.drop_count,
                          counts.drop_waiting, counts.drop_room,
                          counts.counters.macro.rd_out, started, watched_first};
     assign gate_state = {queue_latches,
@@ -91,9 +85,10 @@ module counter_unit (
                          counts.word_gate.gate.enable_latched, counts.nominate_gate.gate.enable_latched,
                          counts.counters.gate.gate.enable_latched};
 
-    // A word that holds one tag in both entries must not have entry 0 free while entry 1 counts.
+    // A word that holds one tag in both entries must not have entry 1 counting. A page takes entry 1 only while
+    // entry 0 counts another page, and a page in entry 1 is never taken into entry 0.
     function automatic logic legal(logic [63:0] word);
-        return !(word[31:12] == word[63:44] && word[11:0] == 12'd0 && word[43:32] != 12'd0);
+        return !(word[31:12] == word[63:44] && word[43:32] != 12'd0);
     endfunction
 
     always_comb begin
