@@ -85,8 +85,8 @@ Revision 0x04 takes the count of outstanding nominations and the lost-clear flag
 gains a buffer of eight dropped entries (word index and entry, 9 bits each) with its pointers and flags, the
 entry of its last update, and a two-stage line that carries each nomination's entry until the queue's verdict
 comes back, about 100 flops a bank. The queue's count-clear buffer takes popped pages only and loses its
-occupancy flags and ranking logic. Synthesis of the whole unit gives 54,782 cells and 16,102.1 um2 before scan,
-against 54,601 cells and 16,006.6 um2 for 0x03, and 11,118 flops against 10,723, so the planned size of about
+occupancy flags and ranking logic. Synthesis of the whole unit gives 54,712 cells and 16,090.9 um2 before scan,
+against 54,601 cells and 16,006.6 um2 for 0x03, and 11,106 flops against 10,723, so the planned size of about
 55,000 cells stands (``build/pmu/reports/1_synth_area.rpt`` and ``2_floorplan_size.rpt`` of run int-6).
 
 Memories
@@ -686,7 +686,7 @@ R51 and R56 to R63) and is frozen at commit ``c4fc7d4``. Its synthesis gives 54,
 standard cells before scan (release run release-1.3). The outline stays as fixed.
 
 Revision 0x04 loses no count clear (Counting and Hot-page queue in the interface specification, review row R56).
-Its synthesis gives 54,782 cells and 16,102.1 um2 of standard cells before scan. The outline stays as fixed.
+Its synthesis gives 54,712 cells and 16,090.9 um2 of standard cells before scan. The outline stays as fixed.
 
 The outline follows from the synthesized netlist at that commit, with every flop counted at the area of the
 scan flop that replaces it (``build/pmu/reports/2_floorplan_size.rpt``):
