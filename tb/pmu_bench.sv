@@ -478,7 +478,6 @@ package pmu_bench_pkg;
 
     function void read_result(ring_packet packet, output bit [31:0] value, output bit error, output bit lost);
       bit known;
-      bit crossed_reset;
       bit [31:0] expected;
       bit [6:0] address;
       address = packet.address;
@@ -487,7 +486,6 @@ package pmu_bench_pkg;
       lost = packet.lost || !packet.done;
       if (lost)
         return;
-      crossed_reset = 0;
       check_busy_error(packet, !register_exists(address));
       if (error) begin
         check(value == 0, $sformatf("refused read of register %h returned %h", address, value));
@@ -497,10 +495,8 @@ package pmu_bench_pkg;
       begin
         bit partly;
         // a read that met a core reset may carry the value from before it
-        if (core_busy_over(packet.header_cycle - ring_clear_lag, packet.response_cycle, partly) || partly) begin
+        if (core_busy_over(packet.header_cycle - ring_clear_lag, packet.response_cycle, partly) || partly)
           known = 0;
-          crossed_reset = 1;
-        end
       end
       if (known)
         check(value == expected, $sformatf("register %h read %h, expected %h", address, value, expected));
@@ -522,12 +518,8 @@ package pmu_bench_pkg;
         model.settings_settled_at = cycle;
       if (address == REG_STATUS && !value[9])
         model.releases_done(cycle);
-      if (address == REG_STATUS) begin
-        check(value[31:11] == 0 && value[7:5] == 0, $sformatf("STATUS reserved bits set in %h", value));
-        if (!crossed_reset && model.clear_lost_known)
-          check(value[10] == model.clear_lost, $sformatf("STATUS[10] (clear lost) reads %0d, expected %0d", value[10],
-                                                         model.clear_lost));
-      end
+      if (address == REG_STATUS)
+        check(value[31:10] == 0 && value[7:5] == 0, $sformatf("STATUS reserved bits set in %h", value));
     endfunction
 
     function void write_result(ring_packet packet, output bit error, output bit lost);

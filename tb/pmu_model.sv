@@ -18,14 +18,11 @@ package pmu_model_pkg;
   localparam int LINE_SHARED = 1;
   localparam int LINE_OWNED = 2;
 
-  localparam bit [7:0] REVISION = 8'h03;
+  localparam bit [7:0] REVISION = 8'h04;
 
   // Counts saturate one below the nominated mark
   localparam int COUNT_LIMIT = 4094;
   localparam int COUNT_MARK = 4095;
-
-  // A clear that the model learns of may land in its counter bank up to this many cycles later
-  localparam int CLEAR_SETTLE = 64;
 
   // Register addresses
   localparam bit [6:0] REG_IDENTITY = 7'h00;
@@ -272,10 +269,6 @@ package pmu_model_pkg;
     bit control_migrate;
     int threshold;
     bit [29:0] release_page;
-    bit clear_lost;
-    bit clear_lost_known;
-    longint bank_cleared_at[4];
-    bit unsure[bit [29:0]];
 
     page_record pages[bit [29:0]];
     counter_word words[bit [9:0]];
@@ -319,11 +312,6 @@ package pmu_model_pkg;
       control_migrate = 1;
       threshold = 16;
       release_page = 0;
-      clear_lost = 0;
-      clear_lost_known = 1;
-      foreach (bank_cleared_at[bank])
-        bank_cleared_at[bank] = -FOREVER;
-      unsure.delete();
       pages.delete();
       words.delete();
       for (int entry = 0; entry < MAX_ENTRIES; entry++) begin
@@ -434,28 +422,6 @@ package pmu_model_pkg;
       return 0;
     endfunction
 
-    // Nominations of one counter bank that the model still takes as outstanding
-    function int bank_outstanding(int bank);
-      int total;
-      total = 0;
-      foreach (pages[page])
-        if (bank_of(page) == bank)
-          total += pages[page].nominations;
-      return total;
-    endfunction
-
-    // Whether a bank surely has no nomination outstanding for a lookup accepted at the given edge. A clear
-    // that the model has just learned of may still be on its way, and a word that the model does not know
-    // may hold a nomination that it never saw.
-    function bit bank_quiet(int bank, longint accepted_at);
-      if (bank_outstanding(bank) != 0 || accepted_at <= bank_cleared_at[bank] + CLEAR_SETTLE)
-        return 0;
-      foreach (words[slot])
-        if (slot[9:8] == bank && words[slot].uncertain)
-          return 0;
-      return 1;
-    endfunction
-
     // Counting
     function void count_lookup(bit [29:0] page, longint accepted_at, longint now);
       counter_word w;
@@ -475,38 +441,28 @@ package pmu_model_pkg;
           way = candidate;
 
       // Marked entry
-      // With the page's own nomination outstanding nothing changes. A mark without one was left by a lost
-      // clear, and the page is nominated again once its bank has no nomination outstanding. Where the model
-      // cannot tell, the word is taken as unknown.
-      if (way >= 0 && w.count[way] == COUNT_MARK) begin
-        if (!control_migrate || threshold == 0 || pr.nominations > 0)
-          return;
-        if (!bank_quiet(bank_of(page), accepted_at)) begin
-          w.uncertain = 1;
-          return;
-        end
-        nominate = 1;
+      if (way >= 0 && w.count[way] == COUNT_MARK)
+        return;
+
+      if (way >= 0) begin
+        reached = w.count[way] + 1;
       end else begin
-        if (way >= 0) begin
-          reached = w.count[way] + 1;
-        end else begin
-          // a marked entry is never replaced, so a word with both marked takes no new page
-          if (w.count[0] == COUNT_MARK && w.count[1] == COUNT_MARK)
-            return;
-          if (w.count[0] == 0)
-            way = 0;
-          else if (w.count[1] == 0)
-            way = 1;
-          else if (w.count[1] < w.count[0])
-            way = 1;
-          else
-            way = 0;
-          w.tag[way] = tag_of(page);
-          reached = 1;
-        end
-        nominate = control_migrate && threshold != 0 && reached >= threshold;
-        w.count[way] = nominate ? COUNT_MARK : int'(min2(reached, COUNT_LIMIT));
+        // a marked entry is never replaced, so a word with both marked takes no new page
+        if (w.count[0] == COUNT_MARK && w.count[1] == COUNT_MARK)
+          return;
+        if (w.count[0] == 0)
+          way = 0;
+        else if (w.count[1] == 0)
+          way = 1;
+        else if (w.count[1] < w.count[0])
+          way = 1;
+        else
+          way = 0;
+        w.tag[way] = tag_of(page);
+        reached = 1;
       end
+      nominate = control_migrate && threshold != 0 && reached >= threshold;
+      w.count[way] = nominate ? COUNT_MARK : int'(min2(reached, COUNT_LIMIT));
       if (!nominate)
         return;
 
@@ -531,58 +487,30 @@ package pmu_model_pkg;
           w.count[way] = 0;
     endfunction
 
-    // A nomination leaves the model's books, with its page's count cleared
-    function void end_nomination(bit [29:0] page, longint now);
+    // A nomination leaves the model's books, with its page's count cleared. A lookup counted after the
+    // nomination may land on either side of the clear, so the word is then unknown.
+    function void end_nomination(bit [29:0] page);
       page_record pr;
       pr = record(page);
+      if (pr.last_counted_at > pr.nominated_at)
+        word(page).uncertain = 1;
       if (pr.nominations > 0)
         pr.nominations--;
-      bank_cleared_at[bank_of(page)] = now;
       clear_count(page);
     endfunction
 
-    // A nomination dropped at a full queue, with its clear applied
-    function void drop_nomination(bit [29:0] page, longint now);
-      end_nomination(page, now);
+    // A nomination dropped at a full queue, whose clear its counter bank applies
+    function void drop_nomination(bit [29:0] page);
+      end_nomination(page);
       nominations--;
       sure_nominations--;
     endfunction
 
-    // A dropped nomination whose clear may have been lost: the page's word is unknown until the tests learn
-    // which at the ports
-    function void drop_nomination_unsure(bit [29:0] page, longint now);
-      drop_nomination(page, now);
-      word(page).uncertain = 1;
-      unsure[page] = 1;
-    endfunction
-
-    // The tests have learned which: the lookup that found the queue full again either was dropped and cleared
-    // the page's count, or found the mark of a lost clear and nominated nothing
-    function void settle_drop(bit [29:0] page, bit clear_lost, longint now);
-      counter_word w;
-      int marked;
-      w = word(page);
-      marked = -1;
-      for (int way = 0; way < 2; way++)
-        if (marked < 0 && w.count[way] != 0 && w.tag[way] == tag_of(page))
-          marked = way;
-      if (marked < 0)
-        bench_log::error(now, $sformatf("bench: dropped page %h holds no counter entry", page));
-      drop_nomination(page, now);
-      if (clear_lost && marked >= 0)
-        w.count[marked] = COUNT_MARK;
-      unsure.delete(page);
-      w.uncertain = 0;
-      foreach (unsure[other])
-        if (slot_of(other) == slot_of(page))
-          w.uncertain = 1;
-    endfunction
-
     // Settle every nomination that the tests know has been taken from the queue and refused
-    function void settle_refusals(longint now);
+    function void settle_refusals();
       foreach (pages[page])
         while (pages[page].nominations > 0)
-          end_nomination(page, now);
+          end_nomination(page);
     endfunction
 
     // Window rules: a request accepted at edge a and answered at edge r matched in between
@@ -653,7 +581,7 @@ package pmu_model_pkg;
     endfunction
 
     // An allocation seen before the lookups that nominated it have been checked waits for them
-    function void append_allocation(page_record pr, longint seen_by, longint now);
+    function void append_allocation(page_record pr, longint seen_by);
       epoch allocation;
       longint earliest;
       earliest = pr.nominations > 0 ? pr.nominated_at + 1 : -FOREVER;
@@ -665,9 +593,7 @@ package pmu_model_pkg;
         unverified.push_back(pr);
         return;
       end
-      if (pr.last_counted_at > pr.nominated_at)
-        word(pr.page).uncertain = 1;
-      end_nomination(pr.page, now);
+      end_nomination(pr.page);
     endfunction
 
     // Allocations whose nominating lookups have all been checked by now
@@ -772,7 +698,7 @@ package pmu_model_pkg;
         if (lookup_fits(pr, j, item, state, line_state, install, frame, detail))
           candidates.push_back(j);
       if (candidates.size() == 0 && state == MIGRATING && pr.last().kind == HOST) begin
-        append_allocation(pr, r, now);
+        append_allocation(pr, r);
         if (lookup_fits(pr, pr.epochs.size() - 1, item, state, line_state, install, frame, detail))
           candidates.push_back(pr.epochs.size() - 1);
       end
@@ -845,7 +771,7 @@ package pmu_model_pkg;
         if (pr.epochs[k].kind == state && admissible(pr, k, a, r))
           candidates.push_back(k);
       if (candidates.size() == 0 && state == MIGRATING && pr.last().kind == HOST) begin
-        append_allocation(pr, r, now);
+        append_allocation(pr, r);
         candidates.push_back(pr.epochs.size() - 1);
       end
       if (candidates.size() == 0) begin
@@ -947,7 +873,7 @@ package pmu_model_pkg;
       if (pr.last().kind == MIGRATING && !pr.last().entry_known) begin
         pr.last().start_hi = min2(pr.last().start_hi, now);
       end else if (pr.last().kind == HOST) begin
-        append_allocation(pr, now, now);
+        append_allocation(pr, now);
       end else begin
         bench_log::error(now, $sformatf("page %h drained while %s", page, state_name(pr.last().kind)));
         return;

@@ -1324,7 +1324,8 @@ module pmu_tb;
     read_expect(REG_NOMINATIONS, 1, "NOMINATIONS after the page counted with migration paused");
 
     // saturation at 4094, below the mark: with a nomination of its bank queued, a saturated count is still
-    // nominated by its next lookup, where a mark would wait and a wrapped count would stay below THRESHOLD
+    // nominated by its next lookup, where a mark would nominate nothing and a wrapped count would stay below
+    // THRESHOLD
     hold_tracker();
     make_hot(bench.fresh_page(1, 0, 127), 2);
     write_ok(REG_CONTROL, 1);
@@ -1373,12 +1374,12 @@ module pmu_tb;
     dropped = bench.fresh_page(2, 0, 127);
     make_hot(dropped, 2);
     tick(50);
-    bench.model.drop_nomination(dropped, bench.cycle);
+    bench.model.drop_nomination(dropped);
     drops++;
     read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS after a nomination at a full queue");
     make_hot(dropped, 2);
     tick(50);
-    bench.model.drop_nomination(dropped, bench.cycle);
+    bench.model.drop_nomination(dropped);
     drops++;
     read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS after a second nomination at a full queue");
     begin
@@ -1426,12 +1427,12 @@ module pmu_tb;
     refusals++;
     bench.check(bench.model.state_now(first) == REMAPPED, "first page on the shared slot not migrated");
     bench.check(bench.model.pages[second].epochs.size() == 1, "second page on the shared slot was migrated");
-    bench.model.settle_refusals(bench.cycle);
+    bench.model.settle_refusals();
     make_hot(second, 2);
     wait_idle();
     refusals++;
     bench.check(bench.model.pages[second].epochs.size() == 1, "page on a remapped slot was migrated");
-    bench.model.settle_refusals(bench.cycle);
+    bench.model.settle_refusals();
     read_expect(REG_SLOT_REFUSALS, refusals, "SLOT_REFUSALS for two pages on one slot");
 
     // three pages of one counter word at THRESHOLD 1
@@ -1468,7 +1469,7 @@ module pmu_tb;
     bench.completion_hold = 0;
     wait_idle(20000);
     refusals++;
-    bench.model.settle_refusals(bench.cycle);
+    bench.model.settle_refusals();
     // every lookup of the word was counted before the two pops, whose clears left both entries free
     bench.model.word(owner).uncertain = 0;
     bench.check(bench.model.state_now(owner) == REMAPPED && bench.model.pages[owner].epochs.size() == 3,
@@ -1478,7 +1479,7 @@ module pmu_tb;
     make_hot(outsider, 1);
     wait_idle();
     refusals++;
-    bench.model.settle_refusals(bench.cycle);
+    bench.model.settle_refusals();
     read_expect(REG_NOMINATIONS, nominations_before + 1,
                 "NOMINATIONS after one lookup of the third page once both marked entries of its word were cleared");
     bench.check(bench.model.pages[outsider].epochs.size() == 1, "third page of the shared counter word was migrated");
@@ -1515,22 +1516,14 @@ module pmu_tb;
                                                         refusals - refusals_before));
     end
 
-    // drops in a burst: a drop that finds the count-clear buffer full loses its clear, and its page keeps the
-    // mark until a lookup finds its bank with no nomination outstanding
+    // drops in bursts: every dropped page has its count cleared in its own counter bank, in entry 0 and in
+    // entry 1, and no clear is lost
     begin
       bit [29:0] spread[$];
       bit [29:0] runs[$];
       bit [29:0] dropped_pages[$];
-      bit [29:0] by_bank[4][$];
       bit [29:0] queued_again[$];
-      bit [29:0] kept[$];
-      bit [31:0] status_spread;
-      bit [31:0] status_runs;
-      bit error;
-      bit lost;
-      int kept_spread;
-      int kept_second;
-      int rounds;
+      int nominations;
       hold_tracker();
       // every other page of the runs finds a page below THRESHOLD in entry 0 of its word and takes entry 1
       for (int k = 0; k < 32; k++) begin
@@ -1549,34 +1542,19 @@ module pmu_tb;
       read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS before the bursts");
 
       // drops spread over the banks, then in runs of eight to one bank
-      // A clear goes back through its page's own counter bank, so a run of drops to one bank comes faster than
-      // that bank takes the clears and fills the buffer, while spread drops are cleared as they come.
-      bench.model.clear_lost_known = 0;
+      // A run of drops to one bank comes faster than that bank can apply the clears beside its counted
+      // lookups, so the clears wait in the bank's own buffer.
       nominate_pages(spread, 16, 1);
-      reg_read(REG_STATUS, status_spread, error, lost);
-      bench.check(!error && !lost, "STATUS read after the spread drops failed");
       nominate_pages(runs, 32, 8);
-      reg_read(REG_STATUS, status_runs, error, lost);
-      bench.check(!error && !lost, "STATUS read after the drops in runs failed");
       drops += spread.size() + runs.size();
       read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS after the bursts");
-
-      // Which drops lost their clear is decided inside the unit, so every dropped page's word is unknown to the
-      // model until the lookups below show it.
+      read_expect(REG_STATUS, bench.model.entries, "STATUS after the bursts");
       dropped_pages = {spread, runs};
-      rounds = 0;
-      foreach (dropped_pages[k]) begin
-        bench.model.drop_nomination_unsure(dropped_pages[k], bench.cycle);
-        by_bank[bank_of(dropped_pages[k])].push_back(dropped_pages[k]);
-        rounds = int'(max2(rounds, by_bank[bank_of(dropped_pages[k])].size()));
-      end
+      foreach (dropped_pages[k])
+        bench.model.drop_nomination(dropped_pages[k]);
 
       // one lookup of each dropped page in turn, with every bank's nominations still queued
-      // A page whose count was cleared is nominated at THRESHOLD 1 and dropped again, with its clear applied
-      // because the buffer is empty. A page whose clear was lost is not, since a marked page waits while its
-      // bank has a nomination outstanding.
-      kept_spread = 0;
-      kept_second = 0;
+      // Each count was cleared, so each lookup nominates again at THRESHOLD 1 and is dropped again.
       foreach (dropped_pages[k]) begin
         int value;
         request_item item;
@@ -1584,73 +1562,41 @@ module pmu_tb;
         wait_done(item);
         tick(20);
         read_counter(REG_QUEUE_DROPS, value);
-        bench.check(value == drops || value == drops + 1,
-                    $sformatf("QUEUE_DROPS rose from %0d to %0d after one lookup of a dropped page", drops, value));
-        if (value == drops + 1) begin
-          drops++;
-          bench.model.settle_drop(dropped_pages[k], 0, bench.cycle);
-        end else begin
-          kept.push_back(dropped_pages[k]);
-          if (k < spread.size())
-            kept_spread++;
-          else if ((k - spread.size()) % 2 == 1)
-            kept_second++;
-          bench.model.settle_drop(dropped_pages[k], 1, bench.cycle);
-        end
+        bench.check(value == drops + 1,
+                    $sformatf("QUEUE_DROPS rose from %0d to %0d after one lookup of dropped page %h, whose count was cleared at its drop",
+                              drops, value, dropped_pages[k]));
+        drops = value;
+        bench.model.drop_nomination(dropped_pages[k]);
       end
-      $display("queue: %0d of %0d spread drops and %0d of %0d drops in runs lost their clear, %0d of them in entry 1",
-               kept_spread, spread.size(), kept.size() - kept_spread, runs.size(), kept_second);
-      bench.check(kept_second > 0 && kept.size() - kept_spread > kept_second,
-                  "no drop in the runs found the count-clear buffer full, in entry 0 and in entry 1");
-      bench.check(status_spread[10] == (kept_spread > 0),
-                  $sformatf("STATUS[10] reads %0d after %0d of the spread drops lost their clear", status_spread[10],
-                            kept_spread));
-      bench.check(status_runs[10] == (kept.size() > 0),
-                  $sformatf("STATUS[10] reads %0d after %0d drops lost their clear", status_runs[10], kept.size()));
-      bench.model.clear_lost = kept.size() > 0;
-      bench.model.clear_lost_known = 1;
+      read_expect(REG_STATUS, bench.model.entries, "STATUS after the second drops");
 
-      // clear lost: once the queue has drained, the first lookup of a page whose clear was lost nominates it,
-      // and the lookup right behind it, while that nomination is outstanding, does not
-      // Pages of one bank go one at a time, since a nomination made here is outstanding in its bank until
-      // its own clear comes back.
+      // counted afresh: two lookups of each dropped page stay below THRESHOLD 5, and three more nominate it
       bench.completion_hold = 0;
       wait_idle(30000);
       write_ok(REG_THRESHOLD, 5);
       read_counter(REG_NOMINATIONS, nominations_before);
-      for (int round = 0; round < rounds; round++) begin
-        foreach (by_bank[bank])
-          if (round < by_bank[bank].size()) begin
-            void'(bench.lookup(by_bank[bank][round], 3));
-            void'(bench.lookup(by_bank[bank][round], 4));
-          end
-        wait_idle();
+      foreach (dropped_pages[k]) begin
+        void'(bench.lookup(dropped_pages[k], 3));
+        void'(bench.lookup(dropped_pages[k], 4));
       end
-      foreach (kept[k])
-        bench.check(bench.model.state_now(kept[k]) == REMAPPED,
-                    $sformatf("page %h, whose count clear was lost at its drop, not nominated by its first lookup with no nomination of its bank outstanding",
-                              kept[k]));
-      begin
-        int nominations;
-        read_counter(REG_NOMINATIONS, nominations);
-        bench.check(nominations - nominations_before == kept.size(),
-                    $sformatf("NOMINATIONS rose by %0d over two lookups of each dropped page, %0d of them marked by a lost clear",
-                              nominations - nominations_before, kept.size()));
-      end
-
-      // a page whose clear was applied counts on from zero and is nominated at its fifth lookup
+      wait_idle();
+      read_expect(REG_NOMINATIONS, nominations_before,
+                  "NOMINATIONS after two lookups of each dropped page at THRESHOLD 5");
       foreach (dropped_pages[k])
-        if (bench.model.state_now(dropped_pages[k]) == HOST)
-          make_hot(dropped_pages[k], 3);
+        make_hot(dropped_pages[k], 3);
       wait_idle(30000);
+      read_counter(REG_NOMINATIONS, nominations);
+      bench.check(nominations - nominations_before == dropped_pages.size(),
+                  $sformatf("NOMINATIONS rose by %0d over five lookups of each of %0d dropped pages at THRESHOLD 5",
+                            nominations - nominations_before, dropped_pages.size()));
       foreach (dropped_pages[k])
         bench.check(bench.model.state_now(dropped_pages[k]) == REMAPPED,
                     $sformatf("dropped page %h not migrated", dropped_pages[k]));
     end
     check_statistics(1, 0, drops, refusals);
 
-    // STATUS[10] holds until a core reset
-    read_expect(REG_STATUS, {21'b0, bench.model.clear_lost, 10'b0}, "STATUS before a core reset");
+    // STATUS after a core reset
+    read_expect(REG_STATUS, 0, "STATUS before a core reset");
     align_off_edge();
     pulse_core_reset(40.0);
     wait_core_ready();
