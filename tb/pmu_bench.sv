@@ -74,6 +74,7 @@ package pmu_bench_pkg;
     int completion_delay_max;
     int completion_error_percent;
     int completion_bad_percent;
+    bit ack_hold;
     bit completion_hold;
     bit completion_release[bit [29:0]];
     bit completion_fail[bit [29:0]];
@@ -362,7 +363,7 @@ package pmu_bench_pkg;
       int choice;
       return_item item;
       for (int k = 0; k < pending.size(); k++) begin
-        if (pending[k].due > cycle)
+        if (pending[k].due > cycle || is_ack && ack_hold)
           continue;
         if (!is_ack && pending[k].legal && completion_hold && !completion_release.exists(pending[k].page))
           continue;

@@ -1278,8 +1278,267 @@ module pmu_tb;
     tick(50);
   endtask
 
-  // Counting with migration paused, saturation, a full queue, two pages on one slot, three pages on one
-  // counter word and bursts of drops
+  // Core reset between parts of a test
+  task automatic restart_core();
+    align_off_edge();
+    pulse_core_reset(40.0);
+    wait_core_ready();
+    tick(bench.ring_clear_lag);
+    // no page is remapped after a core reset, so every slot is free again
+    bench.slot_taken.delete();
+  endtask
+
+  // The tracker and queue filled at THRESHOLD 1 with every drain acknowledgement held, then 145 nominations
+  // dropped at one lookup a cycle, 60 of them for pages of the given counter bank, and one more drop of each
+  // of those 60
+  task automatic drops_at_full_queue(int bank, int other, bit paired, ref bit [29:0] dropped[$],
+                                     ref bit [29:0] filled[$]);
+    bit [29:0] spilled[$];
+    bit [31:0] status;
+    bit error;
+    bit lost;
+    int value;
+    write_ok(REG_THRESHOLD, 1);
+    bench.ack_hold = 1;
+
+    // tracker and queue full
+    for (int k = 0; k < bench.model.entries + 64; k++) begin
+      filled.push_back(bench.fresh_page(k % 4, 0, 127));
+      void'(bench.lookup(filled[k], 0));
+    end
+    while (!bench.requests_idle())
+      tick();
+    tick(100);
+    read_expect(REG_NOMINATIONS, filled.size(), "NOMINATIONS with the tracker and queue full");
+    read_expect(REG_QUEUE_DROPS, 0, "QUEUE_DROPS with the tracker and queue full");
+
+    // 25 new pages of the other bank, then the 60 pages of the given bank, in pairs on one counter word if
+    // asked, each behind a new page of another bank
+    for (int k = 0; k < 25; k++)
+      spilled.push_back(bench.fresh_page(other, 0, 127));
+    for (int k = 0; k < 60; k++) begin
+      spilled.push_back(bench.fresh_page((bank + 1 + k % 3) % 4, 0, 127));
+      if (paired && k % 2 == 1)
+        dropped.push_back(page_from(tag_of(dropped[k - 1]) ^ 20'h3C3C3, index_of(dropped[k - 1]), 2'(bank)));
+      else
+        dropped.push_back(bench.fresh_page(bank, 0, 255));
+      spilled.push_back(dropped[k]);
+    end
+    foreach (spilled[k])
+      void'(bench.lookup(spilled[k], 0));
+    while (!bench.requests_idle())
+      tick();
+    tick(100);
+    read_expect(REG_QUEUE_DROPS, spilled.size(), "QUEUE_DROPS after one lookup a cycle of new pages at a full queue");
+    reg_read(REG_STATUS, status, error, lost);
+    bench.check(!error && !lost && status[4:0] == bench.model.entries && !status[10],
+                $sformatf("STATUS %h after %0d drops at one lookup a cycle", status, spilled.size()));
+    foreach (spilled[k])
+      bench.model.drop_nomination(spilled[k]);
+
+    // Each count was cleared at its drop, so one more lookup of each page of bank B nominates it again
+    // into the full queue.
+    foreach (dropped[k]) begin
+      void'(bench.lookup(dropped[k], 1));
+      tick(30);
+    end
+    while (!bench.requests_idle())
+      tick();
+    tick(100);
+    read_counter(REG_QUEUE_DROPS, value);
+    bench.check(value == spilled.size() + dropped.size(),
+                $sformatf("QUEUE_DROPS rose by %0d over one more lookup of each of %0d dropped pages of counter bank %0d, expected %0d",
+                          value - spilled.size(), dropped.size(), bank, dropped.size()));
+    foreach (dropped[k])
+      bench.model.drop_nomination(dropped[k]);
+
+    // acknowledgements returned, every queued page migrates
+    bench.ack_hold = 0;
+    wait_idle(30000);
+    value = 0;
+    foreach (filled[k])
+      if (bench.model.state_now(filled[k]) != REMAPPED)
+        value++;
+    bench.check(value == 0, $sformatf("%0d of the %0d pages of the full tracker and queue not migrated", value,
+                                      filled.size()));
+  endtask
+
+  // Dropped pages of bank B looked up under THRESHOLD 2 while new pages of their bank are queued and migrate
+  task automatic stranded_page_case();
+    bit [29:0] dropped[$];
+    bit [29:0] filled[$];
+    bit [29:0] fresh[$];
+    int lookups[$];
+    int bank;
+    int drops;
+    int nominations_before;
+    int nominations;
+    int refusals;
+    int value;
+    int slot;
+    int turn;
+    int nominating;
+    bit second_due;
+    longint start;
+    bank = bench.below(4);
+    drops_at_full_queue(bank, (bank + 1 + bench.below(3)) % 4, 0, dropped, filled);
+    read_counter(REG_QUEUE_DROPS, drops);
+    write_ok(REG_THRESHOLD, 2);
+    read_counter(REG_NOMINATIONS, nominations_before);
+
+    // One lookup a cycle: new pages of bank B, two lookups each, and once 30 of them are under way every other
+    // lookup one of the dropped pages in turn, until it is seen migrating. New pages, and the dropped pages'
+    // nominating lookups, are held to 30 nominations ahead of the drain port each, so the queue never fills.
+    // A dropped page whose lookup would nominate it past that keeps its turn. The rest are lookups of
+    // remapped pages, which are not counted.
+    foreach (dropped[k])
+      lookups.push_back(0);
+    slot = 0;
+    turn = 0;
+    nominating = 0;
+    second_due = 0;
+    start = bench.cycle;
+    while (bench.cycle - start < 3917 || fresh.size() < 120 || second_due) begin
+      if (bench.l2_send.size() < 2) begin
+        bit [29:0] page;
+        int fresh_ahead;
+        int dropped_ahead;
+        fresh_ahead = fresh.size();
+        foreach (fresh[k])
+          if (bench.model.state_now(fresh[k]) != HOST)
+            fresh_ahead--;
+        dropped_ahead = nominating;
+        foreach (dropped[k])
+          if (bench.model.state_now(dropped[k]) != HOST)
+            dropped_ahead--;
+        page = filled[bench.below(filled.size())];
+        if (slot % 2 == 1 && fresh.size() >= 30) begin
+          int k;
+          bit nominates;
+          for (int step = 0; step < dropped.size() && bench.model.state_now(dropped[turn % dropped.size()]) != HOST; step++)
+            turn++;
+          k = turn % dropped.size();
+          nominates = bench.model.state_now(dropped[k]) == HOST && bench.model.count_of(dropped[k]) == 1;
+          if (bench.model.state_now(dropped[k]) == HOST && (!nominates || dropped_ahead < 30)) begin
+            page = dropped[k];
+            lookups[k]++;
+            nominating += nominates;
+            turn++;
+          end
+        end else if (second_due) begin
+          page = fresh[fresh.size() - 1];
+          second_due = 0;
+        end else if (fresh.size() < 120 && fresh_ahead < 30) begin
+          fresh.push_back(bench.fresh_page(bank, 0, 255));
+          page = fresh[fresh.size() - 1];
+          second_due = 1;
+        end
+        void'(bench.lookup(page, bench.below(LINES)));
+        slot++;
+      end
+      tick();
+    end
+    while (!bench.requests_idle())
+      tick();
+    wait_idle(30000);
+
+    // every dropped page nominated and migrated once
+    // A page that was not must have had at least 18 lookups, or the traffic is at fault.
+    begin
+      int missed[$];
+      int fewest;
+      foreach (dropped[k])
+        if (!(bench.model.state_now(dropped[k]) == REMAPPED && bench.model.pages[dropped[k]].epochs.size() == 3))
+          missed.push_back(k);
+      fewest = 0;
+      if (missed.size() > 0) begin
+        fewest = lookups[missed[0]];
+        foreach (missed[m])
+          fewest = int'(min2(fewest, lookups[missed[m]]));
+        bench.fail($sformatf("dropped page %h of counter bank %0d not nominated by %0d lookups at THRESHOLD 2 while pages of its bank were queued",
+                             dropped[missed[0]], bank, lookups[missed[0]]));
+      end
+      bench.check(missed.size() == 0, $sformatf("%0d of %0d dropped pages of counter bank %0d not nominated and migrated once",
+                                                missed.size(), dropped.size(), bank));
+      bench.check(missed.size() == 0 || fewest >= 18,
+                  $sformatf("bench: a dropped page that was not nominated was looked up only %0d times", fewest));
+    end
+
+    // every new page migrated
+    value = 0;
+    foreach (fresh[k])
+      if (bench.model.state_now(fresh[k]) != REMAPPED)
+        value++;
+    bench.check(value == 0, $sformatf("%0d of %0d new pages of counter bank %0d not migrated", value, fresh.size(), bank));
+
+    // A dropped page looked up while queued may be nominated again by lookups counted behind its pop's
+    // clear, and its own busy slot refuses it.
+    read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS after the lookups of dropped pages among new pages of their bank");
+    read_counter(REG_NOMINATIONS, nominations);
+    read_counter(REG_SLOT_REFUSALS, refusals);
+    bench.check(nominations - nominations_before == fresh.size() + dropped.size() + refusals,
+                $sformatf("NOMINATIONS rose by %0d and SLOT_REFUSALS by %0d over %0d new pages and %0d dropped pages at THRESHOLD 2",
+                          nominations - nominations_before, refusals, fresh.size(), dropped.size()));
+    $display("queue: counter bank %0d, %0d new pages, dropped pages looked up %0d to %0d times, %0d refusals",
+             bank, fresh.size(), lookups.min()[0], lookups.max()[0], refusals);
+    check_statistics(1, 0, drops, -1);
+  endtask
+
+  // A third page of each counter word whose two pages were dropped, under THRESHOLD 1 with the queue empty
+  task automatic closed_word_case();
+    bit [29:0] dropped[$];
+    bit [29:0] filled[$];
+    bit [29:0] third[$];
+    int bank;
+    int drops;
+    int nominations_before;
+    int nominations;
+    int refusals_before;
+    int refusals;
+    int value;
+    bank = bench.below(4);
+    drops_at_full_queue(bank, (bank + 1 + bench.below(3)) % 4, 1, dropped, filled);
+    read_counter(REG_QUEUE_DROPS, drops);
+    read_counter(REG_NOMINATIONS, nominations_before);
+    read_counter(REG_SLOT_REFUSALS, refusals_before);
+
+    // 40 lookups of each third page, one every 4 cycles
+    for (int k = 0; k < dropped.size() / 2; k++) begin
+      third.push_back(page_from(tag_of(dropped[2 * k]) ^ 20'h0F0F0, index_of(dropped[2 * k]), 2'(bank)));
+      for (int n = 0; n < 40; n++) begin
+        void'(bench.lookup(third[k], n % LINES));
+        tick(4);
+      end
+    end
+    while (!bench.requests_idle())
+      tick();
+    wait_idle(30000);
+
+    // every third page nominated and migrated once
+    value = 0;
+    foreach (third[k])
+      if (!(bench.model.state_now(third[k]) == REMAPPED && bench.model.pages[third[k]].epochs.size() == 3)) begin
+        if (value == 0)
+          bench.fail($sformatf("page %h, third on a counter word of bank %0d whose two pages were dropped, not nominated by 40 lookups at THRESHOLD 1",
+                               third[k], bank));
+        value++;
+      end
+    bench.check(value == 0, $sformatf("%0d of %0d third pages on counter words of dropped pairs not nominated and migrated once",
+                                      value, third.size()));
+
+    // A lookup counted behind the pop's clear may nominate a page again, and its own busy slot refuses it.
+    read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS after the lookups of the third pages");
+    read_counter(REG_NOMINATIONS, nominations);
+    read_counter(REG_SLOT_REFUSALS, refusals);
+    bench.check(nominations - nominations_before == third.size() + refusals - refusals_before,
+                $sformatf("NOMINATIONS rose by %0d and SLOT_REFUSALS by %0d over %0d third pages at THRESHOLD 1",
+                          nominations - nominations_before, refusals - refusals_before, third.size()));
+    $display("queue: counter bank %0d, %0d third pages, %0d refusals", bank, third.size(), refusals - refusals_before);
+    check_statistics(1, 0, drops, -1);
+  endtask
+
+  // Drops at a full queue, counting with migration paused, saturation, a full queue, two pages on one slot,
+  // three pages on one counter word and bursts of drops
   task automatic run_queue();
     bit [29:0] paused;
     bit [29:0] saturated[2];
@@ -1303,6 +1562,12 @@ module pmu_tb;
     bench.completion_delay_max = 20;
     drops = 0;
     refusals = 0;
+
+    // dropped pages among queued pages of their bank, and counter words of dropped pairs
+    stranded_page_case();
+    restart_core();
+    closed_word_case();
+    restart_core();
 
     // migration paused: a page counted past the threshold with CONTROL.migrate 0 is nominated by its first
     // counted lookup once migration is on
@@ -2608,6 +2873,7 @@ module pmu_tb;
     bench.completion_delay_max = 30;
     bench.completion_error_percent = 0;
     bench.completion_bad_percent = 0;
+    bench.ack_hold = 0;
     bench.completion_hold = 0;
     bench.ack_slow_enable = 0;
     bench.ack_slow_page = 0;
