@@ -1278,8 +1278,267 @@ module pmu_tb;
     tick(50);
   endtask
 
-  // Counting with migration paused, saturation, a full queue, two pages on one slot, three pages on one
-  // counter word and bursts of drops
+  // Core reset between parts of a test
+  task automatic restart_core();
+    align_off_edge();
+    pulse_core_reset(40.0);
+    wait_core_ready();
+    tick(bench.ring_clear_lag);
+    // no page is remapped after a core reset, so every slot is free again
+    bench.slot_taken.delete();
+  endtask
+
+  // The tracker and queue filled at THRESHOLD 1 with every drain acknowledgement held, then 145 nominations
+  // dropped at one lookup a cycle, 60 of them for pages of the given counter bank, and one more drop of each
+  // of those 60
+  task automatic drops_at_full_queue(int bank, int other, bit paired, ref bit [29:0] dropped[$],
+                                     ref bit [29:0] filled[$]);
+    bit [29:0] spilled[$];
+    bit [31:0] status;
+    bit error;
+    bit lost;
+    int value;
+    write_ok(REG_THRESHOLD, 1);
+    bench.ack_hold = 1;
+
+    // tracker and queue full
+    for (int k = 0; k < bench.model.entries + 64; k++) begin
+      filled.push_back(bench.fresh_page(k % 4, 0, 127));
+      void'(bench.lookup(filled[k], 0));
+    end
+    while (!bench.requests_idle())
+      tick();
+    tick(100);
+    read_expect(REG_NOMINATIONS, filled.size(), "NOMINATIONS with the tracker and queue full");
+    read_expect(REG_QUEUE_DROPS, 0, "QUEUE_DROPS with the tracker and queue full");
+
+    // 25 new pages of the other bank, then the 60 pages of the given bank, in pairs on one counter word if
+    // asked, each behind a new page of another bank
+    for (int k = 0; k < 25; k++)
+      spilled.push_back(bench.fresh_page(other, 0, 127));
+    for (int k = 0; k < 60; k++) begin
+      spilled.push_back(bench.fresh_page((bank + 1 + k % 3) % 4, 0, 127));
+      if (paired && k % 2 == 1)
+        dropped.push_back(page_from(tag_of(dropped[k - 1]) ^ 20'h3C3C3, index_of(dropped[k - 1]), 2'(bank)));
+      else
+        dropped.push_back(bench.fresh_page(bank, 0, 255));
+      spilled.push_back(dropped[k]);
+    end
+    foreach (spilled[k])
+      void'(bench.lookup(spilled[k], 0));
+    while (!bench.requests_idle())
+      tick();
+    tick(100);
+    read_expect(REG_QUEUE_DROPS, spilled.size(), "QUEUE_DROPS after one lookup a cycle of new pages at a full queue");
+    reg_read(REG_STATUS, status, error, lost);
+    bench.check(!error && !lost && status[4:0] == bench.model.entries && !status[10],
+                $sformatf("STATUS %h after %0d drops at one lookup a cycle", status, spilled.size()));
+    foreach (spilled[k])
+      bench.model.drop_nomination(spilled[k]);
+
+    // Each count was cleared at its drop, so one more lookup of each page of bank B nominates it again
+    // into the full queue.
+    foreach (dropped[k]) begin
+      void'(bench.lookup(dropped[k], 1));
+      tick(30);
+    end
+    while (!bench.requests_idle())
+      tick();
+    tick(100);
+    read_counter(REG_QUEUE_DROPS, value);
+    bench.check(value == spilled.size() + dropped.size(),
+                $sformatf("QUEUE_DROPS rose by %0d over one more lookup of each of %0d dropped pages of counter bank %0d, expected %0d",
+                          value - spilled.size(), dropped.size(), bank, dropped.size()));
+    foreach (dropped[k])
+      bench.model.drop_nomination(dropped[k]);
+
+    // acknowledgements returned, every queued page migrates
+    bench.ack_hold = 0;
+    wait_idle(30000);
+    value = 0;
+    foreach (filled[k])
+      if (bench.model.state_now(filled[k]) != REMAPPED)
+        value++;
+    bench.check(value == 0, $sformatf("%0d of the %0d pages of the full tracker and queue not migrated", value,
+                                      filled.size()));
+  endtask
+
+  // Dropped pages of bank B looked up under THRESHOLD 2 while new pages of their bank are queued and migrate
+  task automatic stranded_page_case();
+    bit [29:0] dropped[$];
+    bit [29:0] filled[$];
+    bit [29:0] fresh[$];
+    int lookups[$];
+    int bank;
+    int drops;
+    int nominations_before;
+    int nominations;
+    int refusals;
+    int value;
+    int slot;
+    int turn;
+    int nominating;
+    bit second_due;
+    longint start;
+    bank = bench.below(4);
+    drops_at_full_queue(bank, (bank + 1 + bench.below(3)) % 4, 0, dropped, filled);
+    read_counter(REG_QUEUE_DROPS, drops);
+    write_ok(REG_THRESHOLD, 2);
+    read_counter(REG_NOMINATIONS, nominations_before);
+
+    // One lookup a cycle: new pages of bank B, two lookups each, and once 30 of them are under way every other
+    // lookup one of the dropped pages in turn, until it is seen migrating. New pages, and the dropped pages'
+    // nominating lookups, are held to 30 nominations ahead of the drain port each, so the queue never fills.
+    // A dropped page whose lookup would nominate it past that keeps its turn. The rest are lookups of
+    // remapped pages, which are not counted.
+    foreach (dropped[k])
+      lookups.push_back(0);
+    slot = 0;
+    turn = 0;
+    nominating = 0;
+    second_due = 0;
+    start = bench.cycle;
+    while (bench.cycle - start < 3917 || fresh.size() < 120 || second_due) begin
+      if (bench.l2_send.size() < 2) begin
+        bit [29:0] page;
+        int fresh_ahead;
+        int dropped_ahead;
+        fresh_ahead = fresh.size();
+        foreach (fresh[k])
+          if (bench.model.state_now(fresh[k]) != HOST)
+            fresh_ahead--;
+        dropped_ahead = nominating;
+        foreach (dropped[k])
+          if (bench.model.state_now(dropped[k]) != HOST)
+            dropped_ahead--;
+        page = filled[bench.below(filled.size())];
+        if (slot % 2 == 1 && fresh.size() >= 30) begin
+          int k;
+          bit nominates;
+          for (int step = 0; step < dropped.size() && bench.model.state_now(dropped[turn % dropped.size()]) != HOST; step++)
+            turn++;
+          k = turn % dropped.size();
+          nominates = bench.model.state_now(dropped[k]) == HOST && bench.model.count_of(dropped[k]) == 1;
+          if (bench.model.state_now(dropped[k]) == HOST && (!nominates || dropped_ahead < 30)) begin
+            page = dropped[k];
+            lookups[k]++;
+            nominating += nominates;
+            turn++;
+          end
+        end else if (second_due) begin
+          page = fresh[fresh.size() - 1];
+          second_due = 0;
+        end else if (fresh.size() < 120 && fresh_ahead < 30) begin
+          fresh.push_back(bench.fresh_page(bank, 0, 255));
+          page = fresh[fresh.size() - 1];
+          second_due = 1;
+        end
+        void'(bench.lookup(page, bench.below(LINES)));
+        slot++;
+      end
+      tick();
+    end
+    while (!bench.requests_idle())
+      tick();
+    wait_idle(30000);
+
+    // every dropped page nominated and migrated once
+    // A page that was not must have had at least 18 lookups, or the traffic is at fault.
+    begin
+      int missed[$];
+      int fewest;
+      foreach (dropped[k])
+        if (!(bench.model.state_now(dropped[k]) == REMAPPED && bench.model.pages[dropped[k]].epochs.size() == 3))
+          missed.push_back(k);
+      fewest = 0;
+      if (missed.size() > 0) begin
+        fewest = lookups[missed[0]];
+        foreach (missed[m])
+          fewest = int'(min2(fewest, lookups[missed[m]]));
+        bench.fail($sformatf("dropped page %h of counter bank %0d not nominated by %0d lookups at THRESHOLD 2 while pages of its bank were queued",
+                             dropped[missed[0]], bank, lookups[missed[0]]));
+      end
+      bench.check(missed.size() == 0, $sformatf("%0d of %0d dropped pages of counter bank %0d not nominated and migrated once",
+                                                missed.size(), dropped.size(), bank));
+      bench.check(missed.size() == 0 || fewest >= 18,
+                  $sformatf("bench: a dropped page that was not nominated was looked up only %0d times", fewest));
+    end
+
+    // every new page migrated
+    value = 0;
+    foreach (fresh[k])
+      if (bench.model.state_now(fresh[k]) != REMAPPED)
+        value++;
+    bench.check(value == 0, $sformatf("%0d of %0d new pages of counter bank %0d not migrated", value, fresh.size(), bank));
+
+    // A dropped page looked up while queued may be nominated again by lookups counted behind its pop's
+    // clear, and its own busy slot refuses it.
+    read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS after the lookups of dropped pages among new pages of their bank");
+    read_counter(REG_NOMINATIONS, nominations);
+    read_counter(REG_SLOT_REFUSALS, refusals);
+    bench.check(nominations - nominations_before == fresh.size() + dropped.size() + refusals,
+                $sformatf("NOMINATIONS rose by %0d and SLOT_REFUSALS by %0d over %0d new pages and %0d dropped pages at THRESHOLD 2",
+                          nominations - nominations_before, refusals, fresh.size(), dropped.size()));
+    $display("queue: counter bank %0d, %0d new pages, dropped pages looked up %0d to %0d times, %0d refusals",
+             bank, fresh.size(), lookups.min()[0], lookups.max()[0], refusals);
+    check_statistics(1, 0, drops, -1);
+  endtask
+
+  // A third page of each counter word whose two pages were dropped, under THRESHOLD 1 with the queue empty
+  task automatic closed_word_case();
+    bit [29:0] dropped[$];
+    bit [29:0] filled[$];
+    bit [29:0] third[$];
+    int bank;
+    int drops;
+    int nominations_before;
+    int nominations;
+    int refusals_before;
+    int refusals;
+    int value;
+    bank = bench.below(4);
+    drops_at_full_queue(bank, (bank + 1 + bench.below(3)) % 4, 1, dropped, filled);
+    read_counter(REG_QUEUE_DROPS, drops);
+    read_counter(REG_NOMINATIONS, nominations_before);
+    read_counter(REG_SLOT_REFUSALS, refusals_before);
+
+    // 40 lookups of each third page, one every 4 cycles
+    for (int k = 0; k < dropped.size() / 2; k++) begin
+      third.push_back(page_from(tag_of(dropped[2 * k]) ^ 20'h0F0F0, index_of(dropped[2 * k]), 2'(bank)));
+      for (int n = 0; n < 40; n++) begin
+        void'(bench.lookup(third[k], n % LINES));
+        tick(4);
+      end
+    end
+    while (!bench.requests_idle())
+      tick();
+    wait_idle(30000);
+
+    // every third page nominated and migrated once
+    value = 0;
+    foreach (third[k])
+      if (!(bench.model.state_now(third[k]) == REMAPPED && bench.model.pages[third[k]].epochs.size() == 3)) begin
+        if (value == 0)
+          bench.fail($sformatf("page %h, third on a counter word of bank %0d whose two pages were dropped, not nominated by 40 lookups at THRESHOLD 1",
+                               third[k], bank));
+        value++;
+      end
+    bench.check(value == 0, $sformatf("%0d of %0d third pages on counter words of dropped pairs not nominated and migrated once",
+                                      value, third.size()));
+
+    // A lookup counted behind the pop's clear may nominate a page again, and its own busy slot refuses it.
+    read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS after the lookups of the third pages");
+    read_counter(REG_NOMINATIONS, nominations);
+    read_counter(REG_SLOT_REFUSALS, refusals);
+    bench.check(nominations - nominations_before == third.size() + refusals - refusals_before,
+                $sformatf("NOMINATIONS rose by %0d and SLOT_REFUSALS by %0d over %0d third pages at THRESHOLD 1",
+                          nominations - nominations_before, refusals - refusals_before, third.size()));
+    $display("queue: counter bank %0d, %0d third pages, %0d refusals", bank, third.size(), refusals - refusals_before);
+    check_statistics(1, 0, drops, -1);
+  endtask
+
+  // Drops at a full queue, counting with migration paused, saturation, a full queue, two pages on one slot,
+  // three pages on one counter word and bursts of drops
   task automatic run_queue();
     bit [29:0] paused;
     bit [29:0] saturated[2];
@@ -1304,6 +1563,12 @@ module pmu_tb;
     drops = 0;
     refusals = 0;
 
+    // dropped pages among queued pages of their bank, and counter words of dropped pairs
+    stranded_page_case();
+    restart_core();
+    closed_word_case();
+    restart_core();
+
     // migration paused: a page counted past the threshold with CONTROL.migrate 0 is nominated by its first
     // counted lookup once migration is on
     write_ok(REG_CONTROL, 1);
@@ -1324,7 +1589,8 @@ module pmu_tb;
     read_expect(REG_NOMINATIONS, 1, "NOMINATIONS after the page counted with migration paused");
 
     // saturation at 4094, below the mark: with a nomination of its bank queued, a saturated count is still
-    // nominated by its next lookup, where a mark would wait and a wrapped count would stay below THRESHOLD
+    // nominated by its next lookup, where a mark would nominate nothing and a wrapped count would stay below
+    // THRESHOLD
     hold_tracker();
     make_hot(bench.fresh_page(1, 0, 127), 2);
     write_ok(REG_CONTROL, 1);
@@ -1373,12 +1639,12 @@ module pmu_tb;
     dropped = bench.fresh_page(2, 0, 127);
     make_hot(dropped, 2);
     tick(50);
-    bench.model.drop_nomination(dropped, bench.cycle);
+    bench.model.drop_nomination(dropped);
     drops++;
     read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS after a nomination at a full queue");
     make_hot(dropped, 2);
     tick(50);
-    bench.model.drop_nomination(dropped, bench.cycle);
+    bench.model.drop_nomination(dropped);
     drops++;
     read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS after a second nomination at a full queue");
     begin
@@ -1426,12 +1692,12 @@ module pmu_tb;
     refusals++;
     bench.check(bench.model.state_now(first) == REMAPPED, "first page on the shared slot not migrated");
     bench.check(bench.model.pages[second].epochs.size() == 1, "second page on the shared slot was migrated");
-    bench.model.settle_refusals(bench.cycle);
+    bench.model.settle_refusals();
     make_hot(second, 2);
     wait_idle();
     refusals++;
     bench.check(bench.model.pages[second].epochs.size() == 1, "page on a remapped slot was migrated");
-    bench.model.settle_refusals(bench.cycle);
+    bench.model.settle_refusals();
     read_expect(REG_SLOT_REFUSALS, refusals, "SLOT_REFUSALS for two pages on one slot");
 
     // three pages of one counter word at THRESHOLD 1
@@ -1468,7 +1734,7 @@ module pmu_tb;
     bench.completion_hold = 0;
     wait_idle(20000);
     refusals++;
-    bench.model.settle_refusals(bench.cycle);
+    bench.model.settle_refusals();
     // every lookup of the word was counted before the two pops, whose clears left both entries free
     bench.model.word(owner).uncertain = 0;
     bench.check(bench.model.state_now(owner) == REMAPPED && bench.model.pages[owner].epochs.size() == 3,
@@ -1478,7 +1744,7 @@ module pmu_tb;
     make_hot(outsider, 1);
     wait_idle();
     refusals++;
-    bench.model.settle_refusals(bench.cycle);
+    bench.model.settle_refusals();
     read_expect(REG_NOMINATIONS, nominations_before + 1,
                 "NOMINATIONS after one lookup of the third page once both marked entries of its word were cleared");
     bench.check(bench.model.pages[outsider].epochs.size() == 1, "third page of the shared counter word was migrated");
@@ -1515,22 +1781,14 @@ module pmu_tb;
                                                         refusals - refusals_before));
     end
 
-    // drops in a burst: a drop that finds the count-clear buffer full loses its clear, and its page keeps the
-    // mark until a lookup finds its bank with no nomination outstanding
+    // drops in bursts: every dropped page has its count cleared in its own counter bank, in entry 0 and in
+    // entry 1, and no clear is lost
     begin
       bit [29:0] spread[$];
       bit [29:0] runs[$];
       bit [29:0] dropped_pages[$];
-      bit [29:0] by_bank[4][$];
       bit [29:0] queued_again[$];
-      bit [29:0] kept[$];
-      bit [31:0] status_spread;
-      bit [31:0] status_runs;
-      bit error;
-      bit lost;
-      int kept_spread;
-      int kept_second;
-      int rounds;
+      int nominations;
       hold_tracker();
       // every other page of the runs finds a page below THRESHOLD in entry 0 of its word and takes entry 1
       for (int k = 0; k < 32; k++) begin
@@ -1549,34 +1807,19 @@ module pmu_tb;
       read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS before the bursts");
 
       // drops spread over the banks, then in runs of eight to one bank
-      // A clear goes back through its page's own counter bank, so a run of drops to one bank comes faster than
-      // that bank takes the clears and fills the buffer, while spread drops are cleared as they come.
-      bench.model.clear_lost_known = 0;
+      // A run of drops to one bank comes faster than that bank can apply the clears beside its counted
+      // lookups, so the clears wait in the bank's own buffer.
       nominate_pages(spread, 16, 1);
-      reg_read(REG_STATUS, status_spread, error, lost);
-      bench.check(!error && !lost, "STATUS read after the spread drops failed");
       nominate_pages(runs, 32, 8);
-      reg_read(REG_STATUS, status_runs, error, lost);
-      bench.check(!error && !lost, "STATUS read after the drops in runs failed");
       drops += spread.size() + runs.size();
       read_expect(REG_QUEUE_DROPS, drops, "QUEUE_DROPS after the bursts");
-
-      // Which drops lost their clear is decided inside the unit, so every dropped page's word is unknown to the
-      // model until the lookups below show it.
+      read_expect(REG_STATUS, bench.model.entries, "STATUS after the bursts");
       dropped_pages = {spread, runs};
-      rounds = 0;
-      foreach (dropped_pages[k]) begin
-        bench.model.drop_nomination_unsure(dropped_pages[k], bench.cycle);
-        by_bank[bank_of(dropped_pages[k])].push_back(dropped_pages[k]);
-        rounds = int'(max2(rounds, by_bank[bank_of(dropped_pages[k])].size()));
-      end
+      foreach (dropped_pages[k])
+        bench.model.drop_nomination(dropped_pages[k]);
 
       // one lookup of each dropped page in turn, with every bank's nominations still queued
-      // A page whose count was cleared is nominated at THRESHOLD 1 and dropped again, with its clear applied
-      // because the buffer is empty. A page whose clear was lost is not, since a marked page waits while its
-      // bank has a nomination outstanding.
-      kept_spread = 0;
-      kept_second = 0;
+      // Each count was cleared, so each lookup nominates again at THRESHOLD 1 and is dropped again.
       foreach (dropped_pages[k]) begin
         int value;
         request_item item;
@@ -1584,73 +1827,41 @@ module pmu_tb;
         wait_done(item);
         tick(20);
         read_counter(REG_QUEUE_DROPS, value);
-        bench.check(value == drops || value == drops + 1,
-                    $sformatf("QUEUE_DROPS rose from %0d to %0d after one lookup of a dropped page", drops, value));
-        if (value == drops + 1) begin
-          drops++;
-          bench.model.settle_drop(dropped_pages[k], 0, bench.cycle);
-        end else begin
-          kept.push_back(dropped_pages[k]);
-          if (k < spread.size())
-            kept_spread++;
-          else if ((k - spread.size()) % 2 == 1)
-            kept_second++;
-          bench.model.settle_drop(dropped_pages[k], 1, bench.cycle);
-        end
+        bench.check(value == drops + 1,
+                    $sformatf("QUEUE_DROPS rose from %0d to %0d after one lookup of dropped page %h, whose count was cleared at its drop",
+                              drops, value, dropped_pages[k]));
+        drops = value;
+        bench.model.drop_nomination(dropped_pages[k]);
       end
-      $display("queue: %0d of %0d spread drops and %0d of %0d drops in runs lost their clear, %0d of them in entry 1",
-               kept_spread, spread.size(), kept.size() - kept_spread, runs.size(), kept_second);
-      bench.check(kept_second > 0 && kept.size() - kept_spread > kept_second,
-                  "no drop in the runs found the count-clear buffer full, in entry 0 and in entry 1");
-      bench.check(status_spread[10] == (kept_spread > 0),
-                  $sformatf("STATUS[10] reads %0d after %0d of the spread drops lost their clear", status_spread[10],
-                            kept_spread));
-      bench.check(status_runs[10] == (kept.size() > 0),
-                  $sformatf("STATUS[10] reads %0d after %0d drops lost their clear", status_runs[10], kept.size()));
-      bench.model.clear_lost = kept.size() > 0;
-      bench.model.clear_lost_known = 1;
+      read_expect(REG_STATUS, bench.model.entries, "STATUS after the second drops");
 
-      // clear lost: once the queue has drained, the first lookup of a page whose clear was lost nominates it,
-      // and the lookup right behind it, while that nomination is outstanding, does not
-      // Pages of one bank go one at a time, since a nomination made here is outstanding in its bank until
-      // its own clear comes back.
+      // counted afresh: two lookups of each dropped page stay below THRESHOLD 5, and three more nominate it
       bench.completion_hold = 0;
       wait_idle(30000);
       write_ok(REG_THRESHOLD, 5);
       read_counter(REG_NOMINATIONS, nominations_before);
-      for (int round = 0; round < rounds; round++) begin
-        foreach (by_bank[bank])
-          if (round < by_bank[bank].size()) begin
-            void'(bench.lookup(by_bank[bank][round], 3));
-            void'(bench.lookup(by_bank[bank][round], 4));
-          end
-        wait_idle();
+      foreach (dropped_pages[k]) begin
+        void'(bench.lookup(dropped_pages[k], 3));
+        void'(bench.lookup(dropped_pages[k], 4));
       end
-      foreach (kept[k])
-        bench.check(bench.model.state_now(kept[k]) == REMAPPED,
-                    $sformatf("page %h, whose count clear was lost at its drop, not nominated by its first lookup with no nomination of its bank outstanding",
-                              kept[k]));
-      begin
-        int nominations;
-        read_counter(REG_NOMINATIONS, nominations);
-        bench.check(nominations - nominations_before == kept.size(),
-                    $sformatf("NOMINATIONS rose by %0d over two lookups of each dropped page, %0d of them marked by a lost clear",
-                              nominations - nominations_before, kept.size()));
-      end
-
-      // a page whose clear was applied counts on from zero and is nominated at its fifth lookup
+      wait_idle();
+      read_expect(REG_NOMINATIONS, nominations_before,
+                  "NOMINATIONS after two lookups of each dropped page at THRESHOLD 5");
       foreach (dropped_pages[k])
-        if (bench.model.state_now(dropped_pages[k]) == HOST)
-          make_hot(dropped_pages[k], 3);
+        make_hot(dropped_pages[k], 3);
       wait_idle(30000);
+      read_counter(REG_NOMINATIONS, nominations);
+      bench.check(nominations - nominations_before == dropped_pages.size(),
+                  $sformatf("NOMINATIONS rose by %0d over five lookups of each of %0d dropped pages at THRESHOLD 5",
+                            nominations - nominations_before, dropped_pages.size()));
       foreach (dropped_pages[k])
         bench.check(bench.model.state_now(dropped_pages[k]) == REMAPPED,
                     $sformatf("dropped page %h not migrated", dropped_pages[k]));
     end
     check_statistics(1, 0, drops, refusals);
 
-    // STATUS[10] holds until a core reset
-    read_expect(REG_STATUS, {21'b0, bench.model.clear_lost, 10'b0}, "STATUS before a core reset");
+    // STATUS after a core reset
+    read_expect(REG_STATUS, 0, "STATUS before a core reset");
     align_off_edge();
     pulse_core_reset(40.0);
     wait_core_ready();
@@ -2662,6 +2873,7 @@ module pmu_tb;
     bench.completion_delay_max = 30;
     bench.completion_error_percent = 0;
     bench.completion_bad_percent = 0;
+    bench.ack_hold = 0;
     bench.completion_hold = 0;
     bench.ack_slow_enable = 0;
     bench.ack_slow_page = 0;
