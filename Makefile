@@ -322,7 +322,7 @@ $(FORMAL)/%_93/l2_lookup_pipe.sv: tests/formal/%_93.sed rtl/l2_lookup_pipe.sv
 	sed -f $< rtl/l2_lookup_pipe.sv > $@
 	! cmp -s rtl/l2_lookup_pipe.sv $@
 
-$(FORMAL)/%_106/counter_bank.sv: tests/formal/%_106.sed rtl/counter_bank.sv
+$(FORMAL)/%_109/counter_bank.sv: tests/formal/%_109.sed rtl/counter_bank.sv
 	mkdir -p $(@D)
 	sed -f $< rtl/counter_bank.sv > $@
 	! cmp -s rtl/counter_bank.sv $@
@@ -338,7 +338,7 @@ $(FORMAL)/%_6/consumer_pipes.sv: tests/formal/%_6.sed tests/formal/consumer_pipe
 	! cmp -s tests/formal/consumer_pipes.sv $@
 
 .PHONY: formal
-formal: $(foreach kind,survivor observable,$(FORMAL)/$(kind)_93/l2_lookup_pipe.sv $(FORMAL)/$(kind)_106/counter_bank.sv \
+formal: $(foreach kind,survivor observable,$(FORMAL)/$(kind)_93/l2_lookup_pipe.sv $(FORMAL)/$(kind)_109/counter_bank.sv \
             $(FORMAL)/$(kind)_6/table_bank.sv) \
         $(foreach kind,unread read,$(FORMAL)/$(kind)_6/consumer_pipes.sv)
 	@passed=0; failed=0; \

@@ -334,12 +334,12 @@ nominations of several banks in one cycle enter in bank order.
 
 A nomination that finds the queue or its input buffer full is dropped and counted in ``QUEUE_DROPS``, and its
 page's count is cleared so that the page is nominated again once it climbs back to ``THRESHOLD``. The queue
-tells the nominating counter bank of the drop, and the bank clears the count itself. A counter bank holds up
-to eight such clears and takes no counted lookup from its own queue while more than two wait, so that every
-nomination still on its way to the queue finds room. The count clear of a popped head waits in a buffer of eight
-on its way to the head's counter bank, and a head is offered only while that buffer has room, so no count clear
-is lost. A counter bank applies a popped page's clear first, then a dropped page's, then counted lookups. The
-tracker can take a new head every third cycle.
+tells the nominating counter bank of the drop, and the bank clears the count itself. A counter bank applies a
+popped page's clear first, then a dropped page's, then counted lookups, so a counted lookup starts only with no
+dropped page's clear waiting, and the bank's buffer of eight such clears holds every drop that the lookups
+already started can bring. The count clear of a popped head waits in a buffer of eight on its way to the head's
+counter bank, and a head is offered only while that buffer has room, so no count clear is lost. The tracker can
+take a new head every third cycle.
 
 Allocation
 ~~~~~~~~~~

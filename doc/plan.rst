@@ -154,9 +154,11 @@ in-flight write is forwarded to a later update of the same word. The update comp
 place of a nominated page's count. The nomination leaves the bank two cycles after the update, and the queue's
 verdict on it comes back three cycles after that. On a drop the bank files the nominated entry (word index and
 entry number) in its buffer of eight dropped entries and sets that count to zero by a read-modify-write of its
-own, after any waiting count clear and before increments. An increment issues only while at most two dropped
-entries wait, because the five increments issued before it and the increment itself can each still bring back
-a drop. A marked entry never nominates, and a word whose two entries are marked takes no new page.
+own, after any waiting count clear and before increments. An increment therefore issues only with no dropped
+entry waiting, and the five increments issued before it and the increment itself can bring back at most six
+drops, so the buffer never overflows. The bank also holds increments while more than two dropped entries wait;
+that wait never binds, because unmarking goes first (runs/nomination-0x04.rst). A marked entry never nominates,
+and a word whose two entries are marked takes no new page.
 
 The drain sequencer issues one line a cycle into a two-entry check stage, and a line leaves the check stage into
 a two-entry command register once no lookup response with install 1 for it waits at the L2 port. Both stages

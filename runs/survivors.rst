@@ -1,14 +1,18 @@
-Mutant survivors 6, 93 and 106
+Mutant survivors 6, 93 and 109
 ==============================
 
-The sign-off ``mutants`` check on the revised RTL leaves three survivors, two of them in control logic, all
-undecided by its own proof within its time limit:
+The sign-off ``mutants`` check on the RTL of revision 0x04 leaves two survivors in control logic, both
+undecided by its own proof within its time limit. Mutant 6 is set aside by rule in that run; in earlier runs on
+the same table bank it survived:
 
 .. code-block:: text
 
     note: survivor 6 (all): rtl/table_bank.sv:171: bank[3].tables.buffer_valid[2] stuck at 1 in '|buffer_valid', in the logic of bank[3].tables.state_clock_enable (Yosys's $reduce_or, pin A, bit 2 of 6)
     note: survivor 93 (control): rtl/l2_lookup_pipe.sv:140: l2_pipe.request_waited stuck at 0
-    note: survivor 106 (control): rtl/counter_bank.sv:245: 'count0 != 12'd0' stuck at 1, in the logic of counter[1].counts.hit0
+    note: survivor 109 (control): rtl/counter_bank.sv:264: 'count0 != 12'd0' stuck at 1, in the logic of counter[1].counts.hit0
+
+Mutant 109 is the mutant that the runs on revision 0x03 numbered 106, at the same expression; the draw numbers
+its mutants afresh when the RTL changes.
 
 ``make formal`` proves all three unobservable with SBY, and shows each miter failing on an observable change in
 the same module. The eight runs take about two minutes together.
@@ -18,7 +22,7 @@ Run                         Gate copy                                          E
 =========================== ================================================== ============================== ===================== ========
 ``arbitration survivor``    mutant 93, ``request_waited`` stuck at 0           ``abc pdr``                    PASS, proved          7-55 s
 ``arbitration observable``  ``request_waited`` stuck at 1                      ``abc pdr``                    FAIL at step 3        2 s
-``counter survivor``        mutant 106, count test of ``hit0`` stuck at 1      ``smtbmc yices``, depth 6      PASS, k-induction     13 s
+``counter survivor``        mutant 109, count test of ``hit0`` stuck at 1      ``smtbmc yices``, depth 6      PASS, k-induction     21 s
 ``counter observable``      count test of ``hit0`` stuck at 0                  ``smtbmc yices``, depth 6      FAIL at step 3        2 s
 ``tables survivor``         mutant 6, line-state macro clock enable held on    ``smtbmc yices``, depth 8      PASS, k-induction     24-29 s
 ``tables observable``       line-state macro clock enable without the buffer   ``smtbmc yices``, depth 8      FAIL at step 7        24-27 s
@@ -52,27 +56,29 @@ request that has waited wins its next conflict and clears its flag, and the lose
 cycle. PDR finds this invariant itself. It took 7 s in most runs and 55 s in one, on the same netlist, so the
 run's time limit is 240 s.
 
-Survivor 106
+Survivor 109
 ------------
 
 With the count test stuck at 1, ``hit0`` also fires on a free entry 0 that holds the request's tag. When entry 1
 does not count that tag, the mutant increments the free entry from 0 to 1 and writes ``{tag, 1}``, exactly what
-the original's allocation of entry 0 writes. In revision 0x03 both also take the same nomination decision, since
+the original's allocation of entry 0 writes. Both also take the same nomination decision, since
 a count of 0 reaches ``THRESHOLD`` only when ``THRESHOLD`` is 1, and both then write ``{tag, 4095}`` and nominate.
-The two differ only when entry 1 counts the same tag as the free entry 0, which is the pattern that the
-assertions in ``counter_bank`` rule out. The proof must therefore hold
-for every word of the SRAM.
+The two differ only when entry 1 counts the same tag as the free entry 0. A page takes entry 1 only while entry
+0 counts another page, and a page in entry 1 is never taken into entry 0, so no word holds one tag in both
+entries with entry 1 counting. The proof must therefore hold for every word of the SRAM.
 
 ``tests/formal/fakeram_256x64.sv`` replaces the macro with a model that keeps one watched word, at an address
 chosen freely at the first edge. A read of any other address returns ``other_word``, a free input that obeys
-the rule and is the same for both copies. The miter compares both watched words, and the unit asserts that the
+that rule and is the same for both copies. The miter compares both watched words, and the unit asserts that the
 watched word, the SRAM output register and the word register obey the rule. Each read returns what an earlier
 write left, so by induction over time the proof for one free address covers all 256.
 
 For k-induction ``tests/formal/counter_unit.sv`` puts every register and clock-gate latch of the bank on its
-outputs, so that the miter compares whole states, the count of outstanding nominations of revision 0x03
-included. The clock gates use the behavioural ICG model in ``tests/models``, and SBY runs with ``multiclock on``.
-The bank's test pin and its lost-clear input from the hot-page queue are free. The counterexample of
+outputs, so that the miter compares whole states, the dropped-entry buffer and the verdict line included. The
+bank's unmarking of a dropped entry can meet any word in the induction's free start, and it needs the rule in
+this strong form: with only a free entry 0 excluded, the induction failed at step 6. The clock gates use the
+behavioural ICG model in ``tests/models``, and SBY runs with ``multiclock on``. The bank's test pin and its
+drop verdict from the hot-page queue are free. The counterexample of
 ``counter observable`` opens the clock gates through the test pin; with the pin tied low in a one-off copy of
 the unit, the same gate copy failed at step 5 on a functional path.
 

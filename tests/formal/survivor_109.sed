@@ -1,2 +1,2 @@
-# mutant 106: the count test of hit0 stuck at 1
+# mutant 109: the count test of hit0 stuck at 1
 s/assign hit0   = tag0 == tag && count0 != 12'd0;/assign hit0   = tag0 == tag \&\& 1'b1;/

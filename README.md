@@ -31,7 +31,7 @@ full count-clear buffer was never nominated again (0x02 only at a count of 4095)
 4094, a nominated page's entry holds the mark 4095 until its count clear, and a counted lookup of an unmarked
 page at or above `THRESHOLD` nominates it (interface specification, Counting; review rows R51 and R56 to R63).
 The three cases of the mend fail on the RTL of 0x01 and 0x02 and pass on 0x03 (runs/nomination-0x03.rst).
-`make formal` proves survivors 6, 93 and 106 unobservable (8 of 8), and `make reset-x` passed 36.
+`make formal` proves survivors 6, 93 and 109 unobservable (8 of 8), and `make reset-x` passed 36.
 
 Release 1.3 is built anew from the synthesis of 0x03. Both revisions come from one build that began with an
 empty build folder: its base stages ran at `67bae18` and its ECO rounds at `9965eb0`, and no file that a stage
@@ -111,7 +111,7 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 | `make bench` | the sign-off command's design and bench checks |
 | `make function` | the sign-off function checks: lock, design, bench, coverage and mutants |
 | `make model` | both protocol models (about five minutes, outside CI) |
-| `make formal` | SBY miters of the mutant survivors (6, 93 and 106), each also seen to fail on an observable change (about two minutes, outside CI) |
+| `make formal` | SBY miters of the mutant survivors (6, 93 and 109), each also seen to fail on an observable change (about two minutes, outside CI) |
 
 A stage runs again when the content of its sources changes, not their dates. OpenROAD runs on eight threads,
 the repair and ECO rounds on six and the views and port-path hold reports on two, fixed, so that a run repeats
