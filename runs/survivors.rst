@@ -22,7 +22,7 @@ Run                         Gate copy                                          E
 =========================== ================================================== ============================== ===================== ========
 ``arbitration survivor``    mutant 93, ``request_waited`` stuck at 0           ``abc pdr``                    PASS, proved          7-55 s
 ``arbitration observable``  ``request_waited`` stuck at 1                      ``abc pdr``                    FAIL at step 3        2 s
-``counter survivor``        mutant 109, count test of ``hit0`` stuck at 1      ``smtbmc yices``, depth 6      PASS, k-induction     21 s
+``counter survivor``        mutant 109, count test of ``hit0`` stuck at 1      ``smtbmc yices``, depth 6      PASS, k-induction     14-21 s
 ``counter observable``      count test of ``hit0`` stuck at 0                  ``smtbmc yices``, depth 6      FAIL at step 3        2 s
 ``tables survivor``         mutant 6, line-state macro clock enable held on    ``smtbmc yices``, depth 8      PASS, k-induction     24-29 s
 ``tables observable``       line-state macro clock enable without the buffer   ``smtbmc yices``, depth 8      FAIL at step 7        24-27 s
