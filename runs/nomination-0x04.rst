@@ -111,7 +111,7 @@ unmarking clears the other entry                           assertion fails (``qu
 verdict taken one stage early                              assertion fails (``queue``)       case 1, cycle 3396 (``QUEUE_DROPS`` +59)
 a new page's entry always recorded as entry 0              assertion fails (``queue``)       case 2, cycle 16994 (``QUEUE_DROPS`` +39)
 marked entry 0 nominates like an unmarked one              assertion fails (``queue``)       case 1, cycle 11729 (23 of 120 not migrated)
-unmarking skipped                                          ``queue``, cycle 1453             same run (``QUEUE_DROPS`` 290, expected 145)
+unmarking skipped                                          bench check, ``queue`` cycle 1453 not run (``QUEUE_DROPS`` 290, expected 145)
 increments no longer wait for ``drop_room``                passes, 16 of 16                  not run
 ========================================================== ================================= =============================================
 
