@@ -5,7 +5,7 @@ host-resident 4 KB pages, nominates hot pages, drains their lines from the slice
 to device memory and commits a remap, so that later lookups and host snoops see the page at its device frame.
 It is one flat ASAP7 block, `pmu`, with twelve 256x64 SRAMs and one 64x64 register file, signed off at 820 MHz and
 taken to 850 MHz by timing ECO on the routed database. Both revisions are handed to the slice integrator
-(doc/integration.rst). The RTL at the head of main is functional revision 0x03, released as 1.3.
+(doc/integration.rst). The RTL at the head of main is functional revision 0x04, released as 1.4.
 
 ![Routed pmu](runs/release-1.3-route.png)
 
@@ -25,13 +25,15 @@ the global-route congestion map of the same build. Pictures of earlier releases 
 
 **Status: 1.3 is the current release and is signed off: the release run `release-1.3b` at `810bb0a` gave `SIGNOFF PASS` on both revisions with the release bars.**
 
-Revision 0x03 mends a rule that left hot pages unnominated: under 0x01 and 0x02 a page whose count passed
-`THRESHOLD` while migration was off, stood above a `THRESHOLD` that was lowered, or lost its count clear at a
-full count-clear buffer was never nominated again (0x02 only at a count of 4095). In 0x03 counts saturate at
-4094, a nominated page's entry holds the mark 4095 until its count clear, and a counted lookup of an unmarked
-page at or above `THRESHOLD` nominates it (interface specification, Counting; review rows R51 and R56 to R63).
-The three cases of the mend fail on the RTL of 0x01 and 0x02 and pass on 0x03 (runs/nomination-0x03.rst).
-`make formal` proves survivors 6, 93 and 109 unobservable (8 of 8), and `make reset-x` passed 36.
+Revision 0x04 loses no count clear. Under 0x03 a queue drop whose clear found the count-clear buffer full left
+its page's entry marked, so the page waited for every queued nomination of its bank, and a word with two such
+marks took no new page until a core reset. In 0x04 the queue tells the nominating counter bank of each drop and
+the bank clears the entry itself, a popped page's clear goes through the queue's clear buffer as before, and a
+marked entry never nominates (interface specification, Counting and Hot-page queue; review rows R56 and R57).
+`STATUS[10]` reads 0. The two directed cases fail on the RTL of 0x03 and pass on 0x04
+(runs/nomination-0x04.rst). `make formal` proves survivors 6, 93 and 109 unobservable (8 of 8), and `make
+reset-x` passed 36. Revision 0x03 (release 1.3) mended the rule that left pages counted past `THRESHOLD` while
+migration was off, or above a lowered `THRESHOLD`, unnominated (runs/nomination-0x03.rst).
 
 Release 1.3 is built anew from the synthesis of 0x03. Both revisions come from one build that began with an
 empty build folder: its base stages ran at `67bae18` and its ECO rounds at `9965eb0`, and no file that a stage
@@ -127,7 +129,7 @@ round 7 and the ECO's final stage and GDS 3. The release run itself (both sign-o
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, and the own model of the register-file macro |
-| tb/ | self-checking testbench and reference model of revision 0x03 |
+| tb/ | self-checking testbench and reference model of revision 0x04 |
 | tests/ | inputs of the own checks: reset and scan-shift benches, cell models, miters of the mutant survivors, fault patches |
 | model/ | Murphi protocol models |
 | constraints/ | SDC by mode (`func`, `shift`) and the 850 MHz functional mode (`func_eco`) |
@@ -153,13 +155,14 @@ copy (`make test-checks`: 24 of 24 cases as expected on the databases and views 
 
 ## Open items
 
-- A page whose count clear was lost waits for its bank's queued nominations before it is nominated again, so
-  under a lasting overload that keeps the queue full with pages of its bank it is not nominated (review row R56,
-  serious, no fix in 0x03). Deferring nominations instead of dropping them would remove lost clears, but needs
-  room for about twelve nominations in flight, more than the input buffer holds.
 - The bench checks the unit's nominations exactly only where the model knows every counter word; elsewhere it
-  holds `NOMINATIONS` to a lower bound from the words it knows, and a clear's landing is taken within a 64-cycle
-  window of the bench's own (runs/nomination-0x03.rst). Only seed 1 was run for the new cases.
+  holds `NOMINATIONS` to a lower bound from the words it knows. A counter word that a lookup reaches after its
+  page's nomination has ended is unknown to the model, since the specification leaves the order of that lookup
+  and the count clear free. The two directed cases of 0x04 check `NOMINATIONS` as the expected count plus the
+  rise of `SLOT_REFUSALS`, so a unit that nominated a queued page again and had it refused would pass them; the
+  check that a page counted 4095 times while queued is nominated once covers that rule (runs/nomination-0x04.rst).
+- The counter bank's wait on its dropped-entry buffer (`drop_room`) never binds, because unmarking goes ahead of
+  increments; no bench result changes without it. It stays in the laid-out RTL of 0x04 as a redundant guard.
 - Survivor 6 is listed by the sign-off whenever its idle-pin analysis times out; `make formal` proves it
   unobservable with scan enable low, in two miters (runs/survivors.rst).
 - The 850 MHz revision of 1.0 does not repeat from its commit: v10-build-check (`make signoff
@@ -201,6 +204,4 @@ copy (`make test-checks`: 24 of 24 cases as expected on the databases and views 
 - The shift SDC keeps its 1219.5 ps bound on the crossings in both revisions.
 - `l2_rsp_ready` still passes 11 gates before a register, because it must feed the drain check.
 - The register file has no debug access to the tables, which the plan mentions.
-- A queue drop that finds the eight-entry count-clear buffer full loses its count clear (specified); the page's
-  entry keeps its mark until its bank has no nomination outstanding.
 - The SRAM Liberty is typical only, so SRAM timing and power are estimates.
