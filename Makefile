@@ -21,7 +21,7 @@ RTL := $(shell grep -o '"rtl/[^"]*\.sv"' $(DESIGN_JSON) 2>/dev/null | tr -d '"')
 SETUP := flow/setup.tcl
 SDC := constraints/func.sdc
 
-.PHONY: flow synth floorplan global spares place cts route repair finish gds picture pictures check-floorplan early clean-flow
+.PHONY: flow synth floorplan global spares place cts route repair test-enable finish gds picture pictures check-floorplan early clean-flow
 
 # ---------------------------------------------------------------------------
 # Flow: synthesis through the clock tree
@@ -36,6 +36,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_3_fill.odb
 repair: $(BUILD)/5_4_repair.odb
+test-enable: $(BUILD)/5_5_test_enable.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 picture: $(BUILD)/3_place.png
@@ -59,6 +60,7 @@ SOURCES_cts := flow/clock_tree.tcl flow/scan.tcl $(SETUP) $(SDC)
 SOURCES_grt := flow/global_route.tcl $(SETUP) $(SDC)
 SOURCES_route := flow/detailed_route.tcl $(SETUP)
 SOURCES_repair := flow/repair.tcl flow/route_changes.tcl $(SETUP) $(SDC)
+SOURCES_test_enable := flow/test_enable.tcl flow/test_enable_split.tcl flow/route_changes.tcl $(SETUP) $(SDC)
 SOURCES_finish := flow/finish.tcl $(SETUP) $(SDC)
 
 $(STAMPS):
@@ -118,7 +120,11 @@ $(BUILD)/5_4_repair.odb: $(STAMPS)/repair.md5 $(BUILD)/5_3_fill.odb | $(LOGS)
 	done
 	cp $(BUILD)/5_4_$(REPAIR_ROUNDS)_repair.odb $@
 
-$(BUILD)/6_final.odb: $(STAMPS)/finish.md5 $(BUILD)/5_4_repair.odb | $(LOGS)
+# Test enable nets near the slew limit split, and all nets routed once more
+$(BUILD)/5_5_test_enable.odb: $(STAMPS)/test_enable.md5 $(BUILD)/5_4_repair.odb | $(LOGS)
+	REPAIR_ROUNDS=$(REPAIR_ROUNDS) $(REPAIR_OPENROAD) flow/test_enable.tcl 2>&1 | tee $(LOGS)/5_5_test_enable.log > /dev/null
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish.md5 $(BUILD)/5_5_test_enable.odb | $(LOGS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log > /dev/null
 
 # GDS

@@ -10,7 +10,7 @@ ECO_OPENROAD := openroad -no_splash -threads 6 -exit
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_STAMPS := $(ECO_BUILD)/stamps
 
-SOURCES_eco := eco/round.tcl flow/route_changes.tcl $(SETUP) constraints/func_eco.sdc $(SDC)
+SOURCES_eco := eco/round.tcl flow/test_enable_split.tcl flow/route_changes.tcl $(SETUP) constraints/func_eco.sdc $(SDC)
 SOURCES_eco_finish := eco/finish.tcl $(SETUP) constraints/func_eco.sdc $(SDC)
 
 .PHONY: eco eco-gds

@@ -1,6 +1,7 @@
 # Timing ECO round of the 850 MHz revision on the routed 820 MHz database
 source flow/setup.tcl
 source flow/route_changes.tcl
+source flow/test_enable_split.tcl
 
 set eco_dir build/pmu_eco
 set eco_reports $eco_dir/reports
@@ -175,90 +176,10 @@ global_route -start_incremental -allow_congestion
 # ended 7 pins over the limit (run int-5). Each net of the test ports' trees
 # with a load within 10% of the limit at either corner, on the extracted
 # input, hands its farther half of loads to a buffer of its own.
-proc near_limit_pins {corner share} {
-    set pins [dict create]
-    set file $::eco_reports/${::stage}_near_slew_${corner}.rpt
-    report_check_types -max_slew -scenes $corner -max_count 2000 -digits 1 > $file
-    set handle [open $file]
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> pin limit slew]
-                && $slew >= $share * $limit} {
-            dict set pins $pin $slew
-        }
-    }
-    close $handle
-    return $pins
-}
-
-proc test_tree_nets {block} {
-    set nets {}
-    set queue {}
-    foreach name {scan_enable test_mode} {
-        lappend queue [[$block findBTerm $name] getNet]
-    }
-    while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {$net eq "NULL" || [lsearch -exact $nets $net] >= 0} continue
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal]} { lappend queue [$output getNet] }
-                }
-            }
-        }
-    }
-    return $nets
-}
-
-proc iterm_xy {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set near [dict merge [near_limit_pins slow 0.9] [near_limit_pins fast 0.9]]
-set split_master [[ord::get_db] findMaster [cell_name BUFx12f]]
-set splits 0
-foreach net [test_tree_nets $block] {
-    set driver ""
-    set loads {}
-    set hot 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[$iterm isInputSignal]} {
-            lappend loads $iterm
-            set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            if {[dict exists $near $name]} { set hot 1 }
-        }
-    }
-    if {!$hot || $driver eq "" || [llength $loads] < 4} continue
-    lassign [iterm_xy $driver] dx dy
-    set ranked {}
-    foreach load $loads {
-        lassign [iterm_xy $load] x y
-        lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $load]
-    }
-    set far [lmap pair [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end] {lindex $pair 1}]
-    incr splits
-    set buffer [odb::dbInst_create $block $split_master "test_enable_split_$splits"]
-    set branch [odb::dbNet_create $block "test_enable_split_net_$splits"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $branch
-    set x 0
-    set y 0
-    foreach load $far {
-        lassign [iterm_xy $load] lx ly
-        incr x $lx
-        incr y $ly
-        $load disconnect
-        $load connect $branch
-    }
-    $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
-    $buffer setPlacementStatus PLACED
-}
+set near [dict merge \
+    [near_limit_pins $eco_reports/${stage}_near_slew_slow.rpt slow 0.9] \
+    [near_limit_pins $eco_reports/${stage}_near_slew_fast.rpt fast 0.9]]
+set splits [llength [split_test_enable_nets $block $near test_enable_split]]
 puts "Test enable nets split: $splits"
 read_input_parasitics
 step_time "test enable splits"

@@ -3,7 +3,7 @@ source flow/setup.tcl
 set_thread_count $threads
 
 read_corner_libraries
-read_db $build_dir/5_4_repair.odb
+read_db $build_dir/5_5_test_enable.odb
 
 set ::clock_tree_built 1
 read_constraints $flow_sdc
