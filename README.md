@@ -100,6 +100,8 @@ protocol models. The ASAP7 platform comes from the installed flow (`$FLOW_HOME/p
 | `make flow` | synthesis, floorplan, macros, pins, power grid, global placement and scan stitching, spare cells, detailed placement, picture |
 | `make cts` | gate clones, scan order by leaf driver, fishbone trunk and local trees, setup and hold repair |
 | `make route` | global routing, detailed routing and fill |
+| `make repair` | repair rounds on extracted parasitics (setup, hold, slew, clock-pin slew), each routed again |
+| `make test-enable` | split of each test enable net with a load within 10% of the slew limit, and one more routing of the repaired base |
 | `make gds` | final database, netlist, extraction and GDS |
 | `make eco` | the 850 MHz revision: ECO rounds on the routed base (eco/), then its final database; `make eco-gds` streams it |
 | `make signoff` | both revisions to GDS, the whole sign-off run of each (`signoff/pmu.toml`, `signoff/pmu_eco.toml`), the own checks on both, the port-path hold reports and the release figures; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
