@@ -4,19 +4,19 @@ pmu,bench_l2_request_rate,1
 pmu,bench_lookup_latency,3
 pmu,bench_snoop_latency,3
 pmu,bench_snoop_request_rate,1
-pmu,cell_area_um2,8710.49
+pmu,cell_area_um2,8869.16
 pmu,core_area_um2,30717.3
 pmu,die_area_um2,31797.4
 pmu,excepted_endpoints,308
 pmu,exceptions,20
-pmu,hold_slack_ns,0.004898
+pmu,hold_slack_ns,0.004877
 pmu,max_delays_ns,11.2195
 pmu,period_ns,1.2195
-pmu,power_mw,46.2941
-pmu,setup_slack_ns,0.023137
-pmu,synth_cells,54588
-pmu,timed_endpoints,46624
-pmu,wire_length_um,506757
+pmu,power_mw,46.9248
+pmu,setup_slack_ns,0.021765
+pmu,synth_cells,54699
+pmu,timed_endpoints,48156
+pmu,wire_length_um,519945
 pmu_eco,bench_drain_cycles,32
 pmu_eco,bench_l2_request_rate,1
 pmu_eco,bench_lookup_latency,3
