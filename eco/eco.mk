@@ -26,7 +26,7 @@ $(ECO_STAMPS)/%.md5: FORCE | $(ECO_STAMPS)
 $(ECO_BUILD)/eco_1.odb: $(ECO_STAMPS)/eco.md5 $(BUILD)/6_final.odb | $(ECO_LOGS)
 $(ECO_BUILD)/eco_2.odb: $(ECO_STAMPS)/eco.md5 $(ECO_BUILD)/eco_1.odb | $(ECO_LOGS)
 $(ECO_BUILD)/eco_%.odb:
-	ECO_ROUND=$* $(ECO_OPENROAD) eco/round.tcl 2>&1 | tee $(ECO_LOGS)/eco_$*.log > /dev/null
+	ECO_ROUND=$* ECO_ROUNDS=$(ECO_ROUNDS) $(ECO_OPENROAD) eco/round.tcl 2>&1 | tee $(ECO_LOGS)/eco_$*.log > /dev/null
 
 $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/eco_finish.md5 $(ECO_BUILD)/eco_$(ECO_ROUNDS).odb | $(ECO_LOGS)
 	ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) eco/finish.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log > /dev/null

@@ -18,6 +18,28 @@ if {$round == 1} {
 }
 set start_time [clock seconds]
 set step_prefix "ECO round $round"
+set last_round [expr {$round == $::env(ECO_ROUNDS)}]
+
+# Touch-up round
+# A round after one that met timing but left slew misses, which its routing
+# of every net added, only buffers the nets that miss and routes those
+# alone, so that no other wire moves (run int-6).
+set touch_up 0
+if {$round > 1} {
+    set previous_after [dict create]
+    set handle [open $eco_dir/reports/eco_[expr {$round - 1}]_summary.rpt]
+    foreach line [split [read $handle] "\n"] {
+        if {[llength $line] == 3} {
+            dict set previous_after [lindex $line 0] [lindex $line 2]
+        }
+    }
+    close $handle
+    if {[dict exists $previous_after slew] && [dict get $previous_after slew] > 0
+            && [dict get $previous_after setup_slow_ps] >= 0.0 && [dict get $previous_after hold_slow_ps] >= 0.0
+            && [dict get $previous_after hold_fast_ps] >= 0.0} {
+        set touch_up 1
+    }
+}
 
 # Margins
 # Setup is repaired to 30 ps at SS on the extracted parasitics, because new
@@ -42,7 +64,9 @@ remove_fillers
 # whose route reached 1 of its 12 pins (RSZ-0074, runs eco-3 and int-2).
 # So every signal wire goes, as in the repair rounds, and the global route
 # of the routing stage runs again on the placed cells for the resizer.
-destroy_wires [signal_nets]
+if {!$touch_up} {
+    destroy_wires [signal_nets]
+}
 
 set_routing_layers -signal M2-M7 -clock M6-M7
 source $platform_dir/setRC.tcl
@@ -68,9 +92,11 @@ foreach pattern $dont_use_patterns {
     set_dont_use [get_lib_cells $pattern]
 }
 set_global_routing_layer_adjustment M2-M7 0.25
-pin_access
-global_route -allow_congestion -resistance_aware
-step_time "global route"
+if {!$touch_up} {
+    pin_access
+    global_route -allow_congestion -resistance_aware
+    step_time "global route"
+}
 
 # Parasitics again
 # OpenSTA times a load that the constraints set later wrongly until the
@@ -169,37 +195,89 @@ foreach inst [$block getInsts] {
 # clones would change the logic's structure.
 global_route -start_incremental -allow_congestion
 
-# Test enable nets near the slew limit
-# The resizer times the nets it repairs on placement estimates, which put the
-# long nets of the scan_enable tree under their extracted slew: on the 0x03
-# base a BUFx24 drove 63 enable pins at 310.6 ps at FF, and routed again it
-# ended 7 pins over the limit (run int-5). Each net of the test ports' trees
-# with a load within 10% of the limit at either corner, on the extracted
-# input, hands its farther half of loads to a buffer of its own.
-set near [dict merge \
-    [near_limit_pins $eco_reports/${stage}_near_slew_slow.rpt slow 0.9] \
-    [near_limit_pins $eco_reports/${stage}_near_slew_fast.rpt fast 0.9]]
-set splits [llength [split_test_enable_nets $block $near test_enable_split]]
-puts "Test enable nets split: $splits"
-read_input_parasitics
-step_time "test enable splits"
+if {$touch_up} {
+    # Each net with a slew miss hands all its loads to a BUFx12f at its
+    # driver, so that the driver sees a short wire and a strong buffer drives
+    # the long one.
+    set misses [dict merge \
+        [near_limit_pins $eco_reports/${stage}_slew_slow.rpt slow 1.0] \
+        [near_limit_pins $eco_reports/${stage}_slew_fast.rpt fast 1.0]]
+    set slow_nets [dict create]
+    dict for {pin slew} $misses {
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            stop_flow "touch-up: no instance for pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        dict set slow_nets [$net getName] $net
+    }
+    set slew_master [[ord::get_db] findMaster [cell_name BUFx12f]]
+    set index 0
+    dict for {name net} $slow_nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] == 0} continue
+        incr index
+        set buffer [odb::dbInst_create $block $slew_master "eco_slew_buffer_$index"]
+        set branch [odb::dbNet_create $block "eco_slew_net_$index"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        foreach load $loads {
+            $load disconnect
+            $load connect $branch
+        }
+        lassign [iterm_xy $driver] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    puts "Slew buffers: $index on [dict size $slow_nets] nets"
+    read_input_parasitics
+    step_time "slew buffers"
+} else {
+    # Test enable nets near the slew limit
+    # The resizer times the nets it repairs on placement estimates, which put the
+    # long nets of the scan_enable tree under their extracted slew: on the 0x03
+    # base a BUFx24 drove 63 enable pins at 310.6 ps at FF, and routed again it
+    # ended 7 pins over the limit (run int-5). Each net of the test ports' trees
+    # with a load within 10% of the limit at either corner, on the extracted
+    # input, hands its farther half of loads to a buffer of its own.
+    set near [dict merge \
+        [near_limit_pins $eco_reports/${stage}_near_slew_slow.rpt slow 0.9] \
+        [near_limit_pins $eco_reports/${stage}_near_slew_fast.rpt fast 0.9]]
+    set splits [llength [split_test_enable_nets $block $near test_enable_split]]
+    puts "Test enable nets split: $splits"
+    read_input_parasitics
+    step_time "test enable splits"
 
-# Slew margin
-# Every net is routed again, which pushed slews at their limit over it, by
-# up to 2.6 ps on fresh guides (runs eco-2, eco-4) and by 53.6 ps on the
-# base's own guides (eco-5). So slews within 10% of the limit are repaired
-# first. The test ports are freed meanwhile, since the resizer leaves
-# constant nets alone, and scan enable pins reached 320.2 ps (eco-4).
-set test_ports [get_ports {scan_enable test_mode}]
-unset_case_analysis $test_ports
-repair_design -slew_margin 10 -match_cell_footprint
-set_case_analysis 0 $test_ports
-step_time "slew repair"
-repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,buffer" \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-step_time "setup repair"
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-step_time "hold repair"
+    # Slew margin
+    # Every net is routed again, which pushed slews at their limit over it, by
+    # up to 2.6 ps on fresh guides (runs eco-2, eco-4) and by 53.6 ps on the
+    # base's own guides (eco-5). So slews within 10% of the limit are repaired
+    # first. The test ports are freed meanwhile, since the resizer leaves
+    # constant nets alone, and scan enable pins reached 320.2 ps (eco-4).
+    set test_ports [get_ports {scan_enable test_mode}]
+    unset_case_analysis $test_ports
+    repair_design -slew_margin 10 -match_cell_footprint
+    set_case_analysis 0 $test_ports
+    step_time "slew repair"
+    repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,buffer" \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    step_time "setup repair"
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    step_time "hold repair"
+}
 
 # Legal placement of the new cells
 # Every cell of the input is locked, resized or not, since a Vt swap keeps
@@ -261,6 +339,10 @@ step_time "incremental global route"
 # Detailed routing
 # Every net is routed from its guides, since its wire is gone. Routing only
 # the changed nets can also stop on a pin without an access point (DRT-1231).
+# A touch-up round routes only the nets with new pins.
+if {$touch_up} {
+    destroy_wires [dict values $touched]
+}
 set markers [route_changes $eco_reports $eco_dir $stage]
 
 # Fill
@@ -295,11 +377,16 @@ close $handle
 puts [exec cat $eco_reports/${stage}_summary.rpt]
 
 # Convergence
-# A round that leaves setup, hold, slew or router markers worse than it
-# found them stops the flow, so that the round is read before another runs.
+# A round that leaves setup, hold or router markers worse than it found them
+# stops the flow, so that the round is read before another runs. Slew misses
+# that a round's routing adds while timing is met go to the touch-up round,
+# and the last round must leave none.
+set timing_met [expr {[dict get $after setup_slow_ps] >= 0.0 && [dict get $after hold_slow_ps] >= 0.0
+    && [dict get $after hold_fast_ps] >= 0.0}]
 if {[dict get $after setup_slow_ps] < min(0.0, [dict get $before setup_slow_ps])
         || [dict get $after hold_slow_ps] < min(0.0, [dict get $before hold_slow_ps])
         || [dict get $after hold_fast_ps] < min(0.0, [dict get $before hold_fast_ps])
-        || [dict get $after slew] > [dict get $before slew] || $markers > 0} {
+        || ([dict get $after slew] > [dict get $before slew] && ($last_round || !$timing_met))
+        || ($last_round && [dict get $after slew] > 0) || $markers > 0} {
     stop_flow "round $round did not converge: see $eco_reports/${stage}_summary.rpt"
 }
