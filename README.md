@@ -5,7 +5,7 @@ host-resident 4 KB pages, nominates hot pages, drains their lines from the slice
 to device memory and commits a remap, so that later lookups and host snoops see the page at its device frame.
 It is one flat ASAP7 block, `pmu`, with twelve 256x64 SRAMs and one 64x64 register file, signed off at 820 MHz and
 taken to 850 MHz by timing ECO on the routed database. Both revisions are handed to the slice integrator
-(doc/integration.rst). The RTL at the head of main is functional revision 0x04, released as 1.4.
+(doc/integration.rst). The RTL at the head of main is functional revision 0x04; the current release, 1.3, is revision 0x03.
 
 ![Routed pmu](runs/release-1.3-route.png)
 
@@ -23,7 +23,7 @@ the global-route congestion map of the same build. Pictures of earlier releases 
 | 1.1 | `be34e89` | spare cells, fishbone clock distribution, scan order after cloning, platform wire estimate, no mirroring pass, constraints and views for the integrator, ECO rounds on a fresh global route; release run `release-1.1` from an empty build folder | both `SIGNOFF PASS` with the release bars and the record check, 7 of 7 own checks; a second build from empty (run repeat-1.1) gave the same databases |
 | 1.0 | `1757a97` (tag `v1.0` in the working repository; the landed main does not carry the tag) | base of run clean-1 (`432cda0`), 850 MHz revision of run eco-1 (`4b84c57`), release run on `1757a97` | both `SIGNOFF PASS` as built; rebuilt from a clean checkout (run clean-2), the 850 MHz revision fails the record check |
 
-**Status: 1.3 is the current release and is signed off: the release run `release-1.3b` at `810bb0a` gave `SIGNOFF PASS` on both revisions with the release bars.**
+**Status: 1.3 is the current release and is signed off: the release run `release-1.3b` at `810bb0a` gave `SIGNOFF PASS` on both revisions with the release bars. Revision 0x04 is the RTL at the head of main: its base at 820 MHz (run int-6) gave `SIGNOFF PASS` (28 passed, setup +21.8 ps SS, hold +4.9 ps FF), and its 850 MHz revision and release 1.4 are not made yet (open items).**
 
 Revision 0x04 loses no count clear. Under 0x03 a queue drop whose clear found the count-clear buffer full left
 its page's entry marked, so the page waited for every queued nomination of its bank, and a word with two such
@@ -157,6 +157,13 @@ copy (`make test-checks`: 24 of 24 cases as expected on the databases and views 
 
 ## Open items
 
+- Revision 0x04 has no 850 MHz revision and no release yet. Its base (run int-6, runs/runs.rst) is signed off.
+  ECO round 1 on that base met timing (setup +24.1 ps SS, hold +4.6 ps FF after routing, 29 cells added, 84 Vt
+  swaps) but its routing of every net took five pins of two long nets from about 230 ps to up to 341.6 ps of
+  slew at SS, over the 320 ps limit, and the flow stopped. The ECO now hands such misses to a touch-up round that
+  buffers the missing nets at their drivers and routes only them (`83110f5`); that round has not yet run to its
+  end. Release 1.4 (both revisions' release run, own checks, views, port-path hold and integration tables) waits
+  for it, and doc/integration.rst still gives the figures of release 1.3.
 - The bench checks the unit's nominations exactly only where the model knows every counter word; elsewhere it
   holds `NOMINATIONS` to a lower bound from the words it knows. A counter word that a lookup reaches after its
   page's nomination has ended is unknown to the model, since the specification leaves the order of that lookup
