@@ -339,9 +339,13 @@ step_time "incremental global route"
 # Detailed routing
 # Every net is routed from its guides, since its wire is gone. Routing only
 # the changed nets can also stop on a pin without an access point (DRT-1231).
-# A touch-up round routes only the nets with new pins.
+# A touch-up round routes only the nets with new pins. While it clears
+# markers the router also rips up nets that kept their wires, and it stopped
+# on such a net's pin for want of an access point (DRT-1231, run int-6), so
+# every pin gets its access points first.
 if {$touch_up} {
     destroy_wires [dict values $touched]
+    pin_access
 }
 set markers [route_changes $eco_reports $eco_dir $stage]
 
