@@ -347,7 +347,36 @@ if {$touch_up} {
     destroy_wires [dict values $touched]
     pin_access
 }
-set markers [route_changes $eco_reports $eco_dir $stage]
+if {!$touch_up} {
+    set markers [route_changes $eco_reports $eco_dir $stage]
+} else {
+    # Access points for every pin did not help. The router reports the pin in
+    # the log alone, so the round reads its own log, takes that pin's net
+    # off as well and routes again (closing guide, DRT-1231).
+    set log_file $eco_dir/logs/eco_$round.log
+    set attempt 0
+    while {[catch {route_changes $eco_reports $eco_dir $stage} markers]} {
+        incr attempt
+        flush stdout
+        after 2000
+        set handle [open $log_file]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+        close $handle
+        if {$attempt > 6 || [llength $pins] == 0} {
+            stop_flow "touch-up routing stopped: $markers"
+        }
+        set pin [lindex $pins end]
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            stop_flow "touch-up routing stopped on $pin, which has no instance"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        puts "Touch-up routing stopped on $pin: net [$net getName] routed again"
+        destroy_wires [list $net]
+        dict set touched [$net getName] $net
+    }
+}
 
 # Fill
 fill_and_connect
