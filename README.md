@@ -159,7 +159,7 @@ copy (`make test-checks`: 24 of 24 cases as expected on the databases and views 
 
 - Revision 0x04 has no 850 MHz revision and no release yet. Its base (run int-6, runs/runs.rst) is signed off.
   ECO round 1 on that base met timing (setup +24.1 ps SS, hold +4.6 ps FF after routing, 29 cells added, 84 Vt
-  swaps) but its routing of every net took five pins of two long nets from about 230 ps to up to 341.6 ps of
+  swaps) but its routing of every net took the five pins of one long net from about 230 ps to up to 341.6 ps of
   slew at SS, over the 320 ps limit, and the flow stopped. The ECO now hands such misses to a touch-up round that
   buffers the missing nets at their drivers and routes only them (`83110f5`); that round has not yet run to its
   end. Release 1.4 (both revisions' release run, own checks, views, port-path hold and integration tables) waits
