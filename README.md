@@ -157,13 +157,17 @@ copy (`make test-checks`: 24 of 24 cases as expected on the databases and views 
 
 ## Open items
 
-- Revision 0x04 has no 850 MHz revision and no release yet. Its base (run int-6, runs/runs.rst) is signed off.
-  ECO round 1 on that base met timing (setup +24.1 ps SS, hold +4.6 ps FF after routing, 29 cells added, 84 Vt
-  swaps) but its routing of every net took the five pins of one long net from about 230 ps to up to 341.6 ps of
-  slew at SS, over the 320 ps limit, and the flow stopped. The ECO now hands such misses to a touch-up round that
-  buffers the missing nets at their drivers and routes only them (`83110f5`); that round has not yet run to its
-  end. Release 1.4 (both revisions' release run, own checks, views, port-path hold and integration tables) waits
-  for it, and doc/integration.rst still gives the figures of release 1.3.
+- Revision 0x04 has no 850 MHz revision and no release yet. Its base (run int-6, runs/runs.rst) is signed off,
+  and a second build from empty at the same flow gave a byte-identical base (the GDS and SPEF differ only in
+  their time stamps). ECO round 1 on that base met timing (setup +24.1 ps SS, hold +4.6 ps FF after routing, 29
+  cells added, 84 Vt swaps) but its routing of every net took the five pins of one long net from about 230 ps
+  to up to 341.6 ps of slew at SS, over the 320 ps limit, and the flow stopped. The ECO now hands such misses to
+  a touch-up round that buffers the missing net at its driver and routes only the changed nets (`83110f5`). Its
+  first two trials stopped in detailed routing on a pin without an access point (DRT-1231,
+  `hot_pages.staging_entry[6].page[19]/SI`, a net the round had not changed), also with access points made for
+  every pin first; the round now takes such a net off and routes again (`db142d7`), and that trial had not
+  ended at this landing. Release 1.4 (both revisions' release run, own checks, views, port-path hold and
+  integration tables) waits for it, and doc/integration.rst still gives the figures of release 1.3.
 - The bench checks the unit's nominations exactly only where the model knows every counter word; elsewhere it
   holds `NOMINATIONS` to a lower bound from the words it knows. A counter word that a lookup reaches after its
   page's nomination has ended is unknown to the model, since the specification leaves the order of that lookup
