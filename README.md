@@ -165,8 +165,9 @@ copy (`make test-checks`: 24 of 24 cases as expected on the databases and views 
   a touch-up round that buffers the missing net at its driver and routes only the changed nets (`83110f5`). Its
   first two trials stopped in detailed routing on a pin without an access point (DRT-1231,
   `hot_pages.staging_entry[6].page[19]/SI`, a net the round had not changed), also with access points made for
-  every pin first; the round now takes such a net off and routes again (`db142d7`), and that trial had not
-  ended at this landing. Release 1.4 (both revisions' release run, own checks, views, port-path hold and
+  every pin first; the round now takes such a net off and routes again (`db142d7`). With that, the touch-up
+  round left no slew miss (setup +23.6 ps SS, hold +4.4 ps FF, one buffer added) but 23 router markers, so the
+  flow stopped again; the cause of those markers is not yet read. Release 1.4 (both revisions' release run, own checks, views, port-path hold and
   integration tables) waits for it, and doc/integration.rst still gives the figures of release 1.3.
 - The bench checks the unit's nominations exactly only where the model knows every counter word; elsewhere it
   holds `NOMINATIONS` to a lower bound from the words it knows. A counter word that a lookup reaches after its
