@@ -336,6 +336,28 @@ puts "Changes: [llength $added] added, [llength $swapped] swapped or resized, [l
 global_route -end_incremental -allow_congestion
 step_time "incremental global route"
 
+# Kept wires with a non-default rule
+# The router exempts the short pin stubs of a net with a non-default rule
+# from that rule's doubled spacing while it routes the net, but judges the
+# same stubs by it once they are read back as kept wires. The trunk nets of
+# round 1 then gave 23 metal-spacing markers on M2 at their buffers' pins,
+# 27 nm from the rails, against the rule's 36 nm and the layer's 18 nm
+# (run int-6); the full route of the base and of round 1 left the same gaps
+# unmarked. So the nets that keep their wires lose the rule while the round
+# routes and get it back before the database is written. The router reads
+# the rules with the design, at its first command (pin_access).
+set kept_rules [dict create]
+if {$touch_up} {
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+            dict set kept_rules [$net getName] [list $net $rule]
+            $net setNonDefaultRule NULL
+        }
+    }
+    puts "Kept wires routed without their rule: [dict size $kept_rules] nets"
+}
+
 # Detailed routing
 # Every net is routed from its guides, since its wire is gone. Routing only
 # the changed nets can also stop on a pin without an access point (DRT-1231).
@@ -347,6 +369,7 @@ if {$touch_up} {
     destroy_wires [dict values $touched]
     pin_access
 }
+
 if {!$touch_up} {
     set markers [route_changes $eco_reports $eco_dir $stage]
 } else {
@@ -373,9 +396,18 @@ if {!$touch_up} {
         }
         set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
         puts "Touch-up routing stopped on $pin: net [$net getName] routed again"
+        if {[dict exists $kept_rules [$net getName]]} {
+            $net setNonDefaultRule [lindex [dict get $kept_rules [$net getName]] 1]
+            dict unset kept_rules [$net getName]
+        }
         destroy_wires [list $net]
         dict set touched [$net getName] $net
     }
+}
+
+dict for {name pair} $kept_rules {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
 }
 
 # Fill
