@@ -52,6 +52,63 @@ runs/release-1.3-eco-paths.txt. The first attempt, run release-1.3 at ``c4fc7d4`
 (runs/runs.rst).
 
 
+Targets and results of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Base is the 820 MHz revision, eco the 850 MHz revision, both from the release run ``release-1.3b``. Figures come
+from the sign-off command's whole run of each configuration unless the row names another source.
+
+========================= ====================================================== ============================================================================================================== ===========================================================
+Target                    Specification                                          Base (820 MHz)                                                                                                 Eco (850 MHz)
+========================= ====================================================== ============================================================================================================== ===========================================================
+Core clock                820 MHz (1219.5 ps), then 850 MHz (1176.5 ps)          setup +23.1 ps SS, +167.3 TT, +236.6 FF                                                                        setup +15.0 ps SS, +175.0 TT, +233.9 FF
+Hold                      met at every corner, 8 ps uncertainty                  +16.4 ps SS, +11.1 TT, +4.9 FF                                                                                 +18.5 ps SS, +10.1 TT, +4.9 FF
+ECO disturbance           at most 5% of the base's instances                                                                                                                                    130 of 55,088 (0.24%): 36 cells added, 94 Vt swaps, 0 moved
+Frozen and equivalent     outline, pins, macros, clock tree; netlist equivalent  equivalence 6 of 6                                                                                             frozen 7 of 7, equivalence 6 of 6
+L2 request rate           at least 1.0 per cycle                                 1.0                                                                                                            1.0
+Snoop request rate        at least 1.0 per cycle                                 1.0                                                                                                            1.0
+Drain time                at most 32 cycles                                      32                                                                                                             32
+Lookup latency            at most 5 cycles                                       4 worst, 3 without conflict                                                                                    same bench
+Snoop latency             at most 5 cycles                                       5 worst, 3 without conflict                                                                                    same bench
+Placed cells              about 50,000 (plan corrected to about 54,000 of logic) 55,088: 48,693 logic and scan, 3,899 repair and 363 port buffers, 792 spares, 363 hold buffers, 978 tree cells 55,124
+SLVT share                at most 35%                                            4.02% (``check_final.tcl``)                                                                                    4.19% (``check_final.tcl``)
+Clock pin slew, port skew 60 ps; 5% of the period                                39.5 ps; 14.5 ps                                                                                               41.3 ps; 13.9 ps
+Outline                   2:1 at 54% start                                       die 252.18 x 126.09 um as fixed at RTL freeze; 56.88% of the core                                              56.90%
+Routing layers            M1 to M7                                               signal M2 to M7, 506.8 mm, 724,752 vias, DRC and LVS pass                                                      506.6 mm, 724,860 vias, DRC and LVS pass
+Static IR drop            at most 3% per rail                                    0.48% (3.38 mV) at 46.29 mW                                                                                    0.49% (3.43 mV) at 47.11 mW
+Mutants                   85% of 30, 70% of 20 in control                        30 of 30, 18 of 20 (100%, 90%)                                                                                 same RTL
+Coverage                  90% lines and branches                                 99.48% lines, 98.17% branches                                                                                  same RTL
+========================= ====================================================== ============================================================================================================== ===========================================================
+
+The worst setup path of the base (runs/release-1.3-paths.txt, +23.1 ps at SS) runs from
+``copies.commit_order.read_pointer[0]`` to ``commit_slot[9]``, and that of the 850 MHz revision
+(runs/release-1.3-eco-paths.txt, +15.0 ps at SS) from ``bank[3].tables.buffer_valid[5]`` to ``snoop_rsp_data[18]``;
+both take their clock through the root, two feed repeaters, the spine, a rib, a channel node, a tap, two
+local-tree levels and a leaf buffer. The base's worst hold at FF (+4.9 ps) is an internal path
+(``tracker.entry[12].frame[5]`` to ``frame[20]``), which timing at the slice's top does not change. The 850 MHz
+revision's worst hold at FF (+4.9 ps) is the input path from ``copy_cpl_data[18]`` to ``completion_frame[18]``. The
+port-path hold at FF (``make port-hold``) is +7.3 ps in and +35.7 ps out on the base and +4.9 / +36.2 ps on the
+850 MHz revision.
+
+The block is flat, so the sign-off's timing is the flat timing of the unit. The SRAM Liberty is typical only,
+so every figure that depends on SRAM timing or power is an estimate.
+
+Own checks of 1.3
+~~~~~~~~~~~~~~~~~
+
+``make test-checks`` gave 24 of 24 cases as expected on the databases and views of the 1.3 release build.
+
+=================================================================================================================================================================================== =========================== ==================================================================================== ================================
+Check                                                                                                                                                                               Script                      1.3 base, run ``release-1.3b``                                                       1.3 eco, run ``release-1.3b``
+=================================================================================================================================================================================== =========================== ==================================================================================== ================================
+start utilization, outline, macro places, pin sides and order, layers, scan chains                                                                                                  scripts/check_floorplan.tcl 17 passed, 96 spare flops apart from the chains                                      shared placement
+SLVT share, clock insertion and skew by group, macro clock arrival                                                                                                                  scripts/check_final.tcl     4 passed: SLVT 4.02%, macro clock pins -32.6 ps at worst from the flop mean at SS    4 passed: SLVT 4.19%, same clock
+scan shift through all nine chains of the final netlist, each chain's flops in the reported order                                                                                   scripts/check_scan_shift.sh 13 passed, flop by flop; self-test 6 passed                                          13 passed, flop by flop
+no unknown control output after reset, four-state Icarus                                                                                                                            scripts/check_reset_x.sh    36 passed                                                                            same RTL
+hand-off views of both revisions: every file, ports against the RTL and both netlists, setup and hold arcs, early within late, corner order, SDC of both modes with the core period scripts/check_views.py      base: 15 files passed, libraries named by revision and corner, clock latency derated eco: 15 files passed
+=================================================================================================================================================================================== =========================== ==================================================================================== ================================
+
+
 Release 1.2
 -----------
 

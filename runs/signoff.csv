@@ -22,20 +22,20 @@ pmu_eco,bench_l2_request_rate,1
 pmu_eco,bench_lookup_latency,3
 pmu_eco,bench_snoop_latency,3
 pmu_eco,bench_snoop_request_rate,1
-pmu_eco,cell_area_um2,8715.21
-pmu_eco,changed_share,0.00235986
+pmu_eco,cell_area_um2,8872.99
+pmu_eco,changed_share,0.00204911
 pmu_eco,core_area_um2,30717.3
 pmu_eco,die_area_um2,31797.4
 pmu_eco,excepted_endpoints,308
 pmu_eco,exceptions,20
-pmu_eco,hold_slack_ns,0.004856
+pmu_eco,hold_slack_ns,0.004587
 pmu_eco,max_delays_ns,12.396
 pmu_eco,period_ns,1.1765
-pmu_eco,power_mw,47.1114
-pmu_eco,setup_slack_ns,0.014991
-pmu_eco,synth_cells,54588
-pmu_eco,timed_endpoints,46624
-pmu_eco,wire_length_um,506633
+pmu_eco,power_mw,47.7652
+pmu_eco,setup_slack_ns,0.02417
+pmu_eco,synth_cells,54699
+pmu_eco,timed_endpoints,48156
+pmu_eco,wire_length_um,519466
 pmu_meco,bench_drain_cycles,32
 pmu_meco,bench_l2_request_rate,1
 pmu_meco,bench_lookup_latency,3
