@@ -11,8 +11,7 @@ Release 1.4 hands over two revisions of the block, a base at 820 MHz and an 850 
 timing ECO, both of functional revision 0x04. Both have the same outline, pins, macros, clock tree and power
 grid, so the slice floorplan is the same for either. Only the timing views and the measured figures differ. Every measured figure in these notes
 stands in a table that ``scripts/integration_figures.py`` generates from the delivered revisions' reports, and
-each table names the run that it was read from. Until release 1.4 is made, the tables are those of release 1.3
-(revision 0x03, run release-1.3b), whose outline, pins and budgets revision 0x04 keeps.
+each table names the run that it was read from.
 
 Revisions
 ---------

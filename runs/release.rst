@@ -2,10 +2,55 @@ Releases
 ========
 
 Each release names a commit and its release run. The README gives the current release and its targets table;
-the records of every release are below, newest first. Layout pictures: 1.3 runs/release-1.3-route.png and
+the records of every release are below, newest first. Layout pictures: 1.4 runs/release-1.4-route.png and
+runs/release-1.4-congestion.png; 1.3 runs/release-1.3-route.png and
 runs/release-1.3-congestion.png; 1.1 (also the 1.2 base) runs/release-1.1-route.png and
 runs/release-1.1-congestion.png; 1.2's spares runs/release-1.2-meco-spares.png; 1.0 runs/route.png and
 runs/congestion.png (run clean-1).
+
+Release 1.4
+-----------
+
+Release 1.4 is revision 0x04, laid out anew: a new base at 820 MHz from the synthesis of 0x04 and the 850 MHz
+revision by timing ECO on it. Release 1.3's databases are not reused. The build began with an empty build folder
+in a clone of ``3f3ace1`` (``make gds eco-gds``), beside run int-6, and was taken to ``f23af47`` before its repair
+rounds, which adds the test enable stage; make's content stamps kept the stages already made. Its ECO stages
+ran first at ``db142d7``, whose touch-up round was cut off by the end of a session, and again from round 1 at
+``0be1beb``: round 1 met timing (setup +24.1 ps SS, hold +4.6 ps FF after routing; 29 added, 84 Vt swaps, 2 test
+enable nets split, 0 router markers) but left 5 slew misses on one net, and round 2, the touch-up round, buffered
+that net and routed the changed nets alone (1 added, setup +24.2 ps SS, hold +4.6 ps FF, no slew miss, 0 router
+markers, routed at the first attempt). No file that a base stage reads differs between ``f23af47`` and
+``68371d5``, and none that an ECO stage reads between ``0be1beb`` and ``68371d5``.
+
+``signoff run signoff/pmu_eco.toml --record`` on int-6's byte-identical 850 MHz database wrote the ``pmu_eco``
+rows of runs/signoff.csv, and the ``pmu`` rows came from int-6's ``--record`` run on its base. The release run was
+then ``make signoff SIGNOFF_FLAGS=--release RELEASE=1.4 RELEASE_RUN=release-1.4`` in the same clone at
+``68371d5``, from 03:26 to 04:19 UTC (53 min), and it made the views and port-path hold reports
+itself.
+
+.. code-block:: text
+
+   SIGNOFF PASS pmu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS pmu_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   own checks: 7 passed, 0 failed
+   7 passed, 0 failed
+
+The record check passed on both configurations (20 and 21 figures), and the base's faults
+``exact_count_nomination`` and ``drop_clear_ignored`` failed the bench as they must (faults 2 of 2). The lock
+check is not applicable in a clone. The own checks gave floorplan 17 passed, final 4 on each database (SLVT 3.80%
+and 3.95%), scan shift 13 on each netlist with the self-test's 6, reset-x 36, and the views of both revisions
+(15 files each). The port-path hold at FF was +10.7 / +34.8 ps on the base and +9.1 / +35.4 ps on the 850 MHz revision
+(input to register / register to output). After the run,
+``make test-checks`` on the build's databases and views (same clone and commit) gave 24 of 24 cases as expected. The README has the targets table; the
+generated table below compares 1.4 with the earlier releases (``scripts/release_figures.py table``, with
+runs/release-1.4.json from the run's ``make release-figures``).
+
+.. include:: release_table.rst
+
+The layout picture and the congestion map are runs/release-1.4-route.png and runs/release-1.4-congestion.png
+(``make pictures`` in the release build's folder), and the worst paths runs/release-1.4-paths.txt and
+runs/release-1.4-eco-paths.txt (``scripts/worst_paths.py`` on the run's sign-off reports).
+
 
 Release 1.3
 -----------
@@ -40,11 +85,9 @@ clone. The own checks gave floorplan 17 passed, final 4 on each database (SLVT 4
 each netlist with the self-test's 6, reset-x 36, and the views of both revisions (15 files each). The port-path
 hold at FF was +7.3 / +35.7 ps on the base and +4.9 / +36.2 ps on the 850 MHz revision (input to register /
 register to output). After the run, ``scripts/test_own_checks.sh`` on the build's databases and views (from a
-clone of ``e8503bc``) gave 24 of 24 cases as expected. The README has the targets table; the generated table
-below compares 1.3 with the earlier releases (``scripts/release_figures.py table``, with runs/release-1.3.json
-from the run's ``make release-figures``).
-
-.. include:: release_table.rst
+clone of ``e8503bc``) gave 24 of 24 cases as expected. The targets table of 1.3 is below, and the release
+table in the 1.4 record compares 1.3 with the other releases (runs/release-1.3.json is the run's ``make
+release-figures`` output).
 
 The layout picture and the congestion map are runs/release-1.3-route.png and runs/release-1.3-congestion.png
 (the commands of ``make pictures`` on the build's files), and the worst paths runs/release-1.3-paths.txt and

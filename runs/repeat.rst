@@ -161,3 +161,38 @@ The final SPEF files differ only in their date line. The global-route databases 
 621 bytes while their DEF and guides are identical; what those bytes hold was not looked into. The GDS files
 differ in bytes and were not compared shape by shape. int-5's ECO ran on the round of ``67bae18`` and stopped
 (runs/runs.rst), so the 850 MHz revision of 1.3 has one build only.
+
+Release 1.4 and int-6
+---------------------
+
+The 1.4 release build (run release-1.4: from empty in a clone of ``3f3ace1``, taken to ``f23af47`` before its
+repair rounds, ECO rounds at ``0be1beb``) and run int-6 (from empty at ``f8f4973``, synthesis again at
+``3f3ace1``, from the test enable stage on at ``f23af47``; its touch-up round at ``0be1beb`` on its round 1 of ``db142d7``, whose
+round-1 path is the same) made the same databases. Both ran on the same fixed thread counts. First ten hex
+digits of each file's MD5:
+
+========================== ================================ ============ ============
+Stage                      File                             release-1.4  int-6
+========================== ================================ ============ ============
+synthesis                  pmu/1_synth.v                    98db50c1dd   98db50c1dd
+floorplan                  pmu/2_floorplan.odb              a20d60b5df   a20d60b5df
+placement                  pmu/3_place.odb                  6a7a32afa3   6a7a32afa3
+tree                       pmu/4_cts.odb                    6e3efae98c   6e3efae98c
+global route               pmu/5_1_grt.def                  76821d2a80   76821d2a80
+guides                     pmu/route.guide                  d6459117cf   d6459117cf
+detailed route             pmu/5_2_route.odb                f3af279965   f3af279965
+fill                       pmu/5_3_fill.odb                 3e882073cc   3e882073cc
+repair round 1             pmu/5_4_1_repair.odb             ae59387ab4   ae59387ab4
+repair round 2, kept       pmu/5_4_repair.odb               7aa3c8f95c   7aa3c8f95c
+test enable, final         pmu/6_final.odb                  b9ca8ee170   b9ca8ee170
+final netlist              pmu/6_final.v                    ac861a2429   ac861a2429
+final DEF                  pmu/6_final.def                  e65a9aa5a5   e65a9aa5a5
+ECO round 1                pmu_eco/eco_1.odb                9174976458   9174976458
+ECO round 2, touch-up      pmu_eco/eco_2.odb                081402836d   081402836d
+850 MHz final netlist      pmu_eco/6_final.v                8d7f91a9a3   8d7f91a9a3
+850 MHz final DEF          pmu_eco/6_final.def              6ad13a3837   6ad13a3837
+========================== ================================ ============ ============
+
+The final stage writes the last database unchanged, so ``6_final.odb`` equals the test enable stage's and the
+850 MHz ``6_final.odb`` equals round 2's. The final SPEF files of both revisions differ only in their date line,
+and the GDS files were not compared shape by shape.
