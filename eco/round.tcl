@@ -342,8 +342,8 @@ step_time "incremental global route"
 # same stubs by it once they are read back as kept wires. The trunk nets of
 # round 1 then gave 23 metal-spacing markers on M2 at their buffers' pins,
 # 27 nm from the rails, against the rule's 36 nm and the layer's 18 nm
-# (run int-6); the full route of the base and of round 1 left the same gaps
-# unmarked. So the nets that keep their wires lose the rule while the round
+# (run int-6). Round 1's full route had left all 23 unmarked, and the base's
+# had M2 of the same net at 21 of those places. So the nets that keep their wires lose the rule while the round
 # routes and get it back before the database is written. The router reads
 # the rules with the design, at its first command (pin_access).
 set kept_rules [dict create]

@@ -20,7 +20,8 @@ ran first at ``db142d7``, whose touch-up round was cut off by the end of a sessi
 enable nets split, 0 router markers) but left 5 slew misses on one net, and round 2, the touch-up round, buffered
 that net and routed the changed nets alone (1 added, setup +24.2 ps SS, hold +4.6 ps FF, no slew miss, 0 router
 markers, routed at the first attempt). No file that a base stage reads differs between ``f23af47`` and
-``68371d5``, and none that an ECO stage reads between ``0be1beb`` and ``68371d5``.
+``68371d5``, and none that an ECO stage reads between ``0be1beb`` and ``68371d5``. After the release, one comment
+of ``eco/round.tcl`` was corrected, so a build at a later commit runs the ECO rounds again.
 
 ``signoff run signoff/pmu_eco.toml --record`` on int-6's byte-identical 850 MHz database wrote the ``pmu_eco``
 rows of runs/signoff.csv, and the ``pmu`` rows came from int-6's ``--record`` run on its base. The release run was
